@@ -1,0 +1,639 @@
+Castine-INJ interface
+=====================
+
+Castine-INJ is the mesh injection port of one tile of a 32 x 32 wafer-scale inference array.
+It accepts flits from the tile's compute engine, attaches a source route to each packet, and sends
+one flit per cycle on the router's injection link with an end-to-end CRC-32. It holds every packet
+until the destination acknowledges it and replays packets on a nack or a timeout. It recomputes the
+route to all 1,024 tiles by breadth-first search whenever the fabric reports a link fault. A 512-bit
+weight-stream bus passes through with two register stages.
+
+This document is the reference for everything that can be seen at the ports and in the registers.
+Behaviour is given cycle by cycle. The cycle-accurate model in ``model/`` follows it exactly, and
+the RTL must give the same port trace as the model in every cycle of every testbench run.
+
+Conventions
+-----------
+
+A cycle is one period of ``clk``. "In cycle t" means between the rising edges that start and end
+cycle t, and a register "set in cycle t" shows its new value from cycle t+1. An input is sampled at
+the edge that ends the cycle in which it is driven. "The state at the start of cycle t" means the
+register values that hold in cycle t. Unless a rule says otherwise, every decision in cycle t is a
+function of the state at the start of cycle t and of the inputs in cycle t, and its effects are
+visible from cycle t+1.
+
+Classes are numbered 0 to 3. A tile number is 10 bits, with x = tile[4:0] and y = tile[9:5]. The
+neighbours of (x, y) are north (x, y+1), east (x+1, y), south (x, y-1) and west (x-1, y) where they
+lie inside the 32 x 32 mesh. Direction codes are north 0, east 1, south 2 and west 3.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous to both clocks
+   * - ``ce_valid``
+     - in
+     - 1
+     - compute-engine flit valid
+   * - ``ce_tc``
+     - in
+     - 2
+     - traffic class of the flit
+   * - ``ce_dest``
+     - in
+     - 10
+     - destination tile, read on a head flit only
+   * - ``ce_last``
+     - in
+     - 1
+     - last flit of its packet
+   * - ``ce_data``
+     - in
+     - 256
+     - flit payload
+   * - ``ce_ready``
+     - out
+     - 4
+     - one ready per class, driven from flops
+   * - ``an_valid``
+     - in
+     - 1
+     - ack and fault-notice record valid, one record per cycle at most, no ready
+   * - ``an_type``
+     - in
+     - 2
+     - 0 ack, 1 nack, 2 fault notice, 3 ignored
+   * - ``an_tc``, ``an_slot``
+     - in
+     - 2, 6
+     - class and tracker slot of the acknowledged packet
+   * - ``an_seq``
+     - in
+     - 8
+     - sequence number of the acknowledged packet
+   * - ``an_tile``
+     - in
+     - 10
+     - tile that sends the ack or nack, or the tile that a notice describes
+   * - ``an_status``
+     - in
+     - 8
+     - link status of ``an_tile`` in a fault notice
+   * - ``rt_valid``
+     - out
+     - 1
+     - router-link flit valid; the router always accepts a flit for which it gave credit
+   * - ``rt_tc``
+     - out
+     - 2
+     - class of the flit
+   * - ``rt_head``, ``rt_tail``
+     - out
+     - 1, 1
+     - first and last flit of a packet (both set for a one-flit packet)
+   * - ``rt_route``
+     - out
+     - 64
+     - route header, on a head flit only
+   * - ``rt_src``
+     - out
+     - 10
+     - this tile's number
+   * - ``rt_seq``
+     - out
+     - 8
+     - per-destination sequence number of the packet
+   * - ``rt_slot``
+     - out
+     - 6
+     - tracker slot of the packet within its class
+   * - ``rt_data``
+     - out
+     - 256
+     - flit payload
+   * - ``rt_crc``
+     - out
+     - 32
+     - CRC-32 of the packet, on the tail flit only
+   * - ``rt_credit``
+     - in
+     - 4
+     - one pulse returns one credit of that class
+   * - ``wsi_valid``, ``wsi_data``
+     - in
+     - 1, 512
+     - weight stream in
+   * - ``wso_valid``, ``wso_data``
+     - out
+     - 1, 512
+     - weight stream out
+   * - ``apb_pclk``
+     - in
+     - 1
+     - register clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - register reset, active low, asynchronous to both clocks
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - AMBA APB control
+   * - ``apb_paddr``, ``apb_pwdata``, ``apb_pstrb``
+     - in
+     - 12, 32, 4
+     - byte address, write data and byte strobes
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - read data, ready and error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable and test mode; both 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - scan chains 0 to 14 in the ``clk`` domain, chain 15 in the ``apb_pclk`` domain
+
+Outputs that carry no transfer are zero: every ``rt_`` output except ``rt_valid`` is 0 in a cycle
+in which ``rt_valid`` is 0, ``rt_route`` is 0 on a flit that is not a head, and ``rt_crc`` is 0 on a
+flit that is not a tail. ``apb_prdata`` is 0 except in the cycle that completes a read.
+``wso_data`` holds the last beat while ``wso_valid`` is 0, and is unknown until the first beat after
+power-up.
+
+Resets
+------
+
+``rst_n`` is sampled by two ``clk`` flops, and the core is in reset while the second flop holds 0.
+Assertion and release are both synchronous, so the core enters and leaves reset on a clock edge two
+cycles after the edge that first samples the new level. Every core register is reset in the first
+cycle of reset. ``ce_ready``, ``rt_valid`` and ``wso_valid`` are 0 in every cycle in which the core
+is in reset. Cycle 0 is the first cycle after the core leaves reset.
+
+The memories keep their contents through a core reset: the path tables, the retransmit buffers, the
+trackers, the sequence table and the fault map. The notice receiver, its FIFO and the fault-map
+writer keep running through a core reset, so a notice that arrives while ``rst_n`` is low is applied.
+The INIT command, not a reset, initialises them. A core reset clears all traffic state: staging,
+credits (reloaded), trackers' flops, retransmissions in progress, counters, the drain flag and the
+epoch. In cycle 0 the core loads its copies of the configuration registers from the APB side,
+whatever the APB side's write toggle shows, and a full search is requested. No flit is granted until
+that search commits.
+
+``apb_presetn`` is sampled by two ``apb_pclk`` flops in the same way. An APB reset returns every APB
+register to its reset value and abandons any handshake in progress on the APB side. It changes
+nothing in the core: the core keeps its copy of the configuration until the next configuration write
+after the APB reset, which loads every configuration register, including those that still hold their
+reset values.
+
+``rst_n`` is passed to the core's reset synchronizer alone and ``apb_presetn`` to the APB's.
+Each must be held low for at least 4 ``apb_pclk`` periods (40 ns, 40 ``clk`` cycles), so that the
+other domain sees the reset through its own two-flop synchronizer and any handshake between the
+domains completes or is abandoned. This holds for either reset alone and for both together.
+
+``rst_n`` also resets the router's injection input and the compute engine's sending side, so credits
+and packet framing restart together on both sides of each link. A core reset without a prior drain
+loses every packet that is staged, in the link pipeline or not yet acknowledged. Their destinations
+then hold a gap in their sequence, which only the resynchronisation after an abandonment repairs
+(see Retry), so software must drain before a core reset.
+
+In ``test_mode`` both reset synchronizers are bypassed and every clock gate is enabled.
+
+Formats
+-------
+
+Route header (64 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - valid: a route exists in this epoch
+   * - 62:60
+     - number of segments, 0 to 7 (0 for this tile itself)
+   * - 59:52
+     - epoch of the path table that holds the header
+   * - 51
+     - sync: set by the port on the packet that resynchronises a destination; 0 in the tables
+   * - 50:49
+     - 0
+   * - 48:0
+     - segment i in bits 7i+6 to 7i, i = 0 to 6: direction in the upper 2 bits, run length 1 to 31
+       in the lower 5; unused segments are 0
+
+Segment 0 is the first hop. A router consumes segments in order.
+
+CRC: the CRC-32 polynomial 0x04C11DB7 is computed most significant bit first, with the register
+preset to all ones and the result inverted. The message is a 48-bit prefix followed by every flit's
+``rt_data``, bit 255 first, in flit order. The prefix is, from its most significant bit:
+3 zero bits, sync, ``tc`` (2), ``slot`` (6), ``seq`` (8), ``src`` (10), destination tile (10) and 8
+zero bits. The destination is not sent, so a receiver checks with its own tile number and a
+misdelivered packet fails the check. The route is not covered because routers rewrite it.
+
+Compute-engine link and staging
+-------------------------------
+
+A flit is accepted in cycle t when ``ce_valid`` is 1 and ``ce_ready[ce_tc]`` is 1. Flits of
+different classes may interleave on the link. Within one class, the first accepted flit after reset
+and the first after a tail is a head. A flit is a tail when ``ce_last`` is 1 or when it is the fourth
+flit of its packet. A fourth flit without ``ce_last`` is made the tail and counted in FRAMING.
+``ce_dest`` is read only on a head.
+
+Each class has a staging FIFO of ``STAGE_DEPTH`` flits (2 in this design). Let occ(c, t) be the
+number of class c flits staged at the start of cycle t, and rel(c, t) be 1 if the front flit of class
+c is granted or dropped in cycle t. Then
+
+``ce_ready[c]`` in cycle t = 1 if the core is out of reset in cycles t-1 and t, and
+occ(c, t) - rel(c, t) < ``STAGE_DEPTH``.
+
+``ce_ready`` is therefore 0 in cycle 0. A flit accepted in cycle t is staged from cycle t+1 and can be
+granted or dropped from cycle t+2.
+
+Each staged head carries a header and a present flag. The header arrives from a path-table lookup;
+the flag is set when the header arrives with the current epoch and is cleared for every staged head
+by a commit.
+
+Path lookup
+-----------
+
+The active path table holds one header per destination in four banks, bank ``dest[1:0]``, address
+``dest[9:2]``. A lookup issued in cycle t returns the header of the table that is active in cycle t,
+in cycle t+1. Each bank serves one lookup per cycle, assigned in this order:
+
+1. the head accepted in cycle t, from ``ce_dest``;
+2. for each class in order 0 to 3, a stale front head: the front flit is a head whose present flag
+   is 0, and no lookup for it was issued in cycle t-1;
+3. for each class in order 0 to 3, a replay engine in state LOOKUP (see Retry).
+
+A request whose bank is taken waits for a later cycle. When a header returns in cycle t+1 it is
+stored with the head it belongs to, and the present flag is set if the header's epoch equals the
+epoch in cycle t+1. A commit at the end of a cycle clears every present flag, and this wins over a
+header stored in the same cycle.
+
+Grant
+-----
+
+In each cycle the grant chooses at most one flit from the eligible classes. A new flit of class c is
+eligible in cycle t when all of the following hold at the start of cycle t:
+
+* the first search since reset has committed and INIT is not running;
+* class c is not in the middle of a replayed packet;
+* credit(c) > 0;
+* the front flit of class c was accepted in cycle t-2 or earlier and is not being dropped;
+* if the front flit is a head: the port is not draining; its present flag is 1 and its header is
+  valid; its destination has no entry in the replay list; class c has fewer than 64 slots in use;
+  class c's retransmit log holds at most 252 flits; and (G - T) mod 256 < 128, where G and T are the
+  span counters below.
+
+A body flit needs only the first four conditions, because its packet's head was granted. A replayed
+flit of class c is eligible in cycle t when the first search has committed, INIT is not running, the
+class's replay engine is in state READY, credit(c) > 0, and either the flit is not a head or class c
+is not in the middle of a new packet.
+
+If any new flit is eligible, the grant goes to the first eligible class in the order p, p+1, p+2,
+p+3 (mod 4), where p is the round-robin pointer, and p becomes the granted class plus 1. Otherwise,
+if any replayed flit is eligible, the grant goes to the class whose engine entered READY earliest
+(ties in class order), and p is unchanged. A class's flits go out contiguously from head to tail,
+and classes interleave flit by flit.
+
+Credits: credit(c) is loaded with the CREDIT register's field in cycle 0. It decreases by 1 in each
+cycle in which class c is granted, and increases by 1 in cycle t+1 for a pulse on ``rt_credit[c]`` in
+cycle t. A credit pulse in cycle t can therefore first enable a grant in cycle t+2.
+
+Drop: in cycle t, if the front flit of class c was accepted in cycle t-2 or earlier, is a head, has
+its present flag set and holds an invalid header, it is removed and DROPPED counts 1. Until that
+packet's tail, each later front flit of class c that was accepted in cycle t-2 or earlier is removed
+in the same way, one per cycle, without counting. Dropped flits never reach the link.
+
+Link output
+-----------
+
+A flit granted in cycle g appears on the router link in cycle g+3. For a packet of class c with slot
+s and sequence number q to destination d, every flit carries ``rt_tc`` = c, ``rt_slot`` = s,
+``rt_seq`` = q and ``rt_src`` = the TILE register's core copy in the grant cycle. The head carries the
+header in ``rt_route``, with bit 51 set if the packet resynchronises d. The tail carries the CRC.
+
+A new head's sequence number is the sequence table's entry for d, which then increases by 1 (mod
+256). The sequence table keeps its contents through a core reset, so every receiver's sequence
+continues across a reset. A replayed packet keeps its sequence number, slot and class, and takes a
+fresh header from the lookup of its replay.
+
+Retry
+-----
+
+Trackers. Each class has 64 tracker slots, used in circular order. A new head's grant takes the next
+slot of its class, marks it valid and records its destination, sequence number, span index (below),
+retry count 0 and age 0. The tail's grant marks the packet complete and records its length. A slot
+is released when it is retired (by an ack or by abandonment) and every older slot of the class has
+been released: each cycle, if the oldest slot in use is no longer valid, it is released and its
+packet's flits leave the retransmit log. Only complete slots can be acknowledged, time out, be
+replayed or be abandoned.
+
+Retransmit log. Each class has a 256-flit circular log. Every new flit is written into it in the
+cycle after its grant, at the next position. The log is freed from its oldest end as slots are
+released. The eligibility rule of 252 flits leaves room for a whole packet, whose length is not
+known at its head, so a class never stalls in the middle of a packet for lack of log space.
+
+Span counters. G counts new packets (mod 256) and each new packet's slot records G at its grant
+(its span index). The port keeps one bit per span index that is set while that packet is
+outstanding. T follows the oldest outstanding span index: in each cycle in which T differs from G
+and T's bit is clear, T increases by 1. A new head is eligible only while (G - T) mod 256 < 128, so
+the sequence numbers in flight to one destination never span 128 or more, and at most 128 packets
+are outstanding.
+
+Acks and nacks. A record on the ``an_`` stream in cycle t is acted on in cycle t+1. An ack or nack
+names slot ``an_slot`` of class ``an_tc``. It matches if that slot is valid and complete, its
+destination equals ``an_tile`` and its sequence number equals ``an_seq``. A matching ack retires the
+slot. A matching nack marks the slot failed unless it is already waiting for replay. A record that
+does not match is ignored, so an ack for an earlier use of a reused slot has no effect.
+
+Timeouts. A tick occurs every 128 cycles, in the cycles in which a 7-bit counter that is reset to 0
+reads 127. At a tick, each valid, complete slot that is neither failed nor waiting for replay has its
+age increased (up to 15), and it is marked failed when the new age reaches TIMEOUT. TIMEOUT = 0
+turns timeouts off. A slot's age is cleared when it is sent and when its replay's tail is sent.
+
+Triggers. In each cycle the failed slot with the lowest index (class x 64 + slot) is taken. Its chain
+is every valid, complete slot of any class with the same destination whose sequence number q
+satisfies (q - q0) mod 256 < 128, where q0 is the failed slot's. If the failed slot's retry count has
+reached RETRY_LIMIT, the chain is abandoned: every slot in it is retired, ABANDONED counts 1,
+ABANDON_INFO records the failed slot, and the destination enters the resync list. Otherwise every
+chain slot that is not already waiting is set waiting for replay with its retry count increased by
+1 (up to 7), and the destination enters the replay list. Either way every chain slot's failed mark
+is cleared. The replay list and the resync list have four entries
+each. When the needed list is full and does not hold the destination, the slot stays failed and is
+taken again in the next cycle. A destination leaves the replay list one cycle after no slot is
+waiting for it.
+
+Replay engines. Each class has one engine, which replays that class's waiting slots one packet at a
+time, oldest slot first. Its states are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - action in a cycle
+   * - IDLE
+     - if a complete slot of the class is waiting, take the oldest and go to TRACKER
+   * - TRACKER
+     - read the tracker entry unless the tracker is being written in this cycle; then go to FETCH
+   * - FETCH
+     - read flit k of the packet from the log unless the log is being written in this cycle; then
+       go to HOLD
+   * - HOLD
+     - the flit is held; go to LOOKUP if k = 0, else to READY
+   * - LOOKUP
+     - request a lookup (third priority); when issued go to RETURN
+   * - RETURN
+     - the header returns: if its epoch is not the current one, go to LOOKUP; if it is invalid,
+       the slot stops waiting and is marked failed with retry count 7, so that its trigger abandons
+       the chain, and the engine goes to IDLE; else go to READY
+   * - READY
+     - the flit waits for the grant; when granted, go to IDLE after the tail, else to FETCH for
+       flit k+1
+   * - (abort)
+     - while k = 0, if the slot is retired or stops waiting, go to IDLE; at a commit in RETURN or
+       READY with k = 0, go to LOOKUP
+
+The "reads" take one cycle each: the engine spends at least one cycle in TRACKER, FETCH and HOLD.
+The log of class c is being written in cycle t when a new flit of class c was granted in cycle t-1,
+and its tracker when a new tail of class c was granted in cycle t-2. The replayed head's grant counts
+1 in RETRANSMITTED. The tail's grant ends the slot's wait and clears its age. An ack that retires a
+slot whose replay has started sends the rest of that packet all the same.
+
+Resynchronisation. A destination in the resync list gets the sync bit on its next new head, which
+clears the entry. Abandonment assumes that the fabric delivers or drops any packet within the
+timeout, so no older packet to that destination is still in flight.
+
+Conflicts on one slot in one cycle are settled in this order: an ack retires it; then a trigger's
+chain; then a nack or a timeout marks it failed.
+
+Receiver protocol
+-----------------
+
+Each destination keeps, for each source, the next sequence number E that it will deliver. A packet
+whose CRC fails is nacked with the fields it carries. A packet with the sync bit and sequence number
+x discards anything held from that source and sets E = x before it is handled. A packet with
+sequence number q in E to E+127 is held, acked with its class, slot and sequence number, and
+delivered in order. A packet with q in E-128 to E-1 is a duplicate: it is dropped and acked again.
+The destination sends ``an_tile`` as its own tile number.
+
+Path recompute
+--------------
+
+Fault notices. A record with ``an_type`` = 2 in cycle t enters a 16-entry notice FIFO at the end of
+cycle t+1. If the FIFO holds 16 notices at the start of cycle t+1 the notice is lost, NOTICES_LOST
+counts 1 and the NOTICE_LOST status bit is set; a notice leaving in the same cycle makes no room. A notice replaces tile ``an_tile``'s 8-bit status in the fault map by a read in one cycle and a
+write in the next. Bit 0 to bit 3 of the status mark the tile's north, east, south and west links as
+faulty, and bits 7 to 4 are kept but not used. A notice starts in cycle t when the FIFO is not empty,
+no notice is being written, INIT is not running, and the search reads the map in neither cycle t nor
+cycle t+1; it leaves the FIFO at the end of cycle t. Each notice requests a search in the cycle of
+its write.
+
+Search. A search is requested by leaving reset, by an applied notice, by the RECOMPUTE command, by a
+change of the TILE register's core copy and at the end of INIT. It starts in a cycle t0 >= 1 in
+which no search or INIT is running and a request is pending, and clears the request. It builds the
+shadow path table, the one not active, with epoch E+1, where E is the current epoch:
+
+1. Clear, cycles t0 to t0+255: in cycle t0+i, entry i of every bank is written with an invalid
+   header (epoch E+1, all else 0). Every tile is marked unreached.
+2. Source, cycle t0+256: the source tile (the TILE register's core copy at t0) gets a valid header
+   with no segments and is marked reached and put in the queue.
+3. Steps of 4 cycles, while the queue is not empty: the first tile P is taken from the queue. In the
+   first cycle its status and header are read. For each direction in the order north, east, south,
+   west, the neighbour is newly reached if it exists, P's link in that direction is not faulty, it is
+   unreached, and the route fits in seven segments. The neighbour's route is P's route extended by
+   one hop: the last segment grows by 1 if its direction is the same, else a new segment of length
+   1 is added. A neighbour whose route would need an eighth segment stays unreached, so a later
+   parent can reach it. The newly reached neighbours' headers are written, and they are marked
+   reached and appended to the queue in the same order. The queue holds 128 tiles; a tile that finds
+   it full is marked deferred instead.
+4. Rescan: when the queue is empty and some tile is deferred, 256 cycles examine four tiles per
+   cycle in ascending order, and append each deferred tile to the queue while it has room. Step 3
+   then resumes.
+5. Commit, in the cycle in which step 3 would start and the queue is empty and no tile is deferred:
+   the shadow table becomes active and the epoch becomes E+1 at the end of that cycle. SEARCH_CYCLES
+   records the commit cycle minus t0 plus 1.
+
+Each tile is taken from the queue once, so a search lasts at most 256 + 1 + 1,024 x 4 + 8 x 256 + 1 =
+6,402 cycles (each rescan is followed by at least 128 steps, so at most eight occur). Tiles that are
+never reached keep the invalid header, and packets to them are dropped.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. An access to any other address completes with
+``apb_pslverr``. An access to the ID or a configuration register completes in its first access cycle.
+Writes honour ``apb_pstrb``. Every write to a configuration register flips the APB side's write
+toggle. The core copies every configuration register when it sees the toggle change through a
+two-flop synchronizer, and in cycle 0. While the APB reset, seen through a two-flop synchronizer on
+``clk``, is asserted, the core follows the toggle without copying. A read of CMD returns 0 at once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 12 56
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0xCA570001
+     - block identification
+   * - 0x004
+     - TILE
+     - RW
+     - 0
+     - [9:0] this tile's number, ``rt_src`` and the search source
+   * - 0x008
+     - CREDIT
+     - RW
+     - 0x10101010
+     - [5:0], [13:8], [21:16], [29:24] router credits of classes 0 to 3, loaded in cycle 0
+   * - 0x00C
+     - TIMEOUT
+     - RW
+     - 4
+     - [3:0] timeout in ticks of 128 cycles; 0 turns timeouts off
+   * - 0x010
+     - RETRY
+     - RW
+     - 3
+     - [2:0] retry limit
+   * - 0x020
+     - CMD
+     - WO
+     - 0
+     - one bit set per write: [0] INIT, [1] DRAIN, [2] RESUME, [3] RECOMPUTE, [4] CLEAR
+   * - 0x024
+     - STATUS
+     - RO
+     - 0
+     - [0] ROUTES, [1] SEARCHING, [2] INIT_BUSY, [3] DRAINING, [4] IDLE, [5] ABANDONED,
+       [6] NOTICE_LOST, [15:8] EPOCH, [23:16] OUTSTANDING
+   * - 0x028
+     - DROPPED
+     - RO
+     - 0
+     - [15:0] heads dropped for lack of a route
+   * - 0x02C
+     - ABANDONS
+     - RO
+     - 0
+     - [15:0] chains abandoned
+   * - 0x030
+     - ABANDON_INFO
+     - RO
+     - 0
+     - last abandoned packet: [9:0] destination, [17:10] sequence, [19:18] class, [25:20] slot
+   * - 0x034
+     - RETRANSMITTED
+     - RO
+     - 0
+     - [15:0] replayed packets
+   * - 0x038
+     - NOTICES_LOST
+     - RO
+     - 0
+     - [15:0] notices lost to a full FIFO
+   * - 0x03C
+     - FRAMING
+     - RO
+     - 0
+     - [15:0] fourth flits without ``ce_last``
+   * - 0x040
+     - SEARCH_CYCLES
+     - RO
+     - 0
+     - [15:0] length of the last search, from start to commit
+
+Counters wrap at 2^16. STATUS and the counters at 0x024 to 0x040 are core registers, reset by the core
+reset. ROUTES is set at the first commit after reset or INIT. IDLE is set when no tracker slot is
+valid, every class has its loaded credit back and no flit was granted in the last three cycles. ABANDONED and
+NOTICE_LOST are sticky until CLEAR. OUTSTANDING counts valid slots.
+
+Core register reads. A read of a core register raises a request that crosses to the core through a
+two-flop synchronizer. When the core sees the request, it copies STATUS and all counters, as they
+stand at the start of that cycle, into a snapshot at the end of the cycle and raises its acknowledge, which returns through a two-flop synchronizer. The
+read completes, from the snapshot, in the first APB cycle in which the synchronized acknowledge is
+1; the APB side then lowers its request and accepts no further core access until the synchronized
+acknowledge is 0 again. The core lowers its acknowledge when it sees the request low.
+
+Commands. A write to CMD uses the same four-phase handshake. The command takes effect in the core
+at the edge at which the core raises its acknowledge, and the write completes when the APB side sees
+that acknowledge. A write with no bit or more than one bit set completes at once with
+``apb_pslverr`` and does nothing.
+
+An access to a core register while the core is in reset, as seen through a two-flop synchronizer on
+``apb_pclk``, completes with ``apb_pslverr``, and so does an access waiting for the core when the core
+enters reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - command
+     - action
+   * - INIT
+     - Stops any search, empties the notice FIFO (a notice entering at the same edge is discarded),
+       and sets the epoch to 0 with table set A active and ROUTES clear. Like a commit, it clears
+       every present flag and sends replay engines in RETURN or READY with k = 0 back to LOOKUP. Then, for 256 cycles, writes fault-map word i (four tiles) and, for i < 128,
+       sequence-table word i (eight destinations) with zeros in cycle i. No flit is granted while INIT
+       runs. A search is requested at the end. INIT is meant for use once after power-up, before
+       traffic.
+   * - DRAIN
+     - New heads stop being granted; packets in progress and replays continue. STATUS.IDLE reports
+       when the port is empty.
+   * - RESUME
+     - Ends a drain.
+   * - RECOMPUTE
+     - Requests a search.
+   * - CLEAR
+     - Clears ABANDONED and NOTICE_LOST.
+
+Weight stream
+-------------
+
+A beat on ``wsi_valid`` and ``wsi_data`` in cycle t appears on ``wso_valid`` and ``wso_data`` in cycle
+t+2. The two register stages are clock-gated by their own valid inputs, so a stage keeps its data
+between beats.
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - link throughput, all classes busy
+     - 1 flit per cycle
+   * - one class alone
+     - ``STAGE_DEPTH``/2 flits per cycle, at most 1
+   * - head latency, idle port with credit and a valid route
+     - 5 cycles from acceptance to the router link
+   * - outstanding packets
+     - 128, with sequence numbers in flight to one destination spanning under 128
+   * - full rate needs an ack round trip R of at most
+     - 128 cycles for one-flit packets, 512 for four-flit packets
+   * - search
+     - at most 6,402 cycles from start to commit
