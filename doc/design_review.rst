@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again when the
+specification was written. Each row is a case that broke the plan, its severity, the change that
+fixed it, and the testbench run or flow run that covers it. Run names are the testbench's plusargs
+(``test=NAME``). Rows R1 to R10 come from the first review, S1 to S6 from the second, and D1 to D6
+from writing the specification and the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The staging loop was four cycles (accept, lookup register, header, grant, registered ready),
+       so one class got ``STAGE_DEPTH``/4 flits per cycle.
+     - high
+     - The lookup is issued from ``ce_dest`` in the acceptance cycle, the entry is taken at
+       acceptance and ``ce_ready`` is computed from the next cycle's grant, so the loop is two
+       cycles.
+     - ``one_class`` (one class alone at ``STAGE_DEPTH``/2, one-flit packets at full rate)
+   * - R2
+     - An ack's stale check needed the single-port tracker macro, which every new packet writes,
+       and the ack stream has no ready.
+     - high
+     - Each slot's destination and sequence number sit in flops; the macro is read only to replay.
+     - ``retry`` (back-to-back one-flit packets with an ack every cycle)
+   * - R3
+     - Two packets to one destination on different classes arrive out of order, and a receiver
+       that accepts strictly in order nacks the second.
+     - high
+     - The receiver accepts within a window of 128, delivers in order and re-acks duplicates.
+     - Murphi message model; ``retry`` (cross-class reordering)
+   * - R4
+     - A late ack for an earlier use of a reused slot retired the new packet, which was then
+       never replayed.
+     - high
+     - An ack retires a slot only when its sequence number and tile match the slot's flops.
+     - ``retry`` (slot reuse); Murphi message model
+   * - R5
+     - Both weight-stream stages gated by ``wsi_valid`` repeated the last beat of a burst.
+     - high
+     - Stage 1 is gated by ``wsi_valid`` and stage 2 by stage 1's valid flop.
+     - ``weights`` (bursts of 1, 2 and 3 beats)
+   * - R6
+     - A new flit's log write and a granted replay's read fell on one single-port buffer in one
+       cycle.
+     - medium
+     - The next replay flit is prefetched into flops in a cycle with no write to that log.
+     - ``retry`` (a replay waiting while its class sends new packets)
+   * - R7
+     - A core reset in mid-packet cut the packet on the link and reset credits while the router
+       still held flits.
+     - high
+     - ``rst_n`` also resets the router's input and the compute engine's sender; software drains
+       before a reset.
+     - ``resets`` (reset in mid-traffic; drain, reset, traffic)
+   * - R8
+     - Clearing the fault map and sequence table at every core reset lost known faults and
+       restarted every receiver's sequence at 0.
+     - high
+     - Both tables survive a core reset; INIT clears them once after power-up; a search runs after
+       every core reset.
+     - ``resets`` (notice, reset, traffic across the faulty link; sequence continues)
+   * - R9
+     - After an APB reset alone the core loaded reset values or kept its configuration depending
+       on how many writes the register had seen.
+     - medium
+     - The core follows the toggle without copying while the APB reset is asserted, and copies in
+       cycle 0 after its own reset.
+     - ``resets`` (odd and even writes to TILE before each reset alone)
+   * - R10
+     - The fault map sat between the macro rows and the weight-stream band crossed the retransmit
+       buffers.
+     - medium
+     - The band lies between the two macro rows; the fault map and queue move into the spine.
+     - First placement: floorplan check and global-route congestion in the band
+   * - S1
+     - With packet 0 lost and later packets acked, the cap of 128 outstanding packets never acts,
+       and packet 128 falls outside the receiver's window.
+     - high
+     - A new head is eligible only while its span index is within 128 of the oldest outstanding
+       packet (span counters G and T).
+     - ``retry`` (span rule reached with one packet lost)
+   * - S2
+     - A class's log filled by one lost packet stalls the class in the middle of the next packet,
+       and the replay can only start at a packet boundary.
+     - high
+     - A new head needs four free log entries.
+     - ``retry`` (log-full case)
+   * - S3
+     - A route bit error delivers a packet to the wrong tile with a correct CRC.
+     - high
+     - The destination tile number enters the CRC without being sent.
+     - ``retry`` (misdelivered packet fails the check)
+   * - S4
+     - A neighbour first reached by a parent whose route needs an eighth segment was written as
+       unreachable although a short route exists.
+     - medium
+     - Such a neighbour stays unreached so a later parent can reach it; only tiles unreached at the
+       end keep the invalid header.
+     - ``recompute`` (three failed links, source (0,0))
+   * - S5
+     - An asynchronously asserted reset can reach a macro's address flops and its write enable on
+       different edges.
+     - high
+     - The core reset is asserted and released synchronously through two flops; the minimum
+       reset length includes them.
+     - ``resets`` (reset in each cycle of a notice write); structure of the reset synchronizer
+   * - S6
+     - Fault notices that arrive during a core reset were discarded, so the kept map went stale.
+     - high
+     - The notice receiver, FIFO and writer run through a core reset and are initialised by INIT.
+     - ``resets`` (notice during a core reset)
+   * - D1
+     - A staging entry released by a grant could take a new flit at the same edge, before the flit
+       mux read the granted one in the next cycle.
+     - high
+     - Each class has ``STAGE_DEPTH`` + 1 physical entries; ``ce_ready`` still counts
+       ``STAGE_DEPTH``.
+     - ``one_class`` and ``workload`` (full staging at full rate)
+   * - D2
+     - A head that waits through 256 commits sees its old epoch again and is granted with a stale
+       route.
+     - medium
+     - Every commit clears every staged present flag, so no epoch comparison spans commits.
+     - ``recompute`` (head held without credit across commits)
+   * - D3
+     - After an abandonment the receiver waits for the abandoned sequence number forever.
+     - high
+     - The next new packet to that destination carries the sync bit, which resets the receiver's
+       expected number.
+     - Murphi message model; ``retry`` (retry limit)
+   * - D4
+     - A storm of notices at one per cycle outruns the fault map, which takes two cycles per notice.
+     - medium
+     - A 16-entry FIFO absorbs bursts; an overflow is counted and flagged for software.
+     - ``recompute`` (notice storm)
+   * - D5
+     - A faulted mesh can fill the 128-tile search queue.
+     - medium
+     - Tiles found while it is full are deferred and a rescan queues them; the worst search is
+       6,402 cycles.
+     - ``recompute`` (full queue)
+   * - D6
+     - Leaving scan shift for functional mode leaves shifted data in every register, including the
+       handshakes between the clocks.
+     - medium
+     - ``scan_en`` and ``test_mode`` change only while ``rst_n`` and ``apb_presetn`` are both low,
+       and both resets are then held for their minimum length.
+     - Scan shift simulation of every chain; functional runs hold both pins at 0

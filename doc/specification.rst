@@ -1,0 +1,206 @@
+Castine-INJ specification
+=========================
+
+Castine-INJ is the mesh injection port of one tile of a 32 x 32 wafer-scale inference array, one
+flat block ``castine_inj`` in ASAP7 at 1.0 GHz. Its behaviour at the ports and registers is given
+cycle by cycle in the Castine-INJ interface document, and the cycle-accurate model in ``model/``
+follows that document. This document gives the structure that implements it: the units and their
+pipeline, the memories, the clocks and resets, test, the floorplan and the power grid, with the sizes
+and margins derived.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - contents
+   * - ``inj_ce_rx``
+     - Takes flits from the compute-engine link into staging, frames packets per class, issues each
+       head's lookup from the ``ce_dest`` pins and drives ``ce_ready`` from flops.
+   * - ``inj_stage`` (x4)
+     - One staging FIFO per class with ``STAGE_DEPTH`` + 1 physical entries, each with its head's
+       header and present flag.
+   * - ``inj_lookup``
+     - The eight path-table macros (sets A and B, banks 0 to 3 by ``dest[1:0]``) and the bank
+       arbitration: arrivals, stale heads and replays on the active set, the search on the shadow
+       set.
+   * - ``inj_grant``
+     - The grant loop: credits, round robin, eligibility flops and the replay age order.
+   * - ``inj_link_tx``
+     - Flit mux, sequence table with forwarding, CRC-32 in two stages and the router-link output
+       register.
+   * - ``inj_retry``
+     - Tracker slot flops and macros, retransmit logs, acks, nacks, timeouts, triggers, the replay
+       and resync lists, the span counters and the four replay engines.
+   * - ``inj_recompute``
+     - Notice FIFO and fault-map writer, INIT, the breadth-first search with its queue macro and
+       per-tile flags, epoch and commit.
+   * - ``inj_ws_pipe``
+     - The two weight-stream register stages and nothing else.
+   * - ``inj_apb_regs``
+     - The APB register file on ``apb_pclk`` and its crossings to the core.
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper (``inj_ram_*``,
+``inj_regfile_*``, ``inj_clock_gate``, ``inj_sync2``, ``inj_reset_sync``).
+
+Head-flit pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 0
+     - The head is accepted and written into staging. Its lookup address goes from ``ce_dest`` to
+       the active table's bank.
+   * - 1
+     - The header returns, is stored with the head, and sets the class's eligibility flop.
+   * - 2
+     - Grant.
+   * - 3
+     - Flit mux on the registered, replicated grant; sequence-table read; first CRC stage (the
+       payload's contribution); log write of a new flit.
+   * - 4
+     - Second CRC stage (prefix, sequence number and the class's running CRC).
+   * - 5
+     - The output register drives the router link.
+
+A head therefore reaches the link 5 cycles after acceptance on an idle port, one cycle inside the
+limit of 6. Body flits follow their head in the same class without a lookup.
+
+The staging loop is two cycles: a flit accepted in cycle t can be granted in t+2, and
+``ce_ready`` is computed from the grant of the cycle it applies to, so the entry released in t+2 can
+take a flit in t+2. One entry gives a class one flit every other cycle, two give one per cycle.
+Because the flit mux reads the granted entry one cycle after the grant, the entry that a grant
+releases must not be written at the same edge, so each class holds one physical entry more than
+``STAGE_DEPTH``.
+
+Grant loop
+----------
+
+The grant depends on each class's credit count, the round-robin pointer and each front head's
+eligibility, and updates all of them for the next cycle. Each class's eligibility, new and replay,
+is computed one cycle early into one flop. The next value is selected late between precomputed
+values for each outcome of the current grant (no grant, or each class granted), so the arbiter
+itself sees only four eligibility flops, the replay flops and the pointer. Every input of the
+precompute is a next-state value available early in the cycle: staging occupancy and age, present
+flags, credits with the registered ``rt_credit``, slot and log use, the span counters and
+replay-list membership. The credit counters and the arbiter sit beside the south pins. The flit mux
+and every other wide consumer take a registered copy of the grant, so the loop carries no large
+fanout.
+
+The loop's placed slack at each restructuring step, and the proof that every step keeps the port
+trace of the model, are recorded in the restructuring record (``doc/restructuring.rst``).
+
+Retry
+-----
+
+Each class owns 64 tracker slots used in circular order and a 256-flit log in two
+``fakeram_256x128`` macros (low and high half of each flit). A slot's destination, sequence
+number, span index, length, retry count, age and flags sit in flops, because the single-port
+tracker macro is written for every packet and can serve only replays. The tracker macro entry is
+destination (10 bits), sequence number (8), log pointer (8) and length (2).
+
+Full throughput needs enough buffer for the ack round trip R. With four classes at one flit per
+cycle, each class holds R/4 flits and the port holds R/L packets of L flits. The span limit of
+128 packets binds first: the link is sustained up to R = 128 cycles for one-flit packets and
+R = 512 cycles for four-flit packets. The 252 usable flits of each log allow R up to 1,008 cycles,
+and the 64 slots of each class allow 256 L cycles.
+
+Path recompute
+--------------
+
+The search runs on the shadow table set while lookups use the active set, so the two never meet on
+one macro. North and south neighbours share their parent's bank, and east and west fall in the two
+banks beside it, so a step writes three banks in one cycle and the parent's bank again in the next.
+A step takes 4 cycles: read, compute, three writes, one write. The queue is a 1R1W
+``fakeregfile_32x46`` holding four tile numbers per entry (44 bits and two spare), 128 tiles in
+all, against a largest breadth-first front of about 122 tiles in a fault-free mesh.
+
+The worst case is bounded in the interface document: 256 cycles to clear, one for the source,
+4 per tile for 1,024 tiles and at most eight rescans of 256 cycles, 6,402 cycles in all against the
+limit of 12,000. A fault-free search takes 4,354 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - macro
+     - count
+     - area (um2 each)
+   * - path tables, sets A and B, banks 0 to 3
+     - ``fakeram_256x64``
+     - 8
+     - 702.2
+   * - retransmit logs, low and high half per class
+     - ``fakeram_256x128``
+     - 8
+     - 1,404.5
+   * - trackers, one per class
+     - ``fakeram7_64x28``
+     - 4
+     - 87.8
+   * - sequence table, 8 bits per destination
+     - ``fakeregfile_128x64``
+     - 1
+     - 280.9
+   * - fault map, 8 bits per tile
+     - ``fakeram7_256x32``
+     - 1
+     - 351.1
+   * - search queue
+     - ``fakeregfile_32x46``
+     - 1
+     - 102.1
+
+The macros take 17,939 um2. Their timing models are typical-only abstracts, so every figure that
+rests on them is an estimate and sign-off derates them by 10%. The platform's behavioural models of
+the register files have the wrong ports, ``fakeram7_64x28`` has none, and the ``fakeram`` models OR a
+write into the old word, so the project simulates all six with its own models in ``sim/macros``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - drives
+   * - ``clk``
+     - 1.000 ns
+     - 10.0 ns
+     - every core register and all 23 macros
+   * - ``apb_pclk``
+     - 10.0 ns
+     - 10.0 ns
+     - the APB register file only
+
+The clocks are asynchronous. Configuration crosses to the core as held data qualified by a
+synchronized toggle, commands and status reads cross as four-phase handshakes through two-flop
+synchronizers, and the core's reset state crosses to the APB side through a two-flop synchronizer.
+Each reset is synchronized into its own domain by two flops, with synchronous assertion and release,
+because ASAP7 scan flops have no asynchronous reset and because an asynchronous assertion could reach
+a macro's address flops and its write enable on different edges.
+
+The minimum reset length of 4 ``apb_pclk`` periods follows from the crossings: the other domain
+samples the reset state through two flops of its own clock (at most 3 of its periods including the
+phase), and one period more lets a pending handshake see it.
+
+Test
+----
+
+Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1), with both clocks at
+100 MHz in ``shift``. In ``test_mode`` the reset synchronizers are bypassed and every clock gate is
+enabled. There are 16 scan chains: 15 balanced chains in the ``clk`` domain and one in the
+``apb_pclk`` domain. No chain mixes domains, and none ends on a synchronizer's first stage. The
+test pins change only while both resets are asserted.
