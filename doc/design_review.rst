@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, and aga
 specification was written. Each row is a case that broke the plan, its severity, the change that
 fixed it, and the testbench run or flow run that covers it. Run names are the testbench's plusargs
 (``test=NAME``). Rows R1 to R10 come from the first review, S1 to S6 from the second, and D1 to D6
-from writing the specification and the model.
+from writing the specification and the model. Rows M1 to M6 are counterexamples of the Murphi
+models of the retry protocol and pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +155,38 @@ from writing the specification and the model.
      - ``scan_en`` and ``test_mode`` change only while ``rst_n`` and ``apb_presetn`` are both low,
        and both resets are then held for their minimum length.
      - Scan shift simulation of every chain; functional runs hold both pins at 0
+   * - M1
+     - An abandoned chain ran forward from the failed packet only. An older packet to the same
+       destination, still being replayed, arrived after the sync packet, was taken for a duplicate
+       and acked, and was lost without a report.
+     - high
+     - Abandonment retires every outstanding packet to the destination, and no new head goes to it
+       until the sync packet is acknowledged.
+     - Murphi message model; ``retry`` (two classes to one destination at retry limit 1)
+   * - M2
+     - A stale copy of a sync packet, arriving a window later, reset the receiver and delivered a
+       payload twice.
+     - high
+     - The sync bit acts only for a sequence number inside the receiver's window.
+     - Murphi message model
+   * - M3
+     - A sync packet discarded packets that the receiver held and had already acked.
+     - high
+     - A sync packet first delivers, in order, the held packets below its number.
+     - Murphi message model
+   * - M4
+     - A lost sync packet was replayed without the sync bit, so the receiver stayed stuck at the gap.
+     - high
+     - Each slot keeps its sync bit, and a replay carries it.
+     - Murphi message model; ``retry`` (sync packet lost once)
+   * - M5
+     - A trigger and the replay list's exit in one cycle let a new head overtake the replay.
+     - medium
+     - A trigger in the same cycle keeps the destination in the list.
+     - Murphi pipeline model; ``retry`` (nack of the only outstanding packet with a head waiting)
+   * - M6
+     - A slot acked in the cycle after its replay's head was released while its body was still to
+       be sent, so new flits could overwrite the body in the log.
+     - high
+     - A slot is not released while its replay is past the head.
+     - Murphi pipeline model; ``retry`` (two-flit replay acked after its head)

@@ -292,17 +292,17 @@ Grant
 In each cycle the grant chooses at most one flit from the eligible classes. A new flit of class c is
 eligible in cycle t when all of the following hold at the start of cycle t:
 
-* the first search since reset has committed and INIT is not running;
+* ROUTES is set and INIT is not running;
 * class c is not in the middle of a replayed packet;
 * credit(c) > 0;
 * the front flit of class c was accepted in cycle t-2 or earlier and is not being dropped;
 * if the front flit is a head: the port is not draining; its present flag is 1 and its header is
-  valid; its destination has no entry in the replay list; class c has fewer than 64 slots in use;
+  valid; its destination has no entry in the replay list and no resync entry in state SENT; class c has fewer than 64 slots in use;
   class c's retransmit log holds at most 252 flits; and (G - T) mod 256 < 128, where G and T are the
   span counters below.
 
 A body flit needs only the first four conditions, because its packet's head was granted. A replayed
-flit of class c is eligible in cycle t when the first search has committed, INIT is not running, the
+flit of class c is eligible in cycle t when ROUTES is set, INIT is not running, the
 class's replay engine is in state READY, credit(c) > 0, and either the flit is not a head or class c
 is not in the middle of a new packet.
 
@@ -316,7 +316,7 @@ Credits: credit(c) is loaded with the CREDIT register's field in cycle 0. It dec
 cycle in which class c is granted, and increases by 1 in cycle t+1 for a pulse on ``rt_credit[c]`` in
 cycle t. A credit pulse in cycle t can therefore first enable a grant in cycle t+2.
 
-Drop: in cycle t, if the front flit of class c was accepted in cycle t-2 or earlier, is a head, has
+Drop: in cycle t, if ROUTES is set, INIT is not running, and the front flit of class c was accepted in cycle t-2 or earlier, is a head, has
 its present flag set and holds an invalid header, it is removed and DROPPED counts 1. Until that
 packet's tail, each later front flit of class c that was accepted in cycle t-2 or earlier is removed
 in the same way, one per cycle, without counting. Dropped flits never reach the link.
@@ -326,28 +326,30 @@ Link output
 
 A flit granted in cycle g appears on the router link in cycle g+3. For a packet of class c with slot
 s and sequence number q to destination d, every flit carries ``rt_tc`` = c, ``rt_slot`` = s,
-``rt_seq`` = q and ``rt_src`` = the TILE register's core copy in the grant cycle. The head carries the
-header in ``rt_route``, with bit 51 set if the packet resynchronises d. The tail carries the CRC.
+``rt_seq`` = q and ``rt_src`` = the TILE register's core copy in the cycle of the head's grant, which
+the CRC prefix uses too. The head carries the header in ``rt_route``, with bit 51 set if the packet
+resynchronises d. The tail carries the CRC.
 
 A new head's sequence number is the sequence table's entry for d, which then increases by 1 (mod
 256). The sequence table keeps its contents through a core reset, so every receiver's sequence
-continues across a reset. A replayed packet keeps its sequence number, slot and class, and takes a
-fresh header from the lookup of its replay.
+continues across a reset. A replayed packet keeps its sequence number, slot, class and sync bit,
+and takes a fresh header from the lookup of its replay.
 
 Retry
 -----
 
 Trackers. Each class has 64 tracker slots, used in circular order. A new head's grant takes the next
 slot of its class, marks it valid and records its destination, sequence number, span index (below),
-retry count 0 and age 0. The tail's grant marks the packet complete and records its length. A slot
-is released when it is retired (by an ack or by abandonment) and every older slot of the class has
-been released: each cycle, if the oldest slot in use is no longer valid, it is released and its
-packet's flits leave the retransmit log. Only complete slots can be acknowledged, time out, be
+sync bit, retry count 0 and age 0. The tail's grant marks the packet complete and records its
+length. A slot is released when it is retired (by an ack or by abandonment) and every older slot of
+the class has been released: each cycle, if the oldest slot in use is no longer valid and its class's
+replay engine is not past the head of that slot's replay, it is released and its packet's flits
+leave the retransmit log. Only complete slots can be acknowledged, time out, be
 replayed or be abandoned.
 
 Retransmit log. Each class has a 256-flit circular log. Every new flit is written into it in the
 cycle after its grant, at the next position. The log is freed from its oldest end as slots are
-released. The eligibility rule of 252 flits leaves room for a whole packet, whose length is not
+released. Log use counts a flit from its grant. The eligibility rule of 252 flits leaves room for a whole packet, whose length is not
 known at its head, so a class never stalls in the middle of a packet for lack of log space.
 
 Span counters. G counts new packets (mod 256) and each new packet's slot records G at its grant
@@ -365,20 +367,22 @@ does not match is ignored, so an ack for an earlier use of a reused slot has no 
 
 Timeouts. A tick occurs every 128 cycles, in the cycles in which a 7-bit counter that is reset to 0
 reads 127. At a tick, each valid, complete slot that is neither failed nor waiting for replay has its
-age increased (up to 15), and it is marked failed when the new age reaches TIMEOUT. TIMEOUT = 0
+age increased (up to 15), and it is marked failed when the new age is TIMEOUT or more. TIMEOUT = 0
 turns timeouts off. A slot's age is cleared when it is sent and when its replay's tail is sent.
 
-Triggers. In each cycle the failed slot with the lowest index (class x 64 + slot) is taken. Its chain
-is every valid, complete slot of any class with the same destination whose sequence number q
-satisfies (q - q0) mod 256 < 128, where q0 is the failed slot's. If the failed slot's retry count has
-reached RETRY_LIMIT, the chain is abandoned: every slot in it is retired, ABANDONED counts 1,
-ABANDON_INFO records the failed slot, and the destination enters the resync list. Otherwise every
-chain slot that is not already waiting is set waiting for replay with its retry count increased by
-1 (up to 7), and the destination enters the replay list. Either way every chain slot's failed mark
+Triggers. In each cycle the failed slot with the lowest index (class x 64 + slot) is taken, unless an
+ack retires it in that cycle. Its replay chain is every valid, complete slot of any class with the
+same destination whose sequence number q satisfies (q - q0) mod 256 < 128, where q0 is the failed
+slot's. If the failed slot's retry count is RETRY_LIMIT or more, every valid slot to that destination,
+complete or not and of any sequence number, is abandoned: it is retired, ABANDONS counts 1 for the
+event, ABANDON_INFO records the failed slot, and the destination's resync entry is set to PENDING.
+Otherwise every chain slot that is not already waiting is set waiting for replay with its retry
+count increased by 1 (up to 7), and the destination enters the replay list. Either way every chain slot's failed mark
 is cleared. The replay list and the resync list have four entries
 each. When the needed list is full and does not hold the destination, the slot stays failed and is
-taken again in the next cycle. A destination leaves the replay list one cycle after no slot is
-waiting for it.
+taken again in the next cycle. A destination leaves the replay list at the end of a cycle at whose
+start no slot waits for it, unless a trigger adds it in that cycle. Chains, nacks and ticks see the
+waiting flags as they stand at the start of the cycle.
 
 Replay engines. Each class has one engine, which replays that class's waiting slots one packet at a
 time, oldest slot first. Its states are:
@@ -401,25 +405,34 @@ time, oldest slot first. Its states are:
    * - LOOKUP
      - request a lookup (third priority); when issued go to RETURN
    * - RETURN
-     - the header returns: if its epoch is not the current one, go to LOOKUP; if it is invalid,
+     - the header returns: if its epoch is not the current one, or a commit ends this cycle, go to
+       LOOKUP; if it is invalid,
        the slot stops waiting and is marked failed with retry count 7, so that its trigger abandons
        the chain, and the engine goes to IDLE; else go to READY
    * - READY
      - the flit waits for the grant; when granted, go to IDLE after the tail, else to FETCH for
        flit k+1
    * - (abort)
-     - while k = 0, if the slot is retired or stops waiting, go to IDLE; at a commit in RETURN or
-       READY with k = 0, go to LOOKUP
+     - while k = 0 and the flit is not granted in this cycle: if the slot was retired or was not
+       waiting at the start of the cycle, go to IDLE without a lookup; at a commit in RETURN or READY,
+       go to LOOKUP
 
 The "reads" take one cycle each: the engine spends at least one cycle in TRACKER, FETCH and HOLD.
 The log of class c is being written in cycle t when a new flit of class c was granted in cycle t-1,
 and its tracker when a new tail of class c was granted in cycle t-2. The replayed head's grant counts
-1 in RETRANSMITTED. The tail's grant ends the slot's wait and clears its age. An ack that retires a
+1 in RETRANSMITTED. The tail's grant ends the slot's wait and clears its age if the slot is still waiting. An ack that retires a
 slot whose replay has started sends the rest of that packet all the same.
 
-Resynchronisation. A destination in the resync list gets the sync bit on its next new head, which
-clears the entry. Abandonment assumes that the fabric delivers or drops any packet within the
-timeout, so no older packet to that destination is still in flight.
+Resynchronisation. The resync list holds four destinations, each PENDING or SENT. The next new head
+to a PENDING destination carries the sync bit, and its grant sets the entry to SENT with that slot
+recorded. No new head to a SENT destination is eligible. The entry is freed when its recorded slot is
+retired by an ack; if that slot is abandoned instead, the entry returns to PENDING. An abandonment in
+the same cycle as a sync head's grant leaves the entry PENDING. Because every outstanding packet to
+the destination is abandoned together and nothing more is sent to it until the sync packet is
+acknowledged, the receiver can never take a later packet for a duplicate.
+
+The protocol assumes that the fabric delivers or drops every copy of a packet, and every ack, before
+128 further packets to the same destination leave this tile.
 
 Conflicts on one slot in one cycle are settled in this order: an ack retires it; then a trigger's
 chain; then a nack or a timeout marks it failed.
@@ -429,10 +442,13 @@ Receiver protocol
 
 Each destination keeps, for each source, the next sequence number E that it will deliver. A packet
 whose CRC fails is nacked with the fields it carries. A packet with the sync bit and sequence number
-x discards anything held from that source and sets E = x before it is handled. A packet with
+x in E+1 to E+127 first delivers, in order, the packets held from that source below x, and sets E = x
+before it is handled; outside that range the sync bit is ignored. A packet with
 sequence number q in E to E+127 is held, acked with its class, slot and sequence number, and
 delivered in order. A packet with q in E-128 to E-1 is a duplicate: it is dropped and acked again.
-The destination sends ``an_tile`` as its own tile number.
+The destination sends ``an_tile`` as its own tile number. Packets held behind a gap left by an
+abandonment are delivered only when the sync packet arrives, so a destination that receives no
+further traffic keeps them held.
 
 Path recompute
 --------------
@@ -478,12 +494,17 @@ never reached keep the invalid header, and packets to them are dropped.
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. An access to any other address completes with
-``apb_pslverr``. An access to the ID or a configuration register completes in its first access cycle.
-Writes honour ``apb_pstrb``. Every write to a configuration register flips the APB side's write
-toggle. The core copies every configuration register when it sees the toggle change through a
-two-flop synchronizer, and in cycle 0. While the APB reset, seen through a two-flop synchronizer on
-``clk``, is asserted, the core follows the toggle without copying. A read of CMD returns 0 at once.
+The registers are 32 bits wide at word addresses. An access to any other address, or with
+``apb_paddr[1:0]`` not 0, completes with ``apb_pslverr``. An access to the ID or a configuration
+register, a read of CMD (which returns 0) and a write to a read-only register (which does nothing)
+complete in their first access cycle without error. Writes honour ``apb_pstrb``. ``apb_pready`` and
+``apb_pslverr`` are 0 outside the cycle that completes a transfer and while the APB side is in reset.
+
+Every write to a configuration register flips the APB side's write toggle. The toggle passes through
+a two-flop synchronizer on ``clk``, and the core copies every configuration register in a cycle in
+which the synchronizer's output differs from its value in the cycle before, and in cycle 0. The APB
+side's reset state (the output of its own synchronizer) passes to the core through two more ``clk``
+flops, and while that copy is asserted the core does not copy. Synchronizer flops have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -567,11 +588,13 @@ two-flop synchronizer, and in cycle 0. While the APB reset, seen through a two-f
      - [15:0] length of the last search, from start to commit
 
 Counters wrap at 2^16. STATUS and the counters at 0x024 to 0x040 are core registers, reset by the core
-reset. ROUTES is set at the first commit after reset or INIT. IDLE is set when no tracker slot is
+reset. ROUTES is set at the first commit after reset or INIT and is cleared by both; INIT wins over
+a commit in the same cycle. A flag set in the same cycle as CLEAR stays set. IDLE is set when no tracker slot is
 valid, every class has its loaded credit back and no flit was granted in the last three cycles. ABANDONED and
 NOTICE_LOST are sticky until CLEAR. OUTSTANDING counts valid slots.
 
-Core register reads. A read of a core register raises a request that crosses to the core through a
+Core register reads. A read of a core register raises a request at the end of its first access
+cycle. The request crosses to the core through a
 two-flop synchronizer. When the core sees the request, it copies STATUS and all counters, as they
 stand at the start of that cycle, into a snapshot at the end of the cycle and raises its acknowledge, which returns through a two-flop synchronizer. The
 read completes, from the snapshot, in the first APB cycle in which the synchronized acknowledge is
@@ -585,7 +608,8 @@ that acknowledge. A write with no bit or more than one bit set completes at once
 
 An access to a core register while the core is in reset, as seen through a two-flop synchronizer on
 ``apb_pclk``, completes with ``apb_pslverr``, and so does an access waiting for the core when the core
-enters reset.
+enters reset, including one whose acknowledge is seen in the same cycle. A command write counts
+bits [4:0] of the data after the strobes.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +639,8 @@ Weight stream
 
 A beat on ``wsi_valid`` and ``wsi_data`` in cycle t appears on ``wso_valid`` and ``wso_data`` in cycle
 t+2. The two register stages are clock-gated by their own valid inputs, so a stage keeps its data
-between beats.
+between beats. The data stages are not reset, so ``wso_data`` can take a beat that was in stage 1
+when a core reset began while ``wso_valid`` stays 0.
 
 Limits
 ------
