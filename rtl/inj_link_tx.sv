@@ -1,0 +1,306 @@
+module inj_link_tx (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          test_mode,
+
+  input  logic [9:0]    cfg_tile,
+
+  input  logic          grant_valid,
+  input  logic [1:0]    grant_class,
+  input  logic          grant_replay,
+  input  logic [3:0]    grant_new,
+  input  logic [3:0]    grant_retry,
+  input  logic          grant_head,
+  input  logic          grant_tail,
+  input  logic [9:0]    grant_dest,
+
+  input  logic          seq_read_enable,
+  input  logic [9:0]    seq_read_dest,
+  input  logic          seq_clear_enable,
+  input  logic [6:0]    seq_clear_address,
+  output logic [7:0]    new_seq,
+
+  input  logic [5:0]    new_slot,
+  input  logic          new_sync,
+  input  logic [1023:0] granted_data,
+  input  logic [255:0]  granted_header,
+  input  logic [1023:0] replay_data,
+  input  logic [255:0]  replay_route,
+  input  logic [23:0]   replay_slot,
+  input  logic [31:0]   replay_seq,
+  input  logic [39:0]   replay_dest,
+
+  output logic [255:0]  flit_data,
+
+  output logic          rt_valid,
+  output logic [1:0]    rt_tc,
+  output logic          rt_head,
+  output logic          rt_tail,
+  output logic [63:0]   rt_route,
+  output logic [9:0]    rt_src,
+  output logic [7:0]    rt_seq,
+  output logic [5:0]    rt_slot,
+  output logic [255:0]  rt_data,
+  output logic [31:0]   rt_crc
+);
+
+  localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
+
+  function automatic logic [31:0] crc_feed256(input logic [31:0] state, input logic [255:0] data);
+    logic [31:0] crc;
+    crc = state;
+    for (int i = 255; i >= 0; i--)
+      crc = {crc[30:0], 1'b0} ^ (POLYNOMIAL & {32{crc[31] ^ data[i]}});
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc_feed48(input logic [31:0] state, input logic [47:0] data);
+    logic [31:0] crc;
+    crc = state;
+    for (int i = 47; i >= 0; i--)
+      crc = {crc[30:0], 1'b0} ^ (POLYNOMIAL & {32{crc[31] ^ data[i]}});
+    return crc;
+  endfunction
+
+  // sequence table, read in the cycle before a new head's grant
+  logic [63:0] seq_word;
+  logic [9:0]  seq_dest;
+  logic        seq_written;
+  logic [9:0]  seq_written_dest;
+  logic [7:0]  seq_written_value;
+  logic        new_head;
+  logic        seq_write;
+  logic [6:0]  seq_write_address;
+  logic [63:0] seq_write_mask;
+  logic [63:0] seq_write_data;
+
+  always_ff @(posedge clk) begin
+    seq_dest <= seq_read_dest;
+    seq_written_dest <= grant_dest;
+    seq_written_value <= new_seq + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      seq_written <= 1'b0;
+    else
+      seq_written <= new_head;
+  end
+
+  // the previous head's write lands at the same edge as this read, so its value is forwarded
+  assign new_head = grant_valid && !grant_replay && grant_head;
+  assign new_seq = (seq_written && (seq_written_dest == seq_dest)) ? seq_written_value : seq_word[8*seq_dest[2:0] +: 8];
+
+  always_comb begin
+    seq_write = seq_clear_enable || new_head;
+    if (seq_clear_enable) begin
+      seq_write_address = seq_clear_address;
+      seq_write_mask = '1;
+      seq_write_data = '0;
+    end else begin
+      seq_write_address = grant_dest[9:3];
+      seq_write_mask = 64'hFF << (8 * grant_dest[2:0]);
+      seq_write_data = {8{new_seq + 8'd1}};
+    end
+  end
+
+  inj_regfile_128x64 u_seq_table (
+    .clk           (clk),
+    .read_enable   (seq_read_enable),
+    .read_address  (seq_read_dest[9:3]),
+    .read_data     (seq_word),
+    .write_enable  (seq_write),
+    .write_address (seq_write_address),
+    .write_mask    (seq_write_mask),
+    .write_data    (seq_write_data)
+  );
+
+  // grant cycle: packet fields
+  logic [7:0]  packet_seq [4];
+  logic [7:0]  flit_seq;
+  logic [5:0]  flit_slot;
+  logic [9:0]  flit_dest;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++)
+      if (new_head && grant_new[c])
+        packet_seq[c] <= new_seq;
+  end
+
+  always_comb begin
+    if (grant_replay) begin
+      flit_seq = replay_seq[8*grant_class +: 8];
+      flit_slot = replay_slot[6*grant_class +: 6];
+      flit_dest = replay_dest[10*grant_class +: 10];
+    end else begin
+      flit_seq = grant_head ? new_seq : packet_seq[grant_class];
+      flit_slot = new_slot;
+      flit_dest = grant_dest;
+    end
+  end
+
+  logic        mux_valid;
+  logic [7:0]  mux_select;
+  logic [1:0]  mux_tc;
+  logic        mux_head;
+  logic        mux_tail;
+  logic        mux_sync;
+  logic [5:0]  mux_slot;
+  logic [7:0]  mux_seq;
+  logic [9:0]  mux_src;
+  logic [9:0]  mux_dest;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mux_valid <= 1'b0;
+      mux_select <= '0;
+    end else begin
+      mux_valid <= grant_valid;
+      mux_select <= {grant_retry, grant_new};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mux_tc <= grant_class;
+    mux_head <= grant_head;
+    mux_tail <= grant_tail;
+    mux_sync <= new_head && new_sync;
+    mux_slot <= flit_slot;
+    mux_seq <= flit_seq;
+    mux_src <= cfg_tile;
+    mux_dest <= flit_dest;
+  end
+
+  // flit mux and first crc stage
+  logic [63:0]  flit_route_header;
+  logic [63:0]  flit_route;
+  logic [47:0]  prefix;
+  logic [31:0]  crc_partial;
+
+  always_comb begin
+    flit_data = '0;
+    flit_route_header = '0;
+    for (int c = 0; c < 4; c++) begin
+      if (mux_select[c]) begin
+        flit_data = flit_data | granted_data[256*c +: 256];
+        flit_route_header = flit_route_header | granted_header[64*c +: 64];
+      end
+      if (mux_select[4+c]) begin
+        flit_data = flit_data | replay_data[256*c +: 256];
+        flit_route_header = flit_route_header | replay_route[64*c +: 64];
+      end
+    end
+  end
+
+  assign flit_route = mux_head ? (flit_route_header | {12'd0, mux_sync, 51'd0}) : 64'd0;
+  assign prefix = {3'd0, mux_sync, mux_tc, mux_slot, mux_seq, mux_src, mux_dest, 8'd0};
+  assign crc_partial = crc_feed256(32'd0, flit_data)
+                       ^ (mux_head ? crc_feed256(crc_feed48(32'hFFFFFFFF, prefix), 256'd0) : 32'd0);
+
+  logic         crc_valid;
+  logic [1:0]   crc_tc;
+  logic         crc_head;
+  logic         crc_tail;
+  logic [5:0]   crc_slot;
+  logic [7:0]   crc_seq;
+  logic [9:0]   crc_src;
+  logic [63:0]  crc_route;
+  logic [31:0]  crc_data_part;
+  logic [255:0] crc_flit;
+  logic         crc_flit_clk;
+
+  inj_clock_gate u_crc_flit_gate (
+    .clk         (clk),
+    .enable      (mux_valid),
+    .test_enable (test_mode),
+    .gated_clk   (crc_flit_clk)
+  );
+
+  always_ff @(posedge crc_flit_clk) begin
+    crc_flit <= flit_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      crc_valid <= 1'b0;
+    else
+      crc_valid <= mux_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    crc_tc <= mux_tc;
+    crc_head <= mux_head;
+    crc_tail <= mux_tail;
+    crc_slot <= mux_slot;
+    crc_seq <= mux_seq;
+    crc_src <= mux_src;
+    crc_route <= flit_route;
+    crc_data_part <= crc_partial;
+  end
+
+  // second crc stage, one running value per class because classes interleave
+  logic [31:0] crc_state [4];
+  logic [31:0] crc_next;
+
+  assign crc_next = crc_data_part ^ (crc_head ? 32'd0 : crc_feed256(crc_state[crc_tc], 256'd0));
+
+  always_ff @(posedge clk) begin
+    if (crc_valid)
+      crc_state[crc_tc] <= crc_next;
+  end
+
+  // output registers
+  logic         out_valid;
+  logic [1:0]   out_tc;
+  logic         out_head;
+  logic         out_tail;
+  logic [63:0]  out_route;
+  logic [9:0]   out_src;
+  logic [7:0]   out_seq;
+  logic [5:0]   out_slot;
+  logic [255:0] out_data;
+  logic [31:0]  out_crc;
+  logic         out_clk;
+
+  inj_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (crc_valid),
+    .test_enable (test_mode),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= crc_flit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      out_valid <= 1'b0;
+    else
+      out_valid <= crc_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    out_tc <= crc_tc;
+    out_head <= crc_head;
+    out_tail <= crc_tail;
+    out_route <= crc_route;
+    out_src <= crc_src;
+    out_seq <= crc_seq;
+    out_slot <= crc_slot;
+    out_crc <= crc_tail ? ~crc_next : 32'd0;
+  end
+
+  // outputs read zero without a flit and in the first cycle of a reset
+  assign rt_valid = out_valid && !reset;
+  assign rt_tc = out_tc & {2{rt_valid}};
+  assign rt_head = out_head && rt_valid;
+  assign rt_tail = out_tail && rt_valid;
+  assign rt_route = out_route & {64{rt_valid}};
+  assign rt_src = out_src & {10{rt_valid}};
+  assign rt_seq = out_seq & {8{rt_valid}};
+  assign rt_slot = out_slot & {6{rt_valid}};
+  assign rt_data = out_data & {256{rt_valid}};
+  assign rt_crc = out_crc & {32{rt_valid}};
+
+endmodule

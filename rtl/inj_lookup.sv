@@ -1,0 +1,137 @@
+module inj_lookup (
+  input  logic         clk,
+
+  input  logic         active_set,
+
+  input  logic         lookup_arrival,
+  input  logic [9:0]   ce_dest,
+  input  logic [3:0]   stale_request,
+  input  logic [39:0]  stale_dest,
+  input  logic [3:0]   replay_request,
+  input  logic [39:0]  replay_request_dest,
+
+  output logic [3:0]   stale_issued,
+  output logic [3:0]   replay_issued,
+  output logic [63:0]  arrival_header,
+  output logic [255:0] stale_header,
+  output logic [255:0] replay_lookup_header,
+
+  input  logic [3:0]   table_write_enable,
+  input  logic [31:0]  table_write_address,
+  input  logic [255:0] table_write_header,
+  input  logic         table_read_enable,
+  input  logic [9:0]   table_read_tile,
+  output logic [63:0]  table_read_header
+);
+
+  // bank claims in order: arrival, stale heads, replay engines
+  logic [3:0] bank_taken [9];
+  logic [7:0] bank_address [4];
+  logic [3:0] bank_read;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      bank_address[b] = '0;
+    bank_taken[0] = '0;
+    if (lookup_arrival) begin
+      bank_taken[0][ce_dest[1:0]] = 1'b1;
+      bank_address[ce_dest[1:0]] = ce_dest[9:2];
+    end
+    for (int c = 0; c < 4; c++) begin
+      bank_taken[c+1] = bank_taken[c];
+      stale_issued[c] = stale_request[c] && !bank_taken[c][stale_dest[10*c +: 2]];
+      if (stale_issued[c]) begin
+        bank_taken[c+1][stale_dest[10*c +: 2]] = 1'b1;
+        bank_address[stale_dest[10*c +: 2]] = stale_dest[10*c+2 +: 8];
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      bank_taken[c+5] = bank_taken[c+4];
+      replay_issued[c] = replay_request[c] && !bank_taken[c+4][replay_request_dest[10*c +: 2]];
+      if (replay_issued[c]) begin
+        bank_taken[c+5][replay_request_dest[10*c +: 2]] = 1'b1;
+        bank_address[replay_request_dest[10*c +: 2]] = replay_request_dest[10*c+2 +: 8];
+      end
+    end
+    bank_read = bank_taken[8];
+  end
+
+  // the search uses the shadow set only
+  logic [3:0]  search_read;
+  logic [3:0]  search_access;
+  logic [7:0]  search_address [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_search
+    assign search_read[b] = table_read_enable && (table_read_tile[1:0] == 2'(b));
+    assign search_access[b] = table_write_enable[b] || search_read[b];
+    assign search_address[b] = table_write_enable[b] ? table_write_address[8*b +: 8] : table_read_tile[9:2];
+  end
+
+  logic [3:0]  set_a_enable;
+  logic [3:0]  set_b_enable;
+  logic [3:0]  set_a_write;
+  logic [3:0]  set_b_write;
+  logic [7:0]  set_a_address [4];
+  logic [7:0]  set_b_address [4];
+  logic [63:0] set_a_data [4];
+  logic [63:0] set_b_data [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (active_set) begin
+        set_a_enable[b] = search_access[b];
+        set_a_write[b] = table_write_enable[b];
+        set_a_address[b] = search_address[b];
+        set_b_enable[b] = bank_read[b];
+        set_b_write[b] = 1'b0;
+        set_b_address[b] = bank_address[b];
+      end else begin
+        set_a_enable[b] = bank_read[b];
+        set_a_write[b] = 1'b0;
+        set_a_address[b] = bank_address[b];
+        set_b_enable[b] = search_access[b];
+        set_b_write[b] = table_write_enable[b];
+        set_b_address[b] = search_address[b];
+      end
+    end
+  end
+
+  inj_ram_256x64 u_table_a0 (.clk(clk), .enable(set_a_enable[0]), .write(set_a_write[0]), .address(set_a_address[0]), .write_data(table_write_header[63:0]), .read_data(set_a_data[0]));
+  inj_ram_256x64 u_table_a1 (.clk(clk), .enable(set_a_enable[1]), .write(set_a_write[1]), .address(set_a_address[1]), .write_data(table_write_header[127:64]), .read_data(set_a_data[1]));
+  inj_ram_256x64 u_table_a2 (.clk(clk), .enable(set_a_enable[2]), .write(set_a_write[2]), .address(set_a_address[2]), .write_data(table_write_header[191:128]), .read_data(set_a_data[2]));
+  inj_ram_256x64 u_table_a3 (.clk(clk), .enable(set_a_enable[3]), .write(set_a_write[3]), .address(set_a_address[3]), .write_data(table_write_header[255:192]), .read_data(set_a_data[3]));
+  inj_ram_256x64 u_table_b0 (.clk(clk), .enable(set_b_enable[0]), .write(set_b_write[0]), .address(set_b_address[0]), .write_data(table_write_header[63:0]), .read_data(set_b_data[0]));
+  inj_ram_256x64 u_table_b1 (.clk(clk), .enable(set_b_enable[1]), .write(set_b_write[1]), .address(set_b_address[1]), .write_data(table_write_header[127:64]), .read_data(set_b_data[1]));
+  inj_ram_256x64 u_table_b2 (.clk(clk), .enable(set_b_enable[2]), .write(set_b_write[2]), .address(set_b_address[2]), .write_data(table_write_header[191:128]), .read_data(set_b_data[2]));
+  inj_ram_256x64 u_table_b3 (.clk(clk), .enable(set_b_enable[3]), .write(set_b_write[3]), .address(set_b_address[3]), .write_data(table_write_header[255:192]), .read_data(set_b_data[3]));
+
+  // return path, one cycle after the read
+  logic        active_set_read;
+  logic [1:0]  arrival_bank;
+  logic [1:0]  stale_bank [4];
+  logic [1:0]  replay_bank [4];
+  logic [1:0]  search_bank;
+  logic [63:0] active_data [4];
+
+  always_ff @(posedge clk) begin
+    active_set_read <= active_set;
+    arrival_bank <= ce_dest[1:0];
+    search_bank <= table_read_tile[1:0];
+    for (int c = 0; c < 4; c++) begin
+      stale_bank[c] <= stale_dest[10*c +: 2];
+      replay_bank[c] <= replay_request_dest[10*c +: 2];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      active_data[b] = active_set_read ? set_b_data[b] : set_a_data[b];
+    arrival_header = active_data[arrival_bank];
+    for (int c = 0; c < 4; c++) begin
+      stale_header[64*c +: 64] = active_data[stale_bank[c]];
+      replay_lookup_header[64*c +: 64] = active_data[replay_bank[c]];
+    end
+    table_read_header = active_set_read ? set_a_data[search_bank] : set_b_data[search_bank];
+  end
+
+endmodule

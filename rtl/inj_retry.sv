@@ -1,0 +1,723 @@
+module inj_retry (
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          test_mode,
+
+  input  logic          an_valid,
+  input  logic [1:0]    an_type,
+  input  logic [1:0]    an_tc,
+  input  logic [5:0]    an_slot,
+  input  logic [7:0]    an_seq,
+  input  logic [9:0]    an_tile,
+
+  input  logic [3:0]    cfg_timeout,
+  input  logic [2:0]    cfg_retry_limit,
+  input  logic          command_clear,
+  input  logic [7:0]    epoch,
+  input  logic          epoch_change,
+
+  input  logic          grant_valid,
+  input  logic [1:0]    grant_class,
+  input  logic          grant_replay,
+  input  logic [3:0]    grant_retry,
+  input  logic          grant_head,
+  input  logic          grant_tail,
+  input  logic [9:0]    grant_dest,
+  input  logic [7:0]    new_seq,
+  input  logic [255:0]  flit_data,
+
+  input  logic [3:0]    replay_issued,
+  input  logic [255:0]  replay_lookup_header,
+  output logic [3:0]    replay_request,
+  output logic [39:0]   replay_request_dest,
+
+  output logic [3:0]    slots_ok_next,
+  output logic [3:0]    log_ok_next,
+  output logic          span_ok_next,
+  output logic [3:0]    replay_ready,
+  output logic [3:0]    replay_ready_next,
+  output logic [3:0]    replay_first,
+  output logic [3:0]    replay_first_next,
+  output logic [3:0]    replay_last,
+  output logic [3:0]    replay_list_valid_next,
+  output logic [39:0]   replay_list_dest_next,
+  output logic          tracker_empty,
+
+  output logic [5:0]    new_slot,
+  output logic          new_sync,
+  output logic [1023:0] replay_data,
+  output logic [255:0]  replay_route,
+  output logic [23:0]   replay_slot,
+  output logic [31:0]   replay_seq,
+  output logic [39:0]   replay_dest,
+
+  output logic [7:0]    outstanding,
+  output logic [15:0]   retransmitted,
+  output logic [15:0]   abandons,
+  output logic [25:0]   abandon_info,
+  output logic          abandoned_flag
+);
+
+  localparam logic [2:0] IDLE    = 3'd0;
+  localparam logic [2:0] TRACKER = 3'd1;
+  localparam logic [2:0] FETCH   = 3'd2;
+  localparam logic [2:0] HOLD    = 3'd3;
+  localparam logic [2:0] LOOKUP  = 3'd4;
+  localparam logic [2:0] RETURN  = 3'd5;
+  localparam logic [2:0] READY   = 3'd6;
+
+  // tracker slot flops, index class * 64 + slot
+  logic [255:0] slot_valid;
+  logic [255:0] slot_complete;
+  logic [255:0] slot_failed;
+  logic [255:0] slot_waiting;
+  logic [255:0][9:0] slot_dest;
+  logic [255:0][7:0] slot_seq;
+  logic [255:0][7:0] slot_span;
+  logic [255:0][1:0] slot_length;
+  logic [255:0][2:0] slot_retry;
+  logic [255:0][3:0] slot_age;
+  logic [255:0][1:0] slot_list;
+
+  logic [7:0]   span_head;
+  logic [7:0]   span_tail;
+  logic         span_busy;
+  logic [7:0]   span_head_next;
+  logic [7:0]   span_tail_next;
+  logic [7:0]   span_gap;
+
+  // per-class slot and log pointers
+  logic [3:0][5:0] alloc_pointer;
+  logic [3:0][5:0] oldest_pointer;
+  logic [3:0][6:0] slots_in_use;
+  logic [3:0][7:0] log_pointer;
+  logic [3:0][8:0] log_count;
+  logic [3:0][1:0] packet_index;
+  logic [3:0][9:0] packet_dest;
+  logic [3:0][7:0] packet_seq;
+  logic [3:0][7:0] packet_start;
+
+  // replay engines
+  logic [3:0][2:0] engine_state;
+  logic [3:0][5:0] engine_slot;
+  logic [3:0][1:0] engine_index;
+  logic [3:0][1:0] engine_length;
+  logic [3:0][9:0] engine_dest;
+  logic [3:0][7:0] engine_seq;
+  logic [3:0][7:0] engine_start;
+  logic [3:0]   engine_tracker_read;
+
+  // granted flit
+  logic         new_grant;
+  logic         new_head;
+  logic         new_tail;
+  logic [3:0]   new_class;
+
+  assign new_grant = grant_valid && !grant_replay;
+  assign new_head = new_grant && grant_head;
+  assign new_tail = new_grant && grant_tail;
+  assign new_class = 4'b0001 << grant_class;
+  assign new_slot = grant_head ? alloc_pointer[grant_class] : alloc_pointer[grant_class] - 6'd1;
+
+  // ack and nack records
+  logic         record_valid;
+  logic         record_nack;
+  logic [7:0]   record_index;
+  logic [7:0]   record_seq;
+  logic [9:0]   record_tile;
+  logic         record_match;
+  logic         ack_retire;
+  logic         nack_fail;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      record_valid <= 1'b0;
+    else
+      record_valid <= an_valid && !an_type[1];
+  end
+
+  always_ff @(posedge clk) begin
+    record_nack <= an_type[0];
+    record_index <= {an_tc, an_slot};
+    record_seq <= an_seq;
+    record_tile <= an_tile;
+  end
+
+  assign record_match = record_valid && slot_valid[record_index] && slot_complete[record_index]
+                        && (slot_dest[record_index] == record_tile) && (slot_seq[record_index] == record_seq);
+  assign ack_retire = record_match && !record_nack;
+  assign nack_fail = record_match && record_nack && !slot_waiting[record_index];
+
+  // timeout tick every 128 cycles
+  logic [6:0] tick_count;
+  logic       tick;
+
+  assign tick = (tick_count == 7'd127);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      tick_count <= '0;
+    else
+      tick_count <= tick_count + 7'd1;
+  end
+
+  // trigger: lowest failed slot and its chain
+  logic         failed_any;
+  logic [7:0]   failed_index;
+  logic [9:0]   failed_dest;
+  logic [7:0]   failed_seq;
+  logic         abandon;
+
+  always_comb begin
+    failed_index = '0;
+    for (int i = 255; i >= 0; i--)
+      if (slot_failed[i])
+        failed_index = 8'(i);
+    failed_any = |slot_failed;
+  end
+
+  assign failed_dest = slot_dest[failed_index];
+  assign failed_seq = slot_seq[failed_index];
+  assign abandon = (slot_retry[failed_index] >= cfg_retry_limit);
+
+  // replay and resync lists
+  logic [3:0]   replay_list_valid;
+  logic [3:0][9:0] replay_list_dest;
+  logic [3:0]   resync_valid;
+  logic [3:0][9:0] resync_dest;
+  logic [3:0]   replay_list_hit;
+  logic [3:0]   resync_hit;
+  logic [1:0]   replay_list_entry;
+  logic         replay_list_room;
+  logic [1:0]   resync_entry;
+  logic         resync_room;
+  logic         trigger;
+  logic         trigger_replay;
+  logic         trigger_abandon;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      replay_list_hit[i] = replay_list_valid[i] && (replay_list_dest[i] == failed_dest);
+      resync_hit[i] = resync_valid[i] && (resync_dest[i] == failed_dest);
+    end
+    replay_list_entry = '0;
+    resync_entry = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (!replay_list_valid[i])
+        replay_list_entry = 2'(i);
+      if (!resync_valid[i])
+        resync_entry = 2'(i);
+    end
+    for (int i = 3; i >= 0; i--) begin
+      if (replay_list_hit[i])
+        replay_list_entry = 2'(i);
+      if (resync_hit[i])
+        resync_entry = 2'(i);
+    end
+    replay_list_room = |replay_list_hit || !(&replay_list_valid);
+    resync_room = |resync_hit || !(&resync_valid);
+  end
+
+  assign trigger = failed_any && (abandon ? resync_room : replay_list_room);
+  assign trigger_replay = trigger && !abandon;
+  assign trigger_abandon = trigger && abandon;
+
+  logic [255:0] chain;
+
+  for (genvar i = 0; i < 256; i++) begin : g_chain
+    logic [7:0] distance;
+
+    assign distance = slot_seq[i] - failed_seq;
+    assign chain[i] = trigger && slot_valid[i] && slot_complete[i] && (slot_dest[i] == failed_dest) && (distance < 8'd128);
+  end
+
+  // engine events on their own slots
+  logic [3:0]   engine_tail_sent;
+  logic [3:0]   engine_no_route;
+  logic [3:0][63:0] engine_header;
+
+  for (genvar c = 0; c < 4; c++) begin : g_engine_event
+    logic aborting;
+
+    assign engine_header[c] = replay_lookup_header[64*c +: 64];
+    assign engine_tail_sent[c] = grant_retry[c] && grant_tail;
+    assign aborting = !slot_valid[64*c + engine_slot[c]] || !slot_waiting[64*c + engine_slot[c]];
+    assign engine_no_route[c] = (engine_state[c] == RETURN) && !aborting && !epoch_change
+                                && (engine_header[c][59:52] == epoch) && !engine_header[c][63];
+  end
+
+  // slot updates: ack first, then the chain, then nack, timeout and engine marks
+  for (genvar i = 0; i < 256; i++) begin : g_slot
+    localparam int C = i / 64;
+    localparam int S = i % 64;
+
+    logic       allocate;
+    logic       finish;
+    logic       acked;
+    logic       engine_own;
+    logic [3:0] aged;
+    logic       static_clk;
+
+    assign allocate = new_head && new_class[C] && (alloc_pointer[C] == 6'(S));
+    assign finish = new_tail && new_class[C] && (new_slot == 6'(S));
+    assign acked = ack_retire && (record_index == 8'(i));
+    assign engine_own = (engine_slot[C] == 6'(S));
+    assign aged = (slot_age[i] == 4'd15) ? 4'd15 : slot_age[i] + 4'd1;
+
+    inj_clock_gate u_static_gate (
+      .clk         (clk),
+      .enable      (allocate),
+      .test_enable (test_mode),
+      .gated_clk   (static_clk)
+    );
+
+    logic [9:0] dest;
+    logic [7:0] seq;
+    logic [7:0] span;
+
+    always_ff @(posedge static_clk) begin
+      dest <= grant_dest;
+      seq <= new_seq;
+      span <= span_head;
+    end
+
+    assign slot_dest[i] = dest;
+    assign slot_seq[i] = seq;
+    assign slot_span[i] = span;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_valid[i] <= 1'b0;
+        slot_complete[i] <= 1'b0;
+        slot_failed[i] <= 1'b0;
+        slot_waiting[i] <= 1'b0;
+      end else if (allocate) begin
+        slot_valid[i] <= 1'b1;
+        slot_complete[i] <= grant_tail;
+        slot_failed[i] <= 1'b0;
+        slot_waiting[i] <= 1'b0;
+        slot_retry[i] <= '0;
+        slot_age[i] <= '0;
+        slot_length[i] <= '0;
+      end else begin
+        if (finish) begin
+          slot_complete[i] <= 1'b1;
+          slot_length[i] <= packet_index[C];
+        end
+        if (acked || (chain[i] && trigger_abandon)) begin
+          slot_valid[i] <= 1'b0;
+          slot_failed[i] <= 1'b0;
+          slot_waiting[i] <= 1'b0;
+        end else begin
+          if (chain[i]) begin
+            slot_failed[i] <= 1'b0;
+            if (!slot_waiting[i]) begin
+              slot_waiting[i] <= 1'b1;
+              slot_retry[i] <= (slot_retry[i] == 3'd7) ? 3'd7 : slot_retry[i] + 3'd1;
+              slot_list[i] <= replay_list_entry;
+            end
+          end else begin
+            if (nack_fail && (record_index == 8'(i)))
+              slot_failed[i] <= 1'b1;
+            if (tick && slot_valid[i] && slot_complete[i] && !slot_failed[i] && !slot_waiting[i]) begin
+              slot_age[i] <= aged;
+              if ((cfg_timeout != 4'd0) && (aged >= cfg_timeout))
+                slot_failed[i] <= 1'b1;
+            end
+          end
+          if (engine_own && engine_tail_sent[C]) begin
+            slot_waiting[i] <= 1'b0;
+            slot_age[i] <= '0;
+          end
+          if (engine_own && engine_no_route[C]) begin
+            slot_waiting[i] <= 1'b0;
+            slot_failed[i] <= 1'b1;
+            slot_retry[i] <= 3'd7;
+          end
+        end
+      end
+    end
+  end
+
+  // span counters
+  always_comb begin
+    span_busy = 1'b0;
+    for (int i = 0; i < 256; i++)
+      if (slot_valid[i] && (slot_span[i] == span_tail))
+        span_busy = 1'b1;
+  end
+
+  assign span_head_next = span_head + {7'd0, new_head};
+  assign span_tail_next = span_tail + {7'd0, (span_tail != span_head) && !span_busy};
+  assign span_gap = span_head_next - span_tail_next;
+  assign span_ok_next = (span_gap < 8'd128);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      span_head <= '0;
+      span_tail <= '0;
+    end else begin
+      span_head <= span_head_next;
+      span_tail <= span_tail_next;
+    end
+  end
+
+  // slot release and retransmit log space
+  logic [3:0] release_slot;
+  logic [3:0][6:0] slots_in_use_next;
+  logic [3:0][8:0] log_count_next;
+
+  for (genvar c = 0; c < 4; c++) begin : g_space
+    logic [1:0] oldest_length;
+
+    assign release_slot[c] = (slots_in_use[c] != 7'd0) && !slot_valid[64*c + oldest_pointer[c]];
+    assign oldest_length = slot_length[64*c + oldest_pointer[c]];
+    assign slots_in_use_next[c] = slots_in_use[c] + {6'd0, new_head && new_class[c]} - {6'd0, release_slot[c]};
+    assign log_count_next[c] = log_count[c] + {8'd0, new_grant && new_class[c]}
+                               - (release_slot[c] ? {7'd0, oldest_length} + 9'd1 : 9'd0);
+    assign slots_ok_next[c] = (slots_in_use_next[c] < 7'd64);
+    assign log_ok_next[c] = (log_count_next[c] <= 9'd252);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        alloc_pointer[c] <= '0;
+        oldest_pointer[c] <= '0;
+        slots_in_use[c] <= '0;
+        log_pointer[c] <= '0;
+        log_count[c] <= '0;
+        packet_index[c] <= '0;
+      end else begin
+        slots_in_use[c] <= slots_in_use_next[c];
+        log_count[c] <= log_count_next[c];
+        if (release_slot[c])
+          oldest_pointer[c] <= oldest_pointer[c] + 6'd1;
+        if (new_head && new_class[c])
+          alloc_pointer[c] <= alloc_pointer[c] + 6'd1;
+        if (new_grant && new_class[c]) begin
+          log_pointer[c] <= log_pointer[c] + 8'd1;
+          packet_index[c] <= grant_head ? 2'd1 : packet_index[c] + 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (new_head && new_class[c]) begin
+        packet_dest[c] <= grant_dest;
+        packet_seq[c] <= new_seq;
+        packet_start[c] <= log_pointer[c];
+      end
+    end
+  end
+
+  // log write in the cycle after the grant, tracker write two cycles after the tail
+  logic         log_write;
+  logic [1:0]   log_write_class;
+  logic [7:0]   log_write_address;
+  logic         tracker_write_early;
+  logic [1:0]   tracker_class_early;
+  logic [5:0]   tracker_slot_early;
+  logic [27:0]  tracker_data_early;
+  logic         tracker_write;
+  logic [1:0]   tracker_write_class;
+  logic [5:0]   tracker_write_slot;
+  logic [27:0]  tracker_write_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      log_write <= 1'b0;
+      tracker_write_early <= 1'b0;
+      tracker_write <= 1'b0;
+    end else begin
+      log_write <= new_grant;
+      tracker_write_early <= new_tail;
+      tracker_write <= tracker_write_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    log_write_class <= grant_class;
+    log_write_address <= log_pointer[grant_class];
+    tracker_class_early <= grant_class;
+    tracker_slot_early <= new_slot;
+    if (grant_head)
+      tracker_data_early <= {grant_dest, new_seq, log_pointer[grant_class], 2'd0};
+    else
+      tracker_data_early <= {packet_dest[grant_class], packet_seq[grant_class], packet_start[grant_class],
+                             packet_index[grant_class]};
+    tracker_write_class <= tracker_class_early;
+    tracker_write_slot <= tracker_slot_early;
+    tracker_write_data <= tracker_data_early;
+  end
+
+  // memories
+  logic [3:0]   log_busy;
+  logic [3:0]   tracker_busy;
+  logic [3:0]   log_enable;
+  logic [3:0][7:0] log_address;
+  logic [3:0]   tracker_enable;
+  logic [3:0][5:0] tracker_address;
+  logic [3:0][127:0] log_low;
+  logic [3:0][127:0] log_high;
+  logic [3:0][27:0] tracker_data;
+  logic [3:0][7:0] fetch_address;
+
+  for (genvar c = 0; c < 4; c++) begin : g_memory_port
+    assign log_busy[c] = log_write && (log_write_class == 2'(c));
+    assign tracker_busy[c] = tracker_write && (tracker_write_class == 2'(c));
+    assign fetch_address[c] = (engine_tracker_read[c] ? tracker_data[c][9:2] : engine_start[c]) + {6'd0, engine_index[c]};
+    assign log_enable[c] = log_busy[c] || (engine_state[c] == FETCH);
+    assign log_address[c] = log_busy[c] ? log_write_address : fetch_address[c];
+    assign tracker_enable[c] = tracker_busy[c] || (engine_state[c] == TRACKER);
+    assign tracker_address[c] = tracker_busy[c] ? tracker_write_slot : engine_slot[c];
+  end
+
+  inj_ram_256x128 u_buffer_lo0 (.clk(clk), .enable(log_enable[0]), .write(log_busy[0]), .address(log_address[0]), .write_data(flit_data[127:0]), .read_data(log_low[0]));
+  inj_ram_256x128 u_buffer_lo1 (.clk(clk), .enable(log_enable[1]), .write(log_busy[1]), .address(log_address[1]), .write_data(flit_data[127:0]), .read_data(log_low[1]));
+  inj_ram_256x128 u_buffer_lo2 (.clk(clk), .enable(log_enable[2]), .write(log_busy[2]), .address(log_address[2]), .write_data(flit_data[127:0]), .read_data(log_low[2]));
+  inj_ram_256x128 u_buffer_lo3 (.clk(clk), .enable(log_enable[3]), .write(log_busy[3]), .address(log_address[3]), .write_data(flit_data[127:0]), .read_data(log_low[3]));
+  inj_ram_256x128 u_buffer_hi0 (.clk(clk), .enable(log_enable[0]), .write(log_busy[0]), .address(log_address[0]), .write_data(flit_data[255:128]), .read_data(log_high[0]));
+  inj_ram_256x128 u_buffer_hi1 (.clk(clk), .enable(log_enable[1]), .write(log_busy[1]), .address(log_address[1]), .write_data(flit_data[255:128]), .read_data(log_high[1]));
+  inj_ram_256x128 u_buffer_hi2 (.clk(clk), .enable(log_enable[2]), .write(log_busy[2]), .address(log_address[2]), .write_data(flit_data[255:128]), .read_data(log_high[2]));
+  inj_ram_256x128 u_buffer_hi3 (.clk(clk), .enable(log_enable[3]), .write(log_busy[3]), .address(log_address[3]), .write_data(flit_data[255:128]), .read_data(log_high[3]));
+
+  inj_ram_64x28 u_tracker0 (.clk(clk), .enable(tracker_enable[0]), .write(tracker_busy[0]), .address(tracker_address[0]), .write_data(tracker_write_data), .read_data(tracker_data[0]));
+  inj_ram_64x28 u_tracker1 (.clk(clk), .enable(tracker_enable[1]), .write(tracker_busy[1]), .address(tracker_address[1]), .write_data(tracker_write_data), .read_data(tracker_data[1]));
+  inj_ram_64x28 u_tracker2 (.clk(clk), .enable(tracker_enable[2]), .write(tracker_busy[2]), .address(tracker_address[2]), .write_data(tracker_write_data), .read_data(tracker_data[2]));
+  inj_ram_64x28 u_tracker3 (.clk(clk), .enable(tracker_enable[3]), .write(tracker_busy[3]), .address(tracker_address[3]), .write_data(tracker_write_data), .read_data(tracker_data[3]));
+
+  // replay engines
+  logic [3:0][2:0] engine_state_next;
+  logic [3:0][1:0] engine_index_next;
+
+  for (genvar c = 0; c < 4; c++) begin : g_engine
+    logic [63:0] waiting_class;
+    logic        waiting_any;
+    logic [5:0]  waiting_slot;
+    logic        live;
+    logic        abort;
+    logic        granted;
+    logic        last;
+    logic        hold_clk;
+    logic        route_clk;
+
+    assign waiting_class = slot_waiting[64*c +: 64];
+    assign waiting_any = |waiting_class;
+
+    // oldest waiting slot at or after the oldest pointer, else the lowest one
+    always_comb begin
+      waiting_slot = '0;
+      for (int s = 63; s >= 0; s--)
+        if (waiting_class[s])
+          waiting_slot = 6'(s);
+      for (int s = 63; s >= 0; s--)
+        if (waiting_class[s] && (6'(s) >= oldest_pointer[c]))
+          waiting_slot = 6'(s);
+    end
+
+    assign live = slot_valid[64*c + engine_slot[c]] && slot_waiting[64*c + engine_slot[c]];
+    assign granted = grant_retry[c];
+    assign last = (engine_index[c] == engine_length[c]);
+    assign abort = (engine_state[c] != IDLE) && (engine_index[c] == 2'd0) && !live
+                   && !((engine_state[c] == READY) && granted);
+
+    always_comb begin
+      engine_state_next[c] = engine_state[c];
+      engine_index_next[c] = engine_index[c];
+      case (engine_state[c])
+        IDLE: begin
+          if (waiting_any) begin
+            engine_state_next[c] = TRACKER;
+            engine_index_next[c] = 2'd0;
+          end
+        end
+        TRACKER: begin
+          if (!tracker_busy[c])
+            engine_state_next[c] = FETCH;
+        end
+        FETCH: begin
+          if (!log_busy[c])
+            engine_state_next[c] = HOLD;
+        end
+        HOLD: begin
+          engine_state_next[c] = (engine_index[c] == 2'd0) ? LOOKUP : READY;
+        end
+        LOOKUP: begin
+          if (replay_issued[c])
+            engine_state_next[c] = RETURN;
+        end
+        RETURN: begin
+          if (epoch_change || (engine_header[c][59:52] != epoch))
+            engine_state_next[c] = LOOKUP;
+          else if (!engine_header[c][63])
+            engine_state_next[c] = IDLE;
+          else
+            engine_state_next[c] = READY;
+        end
+        READY: begin
+          if (granted) begin
+            engine_state_next[c] = last ? IDLE : FETCH;
+            engine_index_next[c] = engine_index[c] + 2'd1;
+          end else if ((engine_index[c] == 2'd0) && epoch_change) begin
+            engine_state_next[c] = LOOKUP;
+          end
+        end
+        default: begin
+          engine_state_next[c] = IDLE;
+        end
+      endcase
+      if (abort)
+        engine_state_next[c] = IDLE;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        engine_state[c] <= IDLE;
+        engine_index[c] <= '0;
+        engine_tracker_read[c] <= 1'b0;
+      end else begin
+        engine_state[c] <= engine_state_next[c];
+        engine_index[c] <= engine_index_next[c];
+        engine_tracker_read[c] <= (engine_state[c] == TRACKER) && (engine_state_next[c] == FETCH);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if ((engine_state[c] == IDLE) && waiting_any)
+        engine_slot[c] <= waiting_slot;
+      if (engine_tracker_read[c]) begin
+        engine_dest[c] <= tracker_data[c][27:18];
+        engine_seq[c] <= tracker_data[c][17:10];
+        engine_start[c] <= tracker_data[c][9:2];
+        engine_length[c] <= tracker_data[c][1:0];
+      end
+    end
+
+    // held flit and its header
+    inj_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (engine_state[c] == HOLD),
+      .test_enable (test_mode),
+      .gated_clk   (hold_clk)
+    );
+
+    inj_clock_gate u_route_gate (
+      .clk         (clk),
+      .enable      (engine_state[c] == RETURN),
+      .test_enable (test_mode),
+      .gated_clk   (route_clk)
+    );
+
+    logic [255:0] held_flit;
+    logic [63:0]  held_route;
+
+    always_ff @(posedge hold_clk) begin
+      held_flit <= {log_high[c], log_low[c]};
+    end
+
+    always_ff @(posedge route_clk) begin
+      held_route <= engine_header[c];
+    end
+
+    assign replay_data[256*c +: 256] = held_flit;
+    assign replay_route[64*c +: 64] = held_route;
+
+    assign replay_request[c] = (engine_state[c] == LOOKUP) && !abort;
+    assign replay_request_dest[10*c +: 10] = engine_dest[c];
+    assign replay_ready[c] = (engine_state[c] == READY);
+    assign replay_ready_next[c] = (engine_state_next[c] == READY);
+    assign replay_first[c] = (engine_index[c] == 2'd0);
+    assign replay_first_next[c] = (engine_index_next[c] == 2'd0);
+    assign replay_last[c] = last;
+    assign replay_slot[6*c +: 6] = engine_slot[c];
+    assign replay_seq[8*c +: 8] = engine_seq[c];
+    assign replay_dest[10*c +: 10] = engine_dest[c];
+  end
+
+  // replay list and resync list
+  logic [3:0] list_waiting;
+
+  always_comb begin
+    list_waiting = '0;
+    for (int i = 0; i < 256; i++)
+      if (slot_waiting[i])
+        list_waiting[slot_list[i]] = 1'b1;
+    for (int e = 0; e < 4; e++) begin
+      replay_list_valid_next[e] = replay_list_valid[e] && list_waiting[e];
+      replay_list_dest_next[10*e +: 10] = replay_list_dest[e];
+      if (trigger_replay && (replay_list_entry == 2'(e))) begin
+        replay_list_valid_next[e] = 1'b1;
+        replay_list_dest_next[10*e +: 10] = failed_dest;
+      end
+    end
+  end
+
+  logic [3:0] resync_use;
+
+  always_comb begin
+    new_sync = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      resync_use[e] = new_head && resync_valid[e] && (resync_dest[e] == grant_dest);
+      if (resync_use[e])
+        new_sync = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_list_valid <= '0;
+      resync_valid <= '0;
+    end else begin
+      replay_list_valid <= replay_list_valid_next;
+      for (int e = 0; e < 4; e++) begin
+        if (trigger_abandon && !(|resync_hit) && (resync_entry == 2'(e)))
+          resync_valid[e] <= 1'b1;
+        else if (resync_use[e])
+          resync_valid[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      replay_list_dest[e] <= replay_list_dest_next[10*e +: 10];
+      if (trigger_abandon && (resync_entry == 2'(e)))
+        resync_dest[e] <= failed_dest;
+    end
+  end
+
+  // status, valid slots counted by an adder tree
+  logic [8:0] count_level [9][256];
+
+  always_comb begin
+    for (int i = 0; i < 256; i++)
+      count_level[0][i] = {8'd0, slot_valid[i]};
+    for (int level = 1; level < 9; level++)
+      for (int i = 0; i < 256; i++)
+        count_level[level][i] = (i < (256 >> level)) ? count_level[level-1][2*i] + count_level[level-1][2*i+1] : 9'd0;
+  end
+
+  assign outstanding = count_level[8][0][7:0];
+
+  assign tracker_empty = !(|slot_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retransmitted <= '0;
+      abandons <= '0;
+      abandon_info <= '0;
+      abandoned_flag <= 1'b0;
+    end else begin
+      if (grant_valid && grant_replay && grant_head)
+        retransmitted <= retransmitted + 16'd1;
+      if (trigger_abandon) begin
+        abandons <= abandons + 16'd1;
+        abandon_info <= {failed_index[5:0], failed_index[7:6], failed_seq, failed_dest};
+      end
+      if (trigger_abandon)
+        abandoned_flag <= 1'b1;
+      else if (command_clear)
+        abandoned_flag <= 1'b0;
+    end
+  end
+
+endmodule
