@@ -378,9 +378,11 @@ complete or not and of any sequence number, is abandoned: it is retired, ABANDON
 event, ABANDON_INFO records the failed slot, and the destination's resync entry is set to PENDING.
 Otherwise every chain slot that is not already waiting is set waiting for replay with its retry
 count increased by 1 (up to 7), and the destination enters the replay list. Either way every chain slot's failed mark
-is cleared. The replay list and the resync list have four entries
-each. When the needed list is full and does not hold the destination, the slot stays failed and is
-taken again in the next cycle. A destination leaves the replay list at the end of a cycle at whose
+is cleared. The replay list has four entries. When a replay needs it and it is full and does not hold the
+destination, the slot stays failed and is taken again in the next cycle. An abandonment never waits:
+when the resync list is full and does not hold the destination, the abandonment proceeds without an
+entry and sets the sticky RESYNC_LOST status bit, and software must then resynchronise that
+destination itself. A destination leaves the replay list at the end of a cycle at whose
 start no slot waits for it, unless a trigger adds it in that cycle. Chains, nacks and ticks see the
 waiting flags as they stand at the start of the cycle.
 
@@ -550,7 +552,7 @@ flops, and while that copy is asserted the core does not copy. Synchronizer flop
      - RO
      - 0
      - [0] ROUTES, [1] SEARCHING, [2] INIT_BUSY, [3] DRAINING, [4] IDLE, [5] ABANDONED,
-       [6] NOTICE_LOST, [15:8] EPOCH, [23:16] OUTSTANDING
+       [6] NOTICE_LOST, [7] RESYNC_LOST, [15:8] EPOCH, [23:16] OUTSTANDING
    * - 0x028
      - DROPPED
      - RO
@@ -590,8 +592,8 @@ flops, and while that copy is asserted the core does not copy. Synchronizer flop
 Counters wrap at 2^16. STATUS and the counters at 0x024 to 0x040 are core registers, reset by the core
 reset. ROUTES is set at the first commit after reset or INIT and is cleared by both; INIT wins over
 a commit in the same cycle. A flag set in the same cycle as CLEAR stays set. IDLE is set when no tracker slot is
-valid, every class has its loaded credit back and no flit was granted in the last three cycles. ABANDONED and
-NOTICE_LOST are sticky until CLEAR. OUTSTANDING counts valid slots.
+valid, every class has its loaded credit back and no flit was granted in the last three cycles. ABANDONED,
+NOTICE_LOST and RESYNC_LOST are sticky until CLEAR. OUTSTANDING counts valid slots.
 
 Core register reads. A read of a core register raises a request at the end of its first access
 cycle. The request crosses to the core through a
@@ -632,7 +634,7 @@ bits [4:0] of the data after the strobes.
    * - RECOMPUTE
      - Requests a search.
    * - CLEAR
-     - Clears ABANDONED and NOTICE_LOST.
+     - Clears ABANDONED, NOTICE_LOST and RESYNC_LOST.
 
 Weight stream
 -------------

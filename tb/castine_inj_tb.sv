@@ -1,0 +1,2252 @@
+module castine_inj_tb;
+
+  import castine_inj_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // clocks
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // the APB edges sit 2.3 ns off the core grid so that no edges of the two clocks coincide
+  initial begin
+    #2.3;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // stimulus
+  logic rst_n = 1'b0;
+  logic ce_valid = 1'b0;
+  logic [1:0] ce_tc = '0;
+  logic [9:0] ce_dest = '0;
+  logic ce_last = 1'b0;
+  logic [255:0] ce_data = '0;
+  logic an_valid = 1'b0;
+  logic [1:0] an_type = '0;
+  logic [1:0] an_tc = '0;
+  logic [5:0] an_slot = '0;
+  logic [7:0] an_seq = '0;
+  logic [9:0] an_tile = '0;
+  logic [7:0] an_status = '0;
+  logic [3:0] rt_credit = '0;
+  logic wsi_valid = 1'b0;
+  logic [511:0] wsi_data = '0;
+  logic apb_presetn = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+
+  // outputs of the design and of the model
+  logic [3:0] dut_ce_ready;
+  logic dut_rt_valid;
+  logic [1:0] dut_rt_tc;
+  logic dut_rt_head;
+  logic dut_rt_tail;
+  logic [63:0] dut_rt_route;
+  logic [9:0] dut_rt_src;
+  logic [7:0] dut_rt_seq;
+  logic [5:0] dut_rt_slot;
+  logic [255:0] dut_rt_data;
+  logic [31:0] dut_rt_crc;
+  logic dut_wso_valid;
+  logic [511:0] dut_wso_data;
+  logic [31:0] dut_apb_prdata;
+  logic dut_apb_pready;
+  logic dut_apb_pslverr;
+  logic [15:0] dut_scan_out;
+
+  logic [3:0] model_ce_ready;
+  logic model_rt_valid;
+  logic [1:0] model_rt_tc;
+  logic model_rt_head;
+  logic model_rt_tail;
+  logic [63:0] model_rt_route;
+  logic [9:0] model_rt_src;
+  logic [7:0] model_rt_seq;
+  logic [5:0] model_rt_slot;
+  logic [255:0] model_rt_data;
+  logic [31:0] model_rt_crc;
+  logic model_wso_valid;
+  logic [511:0] model_wso_data;
+  logic [31:0] model_apb_prdata;
+  logic model_apb_pready;
+  logic model_apb_pslverr;
+  logic [15:0] model_scan_out;
+
+`define CASTINE_INJ_PORTS(side) \
+    .clk(clk), \
+    .rst_n(rst_n), \
+    .ce_valid(ce_valid), \
+    .ce_tc(ce_tc), \
+    .ce_dest(ce_dest), \
+    .ce_last(ce_last), \
+    .ce_data(ce_data), \
+    .ce_ready(side``_ce_ready), \
+    .an_valid(an_valid), \
+    .an_type(an_type), \
+    .an_tc(an_tc), \
+    .an_slot(an_slot), \
+    .an_seq(an_seq), \
+    .an_tile(an_tile), \
+    .an_status(an_status), \
+    .rt_valid(side``_rt_valid), \
+    .rt_tc(side``_rt_tc), \
+    .rt_head(side``_rt_head), \
+    .rt_tail(side``_rt_tail), \
+    .rt_route(side``_rt_route), \
+    .rt_src(side``_rt_src), \
+    .rt_seq(side``_rt_seq), \
+    .rt_slot(side``_rt_slot), \
+    .rt_data(side``_rt_data), \
+    .rt_crc(side``_rt_crc), \
+    .rt_credit(rt_credit), \
+    .wsi_valid(wsi_valid), \
+    .wsi_data(wsi_data), \
+    .wso_valid(side``_wso_valid), \
+    .wso_data(side``_wso_data), \
+    .apb_pclk(apb_pclk), \
+    .apb_presetn(apb_presetn), \
+    .apb_psel(apb_psel), \
+    .apb_penable(apb_penable), \
+    .apb_pwrite(apb_pwrite), \
+    .apb_paddr(apb_paddr), \
+    .apb_pwdata(apb_pwdata), \
+    .apb_pstrb(apb_pstrb), \
+    .apb_prdata(side``_apb_prdata), \
+    .apb_pready(side``_apb_pready), \
+    .apb_pslverr(side``_apb_pslverr), \
+    .scan_en(scan_en), \
+    .test_mode(test_mode), \
+    .scan_in(scan_in), \
+    .scan_out(side``_scan_out)
+
+  castine_inj dut (
+    `CASTINE_INJ_PORTS(dut)
+  );
+
+  castine_inj_model model (
+    `CASTINE_INJ_PORTS(model)
+  );
+
+  // run control
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int errors = 0;
+  int mismatches = 0;
+  longint cycle = 0;
+  longint watchdog_cycles = 2000000;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == 30) begin
+      $display("too many errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic logic [255:0] random_flit();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) value[i * 32 +: 32] = $urandom;
+    return value;
+  endfunction
+
+  // reset seen by each domain through its own two flops
+  logic core_sync1 = 1'b0;
+  logic core_sync2 = 1'b0;
+  logic apb_sync1 = 1'b0;
+  logic apb_sync2 = 1'b0;
+  logic core_was_running = 1'b0;
+  longint core_cycle = -1;
+  int reset_edges = 0;
+  bit compare_core = 1'b0;
+  bit compare_apb = 1'b0;
+  int apb_reset_edges = 0;
+
+  always @(posedge clk) begin
+    core_sync1 <= rst_n;
+    core_sync2 <= core_sync1;
+    cycle <= cycle + 1;
+    if (!rst_n) reset_edges <= reset_edges + 1;
+  end
+
+  always @(posedge apb_pclk) begin
+    apb_sync1 <= apb_presetn;
+    apb_sync2 <= apb_sync1;
+    if (!apb_presetn) apb_reset_edges <= apb_reset_edges + 1;
+  end
+
+  // register shadows: APB side and the core copy
+  logic [31:0] cfg_tile = 32'd0;
+  logic [31:0] cfg_credit = 32'h10101010;
+  logic [31:0] cfg_timeout = 32'd4;
+  logic [31:0] cfg_retry = 32'd3;
+  logic [9:0] core_tile = 10'd0;
+  logic [31:0] core_credit = 32'h10101010;
+  longint tile_check_after = 0;
+
+  // fault map as the fabric sees it, and the map behind a settled epoch
+  logic [7:0] fault_map [TILES];
+  logic [7:0] ref_map [TILES];
+  logic [63:0] ref_route [TILES];
+  int ref_cycles = 0;
+  logic [7:0] ref_epoch = '0;
+  bit ref_valid = 1'b0;
+  int max_search_cycles = 0;
+  longint last_notice_cycle = 0;
+
+  // packets and the compute engine
+  packet_t packets[$];
+  int send_q[CLASSES][$];
+  int send_flit[CLASSES];
+  int accepted_q[CLASSES][$];
+  bit gen_on[CLASSES];
+  int gen_len_min = 1;
+  int gen_len_max = 4;
+  int offer_pct = 100;
+  bit ready_aware = 1'b1;
+  int no_last_pct = 0;
+  int dest_pool[$];
+  bit dest_used[TILES];
+  bit may_drop_dest[TILES];
+  bit may_lose_dest[TILES];
+  bit resync_allowed[TILES];
+  bit resync_required[TILES];
+  int lose_next_new = 0;
+  int stale_ack_next = 0;
+
+  // router link
+  int router_free[CLASSES];
+  longint credit_due[CLASSES][$];
+  int credit_delay_min = 2;
+  int credit_delay_max = 5;
+  bit credit_hold[CLASSES];
+  bit link_open[CLASSES];
+  int link_id[CLASSES];
+  int link_flit[CLASSES];
+  bit link_replay[CLASSES];
+  logic [1023:0] link_data[CLASSES];
+  logic [7:0] link_seq[CLASSES];
+  logic [5:0] link_slot[CLASSES];
+  logic [9:0] link_src[CLASSES];
+  logic link_sync[CLASSES];
+  logic [9:0] link_dest[CLASSES];
+  logic [63:0] link_route[CLASSES];
+  longint last_link_cycle = 0;
+  longint last_new_head_cycle[CLASSES];
+
+  // tracker slots as seen from outside
+  bit slot_valid[CLASSES][SLOTS];
+  bit slot_complete[CLASSES][SLOTS];
+  int slot_id[CLASSES][SLOTS];
+  longint slot_span[CLASSES][SLOTS];
+  int next_slot[CLASSES];
+  longint new_index = 0;
+  int outstanding = 0;
+  int max_outstanding = 0;
+  int max_span = 0;
+  int outstanding_at_span = 0;
+  bit abandon_possible = 1'b0;
+
+  // sequence numbers per destination
+  logic [7:0] seq_next[TILES];
+  bit seq_known[TILES];
+
+  // fabric and receivers
+  transit_t transit[$];
+  longint class_last_due[CLASSES];
+  int fabric_delay_min[CLASSES];
+  int fabric_delay_max[CLASSES];
+  int loss_pct = 0;
+  int corrupt_pct = 0;
+  int misroute_pct = 0;
+  int ack_loss_pct = 0;
+  int ack_delay_min = 2;
+  int ack_delay_max = 10;
+  int blackhole = -1;
+  int misroute_next = 0;
+  logic [7:0] rx_next[int];
+  int rx_held[int];
+  an_record_t an_queue[$];
+
+  // counts since the last core reset, and over the run
+  int dropped_count = 0;
+  int framing_count = 0;
+  int retransmit_count = 0;
+  bit counts_exact = 1'b1;
+  int delivered_total = 0;
+  int misroute_count = 0;
+  int wrong_tile_nacks = 0;
+  int corrupt_count = 0;
+  int fabric_losses = 0;
+  int reorder_count = 0;
+  int stale_ack_count = 0;
+  int nack_count = 0;
+  int sync_seen_count = 0;
+  int idle_latency_max = -1;
+  int idle_latency_samples = 0;
+  bit latency_run = 1'b0;
+  bit expect_clean_reset = 1'b0;
+  bit settled_since_reset = 1'b0;
+  bit early_drop_reported = 1'b0;
+  int early_drops = 0;
+
+  // weight stream
+  int ws_mode = 1;
+  int ws_pct = 50;
+  bit ws_script[$];
+  bit ws_valid_hist[3];
+  logic [511:0] ws_data_hist[3];
+  logic [511:0] ws_last_beat = '0;
+  bit ws_beat_known = 1'b0;
+  bit ws_seen = 1'b0;
+  int ws_quiet = 0;
+  int ws_beats_checked = 0;
+
+  // saturated window
+  bit window_on = 1'b0;
+  bit window_ok = 1'b1;
+  longint window_cycles = 0;
+  longint window_flits = 0;
+  int window_class_mask = 4'hF;
+  logic [7:0] window_epoch = '0;
+  bit window_epoch_set = 1'b0;
+
+  initial begin
+    for (int t = 0; t < TILES; t++) begin
+      fault_map[t] = 8'h00;
+      ref_map[t] = 8'h00;
+      ref_route[t] = 64'd0;
+      dest_used[t] = 1'b0;
+      may_drop_dest[t] = 1'b0;
+      may_lose_dest[t] = 1'b0;
+      resync_allowed[t] = 1'b0;
+      resync_required[t] = 1'b0;
+      seq_next[t] = 8'd0;
+      seq_known[t] = 1'b0;
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      send_flit[c] = 0;
+      gen_on[c] = 1'b0;
+      router_free[c] = 0;
+      credit_hold[c] = 1'b0;
+      link_open[c] = 1'b0;
+      link_id[c] = -1;
+      link_flit[c] = 0;
+      link_replay[c] = 1'b0;
+      link_data[c] = '0;
+      link_seq[c] = '0;
+      link_slot[c] = '0;
+      link_src[c] = '0;
+      link_sync[c] = 1'b0;
+      link_dest[c] = '0;
+      last_new_head_cycle[c] = 0;
+      next_slot[c] = -1;
+      class_last_due[c] = 0;
+      fabric_delay_min[c] = 10;
+      fabric_delay_max[c] = 40;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_valid[c][s] = 1'b0;
+        slot_complete[c][s] = 1'b0;
+        slot_id[c][s] = -1;
+        slot_span[c][s] = 0;
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      ws_valid_hist[i] = 1'b0;
+      ws_data_hist[i] = '0;
+    end
+  end
+
+  // comparison with the model
+  task automatic report_mismatch(input string port, input logic [511:0] dut_value,
+                                 input logic [511:0] model_value);
+    mismatches++;
+    $display("MISMATCH cycle %0d (core cycle %0d) port %s dut %0h model %0h", cycle, core_cycle,
+             port, dut_value, model_value);
+    fail($sformatf("%s differs from the model", port));
+  endtask
+
+  task automatic compare_core_outputs();
+    if (dut_ce_ready !== model_ce_ready) report_mismatch("ce_ready", 512'(dut_ce_ready), 512'(model_ce_ready));
+    if (dut_rt_valid !== model_rt_valid) report_mismatch("rt_valid", 512'(dut_rt_valid), 512'(model_rt_valid));
+    if (dut_rt_tc !== model_rt_tc) report_mismatch("rt_tc", 512'(dut_rt_tc), 512'(model_rt_tc));
+    if (dut_rt_head !== model_rt_head) report_mismatch("rt_head", 512'(dut_rt_head), 512'(model_rt_head));
+    if (dut_rt_tail !== model_rt_tail) report_mismatch("rt_tail", 512'(dut_rt_tail), 512'(model_rt_tail));
+    if (dut_rt_route !== model_rt_route) report_mismatch("rt_route", 512'(dut_rt_route), 512'(model_rt_route));
+    if (dut_rt_src !== model_rt_src) report_mismatch("rt_src", 512'(dut_rt_src), 512'(model_rt_src));
+    if (dut_rt_seq !== model_rt_seq) report_mismatch("rt_seq", 512'(dut_rt_seq), 512'(model_rt_seq));
+    if (dut_rt_slot !== model_rt_slot) report_mismatch("rt_slot", 512'(dut_rt_slot), 512'(model_rt_slot));
+    if (dut_rt_data !== model_rt_data) report_mismatch("rt_data", 512'(dut_rt_data), 512'(model_rt_data));
+    if (dut_rt_crc !== model_rt_crc) report_mismatch("rt_crc", 512'(dut_rt_crc), 512'(model_rt_crc));
+    if (dut_wso_valid !== model_wso_valid) report_mismatch("wso_valid", 512'(dut_wso_valid), 512'(model_wso_valid));
+    if (ws_seen && dut_wso_data !== model_wso_data) report_mismatch("wso_data", dut_wso_data, model_wso_data);
+  endtask
+
+  // apb outputs may follow psel and penable within the cycle, so they are read 2 ns after the drive edge
+  always @(negedge apb_pclk) begin
+    #2.0;
+    if (compare_apb) begin
+      if (dut_apb_pready !== model_apb_pready) report_mismatch("apb_pready", 512'(dut_apb_pready), 512'(model_apb_pready));
+      if (dut_apb_pslverr !== model_apb_pslverr) report_mismatch("apb_pslverr", 512'(dut_apb_pslverr), 512'(model_apb_pslverr));
+      if (dut_apb_prdata !== model_apb_prdata) report_mismatch("apb_prdata", 512'(dut_apb_prdata), 512'(model_apb_prdata));
+    end
+  end
+
+  // route walk from the source; returns the last tile, or -1 off the mesh
+  function automatic int walk_route(input logic [9:0] source, input logic [63:0] route,
+                                    input bit use_ref, output bit crossed, output bit malformed);
+    int tile;
+    int count;
+    int next;
+    logic [6:0] segment;
+    logic [7:0] status;
+    tile = int'(source);
+    crossed = 1'b0;
+    malformed = 1'b0;
+    count = int'(route[62:60]);
+    if (route[50:49] != 2'b00) malformed = 1'b1;
+    for (int i = 0; i < 7; i++) begin
+      segment = route[7 * i +: 7];
+      if (i >= count) begin
+        if (segment != 7'd0) malformed = 1'b1;
+        continue;
+      end
+      if (segment[4:0] == 5'd0) malformed = 1'b1;
+      for (int hop = 0; hop < int'(segment[4:0]); hop++) begin
+        status = use_ref ? ref_map[tile] : fault_map[tile];
+        if (status[segment[6:5]]) crossed = 1'b1;
+        next = neighbour(tile, int'(segment[6:5]));
+        if (next < 0) begin
+          malformed = 1'b1;
+          return -1;
+        end
+        tile = next;
+      end
+    end
+    return tile;
+  endfunction
+
+  // breadth-first search over ref_map, with the queue limit, deferral and rescans
+  task automatic compute_routes(input int source);
+    bit reached [TILES];
+    bit deferred [TILES];
+    int queue[$];
+    int steps;
+    int rescans;
+    int parent;
+    int next;
+    bit any_deferred;
+    logic [63:0] route;
+    steps = 0;
+    rescans = 0;
+    for (int t = 0; t < TILES; t++) begin
+      reached[t] = 1'b0;
+      deferred[t] = 1'b0;
+      ref_route[t] = 64'd0;
+    end
+    ref_route[source] = {1'b1, 63'd0};
+    reached[source] = 1'b1;
+    queue.push_back(source);
+    forever begin
+      if (queue.size() != 0) begin
+        parent = queue.pop_front();
+        steps++;
+        for (int dir = 0; dir < 4; dir++) begin
+          next = neighbour(parent, dir);
+          if (next < 0) continue;
+          if (ref_map[parent][dir]) continue;
+          if (reached[next]) continue;
+          route = extend_route(ref_route[parent], dir);
+          if (route == 64'd0) continue;
+          ref_route[next] = route;
+          reached[next] = 1'b1;
+          if (queue.size() < 128) queue.push_back(next);
+          else deferred[next] = 1'b1;
+        end
+      end else begin
+        any_deferred = 1'b0;
+        for (int t = 0; t < TILES; t++) if (deferred[t]) any_deferred = 1'b1;
+        if (!any_deferred) break;
+        rescans++;
+        for (int t = 0; t < TILES; t++) begin
+          if (deferred[t] && queue.size() < 128) begin
+            queue.push_back(t);
+            deferred[t] = 1'b0;
+          end
+        end
+      end
+    end
+    ref_cycles = 256 + 1 + 4 * steps + 256 * rescans + 1;
+    if (rescans > 0) $display("search from %0d needs %0d rescans", source, rescans);
+  endtask
+
+  // destinations
+  function automatic int pick_dest();
+    if (dest_pool.size() == 0) return int'($urandom_range(TILES - 1));
+    return dest_pool[$urandom_range(dest_pool.size() - 1)];
+  endfunction
+
+  function automatic void new_pool(input int size);
+    int tile;
+    dest_pool.delete();
+    while (dest_pool.size() < size) begin
+      tile = int'($urandom_range(TILES - 1));
+      if (dest_used[tile]) continue;
+      if (may_drop_dest[tile]) continue;
+      dest_used[tile] = 1'b1;
+      dest_pool.push_back(tile);
+    end
+  endfunction
+
+  function automatic int make_packet(input int tc, input int dest, input int len, input bit no_last);
+    packet_t record;
+    record = '0;
+    for (int i = 0; i < 32; i++) record.data[i * 32 +: 32] = $urandom;
+    record.dest = 10'(dest);
+    record.tc = 2'(tc);
+    record.len = 3'(len);
+    record.no_last = no_last;
+    record.may_drop = may_drop_dest[dest];
+    record.may_lose = may_lose_dest[dest];
+    record.fate = FATE_QUEUED;
+    dest_used[dest] = 1'b1;
+    packets.push_back(record);
+    return packets.size() - 1;
+  endfunction
+
+  function automatic int queue_packet(input int tc, input int dest, input int len);
+    int id;
+    id = make_packet(tc, dest, len, 1'b0);
+    send_q[tc].push_back(id);
+    return id;
+  endfunction
+
+  // marks every unfinished packet to a tile as one that may never arrive
+  function automatic void allow_loss_to(input int dest, input bit drop);
+    may_lose_dest[dest] = 1'b1;
+    if (drop) may_drop_dest[dest] = 1'b1;
+    foreach (packets[i]) begin
+      if (packets[i].dest == 10'(dest) && packets[i].fate != FATE_DELIVERED) begin
+        packets[i].may_lose = 1'b1;
+        if (drop) packets[i].may_drop = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void push_ack(input int kind, input transit_t item, input int tile);
+    an_record_t record;
+    if (kind == 0 && $urandom_range(99) < ack_loss_pct) return;
+    record = '0;
+    record.due = 32'(cycle + $urandom_range(ack_delay_max, ack_delay_min));
+    record.kind = 2'(kind);
+    record.tc = item.tc;
+    record.slot = item.slot;
+    record.seq = item.seq;
+    record.tile = 10'(tile);
+    an_queue.push_back(record);
+  endfunction
+
+  function automatic void push_notice(input int tile, input logic [7:0] status, input int delay);
+    an_record_t record;
+    record = '0;
+    record.due = 32'(cycle + delay);
+    record.kind = 2'd2;
+    record.tile = 10'(tile);
+    record.status = status;
+    an_queue.push_back(record);
+    fault_map[tile] = status;
+    if (cycle + delay > last_notice_cycle) last_notice_cycle = cycle + delay;
+    ref_valid = 1'b0;
+  endfunction
+
+  // core reset entry: the compute engine and the router input restart with the core
+  function automatic void enter_core_reset();
+    bit lost;
+    lost = 1'b0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (send_flit[c] != 0) begin
+        packets[send_q[c][0]].fate = FATE_LOST;
+        packets[send_q[c][0]].may_lose = 1'b1;
+        may_lose_dest[packets[send_q[c][0]].dest] = 1'b1;
+        void'(send_q[c].pop_front());
+        send_flit[c] = 0;
+        lost = 1'b1;
+      end
+      // a head granted in the last cycles before the reset takes a sequence number and never reaches the link
+      while (accepted_q[c].size() != 0) begin
+        packets[accepted_q[c][0]].may_lose = 1'b1;
+        packets[accepted_q[c][0]].may_drop = 1'b1;
+        may_lose_dest[packets[accepted_q[c][0]].dest] = 1'b1;
+        void'(accepted_q[c].pop_front());
+        lost = 1'b1;
+      end
+      link_open[c] = 1'b0;
+      credit_due[c].delete();
+      router_free[c] = 0;
+      next_slot[c] = -1;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_valid[c][s] = 1'b0;
+        slot_complete[c][s] = 1'b0;
+      end
+    end
+    foreach (packets[i]) begin
+      if ((packets[i].fate == FATE_SENT || packets[i].fate == FATE_ACCEPTED) && !packets[i].may_lose) begin
+        packets[i].may_lose = 1'b1;
+        may_lose_dest[packets[i].dest] = 1'b1;
+        lost = 1'b1;
+      end
+    end
+    foreach (packets[i]) begin
+      if (packets[i].fate != FATE_DELIVERED && may_lose_dest[packets[i].dest]) packets[i].may_lose = 1'b1;
+    end
+    if (lost) begin
+      if (expect_clean_reset) fail("packets were still in the port at a core reset after a drain");
+      counts_exact = 1'b0;
+      for (int t = 0; t < TILES; t++) seq_known[t] = 1'b0;
+    end
+    expect_clean_reset = 1'b0;
+    settled_since_reset = 1'b0;
+    early_drop_reported = 1'b0;
+    outstanding = 0;
+    dropped_count = 0;
+    framing_count = 0;
+    retransmit_count = 0;
+    ref_valid = 1'b0;
+    ws_beat_known = 1'b0;
+  endfunction
+
+  function automatic void leave_core_reset();
+    core_tile = cfg_tile[9:0];
+    core_credit = cfg_credit;
+    tile_check_after = cycle + 1;
+    for (int c = 0; c < CLASSES; c++) router_free[c] = int'(core_credit[8 * c +: 6]);
+  endfunction
+
+  // router link monitor, tracker view and fabric entry
+  function automatic int oldest_span();
+    longint oldest;
+    oldest = new_index;
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_valid[c][s] && slot_span[c][s] < oldest) oldest = slot_span[c][s];
+      end
+    end
+    return int'(new_index - oldest);
+  endfunction
+
+  function automatic void start_packet(input int c);
+    int id;
+    int prev;
+    int candidate;
+    int endpoint;
+    int span;
+    bit replay;
+    bit crossed;
+    bit malformed;
+    logic [63:0] route;
+    logic [63:0] expected;
+    route = dut_rt_route;
+    id = -1;
+    replay = 1'b0;
+    prev = slot_id[c][dut_rt_slot];
+    if (prev >= 0) begin
+      if (packets[prev].seq == dut_rt_seq && packets[prev].data[255:0] == dut_rt_data
+          && packets[prev].fate != FATE_ACCEPTED && packets[prev].fate != FATE_QUEUED) begin
+        replay = 1'b1;
+        id = prev;
+      end
+    end
+    if (!replay) begin
+      while (accepted_q[c].size() != 0) begin
+        candidate = accepted_q[c].pop_front();
+        if (packets[candidate].data[255:0] == dut_rt_data) begin
+          id = candidate;
+          break;
+        end
+        if (packets[candidate].may_drop) begin
+        end else if (packets[candidate].before_commit) begin
+          early_drops++;
+          if (!early_drop_reported)
+            fail($sformatf("class %0d packet %0d to tile %0d, accepted before the first commit after reset, is dropped",
+                           c, candidate, packets[candidate].dest));
+          early_drop_reported = 1'b1;
+        end else begin
+          fail($sformatf("class %0d packet %0d to tile %0d never reached the link and had a route",
+                         c, candidate, packets[candidate].dest));
+        end
+        packets[candidate].fate = FATE_DROPPED;
+        dropped_count++;
+      end
+      if (id < 0) fail($sformatf("class %0d head matches no accepted packet", c));
+    end
+
+    if (!route[63]) fail($sformatf("class %0d head carries an invalid route", c));
+    if (cycle >= tile_check_after && dut_rt_src != core_tile)
+      fail($sformatf("rt_src %0d, TILE core copy %0d", dut_rt_src, core_tile));
+    endpoint = walk_route(dut_rt_src, route, 1'b0, crossed, malformed);
+    if (malformed) fail($sformatf("malformed route %016h from tile %0d", route, dut_rt_src));
+    if (id >= 0 && endpoint != int'(packets[id].dest))
+      fail($sformatf("route %016h from tile %0d ends at %0d, destination %0d", route, dut_rt_src,
+                     endpoint, packets[id].dest));
+    if (ref_valid && route[59:52] == ref_epoch && dut_rt_src == core_tile && id >= 0) begin
+      void'(walk_route(dut_rt_src, route, 1'b1, crossed, malformed));
+      if (crossed) fail($sformatf("route %016h crosses a faulty link", route));
+      expected = ref_route[packets[id].dest];
+      expected[59:52] = ref_epoch;
+      expected[51] = route[51];
+      if (route != expected)
+        fail($sformatf("route to %0d is %016h, search gives %016h", packets[id].dest, route, expected));
+    end
+    if (window_on) begin
+      if (!window_epoch_set) window_epoch = route[59:52];
+      window_epoch_set = 1'b1;
+      if (route[59:52] != window_epoch) window_ok = 1'b0;
+    end
+
+    if (replay) begin
+      retransmit_count++;
+    end else if (id >= 0) begin
+      if (route[51]) begin
+        sync_seen_count++;
+        if (!resync_allowed[packets[id].dest])
+          fail($sformatf("sync bit on a head to tile %0d, which was never abandoned", packets[id].dest));
+        resync_required[packets[id].dest] = 1'b0;
+      end else if (resync_required[packets[id].dest]) begin
+        fail($sformatf("first head to tile %0d after its abandonment lacks the sync bit", packets[id].dest));
+        resync_required[packets[id].dest] = 1'b0;
+      end
+      if (seq_known[packets[id].dest] && dut_rt_seq != seq_next[packets[id].dest])
+        fail($sformatf("sequence %0d to tile %0d, expected %0d", dut_rt_seq, packets[id].dest,
+                       seq_next[packets[id].dest]));
+      seq_next[packets[id].dest] = dut_rt_seq + 8'd1;
+      seq_known[packets[id].dest] = 1'b1;
+      if (next_slot[c] >= 0 && int'(dut_rt_slot) != next_slot[c])
+        fail($sformatf("class %0d took slot %0d, next in order is %0d", c, dut_rt_slot, next_slot[c]));
+      next_slot[c] = (int'(dut_rt_slot) + 1) % SLOTS;
+      if (slot_valid[c][dut_rt_slot]) begin
+        if (!abandon_possible) fail($sformatf("class %0d slot %0d reused while outstanding", c, dut_rt_slot));
+      end else begin
+        outstanding++;
+      end
+      if (slot_id[c][dut_rt_slot] >= 0 && stale_ack_next > 0 && packets[slot_id[c][dut_rt_slot]].fate == FATE_DELIVERED) begin
+        packets[id].lose_first = 1'b1;
+        packets[id].stale_ack = 1'b1;
+        stale_ack_next--;
+      end
+      if (lose_next_new > 0) begin
+        packets[id].lose_first = 1'b1;
+        lose_next_new--;
+      end
+      slot_valid[c][dut_rt_slot] = 1'b1;
+      slot_complete[c][dut_rt_slot] = 1'b0;
+      slot_span[c][dut_rt_slot] = new_index;
+      new_index++;
+      if (!abandon_possible) begin
+        span = oldest_span();
+        if (span > 128) fail($sformatf("sequence span of %0d packets in flight", span));
+        if (span > max_span) begin
+          max_span = span;
+          outstanding_at_span = outstanding;
+        end
+        if (outstanding > 128) fail($sformatf("%0d packets outstanding", outstanding));
+        if (outstanding > max_outstanding) max_outstanding = outstanding;
+      end
+      packets[id].fate = FATE_SENT;
+      packets[id].seq = dut_rt_seq;
+      packets[id].slot = dut_rt_slot;
+      packets[id].src = dut_rt_src;
+      packets[id].link_cycle = 32'(cycle);
+      if (packets[id].latency_probe) begin
+        idle_latency_samples++;
+        if (int'(cycle - longint'(packets[id].accept_cycle)) > idle_latency_max)
+          idle_latency_max = int'(cycle - longint'(packets[id].accept_cycle));
+        if (cycle - longint'(packets[id].accept_cycle) != 5)
+          fail($sformatf("idle head latency %0d cycles, specification 5",
+                         cycle - longint'(packets[id].accept_cycle)));
+      end
+      slot_id[c][dut_rt_slot] = id;
+      last_new_head_cycle[c] = cycle;
+    end
+    link_open[c] = 1'b1;
+    link_id[c] = id;
+    link_flit[c] = 0;
+    link_replay[c] = replay;
+    link_seq[c] = dut_rt_seq;
+    link_slot[c] = dut_rt_slot;
+    link_src[c] = dut_rt_src;
+    link_sync[c] = route[51];
+    link_dest[c] = (id >= 0) ? packets[id].dest : 10'(endpoint);
+  endfunction
+
+  function automatic void fabric_accept(input int c);
+    transit_t item;
+    int endpoint;
+    int id;
+    int bit_index;
+    int wrong;
+    bit lose;
+    id = link_id[c];
+    item = '0;
+    item.id = 32'(id);
+    item.data = link_data[c];
+    item.crc = dut_rt_crc;
+    item.src = link_src[c];
+    item.seq = link_seq[c];
+    item.slot = link_slot[c];
+    item.tc = 2'(c);
+    item.len = 3'(link_flit[c]);
+    item.sync = link_sync[c];
+    lose = 1'b0;
+    endpoint = int'(link_dest[c]);
+    if (link_crossed_fault(c)) lose = 1'b1;
+    if (id >= 0 && packets[id].lose_first && !link_replay[c]) begin
+      lose = 1'b1;
+      if (packets[id].stale_ack) schedule_stale_ack(c);
+    end
+    if (blackhole >= 0 && endpoint == blackhole) lose = 1'b1;
+    if ($urandom_range(99) < loss_pct) lose = 1'b1;
+    if (lose) begin
+      fabric_losses++;
+      return;
+    end
+    if ($urandom_range(99) < corrupt_pct) begin
+      bit_index = int'($urandom_range(int'(item.len) * 256 - 1));
+      item.data[bit_index] = ~item.data[bit_index];
+      item.corrupted = 1'b1;
+      corrupt_count++;
+    end
+    if (misroute_next > 0 || $urandom_range(99) < misroute_pct) begin
+      wrong = -1;
+      while (wrong < 0) wrong = neighbour(endpoint, int'($urandom_range(3)));
+      endpoint = wrong;
+      item.misrouted = 1'b1;
+      misroute_count++;
+      if (misroute_next > 0) misroute_next--;
+    end
+    item.endpoint = 10'(endpoint);
+    item.due = 32'(cycle + $urandom_range(fabric_delay_max[c], fabric_delay_min[c]));
+    if (longint'(item.due) < class_last_due[c]) item.due = 32'(class_last_due[c]);
+    class_last_due[c] = longint'(item.due);
+    transit.push_back(item);
+  endfunction
+
+  // a route built before a fault notice may cross a link that has failed since
+  function automatic bit link_crossed_fault(input int c);
+    bit crossed;
+    bit malformed;
+    void'(walk_route(link_src[c], link_route[c], 1'b0, crossed, malformed));
+    return crossed || malformed;
+  endfunction
+
+  function automatic void schedule_stale_ack(input int c);
+    an_record_t record;
+    int id;
+    int prev;
+    id = link_id[c];
+    prev = -1;
+    for (int i = id - 1; i >= 0; i--) begin
+      if (packets[i].tc == 2'(c) && packets[i].slot == link_slot[c] && packets[i].fate == FATE_DELIVERED) begin
+        prev = i;
+        break;
+      end
+    end
+    if (prev < 0) return;
+    record = '0;
+    record.due = 32'(cycle + 5);
+    record.kind = 2'd0;
+    record.tc = 2'(c);
+    record.slot = link_slot[c];
+    record.seq = packets[prev].seq;
+    record.tile = packets[prev].dest;
+    an_queue.push_back(record);
+    stale_ack_count++;
+  endfunction
+
+  function automatic void monitor_link();
+    int c;
+    int id;
+    int k;
+    logic [31:0] expected_crc;
+    if (!dut_rt_valid) begin
+      if (compare_core && (dut_rt_tc != 0 || dut_rt_head || dut_rt_tail || dut_rt_route != 0 || dut_rt_src != 0
+          || dut_rt_seq != 0 || dut_rt_slot != 0 || dut_rt_data != 0 || dut_rt_crc != 0))
+        fail("rt_ outputs are not zero without rt_valid");
+      return;
+    end
+    c = int'(dut_rt_tc);
+    last_link_cycle = cycle;
+    if (core_cycle < 0) fail("flit on the router link while the core is in reset");
+    if (router_free[c] <= 0) fail($sformatf("class %0d flit sent without router credit", c));
+    else router_free[c]--;
+    credit_due[c].push_back(cycle + $urandom_range(credit_delay_max, credit_delay_min));
+    if (dut_rt_head) begin
+      if (link_open[c]) fail($sformatf("class %0d head inside an open packet", c));
+      link_route[c] = dut_rt_route;
+      start_packet(c);
+    end else begin
+      if (!link_open[c]) begin
+        fail($sformatf("class %0d body flit without a head", c));
+        return;
+      end
+      if (dut_rt_route != 64'd0) fail("rt_route is not zero on a body flit");
+      if (dut_rt_slot != link_slot[c] || dut_rt_seq != link_seq[c] || dut_rt_src != link_src[c])
+        fail($sformatf("class %0d slot, sequence or source changes inside a packet", c));
+    end
+    k = link_flit[c];
+    id = link_id[c];
+    if (k >= 4) begin
+      fail($sformatf("class %0d packet longer than four flits", c));
+      return;
+    end
+    if (id >= 0 && dut_rt_data != packets[id].data[k * 256 +: 256])
+      fail($sformatf("class %0d flit %0d payload differs from the accepted flit", c, k));
+    link_data[c][k * 256 +: 256] = dut_rt_data;
+    link_flit[c] = k + 1;
+    if (!dut_rt_tail) begin
+      if (dut_rt_crc != 32'd0) fail("rt_crc is not zero on a flit that is not a tail");
+      return;
+    end
+    if (id >= 0 && link_flit[c] != int'(packets[id].len))
+      fail($sformatf("class %0d packet of %0d flits sent as %0d", c, packets[id].len, link_flit[c]));
+    expected_crc = packet_crc(link_sync[c], 2'(c), link_slot[c], link_seq[c], link_src[c], link_dest[c],
+                              link_data[c], link_flit[c]);
+    if (expected_crc != dut_rt_crc)
+      fail($sformatf("class %0d CRC %08h, expected %08h", c, dut_rt_crc, expected_crc));
+    if (!link_replay[c] && id >= 0) slot_complete[c][link_slot[c]] = 1'b1;
+    fabric_accept(c);
+    link_open[c] = 1'b0;
+  endfunction
+
+  // receivers
+  function automatic void deliver_one(input int key);
+    int id;
+    id = rx_held[key * 256 + int'(rx_next[key])];
+    rx_held.delete(key * 256 + int'(rx_next[key]));
+    if (id < 0) return;
+    if (packets[id].fate == FATE_DELIVERED) fail($sformatf("packet %0d delivered twice", id));
+    if (int'(packets[id].dest) != key % TILES)
+      fail($sformatf("packet %0d for tile %0d delivered at %0d", id, packets[id].dest, key % TILES));
+    packets[id].fate = FATE_DELIVERED;
+    delivered_total++;
+  endfunction
+
+  function automatic void deliver_in_order(input int key);
+    while (rx_held.exists(key * 256 + int'(rx_next[key]))) begin
+      deliver_one(key);
+      rx_next[key] = rx_next[key] + 8'd1;
+    end
+  endfunction
+
+  function automatic void receive(input transit_t item);
+    logic [31:0] crc;
+    int key;
+    logic [7:0] distance;
+    crc = packet_crc(item.sync, item.tc, item.slot, item.seq, item.src, item.endpoint, item.data, int'(item.len));
+    if (crc != item.crc) begin
+      if (!item.corrupted && !item.misrouted) fail("CRC fails at the destination");
+      if (item.misrouted) wrong_tile_nacks++;
+      nack_count++;
+      push_ack(1, item, int'(item.endpoint));
+      return;
+    end
+    if (item.misrouted) fail($sformatf("packet misdelivered to tile %0d passes the CRC", item.endpoint));
+    key = int'(item.src) * TILES + int'(item.endpoint);
+    if (!rx_next.exists(key)) rx_next[key] = 8'd0;
+    distance = item.seq - rx_next[key];
+    if (item.sync && distance != 8'd0 && distance < 8'd128) begin
+      while (rx_next[key] != item.seq) begin
+        if (rx_held.exists(key * 256 + int'(rx_next[key]))) deliver_one(key);
+        rx_next[key] = rx_next[key] + 8'd1;
+      end
+    end
+    distance = item.seq - rx_next[key];
+    if (distance < 8'd128) begin
+      if (distance != 8'd0) reorder_count++;
+      rx_held[key * 256 + int'(item.seq)] = int'(item.id);
+      push_ack(0, item, int'(item.endpoint));
+      deliver_in_order(key);
+    end else begin
+      push_ack(0, item, int'(item.endpoint));
+    end
+  endfunction
+
+  function automatic void run_fabric();
+    int i;
+    i = 0;
+    while (i < transit.size()) begin
+      if (longint'(transit[i].due) <= cycle) begin
+        receive(transit[i]);
+        transit.delete(i);
+      end else begin
+        i++;
+      end
+    end
+  endfunction
+
+  // ack and notice stream, one record per cycle
+  function automatic void drive_an();
+    an_record_t record;
+    int pick;
+    int id;
+    pick = -1;
+    for (int i = 0; i < an_queue.size(); i++) begin
+      if (longint'(an_queue[i].due) <= cycle) begin
+        pick = i;
+        break;
+      end
+    end
+    an_valid = 1'b0;
+    an_type = 2'($urandom_range(3));
+    an_tc = 2'($urandom_range(3));
+    an_slot = 6'($urandom_range(63));
+    an_seq = 8'($urandom_range(255));
+    an_tile = 10'($urandom_range(1023));
+    an_status = 8'($urandom_range(255));
+    if (pick < 0) begin
+      if ($urandom_range(99) < 2) begin
+        an_valid = 1'b1;
+        an_type = 2'd3;
+      end
+      return;
+    end
+    record = an_queue[pick];
+    an_queue.delete(pick);
+    an_valid = 1'b1;
+    an_type = record.kind;
+    an_tc = record.tc;
+    an_slot = record.slot;
+    an_seq = record.seq;
+    an_tile = record.tile;
+    an_status = record.status;
+    if (record.kind == 2'd0 && core_cycle >= 0) begin
+      id = slot_id[record.tc][record.slot];
+      if (slot_valid[record.tc][record.slot] && slot_complete[record.tc][record.slot] && id >= 0
+          && packets[id].dest == record.tile && packets[id].seq == record.seq) begin
+        slot_valid[record.tc][record.slot] = 1'b0;
+        outstanding--;
+      end
+    end
+  endfunction
+
+  function automatic void drive_credits();
+    rt_credit = 4'b0000;
+    if (core_cycle < 0) return;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (credit_hold[c]) continue;
+      if (credit_due[c].size() != 0 && credit_due[c][0] <= cycle) begin
+        void'(credit_due[c].pop_front());
+        rt_credit[c] = 1'b1;
+        router_free[c]++;
+      end
+    end
+  endfunction
+
+  // compute engine
+  function automatic bit port_idle_for(input int tc);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (accepted_q[c].size() != 0) return 1'b0;
+      if (link_open[c]) return 1'b0;
+      if (c != tc && send_flit[c] != 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_sender();
+    int candidates[$];
+    int c;
+    int id;
+    int k;
+    int len;
+    bit no_last;
+    for (c = 0; c < CLASSES; c++) begin
+      while (gen_on[c] && send_q[c].size() < 2) begin
+        len = int'($urandom_range(gen_len_max, gen_len_min));
+        no_last = (len == 4) && ($urandom_range(99) < no_last_pct);
+        send_q[c].push_back(make_packet(c, pick_dest(), len, no_last));
+      end
+    end
+    ce_valid = 1'b0;
+    ce_tc = 2'($urandom_range(3));
+    ce_dest = 10'($urandom_range(1023));
+    ce_last = 1'($urandom_range(1));
+    ce_data = random_flit();
+    for (c = 0; c < CLASSES; c++) begin
+      if (send_q[c].size() != 0 && (!ready_aware || dut_ce_ready[c])) candidates.push_back(c);
+    end
+    if (candidates.size() == 0) return;
+    if ($urandom_range(99) >= offer_pct) return;
+    c = candidates[$urandom_range(candidates.size() - 1)];
+    id = send_q[c][0];
+    k = send_flit[c];
+    ce_valid = 1'b1;
+    ce_tc = 2'(c);
+    if (k == 0) ce_dest = packets[id].dest;
+    ce_last = (k == int'(packets[id].len) - 1) && !packets[id].no_last;
+    ce_data = packets[id].data[k * 256 +: 256];
+    if (!dut_ce_ready[c]) return;
+    if (k == 0) begin
+      packets[id].fate = FATE_ACCEPTED;
+      packets[id].accept_cycle = 32'(cycle);
+      packets[id].before_commit = !settled_since_reset;
+      packets[id].latency_probe = latency_run && port_idle_for(c) && router_free[c] > 0 && ref_valid
+                                  && ref_route[packets[id].dest][63] && core_cycle > 0;
+      accepted_q[c].push_back(id);
+    end
+    if (k == int'(packets[id].len) - 1) begin
+      if (packets[id].no_last) framing_count++;
+      void'(send_q[c].pop_front());
+      send_flit[c] = 0;
+    end else begin
+      send_flit[c] = k + 1;
+    end
+  endfunction
+
+  // weight stream
+  function automatic void drive_weights();
+    bit expected_valid;
+    if (core_cycle < 0) ws_quiet = 0;
+    else if (ws_quiet < 1000) ws_quiet++;
+    expected_valid = ws_valid_hist[1];
+    if (compare_core && ws_quiet > 3) begin
+      if (dut_wso_valid != expected_valid)
+        fail($sformatf("wso_valid %0d, the beat two cycles earlier had valid %0d", dut_wso_valid, expected_valid));
+      if (expected_valid) begin
+        if (dut_wso_data != ws_data_hist[1]) fail("wso_data differs from the beat two cycles earlier");
+        ws_last_beat = ws_data_hist[1];
+        ws_beat_known = 1'b1;
+        ws_beats_checked++;
+      end else if (ws_beat_known && dut_wso_data != ws_last_beat) begin
+        fail("wso_data does not hold the last beat");
+      end
+    end else if (core_cycle < 0) begin
+      if (compare_core && dut_wso_valid) fail("wso_valid while the core is in reset");
+      ws_beat_known = 1'b0;
+    end
+    if (compare_core && core_cycle >= 0 && dut_wso_valid) ws_seen = 1'b1;
+    wsi_data = {random_flit(), random_flit()};
+    case (ws_mode)
+      1: wsi_valid = $urandom_range(99) < ws_pct;
+      2: wsi_valid = (ws_script.size() != 0) ? ws_script.pop_front() : 1'b0;
+      default: wsi_valid = 1'b0;
+    endcase
+    ws_valid_hist[1] = ws_valid_hist[0];
+    ws_data_hist[1] = ws_data_hist[0];
+    ws_valid_hist[0] = wsi_valid;
+    ws_data_hist[0] = wsi_data;
+  endfunction
+
+  // saturated window
+  function automatic void measure_window();
+    if (!window_on) return;
+    window_cycles++;
+    if (dut_rt_valid) window_flits++;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (!window_class_mask[c]) continue;
+      if (send_q[c].size() == 0 && accepted_q[c].size() == 0) window_ok = 1'b0;
+      if (router_free[c] < 4) window_ok = 1'b0;
+    end
+  endfunction
+
+  // one bench cycle, in the middle of each clk period
+  always @(negedge clk) begin
+    if (!core_sync2) begin
+      if (core_was_running) enter_core_reset();
+      core_was_running = 1'b0;
+      core_cycle = -1;
+    end else begin
+      if (!core_was_running) leave_core_reset();
+      core_was_running = 1'b1;
+      core_cycle++;
+    end
+    if (compare_core) compare_core_outputs();
+    monitor_link();
+    drive_credits();
+    run_fabric();
+    drive_an();
+    drive_sender();
+    drive_weights();
+    measure_window();
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (cycle > watchdog_cycles) begin
+        $display("ERROR watchdog: %s still running after %0d cycles", test_name, cycle);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // apb master
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            input logic [3:0] strb, output logic [31:0] rdata, output bit error,
+                            output bit aborted);
+    int waited;
+    rdata = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+    @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    apb_pstrb = strb;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      #2.0;
+      if (!apb_presetn || !apb_sync2) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (dut_apb_pready) begin
+        rdata = dut_apb_prdata;
+        error = dut_apb_pslverr;
+        break;
+      end
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("APB access to %03h never completes", addr));
+        aborted = 1'b1;
+        break;
+      end
+      @(negedge apb_pclk);
+    end
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'($urandom_range(4095));
+    apb_pwdata = $urandom;
+    apb_pstrb = 4'($urandom_range(15));
+  endtask
+
+  function automatic logic [31:0] merge_strobe(input logic [31:0] old_value, input logic [31:0] value,
+                                               input logic [3:0] strb);
+    for (int b = 0; b < 4; b++) if (strb[b]) old_value[8 * b +: 8] = value[8 * b +: 8];
+    return old_value;
+  endfunction
+
+  function automatic bit is_config(input logic [11:0] addr);
+    return addr == ADDR_TILE || addr == ADDR_CREDIT || addr == ADDR_TIMEOUT || addr == ADDR_RETRY;
+  endfunction
+
+  task automatic reg_write_strobe(input logic [11:0] addr, input logic [31:0] value, input logic [3:0] strb);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    logic [9:0] old_tile;
+    apb_access(1'b1, addr, value, strb, rdata, error, aborted);
+    if (aborted) return;
+    if (error) fail($sformatf("write to %03h completes with pslverr", addr));
+    if (!is_config(addr)) return;
+    case (addr)
+      ADDR_TILE: cfg_tile = merge_strobe(cfg_tile, value, strb) & 32'h3FF;
+      ADDR_CREDIT: cfg_credit = merge_strobe(cfg_credit, value, strb) & 32'h3F3F3F3F;
+      ADDR_TIMEOUT: cfg_timeout = merge_strobe(cfg_timeout, value, strb) & 32'hF;
+      default: cfg_retry = merge_strobe(cfg_retry, value, strb) & 32'h7;
+    endcase
+    old_tile = core_tile;
+    core_tile = cfg_tile[9:0];
+    core_credit = cfg_credit;
+    tile_check_after = cycle + 40;
+    if (core_tile != old_tile) ref_valid = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] value);
+    reg_write_strobe(addr, value, 4'hF);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] value);
+    bit error;
+    bit aborted;
+    apb_access(1'b0, addr, 32'd0, 4'h0, value, error, aborted);
+    if (aborted) fail($sformatf("read of %03h aborted", addr));
+    if (error) fail($sformatf("read of %03h completes with pslverr", addr));
+  endtask
+
+  task automatic command(input logic [31:0] bits);
+    reg_write(ADDR_CMD, bits);
+    if (bits == CMD_INIT) begin
+      for (int t = 0; t < TILES; t++) begin
+        fault_map[t] = 8'h00;
+        seq_next[t] = 8'd0;
+        seq_known[t] = 1'b1;
+      end
+      rx_next.delete();
+      rx_held.delete();
+    end
+    if (bits == CMD_INIT || bits == CMD_RECOMPUTE) ref_valid = 1'b0;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // resets
+  task automatic core_reset(input real length_ns);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(input real length_ns);
+    #1.1;
+    apb_presetn = 1'b0;
+    #(length_ns);
+    apb_presetn = 1'b1;
+    cfg_tile = 32'd0;
+    cfg_credit = 32'h10101010;
+    cfg_timeout = 32'd4;
+    cfg_retry = 32'd3;
+  endtask
+
+  task automatic wait_core_running();
+    wait (core_cycle >= 0);
+    wait (apb_sync2 == 1'b1);
+    repeat (6) @(posedge apb_pclk);
+  endtask
+
+  // waits until no search runs or is pending, then takes the table as reference
+  task automatic settle_routes();
+    logic [31:0] status;
+    logic [31:0] again;
+    logic [31:0] measured;
+    int guard;
+    guard = 0;
+    wait (cycle > last_notice_cycle + 200);
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_ROUTES] && !status[STATUS_SEARCHING] && !status[STATUS_INIT_BUSY]) begin
+        wait_cycles(120);
+        reg_read(ADDR_STATUS, again);
+        if (again[15:8] == status[15:8] && !again[STATUS_SEARCHING]) break;
+      end
+      guard++;
+      if (guard > 400) begin
+        fail("the path tables never settle");
+        return;
+      end
+      wait_cycles(250);
+    end
+    for (int t = 0; t < TILES; t++) ref_map[t] = fault_map[t];
+    compute_routes(int'(core_tile));
+    ref_epoch = status[15:8];
+    reg_read(ADDR_SEARCH_CYCLES, measured);
+    if (int'(measured[15:0]) != ref_cycles)
+      fail($sformatf("SEARCH_CYCLES %0d, the search from tile %0d takes %0d", measured[15:0], core_tile, ref_cycles));
+    if (ref_cycles > 6402) fail($sformatf("search of %0d cycles exceeds 6402", ref_cycles));
+    if (int'(measured[15:0]) > max_search_cycles) max_search_cycles = int'(measured[15:0]);
+    ref_valid = 1'b1;
+    settled_since_reset = 1'b1;
+    $display("cycle %0d: epoch %0d settled, source %0d, search %0d cycles", cycle, ref_epoch, core_tile,
+             measured[15:0]);
+  endtask
+
+  task automatic power_up(input int tile);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #100.0;
+    compare_core = 1'b1;
+    #3.1;
+    apb_presetn = 1'b1;
+    wait (apb_sync2 == 1'b1);
+    repeat (2) @(posedge apb_pclk);
+    compare_apb = 1'b1;
+    if (tile != 0) reg_write(ADDR_TILE, 32'(tile));
+    #0.7;
+    rst_n = 1'b1;
+    wait_core_running();
+    command(CMD_INIT);
+    settle_routes();
+    new_pool(8);
+  endtask
+
+  bit traffic_stuck = 1'b0;
+
+  task automatic stop_traffic();
+    int guard;
+    if (traffic_stuck) return;
+    for (int c = 0; c < CLASSES; c++) gen_on[c] = 1'b0;
+    guard = 0;
+    while (send_q[0].size() + send_q[1].size() + send_q[2].size() + send_q[3].size() != 0
+           || accepted_q[0].size() + accepted_q[1].size() + accepted_q[2].size() + accepted_q[3].size() != 0
+           || link_open[0] || link_open[1] || link_open[2] || link_open[3]) begin
+      wait_cycles(20);
+      guard++;
+      if (guard > 400) begin
+        fail("traffic never drains from the compute engine");
+        traffic_stuck = 1'b1;
+        for (int c = 0; c < CLASSES; c++)
+          $display("class %0d: %0d waiting, %0d staged, link open %0d, router credit %0d, last new head %0d", c,
+                   send_q[c].size(), accepted_q[c].size(), link_open[c], router_free[c], last_new_head_cycle[c]);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_port_idle();
+    logic [31:0] status;
+    int guard;
+    guard = 0;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_IDLE] && status[23:16] == 8'd0) break;
+      guard++;
+      if (guard > 200) begin
+        fail($sformatf("the port never becomes idle, STATUS %08h", status));
+        return;
+      end
+      wait_cycles(200);
+    end
+  endtask
+
+  task automatic quiesce();
+    loss_pct = 0;
+    corrupt_pct = 0;
+    misroute_pct = 0;
+    ack_loss_pct = 0;
+    blackhole = -1;
+    for (int c = 0; c < CLASSES; c++) credit_hold[c] = 1'b0;
+    stop_traffic();
+    if (traffic_stuck) return;
+    wait_port_idle();
+    wait (transit.size() == 0);
+    wait_cycles(60);
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    int accepted;
+    int delivered;
+    int dropped;
+    int lost;
+    quiesce();
+    accepted = 0;
+    delivered = 0;
+    dropped = 0;
+    lost = 0;
+    foreach (packets[i]) begin
+      case (packets[i].fate)
+        FATE_QUEUED: ;
+        FATE_ACCEPTED: begin
+          accepted++;
+          if (packets[i].may_drop) begin
+            packets[i].fate = FATE_DROPPED;
+            dropped++;
+            dropped_count++;
+          end else begin
+            fail($sformatf("packet %0d to tile %0d was accepted and never sent", i, packets[i].dest));
+          end
+        end
+        FATE_SENT: begin
+          accepted++;
+          lost++;
+          if (!packets[i].may_lose)
+            fail($sformatf("packet %0d (class %0d slot %0d sequence %0d) to tile %0d never delivered", i,
+                           packets[i].tc, packets[i].slot, packets[i].seq, packets[i].dest));
+        end
+        FATE_DELIVERED: begin
+          accepted++;
+          delivered++;
+        end
+        FATE_DROPPED: begin
+          accepted++;
+          dropped++;
+        end
+        default: begin
+          accepted++;
+          lost++;
+        end
+      endcase
+    end
+    $display("packets accepted %0d, delivered %0d, dropped %0d, lost or abandoned %0d", accepted, delivered,
+             dropped, lost);
+    if (early_drops != 0) $display("%0d packets accepted before the first commit after a reset were dropped", early_drops);
+    $display("fabric losses %0d, corruptions %0d, misroutes %0d, nacks %0d, replays %0d, reordered %0d",
+             fabric_losses, corrupt_count, misroute_count, nack_count, retransmit_count, reorder_count);
+    if (counts_exact) begin
+      reg_read(ADDR_DROPPED, value);
+      if (value[15:0] != 16'(dropped_count)) fail($sformatf("DROPPED %0d, the bench saw %0d", value[15:0], dropped_count));
+      reg_read(ADDR_FRAMING, value);
+      if (value[15:0] != 16'(framing_count)) fail($sformatf("FRAMING %0d, the bench sent %0d", value[15:0], framing_count));
+      reg_read(ADDR_RETRANSMITTED, value);
+      if (value[15:0] != 16'(retransmit_count))
+        fail($sformatf("RETRANSMITTED %0d, the bench saw %0d", value[15:0], retransmit_count));
+    end
+    if (max_search_cycles > 0) $display("FIGURE recompute_cycles %0d", max_search_cycles);
+  endtask
+
+  // traffic settings
+  task automatic set_fabric_delay(input int low, input int high);
+    for (int c = 0; c < CLASSES; c++) begin
+      fabric_delay_min[c] = low;
+      fabric_delay_max[c] = high;
+    end
+  endtask
+
+  task automatic traffic(input bit on, input int mask);
+    for (int c = 0; c < CLASSES; c++) gen_on[c] = on && mask[c];
+  endtask
+
+  task automatic run_window(input int mask, input int length, output real rate);
+    window_class_mask = mask;
+    window_ok = 1'b1;
+    window_flits = 0;
+    window_cycles = 0;
+    window_epoch_set = 1'b0;
+    window_on = 1'b1;
+    wait_cycles(length);
+    window_on = 1'b0;
+    rate = real'(window_flits) / real'(window_cycles);
+    if (!window_ok) fail("the window lost a class's flits or credit, or saw an epoch change");
+  endtask
+
+  task automatic test_workload();
+    real rate;
+    watchdog_cycles = 40000;
+    power_up(21 + 32 * 10);
+    dest_pool.delete();
+    set_fabric_delay(20, 60);
+    no_last_pct = 3;
+    ws_mode = 1;
+    traffic(1'b1, 4'hF);
+    wait_cycles(800);
+
+    run_window(4'hF, 5000, rate);
+    $display("FIGURE link_flits_per_cycle %0.4f", rate);
+    if (window_flits != window_cycles)
+      fail($sformatf("%0d flits in %0d cycles with every class busy", window_flits, window_cycles));
+    finish_run();
+  endtask
+
+  task automatic test_one_class();
+    real rate;
+    watchdog_cycles = 60000;
+    power_up(5);
+    set_fabric_delay(5, 20);
+    ack_delay_min = 2;
+    ack_delay_max = 8;
+
+    // each class alone
+    for (int c = 0; c < CLASSES; c++) begin
+      stop_traffic();
+      traffic(1'b1, 1 << c);
+      wait_cycles(300);
+      run_window(1 << c, 1000, rate);
+      $display("class %0d alone: %0.4f flits per cycle", c, rate);
+      if (window_flits != window_cycles) fail($sformatf("class %0d alone sends %0.4f flits per cycle", c, rate));
+    end
+
+    // one-flit packets on every class
+    stop_traffic();
+    gen_len_min = 1;
+    gen_len_max = 1;
+    traffic(1'b1, 4'hF);
+    wait_cycles(300);
+    run_window(4'hF, 2000, rate);
+    $display("one-flit packets, all classes: %0.4f flits per cycle", rate);
+    if (window_flits != window_cycles) fail($sformatf("one-flit packets reach %0.4f flits per cycle", rate));
+
+    // one class of one-flit packets, so an ack arrives nearly every cycle
+    stop_traffic();
+    traffic(1'b1, 4'h4);
+    wait_cycles(300);
+    run_window(4'h4, 1500, rate);
+    $display("one-flit packets, class 2 alone: %0.4f flits per cycle", rate);
+    if (window_flits != window_cycles) fail($sformatf("class 2 one-flit packets reach %0.4f flits per cycle", rate));
+    finish_run();
+  endtask
+
+  // h-tree of corridors to the centres of sixteen 8 x 8 blocks, which overfills the search queue
+  function automatic void open_link(ref logic [7:0] plan [TILES], input int from, input int to);
+    for (int dir = 0; dir < 4; dir++) if (neighbour(from, dir) == to) plan[from][dir] = 1'b0;
+  endfunction
+
+  function automatic void corridor(ref logic [7:0] plan [TILES], ref bit on_tree [TILES],
+                                   input int x0, input int y0, input int x1, input int y1);
+    int x;
+    int y;
+    int next_x;
+    int next_y;
+    x = x0;
+    y = y0;
+    while (x != x1 || y != y1) begin
+      next_x = x + ((x1 > x) ? 1 : 0) - ((x1 < x) ? 1 : 0);
+      next_y = y + ((y1 > y) ? 1 : 0) - ((y1 < y) ? 1 : 0);
+      open_link(plan, make_tile(x, y), make_tile(next_x, next_y));
+      on_tree[make_tile(next_x, next_y)] = 1'b1;
+      x = next_x;
+      y = next_y;
+    end
+  endfunction
+
+  function automatic void build_htree(ref logic [7:0] plan [TILES]);
+    bit on_tree [TILES];
+    int centre_x[4];
+    int centre_y[4];
+    int n;
+    for (int t = 0; t < TILES; t++) begin
+      plan[t] = 8'h0F;
+      on_tree[t] = 1'b0;
+    end
+    on_tree[make_tile(16, 16)] = 1'b1;
+    n = 0;
+    for (int sx = -1; sx <= 1; sx += 2) begin
+      corridor(plan, on_tree, 16, 16, 16 + 8 * sx, 16);
+      for (int sy = -1; sy <= 1; sy += 2) begin
+        corridor(plan, on_tree, 16 + 8 * sx, 16, 16 + 8 * sx, 16 + 8 * sy);
+        centre_x[n] = 16 + 8 * sx;
+        centre_y[n] = 16 + 8 * sy;
+        n++;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int sx = -1; sx <= 1; sx += 2) begin
+        corridor(plan, on_tree, centre_x[i], centre_y[i], centre_x[i] + 4 * sx, centre_y[i]);
+        for (int sy = -1; sy <= 1; sy += 2) begin
+          corridor(plan, on_tree, centre_x[i] + 4 * sx, centre_y[i], centre_x[i] + 4 * sx, centre_y[i] + 4 * sy);
+          plan[make_tile(centre_x[i] + 4 * sx, centre_y[i] + 4 * sy)] = 8'h00;
+        end
+      end
+    end
+    for (int t = 0; t < TILES; t++) if (!on_tree[t]) plan[t] = 8'h00;
+  endfunction
+
+  task automatic test_recompute();
+    logic [7:0] plan [TILES];
+    logic [31:0] value;
+    logic [31:0] status;
+    int count;
+    int quiet_tiles[$];
+    int unreachable;
+    int side;
+    watchdog_cycles = 150000;
+    power_up(make_tile(16, 16));
+    new_pool(24);
+    set_fabric_delay(10, 40);
+    offer_pct = 40;
+    traffic(1'b1, 4'hF);
+    wait_cycles(500);
+
+    // faulted mesh with deferral and rescans, built while the port is empty
+    stop_traffic();
+    wait_port_idle();
+    build_htree(plan);
+    count = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (plan[t] != 8'h00) begin
+        push_notice(t, plan[t], 6 * count);
+        count++;
+      end
+    end
+    $display("%0d notices build the corridor tree", count);
+    settle_routes();
+    if (ref_cycles <= 4354) fail("the corridor tree should overfill the search queue");
+    traffic(1'b1, 4'hF);
+    wait_cycles(3000);
+
+    // notice storm against the 16-entry FIFO
+    stop_traffic();
+    wait (an_queue.size() == 0);
+    for (int t = 0; t < TILES && quiet_tiles.size() < 48; t++) begin
+      if (fault_map[t] == 8'h00 && tile_y(t) > 26) quiet_tiles.push_back(t);
+    end
+    foreach (quiet_tiles[i]) push_notice(quiet_tiles[i], 8'hF0, 0);
+    settle_routes();
+    reg_read(ADDR_NOTICES_LOST, value);
+    $display("%0d of %0d storm notices lost", value[15:0], quiet_tiles.size());
+    if (value[15:0] == 16'd0 || int'(value[15:0]) > quiet_tiles.size() - 16)
+      fail($sformatf("NOTICES_LOST %0d after %0d notices in a row", value[15:0], quiet_tiles.size()));
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_NOTICE_LOST]) fail("NOTICE_LOST is not set after the storm");
+    command(CMD_CLEAR);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_NOTICE_LOST]) fail("CLEAR leaves NOTICE_LOST set");
+
+    // five destinations become unreachable while packets to them are in flight, one more than the resync list holds
+    set_fabric_delay(60, 120);
+    abandon_possible = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      unreachable = make_tile(3 + 6 * i, 27 - 5 * i);
+      allow_loss_to(unreachable, 1'b1);
+      resync_allowed[unreachable] = 1'b1;
+      for (int k = 0; k < 3; k++) dest_pool.push_back(unreachable);
+    end
+    traffic(1'b1, 4'hF);
+    wait_cycles(500);
+    for (int i = 0; i < 5; i++) begin
+      unreachable = make_tile(3 + 6 * i, 27 - 5 * i);
+      for (int dir = 0; dir < 4; dir++) begin
+        side = neighbour(unreachable, dir);
+        if (side >= 0) push_notice(side, fault_map[side] | (8'h01 << ((dir + 2) % 4)), 8 * i + 2 * dir);
+      end
+    end
+    settle_routes();
+    for (int i = 0; i < 5; i++) begin
+      if (ref_route[make_tile(3 + 6 * i, 27 - 5 * i)][63]) fail("the bench search still reaches an isolated tile");
+    end
+    wait_cycles(3000);
+    finish_run();
+  endtask
+
+  task automatic test_latency();
+    int id;
+    int guard;
+    watchdog_cycles = 40000;
+    latency_run = 1'b1;
+    power_up(make_tile(9, 24));
+    set_fabric_delay(10, 30);
+    for (int i = 0; i < 48; i++) begin
+      guard = 0;
+      while (!port_idle_for(-1) || cycle - last_link_cycle < 12) begin
+        wait_cycles(4);
+        guard++;
+        if (guard > 1000) begin
+          fail("the port never goes idle between latency probes");
+          break;
+        end
+      end
+      id = queue_packet(i % 4, (i % 8 == 3) ? int'(core_tile) : int'($urandom_range(TILES - 1)),
+                        int'($urandom_range(4, 1)));
+      wait (packets[id].fate != FATE_QUEUED && packets[id].fate != FATE_ACCEPTED);
+    end
+    if (idle_latency_samples < 40) fail($sformatf("only %0d idle latency samples", idle_latency_samples));
+    $display("FIGURE idle_head_latency_cycles %0d", idle_latency_max);
+    finish_run();
+  endtask
+
+  task automatic test_retry();
+    logic [31:0] value;
+    logic [31:0] status;
+    int target;
+    int ids[3];
+    int id;
+    int guard;
+    int longest_gap;
+    bit matched;
+    watchdog_cycles = 200000;
+    power_up(300);
+    reg_write(ADDR_RETRY, 7);
+    reg_write(ADDR_TIMEOUT, 2);
+
+    // losses, corruption, misrouting and cross-class reordering
+    new_pool(6);
+    fabric_delay_min[0] = 60;
+    fabric_delay_max[0] = 90;
+    fabric_delay_min[1] = 4;
+    fabric_delay_max[1] = 10;
+    fabric_delay_min[2] = 10;
+    fabric_delay_max[2] = 120;
+    fabric_delay_min[3] = 30;
+    fabric_delay_max[3] = 40;
+    ack_delay_min = 3;
+    ack_delay_max = 30;
+    loss_pct = 3;
+    corrupt_pct = 2;
+    misroute_pct = 1;
+    ack_loss_pct = 2;
+    misroute_next = 1;
+    stale_ack_next = 3;
+    offer_pct = 70;
+    traffic(1'b1, 4'hF);
+    wait_cycles(12000);
+    if (misroute_count == 0 || wrong_tile_nacks == 0) fail("no misrouted packet was nacked by the wrong tile");
+    if (stale_ack_count == 0) fail("no ack for an earlier use of a slot was sent");
+    if (reorder_count == 0) fail("no packet arrived ahead of an older one");
+    if (nack_count == 0 || retransmit_count == 0) fail("no nack or replay happened");
+    quiesce();
+
+    // outstanding cap with a long round trip
+    reg_write(ADDR_TIMEOUT, 15);
+    set_fabric_delay(600, 610);
+    ack_delay_min = 2;
+    ack_delay_max = 4;
+    gen_len_min = 1;
+    gen_len_max = 1;
+    offer_pct = 100;
+    new_pool(16);
+    max_outstanding = 0;
+    traffic(1'b1, 4'hF);
+    wait_cycles(2500);
+    $display("outstanding packets peak at %0d", max_outstanding);
+    if (max_outstanding != 128) fail($sformatf("outstanding packets peak at %0d, cap 128", max_outstanding));
+    quiesce();
+
+    // span rule behind one lost packet
+    reg_write(ADDR_TIMEOUT, 8);
+    set_fabric_delay(10, 20);
+    max_span = 0;
+    lose_next_new = 1;
+    traffic(1'b1, 4'hF);
+    wait_cycles(1600);
+    $display("sequence span peaks at %0d with %0d outstanding", max_span, outstanding_at_span);
+    if (max_span != 128 || outstanding_at_span >= 100)
+      fail($sformatf("span peaks at %0d with %0d outstanding", max_span, outstanding_at_span));
+    quiesce();
+
+    // one lost packet fills class 2's log
+    reg_write(ADDR_TIMEOUT, 4);
+    gen_len_min = 4;
+    gen_len_max = 4;
+    lose_next_new = 1;
+    traffic(1'b1, 4'h4);
+    longest_gap = 0;
+    for (int i = 0; i < 150; i++) begin
+      wait_cycles(10);
+      if (cycle - last_new_head_cycle[2] > longest_gap) longest_gap = int'(cycle - last_new_head_cycle[2]);
+    end
+    $display("class 2 waited %0d cycles behind its lost packet", longest_gap);
+    if (longest_gap < 100) fail("class 2 never stalled on a full log");
+    if (cycle - last_new_head_cycle[2] > 50) fail("class 2 did not resume after the replay");
+    quiesce();
+
+    // retry limit, abandonment and resynchronisation
+    reg_write(ADDR_RETRY, 2);
+    reg_write(ADDR_TIMEOUT, 1);
+    gen_len_min = 1;
+    gen_len_max = 4;
+    target = int'($urandom_range(TILES - 1));
+    while (dest_used[target]) target = int'($urandom_range(TILES - 1));
+    allow_loss_to(target, 1'b0);
+    resync_allowed[target] = 1'b1;
+    abandon_possible = 1'b1;
+    blackhole = target;
+    ids[0] = queue_packet(0, target, 2);
+    ids[1] = queue_packet(1, target, 1);
+    ids[2] = queue_packet(2, target, 3);
+    guard = 0;
+    value = 32'd0;
+    while (value[15:0] == 16'd0 && guard < 60) begin
+      wait_cycles(200);
+      reg_read(ADDR_ABANDONS, value);
+      guard++;
+    end
+    if (value[15:0] == 16'd0) fail("the lost packets were never abandoned");
+    reg_read(ADDR_ABANDON_INFO, value);
+    matched = 1'b0;
+    foreach (ids[i]) begin
+      if (value[9:0] == packets[ids[i]].dest && value[17:10] == packets[ids[i]].seq
+          && value[19:18] == packets[ids[i]].tc && value[25:20] == packets[ids[i]].slot)
+        matched = 1'b1;
+    end
+    if (!matched) fail($sformatf("ABANDON_INFO %08h names none of the lost packets", value));
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_ABANDONED]) fail("ABANDONED is not set");
+    command(CMD_CLEAR);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_ABANDONED]) fail("CLEAR leaves ABANDONED set");
+    blackhole = -1;
+    resync_required[target] = 1'b1;
+    id = queue_packet(3, target, 2);
+    wait_cycles(400);
+    if (packets[id].fate != FATE_DELIVERED) fail("the packet after the abandonment is not delivered");
+    if (sync_seen_count == 0) fail("no sync bit was seen");
+
+    reg_write(ADDR_RETRY, 3);
+    reg_write(ADDR_TIMEOUT, 4);
+    dest_pool.push_back(target);
+    traffic(1'b1, 4'hF);
+    wait_cycles(1000);
+    finish_run();
+  endtask
+
+  // core-register read raced against a reset
+  task automatic read_against_reset(input bit core, input real delay_ns);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    fork
+      apb_access(1'b0, ADDR_STATUS, 32'd0, 4'h0, value, error, aborted);
+      begin
+        #(delay_ns);
+        if (core) core_reset(40.0);
+        else apb_reset(40.0);
+      end
+    join
+  endtask
+
+  task automatic change_tile_pool();
+    stop_traffic();
+    new_pool(8);
+  endtask
+
+  task automatic drained_core_reset();
+    logic [31:0] status;
+    stop_traffic();
+    command(CMD_DRAIN);
+    wait_port_idle();
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_DRAINING]) fail("DRAINING is not set after DRAIN");
+    expect_clean_reset = 1'b1;
+    core_reset(40.0);
+    wait_core_running();
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_DRAINING]) fail("a core reset leaves DRAINING set");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit error;
+    bit aborted;
+    int faulty_tile;
+    an_record_t record;
+    watchdog_cycles = 400000;
+    power_up(171);
+    set_fabric_delay(10, 40);
+    offer_pct = 60;
+    traffic(1'b1, 4'hF);
+    wait_cycles(800);
+
+    // drain, reset, traffic: sequence numbers continue
+    drained_core_reset();
+    settle_routes();
+    if (core_tile != 10'd171) fail("the core reset changed the tile number");
+    traffic(1'b1, 4'hF);
+    wait_cycles(800);
+
+    // core reset alone in mid-traffic, with a notice while rst_n is low
+    faulty_tile = int'(core_tile) + 1;
+    fork
+      core_reset(60.0);
+      begin
+        #15.0;
+        push_notice(faulty_tile, 8'h05, 0);
+      end
+    join
+    new_pool(8);
+    wait (core_sync2 == 1'b1);
+    record = '0;
+    record.due = 32'(cycle);
+    record.kind = 2'd0;
+    an_queue.push_back(record);
+    apb_access(1'b0, ADDR_STATUS, 32'd0, 4'h0, value, error, aborted);
+    wait_core_running();
+    settle_routes();
+    wait_cycles(800);
+
+    // APB reset alone after one write to TILE
+    apb_reset(40.0);
+    wait (apb_sync2 == 1'b1);
+    apb_access(1'b0, ADDR_ID, 32'd0, 4'h0, value, error, aborted);
+    if (error || aborted || value != 32'hCA570001) fail($sformatf("first access after the APB reset reads %08h", value));
+    reg_read(ADDR_TILE, value);
+    if (value != 32'd0) fail($sformatf("TILE reads %0d after the APB reset", value));
+    reg_read(ADDR_CREDIT, value);
+    if (value != 32'h10101010) fail($sformatf("CREDIT reads %08h after the APB reset", value));
+    wait_cycles(600);
+
+    // a core reset now loads the APB reset values
+    drained_core_reset();
+    new_pool(8);
+    settle_routes();
+    if (core_tile != 10'd0) fail("bench expects the core to load TILE 0");
+    traffic(1'b1, 4'hF);
+    wait_cycles(600);
+
+    // two writes to TILE, then the APB reset alone
+    change_tile_pool();
+    reg_write(ADDR_TILE, 402);
+    reg_write(ADDR_TILE, 613);
+    settle_routes();
+    traffic(1'b1, 4'hF);
+    wait_cycles(800);
+    apb_reset(40.0);
+    wait (apb_sync2 == 1'b1);
+    wait_cycles(800);
+    change_tile_pool();
+    reg_write(ADDR_TIMEOUT, 4);
+    settle_routes();
+    traffic(1'b1, 4'hF);
+    wait_cycles(800);
+
+    // two writes, then a core reset; one write, then a core reset in mid-traffic
+    change_tile_pool();
+    reg_write(ADDR_TILE, 824);
+    reg_write(ADDR_TILE, 35);
+    settle_routes();
+    drained_core_reset();
+    settle_routes();
+    traffic(1'b1, 4'hF);
+    wait_cycles(800);
+    change_tile_pool();
+    reg_write(ADDR_TILE, 946);
+    settle_routes();
+    traffic(1'b1, 4'hF);
+    wait_cycles(500);
+    core_reset(40.0);
+    new_pool(8);
+    wait_core_running();
+    settle_routes();
+    wait_cycles(800);
+
+    // both resets together at the minimum length
+    fork
+      core_reset(40.0);
+      apb_reset(40.0);
+    join
+    new_pool(8);
+    wait_core_running();
+    settle_routes();
+    wait_cycles(800);
+
+    // resets in each phase of a core-register read
+    for (int k = 0; k < 8; k++) begin
+      read_against_reset(1'b1, 3.0 + 9.0 * k);
+      wait_cycles(30);
+    end
+    for (int k = 0; k < 4; k++) begin
+      read_against_reset(1'b0, 3.0 + 13.0 * k);
+      wait (apb_sync2 == 1'b1);
+      wait_cycles(30);
+    end
+    new_pool(8);
+    wait_core_running();
+    settle_routes();
+    wait_cycles(600);
+
+    // a core-register read deep inside a core reset
+    fork
+      core_reset(200.0);
+      begin
+        #60.0;
+        apb_access(1'b0, ADDR_STATUS, 32'd0, 4'h0, value, error, aborted);
+        if (!error) fail("a core-register read during a core reset completes without pslverr");
+      end
+    join
+    new_pool(8);
+    wait_core_running();
+    settle_routes();
+    wait_cycles(800);
+    finish_run();
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    apb_access(write, addr, data, 4'hF, value, error, aborted);
+    if (!error) fail($sformatf("%s of %03h completes without pslverr", write ? "write" : "read", addr));
+    if (value != 32'd0) fail($sformatf("failed read of %03h returns %08h", addr, value));
+  endtask
+
+  task automatic test_weights();
+    logic [31:0] value;
+    logic [31:0] status;
+    int gaps[6] = '{1, 2, 3, 4, 1, 2};
+    watchdog_cycles = 40000;
+    power_up(7);
+
+    // bursts of one to three beats between idle cycles
+    ws_mode = 2;
+    wait_cycles(4);
+    ws_beats_checked = 0;
+    for (int round = 0; round < 6; round++) begin
+      for (int burst = 1; burst <= 3; burst++) begin
+        repeat (burst) ws_script.push_back(1'b1);
+        repeat (gaps[(round + burst) % 6]) ws_script.push_back(1'b0);
+      end
+    end
+    wait (ws_script.size() == 0);
+    wait_cycles(10);
+    if (ws_beats_checked != 36) fail($sformatf("%0d weight beats checked, 36 sent", ws_beats_checked));
+
+    // register map
+    reg_read(ADDR_ID, value);
+    if (value != 32'hCA570001) fail($sformatf("ID reads %08h", value));
+    reg_read(ADDR_CMD, value);
+    if (value != 32'd0) fail($sformatf("CMD reads %08h", value));
+    expect_error(1'b0, 12'h044, 32'd0);
+    expect_error(1'b0, 12'h002, 32'd0);
+    expect_error(1'b0, 12'hFFC, 32'd0);
+    expect_error(1'b1, 12'h050, 32'h1234);
+    expect_error(1'b1, ADDR_CMD, 32'd0);
+    expect_error(1'b1, ADDR_CMD, CMD_DRAIN | CMD_CLEAR);
+    stop_traffic();
+    reg_write_strobe(ADDR_TILE, 32'h00000355, 4'b0001);
+    reg_write_strobe(ADDR_TILE, 32'h00000300, 4'b0010);
+    reg_read(ADDR_TILE, value);
+    if (value != 32'h355) fail($sformatf("TILE reads %03h after two byte writes", value));
+    reg_write(ADDR_TIMEOUT, 32'hFFFFFFF6);
+    reg_read(ADDR_TIMEOUT, value);
+    if (value != 32'h6) fail($sformatf("TIMEOUT reads %08h", value));
+    reg_write(ADDR_RETRY, 32'h0000000D);
+    reg_read(ADDR_RETRY, value);
+    if (value != 32'h5) fail($sformatf("RETRY reads %08h", value));
+    reg_write_strobe(ADDR_CREDIT, 32'h0C0C0C0C, 4'b0100);
+    reg_read(ADDR_CREDIT, value);
+    if (value != 32'h100C1010) fail($sformatf("CREDIT reads %08h", value));
+    reg_write(ADDR_RETRY, 3);
+    reg_write(ADDR_TIMEOUT, 4);
+    new_pool(8);
+    settle_routes();
+
+    // drain and resume with traffic
+    ws_mode = 1;
+    traffic(1'b1, 4'hF);
+    wait_cycles(600);
+    stop_traffic();
+    command(CMD_DRAIN);
+    reg_read(ADDR_STATUS, status);
+    if (!status[STATUS_DRAINING]) fail("DRAINING is not set");
+    wait_port_idle();
+    command(CMD_RESUME);
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_DRAINING]) fail("RESUME leaves DRAINING set");
+    traffic(1'b1, 4'hF);
+    wait_cycles(600);
+    finish_run();
+  endtask
+
+  // staircase of seven segments beside a longer route with fewer turns
+  function automatic void build_staircase(ref logic [7:0] plan [TILES]);
+    for (int t = 0; t < TILES; t++) plan[t] = 8'h00;
+    plan[make_tile(1, 1)] = 8'h0C;
+    plan[make_tile(2, 1)] = 8'h0E;
+    plan[make_tile(2, 2)] = 8'h0D;
+    plan[make_tile(3, 2)] = 8'h0E;
+    plan[make_tile(3, 3)] = 8'h0D;
+    plan[make_tile(4, 3)] = 8'h0E;
+    plan[make_tile(4, 4)] = 8'h0D;
+    plan[make_tile(5, 4)] = 8'h0E;
+    for (int y = 2; y <= 5; y++) plan[make_tile(1, y)] = 8'h0E;
+    plan[make_tile(1, 6)] = 8'h0D;
+    for (int x = 2; x <= 4; x++) plan[make_tile(x, 6)] = 8'h0D;
+    plan[make_tile(5, 6)] = 8'h0B;
+  endfunction
+
+  task automatic test_review();
+    logic [7:0] plan [TILES];
+    logic [31:0] status;
+    logic [63:0] expected;
+    logic [7:0] probe_epoch;
+    logic [7:0] last_epoch;
+    int commits;
+    int probe;
+    int corner;
+    int stair_end;
+    int target;
+    int count;
+    watchdog_cycles = 250000;
+    power_up(make_tile(1, 1));
+    set_fabric_delay(10, 30);
+    corner = make_tile(5, 5);
+    stair_end = make_tile(5, 4);
+
+    // later-parent rule
+    build_staircase(plan);
+    count = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (plan[t] != 8'h00) begin
+        push_notice(t, plan[t], 4 * count);
+        count++;
+      end
+    end
+    settle_routes();
+    expected = {1'b1, 3'd3, 8'd0, 1'b0, 2'b00, 28'd0, 2'(DIR_SOUTH), 5'd1, 2'(DIR_EAST), 5'd4, 2'(DIR_NORTH), 5'd5};
+    if (ref_route[corner] != expected) fail($sformatf("bench search routes tile %0d as %016h", corner, ref_route[corner]));
+    if (ref_route[stair_end][62:60] != 3'd7) fail("bench search does not give the staircase seven segments");
+    new_pool(6);
+    repeat (3) begin
+      dest_pool.push_back(corner);
+      dest_pool.push_back(stair_end);
+    end
+    traffic(1'b1, 4'hF);
+    wait_cycles(1500);
+
+    // a head held through 256 commits while its route changes
+    stop_traffic();
+    credit_hold[3] = 1'b1;
+    for (int i = 0; i < int'(core_credit[29:24]); i++) void'(queue_packet(3, corner, 1));
+    wait (router_free[3] == 0);
+    target = make_tile(2, 1);
+    probe = queue_packet(3, target, 2);
+    wait (packets[probe].fate == FATE_ACCEPTED);
+    wait_cycles(20);
+    probe_epoch = ref_epoch;
+    // four tiles stay reachable, so each search lasts 274 cycles and the route to the probe turns three times
+    push_notice(make_tile(1, 1), 8'h0E, 0);
+    push_notice(make_tile(1, 2), 8'h0D, 2);
+    push_notice(make_tile(2, 2), 8'h0B, 4);
+    push_notice(target, 8'h0F, 6);
+    reg_read(ADDR_STATUS, status);
+    last_epoch = status[15:8];
+    commits = int'(last_epoch - probe_epoch);
+    while (commits < 250) begin
+      for (int i = 0; i < 40; i++) begin
+        push_notice(target, 8'h0F, 0);
+        wait_cycles(40);
+      end
+      reg_read(ADDR_STATUS, status);
+      commits += int'(8'(status[15:8] - last_epoch));
+      last_epoch = status[15:8];
+    end
+    settle_routes();
+    commits += int'(8'(ref_epoch - last_epoch));
+    while (ref_epoch != probe_epoch) begin
+      command(CMD_RECOMPUTE);
+      settle_routes();
+      commits++;
+    end
+    $display("probe head waited through %0d commits", commits);
+    if (packets[probe].fate != FATE_ACCEPTED) fail("the probe head left before its credit returned");
+    if (ref_route[target][62:60] != 3'd3) fail("bench search keeps the one-hop route");
+    credit_hold[3] = 1'b0;
+    wait (packets[probe].fate != FATE_ACCEPTED);
+
+    // mesh restored
+    for (int t = 0; t < TILES; t++) begin
+      if (fault_map[t] != 8'h00) push_notice(t, 8'h00, 0);
+    end
+    settle_routes();
+    new_pool(8);
+    traffic(1'b1, 4'hF);
+    wait_cycles(600);
+    finish_run();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "one_class": test_one_class();
+      "recompute": test_recompute();
+      "latency": test_latency();
+      "retry": test_retry();
+      "resets": test_resets();
+      "weights": test_weights();
+      "review": test_review();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%0d cycles, %0d mismatches, %0d errors", cycle, mismatches, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
