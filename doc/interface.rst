@@ -298,13 +298,13 @@ eligible in cycle t when all of the following hold at the start of cycle t:
 * the front flit of class c was accepted in cycle t-2 or earlier and is not being dropped;
 * if the front flit is a head: the port is not draining; its present flag is 1 and its header is
   valid; its destination has no entry in the replay list and no resync entry in state SENT; class c has fewer than 64 slots in use;
-  class c's retransmit log holds at most 252 flits; and (G - T) mod 256 < 128, where G and T are the
+  class c's retransmit log holds at most 252 flits; and (G - T) mod 256 < 127, where G and T are the
   span counters below.
 
 A body flit needs only the first four conditions, because its packet's head was granted. A replayed
 flit of class c is eligible in cycle t when ROUTES is set, INIT is not running, the
 class's replay engine is in state READY, credit(c) > 0, and either the flit is not a head or class c
-is not in the middle of a new packet.
+is not in the middle of a new packet and the flit's slot is valid and waiting.
 
 If any new flit is eligible, the grant goes to the first eligible class in the order p, p+1, p+2,
 p+3 (mod 4), where p is the round-robin pointer, and p becomes the granted class plus 1. Otherwise,
@@ -344,8 +344,8 @@ sync bit, retry count 0 and age 0. The tail's grant marks the packet complete an
 length. A slot is released when it is retired (by an ack or by abandonment) and every older slot of
 the class has been released: each cycle, if the oldest slot in use is no longer valid and its class's
 replay engine is not past the head of that slot's replay, it is released and its packet's flits
-leave the retransmit log. Only complete slots can be acknowledged, time out, be
-replayed or be abandoned.
+leave the retransmit log. A slot abandoned before its tail was granted is released only after that
+grant. Only complete slots can be acknowledged, time out or be replayed.
 
 Retransmit log. Each class has a 256-flit circular log. Every new flit is written into it in the
 cycle after its grant, at the next position. The log is freed from its oldest end as slots are
@@ -355,9 +355,10 @@ known at its head, so a class never stalls in the middle of a packet for lack of
 Span counters. G counts new packets (mod 256) and each new packet's slot records G at its grant
 (its span index). The port keeps one bit per span index that is set while that packet is
 outstanding. T follows the oldest outstanding span index: in each cycle in which T differs from G
-and T's bit is clear, T increases by 1. A new head is eligible only while (G - T) mod 256 < 128, so
-the sequence numbers in flight to one destination never span 128 or more, and at most 128 packets
-are outstanding.
+and T's bit is clear, T increases by 1. A new head is eligible only while (G - T) mod 256 < 127, so
+the sequence numbers in flight to one destination span at most 127, and at most 127 packets are
+outstanding. The margin of one keeps a sync packet inside the receiver's window after a whole window
+of packets to one destination has been abandoned.
 
 Acks and nacks. A record on the ``an_`` stream in cycle t is acted on in cycle t+1. An ack or nack
 names slot ``an_slot`` of class ``an_tc``. It matches if that slot is valid and complete, its
@@ -435,6 +436,11 @@ acknowledged, the receiver can never take a later packet for a duplicate.
 
 The protocol assumes that the fabric delivers or drops every copy of a packet, and every ack, before
 128 further packets to the same destination leave this tile.
+
+One case is not covered. When sync packets to one destination are abandoned one after another, the
+next sync packet's sequence number can move 128 or more past the receiver's expected number, which
+then takes it for a duplicate; the packet is acked and lost without a report. Recovering needs a
+floor on the sync packet's sequence number that this port does not keep.
 
 Conflicts on one slot in one cycle are settled in this order: an ack retires it; then a trigger's
 chain; then a nack or a timeout marks it failed.
@@ -659,8 +665,8 @@ Limits
    * - head latency, idle port with credit and a valid route
      - 5 cycles from acceptance to the router link
    * - outstanding packets
-     - 128, with sequence numbers in flight to one destination spanning under 128
+     - 127, with sequence numbers in flight to one destination spanning at most 127
    * - full rate needs an ack round trip R of at most
-     - 128 cycles for one-flit packets, 512 for four-flit packets
+     - 127 cycles for one-flit packets, 508 for four-flit packets
    * - search
      - at most 6,402 cycles from start to commit

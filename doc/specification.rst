@@ -108,8 +108,8 @@ destination (10 bits), sequence number (8), log pointer (8) and length (2).
 
 Full throughput needs enough buffer for the ack round trip R. With four classes at one flit per
 cycle, each class holds R/4 flits and the port holds R/L packets of L flits. The span limit of
-128 packets binds first: the link is sustained up to R = 128 cycles for one-flit packets and
-R = 512 cycles for four-flit packets. The 252 usable flits of each log allow R up to 1,008 cycles,
+127 packets binds first: the link is sustained up to R = 127 cycles for one-flit packets and
+R = 508 cycles for four-flit packets. The 252 usable flits of each log allow R up to 1,008 cycles,
 and the 64 slots of each class allow 256 L cycles.
 
 Path recompute

@@ -82,6 +82,7 @@ module castine_inj #(
   logic        draining;
   logic        idle;
   logic        abandoned_flag;
+  logic        resync_lost_flag;
   logic [7:0]  outstanding;
   logic [15:0] dropped;
   logic [15:0] abandons;
@@ -127,6 +128,7 @@ module castine_inj #(
   logic [6:0]   seq_clear_address;
 
   // grant
+  logic       routes_ok_next;
   logic [3:0] grant_new_next;
   logic       grant_valid;
   logic [1:0] grant_class;
@@ -152,6 +154,8 @@ module castine_inj #(
   logic [3:0]    replay_last;
   logic [3:0]    replay_list_valid_next;
   logic [39:0]   replay_list_dest_next;
+  logic [3:0]    resync_sent_next;
+  logic [39:0]   resync_dest_next;
   logic          tracker_empty;
   logic [5:0]    new_slot;
   logic          new_sync;
@@ -220,6 +224,7 @@ module castine_inj #(
     .draining          (draining),
     .idle              (idle),
     .abandoned_flag    (abandoned_flag),
+    .resync_lost_flag  (resync_lost_flag),
     .outstanding       (outstanding),
     .dropped           (dropped),
     .abandons          (abandons),
@@ -275,6 +280,7 @@ module castine_inj #(
       .epoch             (epoch),
       .epoch_change      (epoch_change),
       .grant_release     (grant_new[c]),
+      .routes_ok_next    (routes_ok_next),
       .count_next        (stage_count_next[2*c +: 2]),
       .drop_next         (drop_next[c]),
       .dropped_head      (dropped_head[c]),
@@ -342,7 +348,10 @@ module castine_inj #(
     .replay_last            (replay_last),
     .replay_list_valid_next (replay_list_valid_next),
     .replay_list_dest_next  (replay_list_dest_next),
+    .resync_sent_next       (resync_sent_next),
+    .resync_dest_next       (resync_dest_next),
     .tracker_empty          (tracker_empty),
+    .routes_ok_next         (routes_ok_next),
     .grant_new_next         (grant_new_next),
     .grant_valid            (grant_valid),
     .grant_class            (grant_class),
@@ -437,6 +446,8 @@ module castine_inj #(
     .replay_last            (replay_last),
     .replay_list_valid_next (replay_list_valid_next),
     .replay_list_dest_next  (replay_list_dest_next),
+    .resync_sent_next       (resync_sent_next),
+    .resync_dest_next       (resync_dest_next),
     .tracker_empty          (tracker_empty),
     .new_slot               (new_slot),
     .new_sync               (new_sync),
@@ -449,7 +460,8 @@ module castine_inj #(
     .retransmitted          (retransmitted),
     .abandons               (abandons),
     .abandon_info           (abandon_info),
-    .abandoned_flag         (abandoned_flag)
+    .abandoned_flag         (abandoned_flag),
+    .resync_lost_flag       (resync_lost_flag)
   );
 
   inj_recompute u_recompute (

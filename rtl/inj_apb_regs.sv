@@ -36,6 +36,7 @@ module inj_apb_regs (
   input  logic         draining,
   input  logic         idle,
   input  logic         abandoned_flag,
+  input  logic         resync_lost_flag,
   input  logic [7:0]   outstanding,
   input  logic [15:0]  dropped,
   input  logic [15:0]  abandons,
@@ -268,7 +269,7 @@ module inj_apb_regs (
   end
 
   // status snapshot
-  assign status_word = {8'b0, outstanding, epoch, 1'b0, notice_lost_flag, abandoned_flag, idle, draining, init_busy, searching, routes_ready};
+  assign status_word = {8'b0, outstanding, epoch, resync_lost_flag, notice_lost_flag, abandoned_flag, idle, draining, init_busy, searching, routes_ready};
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -29,8 +29,11 @@ module inj_grant (
   input  logic [3:0]   replay_last,
   input  logic [3:0]   replay_list_valid_next,
   input  logic [39:0]  replay_list_dest_next,
+  input  logic [3:0]   resync_sent_next,
+  input  logic [39:0]  resync_dest_next,
   input  logic         tracker_empty,
 
+  output logic         routes_ok_next,
   output logic [3:0]   grant_new_next,
   output logic         grant_valid,
   output logic [1:0]   grant_class,
@@ -65,7 +68,6 @@ module inj_grant (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // next-cycle state seen by the arbiter
-  logic        routes_ok_next;
   logic        draining_next;
   logic [5:0]  credit_next [4];
   logic [3:0]  new_middle_next;
@@ -73,6 +75,7 @@ module inj_grant (
   logic [1:0]  pointer_next;
   logic [5:0]  replay_age_next;
 
+  // no commit can land while INIT runs, so this copy of ROUTES also stands for INIT not running
   assign routes_ok_next = !command_init && (routes_ok || epoch_change);
   assign draining_next = command_drain || (draining && !command_resume);
   assign pointer_next = (grant_valid && !grant_replay) ? grant_class + 2'd1 : pointer;
@@ -108,16 +111,19 @@ module inj_grant (
   // eligibility
   logic [3:0] new_eligible;
   logic [3:0] replay_eligible;
-  logic [3:0] in_replay_list;
+  logic [3:0] held;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      in_replay_list[c] = 1'b0;
-      for (int i = 0; i < 4; i++)
+      held[c] = 1'b0;
+      for (int i = 0; i < 4; i++) begin
         if (replay_list_valid_next[i] && (replay_list_dest_next[10*i +: 10] == front_dest_next[10*c +: 10]))
-          in_replay_list[c] = 1'b1;
+          held[c] = 1'b1;
+        if (resync_sent_next[i] && (resync_dest_next[10*i +: 10] == front_dest_next[10*c +: 10]))
+          held[c] = 1'b1;
+      end
       new_eligible[c] = routes_ok_next && !replay_middle_next[c] && (credit_next[c] != 6'd0) && front_ready_next[c]
-                        && (!front_head_next[c] || (!draining_next && front_routed_next[c] && !in_replay_list[c]
+                        && (!front_head_next[c] || (!draining_next && front_routed_next[c] && !held[c]
                                                     && slots_ok_next[c] && log_ok_next[c] && span_ok_next));
       replay_eligible[c] = routes_ok_next && replay_ready_next[c] && (credit_next[c] != 6'd0)
                            && (!replay_first_next[c] || !new_middle_next[c]);

@@ -92,7 +92,7 @@ module inj_link_tx (
   assign new_seq = (seq_written && (seq_written_dest == seq_dest)) ? seq_written_value : seq_word[8*seq_dest[2:0] +: 8];
 
   always_comb begin
-    seq_write = seq_clear_enable || new_head;
+    seq_write = seq_clear_enable || (new_head && !reset);
     if (seq_clear_enable) begin
       seq_write_address = seq_clear_address;
       seq_write_mask = '1;
@@ -117,15 +117,25 @@ module inj_link_tx (
 
   // grant cycle: packet fields
   logic [7:0]  packet_seq [4];
+  logic [9:0]  packet_src [4];
   logic [7:0]  flit_seq;
   logic [5:0]  flit_slot;
   logic [9:0]  flit_dest;
+  logic [9:0]  flit_src;
+  logic        flit_sync;
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 4; c++) begin
       if (new_head && grant_new[c])
         packet_seq[c] <= new_seq;
+      if (grant_valid && grant_head && (grant_class == 2'(c)))
+        packet_src[c] <= cfg_tile;
+    end
   end
+
+  // a replay keeps its sync bit in bit 51 of the held route
+  assign flit_src = grant_head ? cfg_tile : packet_src[grant_class];
+  assign flit_sync = grant_head && (grant_replay ? replay_route[64*grant_class + 51] : new_sync);
 
   always_comb begin
     if (grant_replay) begin
@@ -164,10 +174,10 @@ module inj_link_tx (
     mux_tc <= grant_class;
     mux_head <= grant_head;
     mux_tail <= grant_tail;
-    mux_sync <= new_head && new_sync;
+    mux_sync <= flit_sync;
     mux_slot <= flit_slot;
     mux_seq <= flit_seq;
-    mux_src <= cfg_tile;
+    mux_src <= flit_src;
     mux_dest <= flit_dest;
   end
 

@@ -41,6 +41,8 @@ module inj_retry (
   output logic [3:0]    replay_last,
   output logic [3:0]    replay_list_valid_next,
   output logic [39:0]   replay_list_dest_next,
+  output logic [3:0]    resync_sent_next,
+  output logic [39:0]   resync_dest_next,
   output logic          tracker_empty,
 
   output logic [5:0]    new_slot,
@@ -55,7 +57,8 @@ module inj_retry (
   output logic [15:0]   retransmitted,
   output logic [15:0]   abandons,
   output logic [25:0]   abandon_info,
-  output logic          abandoned_flag
+  output logic          abandoned_flag,
+  output logic          resync_lost_flag
 );
 
   localparam logic [2:0] IDLE    = 3'd0;
@@ -71,13 +74,13 @@ module inj_retry (
   logic [255:0] slot_complete;
   logic [255:0] slot_failed;
   logic [255:0] slot_waiting;
-  logic [255:0][9:0] slot_dest;
-  logic [255:0][7:0] slot_seq;
-  logic [255:0][7:0] slot_span;
-  logic [255:0][1:0] slot_length;
-  logic [255:0][2:0] slot_retry;
-  logic [255:0][3:0] slot_age;
-  logic [255:0][1:0] slot_list;
+  logic [255:0] slot_sync;
+  logic [9:0]   slot_dest [256];
+  logic [7:0]   slot_seq [256];
+  logic [1:0]   slot_length [256];
+  logic [2:0]   slot_retry [256];
+  logic [3:0]   slot_age [256];
+  logic [1:0]   slot_list [256];
 
   logic [7:0]   span_head;
   logic [7:0]   span_tail;
@@ -168,12 +171,17 @@ module inj_retry (
   logic [7:0]   failed_seq;
   logic         abandon;
 
+  logic [255:0] failed_open;
+
   always_comb begin
+    failed_open = slot_failed;
+    if (ack_retire)
+      failed_open[record_index] = 1'b0;
     failed_index = '0;
     for (int i = 255; i >= 0; i--)
-      if (slot_failed[i])
+      if (failed_open[i])
         failed_index = 8'(i);
-    failed_any = |slot_failed;
+    failed_any = |failed_open;
   end
 
   assign failed_dest = slot_dest[failed_index];
@@ -184,6 +192,8 @@ module inj_retry (
   logic [3:0]   replay_list_valid;
   logic [3:0][9:0] replay_list_dest;
   logic [3:0]   resync_valid;
+  logic [3:0]   resync_sent;
+  logic [3:0][7:0] resync_slot;
   logic [3:0][9:0] resync_dest;
   logic [3:0]   replay_list_hit;
   logic [3:0]   resync_hit;
@@ -218,17 +228,23 @@ module inj_retry (
     resync_room = |resync_hit || !(&resync_valid);
   end
 
-  assign trigger = failed_any && (abandon ? resync_room : replay_list_room);
+  // an abandonment never waits for the resync list
+  assign trigger = failed_any && (abandon || replay_list_room);
   assign trigger_replay = trigger && !abandon;
   assign trigger_abandon = trigger && abandon;
 
+  // replay chain, and every valid slot to the destination for an abandonment
   logic [255:0] chain;
+  logic [255:0] abandoned;
 
   for (genvar i = 0; i < 256; i++) begin : g_chain
     logic [7:0] distance;
+    logic       same_dest;
 
     assign distance = slot_seq[i] - failed_seq;
-    assign chain[i] = trigger && slot_valid[i] && slot_complete[i] && (slot_dest[i] == failed_dest) && (distance < 8'd128);
+    assign same_dest = slot_valid[i] && (slot_dest[i] == failed_dest);
+    assign chain[i] = trigger_replay && same_dest && slot_complete[i] && (distance < 8'd128);
+    assign abandoned[i] = trigger_abandon && same_dest;
   end
 
   // engine events on their own slots
@@ -273,17 +289,18 @@ module inj_retry (
 
     logic [9:0] dest;
     logic [7:0] seq;
-    logic [7:0] span;
+    logic       sync;
 
     always_ff @(posedge static_clk) begin
       dest <= grant_dest;
       seq <= new_seq;
-      span <= span_head;
+      sync <= new_sync;
     end
+
+    assign slot_sync[i] = sync;
 
     assign slot_dest[i] = dest;
     assign slot_seq[i] = seq;
-    assign slot_span[i] = span;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -304,7 +321,7 @@ module inj_retry (
           slot_complete[i] <= 1'b1;
           slot_length[i] <= packet_index[C];
         end
-        if (acked || (chain[i] && trigger_abandon)) begin
+        if (acked || abandoned[i]) begin
           slot_valid[i] <= 1'b0;
           slot_failed[i] <= 1'b0;
           slot_waiting[i] <= 1'b0;
@@ -325,7 +342,7 @@ module inj_retry (
                 slot_failed[i] <= 1'b1;
             end
           end
-          if (engine_own && engine_tail_sent[C]) begin
+          if (engine_own && engine_tail_sent[C] && slot_waiting[i]) begin
             slot_waiting[i] <= 1'b0;
             slot_age[i] <= '0;
           end
@@ -340,17 +357,41 @@ module inj_retry (
   end
 
   // span counters
-  always_comb begin
-    span_busy = 1'b0;
-    for (int i = 0; i < 256; i++)
-      if (slot_valid[i] && (slot_span[i] == span_tail))
-        span_busy = 1'b1;
-  end
+  // each span index keeps only its packet's class instead of a span index per slot. T's packet lies
+  // as many slots behind its class's allocation pointer as the class has packets from T to G, and
+  // with more than 64 of them that slot has been reused, so the packet has been retired.
+  logic [1:0]      span_class [256];
+  logic [3:0][7:0] span_pending;
+  logic [1:0]      tail_class;
+  logic [7:0]      tail_pending;
+  logic [5:0]      tail_slot;
+  logic            span_step;
+
+  assign tail_class = span_class[span_tail];
+  assign tail_pending = span_pending[tail_class];
+  assign tail_slot = alloc_pointer[tail_class] - tail_pending[5:0];
+  assign span_busy = (tail_pending <= 8'd64) && slot_valid[{tail_class, tail_slot}];
+  assign span_step = (span_tail != span_head) && !span_busy;
 
   assign span_head_next = span_head + {7'd0, new_head};
-  assign span_tail_next = span_tail + {7'd0, (span_tail != span_head) && !span_busy};
+  assign span_tail_next = span_tail + {7'd0, span_step};
+
+  always_ff @(posedge clk) begin
+    if (new_head)
+      span_class[span_head] <= grant_class;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      span_pending <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++)
+        span_pending[c] <= span_pending[c] + {7'd0, new_head && new_class[c]}
+                           - {7'd0, span_step && (tail_class == 2'(c))};
+    end
+  end
   assign span_gap = span_head_next - span_tail_next;
-  assign span_ok_next = (span_gap < 8'd128);
+  assign span_ok_next = (span_gap < 8'd127);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -369,9 +410,13 @@ module inj_retry (
 
   for (genvar c = 0; c < 4; c++) begin : g_space
     logic [1:0] oldest_length;
+    logic       past_head;
 
-    assign release_slot[c] = (slots_in_use[c] != 7'd0) && !slot_valid[64*c + oldest_pointer[c]];
-    assign oldest_length = slot_length[64*c + oldest_pointer[c]];
+    // a packet abandoned while it is still being sent keeps its log space until its tail
+    assign past_head = (engine_state[c] != IDLE) && (engine_index[c] != 2'd0) && (engine_slot[c] == oldest_pointer[c]);
+    assign release_slot[c] = (slots_in_use[c] != 7'd0) && !slot_valid[64*c + oldest_pointer[c]]
+                             && slot_complete[64*c + oldest_pointer[c]] && !past_head;
+    assign oldest_length = slot_length[{2'(c), oldest_pointer[c]}];
     assign slots_in_use_next[c] = slots_in_use[c] + {6'd0, new_head && new_class[c]} - {6'd0, release_slot[c]};
     assign log_count_next[c] = log_count[c] + {8'd0, new_grant && new_class[c]}
                                - (release_slot[c] ? {7'd0, oldest_length} + 9'd1 : 9'd0);
@@ -615,7 +660,7 @@ module inj_retry (
     end
 
     always_ff @(posedge route_clk) begin
-      held_route <= engine_header[c];
+      held_route <= engine_header[c] | {12'd0, slot_sync[64*c + engine_slot[c]], 51'd0};
     end
 
     assign replay_data[256*c +: 256] = held_flit;
@@ -624,7 +669,11 @@ module inj_retry (
     assign replay_request[c] = (engine_state[c] == LOOKUP) && !abort;
     assign replay_request_dest[10*c +: 10] = engine_dest[c];
     assign replay_ready[c] = (engine_state[c] == READY);
-    assign replay_ready_next[c] = (engine_state_next[c] == READY);
+    // a replayed head is eligible only while its slot is valid and waiting
+    logic stays_live;
+
+    assign stays_live = live && !(ack_retire && (record_index == {2'(c), engine_slot[c]})) && !abandoned[{2'(c), engine_slot[c]}];
+    assign replay_ready_next[c] = (engine_state_next[c] == READY) && ((engine_index_next[c] != 2'd0) || stays_live);
     assign replay_first[c] = (engine_index[c] == 2'd0);
     assign replay_first_next[c] = (engine_index_next[c] == 2'd0);
     assign replay_last[c] = last;
@@ -651,14 +700,25 @@ module inj_retry (
     end
   end
 
+  // an abandonment wins over the sync packet's ack and over a sync head's grant
   logic [3:0] resync_use;
+  logic [3:0] resync_valid_next;
+  logic [3:0] resync_pending_next;
+  logic [3:0] resync_set;
+  logic [3:0] resync_free;
 
   always_comb begin
     new_sync = 1'b0;
     for (int e = 0; e < 4; e++) begin
-      resync_use[e] = new_head && resync_valid[e] && (resync_dest[e] == grant_dest);
+      resync_use[e] = new_head && resync_valid[e] && !resync_sent[e] && (resync_dest[e] == grant_dest);
       if (resync_use[e])
         new_sync = 1'b1;
+      resync_set[e] = trigger_abandon && resync_room && (resync_entry == 2'(e));
+      resync_free[e] = ack_retire && resync_valid[e] && resync_sent[e] && (resync_slot[e] == record_index);
+      resync_valid_next[e] = resync_set[e] || (resync_valid[e] && !resync_free[e]);
+      resync_pending_next[e] = resync_set[e] || (resync_valid[e] && !resync_sent[e] && !resync_use[e]);
+      resync_sent_next[e] = resync_valid_next[e] && !resync_pending_next[e];
+      resync_dest_next[10*e +: 10] = resync_set[e] ? failed_dest : resync_dest[e];
     end
   end
 
@@ -666,22 +726,20 @@ module inj_retry (
     if (reset) begin
       replay_list_valid <= '0;
       resync_valid <= '0;
+      resync_sent <= '0;
     end else begin
       replay_list_valid <= replay_list_valid_next;
-      for (int e = 0; e < 4; e++) begin
-        if (trigger_abandon && !(|resync_hit) && (resync_entry == 2'(e)))
-          resync_valid[e] <= 1'b1;
-        else if (resync_use[e])
-          resync_valid[e] <= 1'b0;
-      end
+      resync_valid <= resync_valid_next;
+      resync_sent <= resync_sent_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       replay_list_dest[e] <= replay_list_dest_next[10*e +: 10];
-      if (trigger_abandon && (resync_entry == 2'(e)))
-        resync_dest[e] <= failed_dest;
+      resync_dest[e] <= resync_dest_next[10*e +: 10];
+      if (resync_use[e])
+        resync_slot[e] <= {grant_class, alloc_pointer[grant_class]};
     end
   end
 
@@ -706,6 +764,7 @@ module inj_retry (
       abandons <= '0;
       abandon_info <= '0;
       abandoned_flag <= 1'b0;
+      resync_lost_flag <= 1'b0;
     end else begin
       if (grant_valid && grant_replay && grant_head)
         retransmitted <= retransmitted + 16'd1;
@@ -717,6 +776,10 @@ module inj_retry (
         abandoned_flag <= 1'b1;
       else if (command_clear)
         abandoned_flag <= 1'b0;
+      if (trigger_abandon && !resync_room)
+        resync_lost_flag <= 1'b1;
+      else if (command_clear)
+        resync_lost_flag <= 1'b0;
     end
   end
 

@@ -18,6 +18,7 @@ module inj_stage #(
   input  logic         epoch_change,
 
   input  logic         grant_release,
+  input  logic         routes_ok_next,
 
   output logic [1:0]   count_next,
   output logic         drop_next,
@@ -208,10 +209,10 @@ module inj_stage #(
   assign front_valid_header_next = header_next[read_pointer_next][63];
   assign front_routed_next = front_present_next && front_valid_header_next;
 
-  // drop of a head without a route and of the rest of its packet
+  // drop of a head without a route and of the rest of its packet, both held while ROUTES is clear
   assign dropping_next = drop ? !front_last : dropping;
-  assign drop_next = front_old_next && (front_head_next ? (front_present_next && !front_valid_header_next)
-                                                        : dropping_next);
+  assign drop_next = routes_ok_next && front_old_next
+                     && (front_head_next ? (front_present_next && !front_valid_header_next) : dropping_next);
   assign front_ready_next = front_old_next && !drop_next;
   assign dropped_head = drop && front_head;
 

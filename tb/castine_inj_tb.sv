@@ -758,12 +758,12 @@ module castine_inj_tb;
       new_index++;
       if (!abandon_possible) begin
         span = oldest_span();
-        if (span > 128) fail($sformatf("sequence span of %0d packets in flight", span));
+        if (span > 127) fail($sformatf("sequence span of %0d packets in flight", span));
         if (span > max_span) begin
           max_span = span;
           outstanding_at_span = outstanding;
         end
-        if (outstanding > 128) fail($sformatf("%0d packets outstanding", outstanding));
+        if (outstanding > 127) fail($sformatf("%0d packets outstanding", outstanding));
         if (outstanding > max_outstanding) max_outstanding = outstanding;
       end
       packets[id].fate = FATE_SENT;
@@ -1791,7 +1791,7 @@ module castine_inj_tb;
     traffic(1'b1, 4'hF);
     wait_cycles(2500);
     $display("outstanding packets peak at %0d", max_outstanding);
-    if (max_outstanding != 128) fail($sformatf("outstanding packets peak at %0d, cap 128", max_outstanding));
+    if (max_outstanding != 127) fail($sformatf("outstanding packets peak at %0d, cap 127", max_outstanding));
     quiesce();
 
     // span rule behind one lost packet
@@ -1802,7 +1802,7 @@ module castine_inj_tb;
     traffic(1'b1, 4'hF);
     wait_cycles(1600);
     $display("sequence span peaks at %0d with %0d outstanding", max_span, outstanding_at_span);
-    if (max_span != 128 || outstanding_at_span >= 100)
+    if (max_span != 127 || outstanding_at_span >= 100)
       fail($sformatf("span peaks at %0d with %0d outstanding", max_span, outstanding_at_span));
     quiesce();
 

@@ -1,0 +1,20 @@
+SHELL := /bin/bash
+SIGNOFF_CONFIG := signoff/castine_inj.toml
+
+include flow/flow.mk
+include model/murphi/murphi.mk
+
+.PHONY: test early ci signoff
+
+# the test command: lock, design, bench and mutants, as CI runs it
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/test
+
+# constraints and taps on the placed database
+early: $(FLOW_OUT)/3_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+ci: test ci_place early
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)
