@@ -1,0 +1,65 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+read_db $out/3_global_place.odb
+read_constraints
+set_dont_use [get_lib_cells [lmap pattern $dont_use_cells { string cat */$pattern }]]
+set block [ord::get_db_block]
+
+# weight-stream stages
+# Each stage is laid out as a block of register columns in the band, at one and two thirds of the width,
+# with bits in pin order so every bit runs straight across; detailed placement then legalizes them.
+set core [$block getCoreArea]
+set band_y0 [$core yMin]
+set band_y1 [$core yMax]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} {
+        set band_y0 [expr {max($band_y0, [[$inst getBBox] yMax])}]
+    } elseif {$master eq "fakeram_256x64"} {
+        set band_y1 [expr {min($band_y1, [[$inst getBBox] yMin])}]
+    }
+}
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set band_y0 [expr {$band_y0 + 4 * $row_height}]
+set band_y1 [expr {$band_y1 - 4 * $row_height}]
+set rows_in_band [expr {($band_y1 - $band_y0) / $row_height}]
+
+proc bus_order {cells} {
+    set named [lmap cell $cells { set inst [sta::sta_to_db_inst $cell]; list [$inst getName] $inst }]
+    lmap pair [lsort -dictionary -index 0 $named] { lindex $pair 1 }
+}
+set stage1 [bus_order [get_cells {u_ws_pipe.stage1_data*}]]
+set stage2 [bus_order [get_fanin -to [get_ports {wso_data*}] -startpoints_only -only_cells -flat]]
+foreach stage {1 2} {
+    set insts [set stage$stage]
+    set columns [expr {int(ceil([llength $insts] / double($rows_in_band)))}]
+    set pitch [dbu 1.62]
+    set x [expr {[$core xMin] + $stage * [$core dx] / 3 - $columns * $pitch / 2}]
+    foreach inst $insts index [lsearch -all $insts *] {
+        set column [expr {$index / $rows_in_band}]
+        set row [expr {$index % $rows_in_band}]
+        $inst setLocation [expr {$x + $column * $pitch}] [expr {$band_y0 + $row * $row_height}]
+        $inst setPlacementStatus PLACED
+    }
+    puts "ws stage $stage: [llength $insts] registers in $columns columns"
+}
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# grant loop registers keep free sites beside them for later cells
+set_placement_padding -instances [get_cells -filter "ref_name =~ DFF*" {u_grant.*}] -left 2 -right 2
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supplies of the cells that repair added
+global_connect
+
+report_stage_timing detail_place
+write_db $out/3_detail_place.odb

@@ -1,0 +1,81 @@
+DESIGN_JSON ?= design.json
+FLOW_SDC ?= constraints/castine_inj.sdc
+FLOW_OUT ?= build/flow/main
+FLOW_THREADS := 8
+
+FLOW_LOGS := $(FLOW_OUT)/logs
+FLOW_STAMPS := $(FLOW_OUT)/stamps
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+FLOW_COMMON := flow/platform.tcl flow/setup.tcl flow/report.tcl $(FLOW_SDC)
+
+# Stages follow content, not dates, because build/ outlives the checkout: each input has an md5 stamp
+# that is rewritten only when the content changes.
+stamps = $(patsubst %,$(FLOW_STAMPS)/%.md5,$(1))
+
+$(FLOW_STAMPS)/%.md5: % flow-force
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+.DELETE_ON_ERROR:
+
+.PHONY: flow-force
+flow-force:
+
+define flow_openroad
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_OUT=$(FLOW_OUT) FLOW_SDC=$(FLOW_SDC) \
+	    /usr/bin/time -v -o $(FLOW_LOGS)/$(1).time openroad -exit -no_init -threads $(FLOW_THREADS) flow/$(1).tcl \
+	    > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(1).log; exit 1)
+	@if grep -E "^\[WARNING STA-[0-9]+\] .*'.*' not found" $(FLOW_LOGS)/$(1).log; then \
+	    echo "$(1): a constraint matches nothing"; exit 1; fi
+	@grep -E '^(global_place|detail_place) ' $(FLOW_LOGS)/$(1).log || true
+endef
+
+$(FLOW_OUT)/1_synth.v: $(call stamps,flow/synth.tcl flow/platform.tcl $(DESIGN_JSON) $(RTL_FILES))
+	@test -n "$(RTL_FILES)" || (echo "no RTL files listed in $(DESIGN_JSON)"; exit 1)
+	@mkdir -p $(FLOW_LOGS)
+	FLOW_OUT=$(FLOW_OUT) DESIGN_JSON=$(DESIGN_JSON) TMPDIR=/tmp \
+	    /usr/bin/time -v -o $(FLOW_LOGS)/synth.time yosys -c flow/synth.tcl \
+	    > $(FLOW_LOGS)/synth.log 2>&1 || (tail -30 $(FLOW_LOGS)/synth.log; exit 1)
+	@grep -E ' cells$$|Chip area' $(FLOW_OUT)/reports/synth_stat.txt
+
+$(FLOW_OUT)/2_floorplan.odb: $(call stamps,$(FLOW_OUT)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON))
+	$(call flow_openroad,floorplan)
+
+$(FLOW_OUT)/2_pdn.odb: $(call stamps,$(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
+	$(call flow_openroad,pdn)
+
+$(FLOW_OUT)/3_global_place.odb: $(call stamps,$(FLOW_OUT)/2_pdn.odb flow/global_place.tcl $(FLOW_COMMON))
+	$(call flow_openroad,global_place)
+
+$(FLOW_OUT)/3_detail_place.odb: $(call stamps,$(FLOW_OUT)/3_global_place.odb flow/detail_place.tcl $(FLOW_COMMON))
+	$(call flow_openroad,detail_place)
+
+$(FLOW_OUT)/3_detail_place.png: $(FLOW_OUT)/3_detail_place.odb flow/picture.tcl flow/picture.py
+	FLOW_OUT=$(FLOW_OUT) openroad -exit -no_init -threads $(FLOW_THREADS) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(FLOW_OUT)/3_detail_place.def $@ >> $(FLOW_LOGS)/picture.log 2>&1
+
+# project checks on a placed database
+define flow_check
+	FLOW_OUT=$(FLOW_OUT) FLOW_SDC=$(FLOW_SDC) FLOW_ODB=$(1) openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
+	    2>&1 | tee $(FLOW_LOGS)/check_$(notdir $(basename $(1))).log | grep -E '^(PASS|FAIL|OPEN|floorplan check)'; \
+	    test $${PIPESTATUS[0]} -eq 0
+endef
+
+.PHONY: synth floorplan pdn global_place place place_check ci_place picture
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn: $(FLOW_OUT)/2_pdn.odb
+global_place: $(FLOW_OUT)/3_global_place.odb
+place: $(FLOW_OUT)/3_detail_place.odb
+picture: $(FLOW_OUT)/3_detail_place.png
+
+place_check: SHELL := /bin/bash
+place_check: $(FLOW_OUT)/3_detail_place.odb
+	@$(call flow_check,$<)
+
+# the CI run stops at global placement and fails on unconstrained endpoints, unmatched constraints,
+# illegal macros or unconnected supplies
+ci_place: SHELL := /bin/bash
+ci_place: $(FLOW_OUT)/3_global_place.odb
+	@$(call flow_check,$<)
