@@ -1385,6 +1385,43 @@ module castine_inj_tb;
 
   bit traffic_stuck = 1'b0;
 
+  function automatic bit only_droppable_staged();
+    if (send_q[0].size() + send_q[1].size() + send_q[2].size() + send_q[3].size() != 0) return 1'b0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (link_open[c]) return 1'b0;
+      foreach (accepted_q[c][i]) if (!packets[accepted_q[c][i]].may_drop) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit status_settled(input logic [31:0] status);
+    return status[STATUS_ROUTES] && !status[STATUS_SEARCHING] && !status[STATUS_INIT_BUSY]
+           && !status[STATUS_DRAINING] && status[STATUS_IDLE] && status[23:16] == 8'd0;
+  endfunction
+
+  // A dropped packet shows only in DROPPED, so the bench retires it when a later head of its class
+  // reaches the link. The last packets of a class have no later head and are retired once the port is idle.
+  task automatic retire_trailing_drops();
+    logic [31:0] status;
+    logic [31:0] again;
+    int staged;
+    staged = accepted_q[0].size() + accepted_q[1].size() + accepted_q[2].size() + accepted_q[3].size();
+    reg_read(ADDR_STATUS, status);
+    if (!status_settled(status)) return;
+    wait_cycles(16);
+    reg_read(ADDR_STATUS, again);
+    if (!status_settled(again) || again[15:8] != status[15:8]) return;
+    if (!only_droppable_staged()) return;
+    if (accepted_q[0].size() + accepted_q[1].size() + accepted_q[2].size() + accepted_q[3].size() != staged) return;
+    for (int c = 0; c < CLASSES; c++) begin
+      while (accepted_q[c].size() != 0) begin
+        packets[accepted_q[c][0]].fate = FATE_DROPPED;
+        dropped_count++;
+        void'(accepted_q[c].pop_front());
+      end
+    end
+  endtask
+
   task automatic stop_traffic();
     int guard;
     if (traffic_stuck) return;
@@ -1393,6 +1430,10 @@ module castine_inj_tb;
     while (send_q[0].size() + send_q[1].size() + send_q[2].size() + send_q[3].size() != 0
            || accepted_q[0].size() + accepted_q[1].size() + accepted_q[2].size() + accepted_q[3].size() != 0
            || link_open[0] || link_open[1] || link_open[2] || link_open[3]) begin
+      if (only_droppable_staged()) begin
+        retire_trailing_drops();
+        if (accepted_q[0].size() + accepted_q[1].size() + accepted_q[2].size() + accepted_q[3].size() == 0) break;
+      end
       wait_cycles(20);
       guard++;
       if (guard > 400) begin
