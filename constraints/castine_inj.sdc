@@ -27,7 +27,11 @@ if {$::clock_tree_built} {
 }
 
 # mode pins
-if {$mode eq "func"} {
+if {$mode eq "flow"} {
+    # the flow times the functional paths and leaves scan_en free so shift paths get hold repair;
+    # test_mode only bypasses the reset synchronizers and opens clock gates, which shift mode times at 10 ns
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "func"} {
     # functional mode holds the scan enable and test mode low
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
@@ -114,3 +118,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks apb_pclk] -to
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
+
+# the status snapshot is held from before its acknowledge is synchronized until the read completes,
+# so its path to the apb outputs is bounded by one apb period, which the output budget comes out of
+set_max_delay -ignore_clock_latency $apb_period -from [get_clocks clk] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]

@@ -371,8 +371,8 @@ reads 127. At a tick, each valid, complete slot that is neither failed nor waiti
 age increased (up to 15), and it is marked failed when the new age is TIMEOUT or more. TIMEOUT = 0
 turns timeouts off. A slot's age is cleared when it is sent and when its replay's tail is sent.
 
-Triggers. In each cycle the failed slot with the lowest index (class x 64 + slot) is taken, unless an
-ack retires it in that cycle. Its replay chain is every valid, complete slot of any class with the
+Triggers. In each cycle the failed slot with the lowest index (class x 64 + slot) is taken. If an
+ack retires that slot in the same cycle, no slot is taken in that cycle. Its replay chain is every valid, complete slot of any class with the
 same destination whose sequence number q satisfies (q - q0) mod 256 < 128, where q0 is the failed
 slot's. If the failed slot's retry count is RETRY_LIMIT or more, every valid slot to that destination,
 complete or not and of any sequence number, is abandoned: it is retired, ABANDONS counts 1 for the

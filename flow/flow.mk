@@ -23,12 +23,12 @@ flow-force:
 
 define flow_openroad
 	@mkdir -p $(FLOW_LOGS)
-	FLOW_OUT=$(FLOW_OUT) FLOW_SDC=$(FLOW_SDC) \
+	FLOW_OUT=$(FLOW_OUT) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
 	    /usr/bin/time -v -o $(FLOW_LOGS)/$(1).time openroad -exit -no_init -threads $(FLOW_THREADS) flow/$(1).tcl \
 	    > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(1).log; exit 1)
 	@if grep -E "^\[WARNING STA-[0-9]+\] .*'.*' not found" $(FLOW_LOGS)/$(1).log; then \
 	    echo "$(1): a constraint matches nothing"; exit 1; fi
-	@grep -E '^(global_place|detail_place) ' $(FLOW_LOGS)/$(1).log || true
+	@grep -E '^[a-z_]+ +(ss|ff) +(setup|hold) |^[a-z_]+: ' $(FLOW_LOGS)/$(1).log || true
 endef
 
 $(FLOW_OUT)/1_synth.v: $(call stamps,flow/synth.tcl flow/platform.tcl $(DESIGN_JSON) $(RTL_FILES))
@@ -53,7 +53,7 @@ $(FLOW_OUT)/3_detail_place.odb: $(call stamps,$(FLOW_OUT)/3_global_place.odb flo
 
 $(FLOW_OUT)/3_detail_place.png: $(FLOW_OUT)/3_detail_place.odb flow/picture.tcl flow/picture.py
 	FLOW_OUT=$(FLOW_OUT) openroad -exit -no_init -threads $(FLOW_THREADS) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
-	$(PYTHON_EXE) flow/picture.py $(FLOW_OUT)/3_detail_place.def $@ >> $(FLOW_LOGS)/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(FLOW_OUT)/3_detail_place.shapes $@ >> $(FLOW_LOGS)/picture.log 2>&1
 
 # project checks on a placed database
 define flow_check
@@ -79,3 +79,37 @@ place_check: $(FLOW_OUT)/3_detail_place.odb
 ci_place: SHELL := /bin/bash
 ci_place: $(FLOW_OUT)/3_global_place.odb
 	@$(call flow_check,$<)
+
+# scan, clock tree, routing and the final views
+$(FLOW_OUT)/3_scan.odb: $(call stamps,$(FLOW_OUT)/3_detail_place.odb flow/scan.tcl $(FLOW_COMMON))
+	$(call flow_openroad,scan)
+
+$(FLOW_OUT)/4_cts.odb: $(call stamps,$(FLOW_OUT)/3_scan.odb flow/cts.tcl $(FLOW_COMMON))
+	$(call flow_openroad,cts)
+
+$(FLOW_OUT)/5_global_route.odb: $(call stamps,$(FLOW_OUT)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON))
+	$(call flow_openroad,global_route)
+
+$(FLOW_OUT)/5_detail_route.odb: $(call stamps,$(FLOW_OUT)/5_global_route.odb flow/detail_route.tcl $(FLOW_COMMON))
+	$(call flow_openroad,detail_route)
+
+$(FLOW_OUT)/6_final.odb: $(call stamps,$(FLOW_OUT)/5_detail_route.odb flow/finish.tcl $(FLOW_COMMON))
+	$(call flow_openroad,finish)
+
+$(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb
+
+.PHONY: scan cts global_route detail_route final scan_shift clock_report
+scan: $(FLOW_OUT)/3_scan.odb
+cts: $(FLOW_OUT)/4_cts.odb
+global_route: $(FLOW_OUT)/5_global_route.odb
+detail_route: $(FLOW_OUT)/5_detail_route.odb
+final: $(FLOW_OUT)/6_final.odb
+
+# every chain flushed in shift mode on the final netlist
+scan_shift: $(FLOW_OUT)/6_final.odb
+	scripts/scan_shift.sh $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt $(FLOW_OUT)/scan_shift
+
+# insertion delay and skew at both corners on extracted parasitics
+clock_report: $(FLOW_OUT)/6_final.odb
+	FLOW_OUT=$(FLOW_OUT) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_ODB=$< FLOW_SPEF=$(FLOW_OUT)/6_final.spef \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/clock_report.log

@@ -1,41 +1,55 @@
-import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-def_file, png_file = sys.argv[1], sys.argv[2]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-lef_dir = os.path.join(platform, "lef")
+shapes_file, png_file = sys.argv[1], sys.argv[2]
+bin_size = 2.0
 
-# the technology LEF first, then cells and macros
-lefs = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
-lefs += [os.path.join(lef_dir, f"asap7sc7p5t_28_{tag}_1x_220121a.lef") for tag in ("L", "R", "SL")]
-lefs += [os.path.join(lef_dir, f"{name}.lef") for name in (
-    "fakeram_256x64", "fakeram_256x128", "fakeram7_64x28", "fakeregfile_128x64", "fakeram7_256x32", "fakeregfile_32x46")]
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("castine_inj")
+colours = {
+    "die": ("#f4f4f4", 0), "dense": ("#5a6f8c", 1), "medium": ("#94a6c0", 2), "sparse": ("#d3dbe6", 3),
+    "macro": ("#c98b2b", 4), "weights": ("#2f9e44", 5), "grant": ("#d6336c", 6), "pin": ("#111111", 7),
+}
+layers = {name: layout.layer(index, 0) for name, (_, index) in colours.items()}
 
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lefs
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (235/0)"
+# cell area per bin, shown in three shades of density
+density = {}
+die = None
+for line in open(shapes_file):
+    kind, *values = line.split()
+    x0, y0, x1, y1 = map(float, values)
+    box = db.DBox(x0, y0, x1, y1)
+    if kind == "die":
+        die = box
+        top.shapes(layers["die"]).insert(box)
+    elif kind == "cell":
+        key = (int(((x0 + x1) / 2) // bin_size), int(((y0 + y1) / 2) // bin_size))
+        density[key] = density.get(key, 0.0) + (x1 - x0) * (y1 - y0)
+    else:
+        top.shapes(layers[kind]).insert(box)
+
+for (i, j), area in density.items():
+    share = area / (bin_size * bin_size)
+    name = "dense" if share > 0.6 else "medium" if share > 0.3 else "sparse"
+    top.shapes(layers[name]).insert(db.DBox(i * bin_size, j * bin_size, (i + 1) * bin_size, (j + 1) * bin_size))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.load_layout(def_file, options, True)
-view.add_missing_layers()
-
-# cell outlines, macro obstructions and pins only; the supply mesh would hide the placement
-layers = view.begin_layers()
-while not layers.at_end():
-    props = layers.current()
-    name = props.source
-    props.visible = "OUTLINE" in name or "235/0" in name or ".BLK" in name or "OBS" in name or ".PIN" in name
-    layers.next()
+index = view.create_layout(False)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell_name = "castine_inj"
+for name, (colour, number) in colours.items():
+    props = lay.LayerPropertiesNode()
+    props.source = f"{number}/0@1"
+    props.fill_color = int(colour[1:], 16)
+    props.frame_color = int(colour[1:], 16)
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
 view.max_hier()
-view.zoom_fit()
-view.save_image(png_file, 2400, 1240)
+view.zoom_box(die.enlarged(4.0, 4.0))
+view.save_image(png_file, 1600, 840)
 print(f"wrote {png_file}")

@@ -903,11 +903,14 @@ module castine_inj_model #(
       trigger = 1'b0;
       trigger_index = 8'd0;
       for (int i = 255; i >= 0; i--) begin
-        if (slot_failed[i] && valid_next[i]) begin
+        if (slot_failed[i]) begin
           trigger = 1'b1;
           trigger_index = 8'(i);
         end
       end
+      // an ack that retires the lowest failed slot takes this cycle's trigger with it
+      if (!valid_next[trigger_index])
+        trigger = 1'b0;
       trigger_abandon = slot_retry[trigger_index] >= retry_limit;
       dest = slot_dest[trigger_index];
       seq = slot_seq[trigger_index];
