@@ -369,7 +369,9 @@ does not match is ignored, so an ack for an earlier use of a reused slot has no 
 Timeouts. A tick occurs every 128 cycles, in the cycles in which a 7-bit counter that is reset to 0
 reads 127. At a tick, each valid, complete slot that is neither failed nor waiting for replay has its
 age increased (up to 15), and it is marked failed when the new age is TIMEOUT or more. TIMEOUT = 0
-turns timeouts off. A slot's age is cleared when it is sent and when its replay's tail is sent.
+turns timeouts off. The reset values (15 ticks, retry limit 3) give (3 + 1) x 15 x 128 = 7,680
+cycles before a packet is abandoned, longer than the worst search of 6,402 cycles, so a destination
+whose route crossed a new fault is rerouted by the next commit rather than abandoned. A slot's age is cleared when it is sent and when its replay's tail is sent.
 
 Triggers. In each cycle the failed slot with the lowest index (class x 64 + slot) is taken. If an
 ack retires that slot in the same cycle, no slot is taken in that cycle. Its replay chain is every valid, complete slot of any class with the
@@ -541,7 +543,7 @@ flops, and while that copy is asserted the core does not copy. Synchronizer flop
    * - 0x00C
      - TIMEOUT
      - RW
-     - 4
+     - 15
      - [3:0] timeout in ticks of 128 cycles; 0 turns timeouts off
    * - 0x010
      - RETRY

@@ -124,7 +124,7 @@ module castine_inj_model_apb (
     if (apb_reset) begin
       tile <= 10'd0;
       credit <= {6'd16, 6'd16, 6'd16, 6'd16};
-      timeout <= 4'd4;
+      timeout <= 4'd15;
       retry_limit <= 3'd3;
       write_toggle <= 1'b0;
       request <= 1'b0;

@@ -176,7 +176,7 @@ module inj_apb_regs (
     if (apb_reset) begin
       tile <= 10'd0;
       credit <= {6'd16, 6'd16, 6'd16, 6'd16};
-      timeout <= 4'd4;
+      timeout <= 4'd15;
       retry_limit <= 3'd3;
       write_toggle <= 1'b0;
     end else if (access && address_config && apb_pwrite) begin

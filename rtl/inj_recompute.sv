@@ -183,8 +183,9 @@ module inj_recompute (
   always_comb begin
     map_enable = init_busy || writer_valid || notice_start || step_read;
     map_write = init_busy || writer_valid;
-    map_write_data = map_read_data;
-    map_write_data[8 * writer_tile[1:0] +: 8] = writer_status;
+    // byte merge written as a mux, because a variable part-select on the left is read differently by synthesis
+    for (int byte_index = 0; byte_index < 4; byte_index++)
+      map_write_data[8 * byte_index +: 8] = (writer_tile[1:0] == 2'(byte_index)) ? writer_status : map_read_data[8 * byte_index +: 8];
     if (init_busy) begin
       map_address = init_count;
       map_write_data = 32'd0;

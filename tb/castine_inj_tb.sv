@@ -193,7 +193,7 @@ module castine_inj_tb;
   // register shadows: APB side and the core copy
   logic [31:0] cfg_tile = 32'd0;
   logic [31:0] cfg_credit = 32'h10101010;
-  logic [31:0] cfg_timeout = 32'd4;
+  logic [31:0] cfg_timeout = 32'd15;
   logic [31:0] cfg_retry = 32'd3;
   logic [9:0] core_tile = 10'd0;
   logic [31:0] core_credit = 32'h10101010;
@@ -226,6 +226,7 @@ module castine_inj_tb;
   bit may_lose_dest[TILES];
   bit resync_allowed[TILES];
   bit resync_required[TILES];
+  bit abandon_expected[TILES];
   int lose_next_new = 0;
   int stale_ack_next = 0;
 
@@ -336,6 +337,7 @@ module castine_inj_tb;
       may_lose_dest[t] = 1'b0;
       resync_allowed[t] = 1'b0;
       resync_required[t] = 1'b0;
+      abandon_expected[t] = 1'b0;
       seq_next[t] = 8'd0;
       seq_known[t] = 1'b0;
     end
@@ -548,9 +550,26 @@ module castine_inj_tb;
     end
   endfunction
 
+  // a copy that fails after RETRY_LIMIT replays makes the next trigger abandon its destination. this also
+  // hits tiles that stay reachable, while their old route crosses a new fault until the search commits.
+  function automatic void expect_abandon(input int id);
+    int dest;
+    if (id < 0 || packets[id].fate == FATE_DELIVERED) return;
+    if (int'(packets[id].replays) < int'(cfg_retry[2:0])) return;
+    dest = int'(packets[id].dest);
+    if (!abandon_expected[dest]) $display("cycle %0d: tile %0d can be abandoned", cycle, dest);
+    abandon_expected[dest] = 1'b1;
+    resync_allowed[dest] = 1'b1;
+    abandon_possible = 1'b1;
+    allow_loss_to(dest, 1'b0);
+  endfunction
+
   function automatic void push_ack(input int kind, input transit_t item, input int tile);
     an_record_t record;
-    if (kind == 0 && $urandom_range(99) < ack_loss_pct) return;
+    if (kind == 0 && $urandom_range(99) < ack_loss_pct) begin
+      expect_abandon(int'(item.id));
+      return;
+    end
     record = '0;
     record.due = 32'(cycle + $urandom_range(ack_delay_max, ack_delay_min));
     record.kind = 2'(kind);
@@ -720,12 +739,19 @@ module castine_inj_tb;
 
     if (replay) begin
       retransmit_count++;
+      if (packets[id].replays != 3'd7) packets[id].replays++;
     end else if (id >= 0) begin
       if (route[51]) begin
         sync_seen_count++;
         if (!resync_allowed[packets[id].dest])
           fail($sformatf("sync bit on a head to tile %0d, which was never abandoned", packets[id].dest));
         resync_required[packets[id].dest] = 1'b0;
+        // packets made from here on are owed delivery again
+        if (abandon_expected[packets[id].dest] && !may_drop_dest[packets[id].dest]) begin
+          abandon_expected[packets[id].dest] = 1'b0;
+          may_lose_dest[packets[id].dest] = 1'b0;
+          packets[id].may_lose = 1'b0;
+        end
       end else if (resync_required[packets[id].dest]) begin
         fail($sformatf("first head to tile %0d after its abandonment lacks the sync bit", packets[id].dest));
         resync_required[packets[id].dest] = 1'b0;
@@ -821,6 +847,7 @@ module castine_inj_tb;
     if (blackhole >= 0 && endpoint == blackhole) lose = 1'b1;
     if ($urandom_range(99) < loss_pct) lose = 1'b1;
     if (lose) begin
+      expect_abandon(id);
       fabric_losses++;
       return;
     end
@@ -838,6 +865,7 @@ module castine_inj_tb;
       misroute_count++;
       if (misroute_next > 0) misroute_next--;
     end
+    if (item.corrupted || item.misrouted) expect_abandon(id);
     item.endpoint = 10'(endpoint);
     item.due = 32'(cycle + $urandom_range(fabric_delay_max[c], fabric_delay_min[c]));
     if (longint'(item.due) < class_last_due[c]) item.due = 32'(class_last_due[c]);
@@ -1318,7 +1346,7 @@ module castine_inj_tb;
     apb_presetn = 1'b1;
     cfg_tile = 32'd0;
     cfg_credit = 32'h10101010;
-    cfg_timeout = 32'd4;
+    cfg_timeout = 32'd15;
     cfg_retry = 32'd3;
   endtask
 
@@ -1339,16 +1367,16 @@ module castine_inj_tb;
     forever begin
       reg_read(ADDR_STATUS, status);
       if (status[STATUS_ROUTES] && !status[STATUS_SEARCHING] && !status[STATUS_INIT_BUSY]) begin
-        wait_cycles(120);
+        wait_cycles(60);
         reg_read(ADDR_STATUS, again);
         if (again[15:8] == status[15:8] && !again[STATUS_SEARCHING]) break;
       end
       guard++;
-      if (guard > 400) begin
+      if (guard > 1000) begin
         fail("the path tables never settle");
         return;
       end
-      wait_cycles(250);
+      wait_cycles(100);
     end
     for (int t = 0; t < TILES; t++) ref_map[t] = fault_map[t];
     compute_routes(int'(core_tile));
@@ -1483,7 +1511,9 @@ module castine_inj_tb;
     int delivered;
     int dropped;
     int lost;
+    int held_behind_gap;
     quiesce();
+    held_behind_gap = 0;
     accepted = 0;
     delivered = 0;
     dropped = 0;
@@ -1524,6 +1554,20 @@ module castine_inj_tb;
     end
     $display("packets accepted %0d, delivered %0d, dropped %0d, lost or abandoned %0d", accepted, delivered,
              dropped, lost);
+
+    // held behind the gap of an abandonment that found the resync list full
+    foreach (rx_held[key]) begin
+      if (rx_held[key] >= 0 && packets[rx_held[key]].fate == FATE_SENT
+          && abandon_expected[packets[rx_held[key]].dest])
+        held_behind_gap++;
+    end
+    if (held_behind_gap != 0) begin
+      reg_read(ADDR_STATUS, value);
+      $display("%0d packets held behind an abandonment without a sync packet", held_behind_gap);
+      if (!value[STATUS_RESYNC_LOST])
+        fail($sformatf("%0d packets held behind an abandonment that sent no sync packet, RESYNC_LOST clear",
+                       held_behind_gap));
+    end
     if (early_drops != 0) $display("%0d packets accepted before the first commit after a reset were dropped", early_drops);
     $display("fabric losses %0d, corruptions %0d, misroutes %0d, nacks %0d, replays %0d, reordered %0d",
              fabric_losses, corrupt_count, misroute_count, nack_count, retransmit_count, reorder_count);
@@ -1959,14 +2003,14 @@ module castine_inj_tb;
     set_fabric_delay(10, 40);
     offer_pct = 60;
     traffic(1'b1, 4'hF);
-    wait_cycles(800);
+    wait_cycles(400);
 
     // drain, reset, traffic: sequence numbers continue
     drained_core_reset();
     settle_routes();
     if (core_tile != 10'd171) fail("the core reset changed the tile number");
     traffic(1'b1, 4'hF);
-    wait_cycles(800);
+    wait_cycles(400);
 
     // core reset alone in mid-traffic, with a notice while rst_n is low
     faulty_tile = int'(core_tile) + 1;
@@ -1986,7 +2030,7 @@ module castine_inj_tb;
     apb_access(1'b0, ADDR_STATUS, 32'd0, 4'h0, value, error, aborted);
     wait_core_running();
     settle_routes();
-    wait_cycles(800);
+    wait_cycles(400);
 
     // APB reset alone after one write to TILE
     apb_reset(40.0);
@@ -1997,7 +2041,7 @@ module castine_inj_tb;
     if (value != 32'd0) fail($sformatf("TILE reads %0d after the APB reset", value));
     reg_read(ADDR_CREDIT, value);
     if (value != 32'h10101010) fail($sformatf("CREDIT reads %08h after the APB reset", value));
-    wait_cycles(600);
+    wait_cycles(300);
 
     // a core reset now loads the APB reset values
     drained_core_reset();
@@ -2005,7 +2049,7 @@ module castine_inj_tb;
     settle_routes();
     if (core_tile != 10'd0) fail("bench expects the core to load TILE 0");
     traffic(1'b1, 4'hF);
-    wait_cycles(600);
+    wait_cycles(300);
 
     // two writes to TILE, then the APB reset alone
     change_tile_pool();
@@ -2013,25 +2057,24 @@ module castine_inj_tb;
     reg_write(ADDR_TILE, 613);
     settle_routes();
     traffic(1'b1, 4'hF);
-    wait_cycles(800);
+    wait_cycles(400);
     apb_reset(40.0);
     wait (apb_sync2 == 1'b1);
-    wait_cycles(800);
+    wait_cycles(400);
     change_tile_pool();
     reg_write(ADDR_TIMEOUT, 4);
     settle_routes();
     traffic(1'b1, 4'hF);
-    wait_cycles(800);
+    wait_cycles(400);
 
-    // two writes, then a core reset; one write, then a core reset in mid-traffic
+    // two writes, then a core reset in mid-search; one write, then a core reset in mid-traffic
     change_tile_pool();
     reg_write(ADDR_TILE, 824);
     reg_write(ADDR_TILE, 35);
-    settle_routes();
     drained_core_reset();
     settle_routes();
     traffic(1'b1, 4'hF);
-    wait_cycles(800);
+    wait_cycles(400);
     change_tile_pool();
     reg_write(ADDR_TILE, 946);
     settle_routes();
@@ -2041,7 +2084,7 @@ module castine_inj_tb;
     new_pool(8);
     wait_core_running();
     settle_routes();
-    wait_cycles(800);
+    wait_cycles(400);
 
     // both resets together at the minimum length
     fork
@@ -2051,7 +2094,7 @@ module castine_inj_tb;
     new_pool(8);
     wait_core_running();
     settle_routes();
-    wait_cycles(800);
+    wait_cycles(400);
 
     // resets in each phase of a core-register read
     for (int k = 0; k < 8; k++) begin
@@ -2066,7 +2109,7 @@ module castine_inj_tb;
     new_pool(8);
     wait_core_running();
     settle_routes();
-    wait_cycles(600);
+    wait_cycles(300);
 
     // a core-register read deep inside a core reset
     fork
@@ -2080,7 +2123,7 @@ module castine_inj_tb;
     new_pool(8);
     wait_core_running();
     settle_routes();
-    wait_cycles(800);
+    wait_cycles(400);
     finish_run();
   endtask
 

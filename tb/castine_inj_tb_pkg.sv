@@ -32,6 +32,7 @@ package castine_inj_tb_pkg;
   localparam int STATUS_IDLE = 4;
   localparam int STATUS_ABANDONED = 5;
   localparam int STATUS_NOTICE_LOST = 6;
+  localparam int STATUS_RESYNC_LOST = 7;
 
   localparam int DIR_NORTH = 0;
   localparam int DIR_EAST = 1;
@@ -62,6 +63,7 @@ package castine_inj_tb_pkg;
     logic stale_ack;
     logic latency_probe;
     logic before_commit;
+    logic [2:0] replays;
     fate_t fate;
     logic [31:0] accept_cycle;
     logic [31:0] link_cycle;
