@@ -1,0 +1,30 @@
+Grant-loop restructuring
+========================
+
+The grant loop must close in one cycle so that classes interleave back to back. Its behaviour is
+fixed by the cycle-accurate model in ``model/``: every restructuring step must give the same port
+trace as the model in every cycle of every testbench run, and its placed slack is recorded here.
+The loop's slack is taken on paths that start and end at ``u_grant`` registers; the slack of paths
+that enter the loop from other units is given beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 14 16 16
+
+   * - step
+     - structure
+     - testbench against the model
+     - loop slack, placed (ps)
+     - worst path into the loop (ps)
+   * - 0
+     - The grant of cycle t is computed in cycle t-1 from next-state values (staging, credits,
+       pointer, slot and log space, span, replay and resync lists) and registered; the ready flops,
+       the staging release and the sequence-table read take that registered grant.
+     - all runs identical (commit 59c3b09)
+     - -504 (run ``place1``)
+     - -4,346, from the retry unit's trigger search
+
+Step 0 carries the whole arbitration of the next cycle on top of the next-state logic. The
+planned structure computes each class's eligibility one cycle early into one flop, with a late select
+between the values for each outcome of the current grant, so that the arbiter sees only those flops
+and the pointer; that is the next step.

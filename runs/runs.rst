@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS (0.63 V, 100 C) with 5% OCV and
+30 ps setup uncertainty, and at FF for hold, with placement parasitics estimated by OpenROAD. Area
+is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 of it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 12 12 10 9 9 12
+
+   * - run
+     - stage reached
+     - cells
+     - SS WNS (ps)
+     - SS TNS (ns)
+     - FF hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``synth_depth``
+     - synthesis
+     - 132,656 to 143,361
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - 34,236 to 35,690
+   * - ``place1``
+     - detailed placement
+     - 138,724
+     - -4,452
+     - -19,482
+     - -18.3
+     - not routed
+     - not routed
+     - 35,216
+
+Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
+the full RTL).
