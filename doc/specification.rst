@@ -204,3 +204,48 @@ Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1), 
 enabled. There are 16 scan chains: 15 balanced chains in the ``clk`` domain and one in the
 ``apb_pclk`` domain. No chain mixes domains, and none ends on a synchronizer's first stage. The
 test pins change only while both resets are asserted.
+
+Size
+----
+
+The first synthesis of the full RTL (Yosys, ASAP7 SS, flat) gave 137,598 cells at the planned
+``STAGE_DEPTH`` of 2, of which 21,681 are flip-flops and 20,538 inverters, most of them on the
+outputs of the flip-flop cell, which has only an inverted output. Depth 1 gives 132,656 cells and
+depth 3 gives 143,361. Every depth is about 2.8 times the planned 48,000 cells, and a step of depth
+moves the count by 4%, so the depth cannot bring the block near the plan. ``STAGE_DEPTH`` stays at 2,
+which lets one class alone use the whole link (the first review's case R1). The excess comes from
+the retry unit's per-slot flops and their 256-way selects and from the recompute unit's 2,048 per-tile
+flags with their neighbour reads. The figures are in the run record ``synth_depth``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east to west, at 48% utilization of the synthesized cell
+and macro area. With 17,703 um2 of cells and 17,939 um2 of macros, the core is 388.80 x 194.40 um on a
+grid of 2.16 um, which is a whole number of rows (0.27 um), sites (0.054 um) and M4 and M5 tracks
+(0.048 um), so every macro snapped to it sits on a row with its M4 pins on track.
+
+Each side of the logic spine holds four macro columns. A column is one retransmit-log macro
+(16.72 x 84 um) at the south edge and one path-table macro (16.72 x 42 um) at the north edge, with a
+channel of about 8 um on its pin side. Macro pins are on the west edge, so the columns west of the
+spine are mirrored to face it. The path tables are at the north edge because lookups start at the
+compute-engine pins, and the logs at the south edge beside the grant and the router link. The fault
+map and the search queue sit in the north part of the spine, the trackers and the sequence table in
+the south part.
+
+The band between the macro rows (y 86 to 122 um) is free of macros across the whole width. The
+512-bit weight stream crosses it on M4 and M6, with its two register stages placed as bit-ordered
+columns at one third and two thirds of the width after global placement. The ``wsi_`` and ``wso_``
+pins face the band on the west and east edges. The compute-engine and ack pins are on the north edge,
+the router link and credits on the south edge, and the APB and scan pins on M6 on the west edge.
+
+Power
+-----
+
+The grid has M1 and M2 followpins, M5 and M6 straps in VDD and VSS pairs every 5.4 um, and its supply
+pins on M6. A pair every 5.4 um crosses the M4 supply stripes of the narrowest macro (6.08 um) at
+least once, and the macros join the M5 straps through those stripes. The static drop limit is 3% per
+rail (21 mV at 0.7 V), counting 2.5 mW for each 256x128 and 256x64 macro and 0.8 mW for each smaller
+one, 45.6 mW in all. With about 120 mW in all over the core, each rail carries about 0.8 uA per um of
+row, and the drop between straps on M1 and M2 together is about 0.1 mV, so nearly the whole budget is
+left to the vias and straps. The drop has not been analysed on a routed database yet.
