@@ -190,3 +190,22 @@ models of the retry protocol and pipeline.
      - high
      - A slot is not released while its replay is past the head.
      - Murphi pipeline model; ``retry`` (two-flit replay acked after its head)
+   * - M7
+     - A whole window of packets to one destination was lost and abandoned, which put the next sync
+       packet one past the receiver's window, so it was taken for a duplicate.
+     - high
+     - The span limit is 127, one less than the window.
+     - Murphi message model; ``retry`` (span rule peaks at 127)
+   * - M8
+     - Sync packets abandoned one after another walk the sequence number out of the receiver's
+       window, and the next one is acked and lost without a report.
+     - medium
+     - None yet. A floor on the sync packet's sequence number would close it; the specification
+       lists the case as not covered.
+     - Murphi message model (counterexample kept in its record); open
+   * - M9
+     - A replayed head was granted in the cycle its slot was acked, and its body was then sent from a
+       released slot.
+     - high
+     - A replayed head is eligible only while its slot is valid and waiting.
+     - Murphi pipeline model
