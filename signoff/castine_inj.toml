@@ -21,9 +21,9 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# scan shift at 100 MHz: 40% of the period in and out
+# scan shift at 100 MHz: every port at 40% of the period in and out
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
