@@ -46,21 +46,47 @@ module inj_link_tx (
 
   localparam logic [31:0] POLYNOMIAL = 32'h04C11DB7;
 
-  function automatic logic [31:0] crc_feed256(input logic [31:0] state, input logic [255:0] data);
-    logic [31:0] crc;
-    crc = state;
-    for (int i = 255; i >= 0; i--)
-      crc = {crc[30:0], 1'b0} ^ (POLYNOMIAL & {32{crc[31] ^ data[i]}});
-    return crc;
+  function automatic logic [31:0] crc_shift(input logic [31:0] crc);
+    return {crc[30:0], 1'b0} ^ (POLYNOMIAL & {32{crc[31]}});
   endfunction
 
-  function automatic logic [31:0] crc_feed48(input logic [31:0] state, input logic [47:0] data);
-    logic [31:0] crc;
-    crc = state;
-    for (int i = 47; i >= 0; i--)
-      crc = {crc[30:0], 1'b0} ^ (POLYNOMIAL & {32{crc[31] ^ data[i]}});
-    return crc;
+  function automatic logic [31:0] crc_advance(input logic [31:0] crc, input int count);
+    logic [31:0] state;
+    state = crc;
+    for (int i = 0; i < count; i++)
+      state = crc_shift(state);
+    return state;
   endfunction
+
+  // the crc is linear, so each result bit is one parity tree over a constant row of input bits.
+  // A bit-serial loop here would synthesize as a chain of 256 xor stages.
+  function automatic logic [255:0] data_row(input logic [4:0] result_bit);
+    logic [31:0] column;
+    column = POLYNOMIAL;
+    for (int i = 0; i < 256; i++) begin
+      data_row[i] = column[result_bit];
+      column = crc_shift(column);
+    end
+  endfunction
+
+  function automatic logic [47:0] prefix_row(input logic [4:0] result_bit);
+    logic [31:0] column;
+    column = crc_advance(POLYNOMIAL, 256);
+    for (int i = 0; i < 48; i++) begin
+      prefix_row[i] = column[result_bit];
+      column = crc_shift(column);
+    end
+  endfunction
+
+  function automatic logic [31:0] state_row(input logic [4:0] result_bit);
+    logic [31:0] column;
+    for (int i = 0; i < 32; i++) begin
+      column = crc_advance(32'd1 << i, 256);
+      state_row[i] = column[result_bit];
+    end
+  endfunction
+
+  localparam logic [31:0] PREFIX_PRESET = crc_advance(32'hFFFFFFFF, 48 + 256);
 
   // sequence table, read in the cycle before a new head's grant
   logic [63:0] seq_word;
@@ -204,8 +230,18 @@ module inj_link_tx (
 
   assign flit_route = mux_head ? (flit_route_header | {12'd0, mux_sync, 51'd0}) : 64'd0;
   assign prefix = {3'd0, mux_sync, mux_tc, mux_slot, mux_seq, mux_src, mux_dest, 8'd0};
-  assign crc_partial = crc_feed256(32'd0, flit_data)
-                       ^ (mux_head ? crc_feed256(crc_feed48(32'hFFFFFFFF, prefix), 256'd0) : 32'd0);
+  logic [31:0]  crc_flit_part;
+  logic [31:0]  crc_prefix_part;
+
+  for (genvar j = 0; j < 32; j++) begin : g_crc_partial
+    localparam logic [255:0] DATA_ROW = data_row(5'(j));
+    localparam logic [47:0]  PREFIX_ROW = prefix_row(5'(j));
+
+    assign crc_flit_part[j] = ^(flit_data & DATA_ROW);
+    assign crc_prefix_part[j] = PREFIX_PRESET[j] ^ (^(prefix & PREFIX_ROW));
+  end
+
+  assign crc_partial = crc_flit_part ^ (mux_head ? crc_prefix_part : 32'd0);
 
   logic         crc_valid;
   logic [1:0]   crc_tc;
@@ -252,7 +288,18 @@ module inj_link_tx (
   logic [31:0] crc_state [4];
   logic [31:0] crc_next;
 
-  assign crc_next = crc_data_part ^ (crc_head ? 32'd0 : crc_feed256(crc_state[crc_tc], 256'd0));
+  logic [31:0] crc_carried;
+  logic [31:0] crc_previous;
+
+  assign crc_previous = crc_state[crc_tc];
+
+  for (genvar j = 0; j < 32; j++) begin : g_crc_carried
+    localparam logic [31:0] STATE_ROW = state_row(5'(j));
+
+    assign crc_carried[j] = ^(crc_previous & STATE_ROW);
+  end
+
+  assign crc_next = crc_data_part ^ (crc_head ? 32'd0 : crc_carried);
 
   always_ff @(posedge clk) begin
     if (crc_valid)

@@ -25,35 +25,48 @@ module inj_lookup (
 );
 
   // bank claims in order: arrival, stale heads, replay engines
-  logic [3:0] bank_taken [9];
-  logic [7:0] bank_address [4];
+  logic [3:0] arrival_claim;
+  logic [3:0] stale_claim [4];
+  logic [3:0] replay_claim [4];
+  logic [3:0] stale_win [4];
+  logic [3:0] replay_win [4];
   logic [3:0] bank_read;
+  logic [7:0] bank_address [4];
+
+  // every request sees all claims of higher priority at once instead of a running claim vector
+  always_comb begin
+    logic [3:0] taken;
+    arrival_claim = {3'd0, lookup_arrival} << ce_dest[1:0];
+    for (int c = 0; c < 4; c++) begin
+      stale_claim[c] = {3'd0, stale_request[c]} << stale_dest[10*c +: 2];
+      replay_claim[c] = {3'd0, replay_request[c]} << replay_request_dest[10*c +: 2];
+    end
+    for (int c = 0; c < 4; c++) begin
+      taken = arrival_claim;
+      for (int d = 0; d < c; d++)
+        taken = taken | stale_claim[d];
+      stale_win[c] = stale_claim[c] & ~taken;
+      stale_issued[c] = |stale_win[c];
+    end
+    for (int c = 0; c < 4; c++) begin
+      taken = arrival_claim | stale_claim[0] | stale_claim[1] | stale_claim[2] | stale_claim[3];
+      for (int d = 0; d < c; d++)
+        taken = taken | replay_claim[d];
+      replay_win[c] = replay_claim[c] & ~taken;
+      replay_issued[c] = |replay_win[c];
+    end
+  end
 
   always_comb begin
-    for (int b = 0; b < 4; b++)
-      bank_address[b] = '0;
-    bank_taken[0] = '0;
-    if (lookup_arrival) begin
-      bank_taken[0][ce_dest[1:0]] = 1'b1;
-      bank_address[ce_dest[1:0]] = ce_dest[9:2];
-    end
-    for (int c = 0; c < 4; c++) begin
-      bank_taken[c+1] = bank_taken[c];
-      stale_issued[c] = stale_request[c] && !bank_taken[c][stale_dest[10*c +: 2]];
-      if (stale_issued[c]) begin
-        bank_taken[c+1][stale_dest[10*c +: 2]] = 1'b1;
-        bank_address[stale_dest[10*c +: 2]] = stale_dest[10*c+2 +: 8];
+    for (int b = 0; b < 4; b++) begin
+      bank_read[b] = arrival_claim[b];
+      bank_address[b] = arrival_claim[b] ? ce_dest[9:2] : 8'd0;
+      for (int c = 0; c < 4; c++) begin
+        bank_read[b] = bank_read[b] | stale_win[c][b] | replay_win[c][b];
+        bank_address[b] = bank_address[b] | (stale_win[c][b] ? stale_dest[10*c+2 +: 8] : 8'd0)
+                          | (replay_win[c][b] ? replay_request_dest[10*c+2 +: 8] : 8'd0);
       end
     end
-    for (int c = 0; c < 4; c++) begin
-      bank_taken[c+5] = bank_taken[c+4];
-      replay_issued[c] = replay_request[c] && !bank_taken[c+4][replay_request_dest[10*c +: 2]];
-      if (replay_issued[c]) begin
-        bank_taken[c+5][replay_request_dest[10*c +: 2]] = 1'b1;
-        bank_address[replay_request_dest[10*c +: 2]] = replay_request_dest[10*c+2 +: 8];
-      end
-    end
-    bank_read = bank_taken[8];
   end
 
   // the search uses the shadow set only

@@ -164,29 +164,76 @@ module inj_retry (
       tick_count <= tick_count + 7'd1;
   end
 
+  // lowest set bit as a one-hot, by a parallel prefix of depth log2(256)
+  function automatic logic [255:0] lowest_one(input logic [255:0] bits);
+    logic [255:0] below;
+    below = bits;
+    for (int level = 0; level < 8; level++)
+      for (int i = 0; i < 256; i++)
+        if (((i >> level) & 1) == 1)
+          below[i] = below[i] | below[((i >> level) << level) - 1];
+    lowest_one = bits & ~{below[254:0], 1'b0};
+  endfunction
+
+  function automatic logic [7:0] one_hot_index(input logic [255:0] one_hot);
+    logic [255:0] mask;
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 256; i++)
+        mask[i] = ((i >> b) & 1) == 1;
+      one_hot_index[b] = |(one_hot & mask);
+    end
+  endfunction
+
   // trigger: lowest failed slot and its chain
   logic         failed_any;
+  logic [255:0] failed_pick;
   logic [7:0]   failed_index;
   logic [9:0]   failed_dest;
   logic [7:0]   failed_seq;
+  logic [255:0] slot_abandon;
   logic         abandon;
+  logic         failed_acked;
 
-  logic [255:0] failed_open;
+  // each prefix level is kept, so abc cannot fold the tree back into a chain of 256 gates, which
+  // its own delay model rates as fast enough
+  (* keep *) logic [8:0][255:0] failed_below;
 
-  always_comb begin
-    failed_open = slot_failed;
-    if (ack_retire)
-      failed_open[record_index] = 1'b0;
-    failed_index = '0;
-    for (int i = 255; i >= 0; i--)
-      if (failed_open[i])
-        failed_index = 8'(i);
-    failed_any = |failed_open;
+  assign failed_below[0] = slot_failed;
+
+  for (genvar level = 0; level < 8; level++) begin : g_failed_prefix
+    for (genvar i = 0; i < 256; i++) begin : g_bit
+      if (((i >> level) & 1) == 1) begin : g_merge
+        assign failed_below[level+1][i] = failed_below[level][i] | failed_below[level][((i >> level) << level) - 1];
+      end else begin : g_pass
+        assign failed_below[level+1][i] = failed_below[level][i];
+      end
+    end
   end
 
-  assign failed_dest = slot_dest[failed_index];
-  assign failed_seq = slot_seq[failed_index];
-  assign abandon = (slot_retry[failed_index] >= cfg_retry_limit);
+  assign failed_pick = slot_failed & ~{failed_below[8][254:0], 1'b0};
+  assign failed_index = one_hot_index(failed_pick);
+  assign failed_any = |slot_failed;
+
+  // the failed slot's fields by an and-or select on its one-hot
+  always_comb begin
+    logic [255:0] column;
+    for (int b = 0; b < 10; b++) begin
+      for (int i = 0; i < 256; i++)
+        column[i] = slot_dest[i][b];
+      failed_dest[b] = |(column & failed_pick);
+    end
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 256; i++)
+        column[i] = slot_seq[i][b];
+      failed_seq[b] = |(column & failed_pick);
+    end
+    for (int i = 0; i < 256; i++)
+      slot_abandon[i] = (slot_retry[i] >= cfg_retry_limit);
+    abandon = |(slot_abandon & failed_pick);
+  end
+
+  // an ack of the lowest failed slot takes this cycle's trigger with it
+  assign failed_acked = ack_retire && (record_index == failed_index);
 
   // replay and resync lists
   logic [3:0]   replay_list_valid;
@@ -229,7 +276,7 @@ module inj_retry (
   end
 
   // an abandonment never waits for the resync list
-  assign trigger = failed_any && (abandon || replay_list_room);
+  assign trigger = failed_any && !failed_acked && (abandon || replay_list_room);
   assign trigger_replay = trigger && !abandon;
   assign trigger_abandon = trigger && abandon;
 
@@ -363,14 +410,19 @@ module inj_retry (
   logic [1:0]      span_class [256];
   logic [3:0][7:0] span_pending;
   logic [1:0]      tail_class;
-  logic [7:0]      tail_pending;
-  logic [5:0]      tail_slot;
   logic            span_step;
 
+  logic [3:0]      class_busy;
+
+  for (genvar c = 0; c < 4; c++) begin : g_span_class
+    logic [5:0] tail_slot;
+
+    assign tail_slot = alloc_pointer[c] - span_pending[c][5:0];
+    assign class_busy[c] = (span_pending[c] <= 8'd64) && slot_valid[64*c + tail_slot];
+  end
+
   assign tail_class = span_class[span_tail];
-  assign tail_pending = span_pending[tail_class];
-  assign tail_slot = alloc_pointer[tail_class] - tail_pending[5:0];
-  assign span_busy = (tail_pending <= 8'd64) && slot_valid[{tail_class, tail_slot}];
+  assign span_busy = class_busy[tail_class];
   assign span_step = (span_tail != span_head) && !span_busy;
 
   assign span_head_next = span_head + {7'd0, new_head};
@@ -390,8 +442,21 @@ module inj_retry (
                            - {7'd0, span_step && (tail_class == 2'(c))};
     end
   end
-  assign span_gap = span_head_next - span_tail_next;
-  assign span_ok_next = (span_gap < 8'd127);
+  // the gap compares are made from flops and the late head and step only select one
+  logic [7:0] span_gap_more;
+  logic [7:0] span_gap_less;
+
+  assign span_gap = span_head - span_tail;
+  assign span_gap_more = span_gap + 8'd1;
+  assign span_gap_less = span_gap - 8'd1;
+
+  always_comb begin
+    case ({new_head, span_step})
+      2'b10:   span_ok_next = (span_gap_more < 8'd127);
+      2'b01:   span_ok_next = (span_gap_less < 8'd127);
+      default: span_ok_next = (span_gap < 8'd127);
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -549,15 +614,19 @@ module inj_retry (
     assign waiting_any = |waiting_class;
 
     // oldest waiting slot at or after the oldest pointer, else the lowest one
+    logic [63:0] from_oldest;
+    logic [63:0] waiting_later;
+    logic [63:0] waiting_pick;
+
     always_comb begin
-      waiting_slot = '0;
-      for (int s = 63; s >= 0; s--)
-        if (waiting_class[s])
-          waiting_slot = 6'(s);
-      for (int s = 63; s >= 0; s--)
-        if (waiting_class[s] && (6'(s) >= oldest_pointer[c]))
-          waiting_slot = 6'(s);
+      for (int s = 0; s < 64; s++)
+        from_oldest[s] = (6'(s) >= oldest_pointer[c]);
     end
+
+    assign waiting_later = waiting_class & from_oldest;
+    assign waiting_pick = (|waiting_later) ? 64'(lowest_one({192'd0, waiting_later}))
+                                           : 64'(lowest_one({192'd0, waiting_class}));
+    assign waiting_slot = 6'(one_hot_index({192'd0, waiting_pick}));
 
     assign live = slot_valid[64*c + engine_slot[c]] && slot_waiting[64*c + engine_slot[c]];
     assign granted = grant_retry[c];
@@ -670,9 +739,12 @@ module inj_retry (
     assign replay_request_dest[10*c +: 10] = engine_dest[c];
     assign replay_ready[c] = (engine_state[c] == READY);
     // a replayed head is eligible only while its slot is valid and waiting
-    logic stays_live;
+    logic       stays_live;
+    logic [9:0] engine_slot_dest;
 
-    assign stays_live = live && !(ack_retire && (record_index == {2'(c), engine_slot[c]})) && !abandoned[{2'(c), engine_slot[c]}];
+    assign engine_slot_dest = slot_dest[64*c + engine_slot[c]];
+    assign stays_live = live && !(ack_retire && (record_index == {2'(c), engine_slot[c]}))
+                        && !(trigger_abandon && (engine_slot_dest == failed_dest));
     assign replay_ready_next[c] = (engine_state_next[c] == READY) && ((engine_index_next[c] != 2'd0) || stays_live);
     assign replay_first[c] = (engine_index[c] == 2'd0);
     assign replay_first_next[c] = (engine_index_next[c] == 2'd0);
@@ -686,17 +758,19 @@ module inj_retry (
   logic [3:0] list_waiting;
 
   always_comb begin
-    list_waiting = '0;
-    for (int i = 0; i < 256; i++)
-      if (slot_waiting[i])
-        list_waiting[slot_list[i]] = 1'b1;
+    logic [255:0] in_entry;
+    for (int e = 0; e < 4; e++) begin
+      for (int i = 0; i < 256; i++)
+        in_entry[i] = (slot_list[i] == 2'(e));
+      list_waiting[e] = |(slot_waiting & in_entry);
+    end
     for (int e = 0; e < 4; e++) begin
       replay_list_valid_next[e] = replay_list_valid[e] && list_waiting[e];
-      replay_list_dest_next[10*e +: 10] = replay_list_dest[e];
-      if (trigger_replay && (replay_list_entry == 2'(e))) begin
+      if (trigger_replay && (replay_list_entry == 2'(e)))
         replay_list_valid_next[e] = 1'b1;
-        replay_list_dest_next[10*e +: 10] = failed_dest;
-      end
+      // a trigger writes a free entry or one that holds its destination, so the destination does
+      // not wait for the trigger, and a free entry that is not written stays invalid
+      replay_list_dest_next[10*e +: 10] = replay_list_valid[e] ? replay_list_dest[e] : failed_dest;
     end
   end
 
@@ -706,6 +780,7 @@ module inj_retry (
   logic [3:0] resync_pending_next;
   logic [3:0] resync_set;
   logic [3:0] resync_free;
+  logic [3:0][9:0] resync_dest_write;
 
   always_comb begin
     new_sync = 1'b0;
@@ -718,7 +793,9 @@ module inj_retry (
       resync_valid_next[e] = resync_set[e] || (resync_valid[e] && !resync_free[e]);
       resync_pending_next[e] = resync_set[e] || (resync_valid[e] && !resync_sent[e] && !resync_use[e]);
       resync_sent_next[e] = resync_valid_next[e] && !resync_pending_next[e];
-      resync_dest_next[10*e +: 10] = resync_set[e] ? failed_dest : resync_dest[e];
+      resync_dest_write[e] = resync_set[e] ? failed_dest : resync_dest[e];
+      // an entry set in this cycle is pending, so a sent entry still holds its destination
+      resync_dest_next[10*e +: 10] = resync_dest[e];
     end
   end
 
@@ -737,7 +814,7 @@ module inj_retry (
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       replay_list_dest[e] <= replay_list_dest_next[10*e +: 10];
-      resync_dest[e] <= resync_dest_next[10*e +: 10];
+      resync_dest[e] <= resync_dest_write[e];
       if (resync_use[e])
         resync_slot[e] <= {grant_class, alloc_pointer[grant_class]};
     end
