@@ -8,21 +8,71 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
+![Placement of run place1](runs/place1_layout.png)
+
+Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
+green and the grant cells red (run `place1`).
+
 ## Status
 
-The design is not signed off. The RTL, the reference model and the testbench are being brought up;
-the figures below will name the run and commit that produced them.
+The design is not signed off, and no whole `signoff` run has been made yet. The RTL, the
+cycle-accurate model and the self-checking testbench are complete at full size, and the testbench
+matches the model on every port in every cycle of its eight runs. The design is placed but misses
+timing at 1.0 GHz by a wide margin, and it is about 2.8 times the planned cell count. Scan, clock
+tree, routing and GDS are not built yet.
+
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | c71bf44 |
+| idle head latency | at most 6 cycles | 5 | testbench `latency` | c71bf44 |
+| full recompute | under 12,000 cycles | 4,866 (worst seen), 6,402 bound | testbench `recompute` | c71bf44 |
+| core clock at SS, 0.63 V, 100 C, OCV | 1.0 ns, WNS >= 0 | WNS -4,452 ps (placed) | `place1` | before 59c3b09 |
+| hold at FF | >= 0 | -18.3 ps (placed, before hold repair) | `place1` | before 59c3b09 |
+| cells | about 48,000 | 137,598 (synthesis) | `synth_depth` | before 59c3b09 |
+| SLVT share | at most 28% of cells | 20.9% (synthesis) | flow synthesis | 66d5a6b |
+| outline | 2:1, 48% starting utilization | 388.80 x 194.40 um core, 2:1 | `place1` | before 59c3b09 |
+| static IR drop | 3% per rail | not analysed | | |
+| scan shift, routing, DRC, LVS | clean | not built | | |
+
+The design is flat, so there is no hierarchy to time flat.
+
+## Open items
+
+- Timing: the retry unit's 256-slot searches and the grant loop are being restructured; logic-only
+  worst slack is -886 ps after the first step (doc/restructuring.rst, runs/).
+- Size: 137,598 cells against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
+  (runs/synth_depth.rst) and stays at 2.
+- Scan chains, clock tree, routing, GDS and the whole sign-off run.
+- Protocol: back-to-back abandoned sync packets can leave a destination unsynchronised
+  (doc/interface.rst, Retry; doc/design_review.rst, M8).
+- The testbench's eight runs take about 53 s together, over the 40 s that sign-off asks for.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make test` | sign-off's lock, design, bench and mutants checks (the test command CI runs) |
+| `make ci` | `make test`, the flow through global placement with the floorplan check, and `signoff run --early` |
+| `make place` | synthesis, floorplan, power grid, global and detailed placement in `build/flow/main` |
+| `make picture` | the placement picture |
+| `make model` | the Murphi models of the retry protocol and pipeline (outside CI) |
+
+`build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
 ## Documents
 
 | document | contents |
 |---|---|
 | `doc/interface.rst` | ports, formats, cycle behaviour, registers: the reference for verification |
-| `doc/specification.rst` | units, pipeline, memories, clocks, resets, test, floorplan, power |
+| `doc/specification.rst` | units, pipeline, memories, clocks, resets, test, size, floorplan, power |
 | `doc/design_review.rst` | review cases with their fixes and covering runs |
+| `doc/restructuring.rst` | grant-loop restructuring steps with their slack |
+| `runs/runs.rst` | run table and run records |
+| `model/murphi/README.rst` | what the Murphi models check and leave out |
 
 ## Tools
 
-The project needs the installed `signoff` command (its sign-off), Yosys with read_slang, OpenROAD,
-Verilator 5, Icarus Verilog, KLayout and rumur, with the ASAP7 platform of OpenROAD-flow-scripts
-under `$FLOW_HOME`.
+The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` is
+signed off. It also needs Yosys with read_slang, OpenROAD, Verilator 5, Icarus Verilog, KLayout with
+its Python module, and rumur (Debian package) for the Murphi models, with the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
