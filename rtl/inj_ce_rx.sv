@@ -28,20 +28,32 @@ module inj_ce_rx #(
   logic       short_tail;
 
   // ready for the next cycle, after that cycle's release
+  // a grant and a drop never meet in one class, so the late grant only selects between two
+  // precomputed values
   for (genvar c = 0; c < 4; c++) begin : g_ready
     logic [1:0] remaining;
+    logic       ready_granted;
+    logic       ready_kept;
 
-    assign remaining = stage_count_next[2*c +: 2] - {1'b0, grant_new_next[c] || drop_next[c]};
+    assign remaining = stage_count_next[2*c +: 2] - {1'b0, drop_next[c]};
+    assign ready_kept = (remaining < 2'(STAGE_DEPTH));
+    assign ready_granted = (stage_count_next[2*c +: 2] - 2'd1 < 2'(STAGE_DEPTH));
 
     always_ff @(posedge clk) begin
       if (reset)
         ready[c] <= 1'b0;
       else
-        ready[c] <= (remaining < 2'(STAGE_DEPTH));
+        ready[c] <= grant_new_next[c] ? ready_granted : ready_kept;
     end
   end
 
   assign ce_ready = ready & {4{!reset}};
+
+  // the increment is kept apart from the late enable, which abc would otherwise fold into the
+  // carry chain
+  (* keep *) logic [15:0] framing_next;
+
+  assign framing_next = framing + 16'd1;
 
   // acceptance and packet framing
   assign accepted = ce_valid && ce_ready[ce_tc];
@@ -61,7 +73,7 @@ module inj_ce_rx #(
       if (accepted)
         position[ce_tc] <= stage_write_last ? 2'd0 : class_position + 2'd1;
       if (short_tail)
-        framing <= framing + 16'd1;
+        framing <= framing_next;
     end
   end
 

@@ -108,13 +108,17 @@ module inj_grant (
     end
   end
 
-  // eligibility
-  logic [3:0] new_eligible;
+  // eligibility, without ROUTES and with both values of the drain flag, so the commands that
+  // set them only gate the arbiter outputs
+  logic [3:0] open_eligible;
+  logic [3:0] drain_eligible;
   logic [3:0] replay_eligible;
   logic [3:0] held;
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
+      logic base;
+
       held[c] = 1'b0;
       for (int i = 0; i < 4; i++) begin
         if (replay_list_valid_next[i] && (replay_list_dest_next[10*i +: 10] == front_dest_next[10*c +: 10]))
@@ -122,29 +126,32 @@ module inj_grant (
         if (resync_sent_next[i] && (resync_dest_next[10*i +: 10] == front_dest_next[10*c +: 10]))
           held[c] = 1'b1;
       end
-      new_eligible[c] = routes_ok_next && !replay_middle_next[c] && (credit_next[c] != 6'd0) && front_ready_next[c]
-                        && (!front_head_next[c] || (!draining_next && front_routed_next[c] && !held[c]
-                                                    && slots_ok_next[c] && log_ok_next[c] && span_ok_next));
-      replay_eligible[c] = routes_ok_next && replay_ready_next[c] && (credit_next[c] != 6'd0)
+      base = !replay_middle_next[c] && (credit_next[c] != 6'd0) && front_ready_next[c];
+      drain_eligible[c] = base && !front_head_next[c];
+      open_eligible[c] = base && (!front_head_next[c] || (front_routed_next[c] && !held[c]
+                                                          && slots_ok_next[c] && log_ok_next[c] && span_ok_next));
+      replay_eligible[c] = replay_ready_next[c] && (credit_next[c] != 6'd0)
                            && (!replay_first_next[c] || !new_middle_next[c]);
     end
   end
 
   // arbiter: new flits round robin, replays oldest first
+  function automatic logic [3:0] round_robin(input logic [3:0] eligible, input logic [1:0] first);
+    round_robin = '0;
+    for (int k = 3; k >= 0; k--)
+      if (eligible[2'(first + 2'(k))]) begin
+        round_robin = '0;
+        round_robin[2'(first + 2'(k))] = 1'b1;
+      end
+  endfunction
+
   logic [3:0] new_pick;
   logic [3:0] replay_pick;
   logic       new_any;
   logic       replay_any;
 
-  always_comb begin
-    new_pick = '0;
-    for (int k = 3; k >= 0; k--)
-      if (new_eligible[2'(pointer_next + 2'(k))]) begin
-        new_pick = '0;
-        new_pick[2'(pointer_next + 2'(k))] = 1'b1;
-      end
-    new_any = |new_eligible;
-  end
+  assign new_pick = draining_next ? round_robin(drain_eligible, pointer_next) : round_robin(open_eligible, pointer_next);
+  assign new_any = draining_next ? |drain_eligible : |open_eligible;
 
   always_comb begin
     replay_pick = '0;
@@ -163,7 +170,7 @@ module inj_grant (
   logic [3:0] pick;
   logic [1:0] pick_class;
 
-  assign grant_new_next = new_pick;
+  assign grant_new_next = routes_ok_next ? new_pick : 4'd0;
   assign pick = new_any ? new_pick : replay_pick;
 
   always_comb begin
@@ -174,9 +181,10 @@ module inj_grant (
   end
 
   // sequence-table read one cycle ahead of a new head's grant
-  assign seq_read_enable = new_any && |(new_pick & front_head_next);
+  assign seq_read_enable = routes_ok_next && new_any && |(new_pick & front_head_next);
   assign seq_read_dest = front_dest_next[10*pick_class +: 10];
 
+  // grant_class may hold a class while no grant is made, and then nothing reads it
   always_ff @(posedge clk) begin
     if (reset) begin
       grant_valid <= 1'b0;
@@ -192,11 +200,11 @@ module inj_grant (
       routes_ok <= 1'b0;
       draining <= 1'b0;
     end else begin
-      grant_valid <= new_any || replay_any;
+      grant_valid <= routes_ok_next && (new_any || replay_any);
       grant_class <= pick_class;
-      grant_replay <= !new_any && replay_any;
-      grant_new <= new_pick;
-      grant_retry <= new_any ? 4'd0 : replay_pick;
+      grant_replay <= routes_ok_next && !new_any && replay_any;
+      grant_new <= grant_new_next;
+      grant_retry <= (routes_ok_next && !new_any) ? replay_pick : 4'd0;
       pointer <= pointer_next;
       new_middle <= new_middle_next;
       replay_middle <= replay_middle_next;

@@ -57,15 +57,38 @@ module inj_lookup (
     end
   end
 
+  // an arrival only masks its own bank, so the other requests' address is found without it and
+  // the late arrival selects between the two. other_address is kept to stop abc from putting the
+  // arrival claim back at the head of the and-or chain.
+  logic [3:0] other_read;
+  (* keep *) logic [3:0][7:0] other_address;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_read[b] = arrival_claim[b];
-      bank_address[b] = arrival_claim[b] ? ce_dest[9:2] : 8'd0;
+      logic [3:0] stale_before;
+      logic [3:0] replay_before;
+      logic       stale_any;
+
+      other_read[b] = 1'b0;
+      other_address[b] = 8'd0;
+      stale_before = 4'd0;
+      replay_before = 4'd0;
       for (int c = 0; c < 4; c++) begin
-        bank_read[b] = bank_read[b] | stale_win[c][b] | replay_win[c][b];
-        bank_address[b] = bank_address[b] | (stale_win[c][b] ? stale_dest[10*c+2 +: 8] : 8'd0)
-                          | (replay_win[c][b] ? replay_request_dest[10*c+2 +: 8] : 8'd0);
+        for (int d = 0; d < c; d++) begin
+          stale_before[c] = stale_before[c] | stale_claim[d][b];
+          replay_before[c] = replay_before[c] | replay_claim[d][b];
+        end
       end
+      stale_any = stale_claim[0][b] | stale_claim[1][b] | stale_claim[2][b] | stale_claim[3][b];
+      for (int c = 0; c < 4; c++) begin
+        if (stale_claim[c][b] && !stale_before[c])
+          other_address[b] = other_address[b] | stale_dest[10*c+2 +: 8];
+        if (replay_claim[c][b] && !stale_any && !replay_before[c])
+          other_address[b] = other_address[b] | replay_request_dest[10*c+2 +: 8];
+        other_read[b] = other_read[b] | stale_claim[c][b] | replay_claim[c][b];
+      end
+      bank_read[b] = arrival_claim[b] | other_read[b];
+      bank_address[b] = arrival_claim[b] ? ce_dest[9:2] : other_address[b];
     end
   end
 

@@ -467,13 +467,25 @@ module inj_recompute (
     end
   end
 
+  // room for k more tiles is a compare of the count flop with a constant, so a candidate's
+  // append depends only on how many candidates come before it
+  logic [3:0] room;
+  logic [2:0] ahead;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      room[k] = queue_count < 8'(128 - k);
+  end
+
   always_comb begin
     taken = 3'd0;
+    ahead = 3'd0;
     first_tile = candidate_tile[3];
     for (int d = 0; d < 4; d++) begin
       place[d] = {1'b0, write_position[1:0]} + taken;
-      appended[d] = candidate[d] && ((queue_count + {5'd0, taken}) < 8'd128);
+      appended[d] = candidate[d] && room[ahead[1:0]];
       taken = taken + {2'd0, appended[d]};
+      ahead = ahead + {2'd0, candidate[d]};
     end
     for (int d = 3; d >= 0; d--) begin
       if (appended[d]) begin

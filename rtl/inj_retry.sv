@@ -309,6 +309,24 @@ module inj_retry (
                                 && (engine_header[c][59:52] == epoch) && !engine_header[c][63];
   end
 
+  // the sync bit reaches its slot a cycle after allocation to keep new_sync off the 256 slot
+  // flops. only a replay reads it, several cycles later.
+  logic       sync_write;
+  logic [7:0] sync_index;
+  logic       sync_value;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      sync_write <= 1'b0;
+    else
+      sync_write <= new_head;
+  end
+
+  always_ff @(posedge clk) begin
+    sync_index <= {grant_class, alloc_pointer[grant_class]};
+    sync_value <= new_sync;
+  end
+
   // slot updates: ack first, then the chain, then nack, timeout and engine marks
   for (genvar i = 0; i < 256; i++) begin : g_slot
     localparam int C = i / 64;
@@ -341,7 +359,11 @@ module inj_retry (
     always_ff @(posedge static_clk) begin
       dest <= grant_dest;
       seq <= new_seq;
-      sync <= new_sync;
+    end
+
+    always_ff @(posedge clk) begin
+      if (sync_write && (sync_index == 8'(i)))
+        sync <= sync_value;
     end
 
     assign slot_sync[i] = sync;

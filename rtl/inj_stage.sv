@@ -99,6 +99,7 @@ module inj_stage #(
   logic [ENTRIES-1:0] arrival_return;
   logic [ENTRIES-1:0] stale_return;
   logic [63:0]        header_next [ENTRIES];
+  logic [ENTRIES-1:0] present_kept;
   logic [ENTRIES-1:0] present_next;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -147,17 +148,19 @@ module inj_stage #(
     // a returning header counts only with the epoch of its own cycle, and a commit wins
     always_comb begin
       header_next[e] = entry_header[e];
-      present_next[e] = entry_present[e];
+      present_kept[e] = entry_present[e];
       if (arrival_return[e]) begin
         header_next[e] = arrival_header;
-        present_next[e] = (arrival_header[59:52] == epoch);
+        present_kept[e] = (arrival_header[59:52] == epoch);
       end else if (stale_return[e]) begin
         header_next[e] = stale_header;
-        present_next[e] = (stale_header[59:52] == epoch);
+        present_kept[e] = (stale_header[59:52] == epoch);
       end
-      if (data_load[e] || epoch_change)
-        present_next[e] = 1'b0;
+      if (epoch_change)
+        present_kept[e] = 1'b0;
     end
+
+    assign present_next[e] = present_kept[e] && !data_load[e];
   end
 
   always_ff @(posedge clk) begin
@@ -202,10 +205,12 @@ module inj_stage #(
   logic       front_valid_header_next;
   logic       dropping_next;
 
-  assign front_old_next = (count_next != 2'd0) && !(write_enable && (count_next == 2'd1));
+  // a flit written in this cycle cannot be the front in the next, so the next front is known
+  // without the write, and its flags only count while front_old_next is set
+  assign front_old_next = (count - {1'b0, release_front}) != 2'd0;
   assign front_head_next = entry_head[read_pointer_next];
   assign front_dest_next = entry_dest[read_pointer_next];
-  assign front_present_next = present_next[read_pointer_next];
+  assign front_present_next = present_kept[read_pointer_next];
   assign front_valid_header_next = header_next[read_pointer_next][63];
   assign front_routed_next = front_present_next && front_valid_header_next;
 
