@@ -24,6 +24,20 @@ that enter the loop from other units is given beside it.
      - -504 (run ``place1``)
      - -4,346, from the retry unit's trigger search
 
+   * - 1
+     - Step 0's structure. The inputs that the precompute takes from the retry unit (span, slot and
+       log space, lists) come from log-depth trees and flops instead of linear searches.
+     - all runs identical (commit d4acbd5)
+     - -235 (run ``place2``)
+     - -807, from the retry unit's fanout of the granted destination
+   * - 2
+     - Each staging front's age and present flag are computed without this cycle's write (a flit
+       written in a cycle cannot be the front in the next), ``ce_ready`` is a late select on the
+       next grant, and the lookup bank address is picked late by the arrival.
+     - all runs identical (commit 4e91a0b)
+     - logic-only -239 (run ``place3`` pending)
+     - logic-only -354
+
 Step 0 carries the whole arbitration of the next cycle on top of the next-state logic. The
 planned structure computes each class's eligibility one cycle early into one flop, with a late select
 between the values for each outcome of the current grant, so that the arbiter sees only those flops

@@ -37,5 +37,16 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not routed
      - 35,216
 
+   * - ``place2``
+     - detailed placement
+     - 131,711
+     - -943
+     - -2,723
+     - -18.4
+     - not routed
+     - not routed
+     - 34,101
+
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
-the full RTL).
+the full RTL), ``place2.rst`` (after the first timing step), ``floorplan_check.rst`` (the project's
+floorplan check on a bad input).
