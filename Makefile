@@ -16,5 +16,7 @@ early: $(FLOW_OUT)/3_global_place.odb
 
 ci: test ci_place early
 
-signoff: place
+# every level from a clean checkout to GDS, then the command and the project's own checks
+signoff: final
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) scan_shift clock_report

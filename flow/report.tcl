@@ -1,7 +1,9 @@
 # setup and hold at both corners, the worst endpoints, and any unconstrained endpoint
-proc report_stage_timing {stage} {
+proc report_stage_timing {stage {parasitics placement}} {
     set file $::reports/${stage}_timing.txt
-    estimate_parasitics -placement
+    if {$parasitics ne "extracted"} {
+        estimate_parasitics -$parasitics
+    }
 
     set summary {}
     foreach scene {ss ff} {

@@ -4,7 +4,7 @@ set out $::env(FLOW_OUT)
 set reports $out/reports
 file mkdir $reports
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 suppress_message STA 1212
 
 # slow and fast corners in one session

@@ -277,12 +277,80 @@ set findings [string trim [read $handle]]
 close $handle
 verdict constrained [expr {$findings eq ""}] [expr {$findings eq "" ? "no unconstrained endpoint or unclocked register" : [lindex [split $findings \n] 0]}]
 
-# scan chains
+# scan chains: 16 of them, 15 balanced on clk and one on apb_pclk, none ending on a synchronizer's first stage
 set scan_flops 0
 foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
 }
-verdict chains 0 "not checked: $scan_flops scan flops, chains are not stitched by the flow yet"
+proc next_stage {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+    }
+    if {$depth > 40} { return {} }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            set found [next_stage [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+            if {[llength $found]} { return $found }
+        }
+    }
+    return {}
+}
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+set chain_faults {}
+set lengths {}
+set stitched 0
+for {set index 0} {$index < 16} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    set last ""
+    set roots {}
+    set end ""
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        lassign [next_stage $net] kind object
+        if {$kind eq "flop"} {
+            incr length
+            set last $object
+            dict set roots [clock_root $object] 1
+            set net [[$object findITerm QN] getNet]
+        } else {
+            set end $object
+            break
+        }
+    }
+    incr stitched $length
+    lappend lengths $length
+    set want [expr {$index == 15 ? "apb_pclk" : "clk"}]
+    if {$end ne "scan_out\[$index\]"} { lappend chain_faults "chain $index does not reach scan_out\[$index\]" }
+    if {[dict keys $roots] ne $want} { lappend chain_faults "chain $index clocked by [dict keys $roots], not $want" }
+    if {$last ne "" && [regexp {\.stage1(\[[0-9]+\])?(\$.*)?$} [$last getName]]} { lappend chain_faults "chain $index ends on [$last getName]" }
+}
+set core_lengths [lsort -integer [lrange $lengths 0 14]]
+if {[lindex $core_lengths end] - [lindex $core_lengths 0] > 2} { lappend chain_faults "clk chains from [lindex $core_lengths 0] to [lindex $core_lengths end] flops" }
+if {$stitched != $scan_flops} { lappend chain_faults "$stitched of $scan_flops scan flops on chains" }
+if {$scan_flops == 0} {
+    verdict chains 0 "no scan flops: chains are stitched after detailed placement"
+} else {
+    verdict chains [expr {![llength $chain_faults]}] [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 4] "; "] : "16 chains of $lengths flops"}]
+}
 
 puts "floorplan check: $failed failed"
 exit [expr {$failed ? 1 : 0}]

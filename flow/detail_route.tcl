@@ -1,0 +1,18 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out/5_global_route.odb
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/detail_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+set markers 0
+if {[file exists $reports/detail_route_drc.rpt]} {
+    set handle [open $reports/detail_route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+puts "detail_route: $markers violations"
+
+write_db $out/5_detail_route.odb

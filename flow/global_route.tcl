@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_dont_use [get_lib_cells [lmap pattern $dont_use_cells { string cat */$pattern }]]
+
+# signals on M2 to M7, the clock from M4 up
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# global_route stops with an error when overflow remains, so detailed routing never starts on congestion
+global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt -verbose
+
+# repair on routed parasitics
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin 15 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/global_route_incremental_congestion.rpt
+
+global_connect
+
+report_stage_timing global_route global_routing
+write_db $out/5_global_route.odb
