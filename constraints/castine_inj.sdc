@@ -31,6 +31,9 @@ if {$mode eq "flow"} {
     # the flow times the functional paths and leaves scan_en free so shift paths get hold repair;
     # test_mode only bypasses the reset synchronizers and opens clock gates, which shift mode times at 10 ns
     set_case_analysis 0 [get_ports test_mode]
+    # scan_en switches only between shift cycles at 100 MHz, which the shift mode times, so the flow
+    # checks only its hold and does not buffer its 20,000 loads for a 1 GHz setup
+    set_false_path -setup -from [get_ports scan_en]
 } elseif {$mode eq "func"} {
     # functional mode holds the scan enable and test mode low
     set_case_analysis 0 [get_ports scan_en]
