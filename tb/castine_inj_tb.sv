@@ -278,7 +278,7 @@ module castine_inj_tb;
   int ack_loss_pct = 0;
   int ack_delay_min = 2;
   int ack_delay_max = 10;
-  int blackhole = -1;
+  bit blackhole[TILES];
   int misroute_next = 0;
   logic [7:0] rx_next[int];
   int rx_held[int];
@@ -338,6 +338,7 @@ module castine_inj_tb;
       resync_allowed[t] = 1'b0;
       resync_required[t] = 1'b0;
       abandon_expected[t] = 1'b0;
+      blackhole[t] = 1'b0;
       seq_next[t] = 8'd0;
       seq_known[t] = 1'b0;
     end
@@ -844,7 +845,7 @@ module castine_inj_tb;
       lose = 1'b1;
       if (packets[id].stale_ack) schedule_stale_ack(c);
     end
-    if (blackhole >= 0 && endpoint == blackhole) lose = 1'b1;
+    if (blackhole[endpoint]) lose = 1'b1;
     if ($urandom_range(99) < loss_pct) lose = 1'b1;
     if (lose) begin
       expect_abandon(id);
@@ -1496,7 +1497,7 @@ module castine_inj_tb;
     corrupt_pct = 0;
     misroute_pct = 0;
     ack_loss_pct = 0;
-    blackhole = -1;
+    for (int t = 0; t < TILES; t++) blackhole[t] = 1'b0;
     for (int c = 0; c < CLASSES; c++) credit_hold[c] = 1'b0;
     stop_traffic();
     if (traffic_stuck) return;
@@ -1687,7 +1688,7 @@ module castine_inj_tb;
     end
   endfunction
 
-  function automatic void build_htree(ref logic [7:0] plan [TILES]);
+  function automatic void build_htree(ref logic [7:0] plan [TILES], input int root_x, input int root_y);
     bit on_tree [TILES];
     int centre_x[4];
     int centre_y[4];
@@ -1696,14 +1697,14 @@ module castine_inj_tb;
       plan[t] = 8'h0F;
       on_tree[t] = 1'b0;
     end
-    on_tree[make_tile(16, 16)] = 1'b1;
+    on_tree[make_tile(root_x, root_y)] = 1'b1;
     n = 0;
     for (int sx = -1; sx <= 1; sx += 2) begin
-      corridor(plan, on_tree, 16, 16, 16 + 8 * sx, 16);
+      corridor(plan, on_tree, root_x, root_y, root_x + 8 * sx, root_y);
       for (int sy = -1; sy <= 1; sy += 2) begin
-        corridor(plan, on_tree, 16 + 8 * sx, 16, 16 + 8 * sx, 16 + 8 * sy);
-        centre_x[n] = 16 + 8 * sx;
-        centre_y[n] = 16 + 8 * sy;
+        corridor(plan, on_tree, root_x + 8 * sx, root_y, root_x + 8 * sx, root_y + 8 * sy);
+        centre_x[n] = root_x + 8 * sx;
+        centre_y[n] = root_y + 8 * sy;
         n++;
       end
     end
@@ -1728,17 +1729,17 @@ module castine_inj_tb;
     int unreachable;
     int side;
     watchdog_cycles = 150000;
-    power_up(make_tile(16, 16));
+    power_up(make_tile(16, 17));
     new_pool(24);
     set_fabric_delay(10, 40);
     offer_pct = 40;
     traffic(1'b1, 4'hF);
-    wait_cycles(500);
+    wait_cycles(300);
 
     // faulted mesh with deferral and rescans, built while the port is empty
     stop_traffic();
     wait_port_idle();
-    build_htree(plan);
+    build_htree(plan, 16, 17);
     count = 0;
     for (int t = 0; t < TILES; t++) begin
       if (plan[t] != 8'h00) begin
@@ -1750,7 +1751,26 @@ module castine_inj_tb;
     settle_routes();
     if (ref_cycles <= 4354) fail("the corridor tree should overfill the search queue");
     traffic(1'b1, 4'hF);
-    wait_cycles(3000);
+    wait_cycles(1000);
+
+    // the same tree from a root one tile away defers and releases other tiles
+    stop_traffic();
+    wait_port_idle();
+    build_htree(plan, 17, 16);
+    count = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (plan[t] != fault_map[t]) begin
+        push_notice(t, plan[t], 6 * count);
+        count++;
+      end
+    end
+    // receivers keep a sequence per source, so the new source starts on tiles it never sent to
+    reg_write(ADDR_TILE, make_tile(17, 16));
+    new_pool(24);
+    settle_routes();
+    if (ref_cycles <= 4354) fail("the moved corridor tree should overfill the search queue");
+    traffic(1'b1, 4'hF);
+    wait_cycles(1000);
 
     // notice storm against the 16-entry FIFO
     stop_traffic();
@@ -1774,7 +1794,7 @@ module castine_inj_tb;
     set_fabric_delay(60, 120);
     abandon_possible = 1'b1;
     for (int i = 0; i < 5; i++) begin
-      unreachable = make_tile(3 + 6 * i, 27 - 5 * i);
+      unreachable = make_tile(4 + 6 * i, 27 - 5 * i);
       allow_loss_to(unreachable, 1'b1);
       resync_allowed[unreachable] = 1'b1;
       for (int k = 0; k < 3; k++) dest_pool.push_back(unreachable);
@@ -1782,7 +1802,7 @@ module castine_inj_tb;
     traffic(1'b1, 4'hF);
     wait_cycles(500);
     for (int i = 0; i < 5; i++) begin
-      unreachable = make_tile(3 + 6 * i, 27 - 5 * i);
+      unreachable = make_tile(4 + 6 * i, 27 - 5 * i);
       for (int dir = 0; dir < 4; dir++) begin
         side = neighbour(unreachable, dir);
         if (side >= 0) push_notice(side, fault_map[side] | (8'h01 << ((dir + 2) % 4)), 8 * i + 2 * dir);
@@ -1790,7 +1810,7 @@ module castine_inj_tb;
     end
     settle_routes();
     for (int i = 0; i < 5; i++) begin
-      if (ref_route[make_tile(3 + 6 * i, 27 - 5 * i)][63]) fail("the bench search still reaches an isolated tile");
+      if (ref_route[make_tile(4 + 6 * i, 27 - 5 * i)][63]) fail("the bench search still reaches an isolated tile");
     end
     wait_cycles(3000);
     finish_run();
@@ -1825,9 +1845,10 @@ module castine_inj_tb;
   task automatic test_retry();
     logic [31:0] value;
     logic [31:0] status;
-    int target;
-    int ids[3];
-    int id;
+    int targets[4];
+    int ids[4];
+    int lost_ids[$];
+    int count;
     int guard;
     int longest_gap;
     bit matched;
@@ -1863,8 +1884,19 @@ module castine_inj_tb;
     if (nack_count == 0 || retransmit_count == 0) fail("no nack or replay happened");
     quiesce();
 
-    // outstanding cap with a long round trip
-    reg_write(ADDR_TIMEOUT, 15);
+    // nacks for newer packets while older ones to the same tile still wait for their acks
+    new_pool(1);
+    corrupt_pct = 3;
+    ack_delay_min = 10;
+    ack_delay_max = 120;
+    count = nack_count;
+    traffic(1'b1, 4'hF);
+    wait_cycles(2000);
+    if (nack_count == count) fail("no nack reached the port with one destination");
+    quiesce();
+
+    // outstanding cap with a long round trip, timeouts off
+    reg_write(ADDR_TIMEOUT, 0);
     set_fabric_delay(600, 610);
     ack_delay_min = 2;
     ack_delay_max = 4;
@@ -1878,6 +1910,21 @@ module castine_inj_tb;
     $display("outstanding packets peak at %0d", max_outstanding);
     if (max_outstanding != 127) fail($sformatf("outstanding packets peak at %0d, cap 127", max_outstanding));
     quiesce();
+
+    // acks later than the timeout, to scattered tiles, so that each slot times out on its own
+    reg_write(ADDR_TIMEOUT, 1);
+    set_fabric_delay(10, 20);
+    ack_delay_min = 150;
+    ack_delay_max = 200;
+    dest_pool.delete();
+    count = retransmit_count;
+    traffic(1'b1, 4'hF);
+    wait_cycles(800);
+    if (retransmit_count == count) fail("no packet timed out behind a late ack");
+    quiesce();
+    ack_delay_min = 2;
+    ack_delay_max = 4;
+    new_pool(16);
 
     // span rule behind one lost packet
     reg_write(ADDR_TIMEOUT, 8);
@@ -1907,51 +1954,61 @@ module castine_inj_tb;
     if (cycle - last_new_head_cycle[2] > 50) fail("class 2 did not resume after the replay");
     quiesce();
 
-    // retry limit, abandonment and resynchronisation
+    // four tiles abandoned together fill the resync list, while class 1 fills its tracker
     reg_write(ADDR_RETRY, 2);
-    reg_write(ADDR_TIMEOUT, 1);
+    reg_write(ADDR_TIMEOUT, 2);
     gen_len_min = 1;
     gen_len_max = 4;
-    target = int'($urandom_range(TILES - 1));
-    while (dest_used[target]) target = int'($urandom_range(TILES - 1));
-    allow_loss_to(target, 1'b0);
-    resync_allowed[target] = 1'b1;
     abandon_possible = 1'b1;
-    blackhole = target;
-    ids[0] = queue_packet(0, target, 2);
-    ids[1] = queue_packet(1, target, 1);
-    ids[2] = queue_packet(2, target, 3);
+    for (int i = 0; i < 4; i++) begin
+      targets[i] = int'($urandom_range(TILES - 1));
+      while (dest_used[targets[i]]) targets[i] = int'($urandom_range(TILES - 1));
+      dest_used[targets[i]] = 1'b1;
+      allow_loss_to(targets[i], 1'b0);
+      resync_allowed[targets[i]] = 1'b1;
+      blackhole[targets[i]] = 1'b1;
+    end
+    lost_ids.delete();
+    for (int i = 0; i < 4; i++) lost_ids.push_back(queue_packet(i, targets[i], (i == 1) ? 1 : i + 1));
+    for (int k = 0; k < 62; k++) lost_ids.push_back(queue_packet(1, targets[k % 4], 1));
     guard = 0;
     value = 32'd0;
-    while (value[15:0] == 16'd0 && guard < 60) begin
+    while (value[15:0] < 16'd4 && guard < 60) begin
       wait_cycles(200);
       reg_read(ADDR_ABANDONS, value);
       guard++;
     end
-    if (value[15:0] == 16'd0) fail("the lost packets were never abandoned");
+    if (value[15:0] != 16'd4) fail($sformatf("ABANDONS %0d, four tiles were lost", value[15:0]));
     reg_read(ADDR_ABANDON_INFO, value);
     matched = 1'b0;
-    foreach (ids[i]) begin
-      if (value[9:0] == packets[ids[i]].dest && value[17:10] == packets[ids[i]].seq
-          && value[19:18] == packets[ids[i]].tc && value[25:20] == packets[ids[i]].slot)
+    foreach (lost_ids[i]) begin
+      if (value[9:0] == packets[lost_ids[i]].dest && value[17:10] == packets[lost_ids[i]].seq
+          && value[19:18] == packets[lost_ids[i]].tc && value[25:20] == packets[lost_ids[i]].slot)
         matched = 1'b1;
     end
     if (!matched) fail($sformatf("ABANDON_INFO %08h names none of the lost packets", value));
     reg_read(ADDR_STATUS, status);
     if (!status[STATUS_ABANDONED]) fail("ABANDONED is not set");
+    if (status[STATUS_RESYNC_LOST]) fail("RESYNC_LOST is set with four tiles in the resync list");
     command(CMD_CLEAR);
     reg_read(ADDR_STATUS, status);
     if (status[STATUS_ABANDONED]) fail("CLEAR leaves ABANDONED set");
-    blackhole = -1;
-    resync_required[target] = 1'b1;
-    id = queue_packet(3, target, 2);
+    count = sync_seen_count;
+    for (int i = 0; i < 4; i++) begin
+      blackhole[targets[i]] = 1'b0;
+      resync_required[targets[i]] = 1'b1;
+      ids[i] = queue_packet(3 - i, targets[i], 2);
+    end
     wait_cycles(400);
-    if (packets[id].fate != FATE_DELIVERED) fail("the packet after the abandonment is not delivered");
-    if (sync_seen_count == 0) fail("no sync bit was seen");
+    for (int i = 0; i < 4; i++) begin
+      if (packets[ids[i]].fate != FATE_DELIVERED)
+        fail($sformatf("the packet to tile %0d after its abandonment is not delivered", targets[i]));
+    end
+    if (sync_seen_count - count != 4) fail($sformatf("%0d sync heads for four abandoned tiles", sync_seen_count - count));
 
     reg_write(ADDR_RETRY, 3);
     reg_write(ADDR_TIMEOUT, 4);
-    dest_pool.push_back(target);
+    for (int i = 0; i < 4; i++) dest_pool.push_back(targets[i]);
     traffic(1'b1, 4'hF);
     wait_cycles(1000);
     finish_run();
@@ -2003,14 +2060,14 @@ module castine_inj_tb;
     set_fabric_delay(10, 40);
     offer_pct = 60;
     traffic(1'b1, 4'hF);
-    wait_cycles(400);
+    wait_cycles(250);
 
     // drain, reset, traffic: sequence numbers continue
     drained_core_reset();
     settle_routes();
     if (core_tile != 10'd171) fail("the core reset changed the tile number");
     traffic(1'b1, 4'hF);
-    wait_cycles(400);
+    wait_cycles(250);
 
     // core reset alone in mid-traffic, with a notice while rst_n is low
     faulty_tile = int'(core_tile) + 1;
@@ -2030,7 +2087,7 @@ module castine_inj_tb;
     apb_access(1'b0, ADDR_STATUS, 32'd0, 4'h0, value, error, aborted);
     wait_core_running();
     settle_routes();
-    wait_cycles(400);
+    wait_cycles(250);
 
     // APB reset alone after one write to TILE
     apb_reset(40.0);
@@ -2057,15 +2114,15 @@ module castine_inj_tb;
     reg_write(ADDR_TILE, 613);
     settle_routes();
     traffic(1'b1, 4'hF);
-    wait_cycles(400);
+    wait_cycles(250);
     apb_reset(40.0);
     wait (apb_sync2 == 1'b1);
-    wait_cycles(400);
+    wait_cycles(250);
     change_tile_pool();
     reg_write(ADDR_TIMEOUT, 4);
     settle_routes();
     traffic(1'b1, 4'hF);
-    wait_cycles(400);
+    wait_cycles(250);
 
     // two writes, then a core reset in mid-search; one write, then a core reset in mid-traffic
     change_tile_pool();
@@ -2074,17 +2131,17 @@ module castine_inj_tb;
     drained_core_reset();
     settle_routes();
     traffic(1'b1, 4'hF);
-    wait_cycles(400);
+    wait_cycles(250);
     change_tile_pool();
     reg_write(ADDR_TILE, 946);
     settle_routes();
     traffic(1'b1, 4'hF);
-    wait_cycles(500);
+    wait_cycles(300);
     core_reset(40.0);
     new_pool(8);
     wait_core_running();
     settle_routes();
-    wait_cycles(400);
+    wait_cycles(250);
 
     // both resets together at the minimum length
     fork
@@ -2094,7 +2151,7 @@ module castine_inj_tb;
     new_pool(8);
     wait_core_running();
     settle_routes();
-    wait_cycles(400);
+    wait_cycles(250);
 
     // resets in each phase of a core-register read
     for (int k = 0; k < 8; k++) begin
@@ -2123,7 +2180,7 @@ module castine_inj_tb;
     new_pool(8);
     wait_core_running();
     settle_routes();
-    wait_cycles(400);
+    wait_cycles(250);
     finish_run();
   endtask
 
@@ -2258,10 +2315,12 @@ module castine_inj_tb;
       dest_pool.push_back(stair_end);
     end
     traffic(1'b1, 4'hF);
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // a head held through 256 commits while its route changes
     stop_traffic();
+    // credits still due back when the hold starts would leave corner packets staged ahead of the probe
+    wait (router_free[3] == int'(core_credit[29:24]));
     credit_hold[3] = 1'b1;
     for (int i = 0; i < int'(core_credit[29:24]); i++) void'(queue_packet(3, corner, 1));
     wait (router_free[3] == 0);
@@ -2307,7 +2366,7 @@ module castine_inj_tb;
     settle_routes();
     new_pool(8);
     traffic(1'b1, 4'hF);
-    wait_cycles(600);
+    wait_cycles(400);
     finish_run();
   endtask
 
