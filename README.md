@@ -8,42 +8,51 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
-![Placement of run place1](runs/place1_layout.png)
+![Placement of run place2](runs/place2_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (run `place1`).
+green and the grant cells red (run `place2`).
 
 ## Status
 
 The design is not signed off, and no whole `signoff` run has been made yet. The RTL, the
-cycle-accurate model and the self-checking testbench are complete at full size, and the testbench
-matches the model on every port in every cycle of its eight runs. The design is placed but misses
-timing at 1.0 GHz by a wide margin, and it is about 2.8 times the planned cell count. Scan, clock
-tree, routing and GDS are not built yet.
+cycle-accurate model and the self-checking testbench are complete at full size. The testbench
+matches the model on every port in every cycle of its eight runs, and sign-off's bench, coverage
+and mutants checks pass. The design is placed on its planned floorplan but misses timing at 1.0 GHz,
+and it is about 2.7 times the planned cell count. The scan, clock-tree, routing and finish stages
+are written and were run on a small bring-up design, but not yet to a routed database of this one.
+RTL freeze has not been declared.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | c71bf44 |
-| idle head latency | at most 6 cycles | 5 | testbench `latency` | c71bf44 |
-| full recompute | under 12,000 cycles | 4,866 (worst seen), 6,402 bound | testbench `recompute` | c71bf44 |
-| core clock at SS, 0.63 V, 100 C, OCV | 1.0 ns, WNS >= 0 | WNS -4,452 ps (placed) | `place1` | before 59c3b09 |
-| hold at FF | >= 0 | -18.3 ps (placed, before hold repair) | `place1` | before 59c3b09 |
-| cells | about 48,000 | 137,598 (synthesis) | `synth_depth` | before 59c3b09 |
-| SLVT share | at most 28% of cells | 20.9% (synthesis) | flow synthesis | 66d5a6b |
-| outline | 2:1, 48% starting utilization | 388.80 x 194.40 um core, 2:1 | `place1` | before 59c3b09 |
+| link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | c96f652 |
+| idle head latency | at most 6 cycles | 5 | testbench `latency` | c96f652 |
+| full recompute | under 12,000 cycles | 4,866 worst seen, 6,402 bound | testbench `recompute` | c96f652 |
+| testbench against the model | identical port traces | 12 of 12 items pass | `signoff --only lock,design,bench,coverage,mutants` | c96f652 |
+| coverage | 90% of lines and branches | passes | same run | c96f652 |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | same run | c96f652 |
+| core clock at SS, 0.63 V, 100 C, OCV | 1.0 ns, WNS >= 0 | WNS -943 ps (placed) | `place2` | d4acbd5 |
+| hold at FF | >= 0 | -18.4 ps (placed, before hold repair) | `place2` | d4acbd5 |
+| grant loop | closes in one cycle | -235 ps (placed) | `place2` | d4acbd5 |
+| cells | about 48,000 | 131,711 (synthesis) | `place2` | d4acbd5 |
+| SLVT share | at most 28% of cells | 6.2% (global placement) | `place2` | d4acbd5 |
+| outline | 2:1, 48% starting utilization | 380.16 x 190.08 um core, 51.3% after repair buffers | `place2` | d4acbd5 |
 | static IR drop | 3% per rail | not analysed | | |
-| scan shift, routing, DRC, LVS | clean | not built | | |
+| scan, clock tree, routing, DRC, LVS | clean | not built for this design | | |
 
 The design is flat, so there is no hierarchy to time flat.
 
 ## Open items
 
-- Timing: the retry unit's 256-slot searches and the grant loop are being restructured; logic-only
-  worst slack is -886 ps after the first step (doc/restructuring.rst, runs/).
-- Size: 137,598 cells against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
+- Timing: -943 ps at SS after placement. The worst paths are fanout of the granted destination and
+  the new sequence number into about 2,000 slot flops, and the grant loop misses by 235 ps; the
+  restructuring steps and their slack are in doc/restructuring.rst and runs/.
+- Size: 131,711 cells against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
   (runs/synth_depth.rst) and stays at 2.
-- Scan chains, clock tree, routing, GDS and the whole sign-off run.
-- Protocol: back-to-back abandoned sync packets can leave a destination unsynchronised
+- Scan chains, clock tree, routing, GDS and the whole sign-off run; `signoff/pending` lists the scan
+  chains for the project's floorplan check.
+- Protocol: back-to-back abandoned sync packets can leave a destination unsynchronised, and after
+  RESYNC_LOST the registers give software no command to resynchronise a destination
   (doc/interface.rst, Retry; doc/design_review.rst, M8).
 - The testbench's eight runs take about 53 s together, over the 40 s that sign-off asks for.
 
