@@ -49,5 +49,5 @@ credit load from the APB registers, and the south part of the spine.
 The project's floorplan check passed on the globally placed database (utilization 51.3% after repair
 buffers, aspect ratio 2.000, every macro legal and facing the spine, no macro in the band, pins on
 their edges and layers, SLVT 6.2% of cells, taps within 30 um, supplies connected, no unconstrained
-endpoint), with the scan chains open. ``signoff run --early`` on it passed lock and placement; its
-timing checks were still running when this record was written.
+endpoint), with the scan chains open. ``signoff run --early`` on it passed lock, placement (taps), sdc,
+constrained and exceptions in both modes (SIGNOFF PARTIAL, as an early run must be).
