@@ -35,8 +35,15 @@ that enter the loop from other units is given beside it.
        written in a cycle cannot be the front in the next), ``ce_ready`` is a late select on the
        next grant, and the lookup bank address is picked late by the arrival.
      - all runs identical (commit 4e91a0b)
-     - logic-only -239 (run ``place3`` pending)
-     - logic-only -354
+     - -487 (run ``place3``; logic-only -239)
+     - -800, from the granted destination's fanout
+
+Step 2 shortened the loop's logic by 107 ps but lost 252 ps of placed slack against step 1. The
+late-selected ready and the front flags give the grant registers loads at the north edge, beside the
+compute-engine pins, while the credit counters sit at the south edge and part of the grant cells sit
+in the west part of the band beside the APB pins; the placement has no region that keeps the loop
+together. The next step is that region, with the credit load from the APB side registered near the
+south pins, and the eligibility flops of the plan.
 
 Step 0 carries the whole arbitration of the next cycle on top of the next-state logic. The
 planned structure computes each class's eligibility one cycle early into one flop, with a late select

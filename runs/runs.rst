@@ -47,6 +47,16 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not routed
      - 34,101
 
+   * - ``place3``
+     - detailed placement
+     - 133,659
+     - -910
+     - -3,490
+     - -16.6
+     - not routed
+     - not routed
+     - 34,284
+
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
-the full RTL), ``place2.rst`` (after the first timing step), ``floorplan_check.rst`` (the project's
+the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``floorplan_check.rst`` (the project's
 floorplan check on a bad input).
