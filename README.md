@@ -8,10 +8,10 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
-![Placement of run place2](runs/place2_layout.png)
+![Placement of run place3](runs/place3_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (run `place2`).
+green and the grant cells red (run `place3`).
 
 ## Status
 
@@ -19,7 +19,7 @@ The design is not signed off, and no whole `signoff` run has been made yet. The 
 cycle-accurate model and the self-checking testbench are complete at full size. The testbench
 matches the model on every port in every cycle of its eight runs, and sign-off's bench, coverage
 and mutants checks pass. The design is placed on its planned floorplan but misses timing at 1.0 GHz,
-and it is about 2.7 times the planned cell count. The scan, clock-tree, routing and finish stages
+and it is about 2.8 times the planned cell count. The scan, clock-tree, routing and finish stages
 are written and were run on a small bring-up design, but not yet to a routed database of this one.
 RTL freeze has not been declared.
 
@@ -31,12 +31,12 @@ RTL freeze has not been declared.
 | testbench against the model | identical port traces | 12 of 12 items pass | `signoff --only lock,design,bench,coverage,mutants` | c96f652 |
 | coverage | 90% of lines and branches | passes | same run | c96f652 |
 | mutants | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 | same run | c96f652 |
-| core clock at SS, 0.63 V, 100 C, OCV | 1.0 ns, WNS >= 0 | WNS -943 ps (placed) | `place2` | d4acbd5 |
-| hold at FF | >= 0 | -18.4 ps (placed, before hold repair) | `place2` | d4acbd5 |
-| grant loop | closes in one cycle | -235 ps (placed) | `place2` | d4acbd5 |
-| cells | about 48,000 | 131,711 (synthesis) | `place2` | d4acbd5 |
+| core clock at SS, 0.63 V, 100 C, OCV | 1.0 ns, WNS >= 0 | WNS -910 ps (placed) | `place3` | 4e91a0b |
+| hold at FF | >= 0 | -16.6 ps (placed, before hold repair) | `place3` | 4e91a0b |
+| grant loop | closes in one cycle | -487 ps (placed; -235 ps at step 1) | `place3` | 4e91a0b |
+| cells | about 48,000 | 133,659 (synthesis) | `place3` | 4e91a0b |
 | SLVT share | at most 28% of cells | 6.2% (global placement) | `place2` | d4acbd5 |
-| outline | 2:1, 48% starting utilization | 380.16 x 190.08 um core, 51.3% after repair buffers | `place2` | d4acbd5 |
+| outline | 2:1, 48% starting utilization | 384.48 x 192.24 um core | `place3` | 4e91a0b |
 | static IR drop | 3% per rail | not analysed | | |
 | scan, clock tree, routing, DRC, LVS | clean | not built for this design | | |
 
@@ -44,10 +44,10 @@ The design is flat, so there is no hierarchy to time flat.
 
 ## Open items
 
-- Timing: -943 ps at SS after placement. The worst paths are fanout of the granted destination and
-  the new sequence number into about 2,000 slot flops, and the grant loop misses by 235 ps; the
-  restructuring steps and their slack are in doc/restructuring.rst and runs/.
-- Size: 131,711 cells against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
+- Timing: -910 ps at SS after placement. The worst paths are the sequence-table read address and
+  the fanout of the granted destination into about 2,000 slot flops, and the grant loop misses by
+  487 ps; the restructuring steps and their slack are in doc/restructuring.rst and runs/.
+- Size: 133,659 cells against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
   (runs/synth_depth.rst) and stays at 2.
 - Scan chains, clock tree, routing, GDS and the whole sign-off run; `signoff/pending` lists the scan
   chains for the project's floorplan check.
