@@ -17,6 +17,7 @@
     "rtl/inj_lookup.sv",
     "rtl/inj_grant.sv",
     "rtl/inj_link_tx.sv",
+    "rtl/inj_pick_lowest.sv",
     "rtl/inj_retry.sv",
     "rtl/inj_notice_fifo.sv",
     "rtl/inj_recompute_extend.sv",

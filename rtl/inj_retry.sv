@@ -123,11 +123,15 @@ module inj_retry (
   assign new_slot = grant_head ? alloc_pointer[grant_class] : alloc_pointer[grant_class] - 6'd1;
 
   // late slot fields
-  // A new head's sequence number arrives a cycle after its grant, and its sync bit is written then
-  // too, to keep new_sync off the 256 slot flops. Readers of a slot in that cycle take new_seq.
-  logic       late_write;
-  logic [7:0] late_index;
-  logic       late_sync;
+  // A new head's sequence number arrives a cycle after its grant. Its destination and sync bit are
+  // written in that cycle too, from flops, to keep grant_dest and new_sync off the 256 slots.
+  // Readers of the slot in that cycle take late_dest and new_seq.
+  logic         late_write;
+  logic [7:0]   late_index;
+  logic [255:0] late_select;
+  logic [9:0]   late_dest;
+  logic [3:0][9:0] late_dest_copy;
+  logic [3:0]   late_sync;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -138,7 +142,16 @@ module inj_retry (
 
   always_ff @(posedge clk) begin
     late_index <= {grant_class, alloc_pointer[grant_class]};
-    late_sync <= new_sync;
+    late_dest <= grant_dest;
+  end
+
+  // Flops copied per class are written by one kept process each, because synthesis merges
+  // identical flops and the copies exist only to split the load over the four classes.
+  for (genvar c = 0; c < 4; c++) begin : g_late_copy
+    (* keep *) always_ff @(posedge clk) begin
+      late_dest_copy[c] <= grant_dest;
+      late_sync[c] <= new_sync;
+    end
   end
 
   // ack and nack records
@@ -152,20 +165,24 @@ module inj_retry (
   logic [9:0]   record_tile;
   logic         record_taken;
   logic         match_valid;
-  logic         match_nack;
   logic [7:0]   match_index;
-  logic         match_fields;
-  logic         record_match;
+  logic [255:0] match_select;
   logic         ack_retire;
-  logic         nack_fail;
+  logic         ack_live;
+
+  logic [3:0]   match_nack;
+  logic [3:0]   match_fields;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       record_valid <= 1'b0;
       match_valid <= 1'b0;
+      match_select <= '0;
     end else begin
       record_valid <= an_valid && !an_type[1];
       match_valid <= record_valid;
+      for (int i = 0; i < 256; i++)
+        match_select[i] <= record_valid && (record_index == 8'(i));
     end
   end
 
@@ -178,22 +195,31 @@ module inj_retry (
 
   assign record_taken = new_head && (record_index == {grant_class, alloc_pointer[grant_class]});
 
+  logic record_late;
+  logic record_fields;
+
+  assign record_late = late_write && (late_index == record_index);
+  assign record_fields = ((record_late ? late_dest : slot_dest[record_index]) == record_tile) && !record_taken
+                         && ((record_late ? new_seq : slot_seq[record_index]) == record_seq);
+
   always_ff @(posedge clk) begin
-    match_nack <= record_nack;
     match_index <= record_index;
-    match_fields <= (slot_dest[record_index] == record_tile) && !record_taken
-                    && (((late_write && (late_index == record_index)) ? new_seq : slot_seq[record_index]) == record_seq);
   end
 
-  assign record_match = match_valid && match_fields && slot_valid[match_index] && slot_complete[match_index];
-  assign ack_retire = record_match && !match_nack;
-  assign nack_fail = record_match && match_nack && !slot_waiting[match_index];
+  for (genvar c = 0; c < 4; c++) begin : g_match_copy
+    (* keep *) always_ff @(posedge clk) begin
+      match_nack[c] <= record_nack;
+      match_fields[c] <= record_fields;
+    end
+  end
+
+  // each slot checks its own valid and complete flags, so only the resync list needs this tree
+  assign ack_live = |(match_select & slot_valid & slot_complete);
+  assign ack_retire = ack_live && match_fields[0] && !match_nack[0];
 
   // timeout tick every 128 cycles
   logic [6:0] tick_count;
-  logic       tick;
-
-  assign tick = (tick_count == 7'd127);
+  logic [3:0] tick;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -202,97 +228,70 @@ module inj_retry (
       tick_count <= tick_count + 7'd1;
   end
 
-  // lowest set bit as a one-hot, by a parallel prefix of depth log2(256)
-  function automatic logic [255:0] lowest_one(input logic [255:0] bits);
-    logic [255:0] below;
-    below = bits;
-    for (int level = 0; level < 8; level++)
-      for (int i = 0; i < 256; i++)
-        if (((i >> level) & 1) == 1)
-          below[i] = below[i] | below[((i >> level) << level) - 1];
-    lowest_one = bits & ~{below[254:0], 1'b0};
-  endfunction
-
-  function automatic logic [7:0] one_hot_index(input logic [255:0] one_hot);
-    logic [255:0] mask;
-    for (int b = 0; b < 8; b++) begin
-      for (int i = 0; i < 256; i++)
-        mask[i] = ((i >> b) & 1) == 1;
-      one_hot_index[b] = |(one_hot & mask);
+  for (genvar c = 0; c < 4; c++) begin : g_tick_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset)
+        tick[c] <= 1'b0;
+      else
+        tick[c] <= (tick_count == 7'd126);
     end
-  endfunction
+  end
 
   // trigger candidate
   // The candidate is the lowest slot that was failed at the start of the previous cycle, other than
   // that cycle's own candidate. Its fields are registered, so the chain compare and the list lookups
   // start from flops, and the trigger only checks that the candidate is still failed.
+  logic [255:0] candidate_select;
   logic [255:0] pick_source;
-  logic [255:0] failed_pick;
-  logic [255:0] slot_abandon;
-  logic         candidate_valid;
+  logic [255:0][18:0] pick_fields;
+  logic         pick_found;
+  logic [7:0]   pick_index;
+  logic [18:0]  pick_candidate;
   logic [7:0]   candidate_index;
   logic [9:0]   candidate_dest;
   logic [7:0]   candidate_seq;
   logic         candidate_abandon;
 
-  always_comb begin
-    pick_source = slot_failed;
-    if (candidate_valid)
-      pick_source[candidate_index] = 1'b0;
+  // one copy of the candidate's destination and sequence number per class for the chain compares
+  logic [3:0][9:0] chain_dest;
+  logic [3:0][7:0] chain_seq;
+
+  assign pick_source = slot_failed & ~candidate_select;
+
+  for (genvar i = 0; i < 256; i++) begin : g_pick_fields
+    assign pick_fields[i] = {slot_retry[i] >= cfg_retry_limit, slot_seq[i], slot_dest[i]};
   end
 
-  // each prefix level is kept, so abc cannot fold the tree back into a chain of 256 gates, which
-  // its own delay model rates as fast enough
-  (* keep *) logic [8:0][255:0] failed_below;
-
-  assign failed_below[0] = pick_source;
-
-  for (genvar level = 0; level < 8; level++) begin : g_failed_prefix
-    for (genvar i = 0; i < 256; i++) begin : g_bit
-      if (((i >> level) & 1) == 1) begin : g_merge
-        assign failed_below[level+1][i] = failed_below[level][i] | failed_below[level][((i >> level) << level) - 1];
-      end else begin : g_pass
-        assign failed_below[level+1][i] = failed_below[level][i];
-      end
-    end
-  end
-
-  assign failed_pick = pick_source & ~{failed_below[8][254:0], 1'b0};
+  inj_pick_lowest #(
+    .COUNT      (256),
+    .DATA_WIDTH (19)
+  ) u_candidate_pick (
+    .request (pick_source),
+    .data    (pick_fields),
+    .found   (pick_found),
+    .index   (pick_index),
+    .picked  (pick_candidate)
+  );
 
   always_ff @(posedge clk) begin
-    if (reset)
-      candidate_valid <= 1'b0;
-    else
-      candidate_valid <= |pick_source;
-  end
-
-  // the picked slot's fields by an and-or select on its one-hot
-  logic [9:0]   pick_dest;
-  logic [7:0]   pick_seq;
-  logic         pick_abandon;
-
-  always_comb begin
-    logic [255:0] column;
-    for (int b = 0; b < 10; b++) begin
+    if (reset) begin
+      candidate_select <= '0;
+    end else begin
       for (int i = 0; i < 256; i++)
-        column[i] = slot_dest[i][b];
-      pick_dest[b] = |(column & failed_pick);
+        candidate_select[i] <= pick_found && (pick_index == 8'(i));
     end
-    for (int b = 0; b < 8; b++) begin
-      for (int i = 0; i < 256; i++)
-        column[i] = slot_seq[i][b];
-      pick_seq[b] = |(column & failed_pick);
-    end
-    for (int i = 0; i < 256; i++)
-      slot_abandon[i] = (slot_retry[i] >= cfg_retry_limit);
-    pick_abandon = |(slot_abandon & failed_pick);
   end
 
   always_ff @(posedge clk) begin
-    candidate_index <= one_hot_index(failed_pick);
-    candidate_dest <= pick_dest;
-    candidate_seq <= pick_seq;
-    candidate_abandon <= pick_abandon;
+    candidate_index <= pick_index;
+    {candidate_abandon, candidate_seq, candidate_dest} <= pick_candidate;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_chain_copy
+    (* keep *) always_ff @(posedge clk) begin
+      chain_dest[c] <= pick_candidate[9:0];
+      chain_seq[c] <= pick_candidate[17:10];
+    end
   end
 
   // trigger: the candidate and its chain
@@ -303,14 +302,15 @@ module inj_retry (
   logic         abandon;
   logic         failed_acked;
 
-  assign failed_any = candidate_valid && slot_failed[candidate_index];
+  assign failed_any = |(slot_failed & candidate_select);
   assign failed_index = candidate_index;
   assign failed_dest = candidate_dest;
   assign failed_seq = candidate_seq;
   assign abandon = candidate_abandon;
 
-  // an ack of the candidate takes this cycle's trigger with it
-  assign failed_acked = ack_retire && (match_index == failed_index);
+  // An ack of the candidate takes this cycle's trigger with it. A failed slot is always valid and
+  // complete, so the ack is recognised from the record alone.
+  assign failed_acked = match_valid && match_fields[0] && !match_nack[0] && (match_index == failed_index);
 
   // replay and resync lists
   logic [3:0]   replay_list_valid;
@@ -362,17 +362,26 @@ module inj_retry (
   logic [255:0] abandoned;
 
   logic [7:0] late_distance;
+  logic       late_in_window;
+  logic [3:0] late_same_dest;
 
   assign late_distance = new_seq - failed_seq;
+  assign late_in_window = (late_distance < 8'd128);
+
+  for (genvar c = 0; c < 4; c++) begin : g_late_compare
+    assign late_same_dest[c] = (late_dest_copy[c] == chain_dest[c]);
+  end
 
   for (genvar i = 0; i < 256; i++) begin : g_chain
+    localparam int C = i / 64;
+
     logic [7:0] distance;
     logic       same_dest;
     logic       in_window;
 
-    assign distance = slot_seq[i] - failed_seq;
-    assign in_window = (late_write && (late_index == 8'(i))) ? (late_distance < 8'd128) : (distance < 8'd128);
-    assign same_dest = slot_valid[i] && (slot_dest[i] == failed_dest);
+    assign distance = slot_seq[i] - chain_seq[C];
+    assign in_window = late_select[i] ? late_in_window : (distance < 8'd128);
+    assign same_dest = slot_valid[i] && (late_select[i] ? late_same_dest[C] : (slot_dest[i] == chain_dest[C]));
     assign chain[i] = trigger_replay && same_dest && slot_complete[i] && in_window;
     assign abandoned[i] = trigger_abandon && same_dest;
   end
@@ -382,13 +391,11 @@ module inj_retry (
   logic [3:0]   engine_no_route;
   logic [3:0][63:0] engine_header;
 
+  // each slot checks its own valid and waiting flags for a no-route mark
   for (genvar c = 0; c < 4; c++) begin : g_engine_event
-    logic aborting;
-
     assign engine_header[c] = replay_lookup_header[64*c +: 64];
     assign engine_tail_sent[c] = grant_retry[c] && grant_tail;
-    assign aborting = !slot_valid[64*c + engine_slot[c]] || !slot_waiting[64*c + engine_slot[c]];
-    assign engine_no_route[c] = (engine_state[c] == RETURN) && !aborting && !epoch_change
+    assign engine_no_route[c] = (engine_state[c] == RETURN) && !epoch_change
                                 && (engine_header[c][59:52] == epoch) && !engine_header[c][63];
   end
 
@@ -399,28 +406,35 @@ module inj_retry (
 
     logic       allocate;
     logic       finish;
+    logic       matched;
     logic       acked;
+    logic       nacked;
     logic       engine_own;
     logic [3:0] aged;
-    logic       static_clk;
     logic       late_clk;
 
     assign allocate = new_head && new_class[C] && (alloc_pointer[C] == 6'(S));
     assign finish = new_tail && new_class[C] && (new_slot == 6'(S));
-    assign acked = ack_retire && (match_index == 8'(i));
+    assign matched = match_select[i] && match_fields[C] && slot_valid[i] && slot_complete[i];
+    assign acked = matched && !match_nack[C];
+    assign nacked = matched && match_nack[C] && !slot_waiting[i];
     assign engine_own = (engine_slot[C] == 6'(S));
     assign aged = (slot_age[i] == 4'd15) ? 4'd15 : slot_age[i] + 4'd1;
 
-    inj_clock_gate u_static_gate (
-      .clk         (clk),
-      .enable      (allocate),
-      .test_enable (test_mode),
-      .gated_clk   (static_clk)
-    );
+    logic late;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        late <= 1'b0;
+      else
+        late <= allocate;
+    end
+
+    assign late_select[i] = late;
 
     inj_clock_gate u_late_gate (
       .clk         (clk),
-      .enable      (late_write && (late_index == 8'(i))),
+      .enable      (late_select[i]),
       .test_enable (test_mode),
       .gated_clk   (late_clk)
     );
@@ -429,13 +443,10 @@ module inj_retry (
     logic [7:0] seq;
     logic       sync;
 
-    always_ff @(posedge static_clk) begin
-      dest <= grant_dest;
-    end
-
     always_ff @(posedge late_clk) begin
+      dest <= late_dest_copy[C];
       seq <= new_seq;
-      sync <= late_sync;
+      sync <= late_sync[C];
     end
 
     assign slot_sync[i] = sync;
@@ -475,9 +486,9 @@ module inj_retry (
               slot_list[i] <= replay_list_entry;
             end
           end else begin
-            if (nack_fail && (match_index == 8'(i)))
+            if (nacked)
               slot_failed[i] <= 1'b1;
-            if (tick && slot_valid[i] && slot_complete[i] && !slot_failed[i] && !slot_waiting[i]) begin
+            if (tick[C] && slot_valid[i] && slot_complete[i] && !slot_failed[i] && !slot_waiting[i]) begin
               slot_age[i] <= aged;
               if ((cfg_timeout != 4'd0) && (aged >= cfg_timeout))
                 slot_failed[i] <= 1'b1;
@@ -487,7 +498,7 @@ module inj_retry (
             slot_waiting[i] <= 1'b0;
             slot_age[i] <= '0;
           end
-          if (engine_own && engine_no_route[C]) begin
+          if (engine_own && engine_no_route[C] && slot_valid[i] && slot_waiting[i]) begin
             slot_waiting[i] <= 1'b0;
             slot_failed[i] <= 1'b1;
             slot_retry[i] <= 3'd7;
@@ -503,19 +514,18 @@ module inj_retry (
   // with more than 64 of them that slot has been reused, so the packet has been retired.
   logic [1:0]      span_class [256];
   logic [3:0][7:0] span_pending;
+  logic [3:0][5:0] tail_slot;
   logic [1:0]      tail_class;
   logic            span_step;
 
   logic [3:0]      class_busy;
 
+  // T's class, and for each class the slot that lies span_pending slots behind the allocation
+  // pointer, are kept in flops. That slot moves on only when T steps past a packet of its class.
   for (genvar c = 0; c < 4; c++) begin : g_span_class
-    logic [5:0] tail_slot;
-
-    assign tail_slot = alloc_pointer[c] - span_pending[c][5:0];
-    assign class_busy[c] = (span_pending[c] <= 8'd64) && slot_valid[64*c + tail_slot];
+    assign class_busy[c] = (span_pending[c] <= 8'd64) && slot_valid[64*c + tail_slot[c]];
   end
 
-  assign tail_class = span_class[span_tail];
   assign span_busy = class_busy[tail_class];
   assign span_step = (span_tail != span_head) && !span_busy;
 
@@ -525,6 +535,27 @@ module inj_retry (
   always_ff @(posedge clk) begin
     if (new_head)
       span_class[span_head] <= grant_class;
+  end
+
+  // a head written at T's next index in this cycle is forwarded
+  logic [7:0] span_tail_after;
+  logic [1:0] class_after;
+  logic [1:0] class_same;
+
+  assign span_tail_after = span_tail + 8'd1;
+  assign class_after = (new_head && (span_head == span_tail_after)) ? grant_class : span_class[span_tail_after];
+  assign class_same = (new_head && (span_head == span_tail)) ? grant_class : tail_class;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tail_class <= '0;
+      tail_slot <= '0;
+    end else begin
+      tail_class <= span_step ? class_after : class_same;
+      for (int c = 0; c < 4; c++)
+        if (span_step && (tail_class == 2'(c)))
+          tail_slot[c] <= tail_slot[c] + 6'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -709,22 +740,28 @@ module inj_retry (
     logic        route_clk;
 
     assign waiting_class = slot_waiting[64*c +: 64];
-    assign waiting_any = |waiting_class;
 
     // oldest waiting slot at or after the oldest pointer, else the lowest one
     logic [63:0] from_oldest;
-    logic [63:0] waiting_later;
-    logic [63:0] waiting_pick;
+    logic [6:0]  waiting_index;
 
     always_comb begin
       for (int s = 0; s < 64; s++)
         from_oldest[s] = (6'(s) >= oldest_pointer[c]);
     end
 
-    assign waiting_later = waiting_class & from_oldest;
-    assign waiting_pick = (|waiting_later) ? 64'(lowest_one({192'd0, waiting_later}))
-                                           : 64'(lowest_one({192'd0, waiting_class}));
-    assign waiting_slot = 6'(one_hot_index({192'd0, waiting_pick}));
+    inj_pick_lowest #(
+      .COUNT      (128),
+      .DATA_WIDTH (1)
+    ) u_waiting_pick (
+      .request ({waiting_class, waiting_class & from_oldest}),
+      .data    ('0),
+      .found   (waiting_any),
+      .index   (waiting_index),
+      .picked  ()
+    );
+
+    assign waiting_slot = waiting_index[5:0];
 
     assign live = slot_valid[64*c + engine_slot[c]] && slot_waiting[64*c + engine_slot[c]];
     assign granted = grant_retry[c];
@@ -838,11 +875,13 @@ module inj_retry (
     assign replay_ready[c] = (engine_state[c] == READY);
     // a replayed head is eligible only while its slot is valid and waiting
     logic       stays_live;
+    logic       engine_acked;
     logic [9:0] engine_slot_dest;
 
+    // a live slot is valid and complete, so its ack is known from the record alone
+    assign engine_acked = match_valid && match_fields[c] && !match_nack[c] && (match_index == {2'(c), engine_slot[c]});
     assign engine_slot_dest = slot_dest[64*c + engine_slot[c]];
-    assign stays_live = live && !(ack_retire && (match_index == {2'(c), engine_slot[c]}))
-                        && !(trigger_abandon && (engine_slot_dest == failed_dest));
+    assign stays_live = live && !engine_acked && !(trigger_abandon && (engine_slot_dest == failed_dest));
     assign replay_ready_next[c] = (engine_state_next[c] == READY) && ((engine_index_next[c] != 2'd0) || stays_live);
     assign replay_first[c] = (engine_index[c] == 2'd0);
     assign replay_first_next[c] = (engine_index_next[c] == 2'd0);
