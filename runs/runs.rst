@@ -97,8 +97,18 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not routed
      - 34,457
 
+   * - ``place8``
+     - detailed placement; one routing pass
+     - 136,735
+     - -735
+     - -1,963
+     - -17.8
+     - 7,905 horizontal (markers)
+     - not routed
+     - 34,457
+
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
-the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved),
+the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes),
 ``route1.rst`` (scan, clock tree and global routing of ``place3``),
 ``four_state.rst`` (reset check), ``floorplan_check.rst`` (the project's
 floorplan check on a bad input).
