@@ -22,11 +22,11 @@ Units
        head's lookup from the ``ce_dest`` pins and drives ``ce_ready`` from flops.
    * - ``inj_stage`` (x4)
      - One staging FIFO per class with ``STAGE_DEPTH`` + 1 physical entries, each with its head's
-       header and present flag.
+       header and present flag, and the two front candidates that the grant selects between.
    * - ``inj_lookup``
-     - The eight path-table macros (sets A and B, banks 0 to 3 by ``dest[1:0]``) and the bank
-       arbitration: arrivals, stale heads and replays on the active set, the search on the shadow
-       set.
+     - The eight path-table macros (sets A and B, banks 0 to 3 by ``dest[1:0]``), the bank
+       arbitration (arrivals, stale heads and replays on the active set, the search on the shadow
+       set) and the epoch and valid compare of each returning header.
    * - ``inj_grant``
      - The grant loop: credits, round robin, eligibility flops and the replay age order.
    * - ``inj_link_tx``
@@ -59,7 +59,8 @@ Head-flit pipeline
      - The head is accepted and written into staging. Its lookup address goes from ``ce_dest`` to
        the active table's bank.
    * - 1
-     - The header returns, is stored with the head, and sets the class's eligibility flop.
+     - The header returns and is stored with the head. Its epoch and valid flags join the class's
+       eligibility for the grant in cycle 2.
    * - 2
      - Grant. A new head's sequence-table read is issued from the registered destination.
    * - 3
@@ -85,16 +86,28 @@ Grant loop
 ----------
 
 The grant depends on each class's credit count, the round-robin pointer and each front head's
-eligibility, and updates all of them for the next cycle. In the planned structure, which the RTL
-does not have yet, each class's eligibility, new and replay, is computed one cycle early into one
-flop. The next value is selected late between precomputed
-values for each outcome of the current grant (no grant, or each class granted), so the arbiter
-itself sees only four eligibility flops, the replay flops and the pointer. Every input of the
-precompute is a next-state value available early in the cycle: staging occupancy and age, present
-flags, credits with the registered ``rt_credit``, slot and log use, the span counters and
-replay-list membership. The credit counters and the arbiter sit beside the south pins. The flit mux
-and every other wide consumer take a registered copy of the grant, so the loop carries no large
-fanout.
+eligibility, and updates all of them for the next cycle. The grant of cycle t is registered at the
+end of cycle t-1. Its eligibility is split by the time at which each term is known.
+
+Terms that are known a cycle ahead are held in flops, one for each outcome of the current grant of
+the class. Each staging FIFO keeps two descriptions of its front in the cycle after next: one for
+the case that the class is granted in the next cycle, and one for the case that it is not, which
+already includes a drop in that cycle. Each holds the front's age, head flag, present flag, header
+valid bit, destination and drop state, and whether its header returns in the next cycle. The
+grant keeps two credit flags per class in the same way. The class's own grant register selects
+between each pair at the start of the cycle.
+
+The terms that settle during the cycle join after that select: the flags of a header that returns
+in the cycle, replay-list and resync-list membership, and the retry unit's slot, log, span and
+replay flags. The lookup compares the epoch and valid bit of every macro's word before the set and
+bank select, so a returning header adds one flag per bank to the loop and not its 64-bit mux. A
+body flit needs none of these terms. A head joins them in one gate ahead of the arbiter, and ROUTES,
+INIT and the drain flag gate the early terms. The arbiter is a round robin over the four new
+eligibilities from the pointer, with the replay pick behind it. Two replay engines that are both
+eligible are both in READY in the next cycle, so the replay pick finds their age order from flops.
+
+The credit counters and the arbiter sit beside the south pins. The flit mux and every other wide
+consumer take a registered copy of the grant, so the loop carries no large fanout.
 
 The loop's placed slack at each restructuring step, and whether each step kept the port trace of
 the model, are recorded in Grant-loop restructuring.

@@ -102,8 +102,9 @@ module castine_inj #(
   logic [3:0]    front_head;
   logic [3:0]    front_last;
   logic [39:0]   front_dest;
-  logic [3:0]    front_ready_next;
+  logic [3:0]    front_old_next;
   logic [3:0]    front_head_next;
+  logic [3:0]    front_dropping_next;
   logic [3:0]    front_routed_next;
   logic [3:0]    front_held_next;
   logic [3:0]    stale_request;
@@ -117,7 +118,11 @@ module castine_inj #(
   logic [3:0]   stale_issued;
   logic [3:0]   replay_issued;
   logic [63:0]  arrival_header;
+  logic         arrival_current;
+  logic         arrival_routed;
   logic [255:0] stale_header;
+  logic [3:0]   stale_current;
+  logic [3:0]   stale_routed;
   logic [255:0] replay_lookup_header;
   logic [3:0]   table_write_enable;
   logic [31:0]  table_write_address;
@@ -271,43 +276,48 @@ module castine_inj #(
     inj_stage #(
       .STAGE_DEPTH (STAGE_DEPTH)
     ) u_stage (
-      .clk               (clk),
-      .reset             (unit_reset[3+c]),
-      .test_mode         (test_mode),
-      .write_enable      (stage_write[c]),
-      .write_head        (stage_write_head),
-      .write_last        (stage_write_last),
-      .write_dest        (ce_dest),
-      .write_data        (ce_data),
-      .stale_issued      (stale_issued[c]),
-      .arrival_header    (arrival_header),
-      .stale_header      (stale_header[64*c +: 64]),
-      .epoch             (epoch),
-      .epoch_change      (epoch_change),
-      .grant_release     (grant_new[c]),
-      .routes_ok_next    (routes_ok_next),
-      .list_valid_next   ({resync_sent_next, replay_list_valid_next}),
-      .list_dest_next    ({resync_dest_next, replay_list_dest_next}),
-      .count_next        (stage_count_next[2*c +: 2]),
-      .drop_next         (drop_next[c]),
-      .dropped_head      (dropped_head[c]),
-      .front_head        (front_head[c]),
-      .front_last        (front_last[c]),
-      .front_dest        (front_dest[10*c +: 10]),
-      .front_ready_next  (front_ready_next[c]),
-      .front_head_next   (front_head_next[c]),
-      .front_routed_next (front_routed_next[c]),
-      .front_held_next   (front_held_next[c]),
-      .stale_request     (stale_request[c]),
-      .stale_dest        (stale_dest[10*c +: 10]),
-      .granted_data      (granted_data[256*c +: 256]),
-      .granted_header    (granted_header[64*c +: 64])
+      .clk                 (clk),
+      .reset               (unit_reset[3+c]),
+      .test_mode           (test_mode),
+      .write_enable        (stage_write[c]),
+      .write_head          (stage_write_head),
+      .write_last          (stage_write_last),
+      .write_dest          (ce_dest),
+      .write_data          (ce_data),
+      .stale_issued        (stale_issued[c]),
+      .arrival_header      (arrival_header),
+      .arrival_current     (arrival_current),
+      .arrival_routed      (arrival_routed),
+      .stale_header        (stale_header[64*c +: 64]),
+      .stale_current       (stale_current[c]),
+      .stale_routed        (stale_routed[c]),
+      .epoch_change        (epoch_change),
+      .grant_release       (grant_new[c]),
+      .routes_ok_next      (routes_ok_next),
+      .list_valid_next     ({resync_sent_next, replay_list_valid_next}),
+      .list_dest_next      ({resync_dest_next, replay_list_dest_next}),
+      .count_next          (stage_count_next[2*c +: 2]),
+      .drop_next           (drop_next[c]),
+      .dropped_head        (dropped_head[c]),
+      .front_head          (front_head[c]),
+      .front_last          (front_last[c]),
+      .front_dest          (front_dest[10*c +: 10]),
+      .front_old_next      (front_old_next[c]),
+      .front_head_next     (front_head_next[c]),
+      .front_dropping_next (front_dropping_next[c]),
+      .front_routed_next   (front_routed_next[c]),
+      .front_held_next     (front_held_next[c]),
+      .stale_request       (stale_request[c]),
+      .stale_dest          (stale_dest[10*c +: 10]),
+      .granted_data        (granted_data[256*c +: 256]),
+      .granted_header      (granted_header[64*c +: 64])
     );
   end
 
   inj_lookup u_lookup (
     .clk                  (clk),
     .active_set           (active_set),
+    .epoch                (epoch),
     .lookup_arrival       (lookup_arrival),
     .ce_dest              (ce_dest),
     .stale_request        (stale_request),
@@ -317,7 +327,11 @@ module castine_inj #(
     .stale_issued         (stale_issued),
     .replay_issued        (replay_issued),
     .arrival_header       (arrival_header),
+    .arrival_current      (arrival_current),
+    .arrival_routed       (arrival_routed),
     .stale_header         (stale_header),
+    .stale_current        (stale_current),
+    .stale_routed         (stale_routed),
     .replay_lookup_header (replay_lookup_header),
     .table_write_enable   (table_write_enable),
     .table_write_address  (table_write_address),
@@ -340,8 +354,9 @@ module castine_inj #(
     .front_head             (front_head),
     .front_last             (front_last),
     .front_dest             (front_dest),
-    .front_ready_next       (front_ready_next),
+    .front_old_next         (front_old_next),
     .front_head_next        (front_head_next),
+    .front_dropping_next    (front_dropping_next),
     .front_routed_next      (front_routed_next),
     .front_held_next        (front_held_next),
     .dropped_head           (dropped_head),

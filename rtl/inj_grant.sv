@@ -13,8 +13,9 @@ module inj_grant (
   input  logic [3:0]   front_head,
   input  logic [3:0]   front_last,
   input  logic [39:0]  front_dest,
-  input  logic [3:0]   front_ready_next,
+  input  logic [3:0]   front_old_next,
   input  logic [3:0]   front_head_next,
+  input  logic [3:0]   front_dropping_next,
   input  logic [3:0]   front_routed_next,
   input  logic [3:0]   front_held_next,
   input  logic [3:0]   dropped_head,
@@ -73,10 +74,11 @@ module inj_grant (
   assign draining_next = command_drain || (draining && !command_resume);
   assign pointer_next = (grant_valid && !grant_replay) ? grant_class + 2'd1 : pointer;
 
+  // a grant of class c also sets grant_class to c, so its tail flag is read from the class itself
   for (genvar c = 0; c < 4; c++) begin : g_class
     assign credit_next[c] = credit[c] - {5'd0, grant_new[c] || grant_retry[c]} + {5'd0, credit_return[c]};
-    assign new_middle_next[c] = grant_new[c] ? !grant_tail : new_middle[c];
-    assign replay_middle_next[c] = grant_retry[c] ? !grant_tail : replay_middle[c];
+    assign new_middle_next[c] = grant_new[c] ? !front_last[c] : new_middle[c];
+    assign replay_middle_next[c] = grant_retry[c] ? !replay_last[c] : replay_middle[c];
   end
 
   // age order of engines in READY, one bit per pair: set when the lower class is older
@@ -101,53 +103,102 @@ module inj_grant (
     end
   end
 
-  // eligibility, without ROUTES and with both values of the drain flag, so the commands that
-  // set them only gate the arbiter outputs
-  logic [3:0] open_eligible;
-  logic [3:0] drain_eligible;
-  logic [3:0] replay_eligible;
-  logic [3:0] held;
+  // credit for the cycle after next, one flop for each outcome of the next grant
+  logic [3:0] credit_kept_ok;
+  logic [3:0] credit_granted_ok;
+  logic [3:0] credit_ok;
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      logic base;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_kept_ok <= '0;
+      credit_granted_ok <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        logic [5:0] credit_start;
 
-      held[c] = front_held_next[c];
-      base = !replay_middle_next[c] && (credit_next[c] != 6'd0) && front_ready_next[c];
-      drain_eligible[c] = base && !front_head_next[c];
-      open_eligible[c] = base && (!front_head_next[c] || (front_routed_next[c] && !held[c]
-                                                          && slots_ok_next[c] && log_ok_next[c] && span_ok_next));
-      replay_eligible[c] = replay_ready_next[c] && (credit_next[c] != 6'd0)
-                           && (!replay_first_next[c] || !new_middle_next[c]);
+        credit_start = core_start ? cfg_credit_load[6*c +: 6] : credit_next[c];
+        credit_kept_ok[c] <= (credit_start + {5'd0, rt_credit[c]}) != 6'd0;
+        credit_granted_ok[c] <= (credit_start + {5'd0, rt_credit[c]} - 6'd1) != 6'd0;
+      end
     end
   end
 
+  for (genvar c = 0; c < 4; c++) begin : g_credit
+    assign credit_ok[c] = (grant_new[c] || grant_retry[c]) ? credit_granted_ok[c] : credit_kept_ok[c];
+  end
+
+  // eligibility
+  // A body flit is decided by flops, this cycle's grant and the commands. A head also waits for
+  // its header, list and retry flags, which settle late, so they join in one gate ahead of the
+  // arbiter.
+  logic [3:0] class_open;
+  logic [3:0] body_eligible;
+  logic [3:0] head_waiting;
+  logic [3:0] head_cleared;
+  logic [3:0] new_eligible;
+  logic [3:0] replay_eligible;
+
+  for (genvar c = 0; c < 4; c++) begin : g_eligible
+    assign class_open[c] = routes_ok_next && !replay_middle_next[c] && credit_ok[c] && front_old_next[c];
+    assign body_eligible[c] = class_open[c] && !front_head_next[c] && !front_dropping_next[c];
+    assign head_waiting[c] = class_open[c] && front_head_next[c] && !draining_next;
+    assign head_cleared[c] = front_routed_next[c] && !front_held_next[c]
+                             && slots_ok_next[c] && log_ok_next[c] && span_ok_next;
+    assign new_eligible[c] = body_eligible[c] || (head_waiting[c] && head_cleared[c]);
+    assign replay_eligible[c] = routes_ok_next && replay_ready_next[c] && credit_ok[c]
+                                && (!replay_first_next[c] || !new_middle_next[c]);
+  end
+
   // arbiter: new flits round robin, replays oldest first
-  function automatic logic [3:0] round_robin(input logic [3:0] eligible, input logic [1:0] first);
-    round_robin = '0;
-    for (int k = 3; k >= 0; k--)
-      if (eligible[2'(first + 2'(k))]) begin
-        round_robin = '0;
-        round_robin[2'(first + 2'(k))] = 1'b1;
-      end
-  endfunction
+  // ahead[c][d] is set when class d comes before class c in the order from the pointer
+  logic [3:0][1:0] rank;
+  logic [3:0][3:0] ahead;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      rank[c] = 2'(c) - pointer_next;
+    for (int c = 0; c < 4; c++)
+      for (int d = 0; d < 4; d++)
+        ahead[c][d] = (rank[d] < rank[c]);
+  end
 
   logic [3:0] new_pick;
   logic [3:0] replay_pick;
   logic       new_any;
   logic       replay_any;
 
-  assign new_pick = draining_next ? round_robin(drain_eligible, pointer_next) : round_robin(open_eligible, pointer_next);
-  assign new_any = draining_next ? |drain_eligible : |open_eligible;
+  for (genvar c = 0; c < 4; c++) begin : g_pick
+    assign new_pick[c] = new_eligible[c] && !(|(new_eligible & ahead[c]));
+  end
+
+  assign new_any = |new_eligible;
+
+  // age order for the replay pick
+  // Two eligible engines are both in READY in the next cycle, so for the pick an engine enters
+  // READY exactly when it is not in READY now, and the age order is found from flops alone.
+  logic [5:0] replay_age_pick;
+
+  always_comb begin
+    for (int low = 0; low < 3; low++) begin
+      for (int high = low + 1; high < 4; high++) begin
+        if (!replay_ready[low])
+          replay_age_pick[pair_index(low, high)] = !replay_ready[high];
+        else if (!replay_ready[high])
+          replay_age_pick[pair_index(low, high)] = 1'b1;
+        else
+          replay_age_pick[pair_index(low, high)] = replay_age[pair_index(low, high)];
+      end
+    end
+  end
 
   always_comb begin
     replay_pick = '0;
     for (int c = 0; c < 4; c++) begin
       replay_pick[c] = replay_eligible[c];
       for (int d = 0; d < 4; d++) begin
-        if (d < c && replay_eligible[d] && replay_age_next[pair_index(d, c)])
+        if (d < c && replay_eligible[d] && replay_age_pick[pair_index(d, c)])
           replay_pick[c] = 1'b0;
-        if (d > c && replay_eligible[d] && !replay_age_next[pair_index(c, d)])
+        if (d > c && replay_eligible[d] && !replay_age_pick[pair_index(c, d)])
           replay_pick[c] = 1'b0;
       end
     end
@@ -157,7 +208,7 @@ module inj_grant (
   logic [3:0] pick;
   logic [1:0] pick_class;
 
-  assign grant_new_next = routes_ok_next ? new_pick : 4'd0;
+  assign grant_new_next = new_pick;
   assign pick = new_any ? new_pick : replay_pick;
 
   always_comb begin
@@ -183,11 +234,11 @@ module inj_grant (
       routes_ok <= 1'b0;
       draining <= 1'b0;
     end else begin
-      grant_valid <= routes_ok_next && (new_any || replay_any);
+      grant_valid <= new_any || replay_any;
       grant_class <= pick_class;
-      grant_replay <= routes_ok_next && !new_any && replay_any;
-      grant_new <= grant_new_next;
-      grant_retry <= (routes_ok_next && !new_any) ? replay_pick : 4'd0;
+      grant_replay <= !new_any && replay_any;
+      grant_new <= new_pick;
+      grant_retry <= new_any ? 4'd0 : replay_pick;
       pointer <= pointer_next;
       new_middle <= new_middle_next;
       replay_middle <= replay_middle_next;

@@ -2,6 +2,7 @@ module inj_lookup (
   input  logic         clk,
 
   input  logic         active_set,
+  input  logic [7:0]   epoch,
 
   input  logic         lookup_arrival,
   input  logic [9:0]   ce_dest,
@@ -13,7 +14,11 @@ module inj_lookup (
   output logic [3:0]   stale_issued,
   output logic [3:0]   replay_issued,
   output logic [63:0]  arrival_header,
+  output logic         arrival_current,
+  output logic         arrival_routed,
   output logic [255:0] stale_header,
+  output logic [3:0]   stale_current,
+  output logic [3:0]   stale_routed,
   output logic [255:0] replay_lookup_header,
 
   input  logic [3:0]   table_write_enable,
@@ -168,6 +173,39 @@ module inj_lookup (
       replay_lookup_header[64*c +: 64] = active_data[replay_bank[c]];
     end
     table_read_header = active_set_read ? set_a_data[search_bank] : set_b_data[search_bank];
+  end
+
+  // epoch and valid flags for the staging fronts
+  // Each macro's word is compared before the set and bank select, and a copy of the set select
+  // drives only these one-bit muxes, so the 64-bit header fanout stays off the grant path. The
+  // compare results are kept, or abc shares the header mux and compares after it.
+  logic       compare_set;
+  (* keep *) logic [3:0] set_a_current;
+  (* keep *) logic [3:0] set_b_current;
+  (* keep *) logic [3:0] set_a_routed;
+  (* keep *) logic [3:0] set_b_routed;
+  logic [3:0] bank_current;
+  logic [3:0] bank_routed;
+
+  always_ff @(posedge clk) begin
+    compare_set <= active_set;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      set_a_current[b] = (set_a_data[b][59:52] == epoch);
+      set_b_current[b] = (set_b_data[b][59:52] == epoch);
+      set_a_routed[b] = set_a_current[b] && set_a_data[b][63];
+      set_b_routed[b] = set_b_current[b] && set_b_data[b][63];
+      bank_current[b] = compare_set ? set_b_current[b] : set_a_current[b];
+      bank_routed[b] = compare_set ? set_b_routed[b] : set_a_routed[b];
+    end
+    arrival_current = bank_current[arrival_bank];
+    arrival_routed = bank_routed[arrival_bank];
+    for (int c = 0; c < 4; c++) begin
+      stale_current[c] = bank_current[stale_bank[c]];
+      stale_routed[c] = bank_routed[stale_bank[c]];
+    end
   end
 
 endmodule

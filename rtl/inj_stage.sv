@@ -13,8 +13,11 @@ module inj_stage #(
 
   input  logic         stale_issued,
   input  logic [63:0]  arrival_header,
+  input  logic         arrival_current,
+  input  logic         arrival_routed,
   input  logic [63:0]  stale_header,
-  input  logic [7:0]   epoch,
+  input  logic         stale_current,
+  input  logic         stale_routed,
   input  logic         epoch_change,
 
   input  logic         grant_release,
@@ -30,8 +33,9 @@ module inj_stage #(
   output logic         front_last,
   output logic [9:0]   front_dest,
 
-  output logic         front_ready_next,
+  output logic         front_old_next,
   output logic         front_head_next,
+  output logic         front_dropping_next,
   output logic         front_routed_next,
   output logic         front_held_next,
 
@@ -153,10 +157,10 @@ module inj_stage #(
       present_kept[e] = entry_present[e];
       if (arrival_return[e]) begin
         header_next[e] = arrival_header;
-        present_kept[e] = (arrival_header[59:52] == epoch);
+        present_kept[e] = arrival_current;
       end else if (stale_return[e]) begin
         header_next[e] = stale_header;
-        present_kept[e] = (stale_header[59:52] == epoch);
+        present_kept[e] = stale_current;
       end
       if (epoch_change)
         present_kept[e] = 1'b0;
@@ -201,38 +205,157 @@ module inj_stage #(
     arrival_index <= write_pointer;
   end
 
-  // front in the next cycle
-  logic       front_old_next;
-  logic       front_present_next;
-  logic       front_valid_header_next;
-  logic       dropping_next;
+  // front candidates
+  // The front of the cycle after next is prepared here for both outcomes of the next cycle's
+  // grant, so the grant only selects one with its own flop. A drop never meets a grant of the
+  // same class, so the kept candidate already includes the next cycle's drop.
+  logic [ENTRIES-1:0]     head_next;
+  logic [ENTRIES-1:0]     last_next;
+  logic [9:0]             dest_next [ENTRIES];
+  logic                   dropping_next;
+  logic                   arrival_next;
+  logic [INDEX_WIDTH-1:0] advanced_index;
 
-  // a flit written in this cycle cannot be the front in the next, so the next front is known
-  // without the write, and its flags only count while front_old_next is set
-  assign front_old_next = (count - {1'b0, release_front}) != 2'd0;
-  assign front_head_next = entry_head[read_pointer_next];
-  assign front_present_next = present_kept[read_pointer_next];
-  assign front_valid_header_next = header_next[read_pointer_next][63];
-  assign front_routed_next = front_present_next && front_valid_header_next;
-
-  // destination held by the replay or resync lists
-  // Every entry is compared ahead of the front's select, so only the lists' valid flags, which
-  // settle late, are left behind it.
-  logic [7:0] list_match [ENTRIES];
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++)
-      for (int i = 0; i < 8; i++)
-        list_match[e][i] = (entry_dest[e] == list_dest_next[10*i +: 10]);
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_flags
+    assign head_next[e] = data_load[e] ? write_head : entry_head[e];
+    assign last_next[e] = data_load[e] ? write_last : entry_last[e];
+    assign dest_next[e] = data_load[e] ? write_dest : entry_dest[e];
   end
 
-  assign front_held_next = |(list_match[read_pointer_next] & list_valid_next);
+  assign dropping_next = drop ? !front_last : dropping;
+  assign arrival_next = write_enable && write_head;
+  assign advanced_index = advance(read_pointer_next);
+
+  // both fronts are read before the drop, which settles late, picks the kept one
+  logic       staying_head;
+  logic       staying_present;
+  logic       staying_valid;
+  logic       staying_arrival;
+  logic [9:0] staying_dest;
+  logic       advanced_old;
+  logic       advanced_head;
+  logic       advanced_present;
+  logic       advanced_valid;
+  logic       advanced_arrival;
+  logic [9:0] advanced_dest;
+
+  assign staying_head = head_next[read_pointer_next];
+  assign staying_present = present_next[read_pointer_next];
+  assign staying_valid = header_next[read_pointer_next][63];
+  assign staying_arrival = arrival_next && (write_pointer == read_pointer_next);
+  assign staying_dest = dest_next[read_pointer_next];
+  assign advanced_old = (count_next - 2'd1) != 2'd0;
+  assign advanced_head = head_next[advanced_index];
+  assign advanced_present = present_next[advanced_index];
+  assign advanced_valid = header_next[advanced_index][63];
+  assign advanced_arrival = arrival_next && (write_pointer == advanced_index);
+  assign advanced_dest = dest_next[advanced_index];
+
+  logic       kept_old;
+  logic       kept_head;
+  logic       kept_present;
+  logic       kept_valid;
+  logic       kept_arrival;
+  logic       kept_stale;
+  logic       kept_dropping;
+  logic [9:0] kept_dest;
+  logic       granted_old;
+  logic       granted_head;
+  logic       granted_present;
+  logic       granted_valid;
+  logic       granted_arrival;
+  logic       granted_dropping;
+  logic [9:0] granted_dest;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kept_old <= 1'b0;
+      kept_head <= 1'b0;
+      kept_present <= 1'b0;
+      kept_valid <= 1'b0;
+      kept_arrival <= 1'b0;
+      kept_stale <= 1'b0;
+      kept_dropping <= 1'b0;
+      kept_dest <= '0;
+      granted_old <= 1'b0;
+      granted_head <= 1'b0;
+      granted_present <= 1'b0;
+      granted_valid <= 1'b0;
+      granted_arrival <= 1'b0;
+      granted_dropping <= 1'b0;
+      granted_dest <= '0;
+    end else begin
+      kept_old <= drop_next ? advanced_old : (count_next != 2'd0);
+      kept_head <= drop_next ? advanced_head : staying_head;
+      kept_present <= drop_next ? advanced_present : staying_present;
+      kept_valid <= drop_next ? advanced_valid : staying_valid;
+      kept_arrival <= drop_next ? advanced_arrival : staying_arrival;
+      kept_stale <= stale_issued && !drop_next;
+      kept_dropping <= drop_next ? !last_next[read_pointer_next] : dropping_next;
+      kept_dest <= drop_next ? advanced_dest : staying_dest;
+      granted_old <= advanced_old;
+      granted_head <= advanced_head;
+      granted_present <= advanced_present;
+      granted_valid <= advanced_valid;
+      granted_arrival <= advanced_arrival;
+      granted_dropping <= dropping_next;
+      granted_dest <= advanced_dest;
+    end
+  end
+
+  // front in the next cycle
+  // the header flags returning in this cycle join last, after the candidate select
+  logic front_arrival;
+  logic front_stale;
+  logic front_present_kept;
+  logic front_valid_kept;
+  logic front_present_next;
+
+  assign front_old_next = grant_release ? granted_old : kept_old;
+  assign front_head_next = grant_release ? granted_head : kept_head;
+  assign front_dropping_next = grant_release ? granted_dropping : kept_dropping;
+  assign front_arrival = grant_release ? granted_arrival : kept_arrival;
+  assign front_stale = !grant_release && kept_stale;
+  assign front_present_kept = grant_release ? granted_present : kept_present;
+  assign front_valid_kept = grant_release ? granted_valid : kept_valid;
+
+  always_comb begin
+    if (front_arrival) begin
+      front_present_next = arrival_current;
+      front_routed_next = arrival_routed;
+    end else if (front_stale) begin
+      front_present_next = stale_current;
+      front_routed_next = stale_routed;
+    end else begin
+      front_present_next = front_present_kept;
+      front_routed_next = front_present_kept && front_valid_kept;
+    end
+    if (epoch_change) begin
+      front_present_next = 1'b0;
+      front_routed_next = 1'b0;
+    end
+  end
+
+  // destination held by the replay or resync lists, compared for both candidates
+  logic [7:0] kept_match;
+  logic [7:0] granted_match;
+  logic       kept_held;
+  logic       granted_held;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      kept_match[i] = (kept_dest == list_dest_next[10*i +: 10]);
+      granted_match[i] = (granted_dest == list_dest_next[10*i +: 10]);
+    end
+  end
+
+  assign kept_held = |(kept_match & list_valid_next);
+  assign granted_held = |(granted_match & list_valid_next);
+  assign front_held_next = grant_release ? granted_held : kept_held;
 
   // drop of a head without a route and of the rest of its packet, both held while ROUTES is clear
-  assign dropping_next = drop ? !front_last : dropping;
   assign drop_next = routes_ok_next && front_old_next
-                     && (front_head_next ? (front_present_next && !front_valid_header_next) : dropping_next);
-  assign front_ready_next = front_old_next && !drop_next;
+                     && (front_head_next ? (front_present_next && !front_routed_next) : front_dropping_next);
   assign dropped_head = drop && front_head;
 
   always_ff @(posedge clk) begin
