@@ -7,6 +7,10 @@ detailed_route -output_drc $reports/detail_route_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
 
+# The kit's technology LEF has no antenna rules and no diode cell, so there is nothing to repair;
+# the check is still reported.
+check_antennas -report_file $reports/detail_route_antennas.txt
+
 set markers 0
 if {[file exists $reports/detail_route_drc.rpt]} {
     set handle [open $reports/detail_route_drc.rpt]

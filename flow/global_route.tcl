@@ -8,7 +8,13 @@ set_dont_use [get_lib_cells [lmap pattern $dont_use_cells { string cat */$patter
 
 # signals on M2 to M7, the clock from M4 up
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The logic lies in a band between the macro rows that is far wider than high, so most wires run
+# east to west: in run route1 the horizontal layers carried 57% of their capacity and the vertical
+# ones 24%. M4 and M6 keep a smaller reserve than the other layers.
 set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
 
 # global_route stops with an error when overflow remains, so detailed routing never starts on congestion
 global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_congestion.rpt -verbose
