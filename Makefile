@@ -21,6 +21,6 @@ four_state:
 	scripts/four_state.sh
 
 # every level from a clean checkout to GDS, then the command and the project's own checks
-signoff: final
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) scan_shift clock_report four_state

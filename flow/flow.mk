@@ -96,9 +96,19 @@ $(FLOW_OUT)/5_detail_route.odb: $(call stamps,$(FLOW_OUT)/5_global_route.odb flo
 $(FLOW_OUT)/6_final.odb: $(call stamps,$(FLOW_OUT)/5_detail_route.odb flow/finish.tcl $(FLOW_COMMON))
 	$(call flow_openroad,finish)
 
-$(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb
+$(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.sdc: $(FLOW_OUT)/6_final.odb
 
-.PHONY: scan cts global_route detail_route final scan_shift clock_report
+# hand-off views: abstract LEF, a Liberty model for each corner, netlist, SPEF and SDC
+VIEW_FILES := $(FLOW_OUT)/views/castine_inj.lef $(FLOW_OUT)/views/castine_inj_ss.lib $(FLOW_OUT)/views/castine_inj_ff.lib
+
+$(FLOW_OUT)/views/castine_inj_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl
+	FLOW_OUT=$(FLOW_OUT) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) VIEW_CORNER=$* \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || (tail -30 $(FLOW_LOGS)/views_$*.log; exit 1)
+
+$(FLOW_OUT)/views/castine_inj.lef: $(FLOW_OUT)/views/castine_inj_ss.lib
+
+.PHONY: scan cts global_route detail_route final views scan_shift clock_report
+views: $(VIEW_FILES) $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.sdc
 scan: $(FLOW_OUT)/3_scan.odb
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_global_route.odb
