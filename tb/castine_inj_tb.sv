@@ -231,6 +231,8 @@ module castine_inj_tb;
   bit lose_at_slot[CLASSES][SLOTS];
   int lost_at_slot[CLASSES][SLOTS];
   int stale_ack_next = 0;
+  int stale_nack_packet = -1;
+  an_record_t stale_nack_record;
 
   // router link
   int router_free[CLASSES];
@@ -836,6 +838,7 @@ module castine_inj_tb;
     int bit_index;
     int wrong;
     bit lose;
+    bit corrupt;
     id = link_id[c];
     item = '0;
     item.id = 32'(id);
@@ -861,7 +864,9 @@ module castine_inj_tb;
       fabric_losses++;
       return;
     end
-    if ($urandom_range(99) < corrupt_pct) begin
+    corrupt = $urandom_range(99) < corrupt_pct;
+    if (id >= 0 && packets[id].corrupt_first && !link_replay[c]) corrupt = 1'b1;
+    if (corrupt) begin
       bit_index = int'($urandom_range(int'(item.len) * 256 - 1));
       item.data[bit_index] = ~item.data[bit_index];
       item.corrupted = 1'b1;
@@ -1144,6 +1149,12 @@ module castine_inj_tb;
       packets[id].latency_probe = latency_run && port_idle_for(c) && router_free[c] > 0 && ref_valid
                                   && ref_route[packets[id].dest][63] && core_cycle > 0;
       accepted_q[c].push_back(id);
+
+      // the nack goes out in the next cycle, so that an idle port compares it in the cycle of this head's grant
+      if (id == stale_nack_packet) begin
+        stale_nack_record.due = 32'(cycle + 1);
+        an_queue.push_front(stale_nack_record);
+      end
     end
     if (k == int'(packets[id].len) - 1) begin
       if (packets[id].no_last) framing_count++;
@@ -1858,6 +1869,10 @@ module castine_inj_tb;
     int ids[4];
     int lost_ids[$];
     int pair[2];
+    int nack_tile;
+    int previous;
+    int stale_id;
+    int nacked_id;
     int count;
     int guard;
     int longest_gap;
@@ -1998,6 +2013,33 @@ module castine_inj_tb;
       fail("class 0 slot 8 is not replayed after its timeout");
     if (lost_at_slot[2][57] < 0 || packets[lost_at_slot[2][57]].replays == 0)
       fail("class 2 slot 57 is not replayed after its timeout");
+
+    // stale nack against a reused slot
+    wait (an_queue.size() == 0);
+    nack_tile = int'($urandom_range(TILES - 1));
+    while (dest_used[nack_tile]) nack_tile = int'($urandom_range(TILES - 1));
+    dest_used[nack_tile] = 1'b1;
+    previous = slot_id[0][next_slot[0]];
+    if (previous < 0) fail($sformatf("class 0 slot %0d has no earlier packet", next_slot[0]));
+    stale_nack_record = '0;
+    stale_nack_record.kind = 2'd1;
+    stale_nack_record.slot = 6'(next_slot[0]);
+    stale_nack_record.seq = packets[previous].seq;
+    stale_nack_record.tile = packets[previous].dest;
+    stale_id = queue_packet(0, nack_tile, 1);
+    stale_nack_packet = stale_id;
+    wait (packets[stale_id].fate != FATE_QUEUED && packets[stale_id].fate != FATE_ACCEPTED);
+    stale_nack_packet = -1;
+
+    // nack for class 0 slot 58, complete and not waiting
+    count = (122 - next_slot[0]) % 64 + 1;
+    for (int i = 0; i < count; i++) nacked_id = queue_packet(0, nack_tile, 1);
+    packets[nacked_id].corrupt_first = 1'b1;
+    quiesce();
+    if (packets[stale_id].link_cycle != packets[stale_id].accept_cycle + 32'd5 || packets[stale_id].replays != 0)
+      fail("the head that takes a slot behind its stale nack is not sent once, 5 cycles after acceptance");
+    if (packets[nacked_id].slot != 6'd58 || packets[nacked_id].replays == 0)
+      fail($sformatf("class 0 slot %0d is not replayed after its nack", packets[nacked_id].slot));
 
     // four tiles abandoned together fill the resync list, while class 1 fills its tracker
     reg_write(ADDR_RETRY, 2);

@@ -60,6 +60,7 @@ package castine_inj_tb_pkg;
     logic may_drop;
     logic may_lose;
     logic lose_first;
+    logic corrupt_first;
     logic stale_ack;
     logic latency_probe;
     logic before_commit;
