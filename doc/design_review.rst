@@ -80,7 +80,8 @@ models of the retry protocol and pipeline.
        buffers.
      - medium
      - The band lies between the two macro rows; the fault map and queue move into the spine.
-     - First placement: floorplan check and global-route congestion in the band
+     - Floorplan check at every placement; global routing of run ``route2`` with no overflow, in
+       the band or elsewhere (the routed floorplan is not reached yet)
    * - S1
      - With packet 0 lost and later packets acked, the cap of 128 outstanding packets never acts,
        and packet 128 falls outside the receiver's window.

@@ -46,6 +46,22 @@ that enter the loop from other units is given beside it.
      - step 3 matches the changed model (commit 8e4227e), step 4 identical (commit d379111)
      - -219 (run ``place4``)
      - -625, from the lookup's arriving header through the front's routed flag
+   * - 5
+     - The retry unit registers the ack's slot and the trigger candidate as one-hot selects, picks
+       the candidate by a tree of two-way selects, copies its high-fanout registers once per class
+       and writes a new head's destination a cycle after its grant.
+     - all runs identical (commit cd3a7cf)
+     - -379 (run ``place9``)
+     - -839, from the lookup's arriving header through the front's routed flag
+   * - 6
+     - Each staging FIFO keeps its front for the cycle after next in two sets of flops, one for
+       each outcome of its class's next grant, and the grant keeps its credit flags the same way.
+       The lookup compares each macro word's epoch and valid bit before the set and bank select.
+       The late head terms join the early ones in one gate ahead of one round robin, and the replay
+       pick takes its age order from flops.
+     - all runs identical (commit 27a33c3)
+     - -313 (run ``place10``)
+     - -534, from the retry unit's slot, log and span flags and the staging read pointer
 
 Step 2 shortened the loop's logic by 107 ps but lost 252 ps of placed slack against step 1. The
 late-selected ready and the front flags give the grant registers loads at the north edge, beside the
@@ -59,7 +75,15 @@ take effect one cycle later and a trigger follows the failure by one more cycle,
 no longer waits for the ack and trigger searches. The remaining path into the loop starts at the
 header that the lookup returns in the same cycle.
 
-Step 0 carries the whole arbitration of the next cycle on top of the next-state logic. The
-planned structure computes each class's eligibility one cycle early into one flop, with a late select
-between the values for each outcome of the current grant, so that the arbiter sees only those flops
-and the pointer; that is the next step.
+Step 5 changed only the retry unit. It cut the total negative slack from 1,963 to 1,261 ns, but the
+grant loop and the paths into it, which it did not touch, got worse in that placement. Step 6 is
+the planned structure of the grant loop: the terms that are known a cycle ahead sit in flops for
+each outcome of the current grant, so the arbiter sees those flops, the pointer and the late head
+flags. Together the two steps took the worst slack of the block to -557 ps (``place10``, from -735
+in ``place8``). What remains enters the loop late from the retry unit's slot, log and span flags and
+from the staging read pointer through the granted destination's fanout. Precomputing those flags
+for each grant outcome needs no change of the specification; checking the limits on the previous
+cycle's state with one packet of margin would remove most of the path, but changes grants near the
+limits. The loop slack counts paths between ``u_grant`` registers by name; synthesis names two of
+the grant's flops after their loads (``g_stage[].u_stage.grant_release`` and
+``u_retry.g_engine[].granted``), and those are counted with the paths into the loop.

@@ -107,8 +107,38 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not routed
      - 34,457
 
+   * - ``place9``
+     - detailed placement; one routing pass
+     - 134,750
+     - -839
+     - -1,261
+     - -17.4
+     - 5,889 horizontal (markers)
+     - not routed
+     - 34,428
+
+   * - ``place10``
+     - detailed placement; one routing pass
+     - 134,948
+     - -557
+     - -1,221
+     - -18.7
+     - 5,341 horizontal (markers)
+     - not routed
+     - 34,489
+
+   * - ``route2``
+     - detailed routing stopped in its second iteration
+     - 136,735 and 14,844 hold buffers
+     - -906 (global routing)
+     - -2,961 (global routing)
+     - -38.7 (global routing)
+     - 0 after global routing
+     - 104,424 after the first iteration
+     - 34,457 at synthesis
+
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
-the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes),
+the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``),
 ``route1.rst`` (scan, clock tree and global routing of ``place3``),
 ``four_state.rst`` (reset check), ``floorplan_check.rst`` (the project's
 floorplan check on a bad input).
