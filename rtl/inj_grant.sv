@@ -154,12 +154,11 @@ module inj_grant (
   logic [3:0][1:0] rank;
   logic [3:0][3:0] ahead;
 
-  always_comb begin
-    for (int c = 0; c < 4; c++)
-      rank[c] = 2'(c) - pointer_next;
-    for (int c = 0; c < 4; c++)
-      for (int d = 0; d < 4; d++)
-        ahead[c][d] = (rank[d] < rank[c]);
+  for (genvar c = 0; c < 4; c++) begin : g_rank
+    assign rank[c] = 2'(c) - pointer_next;
+    for (genvar d = 0; d < 4; d++) begin : g_ahead
+      assign ahead[c][d] = (rank[d] < rank[c]);
+    end
   end
 
   logic [3:0] new_pick;
