@@ -33,7 +33,7 @@ still call for RTL changes.
 | testbench against the model | identical port traces | 12 of 12 items pass | `signoff --only bench,mutants` | 9dc6234 |
 | coverage | 90% of lines and branches | 99.3% lines, 98.8% branches | `signoff --only coverage` | 27a33c3 |
 | mutants | at least 85% of all, 70% of control | 27 of 30 (90%), 20 of 20 control | `signoff --only bench,mutants` | 9dc6234 |
-| no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 195e716 |
+| no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 832b1ea |
 | core clock at SS, 0.63 V, 100 C, OCV | 1.0 ns, WNS >= 0 | WNS -557 ps, TNS -1,221 ns, placed, no setup repair | `place10` | 27a33c3 |
 | hold at FF | >= 0 | -12.6 ps after the clock tree, -38.7 ps after global routing, with hold repair | `route2` | 4fbc840 |
 | grant loop | closes in one cycle | -313 ps between grant registers, -534 ps into the loop | `place10` | 27a33c3 |
