@@ -59,8 +59,9 @@ The design is flat, so there is no hierarchy to time flat.
 - Routing: global routing of `route2` (on `place7`) removed its overflow, but detailed routing
   needed 47.6 GB and swap at 8 threads and was stopped in its second iteration with 48,642
   violations left at 80% of it; no routed database exists (run record route2). Hold after global
-  routing was -38.7 ps at FF, on scan paths into registers behind clock gates. Clock tree and
-  routing have not been run on the current RTL.
+  routing was -38.7 ps at FF, on scan paths into registers behind clock gates. On the current RTL
+  the clock tree's hold repair stopped at -53.9 ps at FF on such a path (run record route3);
+  routing has not been run on it.
 - The reset synchronizer's unit copies had been merged into one flop by synthesis until commit
   cd3a7cf; runs before `place9` have a single core reset flop.
 - Size: 134,948 cells against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
