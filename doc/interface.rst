@@ -211,6 +211,13 @@ loses every packet that is staged, in the link pipeline or not yet acknowledged.
 then hold a gap in their sequence, which only the resynchronisation after an abandonment repairs
 (see Retry), so software must drain before a core reset.
 
+At power-up the registers, the synchronizer flops and the memories hold arbitrary values. The
+core's state and outputs are undefined until its second synchronizer flop first holds 0, which is at
+the latest at the second ``clk`` edge with ``rst_n`` low, and the APB side's until its own second
+flop first holds 0. Because the router's injection input and the compute engine's sending side are
+in reset while ``rst_n`` is low, they ignore the link until then. The memories hold their power-up
+contents until INIT.
+
 In ``test_mode`` both reset synchronizers are bypassed and every clock gate is enabled.
 
 Formats

@@ -5,6 +5,8 @@ read_db $out/3_scan.odb
 read_constraints
 set_dont_use [get_lib_cells [lmap pattern $dont_use_cells { string cat */$pattern }]]
 set block [ord::get_db_block]
+# cells keep one free site on each side, as in detailed placement (the padding is not kept in the database)
+set_placement_padding -global -left 1 -right 1
 
 # The platform estimates clock wires at 51 ohm/um, which is M1 and M2. The tree runs on M5 (19 ohm/um).
 proc clock_wire_rc {} {

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_db $out/3_global_place.odb
 read_constraints
@@ -53,7 +54,12 @@ foreach stage {1 2} {
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design_all_modes
+
+# every cell keeps one free site on each side, as in global placement: with cells packed edge to
+# edge, detailed routing of run route4 left most of its violations on M2 (3,690 end-of-line
+# keep-outs after three iterations), where the router had no shortage of tracks (52% used)
+set_placement_padding -global -left 1 -right 1
 
 # grant loop registers keep free sites beside them for later cells
 set_placement_padding -instances [get_cells -filter "ref_name =~ DFF*" {u_grant.*}] -left 2 -right 2

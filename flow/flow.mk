@@ -48,7 +48,7 @@ $(FLOW_OUT)/2_pdn.odb: $(call stamps,$(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(
 $(FLOW_OUT)/3_global_place.odb: $(call stamps,$(FLOW_OUT)/2_pdn.odb flow/global_place.tcl $(FLOW_COMMON))
 	$(call flow_openroad,global_place)
 
-$(FLOW_OUT)/3_detail_place.odb: $(call stamps,$(FLOW_OUT)/3_global_place.odb flow/detail_place.tcl $(FLOW_COMMON))
+$(FLOW_OUT)/3_detail_place.odb: $(call stamps,$(FLOW_OUT)/3_global_place.odb flow/detail_place.tcl flow/repair.tcl $(FLOW_COMMON))
 	$(call flow_openroad,detail_place)
 
 $(FLOW_OUT)/3_detail_place.png: $(FLOW_OUT)/3_detail_place.odb flow/picture.tcl flow/picture.py
@@ -81,13 +81,13 @@ ci_place: $(FLOW_OUT)/3_global_place.odb
 	@$(call flow_check,$<)
 
 # scan, clock tree, routing and the final views
-$(FLOW_OUT)/3_scan.odb: $(call stamps,$(FLOW_OUT)/3_detail_place.odb flow/scan.tcl $(FLOW_COMMON))
+$(FLOW_OUT)/3_scan.odb: $(call stamps,$(FLOW_OUT)/3_detail_place.odb flow/scan.tcl flow/repair.tcl $(FLOW_COMMON))
 	$(call flow_openroad,scan)
 
 $(FLOW_OUT)/4_cts.odb: $(call stamps,$(FLOW_OUT)/3_scan.odb flow/cts.tcl $(FLOW_COMMON))
 	$(call flow_openroad,cts)
 
-$(FLOW_OUT)/5_global_route.odb: $(call stamps,$(FLOW_OUT)/4_cts.odb flow/global_route.tcl $(FLOW_COMMON))
+$(FLOW_OUT)/5_global_route.odb: $(call stamps,$(FLOW_OUT)/4_cts.odb flow/global_route.tcl flow/repair.tcl $(FLOW_COMMON))
 	$(call flow_openroad,global_route)
 
 $(FLOW_OUT)/5_detail_route.odb: $(call stamps,$(FLOW_OUT)/5_global_route.odb flow/detail_route.tcl $(FLOW_COMMON))

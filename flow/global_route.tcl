@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_db $out/4_cts.odb
 set ::clock_tree_built 1
@@ -26,7 +27,7 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/global_r
 # repair on routed parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design_all_modes
 # a run that only has to reach the later stages leaves out setup repair with FLOW_SETUP_REPAIR=0
 # (-max_iterations does not bound it: 1,646 iterations in 60 minutes at 9,765 violating endpoints)
 if {![info exists ::env(FLOW_SETUP_REPAIR)] || $::env(FLOW_SETUP_REPAIR)} {
@@ -37,6 +38,8 @@ if {![info exists ::env(FLOW_SETUP_REPAIR)] || $::env(FLOW_SETUP_REPAIR)} {
 if {![info exists ::env(FLOW_HOLD_REPAIR)] || $::env(FLOW_HOLD_REPAIR)} {
     repair_timing -hold -hold_margin 15 -verbose
 }
+# cells keep one free site on each side, as in detailed placement
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_incremental_congestion.rpt
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_db $out/3_detail_place.odb
 read_constraints
@@ -165,9 +166,38 @@ proc driven_net {net} {
 
 set enable [driven_net [port_net scan_en]]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# each scan input gets a port buffer of its own beside its pin, when repair has not given it one
+# (sign-off's port check found scan_in[15] meeting its first flop directly in run route4)
+proc input_buffer {name} {
+    global block buffer_master
+    set net [port_net $name]
+    set driven [driven_net $net]
+    if {$driven ne $net} {
+        return $driven
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "[string map {[ _ ] {}} $name]_buffer"]
+    set buffered [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_buffered"]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set core [$block getCoreArea]
+    set box [[lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0] getBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffered
+}
+
 set report_lines {}
 foreach chain $chains index [lsearch -all $chains *] {
-    set previous [driven_net [port_net "scan_in\[$index\]"]]
+    set previous [input_buffer "scan_in\[$index\]"]
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
         [$inst findITerm SE] connect $enable
@@ -226,9 +256,12 @@ close $handle
 puts [join $report_lines \n]
 
 # legalize the wider flops, then buffer the scan enable and the new long nets
+# Cells keep one free site on each side, as in detailed placement (the padding is not kept in the
+# database).
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_all_modes
 detailed_placement
 optimize_mirroring
 check_placement -verbose
