@@ -187,7 +187,7 @@ proc input_buffer {name} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
     set core [$block getCoreArea]
-    set box [[lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0] getBox]
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
     set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin]))}]
     set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin]))}]
     $buffer setLocation $x $y

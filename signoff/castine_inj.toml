@@ -74,6 +74,12 @@ from = ["u_apb_regs.acknowledge", "u_apb_regs.request", "u_apb_regs.write_toggle
 reason = "four-phase handshake for commands and status reads, and the configuration toggle, each through two flops"
 
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["apb_presetn", "rst_n"]
+reason = "test_mode bypasses both reset synchronizers, so the resets reach the registers directly; they are held high through scan shift"
+
+[[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
 to = ["u_apb_reset.stage1"]
