@@ -221,7 +221,8 @@ Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1), 
 100 MHz in ``shift``. In ``test_mode`` the reset synchronizers are bypassed and every clock gate is
 enabled. There are 16 scan chains: 15 balanced chains in the ``clk`` domain and one in the
 ``apb_pclk`` domain. No chain mixes domains, and none ends on a synchronizer's first stage. The
-test pins change only while both resets are asserted.
+test pins change only while both resets are asserted, and both resets are held high through scan
+shift, because in ``test_mode`` they reach the registers without a synchronizer.
 
 Size
 ----
