@@ -177,17 +177,21 @@ module castine_inj_tb;
   bit compare_apb = 1'b0;
   int apb_reset_edges = 0;
 
+  // The design's synchronizers and registers can power up in any state, so no output is judged
+  // until each reset has been sampled low at two successive edges of its own clock.
   always @(posedge clk) begin
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
     cycle <= cycle + 1;
-    if (!rst_n) reset_edges <= reset_edges + 1;
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+    if (!rst_n && reset_edges > 0) compare_core <= 1'b1;
   end
 
   always @(posedge apb_pclk) begin
     apb_sync1 <= apb_presetn;
     apb_sync2 <= apb_sync1;
-    if (!apb_presetn) apb_reset_edges <= apb_reset_edges + 1;
+    apb_reset_edges <= apb_presetn ? 0 : apb_reset_edges + 1;
+    if (!apb_presetn && apb_reset_edges > 0) compare_apb <= 1'b1;
   end
 
   // register shadows: APB side and the core copy
@@ -232,7 +236,7 @@ module castine_inj_tb;
   int lost_at_slot[CLASSES][SLOTS];
   int stale_ack_next = 0;
   int stale_nack_packet = -1;
-  an_record_t stale_nack_record;
+  an_record_t stale_nack_record = '0;
 
   // router link
   int router_free[CLASSES];
@@ -361,6 +365,7 @@ module castine_inj_tb;
       link_src[c] = '0;
       link_sync[c] = 1'b0;
       link_dest[c] = '0;
+      link_route[c] = '0;
       last_new_head_cycle[c] = 0;
       next_slot[c] = -1;
       class_last_due[c] = 0;
@@ -925,8 +930,9 @@ module castine_inj_tb;
     int id;
     int k;
     logic [31:0] expected_crc;
+    if (!compare_core) return;
     if (!dut_rt_valid) begin
-      if (compare_core && (dut_rt_tc != 0 || dut_rt_head || dut_rt_tail || dut_rt_route != 0 || dut_rt_src != 0
+      if ((dut_rt_tc != 0 || dut_rt_head || dut_rt_tail || dut_rt_route != 0 || dut_rt_src != 0
           || dut_rt_seq != 0 || dut_rt_slot != 0 || dut_rt_data != 0 || dut_rt_crc != 0))
         fail("rt_ outputs are not zero without rt_valid");
       return;
@@ -1129,7 +1135,7 @@ module castine_inj_tb;
     ce_last = 1'($urandom_range(1));
     ce_data = random_flit();
     for (c = 0; c < CLASSES; c++) begin
-      if (send_q[c].size() != 0 && (!ready_aware || dut_ce_ready[c])) candidates.push_back(c);
+      if (compare_core && send_q[c].size() != 0 && (!ready_aware || dut_ce_ready[c])) candidates.push_back(c);
     end
     if (candidates.size() == 0) return;
     if ($urandom_range(99) >= offer_pct) return;
@@ -1416,13 +1422,10 @@ module castine_inj_tb;
   task automatic power_up(input int tile);
     rst_n = 1'b0;
     apb_presetn = 1'b0;
-    #100.0;
-    compare_core = 1'b1;
-    #3.1;
+    #103.1;
     apb_presetn = 1'b1;
     wait (apb_sync2 == 1'b1);
     repeat (2) @(posedge apb_pclk);
-    compare_apb = 1'b1;
     if (tile != 0) reg_write(ADDR_TILE, 32'(tile));
     #0.7;
     rst_n = 1'b1;
