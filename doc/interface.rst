@@ -215,8 +215,9 @@ At power-up the registers, the synchronizer flops and the memories hold arbitrar
 core's state and outputs are undefined until its second synchronizer flop first holds 0, which is at
 the latest at the second ``clk`` edge with ``rst_n`` low, and the APB side's until its own second
 flop first holds 0. Because the router's injection input and the compute engine's sending side are
-in reset while ``rst_n`` is low, they ignore the link until then. The memories hold their power-up
-contents until INIT.
+in reset while ``rst_n`` is low, they ignore the link until then. The memories and the notice FIFO's pointers
+hold their power-up contents until INIT, which software must issue before the first notice or
+traffic.
 
 In ``test_mode`` both reset synchronizers are bypassed and every clock gate is enabled.
 
