@@ -3,6 +3,15 @@ FLOW_SDC ?= constraints/castine_inj.sdc
 FLOW_OUT ?= build/flow/main
 FLOW_THREADS := 8
 
+# settings of run route5, so that make rebuilds it
+# Setup repair is left out at the clock tree and global routing, where 60 minutes at 9,765 failing
+# endpoints had not converged; hold repair at global routing stalls on scan inputs behind clock gates;
+# detailed routing stops after two iterations on 12 threads to end within a working session.
+export FLOW_SETUP_REPAIR ?= 0
+export FLOW_HOLD_REPAIR ?= 0
+export FLOW_DR_END_ITER ?= 1
+$(FLOW_OUT)/5_detail_route.odb: private FLOW_THREADS := 12
+
 FLOW_LOGS := $(FLOW_OUT)/logs
 FLOW_STAMPS := $(FLOW_OUT)/stamps
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
