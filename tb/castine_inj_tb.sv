@@ -1873,6 +1873,8 @@ module castine_inj_tb;
     int lost_ids[$];
     int pair[2];
     int nack_tile;
+    int lone_tile;
+    int lone_id;
     int previous;
     int stale_id;
     int nacked_id;
@@ -2095,6 +2097,34 @@ module castine_inj_tb;
         fail($sformatf("the packet to tile %0d after its abandonment is not delivered", targets[i]));
     end
     if (sync_seen_count - count != 4) fail($sformatf("%0d sync heads for four abandoned tiles", sync_seen_count - count));
+
+    // lone abandonment in class 3 slot 28
+    // Retry limit 0 abandons at the first timeout. Slot 28 is tracker index 220, which the pick of
+    // the lowest failed slot reaches only through the upper half of its group of 16 slots.
+    reg_write(ADDR_RETRY, 0);
+    lone_tile = int'($urandom_range(TILES - 1));
+    while (dest_used[lone_tile]) lone_tile = int'($urandom_range(TILES - 1));
+    dest_used[lone_tile] = 1'b1;
+    resync_allowed[lone_tile] = 1'b1;
+    blackhole[lone_tile] = 1'b1;
+    for (int i = 0; i < (92 - next_slot[3]) % 64; i++) void'(queue_packet(3, targets[3], 1));
+    lone_id = queue_packet(3, lone_tile, 1);
+    guard = 0;
+    value = 32'd0;
+    while (value[15:0] < 16'd5 && guard < 20) begin
+      wait_cycles(100);
+      reg_read(ADDR_ABANDONS, value);
+      guard++;
+    end
+    if (value[15:0] != 16'd5) fail($sformatf("ABANDONS %0d after the lone abandonment", value[15:0]));
+    reg_read(ADDR_ABANDON_INFO, value);
+    if (packets[lone_id].slot != 6'd28)
+      fail($sformatf("the lone lost packet took class 3 slot %0d", packets[lone_id].slot));
+    if (value != {6'd0, packets[lone_id].slot, 2'd3, packets[lone_id].seq, 10'(lone_tile)})
+      fail($sformatf("ABANDON_INFO %08h after the lone abandonment in class 3", value));
+    blackhole[lone_tile] = 1'b0;
+    resync_required[lone_tile] = 1'b1;
+    void'(queue_packet(3, lone_tile, 1));
 
     reg_write(ADDR_RETRY, 3);
     reg_write(ADDR_TIMEOUT, 4);
@@ -2380,6 +2410,7 @@ module castine_inj_tb;
     int cut_ids[CLASSES];
     int commits;
     int probe;
+    int lead;
     int corner;
     int stair_end;
     int target;
@@ -2434,6 +2465,11 @@ module castine_inj_tb;
     for (int i = 0; i < int'(core_credit[29:24]); i++) void'(queue_packet(3, corner, 1));
     wait (router_free[3] == 0);
     target = make_tile(2, 1);
+
+    // one-flit packet staged ahead of the probe
+    // The probe head is then never the front while the commits run, so it keeps its first header,
+    // whose epoch matches again after the wrap, and must be looked up once the packet ahead is granted.
+    lead = queue_packet(3, target, 1);
     probe = queue_packet(3, target, 2);
     wait (packets[probe].fate == FATE_ACCEPTED);
     wait_cycles(20);
@@ -2463,7 +2499,8 @@ module castine_inj_tb;
       commits++;
     end
     $display("probe head waited through %0d commits", commits);
-    if (packets[probe].fate != FATE_ACCEPTED) fail("the probe head left before its credit returned");
+    if (packets[lead].fate != FATE_ACCEPTED || packets[probe].fate != FATE_ACCEPTED)
+      fail("a class 3 head left before its credit returned");
     if (ref_route[target][62:60] != 3'd3) fail("bench search keeps the one-hop route");
 
     // the lost packets time out, and each replay finds its tile cut off and abandons it
