@@ -80,8 +80,9 @@ models of the retry protocol and pipeline.
        buffers.
      - medium
      - The band lies between the two macro rows; the fault map and queue move into the spine.
-     - Floorplan check at every placement; global routing of runs ``route2`` and ``route4`` with no
-       overflow, in the band or elsewhere (detailed routing of ``route4`` is not clean yet)
+     - Floorplan check at every placement; global routing of runs ``route2``, ``route4`` and
+       ``route5`` with no overflow, in the band or elsewhere (detailed routing of ``route5`` is not
+       clean yet)
    * - S1
      - With packet 0 lost and later packets acked, the cap of 128 outstanding packets never acts,
        and packet 128 falls outside the receiver's window.

@@ -164,9 +164,18 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - none
      - 13,853
      - 34,489 at synthesis
+   * - ``route5``
+     - GDS and whole sign-off run (detailed routing stopped after two iterations)
+     - 142,062 and 11,793 hold buffers
+     - -663 (extracted)
+     - -3,163
+     - -68.8 (extracted)
+     - none
+     - 18,257
+     - 35,359 at synthesis
 
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
-the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``),
+the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa),
 ``route1.rst`` (scan, clock tree and global routing of ``place3``),
 ``four_state.rst`` (reset check), ``floorplan_check.rst`` (the project's
 floorplan check on a bad input).
