@@ -49,7 +49,7 @@ changes.
 | GDS | from the final database | streamed, 349 MB, with the routing violations | `route5` | b7d89e8 |
 | DRC | no class of error beyond a stock block's | 14 rules broken that stock blocks keep (160 of 800 windows) | `route5` sign-off | b7d89e8 |
 | LVS | every pin on its net | 964 shorts, among them VDD to VSS | `route5` sign-off | b7d89e8 |
-| static IR drop, power | 3% per rail | SIGNOFF_IR | `route5` sign-off | b7d89e8 |
+| static IR drop, power | 3% per rail | not reported yet: the run was still in its layout checks | `route5` sign-off | b7d89e8 |
 
 The design is flat, so there is no hierarchy to time flat. Figures of the `route5` sign-off come
 from one whole `signoff run` of the working tree at commit 247a2ab (run record route5).
