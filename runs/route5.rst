@@ -7,7 +7,7 @@ no setup repair, hold repair at the clock tree only, and detailed routing stoppe
 iterations. Against ``route4`` it has the retry admission step (``place11``), one free site beside
 every cell from detailed placement on, a port buffer on every scan input, electrical repair with
 ``test_mode`` free, and delay buffers in front of early clock gates. The whole ``signoff run`` was
-then made on its final database.
+then started on its final database and stopped before its layout checks reported.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +169,11 @@ Sign-off
 --------
 
 The whole ``signoff run signoff/castine_inj.toml -j 14`` was made on the final database and GDS,
-with the working tree at commit 247a2ab (testbench with the power-up and mutant changes of this
-session). The function and logic checks pass::
+with the working tree at commit 247a2ab (testbench with the power-up and mutant changes). It was
+stopped after 1:48 at the end of the working session, while the routing check was in its third
+tile pass and the functional-mode timing audit was running, so the routing, macros, grid, power,
+IR, constrained and exceptions checks did not report and the run has no verdict. The function and
+logic checks pass::
 
     PASS  bench        12 of 12 items passed, 122 s
     PASS  coverage     3 of 3 items passed, 339 s
@@ -220,3 +223,13 @@ after the output it drives, so ``wso_data[128]`` is both a flop and a net. Sign-
 complete for these nets, but its timing run reads the internal nodes (``wso_data[128]:18``) as pins
 of the flop and drops them (STA-1652, "pin wso_data[128]:18 not found"). Renaming those flops in
 synthesis is the fix for the next run.
+
+The clocks and sdc checks also failed before the run was stopped::
+
+    FAIL  clocks       13 of 16 items passed, 6118 s
+            fail port_skew/func/SS/clk: 0.08109 ns (at most 0.05), u_retry.g_engine[1].held_flit[7]/CLK at 0.5011, mean 0.42; 1 of 4912 port registers over
+    FAIL  sdc          19 of 21 items passed, 6120 s
+            fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 12 more: no [[timing.port]] gives input_ns ...
+
+The hand-off views (abstract LEF and a Liberty model per corner, each corner in a run of its own)
+were written from the final database. They were not read back or compared with anything.

@@ -165,7 +165,7 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - 13,853
      - 34,489 at synthesis
    * - ``route5``
-     - GDS and whole sign-off run (detailed routing stopped after two iterations)
+     - GDS and sign-off run, stopped before its layout checks reported (detailed routing stopped after two iterations)
      - 142,062 and 11,793 hold buffers
      - -663 (extracted)
      - -3,163

@@ -15,9 +15,11 @@ green and the grant cells red (final database of run `route5`, RTL of commit f62
 
 ## Status
 
-The design is not signed off. The whole `signoff run` has been made once, in both modes, on the
-final database and GDS of run `route5`, which `make` built from an empty build folder. It ends in
-SIGNOFF FAIL, and every failing check stands in `signoff/pending` with its figure. The RTL, the
+The design is not signed off. The whole `signoff run` was started once, in both modes, on the
+final database and GDS of run `route5`, which `make` built from an empty build folder. It was
+stopped after 1 hour 48 minutes at the end of the working session, before its routing, macros,
+power, IR, constrained and exceptions checks had reported, so it gave no verdict. Every check that
+failed stands in `signoff/pending` with its figure. The RTL, the
 cycle-accurate model and the self-checking testbench are complete at full size, and the function
 checks pass in that run: the bench against the model, the bench on the synthesized and final
 netlists from random and all-ones starts, coverage, mutants, equivalence and the RTL check. The
@@ -49,7 +51,7 @@ changes.
 | GDS | from the final database | streamed, 349 MB, with the routing violations | `route5` | b7d89e8 |
 | DRC | no class of error beyond a stock block's | 14 rules broken that stock blocks keep (160 of 800 windows) | `route5` sign-off | b7d89e8 |
 | LVS | every pin on its net | 964 shorts, among them VDD to VSS | `route5` sign-off | b7d89e8 |
-| static IR drop, power | 3% per rail | not reported yet: the run was still in its layout checks | `route5` sign-off | b7d89e8 |
+| static IR drop, power | 3% per rail | not reported: the run was stopped first | `route5` sign-off | b7d89e8 |
 
 The design is flat, so there is no hierarchy to time flat. Figures of the `route5` sign-off come
 from one whole `signoff run` of the working tree at commit 247a2ab (run record route5).
@@ -88,6 +90,10 @@ from one whole `signoff run` of the working tree at commit 247a2ab (run record r
 - The testbench's runs take 43 s together under the load of a routing run, over the 40 s that
   sign-off asks for; no run on an idle machine has been recorded.
 - CREDIT is listed as a static crossing, taken on its reason and not verified.
+- Sign-off not reached: the routing, macros, grid, power, IR, constrained and exceptions checks of
+  the whole run (stopped); the clocks check fails on one port register 81 ps from the mean arrival,
+  and the sdc check on scan-port delays in the functional mode that the configuration does not
+  budget. The grid's own tool log showed both supplies connected, which is not the check's verdict.
 - `make signoff` as one command has not been run from a clean checkout; `route5` ran the same
   targets stage by stage from an empty build folder.
 
