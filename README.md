@@ -54,7 +54,7 @@ changes.
 | static IR drop, power | 3% per rail | not reported: the run was stopped first | `route5` sign-off | b7d89e8 |
 
 The design is flat, so there is no hierarchy to time flat. Figures of the `route5` sign-off come
-from one whole `signoff run` of the working tree at commit 247a2ab (run record route5).
+from the stopped `signoff run` of the working tree at commit 247a2ab (run record route5).
 
 ## Open items
 
