@@ -52,6 +52,39 @@ synth -top $top -flatten -noabc
 opt_clean -purge
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 
+# A register that drives an output port takes the port's name above (the weight-stream stage 2
+# takes wso_data[N]). A SPEF reader then takes the port net's nodes, such as wso_data[5]:18, for pins
+# of that cell and drops the net's parasitics, so such registers get the suffix _reg.
+tee -q -o $reports/synth_ports.txt select -list x:*
+tee -q -o $reports/synth_flops.txt select -list {t:$_*DFF*}
+set port_names {}
+set handle [open $reports/synth_ports.txt]
+foreach line [split [read $handle] \n] {
+    if {$line ne ""} {
+        lappend port_names [lindex [split $line /] end]
+    }
+}
+close $handle
+set renamed 0
+yosys cd $top
+set handle [open $reports/synth_flops.txt]
+foreach line [split [read $handle] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    set name [join [lrange [split $line /] 1 end] /]
+    set base $name
+    set index ""
+    regexp {^(.*)(\[[0-9]+\])$} $name -> base index
+    if {[lsearch -exact $port_names $base] >= 0} {
+        yosys rename "\\$name" "\\${base}_reg$index"
+        incr renamed
+    }
+}
+close $handle
+yosys cd ..
+puts "synth: $renamed registers named after ports renamed with _reg"
+
 # flops and gates
 set dont_use_args {}
 foreach pattern $dont_use_cells {

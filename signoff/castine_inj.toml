@@ -28,6 +28,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# scan ports in the functional mode: 40% of the period of the chain's clock, as the constraints give
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/macros/fakeram_256x64.v"]
@@ -72,12 +79,6 @@ reason = "reserved bits of the configuration words, ignored on write"
 scheme = "synchroniser"
 from = ["u_apb_regs.acknowledge", "u_apb_regs.request", "u_apb_regs.write_toggle"]
 reason = "four-phase handshake for commands and status reads, and the configuration toggle, each through two flops"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["apb_presetn", "rst_n"]
-reason = "test_mode bypasses both reset synchronizers, so the resets reach the registers directly; they are held high through scan shift"
 
 [[crossing]]
 scheme = "reset"
