@@ -102,7 +102,16 @@ $(FLOW_OUT)/5_global_route.odb: $(call stamps,$(FLOW_OUT)/4_cts.odb flow/global_
 $(FLOW_OUT)/5_detail_route.odb: $(call stamps,$(FLOW_OUT)/5_global_route.odb flow/detail_route.tcl $(FLOW_COMMON))
 	$(call flow_openroad,detail_route)
 
-$(FLOW_OUT)/6_final.odb: $(call stamps,$(FLOW_OUT)/5_detail_route.odb flow/finish.tcl $(FLOW_COMMON))
+# electrical and hold repair on the routed database, with only the changed nets routed again
+$(FLOW_OUT)/5_eco.odb: $(call stamps,$(FLOW_OUT)/5_detail_route.odb flow/eco.tcl flow/repair.tcl $(FLOW_COMMON))
+	$(call flow_openroad,eco)
+
+# FLOW_ECO=0 finishes from the detailed route: the ECO's detailed routing loads the whole die and
+# needs about the memory of a full routing pass
+export FLOW_ECO ?= 1
+FLOW_ROUTED := $(if $(filter 1,$(FLOW_ECO)),5_eco.odb,5_detail_route.odb)
+
+$(FLOW_OUT)/6_final.odb: $(call stamps,$(FLOW_OUT)/$(FLOW_ROUTED) flow/finish.tcl $(FLOW_COMMON))
 	$(call flow_openroad,finish)
 
 $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.sdc: $(FLOW_OUT)/6_final.odb
@@ -116,12 +125,13 @@ $(FLOW_OUT)/views/castine_inj_%.lib: $(FLOW_OUT)/6_final.odb flow/views.tcl
 
 $(FLOW_OUT)/views/castine_inj.lef: $(FLOW_OUT)/views/castine_inj_ss.lib
 
-.PHONY: scan cts global_route detail_route final views scan_shift clock_report
+.PHONY: scan cts global_route detail_route eco final views scan_shift clock_report
 views: $(VIEW_FILES) $(FLOW_OUT)/6_final.gds $(FLOW_OUT)/6_final.v $(FLOW_OUT)/6_final.spef $(FLOW_OUT)/6_final.sdc
 scan: $(FLOW_OUT)/3_scan.odb
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_global_route.odb
 detail_route: $(FLOW_OUT)/5_detail_route.odb
+eco: $(FLOW_OUT)/5_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 
 # every chain flushed in shift mode on the final netlist
