@@ -112,8 +112,8 @@ models of the retry protocol and pipeline.
      - An asynchronously asserted reset can reach a macro's address flops and its write enable on
        different edges.
      - high
-     - The core reset is asserted and released synchronously through two flops; the minimum
-       reset length includes them.
+     - The core reset is asserted and released synchronously through two flops and a third,
+       copied stage; the minimum reset length includes them.
      - ``resets`` (reset in each cycle of a notice write); structure of the reset synchronizer
    * - S6
      - Fault notices that arrive during a core reset were discarded, so the kept map went stale.

@@ -179,9 +179,10 @@ power-up.
 Resets
 ------
 
-``rst_n`` is sampled by two ``clk`` flops, and the core is in reset while the second flop holds 0.
-Assertion and release are both synchronous, so the core enters and leaves reset on a clock edge two
-cycles after the edge that first samples the new level. Every core register is reset in the first
+``rst_n`` is sampled by two ``clk`` flops, and a third stage, copied once for each unit, carries the
+second flop's value to the units. The core is in reset while the third stage holds 0. Assertion and
+release are both synchronous, so the core enters and leaves reset on a clock edge three cycles after
+the edge that first samples the new level. Every core register is reset in the first
 cycle of reset. ``ce_ready``, ``rt_valid`` and ``wso_valid`` are 0 in every cycle in which the core
 is in reset. Cycle 0 is the first cycle after the core leaves reset.
 
@@ -212,9 +213,9 @@ then hold a gap in their sequence, which only the resynchronisation after an aba
 (see Retry), so software must drain before a core reset.
 
 At power-up the registers, the synchronizer flops and the memories hold arbitrary values. The
-core's state and outputs are undefined until its second synchronizer flop first holds 0, which is at
-the latest at the second ``clk`` edge with ``rst_n`` low, and the APB side's until its own second
-flop first holds 0. Because the router's injection input and the compute engine's sending side are
+core's state and outputs are undefined until its third reset stage first holds 0, which is at the
+latest at the third ``clk`` edge with ``rst_n`` low, and the APB side's until its own second
+synchronizer flop first holds 0. Because the router's injection input and the compute engine's sending side are
 in reset while ``rst_n`` is low, they ignore the link until then. The memories and the notice FIFO's pointers
 hold their power-up contents until INIT, which software must issue before the first notice or
 traffic.
@@ -617,7 +618,10 @@ NOTICE_LOST and RESYNC_LOST are sticky until CLEAR. OUTSTANDING counts valid slo
 Core register reads. A read of a core register raises a request at the end of its first access
 cycle. The request crosses to the core through a
 two-flop synchronizer. When the core sees the request, it copies STATUS and all counters, as they
-stand at the start of that cycle, into a snapshot at the end of the cycle and raises its acknowledge, which returns through a two-flop synchronizer. The
+stand at the start of that cycle, into a snapshot at the end of the cycle and raises its acknowledge, which returns through a two-flop synchronizer.
+The OUTSTANDING field is counted over two cycles and written two cycles later, with the count of the
+same cycle. The APB side cannot read it before then, because the acknowledge takes at least one
+``apb_pclk`` period (ten ``clk`` cycles) to pass its synchronizer. The
 read completes, from the snapshot, in the first APB cycle in which the synchronized acknowledge is
 1; the APB side then lowers its request and accepts no further core access until the synchronized
 acknowledge is 0 again. The core lowers its acknowledge when it sees the request low.

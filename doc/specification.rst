@@ -208,7 +208,9 @@ synchronized toggle, commands and status reads cross as four-phase handshakes th
 synchronizers, and the core's reset state crosses to the APB side through a two-flop synchronizer.
 Each reset is synchronized into its own domain by two flops, with synchronous assertion and release,
 because ASAP7 scan flops have no asynchronous reset and because an asynchronous assertion could reach
-a macro's address flops and its write enable on different edges.
+a macro's address flops and its write enable on different edges. The core reset then passes a third
+stage with one copy for each unit, which splits its load without letting the units
+resolve a metastable first stage differently.
 
 The minimum reset length of 4 ``apb_pclk`` periods follows from the crossings: the other domain
 samples the reset state through two flops of its own clock (at most 3 of its periods including the

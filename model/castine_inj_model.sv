@@ -143,7 +143,7 @@ module castine_inj_model #(
   logic             acknowledge;
 
   // resets and crossings
-  logic [1:0] reset_sync;
+  logic [2:0] reset_sync;
   logic       core_reset;
   logic       running;
   logic [1:0] toggle_sync;
@@ -310,7 +310,7 @@ module castine_inj_model #(
     .snapshot        (snapshot)
   );
 
-  assign core_reset = test_mode ? !rst_n : !reset_sync[1];
+  assign core_reset = test_mode ? !rst_n : !reset_sync[2];
 
   // grant decision, a function of the state alone
   staged_flit_t front;
@@ -483,7 +483,7 @@ module castine_inj_model #(
   logic [15:0]  dropped_heads;
 
   always_ff @(posedge clk) begin
-    reset_sync <= {reset_sync[0], rst_n};
+    reset_sync <= {reset_sync[1:0], rst_n};
     toggle_sync <= {toggle_sync[0], apb_write_toggle};
     toggle_seen <= toggle_sync[1];
     apb_reset_sync <= {apb_reset_sync[0], apb_in_reset};

@@ -164,6 +164,10 @@ module castine_inj #(
   logic [5:0]    new_slot;
   logic          new_sync;
   logic [7:0]    new_seq;
+  logic [63:0]   new_seq_word;
+  logic [2:0]    new_seq_lane;
+  logic          new_seq_forward;
+  logic [7:0]    new_seq_forward_value;
   logic [1023:0] replay_data;
   logic [255:0]  replay_route;
   logic [23:0]   replay_slot;
@@ -177,7 +181,8 @@ module castine_inj #(
   // one reset copy each for the APB side, weights, ce receiver, four stages, grant, link, retry
   // and recompute
   inj_reset_sync #(
-    .COPIES (11)
+    .COPIES     (11),
+    .COPY_STAGE (1'b1)
   ) u_core_reset (
     .clk       (clk),
     .reset_n   (rst_n),
@@ -400,6 +405,10 @@ module castine_inj #(
     .seq_clear_enable  (seq_clear_enable),
     .seq_clear_address (seq_clear_address),
     .new_seq           (new_seq),
+    .new_seq_word          (new_seq_word),
+    .new_seq_lane          (new_seq_lane),
+    .new_seq_forward       (new_seq_forward),
+    .new_seq_forward_value (new_seq_forward_value),
     .new_slot          (new_slot),
     .new_sync          (new_sync),
     .granted_data      (granted_data),
@@ -446,6 +455,10 @@ module castine_inj #(
     .grant_tail             (grant_tail),
     .grant_dest             (grant_dest),
     .new_seq                (new_seq),
+    .new_seq_word           (new_seq_word),
+    .new_seq_lane           (new_seq_lane),
+    .new_seq_forward        (new_seq_forward),
+    .new_seq_forward_value  (new_seq_forward_value),
     .flit_data              (flit_data),
     .front_head             (front_head),
     .replay_issued          (replay_issued),

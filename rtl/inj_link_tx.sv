@@ -17,6 +17,10 @@ module inj_link_tx (
   input  logic          seq_clear_enable,
   input  logic [6:0]    seq_clear_address,
   output logic [7:0]    new_seq,
+  output logic [63:0]   new_seq_word,
+  output logic [2:0]    new_seq_lane,
+  output logic          new_seq_forward,
+  output logic [7:0]    new_seq_forward_value,
 
   input  logic [5:0]    new_slot,
   input  logic          new_sync,
@@ -109,6 +113,12 @@ module inj_link_tx (
 
   // the previous head's write lands at the same edge as this read, so its value is forwarded
   assign new_seq = (seq_written && (seq_written_dest == mux_dest)) ? seq_written_value : seq_word[8*mux_dest[2:0] +: 8];
+
+  // the same selection in parts, for users that compare each of the word's numbers before they select
+  assign new_seq_word = seq_word;
+  assign new_seq_lane = mux_dest[2:0];
+  assign new_seq_forward = seq_written && (seq_written_dest == mux_dest);
+  assign new_seq_forward_value = seq_written_value;
 
   always_ff @(posedge clk) begin
     seq_written_dest <= mux_dest;

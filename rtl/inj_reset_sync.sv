@@ -1,5 +1,6 @@
 module inj_reset_sync #(
-  parameter int COPIES = 1
+  parameter int COPIES = 1,
+  parameter bit COPY_STAGE = 1'b0
 ) (
   input  logic              clk,
   input  logic              reset_n,
@@ -17,8 +18,20 @@ module inj_reset_sync #(
     stage2 <= stage1;
   end
 
-  // Every unit takes its reset from the one second stage, so all units leave reset in the same
-  // cycle. Copies of the second stage could resolve a metastable first stage differently.
-  assign reset = test_mode ? {COPIES{!reset_n}} : {COPIES{!stage2}};
+  // Copies of the second stage could resolve a metastable first stage differently, so the load is
+  // split by a third stage that copies the one second stage, and every unit still leaves reset in
+  // the same cycle.
+  if (COPY_STAGE) begin : g_copy
+    logic [COPIES-1:0] stage3;
+
+    for (genvar k = 0; k < COPIES; k++) begin : g_stage3
+      (* keep *) always_ff @(posedge clk)
+        stage3[k] <= stage2;
+    end
+
+    assign reset = test_mode ? {COPIES{!reset_n}} : ~stage3;
+  end else begin : g_direct
+    assign reset = test_mode ? {COPIES{!reset_n}} : {COPIES{!stage2}};
+  end
 
 endmodule

@@ -25,6 +25,10 @@ module inj_retry (
   input  logic          grant_tail,
   input  logic [9:0]    grant_dest,
   input  logic [7:0]    new_seq,
+  input  logic [63:0]   new_seq_word,
+  input  logic [2:0]    new_seq_lane,
+  input  logic          new_seq_forward,
+  input  logic [7:0]    new_seq_forward_value,
   input  logic [255:0]  flit_data,
   input  logic [3:0]    front_head,
 
@@ -402,14 +406,24 @@ module inj_retry (
   logic [255:0] abandoned;
   logic [255:0] slot_same_dest;
 
-  logic [7:0] late_distance;
-  logic       late_in_window;
+  logic [3:0] late_in_window;
   logic [3:0] late_same_dest;
 
-  assign late_distance = new_seq - failed_seq;
-  assign late_in_window = (late_distance < 8'd128);
-
+  // The late slot's number is new_seq, which the sequence table gives late in the cycle. Each class
+  // compares every number of the table word, and the forwarded one, with its copy of the failed
+  // number, and then selects the result as new_seq is selected: (new_seq - failed_seq) < 128.
   for (genvar c = 0; c < 4; c++) begin : g_late_compare
+    logic [7:0] lane_in_window;
+    logic [7:0] forward_distance;
+
+    for (genvar k = 0; k < 8; k++) begin : g_lane
+      logic [7:0] lane_distance;
+      assign lane_distance = new_seq_word[8*k +: 8] - chain_seq[c];
+      assign lane_in_window[k] = (lane_distance < 8'd128);
+    end
+
+    assign forward_distance = new_seq_forward_value - chain_seq[c];
+    assign late_in_window[c] = new_seq_forward ? (forward_distance < 8'd128) : lane_in_window[new_seq_lane];
     assign late_same_dest[c] = (late_dest_copy[c] == chain_dest[c]);
   end
 
@@ -421,7 +435,7 @@ module inj_retry (
     logic       in_window;
 
     assign distance = slot_seq[i] - chain_seq[C];
-    assign in_window = late_select[i] ? late_in_window : (distance < 8'd128);
+    assign in_window = late_select[i] ? late_in_window[C] : (distance < 8'd128);
     assign same_dest = slot_valid[i] && (late_select[i] ? late_same_dest[C] : (slot_dest[i] == chain_dest[C]));
     assign chain[i] = trigger_replay && same_dest && slot_complete[i] && in_window;
     assign abandoned[i] = trigger_abandon && same_dest;
@@ -501,6 +515,55 @@ module inj_retry (
     assign slot_dest[i] = dest;
     assign slot_seq[i] = seq;
 
+    // The failed, waiting, retry, list and age fields are found for both outcomes of the chain,
+    // whose window compare comes last (for the late slot, from the sequence table's read), and the
+    // chain then selects one, so that only that select follows the compare.
+    logic       next_failed [2];
+    logic       next_waiting [2];
+    logic [2:0] next_retry [2];
+    logic [1:0] next_list [2];
+    logic [3:0] next_age [2];
+
+    for (genvar w = 0; w < 2; w++) begin : g_outcome
+      always_comb begin
+        next_failed[w] = slot_failed[i];
+        next_waiting[w] = slot_waiting[i];
+        next_retry[w] = slot_retry[i];
+        next_list[w] = slot_list[i];
+        next_age[w] = slot_age[i];
+        if (acked || abandoned[i]) begin
+          next_failed[w] = 1'b0;
+          next_waiting[w] = 1'b0;
+        end else begin
+          if (w == 1) begin
+            next_failed[w] = 1'b0;
+            if (!slot_waiting[i]) begin
+              next_waiting[w] = 1'b1;
+              next_retry[w] = (slot_retry[i] == 3'd7) ? 3'd7 : slot_retry[i] + 3'd1;
+              next_list[w] = replay_list_entry;
+            end
+          end else begin
+            if (nacked)
+              next_failed[w] = 1'b1;
+            if (tick[C] && slot_valid[i] && slot_complete[i] && !slot_failed[i] && !slot_waiting[i]) begin
+              next_age[w] = aged;
+              if ((cfg_timeout != 4'd0) && (aged >= cfg_timeout))
+                next_failed[w] = 1'b1;
+            end
+          end
+          if (engine_own && engine_tail_sent[C] && slot_waiting[i]) begin
+            next_waiting[w] = 1'b0;
+            next_age[w] = '0;
+          end
+          if (engine_own && engine_no_route[C] && slot_valid[i] && slot_waiting[i]) begin
+            next_waiting[w] = 1'b0;
+            next_failed[w] = 1'b1;
+            next_retry[w] = 3'd7;
+          end
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_valid[i] <= 1'b0;
@@ -520,37 +583,13 @@ module inj_retry (
           slot_complete[i] <= 1'b1;
           slot_length[i] <= packet_index[C];
         end
-        if (acked || abandoned[i]) begin
+        if (acked || abandoned[i])
           slot_valid[i] <= 1'b0;
-          slot_failed[i] <= 1'b0;
-          slot_waiting[i] <= 1'b0;
-        end else begin
-          if (chain[i]) begin
-            slot_failed[i] <= 1'b0;
-            if (!slot_waiting[i]) begin
-              slot_waiting[i] <= 1'b1;
-              slot_retry[i] <= (slot_retry[i] == 3'd7) ? 3'd7 : slot_retry[i] + 3'd1;
-              slot_list[i] <= replay_list_entry;
-            end
-          end else begin
-            if (nacked)
-              slot_failed[i] <= 1'b1;
-            if (tick[C] && slot_valid[i] && slot_complete[i] && !slot_failed[i] && !slot_waiting[i]) begin
-              slot_age[i] <= aged;
-              if ((cfg_timeout != 4'd0) && (aged >= cfg_timeout))
-                slot_failed[i] <= 1'b1;
-            end
-          end
-          if (engine_own && engine_tail_sent[C] && slot_waiting[i]) begin
-            slot_waiting[i] <= 1'b0;
-            slot_age[i] <= '0;
-          end
-          if (engine_own && engine_no_route[C] && slot_valid[i] && slot_waiting[i]) begin
-            slot_waiting[i] <= 1'b0;
-            slot_failed[i] <= 1'b1;
-            slot_retry[i] <= 3'd7;
-          end
-        end
+        slot_failed[i] <= chain[i] ? next_failed[1] : next_failed[0];
+        slot_waiting[i] <= chain[i] ? next_waiting[1] : next_waiting[0];
+        slot_retry[i] <= chain[i] ? next_retry[1] : next_retry[0];
+        slot_list[i] <= chain[i] ? next_list[1] : next_list[0];
+        slot_age[i] <= chain[i] ? next_age[1] : next_age[0];
       end
     end
   end
@@ -1158,18 +1197,32 @@ module inj_retry (
     end
   end
 
-  // status, valid slots counted by an adder tree
-  logic [8:0] count_level [9][256];
+  // status, valid slots counted in two registered steps
+  // outstanding is the count of the valid flags two cycles earlier, so a status read captures it
+  // two cycles after its acknowledge.
+  logic [15:0][4:0] group_sum;
+  logic [15:0][4:0] group_count;
+  logic [7:0]       count_total;
 
   always_comb begin
-    for (int i = 0; i < 256; i++)
-      count_level[0][i] = {8'd0, slot_valid[i]};
-    for (int level = 1; level < 9; level++)
-      for (int i = 0; i < 256; i++)
-        count_level[level][i] = (i < (256 >> level)) ? count_level[level-1][2*i] + count_level[level-1][2*i+1] : 9'd0;
+    for (int g = 0; g < 16; g++) begin
+      group_sum[g] = '0;
+      for (int i = 0; i < 16; i++)
+        group_sum[g] = group_sum[g] + 5'(slot_valid[16*g + i]);
+    end
   end
 
-  assign outstanding = count_level[8][0][7:0];
+  always_ff @(posedge clk)
+    group_count <= group_sum;
+
+  always_comb begin
+    count_total = '0;
+    for (int g = 0; g < 16; g++)
+      count_total = count_total + 8'(group_count[g]);
+  end
+
+  always_ff @(posedge clk)
+    outstanding <= count_total;
 
   assign tracker_empty = !(|slot_valid);
 

@@ -90,11 +90,11 @@ reason = "APB reset, synchronized by two apb_pclk flops with synchronous asserti
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1"]
-reason = "core reset, synchronized by two clk flops whose second stage feeds every unit"
+reason = "core reset, synchronized by two clk flops whose second stage feeds one third-stage copy for each unit"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_apb_reset.stage2", "u_core_reset.stage2"]
+from = ["u_apb_reset.stage2", "u_core_reset.g_copy.stage3"]
 reason = "each domain's reset state crosses to the other domain through a two-flop synchronizer"
 
 [[crossing]]
@@ -110,7 +110,7 @@ reason = "command and status index, held by the APB side while the synchronized 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.snapshot"]
-reason = "status word, written once per request and read on the APB side only after the synchronized acknowledge"
+reason = "status word, written at the acknowledge with its outstanding count two cycles later, and read on the APB side only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"

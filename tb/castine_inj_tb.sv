@@ -168,6 +168,7 @@ module castine_inj_tb;
   // reset seen by each domain through its own two flops
   logic core_sync1 = 1'b0;
   logic core_sync2 = 1'b0;
+  logic core_sync3 = 1'b0;
   logic apb_sync1 = 1'b0;
   logic apb_sync2 = 1'b0;
   logic core_was_running = 1'b0;
@@ -178,13 +179,14 @@ module castine_inj_tb;
   int apb_reset_edges = 0;
 
   // The design's synchronizers and registers can power up in any state, so no output is judged
-  // until each reset has been sampled low at two successive edges of its own clock.
+  // until each reset has been sampled low at three successive edges of clk or two of apb_pclk.
   always @(posedge clk) begin
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
+    core_sync3 <= core_sync2;
     cycle <= cycle + 1;
     reset_edges <= rst_n ? 0 : reset_edges + 1;
-    if (!rst_n && reset_edges > 0) compare_core <= 1'b1;
+    if (!rst_n && reset_edges > 1) compare_core <= 1'b1;
   end
 
   always @(posedge apb_pclk) begin
@@ -1219,7 +1221,7 @@ module castine_inj_tb;
 
   // one bench cycle, in the middle of each clk period
   always @(negedge clk) begin
-    if (!core_sync2) begin
+    if (!core_sync3) begin
       if (core_was_running) enter_core_reset();
       core_was_running = 1'b0;
       core_cycle = -1;
@@ -2199,7 +2201,7 @@ module castine_inj_tb;
       end
     join
     new_pool(8);
-    wait (core_sync2 == 1'b1);
+    wait (core_sync3 == 1'b1);
     record = '0;
     record.due = 32'(cycle);
     record.kind = 2'd0;
