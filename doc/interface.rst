@@ -619,8 +619,8 @@ Core register reads. A read of a core register raises a request at the end of it
 cycle. The request crosses to the core through a
 two-flop synchronizer. When the core sees the request, it copies STATUS and all counters, as they
 stand at the start of that cycle, into a snapshot at the end of the cycle and raises its acknowledge, which returns through a two-flop synchronizer.
-The OUTSTANDING field is counted over two cycles and written two cycles later, with the count of the
-same cycle. The APB side cannot read it before then, because the acknowledge takes at least one
+The OUTSTANDING field is counted over three cycles and written three cycles later, with the count of
+the same cycle. The APB side cannot read it before then, because the acknowledge takes at least one
 ``apb_pclk`` period (ten ``clk`` cycles) to pass its synchronizer. The
 read completes, from the snapshot, in the first APB cycle in which the synchronized acknowledge is
 1; the APB side then lowers its request and accepts no further core access until the synchronized

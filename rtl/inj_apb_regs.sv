@@ -271,21 +271,21 @@ module inj_apb_regs (
   // status snapshot
   assign status_word = {8'b0, outstanding, epoch, resync_lost_flag, notice_lost_flag, abandoned_flag, idle, draining, init_busy, searching, routes_ready};
 
-  // The outstanding count arrives two cycles late, so it is written two cycles after the rest of
+  // The outstanding count arrives three cycles late, so it is written three cycles after the rest of
   // the word. The APB side reads the snapshot only after the acknowledge has passed its synchronizer.
-  logic [1:0] count_pending;
+  logic [2:0] count_pending;
 
   always_ff @(posedge clk) begin
     if (reset)
-      count_pending <= 2'b0;
+      count_pending <= 3'b0;
     else
-      count_pending <= {count_pending[0], act && !request_command && (request_index == 3'd0)};
+      count_pending <= {count_pending[1:0], act && !request_command && (request_index == 3'd0)};
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       snapshot <= 32'b0;
-    end else if (count_pending[1]) begin
+    end else if (count_pending[2]) begin
       snapshot[23:16] <= outstanding;
     end else if (act && !request_command) begin
       case (request_index)

@@ -402,9 +402,8 @@ module inj_retry (
   assign trigger_abandon = trigger && abandon;
 
   // replay chain, and every valid slot to the destination for an abandonment
-  logic [255:0] chain;
-  logic [255:0] abandoned;
   logic [255:0] slot_same_dest;
+  logic [255:0] chain_in_window;
 
   logic [3:0] late_in_window;
   logic [3:0] late_same_dest;
@@ -437,8 +436,7 @@ module inj_retry (
     assign distance = slot_seq[i] - chain_seq[C];
     assign in_window = late_select[i] ? late_in_window[C] : (distance < 8'd128);
     assign same_dest = slot_valid[i] && (late_select[i] ? late_same_dest[C] : (slot_dest[i] == chain_dest[C]));
-    assign chain[i] = trigger_replay && same_dest && slot_complete[i] && in_window;
-    assign abandoned[i] = trigger_abandon && same_dest;
+    assign chain_in_window[i] = in_window;
     assign slot_same_dest[i] = same_dest;
 
     // A slot that the trigger of this cycle would clear, for the next candidate. A failed slot is
@@ -515,14 +513,16 @@ module inj_retry (
     assign slot_dest[i] = dest;
     assign slot_seq[i] = seq;
 
-    // The failed, waiting, retry, list and age fields are found for both outcomes of the chain,
-    // whose window compare comes last (for the late slot, from the sequence table's read), and the
-    // chain then selects one, so that only that select follows the compare.
+    // The fields are found for each outcome of the trigger (the slot chained, abandoned or
+    // neither) from early terms, and the trigger, which reaches every slot late, then only selects.
+    logic       chain_base;
     logic       next_failed [2];
     logic       next_waiting [2];
     logic [2:0] next_retry [2];
     logic [1:0] next_list [2];
     logic [3:0] next_age [2];
+
+    assign chain_base = slot_same_dest[i] && slot_complete[i] && chain_in_window[i];
 
     for (genvar w = 0; w < 2; w++) begin : g_outcome
       always_comb begin
@@ -531,7 +531,7 @@ module inj_retry (
         next_retry[w] = slot_retry[i];
         next_list[w] = slot_list[i];
         next_age[w] = slot_age[i];
-        if (acked || abandoned[i]) begin
+        if (acked) begin
           next_failed[w] = 1'b0;
           next_waiting[w] = 1'b0;
         end else begin
@@ -564,6 +564,12 @@ module inj_retry (
       end
     end
 
+    logic take_chain;
+    logic take_abandon;
+
+    assign take_chain = trigger_replay && chain_base;
+    assign take_abandon = trigger_abandon && slot_same_dest[i];
+
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_valid[i] <= 1'b0;
@@ -583,13 +589,12 @@ module inj_retry (
           slot_complete[i] <= 1'b1;
           slot_length[i] <= packet_index[C];
         end
-        if (acked || abandoned[i])
-          slot_valid[i] <= 1'b0;
-        slot_failed[i] <= chain[i] ? next_failed[1] : next_failed[0];
-        slot_waiting[i] <= chain[i] ? next_waiting[1] : next_waiting[0];
-        slot_retry[i] <= chain[i] ? next_retry[1] : next_retry[0];
-        slot_list[i] <= chain[i] ? next_list[1] : next_list[0];
-        slot_age[i] <= chain[i] ? next_age[1] : next_age[0];
+        slot_valid[i] <= !take_abandon && !acked && slot_valid[i];
+        slot_failed[i] <= take_abandon ? 1'b0 : (take_chain ? next_failed[1] : next_failed[0]);
+        slot_waiting[i] <= take_abandon ? 1'b0 : (take_chain ? next_waiting[1] : next_waiting[0]);
+        slot_retry[i] <= take_abandon ? slot_retry[i] : (take_chain ? next_retry[1] : next_retry[0]);
+        slot_list[i] <= take_abandon ? slot_list[i] : (take_chain ? next_list[1] : next_list[0]);
+        slot_age[i] <= take_abandon ? slot_age[i] : (take_chain ? next_age[1] : next_age[0]);
       end
     end
   end
@@ -641,8 +646,9 @@ module inj_retry (
       assign complete = |(near_select[k] & slot_complete[64*c +: 64]);
       assign allocated = new_head && new_class[c] && (alloc_pointer[c] == near_slot[k]);
       assign acked = class_acked[c] && (match_index[5:0] == near_slot[k]) && valid && complete;
-      assign abandon_hit = trigger_abandon && |(near_select[k] & slot_same_dest[64*c +: 64]);
-      assign near_valid_next[k] = allocated || (valid && !acked && !abandon_hit);
+      assign abandon_hit = |(near_select[k] & slot_same_dest[64*c +: 64]);
+      assign near_valid_next[k] = trigger_abandon ? (allocated || (valid && !acked && !abandon_hit))
+                                                  : (allocated || (valid && !acked));
     end
 
     assign class_busy[c] = (span_pending[c] <= 8'd64) && tail_valid[c];
@@ -813,8 +819,9 @@ module inj_retry (
       assign allocated = new_head && new_class[c] && (alloc_pointer[c] == near_slot[k]);
       assign finished = new_tail && new_class[c] && (new_slot == near_slot[k]);
       assign acked = class_acked[c] && (match_index[5:0] == near_slot[k]) && valid && complete;
-      assign abandon_hit = trigger_abandon && |(near_select[k] & slot_same_dest[64*c +: 64]);
-      assign near_free_next[k] = !allocated && (!valid || acked || abandon_hit) && (complete || finished);
+      assign abandon_hit = |(near_select[k] & slot_same_dest[64*c +: 64]);
+      assign near_free_next[k] = !allocated && (complete || finished)
+                                 && (trigger_abandon ? (!valid || acked || abandon_hit) : (!valid || acked));
       assign near_length_next[k] = allocated ? 2'd0 : (finished ? packet_index[c] : length);
     end
 
@@ -1197,12 +1204,13 @@ module inj_retry (
     end
   end
 
-  // status, valid slots counted in two registered steps
-  // outstanding is the count of the valid flags two cycles earlier, so a status read captures it
-  // two cycles after its acknowledge.
+  // status, valid slots counted in three registered steps
+  // outstanding is the count of the valid flags three cycles earlier, so a status read captures it
+  // three cycles after its acknowledge.
   logic [15:0][4:0] group_sum;
   logic [15:0][4:0] group_count;
-  logic [7:0]       count_total;
+  logic [3:0][6:0]  quarter_sum;
+  logic [3:0][6:0]  quarter_count;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
@@ -1210,19 +1218,15 @@ module inj_retry (
       for (int i = 0; i < 16; i++)
         group_sum[g] = group_sum[g] + 5'(slot_valid[16*g + i]);
     end
+    for (int q = 0; q < 4; q++)
+      quarter_sum[q] = 7'(group_count[4*q]) + 7'(group_count[4*q + 1]) + 7'(group_count[4*q + 2]) + 7'(group_count[4*q + 3]);
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     group_count <= group_sum;
-
-  always_comb begin
-    count_total = '0;
-    for (int g = 0; g < 16; g++)
-      count_total = count_total + 8'(group_count[g]);
+    quarter_count <= quarter_sum;
+    outstanding <= 8'(quarter_count[0]) + 8'(quarter_count[1]) + 8'(quarter_count[2]) + 8'(quarter_count[3]);
   end
-
-  always_ff @(posedge clk)
-    outstanding <= count_total;
 
   assign tracker_empty = !(|slot_valid);
 

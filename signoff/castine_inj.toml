@@ -110,7 +110,7 @@ reason = "command and status index, held by the APB side while the synchronized 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.snapshot"]
-reason = "status word, written at the acknowledge with its outstanding count two cycles later, and read on the APB side only after the synchronized acknowledge"
+reason = "status word, written at the acknowledge with its outstanding count three cycles later, and read on the APB side only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"

@@ -289,10 +289,14 @@ module castine_inj_tb;
   int ack_delay_min = 2;
   int ack_delay_max = 10;
   bit blackhole[TILES];
+  int lose_copies[TILES];
   int misroute_next = 0;
   logic [7:0] rx_next[int];
   int rx_held[int];
   an_record_t an_queue[$];
+  int ack_hold_tile = -1;
+  an_record_t held_ack = '0;
+  bit ack_held = 1'b0;
 
   // counts since the last core reset, and over the run
   int dropped_count = 0;
@@ -349,6 +353,7 @@ module castine_inj_tb;
       resync_required[t] = 1'b0;
       abandon_expected[t] = 1'b0;
       blackhole[t] = 1'b0;
+      lose_copies[t] = 0;
       seq_next[t] = 8'd0;
       seq_known[t] = 1'b0;
     end
@@ -591,6 +596,11 @@ module castine_inj_tb;
     record.slot = item.slot;
     record.seq = item.seq;
     record.tile = 10'(tile);
+    if (kind == 0 && tile == ack_hold_tile) begin
+      held_ack = record;
+      ack_held = 1'b1;
+      return;
+    end
     an_queue.push_back(record);
   endfunction
 
@@ -865,6 +875,10 @@ module castine_inj_tb;
       if (packets[id].stale_ack) schedule_stale_ack(c);
     end
     if (blackhole[endpoint]) lose = 1'b1;
+    if (lose_copies[endpoint] > 0) begin
+      lose = 1'b1;
+      lose_copies[endpoint]--;
+    end
     if ($urandom_range(99) < loss_pct) lose = 1'b1;
     if (lose) begin
       expect_abandon(id);
@@ -1873,7 +1887,10 @@ module castine_inj_tb;
     int targets[4];
     int ids[4];
     int lost_ids[$];
-    int pair[2];
+    int pair[4];
+    int timeout_ids[2];
+    int full_tiles[4];
+    int offset;
     int nack_tile;
     int lone_tile;
     int lone_id;
@@ -1883,6 +1900,7 @@ module castine_inj_tb;
     int count;
     int guard;
     int longest_gap;
+    logic [15:0] abandons;
     bit matched;
     bit paired;
     watchdog_cycles = 200000;
@@ -1987,24 +2005,39 @@ module castine_inj_tb;
     if (cycle - last_new_head_cycle[2] > 50) fail("class 2 did not resume after the replay");
     quiesce();
 
-    // lost copies in class 0 slot 8 and class 2 slot 57
+    // lost copies in class 0 slots 8 and 22 and class 2 slots 43 and 57
     // Slots 8 and 40 differ only in bit 5 of the slot index, so slot 40's ack must arrive while slot 8
     // waits for its timeout. Each class sends to its own tile, so no other slot's chain replays slot 57.
+    // Slots 22 and 43 have a tile each, so each is the failed slot of its own trigger.
     reg_write(ADDR_TIMEOUT, 3);
     set_fabric_delay(10, 20);
     ack_delay_min = 2;
     ack_delay_max = 4;
     gen_len_min = 1;
     gen_len_max = 1;
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 4; i++) begin
       pair[i] = int'($urandom_range(TILES - 1));
       while (dest_used[pair[i]]) pair[i] = int'($urandom_range(TILES - 1));
       dest_used[pair[i]] = 1'b1;
     end
     lose_at_slot[0][8] = 1'b1;
     lose_at_slot[2][57] = 1'b1;
-    for (int i = 0; i < (72 - next_slot[0]) % 64 + 34; i++) void'(queue_packet(0, pair[0], 1));
-    for (int i = 0; i < (121 - next_slot[2]) % 64 + 8; i++) void'(queue_packet(2, pair[1], 1));
+    offset = (72 - next_slot[0]) % 64 + 14;
+    for (int i = 0; i < offset + 20; i++) begin
+      if (i == offset) timeout_ids[0] = queue_packet(0, pair[2], 1);
+      else void'(queue_packet(0, pair[0], 1));
+    end
+    offset = (107 - next_slot[2]) % 64;
+    count = (121 - next_slot[2]) % 64 + 8;
+    if (count <= offset) count = offset + 1;
+    for (int i = 0; i < count; i++) begin
+      if (i == offset) timeout_ids[1] = queue_packet(2, pair[3], 1);
+      else void'(queue_packet(2, pair[1], 1));
+    end
+    packets[timeout_ids[1]].lose_first = 1'b1;
+
+    // slot 22 also loses its first replay, so that its second trigger reads the count left by its first
+    lose_copies[pair[2]] = 2;
     paired = 1'b0;
     for (int i = 0; i < 1000 && !paired; i++) begin
       wait_cycles(1);
@@ -2020,6 +2053,11 @@ module castine_inj_tb;
       fail("class 0 slot 8 is not replayed after its timeout");
     if (lost_at_slot[2][57] < 0 || packets[lost_at_slot[2][57]].replays == 0)
       fail("class 2 slot 57 is not replayed after its timeout");
+    if (packets[timeout_ids[0]].slot != 6'd22 || packets[timeout_ids[0]].replays < 3'd2)
+      fail($sformatf("class 0 slot %0d, lost alone twice, is replayed %0d times", packets[timeout_ids[0]].slot,
+                     packets[timeout_ids[0]].replays));
+    if (packets[timeout_ids[1]].slot != 6'd43 || packets[timeout_ids[1]].replays == 0)
+      fail($sformatf("class 2 slot %0d, lost alone, is not replayed after its timeout", packets[timeout_ids[1]].slot));
 
     // stale nack against a reused slot
     wait (an_queue.size() == 0);
@@ -2127,6 +2165,59 @@ module castine_inj_tb;
     blackhole[lone_tile] = 1'b0;
     resync_required[lone_tile] = 1'b1;
     void'(queue_packet(3, lone_tile, 1));
+
+    // class 2 tracker full through two abandonments
+    // The lost packets of classes 0 and 3 go out one tick interval ahead of class 2, so they alone
+    // time out, at the tick that ends class 2's interval. The ack of class 2's oldest slot is held
+    // back and sent in that tick, so it retires the slot in the cycle of the first abandonment, and
+    // the slots behind it, acked already, start their release in the cycle of the second.
+    quiesce();
+    for (int i = 0; i < 4; i++) begin
+      full_tiles[i] = int'($urandom_range(TILES - 1));
+      while (dest_used[full_tiles[i]]) full_tiles[i] = int'($urandom_range(TILES - 1));
+      dest_used[full_tiles[i]] = 1'b1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      allow_loss_to(full_tiles[i], 1'b0);
+      resync_allowed[full_tiles[i]] = 1'b1;
+      blackhole[full_tiles[i]] = 1'b1;
+    end
+    ack_hold_tile = full_tiles[2];
+    reg_read(ADDR_ABANDONS, value);
+    abandons = value[15:0];
+    wait (core_cycle % 128 == 2);
+    ids[0] = queue_packet(0, full_tiles[0], 1);
+    ids[1] = queue_packet(3, full_tiles[1], 1);
+    wait (core_cycle % 128 == 64);
+    wait (core_cycle % 128 == 2);
+    ids[2] = queue_packet(2, full_tiles[2], 1);
+    for (int i = 0; i < 71; i++) void'(queue_packet(2, full_tiles[3], 1));
+    wait (core_cycle % 128 == 126);
+    count = 0;
+    for (int s = 0; s < SLOTS; s++) if (slot_valid[2][s]) count++;
+    if (!ack_held || count != 1 || !slot_valid[2][packets[ids[2]].slot])
+      fail($sformatf("class 2 holds %0d unacknowledged slots at the tick, oldest slot's ack held %0d", count, ack_held));
+    held_ack.due = 32'(cycle + 1);
+    an_queue.push_front(held_ack);
+    ack_held = 1'b0;
+    ack_hold_tile = -1;
+    guard = 0;
+    value = 32'(abandons);
+    while (value[15:0] != abandons + 16'd2 && guard < 10) begin
+      wait_cycles(100);
+      reg_read(ADDR_ABANDONS, value);
+      guard++;
+    end
+    if (value[15:0] != abandons + 16'd2)
+      fail($sformatf("ABANDONS rose by %0d for two lost tiles", value[15:0] - abandons));
+    reg_read(ADDR_ABANDON_INFO, value);
+    if (value != {6'd0, packets[ids[1]].slot, 2'd3, packets[ids[1]].seq, 10'(full_tiles[1])})
+      fail($sformatf("ABANDON_INFO %08h after the abandonment in class 3", value));
+    for (int i = 0; i < 2; i++) begin
+      blackhole[full_tiles[i]] = 1'b0;
+      resync_required[full_tiles[i]] = 1'b1;
+      void'(queue_packet(3 * i, full_tiles[i], 1));
+    end
 
     reg_write(ADDR_RETRY, 3);
     reg_write(ADDR_TIMEOUT, 4);
