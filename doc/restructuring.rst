@@ -72,6 +72,23 @@ that enter the loop from other units is given beside it.
      - -195 (run ``place11``)
      - -372; logic-only +167 from the slot, log and span flags (-126 at step 6) and -78 from the
        trigger through the replay and resync lists
+   * - 8
+     - The retry unit compares a new head's number with the failed number on each of the sequence
+       table word's eight numbers, and on the forwarded one, before it selects, with one compare
+       set for each class. Each slot finds its failed, waiting, retry, list and age fields for both
+       outcomes of the chain, which then only selects. The valid slots are counted in registered
+       steps for STATUS, and the core reset passes a third, copied stage.
+     - the core reset leaves one cycle later, with the changed model; every other run identical
+       (commit fc6a60b)
+     - -115 (run ``place13``)
+     - -382, from the trigger candidate's destination through the replay list compare
+   * - 9
+     - Each slot finds its fields for the chained, abandoned and unchanged outcomes, and the
+       trigger only selects among them. The span tail's and oldest slot's flags take the
+       abandonment last. The STATUS count takes a third registered step.
+     - all runs identical (commit 61170c6)
+     - -7 (run ``place14``)
+     - -320, from the replay engines' slot number through their slot's valid and waiting flags
 
 Step 2 shortened the loop's logic by 107 ps but lost 252 ps of placed slack against step 1. The
 late-selected ready and the front flags give the grant registers loads at the north edge, beside the
@@ -105,3 +122,20 @@ candidate and runs through the replay and resync lists. The slot-state flops (``
 ``slot_retry``, ``slot_list``, ``slot_failed``) no longer wait for a 256-way select of the failed
 flags. Their worst logic-only path now starts at the sequence-table read, whose number reaches a
 slot written in the previous cycle through the replay chain's window compare.
+
+Step 8 needed no change of the port behaviour apart from the reset's third stage, which the model
+and the specification follow. ``place12`` placed the window compare and the two-outcome slot update
+alone: the slot-state families moved from -514 to -325 ps, and the status count of valid slots
+became the worst path (-481 ps). ``place13`` added the registered count and the reset stage. No failing endpoint's worst
+path starts at the core reset any more (2,631 did in ``route5``'s placement), and the worst slack is
+-403 ps. The slot-state paths now start at the trigger
+candidate's destination, whose compare with the four replay-list entries decides the trigger that
+every slot waits for. The second step of the count (-208 ps in ``place13``) was split once more
+in step 9.
+
+Step 9 takes the trigger to the end of each slot's update. In ``place14`` the slot-state and span
+flags from the trigger are at -247 ps, and the worst paths (-348 ps) start at the replay engines'
+slot number. Its 64-way select of the slot's valid and waiting flags decides whether the engine
+aborts, which gates its lookup request into the path-table address and its readiness for the grant.
+Keeping that flag in a flop, found a cycle ahead from the events that can change the engine's own
+slot, is the next step.

@@ -233,3 +233,64 @@ The clocks and sdc checks also failed before the run was stopped::
 
 The hand-off views (abstract LEF and a Liberty model per corner, each corner in a run of its own)
 were written from the final database. They were not read back or compared with anything.
+
+Whole sign-off run to its verdict
+---------------------------------
+
+The whole ``signoff run`` was made again on the same final database and GDS, with the configuration
+of commit 2243982 (the shift-mode reset crossing dropped, the scan ports budgeted in ``func``), on
+10 cores. It took 2:42:24 and ended with a verdict::
+
+    SIGNOFF FAIL castine_inj (not signed off): 17 passed; failed: crossings, routing, power, ir,
+    sdc, record; open: drc, lvs, parasitics, slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - lock, size, structure, design, bench, equiv, coverage, gatesim, mutants, rtl, grid,
+       placement, corners, exceptions, constrained, macros, goals
+     - pass
+     -
+   * - crossings, sdc
+     - every item passes; each fails only because its pending row now covers nothing
+     - the configuration fixes of 2243982
+   * - routing
+     - 16,632 rule violations in 36 rules, no open net (3 of 40 items pass)
+     - detailed routing stopped after two iterations
+   * - drc, lvs
+     - 14 rules that stock blocks keep (160 of 800 windows); 964 shorts
+     - the same routing violations
+   * - power, ir
+     - error: "the parasitics do not fit the layout (pin wso_data[128]:18 not found)"
+     - the port-named stage-2 flops, renamed in synthesis since 2243982
+   * - parasitics
+     - 512 ``wso_data`` nets without parasitics
+     - the same names
+   * - slack
+     - setup -663 ps at SS, outputs -289 ps, hold -62 ps at FF (654 endpoints) in both modes
+     - no setup repair; no hold repair after the clock tree
+   * - electrical
+     - 1,365 slews and one capacitance miss at SS
+     - the two block-wide tie nets and nets that the placement estimate rates at half their
+       extracted slew
+   * - clocks
+     - one port register 81 ps from the mean arrival at SS
+     - ``u_retry.g_engine[1].held_flit[7]``
+   * - record
+     - error: ``runs/signoff.csv`` has no row
+     - figures are not recorded while the run is this far from clean
+
+Routing violations by rule, from the report::
+
+    rules/Lef58EolKeepOut/M2 4971    rules/Lef58EolKeepOut/M4 2364    rules/Metal_Spacing/M3 1870
+    rules/Lef58SpacingEndOfLine/M2 1169    rules/Short/M4 930    rules/Short/M2 783
+    rules/Lef58EolKeepOut/M3 765    rules/Metal_Spacing/M4 665    rules/Lef58CutSpacingTable/V3 564
+
+Figures of the run (report.json): 142,039 cells at synthesis and 178,597 placed, core 75,583 um2
+(388.8 x 194.4 um), cell area 24,083 um2 and 56.0% utilization, wire length 2.33 m, line coverage
+99.3% and branch coverage 98.9%, mutants 90% caught (control 100%), the bench's runs 39.7 s in all,
+clock arrival 420 ps at SS with 111 ps of skew, setup slack -0.663 ns, hold slack -0.062 ns.
