@@ -27,7 +27,9 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/global_r
 # repair on routed parasitics
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_all_modes
+# Global-routing parasitics gave 0.81 of the extracted slew on route5's failing pins, and sign-off
+# found 1,365 slews over the limit after this repair, so it keeps a margin.
+repair_design_all_modes -slew_margin 20 -cap_margin 10
 # a run that only has to reach the later stages leaves out setup repair with FLOW_SETUP_REPAIR=0
 # (-max_iterations does not bound it: 1,646 iterations in 60 minutes at 9,765 violating endpoints)
 if {![info exists ::env(FLOW_SETUP_REPAIR)] || $::env(FLOW_SETUP_REPAIR)} {
