@@ -15,71 +15,77 @@ green and the grant cells red (final database of run `route5`, RTL of commit f62
 
 ## Status
 
-The design is not signed off. The whole `signoff run` was started once, in both modes, on the
-final database and GDS of run `route5`, which `make` built from an empty build folder. It was
-stopped after 1 hour 48 minutes at the end of the working session, before its routing, macros,
-power, IR, constrained and exceptions checks had reported, so it gave no verdict. Every check that
-failed stands in `signoff/pending` with its figure. The RTL, the
-cycle-accurate model and the self-checking testbench are complete at full size, and the function
-checks pass in that run: the bench against the model, the bench on the synthesized and final
-netlists from random and all-ones starts, coverage, mutants, equivalence and the RTL check. The
-layout does not close: setup misses 1.0 GHz by 663 ps at SS with no setup repair, hold misses by
-62 ps at FF, detailed routing stopped after two iterations with 18,257 violations, so DRC and LVS
-(964 shorts) fail. RTL freeze has not been declared, because the timing still calls for RTL
-changes.
+The design is not signed off. The whole `signoff run` was made in both modes on the final database
+and GDS of run `route5` (RTL of commit f6246aa, flow of b7d89e8, configuration of 2243982) and ended
+in `SIGNOFF FAIL` after 2 hours 42 minutes: 17 checks pass, six fail and six are open, each with
+its figure in `signoff/pending` (run record route5, Whole sign-off run to its verdict). The function
+checks pass in that run: the bench against the cycle-accurate model, the bench on the synthesized
+and final netlists from random starts, coverage, mutants, equivalence and the RTL check. The layout
+does not close: setup misses 1.0 GHz by 663 ps at SS with no setup repair, hold misses by 62 ps at
+FF, and detailed routing, stopped after two iterations, left 16,632 rule violations, so DRC, LVS and
+routing fail. Power and IR stopped on a naming fault of the synthesized netlist, fixed since.
+
+Since that run the RTL has taken two timing steps (Grant-loop restructuring, steps 8 and 9) that
+bring the placed slack at SS from -514 to -348 ps, and the flow has an ECO stage for the routed
+database. RTL freeze has not been declared, because the timing still calls for RTL changes.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 586bbbf |
-| idle head latency | at most 6 cycles | 5 | testbench `latency` | 586bbbf |
-| full recompute | under 12,000 cycles | 4,354 to 4,866 in the testbench, 6,402 bound | testbench, all runs | 586bbbf |
-| testbench against the model | identical port traces | 12 of 12 items pass, 43 s under load | `route5` sign-off | 247a2ab |
-| gate-level bench | passes on both netlists | 16 of 16 items, random and all-ones starts | `route5` sign-off | 247a2ab |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | `route5` sign-off | 247a2ab |
-| mutants | at least 26 of 30 and 14 of 20 control | 47 of 50 caught, survivors 18, 21 and 22 | `route5` sign-off | 247a2ab |
-| no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 247a2ab |
-| core clock at SS, 0.63 V, 100 C, OCV | 1.0 ns, WNS >= 0 | WNS -663 ps, 9,789 of 46,670 endpoints, extracted, no setup repair | `route5` sign-off | f6246aa |
+| link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
+| idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
+| full recompute | under 12,000 cycles | 4,354 to 4,866 in the testbench, 6,402 bound | testbench, all runs | 61170c6 |
+| testbench against the model | identical port traces | 12 of 12 items; 51 s under load | sign-off bench check | 61170c6 |
+| equivalence and RTL check | RTL and netlists agree | both pass; 10 of 70,390 RTL-check points rest on random cycles | sign-off equiv and rtl checks on `place14` | 61170c6 |
+| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; no control survivor | sign-off mutants check | 61170c6 |
+| gate-level bench | passes on both netlists | 16 of 16 items, random and all-ones starts (synthesized and placed netlists of `place14`) | sign-off gatesim check | 61170c6 |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off coverage check | 61170c6 |
+| no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 61170c6 |
+| core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
+| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -663 ps, 9,789 of 46,670 endpoints, no setup repair | `route5` sign-off | f6246aa |
 | hold at FF | >= 0 | -62.2 ps, 654 endpoints, extracted | `route5` sign-off | f6246aa |
-| grant loop | closes in one cycle | -195 ps between grant registers, -372 ps into the loop | `place11` | f6246aa |
-| cells | about 48,000 | 142,062 (synthesis) | `route5` | f6246aa |
+| grant loop | closes in one cycle | -7 ps between grant registers, -320 ps into the loop | `place14` | 61170c6 |
+| cells | about 48,000 | 145,060 (synthesis) | `place14` | 61170c6 |
 | SLVT share | at most 28% of cells | 3.9% (globally routed database) | `route5` | b7d89e8 |
-| outline | 2:1, 48% starting utilization | 388.80 x 194.40 um core, 55.6% after repair | `route5` | b7d89e8 |
+| outline | 2:1, 48% starting utilization | 388.80 x 194.40 um core, 56.0% after repair | `route5` sign-off | b7d89e8 |
 | scan chains | by location, one clock domain each | 15 chains of 1,473 or 1,474 on `clk`, one of 58 on `apb_pclk`; shift simulation passes | `route5` | b7d89e8 |
 | clock tree | built, skew measured | register clock pins 417 to 538 ps at SS, 223 to 298 ps at FF, extracted | `route5` | b7d89e8 |
 | global routing | no overflow | none, after 17 congestion iterations | `route5` | b7d89e8 |
-| detailed routing | no violation | 18,257 after two iterations (79,313 after the first) | `route5` | b7d89e8 |
+| detailed routing | no violation | 16,632 rule violations, no open net | `route5` sign-off | b7d89e8 |
 | GDS | from the final database | streamed, 349 MB, with the routing violations | `route5` | b7d89e8 |
 | DRC | no class of error beyond a stock block's | 14 rules broken that stock blocks keep (160 of 800 windows) | `route5` sign-off | b7d89e8 |
 | LVS | every pin on its net | 964 shorts, among them VDD to VSS | `route5` sign-off | b7d89e8 |
-| static IR drop, power | 3% per rail | not reported: the run was stopped first | `route5` sign-off | b7d89e8 |
+| static IR drop, power | 3% per rail | not reported: both stopped on the `wso_data` parasitics | `route5` sign-off | b7d89e8 |
 
-The design is flat, so there is no hierarchy to time flat. Figures of the `route5` sign-off come
-from the stopped `signoff run` of the working tree at commit 247a2ab (run record route5).
+The design is flat, so there is no hierarchy to time flat. Sign-off figures come from report.json of
+the whole run on `route5` (run record route5); placed figures from `scripts/timing_families.tcl`
+(run record place13).
+
+Run `route6` routed the RTL of step 8 (commit fc6a60b) to a GDS with the same settings as `route5`.
+Its extracted setup slack at SS is -712 ps (TNS -1,969 ns against -3,163), hold -69.4 ps at FF,
+and detailed routing left 15,899 violations after two iterations. No sign-off check was run on it
+(run record route6).
 
 ## Open items
 
-- Timing: -663 ps at SS on extracted parasitics, with no setup repair in any stage. The worst
-  endpoints are the retry unit's slot state, from the sequence-table read through the replay-window
-  compare; shortening them needs a specification change (a slot joins a trigger's chain from its
-  second cycle, or the sequence number is assigned a cycle earlier), worth about 350 to 450 ps by
-  logic-only timing. The grant loop is at -195 ps and -372 ps into it at placement, and the grant
-  cells sit in two groups (run record place11, Grant-loop restructuring). Outputs miss by 289 ps
-  from the core reset's second synchronizer stage to `rt_crc`.
-- Hold: -62 ps at FF after extraction. Hold repair at the clock tree reached -24.2 ps on placement
-  estimates, and no later stage repairs hold; an ECO stage on the routed database is not written yet.
-- Routing: detailed routing needs about 49 GB and went into swap; it was stopped after two
-  iterations. One free site beside every cell did not reduce the M2 end-of-line keep-outs (run
-  record route5). DRC and LVS fail on the router's remaining violations.
-- Parasitics: the 512 `wso_data` nets lose their parasitics in sign-off's timing, because the
-  weight-stream stage-2 flops carry the port names (`wso_data[128]` is a flop and a net), so the
-  SPEF's internal nodes `wso_data[128]:18` read as pins of the flop. Renaming those flops in
-  synthesis is the fix; it is not made yet.
-- Electrical: 1,365 pins over the slew limit at SS, the worst on the weight-stream stage-1 inputs
-  (0.92 ns), and one capacitance miss.
-- Crossings: the shift-mode entry for the bypassed resets matches nothing on the scanned netlist,
-  where sign-off does not search shift mode; it was added after a trial on the unscanned netlist
-  and fails as unused.
-- Size: 142,062 cells against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
+- Timing: -348 ps at SS placed (`place14`) and -663 ps extracted on `route5`, with no setup repair
+  in any stage. The worst placed paths start at the replay engines' slot number and run through
+  their slot's valid and waiting flags into the path-table address and the grant; the ack compare
+  (-315 ps), the path-table read into the slot retry counts (-261 ps) and the trigger into the slot
+  state (-247 ps) follow (run record place13). Global routing of step 8 (`route6`) read 218 ps worse
+  than its placement.
+- Hold: -62 ps at FF extracted on `route5`. The ECO stage (`flow/eco.tcl`) repaired it to +10 ps in
+  the resizer's own view on `route5`'s routed database, but its detailed routing loads the whole die
+  and was stopped at 28 GB; no routed ECO result exists yet.
+- Electrical: 1,365 slews and one capacitance miss on `route5`. Tie fanout is now repaired at
+  detailed placement; after the ECO's repair, 697 slews remained in the resizer's view of the
+  extracted wires, because repair sizes on its own wire estimate.
+- Routing: detailed routing needs about 49 GB and goes into swap; it stops after two iterations to
+  fit a working session. End-of-line keep-outs on M2 are the largest group; one free site beside
+  every cell did not reduce them. DRC, LVS and routing fail on what it leaves.
+- Parasitics, power and IR: fixed in synthesis since commit 2243982 (registers that drive ports get
+  the suffix `_reg`), not yet confirmed by a sign-off run.
+- Clocks: one port register 81 ps from the mean arrival at SS on `route5`.
+- Size: 145,060 cells against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
   (Synthesis at each staging depth) and stays at 2.
 - Mutants 18, 21 and 22 survive (a path-table enable, a clock-gate inversion, the reset term of the
   core start); they were judged not visible at the ports in zero-delay RTL simulation, which is
@@ -87,13 +93,10 @@ from the stopped `signoff run` of the working tree at commit 247a2ab (run record
 - Protocol: back-to-back abandoned sync packets can leave a destination unsynchronised, and after
   RESYNC_LOST the registers give software no command to resynchronise a destination
   (Castine-INJ interface, Retry; Design review, M8).
-- The testbench's runs take 43 s together under the load of a routing run, over the 40 s that
-  sign-off asks for; no run on an idle machine has been recorded.
+- The testbench's runs take 51 s together under the load of routing runs and 39.7 s in the `route5`
+  sign-off run, against the 40 s that sign-off asks for.
 - CREDIT is listed as a static crossing, taken on its reason and not verified.
-- Sign-off not reached: the routing, macros, grid, power, IR, constrained and exceptions checks of
-  the whole run (stopped); the clocks check fails on one port register 81 ps from the mean arrival,
-  and the sdc check on scan-port delays in the functional mode that the configuration does not
-  budget. The grid's own tool log showed both supplies connected, which is not the check's verdict.
+- `runs/signoff.csv` has no row: figures are recorded once a whole run is close to clean.
 - `make signoff` as one command has not been run from a clean checkout; `route5` ran the same
   targets stage by stage from an empty build folder.
 
@@ -107,7 +110,7 @@ from the stopped `signoff run` of the working tree at commit 247a2ab (run record
 | `make picture` | the placement picture |
 | `make model` | the Murphi models of the retry protocol and pipeline (outside CI) |
 | `make four_state` | the four-state reset check in Icarus |
-| `make final` | scan, clock tree, routing and finish after `make place` |
+| `make final` | scan, clock tree, routing, the ECO stage and finish after `make place`; `FLOW_ECO=0` finishes from the detailed route |
 | `make signoff` | every stage to GDS, the whole `signoff run`, the scan shift simulation, the clock report and the four-state check |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
