@@ -99,11 +99,20 @@ puts $constraints "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraints "set_load 3.898"
 close $constraints
 
+# Logic maps to LVT and SLVT only. Given RVT as well, abc took RVT for most gates, which are about
+# a fifth slower at SS, and left setup repair to swap them one by one after placement.
+set liberty_args {}
+foreach lib $slow_libs {
+    if {[regexp {_(LVT|SLVT)_} [file tail $lib]]} {
+        lappend liberty_args -liberty $lib
+    }
+}
+abc -D 1000 -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
+
 set liberty_args {}
 foreach lib $slow_libs {
     lappend liberty_args -liberty $lib
 }
-abc -D 1000 -constr $out/abc.constr {*}$liberty_args {*}$dont_use_args
 
 # ties, buffers for feed-throughs, clean up
 splitnets
