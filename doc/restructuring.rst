@@ -103,8 +103,8 @@ that enter the loop from other units is given beside it.
        sequence-table read, selects last: each slot's fields are found for both of its outcomes and
        it picks at the flops, and the engine's live flag ORs both versions before it picks.
      - all runs identical (commit 26e00c7)
-     - not yet placed (run ``place16`` was in global placement when this was written)
-     - not yet placed
+     - -83 after setup repair (run ``place16``); +13 with logic mapped to LVT and SLVT (run ``place17``)
+     - -102 after setup repair, from the replay engines' slot number (``place16``); -21 in ``place17``
 
 Step 2 shortened the loop's logic by 107 ps but lost 252 ps of placed slack against step 1. The
 late-selected ready and the front flags give the grant registers loads at the north edge, beside the
@@ -163,3 +163,7 @@ every slot of the class through a fan-out tree before the chain term and the tri
 engine's new flag takes it through a further OR tree. From ``place15`` on, the flow repairs setup at
 detailed placement, so the table gives the loop's slack after repair. The next step selects by
 that window compare last, at each slot's flops and in the engine's flag.
+
+Step 11 took the block from -256 to -122 ps after repair (``place16``). The next gain came from the
+flow, not the RTL: synthesis had mapped most logic to RVT, and with LVT and SLVT only the same RTL
+placed at -38 ps after repair (``place17``), with the grant loop at +13 ps between its registers.

@@ -25,11 +25,12 @@ does not close: setup misses 1.0 GHz by 663 ps at SS with no setup repair, hold 
 FF, and detailed routing, stopped after two iterations, left 16,632 rule violations, so DRC, LVS and
 routing fail. Power and IR stopped on a naming fault of the synthesized netlist, fixed since.
 
-Since that run the RTL has taken three timing steps (Grant-loop restructuring, steps 8 to 10).
-Steps 8 and 9 brought the placed slack at SS from -514 to -348 ps; step 10 did not gain (-398 ps
-before setup repair in `place15`). The flow now repairs setup at detailed placement (`place15`:
--256 ps after repair) and at global routing, and has an ECO stage for the routed database. RTL
-freeze has not been declared, because the timing still calls for RTL changes.
+Since that run the RTL has taken four timing steps (Grant-loop restructuring, steps 8 to 11), the
+flow repairs setup at detailed placement and global routing, and synthesis maps the logic to LVT and
+SLVT cells only (it had taken RVT for most gates). Run `place17` (RTL of commit 26e00c7, flow of
+b2b0e74) places at -38 ps at SS after repair and at -52.8 ps once the scan flops are stitched in,
+against the -50 ps that the placed target allows (run record place17). RTL freeze has not been
+declared, because the timing still calls for RTL changes.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -43,12 +44,12 @@ freeze has not been declared, because the timing still calls for RTL changes.
 | coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off coverage check | 61170c6 |
 | no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 61170c6 |
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
-| same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -256 ps, TNS -547 ns (-398 ps and -913 ns before repair) | `place15` | 645f7c8 |
+| same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -38 ps, TNS -4.3 ns (-196 ps and -209 ns before repair); -52.8 ps and -17.6 ns with scan flops | `place17` | 26e00c7, flow b2b0e74 |
 | core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -663 ps, 9,789 of 46,670 endpoints, no setup repair | `route5` sign-off | f6246aa |
 | hold at FF | >= 0 | -62.2 ps, 654 endpoints, extracted | `route5` sign-off | f6246aa |
-| grant loop | closes in one cycle | -7 ps between grant registers, -320 ps into the loop | `place14` | 61170c6 |
+| grant loop | closes in one cycle | +13 ps between grant registers, -21 ps into the loop, after setup repair | `place17` | 26e00c7, flow b2b0e74 |
 | cells | about 48,000 | 145,060 (synthesis) | `place14` | 61170c6 |
-| SLVT share | at most 28% of cells | 3.9% (globally routed database) | `route5` | b7d89e8 |
+| SLVT share | at most 28% of cells | 6.9% (placed database, after setup repair) | `place17` | 26e00c7, flow b2b0e74 |
 | outline | 2:1, 48% starting utilization | 388.80 x 194.40 um core, 56.0% after repair | `route5` sign-off | b7d89e8 |
 | scan chains | by location, one clock domain each | 15 chains of 1,473 or 1,474 on `clk`, one of 58 on `apb_pclk`; shift simulation passes | `route5` | b7d89e8 |
 | clock tree | built, skew measured | register clock pins 417 to 538 ps at SS, 223 to 298 ps at FF, extracted | `route5` | b7d89e8 |
@@ -70,15 +71,13 @@ and detailed routing left 15,899 violations after two iterations. No sign-off ch
 
 ## Open items
 
-- Timing: -256 ps at SS placed with setup repair (`place15`, step 10), -348 ps without (`place14`,
-  step 9), and -663 ps extracted on `route5`, which had no setup repair. In `place15` the worst
-  path runs from the sequence-table read through the window compare of the slot written in the
-  previous cycle to every slot of its class (-398 ps before repair); step 11, which selects by that
-  compare last, is the next placement. After repair, some 30 families of endpoints lie between
-  -180 and -256 ps, among them the link CRC, the slot state, `ce_ready`, the staging fronts and the
-  grant (-212 ps between grant registers). Global routing of step 8 (`route6`) read 218 ps worse
-  than its placement without repair; setup repair at global routing took that database from -622
-  to -357 ps in a trial (run record route6).
+- Timing: -52.8 ps at SS on `place17`'s scan database, 2.8 ps short of the placed target, and
+  -663 ps extracted on `route5`, which had no setup repair and RVT logic. The worst families of
+  `place17` after repair are the `ce_tc` inputs into the path-table addresses (-38 ps), the
+  sequence-table read into the slot state (-36 ps) and the grant class into the replay engines'
+  live flags (-33 ps). Global routing of step 8 (`route6`) read 218 ps worse than its placement
+  without repair; setup repair at global routing took that database from -622 to -357 ps in a
+  trial (run record route6).
 - Hold: -62 ps at FF extracted on `route5`. The ECO stage (`flow/eco.tcl`) repaired it to +10 ps in
   the resizer's own view on `route5`'s routed database, but its detailed routing loads the whole die
   and was stopped at 28 GB; no routed ECO result exists yet.
