@@ -120,9 +120,11 @@ module castine_inj #(
   logic [63:0]  arrival_header;
   logic         arrival_current;
   logic         arrival_routed;
+  logic         arrival_void;
   logic [255:0] stale_header;
   logic [3:0]   stale_current;
   logic [3:0]   stale_routed;
+  logic [3:0]   stale_void;
   logic [255:0] replay_lookup_header;
   logic [3:0]   table_write_enable;
   logic [31:0]  table_write_address;
@@ -293,9 +295,11 @@ module castine_inj #(
       .arrival_header      (arrival_header),
       .arrival_current     (arrival_current),
       .arrival_routed      (arrival_routed),
+      .arrival_void        (arrival_void),
       .stale_header        (stale_header[64*c +: 64]),
       .stale_current       (stale_current[c]),
       .stale_routed        (stale_routed[c]),
+      .stale_void          (stale_void[c]),
       .epoch_change        (epoch_change),
       .grant_release       (grant_new[c]),
       .routes_ok_next      (routes_ok_next),
@@ -334,9 +338,11 @@ module castine_inj #(
     .arrival_header       (arrival_header),
     .arrival_current      (arrival_current),
     .arrival_routed       (arrival_routed),
+    .arrival_void         (arrival_void),
     .stale_header         (stale_header),
     .stale_current        (stale_current),
     .stale_routed         (stale_routed),
+    .stale_void           (stale_void),
     .replay_lookup_header (replay_lookup_header),
     .table_write_enable   (table_write_enable),
     .table_write_address  (table_write_address),

@@ -22,29 +22,38 @@ module inj_ce_rx #(
 );
 
   logic [3:0] ready;
+  logic [3:0] ready_kept;
+  logic [3:0] ready_granted;
+  logic [3:0] grant_copy;
   logic [1:0] position [4];
   logic [1:0] class_position;
   logic       accepted;
   logic       short_tail;
 
   // ready for the next cycle, after that cycle's release
-  // a grant and a drop never meet in one class, so the late grant only selects between two
-  // precomputed values
+  // Both outcomes of the next cycle's grant are registered, and a local copy of that grant picks
+  // one, so the arbiter ends at a flop here. A grant and a drop never meet in one class.
   for (genvar c = 0; c < 4; c++) begin : g_ready
     logic [1:0] remaining;
-    logic       ready_granted;
-    logic       ready_kept;
 
     assign remaining = stage_count_next[2*c +: 2] - {1'b0, drop_next[c]};
-    assign ready_kept = (remaining < 2'(STAGE_DEPTH));
-    assign ready_granted = (stage_count_next[2*c +: 2] - 2'd1 < 2'(STAGE_DEPTH));
 
     always_ff @(posedge clk) begin
-      if (reset)
-        ready[c] <= 1'b0;
-      else
-        ready[c] <= grant_new_next[c] ? ready_granted : ready_kept;
+      if (reset) begin
+        ready_kept[c] <= 1'b0;
+        ready_granted[c] <= 1'b0;
+      end else begin
+        ready_kept[c] <= (remaining < 2'(STAGE_DEPTH));
+        ready_granted[c] <= (stage_count_next[2*c +: 2] - 2'd1 < 2'(STAGE_DEPTH));
+      end
     end
+
+    // the copy needs no reset because both of its candidates are reset
+    always_ff @(posedge clk) begin
+      grant_copy[c] <= grant_new_next[c];
+    end
+
+    assign ready[c] = grant_copy[c] ? ready_granted[c] : ready_kept[c];
   end
 
   assign ce_ready = ready & {4{!reset}};
@@ -56,12 +65,19 @@ module inj_ce_rx #(
   assign framing_next = framing + 16'd1;
 
   // acceptance and packet framing
+  // head_open is kept so that ce_tc only selects it, ahead of the bank claim
+  (* keep *) logic [3:0] head_open;
+
+  for (genvar c = 0; c < 4; c++) begin : g_open
+    assign head_open[c] = ce_ready[c] && (position[c] == 2'd0);
+  end
+
   assign accepted = ce_valid && ce_ready[ce_tc];
   assign stage_write = {4{accepted}} & (4'b0001 << ce_tc);
   assign class_position = position[ce_tc];
   assign stage_write_head = (class_position == 2'd0);
   assign stage_write_last = ce_last || (class_position == 2'd3);
-  assign lookup_arrival = accepted && stage_write_head;
+  assign lookup_arrival = ce_valid && head_open[ce_tc];
   assign short_tail = accepted && !ce_last && (class_position == 2'd3);
 
   always_ff @(posedge clk) begin

@@ -223,41 +223,65 @@ module inj_link_tx (
   // a new flit's sequence number, a cycle after its grant
   assign mux_seq = |mux_select[3:0] ? (mux_head ? new_seq : packet_seq[mux_tc]) : mux_replay_seq;
 
-  // flit mux and first crc stage
+  // flit mux
+  // Each 32-bit group of the flit takes its own copy of the one-hot select, so a select bit drives
+  // 32 terms rather than all 256. Each copy is written by a kept process, because synthesis merges
+  // identical flops. The copies have no reset, because the flit is used only when mux_valid is set.
   logic [63:0]  flit_route_header;
   logic [63:0]  flit_route;
-  logic [47:0]  prefix;
-  logic [31:0]  crc_partial;
+
+  for (genvar g = 0; g < 8; g++) begin : g_flit_group
+    logic [7:0]  select;
+    logic [31:0] data;
+
+    (* keep *) always_ff @(posedge clk) begin
+      select <= {grant_retry, grant_new};
+    end
+
+    always_comb begin
+      data = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (select[c])
+          data = data | granted_data[256*c + 32*g +: 32];
+        if (select[4+c])
+          data = data | replay_data[256*c + 32*g +: 32];
+      end
+    end
+
+    assign flit_data[32*g +: 32] = data;
+  end
 
   always_comb begin
-    flit_data = '0;
     flit_route_header = '0;
     for (int c = 0; c < 4; c++) begin
-      if (mux_select[c]) begin
-        flit_data = flit_data | granted_data[256*c +: 256];
+      if (mux_select[c])
         flit_route_header = flit_route_header | granted_header[64*c +: 64];
-      end
-      if (mux_select[4+c]) begin
-        flit_data = flit_data | replay_data[256*c +: 256];
+      if (mux_select[4+c])
         flit_route_header = flit_route_header | replay_route[64*c +: 64];
-      end
     end
   end
 
   assign flit_route = mux_head ? (flit_route_header | {12'd0, mux_sync, 51'd0}) : 64'd0;
+
+  // first crc stage, one parity per 64-bit slice of the flit
+  // The slices and the prefix are summed in the second stage, which has the slack for it, so the
+  // flit mux's cycle holds a parity tree of 64 bits instead of 256.
+  logic [47:0]       prefix;
+  logic [3:0][31:0]  slice_parity;
+  logic [31:0]       prefix_parity;
+
   assign prefix = {3'd0, mux_sync, mux_tc, mux_slot, mux_seq, mux_src, mux_dest, 8'd0};
-  logic [31:0]  crc_flit_part;
-  logic [31:0]  crc_prefix_part;
 
   for (genvar j = 0; j < 32; j++) begin : g_crc_partial
     localparam logic [255:0] DATA_ROW = data_row(5'(j));
     localparam logic [47:0]  PREFIX_ROW = prefix_row(5'(j));
 
-    assign crc_flit_part[j] = ^(flit_data & DATA_ROW);
-    assign crc_prefix_part[j] = PREFIX_PRESET[j] ^ (^(prefix & PREFIX_ROW));
-  end
+    for (genvar s = 0; s < 4; s++) begin : g_slice
+      assign slice_parity[s][j] = ^(flit_data[64*s +: 64] & DATA_ROW[64*s +: 64]);
+    end
 
-  assign crc_partial = crc_flit_part ^ (mux_head ? crc_prefix_part : 32'd0);
+    assign prefix_parity[j] = PREFIX_PRESET[j] ^ (^(prefix & PREFIX_ROW));
+  end
 
   logic         crc_valid;
   logic [1:0]   crc_tc;
@@ -267,7 +291,8 @@ module inj_link_tx (
   logic [7:0]   crc_seq;
   logic [9:0]   crc_src;
   logic [63:0]  crc_route;
-  logic [31:0]  crc_data_part;
+  logic [3:0][31:0] crc_slice_part;
+  logic [31:0]  crc_prefix_part;
   logic [255:0] crc_flit;
   logic         crc_flit_clk;
 
@@ -297,7 +322,8 @@ module inj_link_tx (
     crc_seq <= mux_seq;
     crc_src <= mux_src;
     crc_route <= flit_route;
-    crc_data_part <= crc_partial;
+    crc_slice_part <= slice_parity;
+    crc_prefix_part <= prefix_parity;
   end
 
   // second crc stage, one running value per class because classes interleave
@@ -315,7 +341,11 @@ module inj_link_tx (
     assign crc_carried[j] = ^(crc_previous & STATE_ROW);
   end
 
-  assign crc_next = crc_data_part ^ (crc_head ? 32'd0 : crc_carried);
+  // a head starts from the prefix, a later flit from the class's running value
+  logic [31:0] crc_data;
+
+  assign crc_data = crc_slice_part[0] ^ crc_slice_part[1] ^ crc_slice_part[2] ^ crc_slice_part[3];
+  assign crc_next = crc_data ^ (crc_head ? crc_prefix_part : crc_carried);
 
   always_ff @(posedge clk) begin
     if (crc_valid)

@@ -16,9 +16,11 @@ module inj_lookup (
   output logic [63:0]  arrival_header,
   output logic         arrival_current,
   output logic         arrival_routed,
+  output logic         arrival_void,
   output logic [255:0] stale_header,
   output logic [3:0]   stale_current,
   output logic [3:0]   stale_routed,
+  output logic [3:0]   stale_void,
   output logic [255:0] replay_lookup_header,
 
   input  logic [3:0]   table_write_enable,
@@ -35,8 +37,6 @@ module inj_lookup (
   logic [3:0] replay_claim [4];
   logic [3:0] stale_win [4];
   logic [3:0] replay_win [4];
-  logic [3:0] bank_read;
-  logic [7:0] bank_address [4];
 
   // every request sees all claims of higher priority at once instead of a running claim vector
   always_comb begin
@@ -62,11 +62,9 @@ module inj_lookup (
     end
   end
 
-  // an arrival only masks its own bank, so the other requests' address is found without it and
-  // the late arrival selects between the two. other_address is kept to stop abc from putting the
-  // arrival claim back at the head of the and-or chain.
-  logic [3:0] other_read;
-  (* keep *) logic [3:0][7:0] other_address;
+  // every request but the arrival is settled per macro first, and the arrival selects last
+  logic [3:0]      other_read;
+  logic [3:0][7:0] other_address;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -92,8 +90,6 @@ module inj_lookup (
           other_address[b] = other_address[b] | replay_request_dest[10*c+2 +: 8];
         other_read[b] = other_read[b] | stale_claim[c][b] | replay_claim[c][b];
       end
-      bank_read[b] = arrival_claim[b] | other_read[b];
-      bank_address[b] = arrival_claim[b] ? ce_dest[9:2] : other_address[b];
     end
   end
 
@@ -108,6 +104,16 @@ module inj_lookup (
     assign search_address[b] = table_write_enable[b] ? table_write_address[8*b +: 8] : table_read_tile[9:2];
   end
 
+  // macro ports without the arrival
+  // The early address is kept, or abc puts the late arrival claim back at the head of the
+  // and-or chain.
+  logic [3:0]                 set_a_early_enable;
+  logic [3:0]                 set_b_early_enable;
+  (* keep *) logic [3:0][7:0] set_a_early_address;
+  (* keep *) logic [3:0][7:0] set_b_early_address;
+  logic [3:0]                 set_a_arrival;
+  logic [3:0]                 set_b_arrival;
+
   logic [3:0]  set_a_enable;
   logic [3:0]  set_b_enable;
   logic [3:0]  set_a_write;
@@ -119,21 +125,25 @@ module inj_lookup (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      set_a_write[b] = active_set && table_write_enable[b];
+      set_b_write[b] = !active_set && table_write_enable[b];
       if (active_set) begin
-        set_a_enable[b] = search_access[b];
-        set_a_write[b] = table_write_enable[b];
-        set_a_address[b] = search_address[b];
-        set_b_enable[b] = bank_read[b];
-        set_b_write[b] = 1'b0;
-        set_b_address[b] = bank_address[b];
+        set_a_early_enable[b] = search_access[b];
+        set_a_early_address[b] = search_address[b];
+        set_b_early_enable[b] = other_read[b];
+        set_b_early_address[b] = other_address[b];
       end else begin
-        set_a_enable[b] = bank_read[b];
-        set_a_write[b] = 1'b0;
-        set_a_address[b] = bank_address[b];
-        set_b_enable[b] = search_access[b];
-        set_b_write[b] = table_write_enable[b];
-        set_b_address[b] = search_address[b];
+        set_a_early_enable[b] = other_read[b];
+        set_a_early_address[b] = other_address[b];
+        set_b_early_enable[b] = search_access[b];
+        set_b_early_address[b] = search_address[b];
       end
+      set_a_arrival[b] = arrival_claim[b] && !active_set;
+      set_b_arrival[b] = arrival_claim[b] && active_set;
+      set_a_enable[b] = set_a_arrival[b] || set_a_early_enable[b];
+      set_b_enable[b] = set_b_arrival[b] || set_b_early_enable[b];
+      set_a_address[b] = set_a_arrival[b] ? ce_dest[9:2] : set_a_early_address[b];
+      set_b_address[b] = set_b_arrival[b] ? ce_dest[9:2] : set_b_early_address[b];
     end
   end
 
@@ -178,14 +188,18 @@ module inj_lookup (
   // epoch and valid flags for the staging fronts
   // Each macro's word is compared before the set and bank select, and a copy of the set select
   // drives only these one-bit muxes, so the 64-bit header fanout stays off the grant path. The
-  // compare results are kept, or abc shares the header mux and compares after it.
+  // compare results are kept, or abc shares the header mux and compares after it. The void flag
+  // (current epoch, no route) is found per macro as well, because it decides the drop.
   logic       compare_set;
   (* keep *) logic [3:0] set_a_current;
   (* keep *) logic [3:0] set_b_current;
   (* keep *) logic [3:0] set_a_routed;
   (* keep *) logic [3:0] set_b_routed;
+  (* keep *) logic [3:0] set_a_void;
+  (* keep *) logic [3:0] set_b_void;
   logic [3:0] bank_current;
   logic [3:0] bank_routed;
+  logic [3:0] bank_void;
 
   always_ff @(posedge clk) begin
     compare_set <= active_set;
@@ -197,14 +211,19 @@ module inj_lookup (
       set_b_current[b] = (set_b_data[b][59:52] == epoch);
       set_a_routed[b] = set_a_current[b] && set_a_data[b][63];
       set_b_routed[b] = set_b_current[b] && set_b_data[b][63];
+      set_a_void[b] = set_a_current[b] && !set_a_data[b][63];
+      set_b_void[b] = set_b_current[b] && !set_b_data[b][63];
       bank_current[b] = compare_set ? set_b_current[b] : set_a_current[b];
       bank_routed[b] = compare_set ? set_b_routed[b] : set_a_routed[b];
+      bank_void[b] = compare_set ? set_b_void[b] : set_a_void[b];
     end
     arrival_current = bank_current[arrival_bank];
     arrival_routed = bank_routed[arrival_bank];
+    arrival_void = bank_void[arrival_bank];
     for (int c = 0; c < 4; c++) begin
       stale_current[c] = bank_current[stale_bank[c]];
       stale_routed[c] = bank_routed[stale_bank[c]];
+      stale_void[c] = bank_void[stale_bank[c]];
     end
   end
 

@@ -119,13 +119,18 @@ module inj_retry (
   logic         new_grant;
   logic         new_head;
   logic         new_tail;
-  logic [3:0]   new_class;
 
   assign new_grant = grant_valid && !grant_replay;
   assign new_head = new_grant && grant_head;
   assign new_tail = new_grant && grant_tail;
-  assign new_class = 4'b0001 << grant_class;
   assign new_slot = grant_head ? alloc_pointer[grant_class] : alloc_pointer[grant_class] - 6'd1;
+
+  // per-class grant terms from the one-hot grant, so the slot decodes wait for no class select
+  logic [3:0]   head_granted;
+  logic [3:0]   tail_granted;
+
+  assign head_granted = grant_new & front_head;
+  assign tail_granted = grant_new & {4{grant_tail}};
 
   // late slot fields
   // A new head's sequence number arrives a cycle after its grant. Its destination and sync bit are
@@ -493,8 +498,8 @@ module inj_retry (
     logic [3:0] aged;
     logic       late_clk;
 
-    assign allocate = new_head && new_class[C] && (alloc_pointer[C] == 6'(S));
-    assign finish = new_tail && new_class[C] && (new_slot == 6'(S));
+    assign allocate = head_granted[C] && (alloc_pointer[C] == 6'(S));
+    assign finish = tail_granted[C] && (front_head[C] ? (alloc_pointer[C] == 6'(S)) : (alloc_pointer[C] == 6'(S + 1)));
     assign matched = match_select[i] && match_fields[C] && slot_valid[i] && slot_complete[i];
     assign acked = matched && !match_nack[C];
     assign nacked = matched && match_nack[C] && !slot_waiting[i];
@@ -663,12 +668,7 @@ module inj_retry (
   logic             span_step;
   logic             span_open;
   logic [2:0]       span_room;
-  logic [3:0]       head_granted;
-
   logic [3:0]       class_busy;
-
-  // a new head of class c in this cycle, from the one-hot grant and its own front
-  assign head_granted = grant_new & front_head;
 
   // T's class, and for each class the slot that lies span_pending slots behind the allocation
   // pointer, are kept in flops. That slot moves on only when T steps past a packet of its class.
@@ -695,7 +695,7 @@ module inj_retry (
 
       assign valid = |(near_select[k] & slot_valid[64*c +: 64]);
       assign complete = |(near_select[k] & slot_complete[64*c +: 64]);
-      assign allocated = new_head && new_class[c] && (alloc_pointer[c] == near_slot[k]);
+      assign allocated = head_granted[c] && (alloc_pointer[c] == near_slot[k]);
       assign acked = class_acked[c] && (match_index[5:0] == near_slot[k]) && valid && complete;
       assign abandon_hit = |(near_select[k] & slot_same_dest[64*c +: 64]);
       assign near_valid_next[k] = trigger_abandon ? (allocated || (valid && !acked && !abandon_hit))
@@ -751,7 +751,7 @@ module inj_retry (
       span_pending <= '0;
     end else begin
       for (int c = 0; c < 4; c++)
-        span_pending[c] <= span_pending[c] + {7'd0, new_head && new_class[c]}
+        span_pending[c] <= span_pending[c] + {7'd0, head_granted[c]}
                            - {7'd0, span_step && (tail_class == 2'(c))};
     end
   end
@@ -867,8 +867,9 @@ module inj_retry (
       assign valid = |(near_select[k] & slot_valid[64*c +: 64]);
       assign complete = |(near_select[k] & slot_complete[64*c +: 64]);
       assign length = {|(near_select[k] & length_high), |(near_select[k] & length_low)};
-      assign allocated = new_head && new_class[c] && (alloc_pointer[c] == near_slot[k]);
-      assign finished = new_tail && new_class[c] && (new_slot == near_slot[k]);
+      assign allocated = head_granted[c] && (alloc_pointer[c] == near_slot[k]);
+      assign finished = tail_granted[c] && (front_head[c] ? (alloc_pointer[c] == near_slot[k])
+                                                          : (alloc_pointer[c] == near_slot[k] + 6'd1));
       assign acked = class_acked[c] && (match_index[5:0] == near_slot[k]) && valid && complete;
       assign abandon_hit = |(near_select[k] & slot_same_dest[64*c +: 64]);
       assign near_free_next[k] = !allocated && (complete || finished)
@@ -879,8 +880,8 @@ module inj_retry (
     // a packet abandoned while it is still being sent keeps its log space until its tail
     assign past_head = (engine_state[c] != IDLE) && (engine_index[c] != 2'd0) && (engine_slot[c] == oldest_pointer[c]);
     assign release_slot[c] = (slots_in_use[c] != 7'd0) && oldest_free[c] && !past_head;
-    assign slots_in_use_next[c] = slots_in_use[c] + {6'd0, new_head && new_class[c]} - {6'd0, release_slot[c]};
-    assign log_count_next[c] = log_count[c] + {8'd0, new_grant && new_class[c]}
+    assign slots_in_use_next[c] = slots_in_use[c] + {6'd0, head_granted[c]} - {6'd0, release_slot[c]};
+    assign log_count_next[c] = log_count[c] + {8'd0, grant_new[c]}
                                - (release_slot[c] ? {7'd0, oldest_length[c]} + 9'd1 : 9'd0);
 
     assign slots_kept_ok = release_slot[c] ? (slots_in_use[c] - 7'd1) < 7'd64 : slots_in_use[c] < 7'd64;
@@ -924,9 +925,9 @@ module inj_retry (
           oldest_pointer[c] <= near_slot[1];
           oldest_select[c] <= near_select[1];
         end
-        if (new_head && new_class[c])
+        if (head_granted[c])
           alloc_pointer[c] <= alloc_pointer[c] + 6'd1;
-        if (new_grant && new_class[c]) begin
+        if (grant_new[c]) begin
           log_pointer[c] <= log_pointer[c] + 8'd1;
           packet_index[c] <= grant_head ? 2'd1 : packet_index[c] + 2'd1;
         end
@@ -934,7 +935,7 @@ module inj_retry (
     end
 
     always_ff @(posedge clk) begin
-      if (new_head && new_class[c]) begin
+      if (head_granted[c]) begin
         packet_dest[c] <= grant_dest;
         packet_start[c] <= log_pointer[c];
       end
@@ -1197,12 +1198,14 @@ module inj_retry (
     // a replayed head is eligible only while its slot is valid and waiting
     logic       stays_live;
     logic       engine_acked;
-    logic [9:0] engine_slot_dest;
 
     // a live slot is valid and complete, so its ack is known from the record alone
     assign engine_acked = match_valid && match_fields[c] && !match_nack[c] && (match_index == {2'(c), engine_slot[c]});
-    assign engine_slot_dest = slot_dest[64*c + engine_slot[c]];
-    assign stays_live = live && !engine_acked && !(trigger_abandon && (engine_slot_dest == failed_dest));
+
+    // The engine's destination from the tracker stands in for its slot's destination, to keep a
+    // 64-way select off the grant. Only a head in RETURN or READY reads this, after the tracker
+    // read, and a slot that has stayed live since the engine took it cannot have been reused.
+    assign stays_live = live && !engine_acked && !(trigger_abandon && (engine_dest[c] == failed_dest));
     assign replay_ready_next[c] = (engine_state_next[c] == READY) && ((engine_index_next[c] != 2'd0) || stays_live);
     assign replay_first[c] = (engine_index[c] == 2'd0);
     assign replay_first_next[c] = (engine_index_next[c] == 2'd0);

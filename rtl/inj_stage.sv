@@ -15,9 +15,11 @@ module inj_stage #(
   input  logic [63:0]  arrival_header,
   input  logic         arrival_current,
   input  logic         arrival_routed,
+  input  logic         arrival_void,
   input  logic [63:0]  stale_header,
   input  logic         stale_current,
   input  logic         stale_routed,
+  input  logic         stale_void,
   input  logic         epoch_change,
 
   input  logic         grant_release,
@@ -66,7 +68,6 @@ module inj_stage #(
   logic                   arrival_pending;
   logic [INDEX_WIDTH-1:0] arrival_index;
   logic                   stale_pending;
-  logic [INDEX_WIDTH-1:0] granted_index;
 
   function automatic logic [INDEX_WIDTH-1:0] advance(input logic [INDEX_WIDTH-1:0] index);
     if (index == INDEX_WIDTH'(ENTRIES - 1))
@@ -177,19 +178,9 @@ module inj_stage #(
   end
 
   // current front
-  logic front_valid;
-
-  assign front_valid = (count != 2'd0);
   assign front_head = entry_head[read_pointer];
   assign front_last = entry_last[read_pointer];
   assign front_dest = entry_dest[read_pointer];
-
-  // stale lookup, skipped in the cycle after a lookup for the same head
-  logic lookup_in_flight;
-
-  assign lookup_in_flight = stale_pending || (arrival_pending && (arrival_index == read_pointer));
-  assign stale_request = front_valid && front_head && !entry_present[read_pointer] && !lookup_in_flight;
-  assign stale_dest = entry_dest[read_pointer];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -206,9 +197,8 @@ module inj_stage #(
   end
 
   // front candidates
-  // The front of the cycle after next is prepared here for both outcomes of the next cycle's
-  // grant, so the grant only selects one with its own flop. A drop never meets a grant of the
-  // same class, so the kept candidate already includes the next cycle's drop.
+  // The kept set holds the front of this cycle, which stays the front of the next one unless it
+  // is released. The granted set holds the entry behind it, which takes over on a grant or a drop.
   logic [ENTRIES-1:0]     head_next;
   logic [ENTRIES-1:0]     last_next;
   logic [9:0]             dest_next [ENTRIES];
@@ -226,12 +216,6 @@ module inj_stage #(
   assign arrival_next = write_enable && write_head;
   assign advanced_index = advance(read_pointer_next);
 
-  // both fronts are read before the drop, which settles late, picks the kept one
-  logic       staying_head;
-  logic       staying_present;
-  logic       staying_valid;
-  logic       staying_arrival;
-  logic [9:0] staying_dest;
   logic       advanced_old;
   logic       advanced_head;
   logic       advanced_present;
@@ -239,11 +223,6 @@ module inj_stage #(
   logic       advanced_arrival;
   logic [9:0] advanced_dest;
 
-  assign staying_head = head_next[read_pointer_next];
-  assign staying_present = present_next[read_pointer_next];
-  assign staying_valid = header_next[read_pointer_next][63];
-  assign staying_arrival = arrival_next && (write_pointer == read_pointer_next);
-  assign staying_dest = dest_next[read_pointer_next];
   assign advanced_old = (count_next - 2'd1) != 2'd0;
   assign advanced_head = head_next[advanced_index];
   assign advanced_present = present_next[advanced_index];
@@ -253,109 +232,127 @@ module inj_stage #(
 
   logic       kept_old;
   logic       kept_head;
+  logic       kept_last;
   logic       kept_present;
   logic       kept_valid;
   logic       kept_arrival;
   logic       kept_stale;
-  logic       kept_dropping;
   logic [9:0] kept_dest;
   logic       granted_old;
   logic       granted_head;
   logic       granted_present;
   logic       granted_valid;
   logic       granted_arrival;
-  logic       granted_dropping;
   logic [9:0] granted_dest;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       kept_old <= 1'b0;
       kept_head <= 1'b0;
+      kept_last <= 1'b0;
       kept_present <= 1'b0;
       kept_valid <= 1'b0;
       kept_arrival <= 1'b0;
       kept_stale <= 1'b0;
-      kept_dropping <= 1'b0;
       kept_dest <= '0;
       granted_old <= 1'b0;
       granted_head <= 1'b0;
       granted_present <= 1'b0;
       granted_valid <= 1'b0;
       granted_arrival <= 1'b0;
-      granted_dropping <= 1'b0;
       granted_dest <= '0;
     end else begin
-      kept_old <= drop_next ? advanced_old : (count_next != 2'd0);
-      kept_head <= drop_next ? advanced_head : staying_head;
-      kept_present <= drop_next ? advanced_present : staying_present;
-      kept_valid <= drop_next ? advanced_valid : staying_valid;
-      kept_arrival <= drop_next ? advanced_arrival : staying_arrival;
-      kept_stale <= stale_issued && !drop_next;
-      kept_dropping <= drop_next ? !last_next[read_pointer_next] : dropping_next;
-      kept_dest <= drop_next ? advanced_dest : staying_dest;
+      kept_old <= (count_next != 2'd0);
+      kept_head <= head_next[read_pointer_next];
+      kept_last <= last_next[read_pointer_next];
+      kept_present <= present_next[read_pointer_next];
+      kept_valid <= header_next[read_pointer_next][63];
+      kept_arrival <= arrival_next && (write_pointer == read_pointer_next);
+      kept_stale <= stale_issued;
+      kept_dest <= dest_next[read_pointer_next];
       granted_old <= advanced_old;
       granted_head <= advanced_head;
       granted_present <= advanced_present;
       granted_valid <= advanced_valid;
       granted_arrival <= advanced_arrival;
-      granted_dropping <= dropping_next;
       granted_dest <= advanced_dest;
     end
   end
 
+  // stale lookup, skipped in the cycle after a lookup for the same head
+  assign stale_request = kept_old && kept_head && !kept_present && !kept_arrival && !kept_stale;
+  assign stale_dest = kept_dest;
+
   // front in the next cycle
-  // the header flags returning in this cycle join last, after the candidate select
+  // The drop flop picks between the two sets first and the grant then selects, so the grant keeps
+  // a single mux. The header flags returning in this cycle join last.
+  (* keep *) logic       resting_old;
+  (* keep *) logic       resting_head;
+  (* keep *) logic       resting_present;
+  (* keep *) logic       resting_valid;
+  (* keep *) logic       resting_arrival;
+  (* keep *) logic       resting_stale;
+  (* keep *) logic [9:0] resting_dest;
+
+  assign resting_old = drop ? granted_old : kept_old;
+  assign resting_head = drop ? granted_head : kept_head;
+  assign resting_present = drop ? granted_present : kept_present;
+  assign resting_valid = drop ? granted_valid : kept_valid;
+  assign resting_arrival = drop ? granted_arrival : kept_arrival;
+  assign resting_stale = !drop && kept_stale;
+  assign resting_dest = drop ? granted_dest : kept_dest;
+
   logic front_arrival;
   logic front_stale;
   logic front_present_kept;
   logic front_valid_kept;
-  logic front_present_next;
+  logic front_void;
 
-  assign front_old_next = grant_release ? granted_old : kept_old;
-  assign front_head_next = grant_release ? granted_head : kept_head;
-  assign front_dropping_next = grant_release ? granted_dropping : kept_dropping;
-  assign front_arrival = grant_release ? granted_arrival : kept_arrival;
-  assign front_stale = !grant_release && kept_stale;
-  assign front_present_kept = grant_release ? granted_present : kept_present;
-  assign front_valid_kept = grant_release ? granted_valid : kept_valid;
+  assign front_old_next = grant_release ? granted_old : resting_old;
+  assign front_head_next = grant_release ? granted_head : resting_head;
+  assign front_dropping_next = drop ? !kept_last : dropping;
+  assign front_arrival = grant_release ? granted_arrival : resting_arrival;
+  assign front_stale = !grant_release && resting_stale;
+  assign front_present_kept = grant_release ? granted_present : resting_present;
+  assign front_valid_kept = grant_release ? granted_valid : resting_valid;
 
+  // void: the header is current and holds no route
   always_comb begin
     if (front_arrival) begin
-      front_present_next = arrival_current;
       front_routed_next = arrival_routed;
+      front_void = arrival_void;
     end else if (front_stale) begin
-      front_present_next = stale_current;
       front_routed_next = stale_routed;
+      front_void = stale_void;
     end else begin
-      front_present_next = front_present_kept;
       front_routed_next = front_present_kept && front_valid_kept;
+      front_void = front_present_kept && !front_valid_kept;
     end
     if (epoch_change) begin
-      front_present_next = 1'b0;
       front_routed_next = 1'b0;
+      front_void = 1'b0;
     end
   end
 
   // destination held by the replay or resync lists, compared for both candidates
-  logic [7:0] kept_match;
+  logic [7:0] resting_match;
   logic [7:0] granted_match;
-  logic       kept_held;
+  logic       resting_held;
   logic       granted_held;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      kept_match[i] = (kept_dest == list_dest_next[10*i +: 10]);
+      resting_match[i] = (resting_dest == list_dest_next[10*i +: 10]);
       granted_match[i] = (granted_dest == list_dest_next[10*i +: 10]);
     end
   end
 
-  assign kept_held = |(kept_match & list_valid_next);
+  assign resting_held = |(resting_match & list_valid_next);
   assign granted_held = |(granted_match & list_valid_next);
-  assign front_held_next = grant_release ? granted_held : kept_held;
+  assign front_held_next = grant_release ? granted_held : resting_held;
 
   // drop of a head without a route and of the rest of its packet, both held while ROUTES is clear
-  assign drop_next = routes_ok_next && front_old_next
-                     && (front_head_next ? (front_present_next && !front_routed_next) : front_dropping_next);
+  assign drop_next = routes_ok_next && front_old_next && (front_head_next ? front_void : front_dropping_next);
   assign dropped_head = drop && front_head;
 
   always_ff @(posedge clk) begin
@@ -369,12 +366,49 @@ module inj_stage #(
   end
 
   // read port for the flit mux
-  always_ff @(posedge clk) begin
-    if (grant_release)
-      granted_index <= read_pointer;
+  // The entry select is held one-hot, in a copy for each 32-bit group of the data and one for the
+  // header, so each copy drives only its own group's terms. Each copy is written by a kept process,
+  // because synthesis merges identical flops. All copies take the next value from one hold mux,
+  // which keeps the grant's load to a single gate per bit.
+  logic [ENTRIES-1:0] header_select;
+  logic [ENTRIES-1:0] front_select;
+  logic [ENTRIES-1:0] select_next;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_front_select
+    assign front_select[e] = (read_pointer == INDEX_WIDTH'(e));
   end
 
-  assign granted_data = entry_data[granted_index];
-  assign granted_header = entry_header[granted_index];
+  assign select_next = grant_release ? front_select : header_select;
+
+  (* keep *) always_ff @(posedge clk) begin
+    header_select <= select_next;
+  end
+
+  always_comb begin
+    granted_header = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (header_select[e])
+        granted_header = granted_header | entry_header[e];
+    end
+  end
+
+  for (genvar g = 0; g < 8; g++) begin : g_read_group
+    logic [ENTRIES-1:0] select;
+    logic [31:0]        data;
+
+    (* keep *) always_ff @(posedge clk) begin
+      select <= select_next;
+    end
+
+    always_comb begin
+      data = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (select[e])
+          data = data | entry_data[e][32*g +: 32];
+      end
+    end
+
+    assign granted_data[32*g +: 32] = data;
+  end
 
 endmodule
