@@ -1851,6 +1851,17 @@ module castine_inj_tb;
     for (int i = 0; i < 5; i++) begin
       if (ref_route[make_tile(4 + 6 * i, 27 - 5 * i)][63]) fail("the bench search still reaches an isolated tile");
     end
+
+    // back-to-back drops in class 0
+    // Each two-flit packet moves the next head one staging position on, so four of them drop a head
+    // behind a tail in every position, with its body flit staged and removed in the next cycle.
+    traffic(1'b0, 4'hF);
+    offer_pct = 100;
+    wait (send_q[0].size() + send_q[1].size() + send_q[2].size() + send_q[3].size() == 0);
+    for (int i = 0; i < 4; i++) void'(queue_packet(0, make_tile(4, 27), 2));
+    wait (send_q[0].size() == 0);
+    offer_pct = 40;
+    traffic(1'b1, 4'hF);
     wait_cycles(3000);
     finish_run();
   endtask
