@@ -68,7 +68,7 @@ Ports
    * - ``ce_ready``
      - out
      - 4
-     - one ready per class, driven from flops
+     - one ready per class, a 2:1 select between two flops, low during reset
    * - ``an_valid``
      - in
      - 1

@@ -19,7 +19,7 @@ Units
      - contents
    * - ``inj_ce_rx``
      - Takes flits from the compute-engine link into staging, frames packets per class, issues each
-       head's lookup from the ``ce_dest`` pins and drives ``ce_ready`` from flops.
+       head's lookup from the ``ce_dest`` pins and drives ``ce_ready`` from a select between two flops.
    * - ``inj_stage`` (x4)
      - One staging FIFO per class with ``STAGE_DEPTH`` + 1 physical entries, each with its head's
        header and present flag, and the two front candidates that the grant selects between.
