@@ -105,6 +105,14 @@ that enter the loop from other units is given beside it.
      - all runs identical (commit 26e00c7)
      - -83 after setup repair (run ``place16``); +13 with logic mapped to LVT and SLVT (run ``place17``)
      - -102 after setup repair, from the replay engines' slot number (``place16``); -21 in ``place17``
+   * - 12
+     - The link CRC's parity is split across its two stages, and each group of the flit mux has its
+       own select flops. The staging flops stop waiting for the drop decision, the arrival's
+       path-table address selects last, ``ce_ready`` picks between two registered outcomes, and the
+       retry unit decodes each slot's finish from its class's allocation pointer.
+     - all runs identical (commit f3e6425, with the testbench of 425280c)
+     - +3 after setup repair (run ``place18``)
+     - -1.3 after setup repair, from the ack record's one-hot select
 
 Step 2 shortened the loop's logic by 107 ps but lost 252 ps of placed slack against step 1. The
 late-selected ready and the front flags give the grant registers loads at the north edge, beside the
@@ -167,3 +175,8 @@ that window compare last, at each slot's flops and in the engine's flag.
 Step 11 took the block from -256 to -122 ps after repair (``place16``). The next gain came from the
 flow, not the RTL: synthesis had mapped most logic to RVT, and with LVT and SLVT only the same RTL
 placed at -38 ps after repair (``place17``), with the grant loop at +13 ps between its registers.
+
+Step 12 took the rest of the families that ``place17`` left, outside the retry unit's slot state,
+and placed at -16 ps after repair and -33.5 ps with the scan flops (``place18``). Every failing
+endpoint left starts at the sequence-table read, whose window compare reaches the 64 slots of a
+class through one buffer tree.

@@ -239,8 +239,18 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - 36,305 at synthesis
 
 
+   * - ``place18``
+     - detailed placement, before and after setup repair; scan stage
+     - 145,936
+     - -144 before repair, -16 after, -33.5 with scan flops
+     - -110 before repair, -0.14 after, -4.0 with scan flops
+     - -11.0 with scan flops
+     - not routed
+     - not routed
+     - 35,921 at synthesis
+
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
-the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa), ``place13.rst`` (``place12`` to ``place14``, restructuring steps 8 and 9), ``route6.rst`` (routing and GDS of ``place13``), ``place15.rst`` (restructuring step 10 and setup repair at placement), ``place17.rst`` (``place16`` and ``place17``, restructuring step 11 and logic mapped to LVT and SLVT),
+the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa), ``place13.rst`` (``place12`` to ``place14``, restructuring steps 8 and 9), ``route6.rst`` (routing and GDS of ``place13``), ``place15.rst`` (restructuring step 10 and setup repair at placement), ``place17.rst`` (``place16`` and ``place17``, restructuring step 11 and logic mapped to LVT and SLVT), ``place18.rst`` (restructuring step 12),
 ``route1.rst`` (scan, clock tree and global routing of ``place3``),
 ``four_state.rst`` (reset check), ``floorplan_check.rst`` (the project's
 floorplan check on a bad input).

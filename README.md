@@ -25,12 +25,13 @@ does not close: setup misses 1.0 GHz by 663 ps at SS with no setup repair, hold 
 FF, and detailed routing, stopped after two iterations, left 16,632 rule violations, so DRC, LVS and
 routing fail. Power and IR stopped on a naming fault of the synthesized netlist, fixed since.
 
-Since that run the RTL has taken four timing steps (Grant-loop restructuring, steps 8 to 11), the
+Since that run the RTL has taken five timing steps (Grant-loop restructuring, steps 8 to 12), the
 flow repairs setup at detailed placement and global routing, and synthesis maps the logic to LVT and
-SLVT cells only (it had taken RVT for most gates). Run `place17` (RTL of commit 26e00c7, flow of
-b2b0e74) places at -38 ps at SS after repair and at -52.8 ps once the scan flops are stitched in,
-against the -50 ps that the placed target allows (run record place17). RTL freeze has not been
-declared, because the timing still calls for RTL changes.
+SLVT cells only (it had taken RVT for most gates). Run `place18` (RTL of commit f3e6425, flow of
+b2b0e74) places at -16 ps at SS after repair and at -33.5 ps once the scan flops are stitched in,
+within the -50 ps that the placed target allows (run record place18). The layout has not been
+routed since these changes. RTL freeze has not been declared, because the timing still calls for
+RTL changes.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -44,12 +45,12 @@ declared, because the timing still calls for RTL changes.
 | coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off coverage check | 61170c6 |
 | no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 61170c6 |
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
-| same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -38 ps, TNS -4.3 ns (-196 ps and -209 ns before repair); -52.8 ps and -17.6 ns with scan flops | `place17` | 26e00c7, flow b2b0e74 |
+| same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -663 ps, 9,789 of 46,670 endpoints, no setup repair | `route5` sign-off | f6246aa |
 | hold at FF | >= 0 | -62.2 ps, 654 endpoints, extracted | `route5` sign-off | f6246aa |
-| grant loop | closes in one cycle | +13 ps between grant registers, -21 ps into the loop, after setup repair | `place17` | 26e00c7, flow b2b0e74 |
-| cells | about 48,000 | 145,060 (synthesis) | `place14` | 61170c6 |
-| SLVT share | at most 28% of cells | 6.9% (placed database, after setup repair) | `place17` | 26e00c7, flow b2b0e74 |
+| grant loop | closes in one cycle | +3 ps between grant registers, -1.3 ps into the loop, after setup repair | `place18` | f3e6425, flow b2b0e74 |
+| cells | about 48,000 | 145,936 (synthesis) | `place18` | f3e6425, flow b2b0e74 |
+| SLVT share | at most 28% of cells | 6.5% (placed database, after setup repair) | `place18` | f3e6425, flow b2b0e74 |
 | outline | 2:1, 48% starting utilization | 388.80 x 194.40 um core, 56.0% after repair | `route5` sign-off | b7d89e8 |
 | scan chains | by location, one clock domain each | 15 chains of 1,473 or 1,474 on `clk`, one of 58 on `apb_pclk`; shift simulation passes | `route5` | b7d89e8 |
 | clock tree | built, skew measured | register clock pins 417 to 538 ps at SS, 223 to 298 ps at FF, extracted | `route5` | b7d89e8 |
@@ -71,13 +72,12 @@ and detailed routing left 15,899 violations after two iterations. No sign-off ch
 
 ## Open items
 
-- Timing: -52.8 ps at SS on `place17`'s scan database, 2.8 ps short of the placed target, and
-  -663 ps extracted on `route5`, which had no setup repair and RVT logic. The worst families of
-  `place17` after repair are the `ce_tc` inputs into the path-table addresses (-38 ps), the
-  sequence-table read into the slot state (-36 ps) and the grant class into the replay engines'
-  live flags (-33 ps). Global routing of step 8 (`route6`) read 218 ps worse than its placement
-  without repair; setup repair at global routing took that database from -622 to -357 ps in a
-  trial (run record route6).
+- Timing: -33.5 ps at SS on `place18`'s scan database, within the placed target, and -663 ps
+  extracted on `route5`, which had no setup repair and RVT logic. Every failing endpoint of
+  `place18` starts at the sequence-table read, whose window compare reaches the slots of a class
+  through one buffer tree (-16 ps after repair). Global routing of step 8 (`route6`) read 218 ps
+  worse than its placement without repair; setup repair at global routing took that database from
+  -622 to -357 ps in a trial (run record route6).
 - Hold: -62 ps at FF extracted on `route5`. The ECO stage (`flow/eco.tcl`) repaired it to +10 ps in
   the resizer's own view on `route5`'s routed database, but its detailed routing loads the whole die
   and was stopped at 28 GB; no routed ECO result exists yet.
@@ -90,7 +90,7 @@ and detailed routing left 15,899 violations after two iterations. No sign-off ch
 - Parasitics, power and IR: fixed in synthesis since commit 2243982 (registers that drive ports get
   the suffix `_reg`), not yet confirmed by a sign-off run.
 - Clocks: one port register 81 ps from the mean arrival at SS on `route5`.
-- Size: 145,060 cells against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
+- Size: 145,936 cells (`place18`) against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
   (Synthesis at each staging depth) and stays at 2.
 - Mutants 18, 21 and 22 survive (a path-table enable, a clock-gate inversion, the reset term of the
   core start); they were judged not visible at the ports in zero-delay RTL simulation, which is
