@@ -74,18 +74,27 @@ and detailed routing left 15,899 violations after two iterations. No sign-off ch
 
 - Timing: -33.5 ps at SS on `place18`'s scan database, within the placed target, and -663 ps
   extracted on `route5`, which had no setup repair and RVT logic. Every failing endpoint of
-  `place18` starts at the sequence-table read, whose window compare reaches the slots of a class
-  through one buffer tree (-16 ps after repair). Global routing of step 8 (`route6`) read 218 ps
-  worse than its placement without repair; setup repair at global routing took that database from
-  -622 to -357 ps in a trial (run record route6).
+  `place18` after repair starts at the sequence-table read (-16 ps). At global routing of
+  `place18` (`route8`) setup is at -399 ps before repair, at 4,248 endpoints: the weight stream's
+  stage-1 registers, whose column stands about 130 um from the west pins behind a 500 ps input
+  budget, and the cloned clock gates of the staging entries, whose enables decode `ce_tc` into a
+  gate clocked 170 ps ahead of its flops (run record route8). Neither fix is made yet. A further
+  retry step placed 219 ps worse than step 12 and was not taken (run record place19).
+- Hold at the clock tree: `route8`'s tree stage found 11,196 hold violations and left some after
+  7,569 hold buffers.
+- Step 12's replay engines check an abandonment against their own destination, which equals their
+  slot's while the slot stays live. That rests on the bench and on reasoning, not on a proof or an
+  assertion.
 - Hold: -62 ps at FF extracted on `route5`. The ECO stage (`flow/eco.tcl`) repaired it to +10 ps in
   the resizer's own view on `route5`'s routed database, but its detailed routing loads the whole die
   and was stopped at 28 GB; no routed ECO result exists yet.
 - Electrical: 1,365 slews and one capacitance miss on `route5`. Tie fanout is now repaired at
   detailed placement; after the ECO's repair, 697 slews remained in the resizer's view of the
   extracted wires, because repair sizes on its own wire estimate.
-- Routing: detailed routing needs about 49 GB and goes into swap; it stops after two iterations to
-  fit a working session. End-of-line keep-outs on M2 are the largest group; one free site beside
+- Routing: global routing of step 11 (`route7`) did not converge in 1:46, with its congestion at
+  the retry unit's slot clocks; step 12's (`route8`) had no overflow after 14 iterations. No run
+  since `route6` has reached detailed routing, which needs about 49 GB and goes into swap; it stops
+  after two iterations to fit a working session. End-of-line keep-outs on M2 are the largest group; one free site beside
   every cell did not reduce them. DRC, LVS and routing fail on what it leaves.
 - Parasitics, power and IR: fixed in synthesis since commit 2243982 (registers that drive ports get
   the suffix `_reg`), not yet confirmed by a sign-off run.
