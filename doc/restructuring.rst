@@ -180,3 +180,7 @@ Step 12 took the rest of the families that ``place17`` left, outside the retry u
 and placed at -16 ps after repair and -33.5 ps with the scan flops (``place18``). Every failing
 endpoint left starts at the sequence-table read, whose window compare reaches the 64 slots of a
 class through one buffer tree.
+
+A further retry-unit step split that compare's lane select into 16 groups of slots, each from its
+own copy of the lane number. Its bench and mutants checks passed, but it placed at -235 ps after
+repair against -16 ps for step 12 (run ``place19``), so it is not in the RTL.

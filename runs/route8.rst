@@ -57,8 +57,9 @@ At global routing ``route8``'s worst endpoints are the weight stream's stage-1 r
 (``u_ws_pipe.stage1_data``, -399 ps), whose inputs arrive 500 ps after the mean clock arrival and
 run from the west pins to the register column at one third of the width, about 130 um. On the
 clock tree database with placement parasitics the same path met by 1.2 ps. After that come the
-clock-gate enables above (-512 ps during repair). Setup repair at global routing was at -363 ps
-and -108 ns after 620 iterations, when this record was written.
+clock-gate enables above (-512 ps during repair). Setup repair at global routing was stopped after
+830 iterations and about 30 minutes at -363 ps and -102 ns, with the worst endpoint unchanged since its
+13th iteration, so ``route8`` has no globally routed database.
 
 Two fixes follow from these paths and are not yet made:
 
