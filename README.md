@@ -29,8 +29,9 @@ Since that run the RTL has taken five timing steps (Grant-loop restructuring, st
 flow repairs setup at detailed placement and global routing, and synthesis maps the logic to LVT and
 SLVT cells only (it had taken RVT for most gates). Run `place18` (RTL of commit f3e6425, flow of
 b2b0e74) places at -16 ps at SS after repair and at -33.5 ps once the scan flops are stitched in,
-within the -50 ps that the placed target allows (run record place18). The layout has not been
-routed since these changes. RTL freeze has not been declared, because the timing still calls for
+within the -50 ps that the placed target allows (run record place18). Global routing of that
+placement has no overflow but reads -399 ps at SS before repair, and no detailed route has been
+made since these changes (run record route8). RTL freeze has not been declared, because the timing still calls for
 RTL changes.
 
 | target | specification | measured | run | commit |
@@ -38,9 +39,9 @@ RTL changes.
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
 | full recompute | under 12,000 cycles | 4,354 to 4,866 in the testbench, 6,402 bound | testbench, all runs | 61170c6 |
-| testbench against the model | identical port traces | 12 of 12 items; 42 to 62 s under load | sign-off bench check | 7918ec2 |
+| testbench against the model | identical port traces | 12 of 12 items; 59 to 66 s under load | sign-off bench check (`make test`) | 7905ac5 |
 | equivalence and RTL check | RTL and netlists agree | both pass; 10 of 70,390 RTL-check points rest on random cycles | sign-off equiv and rtl checks on `place14` | 61170c6 |
-| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; no control survivor | sign-off mutants check | 7918ec2 |
+| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; no control survivor | sign-off mutants check (`make test`) | 7905ac5 |
 | gate-level bench | passes on both netlists | 16 of 16 items, random and all-ones starts (synthesized and placed netlists of `place14`) | sign-off gatesim check | 61170c6 |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off coverage check | 61170c6 |
 | no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 61170c6 |
@@ -111,8 +112,8 @@ and detailed routing left 15,899 violations after two iterations. No sign-off ch
 - Protocol: back-to-back abandoned sync packets can leave a destination unsynchronised, and after
   RESYNC_LOST the registers give software no command to resynchronise a destination
   (Castine-INJ interface, Retry; Design review, M8).
-- The testbench's runs take 51 s together under the load of routing runs and 39.7 s in the `route5`
-  sign-off run, against the 40 s that sign-off asks for.
+- The testbench's runs take 59 to 66 s together under the load of placement runs and 39.7 s in the
+  `route5` sign-off run, against the 40 s that sign-off asks for.
 - CREDIT is listed as a static crossing, taken on its reason and not verified.
 - `runs/signoff.csv` has no row: figures are recorded once a whole run is close to clean.
 - `make signoff` as one command has not been run from a clean checkout; `route5` ran the same
