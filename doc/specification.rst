@@ -256,7 +256,7 @@ the south part.
 
 The band between the macro rows (y 86 to 122 um) is free of macros across the whole width. The
 512-bit weight stream crosses it on M4 and M6, with its two register stages placed as bit-ordered
-columns a sixth of the width from their pins after global placement. The ``wsi_`` and ``wso_``
+columns at one third and two thirds of the width after global placement. The ``wsi_`` and ``wso_``
 pins face the band on the west and east edges. The compute-engine and ack pins are on the north edge,
 the router link and credits on the south edge, and the APB and scan pins on M6 on the west edge.
 

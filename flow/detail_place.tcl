@@ -8,11 +8,8 @@ set_dont_use [get_lib_cells [lmap pattern $dont_use_cells { string cat */$patter
 set block [ord::get_db_block]
 
 # weight-stream stages
-# Each stage is laid out as register columns in the band, a sixth of the width from its own pins,
-# with bits in pin order so every bit runs straight across; detailed placement then legalizes them.
-# The input and output segments have 500 ps after the mean clock arrival and the middle one the whole
-# cycle. With the columns at one and two thirds, the stage-1 inputs missed by 399 ps at global
-# routing (run route8). The
+# Each stage is laid out as register columns in the band, at one and two thirds of the width, with
+# bits in pin order so every bit runs straight across; detailed placement then legalizes them. The
 # registers stand every few rows in eight columns 4.86 um apart: packed into three adjacent columns, their
 # pins overflowed the horizontal layers in a strip 8 um wide (run route1).
 set core [$block getCoreArea]
@@ -44,8 +41,7 @@ foreach stage {1 2} {
     set per_column [expr {int(ceil([llength $insts] / double($columns)))}]
     set row_step [expr {max(1, $rows_in_band / $per_column)}]
     set pitch [dbu 4.86]
-    set fraction [dict get {1 0.17 2 0.83} $stage]
-    set x [expr {[$core xMin] + round($fraction * [$core dx]) - $columns * $pitch / 2}]
+    set x [expr {[$core xMin] + $stage * [$core dx] / 3 - $columns * $pitch / 2}]
     foreach inst $insts index [lsearch -all $insts *] {
         set column [expr {$index / $per_column}]
         set row [expr {($index % $per_column) * $row_step}]
