@@ -61,7 +61,7 @@ clock-gate enables above (-512 ps during repair). Setup repair at global routing
 830 iterations and about 30 minutes at -363 ps and -102 ns, with the worst endpoint unchanged since its
 13th iteration, so ``route8`` has no globally routed database.
 
-Two fixes follow from these paths and are not yet made:
+Two fixes follow from these paths. Neither is in the flow, and the first was tried as below:
 
 * The two weight-stream stages sit at one and two thirds of the width, which gives the input and
   output segments, with 500 ps each, as much wire as the middle segment, which has the whole
@@ -69,3 +69,31 @@ Two fixes follow from these paths and are not yet made:
 * The staging entries' clock-gate enables decode ``ce_tc`` and ``ce_valid`` behind a 400 ps input
   budget, into a gate that is clocked early. Electrical repair after the clock tree, and an enable
   that reaches the gate from a shorter decode or from a flop, are the candidates.
+
+Run ``place20`` tried the first fix on ``place18``'s global placement: the detailed placement stage
+set the two columns a sixth of the width from their pins. The columns then displaced the logic that
+global placement had put there, and the placement read worse in the families that the move did not
+touch, so the flow keeps the columns at one and two thirds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS, placement estimate
+     - ``place18``
+     - ``place20``
+   * - WNS / TNS before repair
+     - -144 ps / -110 ns
+     - -144 ps / -110 ns
+   * - WNS / TNS after repair
+     - -16 ps / -0.14 ns
+     - -32 ps / -3.5 ns
+   * - WNS / TNS with scan flops
+     - -33.5 ps / -4.0 ns
+     - -98.3 ps / -17.5 ns
+   * - between grant registers, with scan flops
+     - not measured
+     - -31 ps
+
+The worst path of ``place20`` with scan flops runs from ``u_link_tx.mux_tc`` into the ack record's
+match (-98 ps), and the sequence-table families are at -51 ps. Placing the columns before global
+placement, so that the placer works around them, has not been tried.

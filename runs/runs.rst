@@ -277,8 +277,18 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not routed
      - 35,921 at synthesis
 
+   * - ``place20``
+     - detailed placement of ``place18`` again, weight-stream columns moved (not taken); scan stage
+     - 145,936 at synthesis
+     - -144 before repair, -32 after, -98.3 with scan flops
+     - -110 before repair, -3.5 after, -17.5 with scan flops
+     - -11.0 with scan flops
+     - not routed
+     - not routed
+     - 35,921 at synthesis
+
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
-the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa), ``place13.rst`` (``place12`` to ``place14``, restructuring steps 8 and 9), ``route6.rst`` (routing and GDS of ``place13``), ``place15.rst`` (restructuring step 10 and setup repair at placement), ``place17.rst`` (``place16`` and ``place17``, restructuring step 11 and logic mapped to LVT and SLVT), ``place18.rst`` (restructuring step 12), ``place19.rst`` (a trial step, not taken), ``route8.rst`` (scan, clock tree and global routing of ``place17`` and ``place18``),
+the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa), ``place13.rst`` (``place12`` to ``place14``, restructuring steps 8 and 9), ``route6.rst`` (routing and GDS of ``place13``), ``place15.rst`` (restructuring step 10 and setup repair at placement), ``place17.rst`` (``place16`` and ``place17``, restructuring step 11 and logic mapped to LVT and SLVT), ``place18.rst`` (restructuring step 12), ``place19.rst`` (a trial step, not taken), ``route8.rst`` (scan, clock tree and global routing of ``place17`` and ``place18``, and the trial ``place20``),
 ``route1.rst`` (scan, clock tree and global routing of ``place3``),
 ``four_state.rst`` (reset check), ``floorplan_check.rst`` (the project's
 floorplan check on a bad input).

@@ -79,7 +79,8 @@ and detailed routing left 15,899 violations after two iterations. No sign-off ch
   `place18` (`route8`) setup is at -399 ps before repair, at 4,248 endpoints: the weight stream's
   stage-1 registers, whose column stands about 130 um from the west pins behind a 500 ps input
   budget, and the cloned clock gates of the staging entries, whose enables decode `ce_tc` into a
-  gate clocked 170 ps ahead of its flops (run record route8). Neither fix is made yet. A further
+  gate clocked 170 ps ahead of its flops (run record route8). Neither fix is made yet: moving the
+  weight-stream columns after global placement made `place20` 65 ps worse with scan flops. A further
   retry step placed 219 ps worse than step 12 and was not taken (run record place19).
 - Hold at the clock tree: `route8`'s tree stage found 11,196 hold violations and left some after
   7,569 hold buffers.
