@@ -21,6 +21,7 @@ four_state:
 	scripts/four_state.sh
 
 # every level from a clean checkout to GDS, then the command and the project's own checks
+# the project's own checks run whatever the verdict; the target fails if the verdict or a check does
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) scan_shift clock_report four_state
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	    $(MAKE) scan_shift clock_report four_state || exit 1; exit $$status

@@ -80,9 +80,10 @@ models of the retry protocol and pipeline.
        buffers.
      - medium
      - The band lies between the two macro rows; the fault map and queue move into the spine.
-     - Floorplan check at every placement; global routing of runs ``route2``, ``route4`` and
-       ``route5`` with no overflow, in the band or elsewhere (detailed routing of ``route5`` is not
-       clean yet)
+     - Floorplan check at every placement and on the detail-routed database of run ``route11``
+       (band from y = 86.2 to 156.7 um, no macro in it); global routing of runs ``route2``,
+       ``route4``, ``route5`` and ``route11`` with no overflow, in the band or elsewhere (detailed
+       routing of ``route11`` is not clean: 10,176 violations after two iterations)
    * - S1
      - With packet 0 lost and later packets acked, the cap of 128 outstanding packets never acts,
        and packet 128 falls outside the receiver's window.

@@ -8,113 +8,105 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
-![Layout of run route5](runs/route5_layout.png)
+![Layout of run route11](runs/route11_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (final database of run `route5`, RTL of commit f6246aa).
+green and the grant cells red (final database of run `route11`, RTL of commit 249b33a). The
+weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off. The whole `signoff run` was made in both modes on the final database
-and GDS of run `route5` (RTL of commit f6246aa, flow of b7d89e8, configuration of 2243982) and ended
-in `SIGNOFF FAIL` after 2 hours 42 minutes: 17 checks pass, six fail and six are open, each with
-its figure in `signoff/pending` (run record route5, Whole sign-off run to its verdict). The function
-checks pass in that run: the bench against the cycle-accurate model, the bench on the synthesized
-and final netlists from random starts, coverage, mutants, equivalence and the RTL check. The layout
-does not close: setup misses 1.0 GHz by 663 ps at SS with no setup repair, hold misses by 62 ps at
-FF, and detailed routing, stopped after two iterations, left 16,632 rule violations, so DRC, LVS and
-routing fail. Power and IR stopped on a naming fault of the synthesized netlist, fixed since.
+The design is not signed off. The latest whole `signoff run`, in both modes on the final database
+and GDS of run `route11` (RTL of commit 249b33a, flow of 2d6176f, repository at 4d3d3df), ended in
+`SIGNOFF FAIL` after 2 hours 8 minutes: 19 checks pass; power, IR and parasitics fail only because
+their pending rows (the lost `wso_data` parasitics of `route5`) covered nothing any more, and those
+rows are removed; routing, DRC, LVS, slack, clocks, electrical and record are open, each with its
+figure in `signoff/pending` (run record route11). Every function check passes in that run: the
+bench against the cycle-accurate model, coverage, mutants, the gate-level bench on both netlists,
+equivalence and the RTL check. Power is 173.4 mW on the workload at TT and the static IR drop
+1.84% at most, against 3%. The layout does not close: setup misses 1.0 GHz by 106.8 ps at SS
+(2,801 endpoints, route5: 663 ps and 9,789), outputs by 46 ps, hold by 54 ps at FF with no hold
+repair after the clock tree, and detailed routing, stopped after two iterations, left 10,176 rule
+violations (16,632 in route5), so DRC, LVS and routing stay open.
 
-Since that run the RTL has taken six timing steps (Grant-loop restructuring, steps 8 to 13), the
-flow repairs setup at detailed placement and global routing, and synthesis maps the logic to LVT and
-SLVT cells only (it had taken RVT for most gates). The RTL of this commit is step 13 (commit
-249b33a), whose staging data gates are enabled from the write pointer, because the decoded enables
-had been the worst paths once the clock tree was built (-318 ps in `route10`). Its run `place21`
-(flow of 2d6176f) places at -47.5 ps at SS after repair and -69.2 ps with the scan flops, reads
--133 ps at the clock tree and -67.7 ps and -48.3 ns after global routing, with no overflow (run
-records place21 and route10). No detailed route has been made since `route6`. `place21`'s globally
-routed database is the starting point of the next detailed routing and whole sign-off run.
+RTL freeze is declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
+macros 17,939 um2; at 48% utilization and 2:1, rounded up to the 2.16 um grid, the core is
+393.12 x 196.56 um (77,272 um2, 47.1% at the floorplan) and the die 397.44 x 200.88 um;
+`STAGE_DEPTH` is 2. The worst paths of `route11` call for clock-tree, buffering and ECO work, not for
+RTL: the worst setup path starts at a sequence-table macro clocked 82 ps after the register it
+feeds, and the output misses come from one mask net of about 350 loads. From here on an RTL change
+needs a reason from a report, a review or a failing test, recorded with the change.
 
-RTL freeze has not been declared. The retry unit's slot state, the path-table write header and the
-search's segment registers still miss at global routing, and whether they call for RTL or for clock
-and placement work (a path-table macro clocked 117 ps after the slot register it feeds, in
-`route10`) is not settled.
+The clock-tree stage now feeds each macro's clock buffer one tree level higher and delays early
+register leaves (`flow/cts.tcl`). On `place21`'s scanned database that trial (`route12`) read
+-109.4 ps and -91.7 ns at the clock tree (from -133.2 ps and -165 ns) and -54.7 ps and -11.4 ns at
+global routing (from -67.7 ps and -48.3 ns), with no overflow; it has not been routed in detail
+through sign-off (run record route11, Run route12).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
 | full recompute | under 12,000 cycles | 4,354 to 4,866 in the testbench, 6,402 bound | testbench, all runs | 61170c6 |
-| testbench against the model | identical port traces | 12 of 12 items; 57 to 66 s under load | sign-off bench check (`make test`) | 249b33a |
-| equivalence and RTL check | RTL and netlists agree | both pass; 10 of 70,390 RTL-check points rest on random cycles | sign-off equiv and rtl checks on `place14` | 61170c6 |
-| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; no control survivor | sign-off mutants check (`make test`) | 249b33a |
-| gate-level bench | passes on both netlists | 16 of 16 items, random and all-ones starts (synthesized and placed netlists of `place14`) | sign-off gatesim check | 61170c6 |
+| testbench against the model | identical port traces | 12 of 12 items; runs took 49 s in the `route11` sign-off run, 57 to 66 s under placement load, against 40 s | sign-off bench check | 249b33a |
+| equivalence and RTL check | RTL and netlists agree | both pass; 10 of 72,085 RTL-check points rest on 20,000 random cycles | sign-off equiv and rtl checks, `route11` | 249b33a |
+| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; no control survivor | sign-off mutants check, `route11` and `make test` | 249b33a |
+| gate-level bench | passes on both netlists | 16 of 16 items (synthesized and final netlists of `route11`) | sign-off gatesim check | 249b33a |
 | coverage | 90% of lines and branches | 99.3% of lines (1,353 of 1,362), 98.8% of branches (579 of 586) | sign-off coverage check | 249b33a |
 | no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 249b33a |
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
-| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -663 ps, 9,789 of 46,670 endpoints, no setup repair | `route5` sign-off | f6246aa |
-| hold at FF | >= 0 | -62.2 ps, 654 endpoints, extracted | `route5` sign-off | f6246aa |
+| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -106.8 ps, 2,801 of 48,065 endpoints (91.1 ns in all); outputs -46.2 ps, 78 of 948 | `route11` sign-off | 249b33a, flow 2d6176f |
+| hold at FF | >= 0 | -54.2 ps, 1,340 endpoints, extracted, no hold repair after the clock tree | `route11` sign-off | 249b33a, flow 2d6176f |
 | grant loop | closes in one cycle | +3 ps between grant registers, -1.3 ps into the loop, after setup repair | `place18` | f3e6425, flow b2b0e74 |
-| cells | about 48,000 | 146,395 (synthesis), 153,722 placed | `place21` | 249b33a, flow 2d6176f |
-| SLVT share | at most 28% of cells | 6.3% (placed database, after setup repair) | `place21` | 249b33a, flow 2d6176f |
-| outline | 2:1, 48% starting utilization | 388.80 x 194.40 um core, 56.0% after repair | `route5` sign-off | b7d89e8 |
-| scan chains | by location, one clock domain each | 15 chains of 1,473 or 1,474 on `clk`, one of 58 on `apb_pclk`; shift simulation passes | `route5` | b7d89e8 |
+| cells | about 48,000 | 146,395 (synthesis), 153,722 placed, 172,932 routed before fill | `place21`, `route11` | 249b33a, flow 2d6176f |
+| SLVT share | at most 28% of cells | 6.7% of the routed database (11,543 of 172,932) | `route11` floorplan check | 249b33a, flow 2d6176f |
+| outline | 2:1, 48% starting utilization | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.1% at the floorplan, 53.6% routed | `route11` floorplan check | 249b33a, flow 2d6176f |
+| scan chains | by location, one clock domain each | 15 chains of 1,520 on `clk`, one of 58 on `apb_pclk`; shift simulation on the final netlist passes | `route11` | 249b33a, flow 2d6176f |
 | clock tree | built, skew measured | register clock pins 417 to 538 ps at SS, 223 to 298 ps at FF, extracted | `route5` | b7d89e8 |
 | global routing | no overflow | none in both routings of the stage (after 9 and 4 congestion iterations) | `place21` | 249b33a, flow 2d6176f |
-| detailed routing | no violation | 16,632 rule violations, no open net | `route5` sign-off | b7d89e8 |
-| GDS | from the final database | streamed, 349 MB, with the routing violations | `route5` | b7d89e8 |
-| DRC | no class of error beyond a stock block's | 14 rules broken that stock blocks keep (160 of 800 windows) | `route5` sign-off | b7d89e8 |
-| LVS | every pin on its net | 964 shorts, among them VDD to VSS | `route5` sign-off | b7d89e8 |
-| static IR drop, power | 3% per rail | not reported: both stopped on the `wso_data` parasitics | `route5` sign-off | b7d89e8 |
+| detailed routing | no violation | 11,447 violations in the router's count after two iterations, 10,176 in 30 rules in sign-off's routing check, no open net | `route11` sign-off | 249b33a, flow 2d6176f |
+| GDS | from the final database | streamed, 326 MB, with the routing violations | `route11` | 249b33a, flow 2d6176f |
+| DRC | no class of error beyond a stock block's | 10 rules broken that stock blocks keep (168 of 840 windows) | `route11` sign-off | 249b33a, flow 2d6176f |
+| LVS | every pin on its net | 504 shorts, VDD and VSS each to signal nets among them | `route11` sign-off | 249b33a, flow 2d6176f |
+| static IR drop, power | 3% per rail | VDD 1.63%, VSS 1.84%; 173.4 mW on the workload at TT | `route11` sign-off | 249b33a, flow 2d6176f |
 
-The design is flat, so there is no hierarchy to time flat. Sign-off figures come from report.json of
-the whole run on `route5` (run record route5); placed figures from `scripts/timing_families.tcl`
-(run record place13).
-
-Run `route6` routed the RTL of step 8 (commit fc6a60b) to a GDS with the same settings as `route5`.
-Its extracted setup slack at SS is -712 ps (TNS -1,969 ns against -3,163), hold -69.4 ps at FF,
-and detailed routing left 15,899 violations after two iterations. No sign-off check was run on it
-(run record route6).
+The design is flat, so there is no hierarchy to time flat. Sign-off figures come from the console report of
+the whole run on `route11` (run record route11, where it says why its report.json is gone); placed figures from `scripts/timing_families.tcl`
+(run record place13) and the stage reports of each run.
 
 ## Open items
 
-- Timing: step 13 (`place21`) reads -67.7 ps and -48.3 ns at SS after global routing, and -663 ps
-  extracted on `route5`, which had no setup repair and RVT logic. The worst endpoints at global
-  routing are the path-table write header (-67.7 ps), the search's south segments (-64 ps) and the
-  retry unit's slot state. Global placement of step 13 left the slot families 30 ps worse than
-  step 12's (-47.5 against -15.0 ps after repair at placement, run record place21), for a reason not
-  yet looked into. The two worst families start at a path-table macro read: on `place21`'s
-  globally routed database (placement parasitics) `u_lookup.u_table_a0` is clocked at 553 ps and
-  the write-header and segment registers that it feeds at 437 to 439 ps, so 116 ps of the clock
-  skew counts against those paths. In `route10` a slot register fed by another path-table macro was
-  117 ps behind it in the same way.
-- Hold at the clock tree: `place21`'s tree stage found 11,522 hold violations and left some after
-  11,632 hold buffers (-33.2 ps at FF); the worst are scan inputs behind the staging gates, where one
-  leaf buffer of a gated tree came 100 ps late in `route8`. Hold after global routing is -48.0 ps at
-  FF and is left to the routed database.
+- Setup: -106.8 ps at SS extracted on `route11` (2,801 endpoints). The worst paths start at macro
+  reads (a sequence-table macro into the retry unit's slot list) with the macro clocked 82 ps
+  after the register it feeds: each macro's clock buffer hung on a leaf's input net, a level-7
+  net with a long wire, and some register leaves were left about 64 ps early by the tree builder.
+  `flow/cts.tcl` now feeds the macro buffers one level up and delays early leaves; on `place21`'s
+  scanned database (`route12`) that moved the macro pins from 527 to 570 ps to 487 to 537 ps
+  against a register median of 522 ps, and global routing from -67.7 ps and -48.3 ns to -54.7 ps
+  and -11.4 ns. It has not been routed in detail and signed off.
+- Outputs: -46.2 ps at SS on `route11` (78 of 948). Every `rt_*` output is masked by `rt_valid`
+  (`out_valid && !reset`), whose net, from the core reset's copy, fans out to about 350 gates; in
+  `route12` these outputs are the worst endpoints at global routing (-54.7 ps).
+- Hold: -54.2 ps at FF extracted on `route11` (1,340 endpoints); the worst are scan inputs of the
+  staging entries. Hold is repaired at the clock tree only: the ECO stage (`flow/eco.tcl`), which
+  repairs hold and electrical misses on the routed database, has not completed a run (its detailed
+  routing loads the whole die, about the memory of a full routing pass), and `route11` was finished
+  with `FLOW_ECO=0`.
+- Electrical: 6 slew misses (worst 0.376 ns against 0.32) and one capacitance miss (23.7 fF against
+  23.04) on `route11`, left for the ECO stage.
+- Clocks: 37 of 5,194 port registers more than 50 ps from the mean arrival (worst 61 ps, a staging
+  entry's data register) and 2 clock pins over the 60 ps slew at TT (94.5 ps) on `route11`.
+- Routing: detailed routing stops after two iterations to fit a working session (1:24 on 12 threads,
+  46.7 GB with up to 19 GB of swap in `route11`) and leaves 10,176 violations in sign-off's count;
+  end-of-line keep-outs on M2 are the largest group, and one free site beside every cell did not
+  reduce them. DRC (10 rules), LVS (504 shorts) and routing stay open on what it leaves.
 - Step 12's replay engines check an abandonment against their own destination, which equals their
   slot's while the slot stays live. That rests on the bench and on reasoning, not on a proof or an
   assertion.
-- Hold: -62 ps at FF extracted on `route5`. The ECO stage (`flow/eco.tcl`) repaired it to +10 ps in
-  the resizer's own view on `route5`'s routed database, but its detailed routing loads the whole die
-  and was stopped at 28 GB; no routed ECO result exists yet.
-- Electrical: 1,365 slews and one capacitance miss on `route5`. Tie fanout is now repaired at
-  detailed placement; after the ECO's repair, 697 slews remained in the resizer's view of the
-  extracted wires, because repair sizes on its own wire estimate.
-- Routing: global routing of step 11 (`route7`) did not converge in 1:46, with its congestion at
-  the retry unit's slot clocks; steps 12 and 13 route without overflow. The incremental routing
-  after setup repair stopped twice on an edge count below zero (GRT-0228, GRT-0229 in `route10`), so
-  the stage now routes the whole design again after repair. No run since `route6` has reached
-  detailed routing, which needs about 49 GB and goes into swap; it stops
-  after two iterations to fit a working session. End-of-line keep-outs on M2 are the largest group; one free site beside
-  every cell did not reduce them. DRC, LVS and routing fail on what it leaves.
-- Parasitics, power and IR: fixed in synthesis since commit 2243982 (registers that drive ports get
-  the suffix `_reg`), not yet confirmed by a sign-off run.
-- Clocks: one port register 81 ps from the mean arrival at SS on `route5`.
-- Size: 146,395 cells (`place21`) against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per step
-  (Synthesis at each staging depth) and stays at 2.
+- Size: 146,395 cells at synthesis against about 48,000 planned; `STAGE_DEPTH` moves it by 4% per
+  step (Synthesis at each staging depth) and stays at 2.
 - Mutants 18, 21 and 22 survive (a path-table enable, a clock-gate inversion, the reset term of the
   core start); they were judged not visible at the ports in zero-delay RTL simulation, which is
   reasoning, not a test.
@@ -126,16 +118,19 @@ and detailed routing left 15,899 violations after two iterations. No sign-off ch
 - Protocol: back-to-back abandoned sync packets can leave a destination unsynchronised, and after
   RESYNC_LOST the registers give software no command to resynchronise a destination
   (Castine-INJ interface, Retry; Design review, M8).
-- The testbench's runs take 57 to 66 s together under the load of placement runs and 39.7 s in the
-  `route5` sign-off run, against the 40 s that sign-off asks for.
+- The testbench's runs took 49 s in the `route11` sign-off run and 57 to 66 s under the load of
+  placement runs, against the 40 s that sign-off asks for.
 - CREDIT is listed as a static crossing, taken on its reason and not verified.
-- `runs/signoff.csv` has no row: figures are recorded once a whole run is close to clean.
-- `make signoff` as one command has not been run from a clean checkout. `place21`'s stages up to
-  global routing were run as `make place`, `make cts` and `make global_route` in a folder of their
-  own (global placement on 8 threads, detailed placement on 4, the later stages on 6) and then
-  placed in `build/flow/main` with content stamps of the same inputs, so make goes on from detailed
-  routing there. A rebuild from an empty folder runs every stage on 8 threads and need not give
-  the same placement.
+- `runs/signoff.csv` has no row: the `route11` run was made without `--record`.
+- `make signoff` as one command has not been run from a clean checkout. `route11` ran detailed
+  routing, finish, views and the sign-off run with `make final FLOW_ECO=0` and `make signoff
+  FLOW_ECO=0` in `build/flow/main`; its stages up to global routing are `place21`'s, run in a folder
+  of their own (global placement on 8 threads, detailed placement on 4, the later stages on 6) and
+  placed there with content stamps of the same inputs. A rebuild from an empty folder runs every
+  stage on 8 threads (12 for detailed routing) and need not give the same placement. `make signoff`
+  stopped after the `signoff run` on its FAIL verdict, so the scan shift simulation, clock report
+  and four-state check of `route11` were run after it with `make scan_shift clock_report
+  four_state`; the target now runs them whatever the verdict and fails if either fails.
 
 ## Use
 
