@@ -80,10 +80,18 @@ foreach item $macro_clocks index [lsearch -all $macro_clocks *] {
             set best_distance $distance
         }
     }
+    # The leaf's input net is one tree level too late for the macro: its long wire and the buffer's
+    # 25 fF load put the macro about 50 ps after the median register in place21. The macro's buffer
+    # is fed from the input of the tree buffer that drives the leaf, one level up.
+    set feed [[$best findITerm A] getNet]
+    set parent [$feed getFirstOutput]
+    if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+        set feed [[[$parent getInst] findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -131,6 +139,62 @@ proc mean {values} {
 
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set inserted 0
+
+# early leaves against their root
+# The tree builder left some ungated leaves well before the rest of their root: in place21 the
+# leaf of table_write_header[192] was clocked at 453.9 ps at the slow corner, against a median of
+# 518.4 ps for the register tree, and that early capture set the worst path at global routing. A
+# leaf whose registers' mean arrival is at least 15 ps before the mean of its root's ungated
+# registers gets BUFx2 delay buffers in front of it, one for each 30 ps.
+for {set pass 0} {$pass < 2} {incr pass} {
+    set root_arrivals [dict create]
+    set leaf_arrivals [dict create]
+    set leaf_root [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match SDF* $master] && ![string match DFF* $master]} continue
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} continue
+        lassign [clock_source $clock_pin] gate root
+        if {$gate ne "" || $root eq ""} continue
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        dict lappend root_arrivals $root $arrival
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![string match BUF* [[$leaf getMaster] getName]]} continue
+        dict lappend leaf_arrivals [$leaf getName] $arrival
+        dict set leaf_root [$leaf getName] $root
+    }
+    set early 0
+    dict for {leaf root} $leaf_root {
+        set shortfall [expr {[mean [dict get $root_arrivals $root]] - [mean [dict get $leaf_arrivals $leaf]]}]
+        set count [expr {int(($shortfall + 15.0) / 30.0)}]
+        if {$count <= 0} continue
+        incr early
+        set leaf_inst [$block findInst $leaf]
+        set input_pin [$leaf_inst findITerm A]
+        lassign [$leaf_inst getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            set buffer [odb::dbInst_create $block $delay_master clkdelay_$inserted]
+            set net [odb::dbNet_create $block clkdelay_net_$inserted]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [$input_pin getNet]
+            [$buffer findITerm Y] connect $net
+            $input_pin disconnect
+            $input_pin connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr inserted
+        }
+    }
+    puts "cts: leaf balance pass $pass, $early early leaves, $inserted delay buffers in all"
+    if {$early == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 for {set pass 0} {$pass < 3} {incr pass} {
     set arrivals [dict create]
     set gate_root [dict create]

@@ -1,5 +1,5 @@
 Detailed routing, GDS and whole sign-off of step 13 (route11), clock-tree trial (route12)
-========================================================================================
+=========================================================================================
 
 Run ``route11`` took ``place21`` (RTL of step 13, commit 249b33a) from its globally routed database
 to GDS with ``make final FLOW_ECO=0``, in ``build/flow/main``, with the flow of commit 2d6176f
@@ -223,3 +223,34 @@ signoff``, meant to show the new recipe, started the command again (make runs a 
 names ``$(MAKE)`` even with ``-n``), and the command empties its folder at start. That run was
 stopped after 25 minutes, before any verdict. The worst setup path quoted above was read from the
 timing report before then.
+
+Run route12: clock tree with the macros fed one level up and early leaves delayed
+----------------------------------------------------------------------------------
+
+Run ``route12`` built the clock tree and global routing again on ``place21``'s scanned database
+(``3_scan.odb``, RTL of 249b33a), in a folder of its own on 4 threads, with two changes to
+``flow/cts.tcl`` that the arrivals above call for:
+
+- each macro's clock buffer is fed from the input net of the tree buffer that drives its nearest
+  leaf, one level above the leaf's input net;
+- a leaf whose ungated registers' mean arrival is 15 ps or more before the mean of its root's
+  ungated registers gets BUFx2 delay buffers in front of it, one for each 30 ps (two passes: 80
+  leaves, then 51 more, 131 buffers), ahead of the clock-gate balance (183 buffers in all).
+
+Against ``place21`` at each stage (SS setup, FF hold, placement or global-routing parasitics)::
+
+    stage           place21                        route12
+    clock tree      -133.2 ps  -165 ns   -33.2 ps   -109.4 ps  -91.7 ns   -33.2 ps
+    global routing   -67.7 ps  -48.3 ns  -48.0 ps    -54.7 ps  -11.4 ns   -42.8 ps
+    hold buffers    11,632 at the clock tree          11,125 at the clock tree
+
+Global routing has no overflow (total usage 34.95%), and the stage took 56:19 on 4 threads at
+5.6 GB (the clock tree 24:13 at 3.5 GB). On its globally routed database the macro clock pins
+arrive at 487.4 to 536.7 ps at SS, against a register median of 522.5 ps (tenth percentile
+510.2, ninetieth 539.9), where ``place21`` had 526.7 to 569.6 ps against 518.4. The worst
+endpoints are now the ``rt_data`` outputs (-54.7 ps at ``rt_data[12]``): the path starts at the
+core reset's copy ``u_core_reset.g_copy.stage3[8]``, whose term reaches 106 loads through one
+BUFx10, and a BUFx2 behind it with its wire takes 215 ps. The path-table read no longer leads.
+
+``route12`` was not routed in detail; its flow change is the clock-tree stage of the next whole
+run.
