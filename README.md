@@ -64,7 +64,7 @@ through sign-off (run record route11, Run route12).
 | SLVT share | at most 28% of cells | 6.7% of the routed database (11,543 of 172,932) | `route11` floorplan check | 249b33a, flow 2d6176f |
 | outline | 2:1, 48% starting utilization | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.1% at the floorplan, 53.6% routed | `route11` floorplan check | 249b33a, flow 2d6176f |
 | scan chains | by location, one clock domain each | 15 chains of 1,520 on `clk`, one of 58 on `apb_pclk`; shift simulation on the final netlist passes | `route11` | 249b33a, flow 2d6176f |
-| clock tree | built, skew measured | register clock pins 417 to 538 ps at SS, 223 to 298 ps at FF, extracted | `route5` | b7d89e8 |
+| clock tree | built, skew measured | register clock pins 444.9 to 561.9 ps at SS, 241.5 to 314.7 ps at FF; macros 501.6 to 533.1 ps at SS; extracted (`scripts/clock_report.tcl`) | `route11` | 249b33a, flow 2d6176f |
 | global routing | no overflow | none in both routings of the stage (after 9 and 4 congestion iterations) | `place21` | 249b33a, flow 2d6176f |
 | detailed routing | no violation | 11,447 violations in the router's count after two iterations, 10,176 in 30 rules in sign-off's routing check, no open net | `route11` sign-off | 249b33a, flow 2d6176f |
 | GDS | from the final database | streamed, 326 MB, with the routing violations | `route11` | 249b33a, flow 2d6176f |
