@@ -252,5 +252,15 @@ endpoints are now the ``rt_data`` outputs (-54.7 ps at ``rt_data[12]``): the pat
 core reset's copy ``u_core_reset.g_copy.stage3[8]``, whose term reaches 106 loads through one
 BUFx10, and a BUFx2 behind it with its wire takes 215 ps. The path-table read no longer leads.
 
-``route12`` was not routed in detail; its flow change is the clock-tree stage of the next whole
-run.
+``route12`` was then routed in detail and finished in the same folder with the flow of ``route11``
+(two iterations on 12 threads, ``FLOW_ECO=0``): detailed routing left 11,399 violations (64,996
+after iteration 0) in 1:41:35 at 45.5 GB, slowed by other runs beside it, and the finish stage took
+6:01 at 5.8 GB. On the finish stage's own extracted parasitics (platform rules), against
+``route11``::
+
+    stage            route11                       route12
+    final, SS setup  -106.8 ps  -92.5 ns           -79.8 ps  -25.3 ns
+    final, SS hold    -47.1 ps                      -38.6 ps
+    final, FF hold    -54.2 ps                      -45.9 ps
+
+No sign-off check was run on ``route12``.

@@ -324,13 +324,13 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - 10,176 routing violations, 10 DRC rules beyond stock blocks
      - 35,963 at synthesis
    * - ``route12``
-     - clock tree and global routing of ``place21``, macros fed one level up, early leaves delayed
+     - clock tree to GDS of ``place21``, macros fed one level up, early leaves delayed
      - 146,395 at synthesis
-     - -109.4 at the clock tree, -54.7 at global routing
-     - -91.7 at the clock tree, -11.4 at global routing
-     - -42.8 at global routing
+     - -109.4 at the clock tree, -54.7 at global routing, -79.8 extracted by the flow
+     - -91.7 at the clock tree, -11.4 at global routing, -25.3 extracted by the flow
+     - -42.8 at global routing, -45.9 extracted by the flow
      - none
-     - not routed
+     - 11,399 in the router's count
      - 35,963 at synthesis
 
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of

@@ -40,8 +40,9 @@ needs a reason from a report, a review or a failing test, recorded with the chan
 The clock-tree stage now feeds each macro's clock buffer one tree level higher and delays early
 register leaves (`flow/cts.tcl`). On `place21`'s scanned database that trial (`route12`) read
 -109.4 ps and -91.7 ns at the clock tree (from -133.2 ps and -165 ns) and -54.7 ps and -11.4 ns at
-global routing (from -67.7 ps and -48.3 ns), with no overflow; it has not been routed in detail
-through sign-off (run record route11, Run route12).
+global routing (from -67.7 ps and -48.3 ns), with no overflow, and -79.8 ps and -25.3 ns at SS on
+the finish stage's own extraction after detailed routing (route11: -106.8 ps and -92.5 ns), with
+11,399 routing violations; no sign-off check has been run on it (run record route11, Run route12).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
