@@ -55,7 +55,7 @@ $(FLOW_OUT)/1_synth.v: $(call stamps,flow/synth.tcl flow/platform.tcl $(DESIGN_J
 $(FLOW_OUT)/2_floorplan.odb: $(call stamps,$(FLOW_OUT)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON))
 	$(call flow_openroad,floorplan)
 
-$(FLOW_OUT)/2_pdn.odb: $(call stamps,$(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
+$(FLOW_OUT)/2_pdn.odb: $(call stamps,$(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl $(FLOW_COMMON))
 	$(call flow_openroad,pdn)
 
 $(FLOW_OUT)/3_global_place.odb: $(call stamps,$(FLOW_OUT)/2_pdn.odb flow/global_place.tcl $(FLOW_COMMON))
