@@ -132,7 +132,8 @@ registers) are checked with the rest and are meant to let PDR close the inductio
 Results
 -------
 
-None of the three mutants is proven yet. The retry task was undecided at 20 minutes, the recompute task failed on a gap in its own harness, and
+None of the three mutants is proven yet. The retry task was undecided at 20 minutes, the recompute task failed on a gap in its own harness and,
+once that was closed, was undecided at 20 minutes, and
 the sequence-table link task was undecided at 20 minutes, so each mutant stays a survivor with no
 proof. The other six tasks are proven without a bound.
 
@@ -186,10 +187,12 @@ proof. The other six tasks are proven without a bound.
      - 2.17 GB
      - ``DONE (TIMEOUT, rc=8)``, 8 of 27 assertions proven
    * - ``consumers:recompute``
-     - failed (harness)
-     - 197 s
-     - 415 MB
-     - ``Output 6 of miter "model/design_aiger" was asserted in frame 4``
+     - undecided
+     - 1,201 s
+     - 0.9 GB
+     - ``DONE (TIMEOUT, rc=8)`` after the harness fix below; PDR had reached frame 227 with outputs
+       1, 2 and 6 timing out in turn. The run before the fix failed on the harness
+       (``Output 6 of miter "model/design_aiger" was asserted in frame 4``, 197 s)
 
 Memory is the largest resident size of the task. The AIGER models have 9,712 flops and 64,293 AND
 gates for ``consumers:link``, 10,124 and 65,481 for ``seq_write_clock:link``, 5,857 and 97,163 for
@@ -202,8 +205,9 @@ Neither can happen: the gold register loads only in a cycle without reset, and t
 mutant's does not, and ``table_write_address``, a flop without reset, differs at the outputs.
 The harness was changed to drive the mutant's ``core_start`` as the mutant does and to assume the
 gold ``cfg_tile`` steady after a reset cycle, which the glue task now asserts and proves
-(``Property proved.  Time = 0.04 sec`` after that change). The changed recompute task has not been
-run. ``table_write_address`` is also compared while ``table_write_enable`` is clear, and the lookup
+(``Property proved.  Time = 0.04 sec`` after that change). The changed recompute task then ran
+for its full 20 minutes without a result (undecided), so mutant 22 and mutant 18 stay unproved on
+that unit too. ``table_write_address`` is also compared while ``table_write_enable`` is clear, and the lookup
 reads it only with the enable, so a further failure there would need the comparison narrowed with
 that reason.
 
@@ -224,9 +228,10 @@ and output register helpers were added after the last two-edge run, which has no
 Bad inputs
 ----------
 
-Six harnesses were run against a visible change with ``abc bmc3`` at depth 24 (40 for the glue, 6
-for the lookup), and each of those runs reported the change. ``make mutant_proofs_bad`` repeats them; a bad
-task passes only when its check fails (``expect fail``).
+``make mutant_proofs_bad`` runs each harness against a visible change with ``abc bmc3`` at depth
+24 (40 for the glue, 6 for the lookup); a bad task passes only when its check fails (``expect
+fail``). Its last run went through all nine tasks, and each ended ``DONE (FAIL, rc=0)``, that is,
+each harness reported its change.
 
 .. list-table::
    :header-rows: 1
@@ -234,31 +239,34 @@ task passes only when its check fails (``expect fail``).
 
    * - task
      - change
-     - tool line
+     - wall time
    * - ``table_enable:lookup_bad``
      - a0's ``ce_in`` stuck at 0 in the mutant copy
-     - ``Output 1 ... was asserted in frame 2``
+     - 1 s (earlier run: ``Output 1 ... was asserted in frame 2``)
    * - ``consumers:stage_bad``
      - the arrival result free in every cycle
-     - ``Output 0 ... was asserted in frame 5``
+     - 2 s (earlier run: ``Output 0 ... was asserted in frame 5``)
    * - ``consumers:grant_bad``
      - ``core_start`` free in cycle 0 instead of the reset cycles
-     - ``Output 0 ... was asserted in frame 3``
+     - 1 s (earlier run: ``Output 0 ... was asserted in frame 3``)
    * - ``consumers:link_bad``
      - ``cfg_tile`` free in every cycle
-     - ``Output 4 ... was asserted in frame 9``
+     - 9 s (earlier run: ``Output 4 ... was asserted in frame 9``)
    * - ``core_start:glue_bad``
      - the mutant's configuration compared in cycle 0 too
-     - ``Output 3 ... was asserted in frame 8``
+     - 1 s (earlier run: ``Output 3 ... was asserted in frame 8``)
    * - ``seq_write_clock:clear_bad``
      - ``command_init`` of the grant unit tied to 0
-     - ``Output 0 ... was asserted in frame 3``
+     - 17 s (earlier run: ``Output 0 ... was asserted in frame 3``)
    * - ``consumers:recompute_bad``
      - ``cfg_tile`` free in every cycle
-     - failed, but on the harness before its fix, so it shows nothing yet
-   * - ``consumers:retry_bad``, ``seq_write_clock:link_bad``
-     - ``new_seq`` free in every cycle; a read data bit of the mutant's table inverted
-     - not run
+     - 28 s
+   * - ``consumers:retry_bad``
+     - ``new_seq`` free in every cycle
+     - 517 s
+   * - ``seq_write_clock:link_bad``
+     - a read data bit of the mutant's table inverted
+     - 9 s
 
 The glue change shows that the mutant does change ``cfg_tile``, ``cfg_timeout`` and
 ``cfg_retry_limit`` in cycle 0, which is why their readers are in the proof.
@@ -267,8 +275,9 @@ Not covered
 -----------
 
 - All three mutants: no proof is complete, so each stays an undecided survivor. The changed
-  recompute and retry harnesses and the last sequence-table link harness were not run, because the
-  machine had no free memory when they were ready (0 GB free, swap full).
+  recompute harness ran and was undecided at 20 minutes; the changed retry harness and the last
+  sequence-table link harness were not run, because the machine's memory was taken by routing
+  runs when they were ready.
 - The lookup, grant and stage results come from runs before the final edits of the shared script
   (``memory``, ``techmap t:$shiftx``, ``setundef -zero``) and of the engines for grant and stage,
   and ``consumers:link`` before the keep attributes in the clock gate model. None of those edits
