@@ -120,6 +120,26 @@ proc round_route {stage} {
     }
     puts "$stage: $::round_added cells added, $::round_resized resized, [dict size $moved] placed, $::round_nets nets to route"
 
+    # The router's incremental mode still assigns tracks and runs its workers over the whole die,
+    # so it saves no time: on route17's database, with 604 nets changed, its first iteration left
+    # 15,296 violations after 26 minutes, the second 593 after 25, and the third stopped at DRT-1231
+    # on an untouched scan-enable pin, after which the run had to start again. With every signal
+    # wire removed, the router starts from the global route's guides, as the routing stage did,
+    # where it converged with no violation. FLOW_ECO_REROUTE=changed keeps the unchanged wires.
+    set reroute [expr {[info exists ::env(FLOW_ECO_REROUTE)] ? $::env(FLOW_ECO_REROUTE) : "all"}]
+    if {$reroute eq "all" && $::round_nets} {
+        set removed 0
+        foreach net [$::block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr removed
+            }
+        }
+        puts "$stage: wires of all $removed remaining signal nets removed, the design is routed again from its guides"
+    } elseif {$reroute ni {all changed}} {
+        error "$stage: FLOW_ECO_REROUTE must be all or changed, not $reroute"
+    }
+
     global_route -end_incremental -congestion_report_file $::reports/${stage}_congestion.rpt
     global_connect
     if {!$::round_nets} {

@@ -15,6 +15,8 @@ export FLOW_CTS_SETUP_REPAIR ?= 0
 export FLOW_GR_SETUP_REPAIR ?= 1
 export FLOW_HOLD_REPAIR ?= 1
 $(FLOW_OUT)/5_detail_route.odb: private FLOW_THREADS := 12
+# the ECO stage routes the whole design again (flow/eco_round.tcl), so it gets the same threads
+$(FLOW_OUT)/5_eco.odb: private FLOW_THREADS := 12
 
 FLOW_LOGS := $(FLOW_OUT)/logs
 FLOW_STAMPS := $(FLOW_OUT)/stamps
