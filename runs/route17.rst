@@ -141,7 +141,39 @@ parasitics), gave:
 
 Hold margin limits the clock delay: most capture registers took one buffer, because a second one
 would have left less than 8 ps of hold at FF. The rest of the worst path is the slow last wire
-into ``u_retry.match_fields[0]``. The rewritten stage has not run with its routing yet.
+into ``u_retry.match_fields[0]``.
+
+The rewritten stage (flow of d29a5a1) then ran with its routing on the same database, on 8
+threads. Its repairs, on the extracted parasitics with estimates for the changed nets (EST-0027):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tie cells of their own for each constant load
+     - 44 TIELO and 46 TIEHI cells
+   * - electrical repair with 20 ps slew and 10% capacitance margins
+     - 108 slews within the margins found, 103 buffers in 99 nets, 10 cells resized
+   * - Vt swaps with 3 ps setup margin
+     - 1,762 Vt swaps, 23 upsized, 65 pin swaps; SS -86.1 to -47.5 ps, 64 endpoints left
+   * - capture clocks delayed
+     - 38 buffers on 37 registers
+   * - hold repair with 10 ps margin
+     - 23 buffers, FF hold +8.9 ps (RSZ-0064: some endpoints within the margin)
+   * - legalization and routing
+     - 254 cells added, 1,790 resized, 286 placed, 604 nets to route
+
+Although only 604 nets had their wires removed, the router assigned tracks for every guide of the
+design and its workers ran over the whole die, at up to 45.9 GB with swap: iteration 0 left 15,296
+violations after 26 minutes, iteration 1 593 after 25 minutes, and iteration 2 stopped at 90% with
+DRT-1231 (``g_stage[1].u_stage.g_entry[0].data[147]/SE``, a pin of an untouched cell, without an
+access point). The stage removed the wires of that cell's five nets and started the router again
+from its iteration 0. With 22 of the 24 GB of swap in use and the memory needed for the next
+routing, that run was stopped there and wrote no database; it gives no routed figure. Since the
+router's incremental mode costs a whole routing pass anyway, the stage now removes every signal
+wire after its edits and routes the design again from the global route's guides (e08d116), as
+the routing stage does, and runs on 12 threads.
 
 Sign-off
 --------
