@@ -682,8 +682,21 @@ foreach item $select_pins {
         [popcount [expr {([db_value $old_net] ^ $new) & $outside}]]]
 }
 
+# Besides the cones of the changed inputs, the named nets of the new registers' units are tried:
+# a select kept as a net of its own in the RTL need not feed those cones, since synthesis may
+# rebuild its readers from the select's own inputs.
+set select_keys [synth_cone [lmap item $select_pins { lindex $item 4 }]]
+set unit_prefixes [lsort -unique [lmap name $new_registers { regsub {\.[^.]*$} $name . }]]
+foreach key [array names synth_driver] {
+    if {[lindex $synth_driver($key) 0] ne "cell" || $key in $new_registers} continue
+    foreach prefix $unit_prefixes {
+        if {[string first $prefix $key] == 0 && $key ni $select_keys} {
+            lappend select_keys $key
+        }
+    }
+}
 set candidates {}
-foreach key [synth_cone [lmap item $select_pins { lindex $item 4 }]] {
+foreach key $select_keys {
     if {![reads_new_register $key]} continue
     foreach polarity {0 1} {
         set value [synth_value $key]
@@ -710,6 +723,25 @@ if {![llength $candidates]} {
     }
 }
 
+puts "eco_b: [llength $candidates] select candidates among [llength $select_keys] nets"
+
+# Where no database net has an input's value under the select, a net of stepping B that reads no
+# new register and has that value is built from the database's nets (realize), such as a value
+# that the RTL keeps as a net for the purpose.
+proc synth_value_under {select new} {
+    global mask select_keys
+    foreach key $select_keys {
+        if {[reads_new_register $key]} continue
+        set value [synth_value $key]
+        foreach polarity {0 1} {
+            set candidate [expr {$polarity ? ~$value & $mask : $value}]
+            if {(($candidate ^ $new) & $select) == 0} {
+                return [list synth $polarity $key]
+            }
+        }
+    }
+    return ""
+}
 set late_pins {}
 foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 19] {
     lassign $candidate size select_kind select_key select_polarity select_value
@@ -718,6 +750,10 @@ foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 19] {
         lassign $item name pin old_net new key
         set choice [value_under $select_value $new [synth_support $key] [$db_registers($name) getLocation]]
         if {$choice eq ""} {
+            set choice [synth_value_under $select_value $new]
+        }
+        if {$choice eq ""} {
+            puts "eco_b: select $select_kind $select_key ([popcount $select_value] patterns) gives $name/$pin no value"
             set choices {}
             break
         }
@@ -771,7 +807,13 @@ foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 19] {
             attach [$gate findITerm A] $old_net
             attach [$gate findITerm B] [select_net 1]
         } else {
-            lassign $choice polarity value_net
+            if {[lindex $choice 0] eq "synth"} {
+                lassign $choice kind polarity value_key
+                set value_net [realize $value_key]
+                puts "eco_b: $name/$pin takes $value_key under the select"
+            } else {
+                lassign $choice polarity value_net
+            }
             if {$polarity} {
                 set inverter [new_cell INVx1_ASAP7_75t_R ${::prefix}_cell_[incr ::serial]]
                 attach [$inverter findITerm A] $value_net

@@ -11,7 +11,17 @@
  
    // next-cycle state seen by the arbiter
    logic        draining_next;
-@@ -204,11 +201,33 @@
+@@ -162,7 +159,8 @@
+   end
+ 
+   logic [3:0] new_pick;
+-  logic [3:0] replay_pick;
++  // kept for the ECO: the value of the replay engines' grant under the guard's select
++  (* keep *) logic [3:0] replay_pick;
+   logic       new_any;
+   logic       replay_any;
+ 
+@@ -204,11 +202,40 @@
      replay_any = |replay_eligible;
    end
  
@@ -23,6 +33,12 @@
 +  logic       guard_due;
 +  logic       guard_due_next;
 +  logic       new_granted;
++  // The select is kept as a net of its own, so that the ECO on the base database can patch each
++  // changed register input with one gate under it instead of copying the arbiter's cone.
++  // Nothing reads replay_class: it is the value that grant_class takes under the select. The
++  // select leaves out reset cycles, in which every register that it steers is cleared anyway, so
++  // that each steered input's value under it needs no reset term.
++  (* keep *) logic guard_select;
 +
 +  always_comb begin
 +    if (!retransmit_waiting || (grant_valid && grant_replay))
@@ -33,7 +49,8 @@
 +      guard_count_next = guard_count;
 +  end
 +
-+  assign new_granted = new_any && !(guard_due && replay_any);
++  assign guard_select = guard_due && replay_any && !reset;
++  assign new_granted = new_any && !guard_select;
 +  assign guard_due_next = (|replay_ready_next)
 +                          && (guard_due ? !replay_any : new_any && guard_count_next == 4'd14);
 +
@@ -47,7 +64,26 @@
  
    always_comb begin
      pick_class = '0;
-@@ -230,19 +249,23 @@
+@@ -217,6 +244,18 @@
+         pick_class = 2'(c);
+   end
+ 
++  // the class that the guard grants, kept for the ECO like the select
++  /* verilator lint_off UNUSEDSIGNAL */
++  (* keep *) logic [1:0] replay_class;
++  /* verilator lint_on UNUSEDSIGNAL */
++
++  always_comb begin
++    replay_class = '0;
++    for (int c = 0; c < 4; c++)
++      if (replay_pick[c])
++        replay_class = 2'(c);
++  end
++
+   // grant_class may hold a class while no grant is made, and then nothing reads it
+   always_ff @(posedge clk) begin
+     if (reset) begin
+@@ -230,19 +269,23 @@
        replay_middle <= '0;
        replay_age <= '0;
        retransmit_waiting <= 1'b0;
