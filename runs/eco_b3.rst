@@ -63,6 +63,10 @@ new-packet grant. The changed inputs' slack, base against eco_b3 at global routi
 -117.3 ps, ``grant_replay`` -20.5 against -87.7 ps, and stepping B's own ``guard_due`` input
 -82.8 ps.
 
+A variant that took, of several database nets with the needed function, the one whose value
+settles first (arrival plus 0.2 ps for each um from the changed registers) instead of the nearest
+read -148.1 ps at global routing, worse than the nearest, and was not kept.
+
 Not done here: detailed routing, finish and sign-off of stepping B. A rule that closes timing has
 to take the select from registered state (the registered waiting flag rather than this cycle's
 eligibility), which changes what is seen at the ports (a cycle without a grant when the armed
