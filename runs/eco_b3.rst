@@ -72,3 +72,17 @@ to take the select from registered state (the registered waiting flag rather tha
 eligibility), which changes what is seen at the ports (a cycle without a grant when the armed
 guard's retransmission is not eligible), so it needs the specification, model and bench changed
 with it.
+
+Macro check
+-----------
+
+``scripts/check_macros.tcl`` (``make stepping_b_macros`` on the finished database) compares every
+macro's master, origin, orientation and status with the base's final database. On this run's
+database (written after global routing) it passed, and on a copy in which
+``u_retry.u_tracker0.u_macro`` was moved 0.54 um east it failed, as it must:
+
+.. code-block:: text
+
+   macro check: 23 macros in the base, 23 in the ECO, 0 differences
+   FAIL u_retry.u_tracker0.u_macro: base {fakeram7_64x28 132624 2160 MY FIRM}, ECO {fakeram7_64x28 133164 2160 MY FIRM}
+   macro check: 23 macros in the base, 23 in the ECO, 1 differences
