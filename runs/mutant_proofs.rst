@@ -178,14 +178,16 @@ proof. The other six tasks are proven without a bound.
      - ``Property proved.  Time = 2.73 sec`` (pdr)
    * - ``seq_write_clock:link``
      - undecided
-     - 1,202 s
+     - 1,201 s
      - 300 MB
-     - ``DONE (TIMEOUT, rc=8)``, 16 of 27 assertions proven
+     - ``DONE (TIMEOUT, rc=8)``; with the CRC and output-register helpers, PDR reached frame 10
+       with 16 outputs proved (``PRV = 16``), as in the run before them
    * - ``consumers:retry``
      - undecided
-     - 1,203 s
+     - 1,201 s
      - 2.17 GB
-     - ``DONE (TIMEOUT, rc=8)``, 8 of 27 assertions proven
+     - ``DONE (TIMEOUT, rc=8)``; with the narrowed windows, PDR reached frame 9 with 13 outputs
+       proved (``PRV = 13``, 8 of 27 before them)
    * - ``consumers:recompute``
      - undecided
      - 1,201 s
@@ -218,12 +220,13 @@ of the clock gate, and the harness now holds ``test_mode`` at 0. The next run wa
 minutes. Its windows were then narrowed to name the state that makes the mutant's input unread (no
 slot valid or failed after a reset cycle, the engine in RETURN), with assertions that this state
 holds in every such cycle, so that signal correspondence can pair the two copies' slot flags and
-engine state. That version has not been run.
+engine state. That version proved 13 outputs and was still undecided at 20 minutes.
 
 The sequence-table link task was undecided with the lane and pin helper assertions; a single-clock
 variant of the same harness, which takes the mutant's mid-cycle write from the pins of its own
 cycle, also left the CRC state and output registers open after 5 minutes and was stopped. The CRC
-and output register helpers were added after the last two-edge run, which has not been repeated.
+and output register helpers were added after that two-edge run. With them the task was again
+undecided at 20 minutes with 16 outputs proved.
 
 Bad inputs
 ----------
@@ -274,10 +277,9 @@ The glue change shows that the mutant does change ``cfg_tile``, ``cfg_timeout`` 
 Not covered
 -----------
 
-- All three mutants: no proof is complete, so each stays an undecided survivor. The changed
-  recompute harness ran and was undecided at 20 minutes; the changed retry harness and the last
-  sequence-table link harness were not run, because the machine's memory was taken by routing
-  runs when they were ready.
+- All three mutants: no proof is complete, so each stays an undecided survivor. The last versions
+  of the recompute, retry and sequence-table link harnesses all ran and were undecided at 20
+  minutes.
 - The lookup, grant and stage results come from runs before the final edits of the shared script
   (``memory``, ``techmap t:$shiftx``, ``setundef -zero``) and of the engines for grant and stage,
   and ``consumers:link`` before the keep attributes in the clock gate model. None of those edits
