@@ -11,10 +11,9 @@ interface document, and the structure behind it in the Castine-INJ specification
 The layout figures below were read from the final database of run ``route17`` (RTL of commit
 53c4c07, flow and repository at be7867f), finished from its detailed route without an ECO, and
 from the whole sign-off run on it, which failed on setup and slew. Its routing is clean in the
-router's count and in sign-off's DRC and LVS checks. The tables of signal pins, supply pins,
-macros and scan chains were read from the final database of the earlier run ``route12`` (RTL of
-249b33a) and have not been read again from ``route17``; the supply pins have since moved to the
-die edges (see Power). What is open is listed in the Status and Open items sections of the README.
+router's count and in sign-off's DRC and LVS checks. The tables of signal pins, supply pins and
+macros were read from that database with ``scripts/integration_tables.tcl``; the scan chain
+lengths are those of ``route12`` and were not read again. What is open is listed in the Status and Open items sections of the README.
 
 Outline and views
 -----------------
@@ -52,7 +51,7 @@ Every signal pin is a rectangle at the die edge, 0.5 um deep, 0.024 um wide on M
 in port order, so neighbouring pins are on different layers. The floorplan script places them in
 fixed positions along with the outline and the macros.
 
-.. list-table:: Signal pins (final database of ``route12``)
+.. list-table:: Signal pins (final database of ``route17``)
    :header-rows: 1
    :widths: 20 26 8 8 8 10 20
 
@@ -341,14 +340,12 @@ Power
 -----
 
 The block is one voltage domain. Its supply pins are M6 straps that run east to west across the
-block. In ``route12`` they ended 2.16 um inside the west and east die edges, where a tile strap could
-not meet them, because the abstract LEF obstructs M6 and M7 over the whole outline. The current flow
-runs the straps and their pins to the die edges, so that the tile joins them by abutment on M6 at
-the west and east edges. No supply pin is on the north or south edge, and a via stack from M8 down
+block and reach the west and east die edges, so that the tile joins them by abutment on M6 there,
+since the abstract LEF obstructs M6 and M7 over the whole outline. No supply pin is on the north or south edge, and a via stack from M8 down
 to the pins is not possible through the abstract. The connection of a tile grid to these pins has
 not been tried.
 
-.. list-table:: Supply pins (final database of ``route12``)
+.. list-table:: Supply pins (final database of ``route17``)
    :header-rows: 1
    :widths: 10 10 14 16 50
 
@@ -361,12 +358,12 @@ not been tried.
      - M6
      - 37
      - 0.288, 5.4
-     - centres at y = 2.673 + 5.4 n, n = 0 to 36, from x 2.16 to 395.28
+     - centres at y = 2.673 + 5.4 n, n = 0 to 36, from x 0 to 397.44
    * - ``VDD``
      - M6
      - 37
      - 0.288, 5.4
-     - centres at y = 3.057 + 5.4 n, n = 0 to 36, from x 2.16 to 395.28
+     - centres at y = 3.057 + 5.4 n, n = 0 to 36, from x 0 to 397.44
 
 Inside the block the grid has M1 and M2 followpins, M5 straps in VDD and VSS pairs and M6 straps in
 pairs every 5.4 um. ``route12`` has M5 pairs every 5.4 um. The current flow puts them every
@@ -388,7 +385,7 @@ The 23 macros stand in two rows along the north and south edges, with the weight
 between them, and the smaller ones in the spine. The static drop analysis counts each macro at the
 fixed power that the specification gives, in place of its power model.
 
-.. list-table:: Macros (placement from the final database of ``route12``)
+.. list-table:: Macros (placement from the final database of ``route17``)
    :header-rows: 1
    :widths: 20 18 6 12 28 8 8
 
