@@ -68,10 +68,17 @@ settles first (arrival plus 0.2 ps for each um from the changed registers) inste
 read -148.1 ps at global routing, worse than the nearest, and was not kept.
 
 Not done here: detailed routing, finish and sign-off of stepping B. A rule that closes timing has
-to take the select from registered state (the registered waiting flag rather than this cycle's
-eligibility), which changes what is seen at the ports (a cycle without a grant when the armed
-guard's retransmission is not eligible), so it needs the specification, model and bench changed
-with it.
+to take the select from registered state, which changes what is seen at the ports, so it needs the
+specification, model and bench changed with it. One such rule was written as a trial on the branch
+``stepping-b-registered-guard`` (80a9c03) and is not on main: the guard holds a cycle when it is
+armed and a replayed flit was eligible in the cycle before, and a held cycle grants no new flit. Its
+select reads only flops (``guard_count``, a registered copy of ``replay_any``, the registered grant
+and waiting flag), and the grant unit grows by 5 flops and 38 gates. The model follows it with no
+port-trace mismatch, but ``make test_b`` fails one guard item (an armed guard that waits for credit
+sends the replay a cycle later than the bench expects, because the cycle in which it becomes
+eligible is not held), and working the rule through shows that it can starve a replayed head whose
+class sends multi-flit packets back to back, since the cycle after each new tail is never held. The
+trial was neither timed nor taken further.
 
 Macro check
 -----------

@@ -30,18 +30,25 @@ in 17 iterations (1 hour 5 minutes on 12 threads, 48.8 GB with swap), and sign-o
 passes on it. Setup misses 1.0 GHz by 86.1 ps at SS (1,065 of 49,346 endpoints, 13.5 ns in all,
 route11: -106.8 ps and 91.1 ns), mostly in the retry unit's slot compare and the grant loop's
 path-table read. Hold is met at both corners, and the outputs meet their budgets. 25 pins exceed
-the 0.32 ns slew limit, mostly the test-mode pins of clock-gate copies. The ECO stage that ran on
-this database upsized and moved 1,077 cells and rerouted 3,149 nets, which made setup worse
-(-143.3 ps) and left 400 routing violations, so the finish skipped it. The stage now makes only
-changes that keep the routing (Vt swaps, delayed capture clocks, hold buffers); a probe of that
-sequence without routing estimated -27.9 ps and -0.12 ns, and it has not been run with its routing
-(run record route17).
+the 0.32 ns slew limit, mostly the test-mode pins of clock-gate copies. The ECO stage (Vt swaps,
+delayed capture clocks and hold buffers, with slew and capacitance margins) took setup from -86.1
+to -47.5 ps before routing on that database, but the router's incremental mode ran over the whole
+die and stopped at DRT-1231 in its third iteration, so that run gave no routed figure; the stage
+now routes the whole design again from its guides after the edits (run record route17).
+
+The static drop sat on the four retry trackers, which had one M5 pair each after the core grid's
+pairs moved to 10.8 um. They now get pairs every 5.4 um like the other narrow macros; the flow's
+drop estimate on route17's placement fell from 18.0 to 10.5 mV at the trackers (run record
+ir_probe). The block is being rebuilt from the power grid with that change (run `route18`).
 
 Stepping B exists as patches in `eco/` with its bench (15 of 15), its sign-off configuration
 (`signoff/castine_inj_b.toml`, with the [frozen] table against the base's final database and the
-ECO size goal) and its ECO script. On route17's final database the ECO adds 101 cells and moves
-none, and its grant loop reads -179.8 ps at global routing (base -31.4 ps on the same estimates);
-stepping B has not been routed, finished or signed off (run record eco_b2).
+ECO size goal) and its ECO script. The RTL patch keeps the guard's select and the values under it
+as nets, so the ECO patches each of the 15 changed register inputs with one gate: on route17's
+final database it adds 93 cells and moves none. Its grant loop still reads -133.6 ps at global
+routing against the base's -31.4 ps, because the specified rule puts this cycle's replay
+eligibility, a late signal, on every new-packet grant (run record eco_b3). Stepping B has not been
+routed, finished or signed off.
 
 RTL freeze is declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
 macros 17,939 um2; at 48% utilization and 2:1, rounded up to the 2.16 um grid, the core is
