@@ -99,26 +99,31 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 - Setup: -86.1 ps at SS on `route17` (1,065 endpoints, 13.51 ns). The worst path, the retry unit's
   slot sequence compare into `u_retry.match_fields[0]`, is captured 82 ps ahead of its launch and
   its last wire has 227 ps of slew; the grant loop's path-table read (-57.7 ps) and the `ce_dest`
-  input into the path-table address (-57.6 ps) follow. Global routing had read -31.6 ps. The ECO
-  stage that ran on this database (upsizing and buffering on the routed die) made it -143.3 ps with
-  400 routing violations; the rewritten stage (Vt swaps, delayed capture clocks, hold buffers) was
-  probed without routing at -27.9 ps and has not run with its routing (run record route17).
+  input into the path-table address (-57.6 ps) follow. Global routing had read -31.6 ps. The first
+  ECO stage (upsizing and buffering on the routed die) made it -143.3 ps with 400 routing
+  violations. The rewritten stage (Vt swaps, delayed capture clocks, hold buffers) reached -47.5 ps
+  before routing, and its routed attempt stopped at DRT-1231 without a result (run record route17).
 - Electrical: 25 pins over the 0.32 ns slew limit at SS on `route17`, mostly the test-mode SE pins
-  of clock-gate copies; the ECO stage now repairs with slew and capacitance margins, not yet run.
+  of clock-gate copies; the ECO stage repairs with slew and capacitance margins (108 pins within
+  them on route17), not yet through a routed result.
 - IR drop: 3.28% on VDD and 3.19% on VSS against 3% on `route17`, worst at the retry tracker macro
   `u_retry.u_tracker2` on the south edge, after the M5 straps moved to 10.8 um outside the three
-  narrow macros (route11 at 5.4 um: 1.63% and 1.84%).
+  narrow macros (route11 at 5.4 um: 1.63% and 1.84%). The trackers now have their own pairs every
+  5.4 um (flow estimate 18.0 to 10.5 mV at the trackers, run record ir_probe); no sign-off figure yet.
 - Hold is met in sign-off by only 1.3 ps.
-- Stepping B: the ECO's copied cones cost the grant loop about 150 ps at global routing (run
-  eco_b2); no single net carries the select (`guard_due` and the replay request) that would let a
-  one-gate patch at each register replace them. Stepping B has not been routed, finished, signed off
-  or given its views, and doc/restructuring.rst has no routed figure for it.
+- Stepping B: with the select and the values under it kept as nets, the ECO patches each changed
+  register with one gate (93 cells added, none moved), but its grant loop reads -133.6 ps at global
+  routing against the base's -31.4 ps, because the specified grant rule puts this cycle's replay
+  eligibility on every new-packet grant (run record eco_b3). A rule with a registered select was
+  tried on the branch `stepping-b-registered-guard` and fails one bench item and can starve a
+  replayed head, so it is not taken. Stepping B has not been routed, finished, signed off or given
+  its views, and doc/restructuring.rst has no routed figure for it.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
-  prove six of nine unit tasks; the retry and the falling-edge link tasks were undecided at 20
-  minutes and the recompute task failed on a gap in its own assumptions, so no mutant is proved and
-  none has a test.
-- The integration notes' pin, supply-pin, macro and scan tables were read from `route12` and not
-  again from `route17`.
+  prove six of nine unit tasks; the retry, recompute and falling-edge link tasks were undecided at
+  20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
+  on its visible change (`make mutant_proofs_bad`, nine of nine).
+- The integration notes' scan chain lengths are still `route12`'s; pins, supply pins and macros
+  were read from `route17` (`scripts/integration_tables.tcl`).
 - Step 12's replay engines check an abandonment against their own destination, which must equal
   their slot's while the slot stays live. A bound check (`tb/inj_retry_checks.sv`) asserts it in every
   cycle of the coverage check's runs, and it failed on a forced destination. It cannot run in the
