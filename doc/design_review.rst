@@ -6,7 +6,8 @@ specification was written. Each row is a case that broke the plan, its severity,
 fixed it, and the testbench run or flow run that covers it. Run names are the testbench's plusargs
 (``test=NAME``). Rows R1 to R10 come from the first review, S1 to S6 from the second, and D1 to D6
 from writing the specification and the model. Rows M1 to M9 are counterexamples of the Murphi
-models of the retry protocol and pipeline.
+models of the retry protocol and pipeline. Rows B1 and B2 come from stepping B's ECO on the routed
+base.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,18 @@ models of the retry protocol and pipeline.
      - high
      - A replayed head is eligible only while its slot is valid and waiting.
      - Murphi pipeline model
+   * - B1
+     - Stepping B's guard as first specified granted a replayed flit whenever the armed guard found one
+       eligible in the same cycle, which put the replay engines' next state on every new-packet grant;
+       the ECO's patched grant registers missed by about 130 ps at global routing.
+     - high
+     - The guard holds a cycle only for a replay engine that was in READY and not granted in the cycle
+       before, so its select is built from flops and the ECO adds one gate at each steered register.
+     - stepping B bench (``guard``); run eco_b3 for the first rule, the new rule's ECO not yet run
+   * - B2
+     - A rule that held a cycle when a replayed flit was eligible in the cycle before never held the
+       cycle after a new tail, so a replayed head behind back-to-back multi-flit packets of its class
+       could wait without bound.
+     - high
+     - Not taken. The rule of B1 judges eligibility, apart from READY, in the held cycle itself.
+     - worked through on paper only, not reproduced in a run

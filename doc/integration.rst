@@ -497,8 +497,10 @@ Steppings
 ---------
 
 The base stepping ships without the retry-first guard, and stepping B carries it. The guard counts
-consecutive grants to new packets made while any retransmission waits, and at 15 it gives the next
-grant to the oldest waiting retransmission. Both steppings have the same macros, pins, outline and
+consecutive grants to new flits made while any retransmission waits. At 15 it gives the grant to the
+oldest eligible retransmission in the first cycle in which a replay engine that has waited a cycle
+is eligible, so at most 15 new flits go ahead of a replayed flit that stays eligible. A port that
+retransmits nothing behaves as in the base stepping. Both steppings have the same macros, pins, outline and
 clock tree, so the pin, supply-pin and macro tables apply to both. The guard's flops join existing clock leaves and
 scan chains, so the chain lengths of stepping B can differ by a few flops. Stepping B's figures
 will be given when its database is built.

@@ -359,20 +359,25 @@ cycle t becomes:
    * - no flit is granted
      - N
 
-When N is 15 at the start of cycle t and a replayed flit is eligible in cycle t, the grant of cycle t
-goes to the replayed flit whose engine entered READY earliest (ties in class order), even if a new
-flit is eligible, and p is unchanged. In every other cycle the grant follows the base rule, and an
-armed guard waits for the first cycle in which a replayed flit is eligible. The Stepping B section of
-the Castine-INJ specification gives the corner cases (drops, drain, resets, a retransmission that
-stops waiting, an ineligible oldest engine).
+The guard holds cycle t when N is 15 at the start of cycle t and the replay engine of some class c
+was in READY and not granted in cycle t-1, and in cycle t ROUTES is set, INIT is not running,
+credit(c) > 0, and either the engine's flit is not a head or class c is not in the middle of a new
+packet. The head's slot is not looked at. In a held cycle no new flit is granted, and the grant goes
+to the eligible replayed flit whose engine entered READY earliest (ties in class order), with p
+unchanged. A held cycle in which no replayed flit is eligible passes without a grant. Every other
+cycle follows the base rule. The Stepping B section of the Castine-INJ specification gives the
+bounds that follow and the corner cases (drops, drain, resets, a retransmission that stops waiting,
+an ineligible oldest engine).
 
 At the ports, a replayed flit appears on the router link 3 cycles after its grant as in the base
 stepping. A replayed flit that is eligible in every cycle from cycle t on is granted, or another
 replayed flit is, no later than cycle t+15, so at most 15 new flits reach the link ahead of it. A
-port trace of stepping B is that of the base stepping up to the first cycle in which the guard is
-armed and both a new and a replayed flit are eligible. ``ce_ready`` follows the grant that is made,
-so a new front flit that the guard passes over is not released in that cycle. RETRANSMITTED counts
-a replayed head that the guard grants like any other.
+held cycle passes without a grant only when the engines that hold it have been aborted or sent
+back to LOOKUP since cycle t-1, or hold a head whose slot has stopped waiting, and the link then
+carries no flit 3 cycles later. A port trace of stepping B is that of the base stepping up to the
+first held cycle in which a new flit is eligible. ``ce_ready`` follows the grant that is made, so a
+new front flit that a held cycle passes over is not released in that cycle. RETRANSMITTED counts a
+replayed head that the guard grants like any other.
 
 Link output
 -----------

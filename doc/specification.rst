@@ -135,8 +135,8 @@ functional ECO.
 
 In the base stepping a replayed flit is granted only in a cycle in which no new flit is eligible,
 so steady new traffic can hold a retransmission back for as long as it lasts. The guard bounds that
-wait. After 15 consecutive grants to new flits made while a retransmission waits, the next grant goes
-to the oldest eligible retransmission.
+wait. After 15 consecutive grants to new flits made while a retransmission waits, the guard holds
+the grant for a retransmission as soon as one that has waited a cycle is eligible.
 
 Guard count
 ~~~~~~~~~~~
@@ -169,28 +169,71 @@ The guard is armed in cycle t when N is 15 at the start of cycle t.
 Grant rule
 ~~~~~~~~~~
 
-In a cycle in which the guard is armed and a replayed flit is eligible, the grant goes to a replayed
-flit whether or not a new flit is eligible. It is chosen as in the base stepping, from the class
-whose engine entered READY earliest, with ties in class order, and the round-robin pointer p is
-unchanged. N is then 0 from the next cycle on. In every other cycle the grant follows the base rule.
-An armed guard with no eligible replayed flit leaves the grant to the base rule and N at 15, so
-the guard fires in the first later cycle in which a replayed flit is eligible, provided a
-retransmission waits in every cycle until then.
+The guard holds cycle t when it is armed in cycle t and the replay engine of some class c meets all
+of the following:
 
-A replayed flit that is eligible in every cycle from cycle t on is therefore granted, or another
-replayed flit is, no later than cycle t+15.
+* the engine was in READY in cycle t-1 and was not granted in cycle t-1;
+* in cycle t, ROUTES is set, INIT is not running and credit(c) > 0;
+* the engine's flit in cycle t-1 is not a head, or class c is not in the middle of a new packet in
+  cycle t.
+
+In a held cycle no new flit is granted. The grant goes to a replayed flit that is eligible in cycle
+t, chosen as in the base stepping from the class whose engine entered READY earliest, with ties in
+class order, and the round-robin pointer p is unchanged. A held cycle in which no replayed flit is
+eligible passes without a grant. Every cycle that is not held is granted by the base rule.
+
+The hold judges READY in cycle t-1 and every other term of the engine's eligibility in cycle t,
+except that it does not look at a head's slot. An engine in READY that is not granted stays in
+READY with the same flit unless it is aborted, so the engine that holds a cycle is eligible in it
+unless it has since been aborted or sent back to LOOKUP, or its head's slot has stopped waiting.
+
+Bounds and progress
+~~~~~~~~~~~~~~~~~~~
+
+A replayed flit that is eligible in every cycle from cycle t on is granted, or another replayed
+flit is, no later than cycle t+15, so at most 15 new flits are granted ahead of it. Each cycle from
+t on grants a flit, and every new grant counts, so N is 15 by cycle t+15. From cycle t+1 on the
+flit's engine has been in READY for a cycle and holds every armed cycle. Only cycle t itself can be
+armed without being held by it, when the engine enters READY in cycle t while N is already 15
+because another retransmission waited in cycle t-1. The flit, or an older one, is then granted in
+cycle t+1, one cycle later than if the guard granted in the armed cycle itself.
+
+Every term of the hold other than READY is judged in the cycle that it holds, as in the
+eligibility itself. A replayed head that waits for the tail of a new packet of its class therefore
+holds the first cycle after that tail once the guard is armed, and it or an older replayed flit is
+granted in that cycle. The head holds no cycle while the new packet is in the middle, so a held
+cycle never takes the grant from the body flits that would end that packet. Once armed, the guard
+stays armed until a replayed flit is granted or no retransmission waits, because until then every
+cycle grants a new flit or none and N stays at 15.
+
+A held cycle passes without a grant only when every engine that holds it has lost its
+eligibility on its own side since cycle t-1:
+
+* the engine was aborted in cycle t-1, because its head's slot was retired or had stopped waiting;
+* a commit in cycle t-1 sent its head back to LOOKUP;
+* its head's slot stopped waiting at the end of cycle t-1. The engine is then still in READY in
+  cycle t and is aborted in it, so cycle t+1 can be held by it and pass without a grant as well,
+  provided another retransmission keeps N at 15.
+
+Such a cycle leaves N at 15 while a retransmission waits, and clears it otherwise, as the table
+gives. These are the only cycles in which a flit can be eligible and none is granted.
+
+On a port that retransmits nothing, no retransmission waits, N stays 0 and no cycle is held. The
+port then behaves as the base stepping: it carries one flit per cycle, a head reaches the link 5
+cycles after acceptance on an idle port, and a full recompute takes at most 6,402 cycles, since the
+guard does not touch the lookup or the search.
 
 Corner cases
 ~~~~~~~~~~~~
 
 * Grants are counted per flit. A new head and a new body flit count 1 each. A drop is not a grant,
   so it neither counts nor restarts N.
-* A grant to a replayed flit restarts N whether the guard gave it or the base rule did because no new
-  flit was eligible. A replayed body flit restarts N like a head.
+* A grant to a replayed flit restarts N whether the guard held the cycle or the base rule gave it
+  because no new flit was eligible. A replayed body flit restarts N like a head.
 * A cycle without a grant leaves N as it is while a retransmission waits. This covers ROUTES being
   clear, INIT running and classes without credit.
 * The drain stops new heads only. New body flits granted while the port drains count, and replayed
-  flits are eligible as in any other cycle.
+  flits are eligible and hold cycles as in any other cycle.
 * A core reset clears N, and the guard is not armed in cycle 0. An APB reset alone leaves N as it is.
 * A retransmission can stop waiting without a grant: a head in READY is aborted when its slot is
   retired or stops waiting, and a commit sends it back to LOOKUP. When no other retransmission waits
@@ -202,30 +245,51 @@ Corner cases
   current flit. When no other retransmission waits, N restarts between the flits of a replayed
   packet, and each of its flits can wait for up to 15 new flits.
 * The oldest waiting engine may be ineligible, because its class has no credit or because its head
-  waits for the end of a new packet of its class. The armed guard then grants the oldest engine that
-  is eligible, and when none is eligible it stays armed.
+  waits for the end of a new packet of its class. It then holds no cycle. A cycle held by another
+  engine is granted to the oldest eligible engine, and when no engine holds the cycle the guard
+  stays armed.
 
 Implementation
 ~~~~~~~~~~~~~~
 
-The guard sits in ``inj_grant`` and adds five flops. ``guard_count`` holds N and is updated from the
-registered grant (``grant_valid``, ``grant_replay``) and the registered waiting flag
-``retransmit_waiting``, so none of its logic is in the loop. The arbiter decides in cycle t the
-grant of cycle t+1, so it needs in cycle t whether N will be 15 at the start of cycle t+1, a cycle
-before ``guard_count`` holds that value. ``guard_due`` is set at the end of cycle t-1 when N will be
-15 at the start of cycle t+1. It is found from the count's next value, the waiting flag's next value
-and the arbiter's own outcome in cycle t-1, which reach only this flop's input. In the loop, the
-guard adds one gate on the select between the new and replay picks (a new flit is granted when one
-is eligible, unless ``guard_due`` is set and a replayed flit is eligible) and the same term on the
-new pick that the staging FIFOs receive. The replay pick and its age order (``replay_age``) are
-those of the base stepping. Synthesized alone and mapped as the flow maps the block, stepping B's
-``inj_grant`` has 5 flops and 40 gates more than the base's (``make stepping_b_cells``), against the
-300 cells that the ECO may add or move.
+The guard sits in ``inj_grant`` and adds four flops, ``guard_count``, which hold N. The count is
+updated from the registered grant (``grant_valid``, ``grant_replay``) and the registered waiting
+flag ``retransmit_waiting``, so none of its logic is in the loop. The arbiter decides in cycle t-1
+the grant of cycle t. The count's next value, built from the same flops, is N at the start of cycle
+t, and the guard is armed for that grant when it is 15.
 
-The guard only chooses between eligible flits and never leaves a cycle without a grant while a flit
-is eligible, so the link still carries one flit per cycle. On an idle port no retransmission waits
-and the guard is never armed, so a head still reaches the link 5 cycles after acceptance. The guard
-does not touch the lookup or the search, so a full recompute still takes at most 6,402 cycles.
+The select ``guard_select`` is set when the guard is armed for the next grant, some engine is
+eligible early and reset is low. The early eligibility of engine c is ``replay_ready[c] &&
+!grant_retry[c] && routes_ok_next && credit_ok[c] && (!replay_first[c] || !new_middle_next[c])``,
+the hold condition of the grant rule for cycle t, found in cycle t-1. ``replay_ready`` and
+``replay_first`` are decoded from the engine's state flops, and the other terms come from flops and
+the APB commands alone. The engines' next state (``replay_ready_next``, ``replay_first_next``),
+which follows path-table reads, and the arbiter's picks do not reach the select, and nothing that
+the guard adds reads them except the one gate at each steered register input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - register input
+     - value under the select
+   * - ``grant_new_next``, ``grant_new``
+     - 0
+   * - ``grant_valid``, ``grant_replay``
+     - ``replay_any``
+   * - ``grant_class``
+     - ``replay_class``
+   * - ``grant_retry``
+     - ``replay_pick``
+
+``grant_new_next`` reaches the staging FIFOs' release and the receiver's ready copy, and the pointer,
+the middle flags and the credits follow from the registered grant as in the base stepping. The
+select and the values under it (``replay_pick``, ``replay_any``, ``replay_class``) are kept as nets
+with ``(* keep *)``, so that the ECO patches each steered input with one gate. The select is low in
+reset cycles, in which every steered register is cleared. The replay pick and its age order
+(``replay_age``) are those of the base stepping. Synthesized alone and mapped as the flow maps the
+block, stepping B's ``inj_grant`` has 4 flops and 39 gates more than the base's (``make
+stepping_b_cells``), against the 300 cells that the ECO may add or move.
 
 Retry
 -----

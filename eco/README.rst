@@ -21,7 +21,7 @@ trees.
    * - file
      - changes
    * - ``stepping_b/rtl.patch``
-     - ``rtl/inj_grant.sv``: guard count, guard flag and the grant select
+     - ``rtl/inj_grant.sv``: guard count, the early replay eligibility and the grant select
    * - ``stepping_b/model.patch``
      - ``model/castine_inj_model.sv``: the same rule in the reference model
    * - ``stepping_b/tb.patch``

@@ -12,8 +12,8 @@ gds = "build/flow/b/6_final.gds"
 [frozen]
 start = "build/flow/main/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_grant.guard_count*", "u_grant.guard_due*"]
-reason = "the retry-first guard's count and due flag are the stepping's five new registers, hung on existing clock leaf nets"
+except = ["u_grant.guard_count*"]
+reason = "the four bits of the retry-first guard's count are the stepping's new registers, hung on existing clock leaf nets"
 
 # an ECO of at most 300 placed cells
 [[goal]]

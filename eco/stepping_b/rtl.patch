@@ -11,34 +11,29 @@
  
    // next-cycle state seen by the arbiter
    logic        draining_next;
-@@ -162,7 +159,8 @@
+@@ -162,9 +159,11 @@
    end
  
    logic [3:0] new_pick;
 -  logic [3:0] replay_pick;
-+  // kept for the ECO: the value of the replay engines' grant under the guard's select
++  // grant_retry under the guard's select, kept for the ECO
 +  (* keep *) logic [3:0] replay_pick;
    logic       new_any;
-   logic       replay_any;
+-  logic       replay_any;
++  // grant_valid and grant_replay under the select, kept for the ECO
++  (* keep *) logic replay_any;
  
-@@ -204,11 +202,40 @@
+   for (genvar c = 0; c < 4; c++) begin : g_pick
+     assign new_pick[c] = new_eligible[c] && !(|(new_eligible & ahead[c]));
+@@ -204,10 +203,44 @@
      replay_any = |replay_eligible;
    end
  
 +  // retry-first guard
-+  // guard_count follows the registered grant. guard_due is found a cycle ahead, so that the loop
-+  // sees only its flop and the arbiter's outcome reaches no further than its input.
 +  logic [3:0] guard_count;
 +  logic [3:0] guard_count_next;
-+  logic       guard_due;
-+  logic       guard_due_next;
-+  logic       new_granted;
-+  // The select is kept as a net of its own, so that the ECO on the base database can patch each
-+  // changed register input with one gate under it instead of copying the arbiter's cone.
-+  // Nothing reads replay_class: it is the value that grant_class takes under the select. The
-+  // select leaves out reset cycles, in which every register that it steers is cleared anyway, so
-+  // that each steered input's value under it needs no reset term.
-+  (* keep *) logic guard_select;
++  logic       guard_armed;
++  logic [3:0] early_eligible;
 +
 +  always_comb begin
 +    if (!retransmit_waiting || (grant_valid && grant_replay))
@@ -49,29 +44,39 @@
 +      guard_count_next = guard_count;
 +  end
 +
-+  assign guard_select = guard_due && replay_any && !reset;
-+  assign new_granted = new_any && !guard_select;
-+  assign guard_due_next = (|replay_ready_next)
-+                          && (guard_due ? !replay_any : new_any && guard_count_next == 4'd14);
++  // armed when N is 15 at the start of the grant being decided
++  assign guard_armed = (guard_count_next == 4'd15);
++
++  // An engine in READY that is not granted stays in READY with the same flit unless it is aborted,
++  // so READY and the head flag come from this cycle's flops, which keeps replay_ready_next and
++  // replay_first_next off the select. An engine aborted in between leaves the select set with no
++  // eligible replay, and that cycle passes without a grant.
++  for (genvar c = 0; c < 4; c++) begin : g_early
++    assign early_eligible[c] = replay_ready[c] && !grant_retry[c] && routes_ok_next && credit_ok[c]
++                               && (!replay_first[c] || !new_middle_next[c]);
++  end
++
++  // The select is kept as a net of its own, so that the ECO on the base database patches each
++  // steered register input with one gate under it. It is low in reset cycles, in which every
++  // steered register is cleared anyway, so that no value under it needs a reset term.
++  (* keep *) logic guard_select;
++
++  assign guard_select = guard_armed && (|early_eligible) && !reset;
 +
    logic [3:0] pick;
    logic [1:0] pick_class;
  
 -  assign grant_new_next = new_pick;
--  assign pick = new_any ? new_pick : replay_pick;
-+  assign grant_new_next = new_granted ? new_pick : 4'd0;
-+  assign pick = new_granted ? new_pick : replay_pick;
++  assign grant_new_next = guard_select ? 4'd0 : new_pick;
+   assign pick = new_any ? new_pick : replay_pick;
  
    always_comb begin
-     pick_class = '0;
-@@ -217,6 +244,18 @@
+@@ -217,6 +250,16 @@
          pick_class = 2'(c);
    end
  
-+  // the class that the guard grants, kept for the ECO like the select
-+  /* verilator lint_off UNUSEDSIGNAL */
++  // grant_class under the select, kept for the ECO
 +  (* keep *) logic [1:0] replay_class;
-+  /* verilator lint_on UNUSEDSIGNAL */
 +
 +  always_comb begin
 +    replay_class = '0;
@@ -83,30 +88,30 @@
    // grant_class may hold a class while no grant is made, and then nothing reads it
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -230,19 +269,23 @@
+@@ -230,19 +273,21 @@
        replay_middle <= '0;
        replay_age <= '0;
        retransmit_waiting <= 1'b0;
 +      guard_count <= '0;
-+      guard_due <= 1'b0;
        routes_ok <= 1'b0;
        draining <= 1'b0;
      end else begin
-       grant_valid <= new_any || replay_any;
-       grant_class <= pick_class;
+-      grant_valid <= new_any || replay_any;
+-      grant_class <= pick_class;
 -      grant_replay <= !new_any && replay_any;
 -      grant_new <= new_pick;
 -      grant_retry <= new_any ? 4'd0 : replay_pick;
-+      grant_replay <= !new_granted && replay_any;
-+      grant_new <= new_granted ? new_pick : 4'd0;
-+      grant_retry <= new_granted ? 4'd0 : replay_pick;
++      grant_valid <= guard_select ? replay_any : new_any || replay_any;
++      grant_class <= guard_select ? replay_class : pick_class;
++      grant_replay <= guard_select ? replay_any : !new_any && replay_any;
++      grant_new <= guard_select ? 4'd0 : new_pick;
++      grant_retry <= guard_select ? replay_pick : (new_any ? 4'd0 : replay_pick);
        pointer <= pointer_next;
        new_middle <= new_middle_next;
        replay_middle <= replay_middle_next;
        replay_age <= replay_age_next;
        retransmit_waiting <= |replay_ready_next;
 +      guard_count <= guard_count_next;
-+      guard_due <= guard_due_next;
        routes_ok <= routes_ok_next;
        draining <= draining_next;
      end

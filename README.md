@@ -44,11 +44,13 @@ ir_probe). The block is being rebuilt from the power grid with that change (run 
 Stepping B exists as patches in `eco/` with its bench (15 of 15), its sign-off configuration
 (`signoff/castine_inj_b.toml`, with the [frozen] table against the base's final database and the
 ECO size goal) and its ECO script. The RTL patch keeps the guard's select and the values under it
-as nets, so the ECO patches each of the 15 changed register inputs with one gate: on route17's
-final database it adds 93 cells and moves none. Its grant loop still reads -133.6 ps at global
-routing against the base's -31.4 ps, because the specified rule puts this cycle's replay
-eligibility, a late signal, on every new-packet grant (run record eco_b3). Stepping B has not been
-routed, finished or signed off.
+as nets, so the ECO patches each changed register input with one gate: on route17's final
+database it added 93 cells and moved none, but with the first grant rule the grant loop read
+-133.6 ps at global routing against the base's -31.4 ps, because that rule put this cycle's replay
+eligibility on every new-packet grant (run record eco_b3). The rule now holds a cycle only for a
+replay engine that has waited a cycle, so the select is built from flops (4 flops and 39 gates,
+bench 15 of 15, four-state check passes); its ECO has not run yet. Stepping B has not been routed,
+finished or signed off.
 
 RTL freeze is declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
 macros 17,939 um2; at 48% utilization and 2:1, rounded up to the 2.16 um grid, the core is
@@ -112,12 +114,12 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   5.4 um (flow estimate 18.0 to 10.5 mV at the trackers, run record ir_probe); no sign-off figure yet.
 - Hold is met in sign-off by only 1.3 ps.
 - Stepping B: with the select and the values under it kept as nets, the ECO patches each changed
-  register with one gate (93 cells added, none moved), but its grant loop reads -133.6 ps at global
-  routing against the base's -31.4 ps, because the specified grant rule puts this cycle's replay
-  eligibility on every new-packet grant (run record eco_b3). A rule with a registered select was
-  tried on the branch `stepping-b-registered-guard` and fails one bench item and can starve a
-  replayed head, so it is not taken. Stepping B has not been routed, finished, signed off or given
-  its views, and doc/restructuring.rst has no routed figure for it.
+  register with one gate (93 cells added, none moved), but with the first grant rule its grant
+  loop read -133.6 ps at global routing against the base's -31.4 ps (run record eco_b3). The rule
+  now takes its select from flops (design review B1); the ECO has not run on it. Stepping B's bench
+  does not reach a held cycle without a grant or an armed cycle that is not held, so those two
+  cases of the new rule have no bench check. Stepping B has not been routed, finished, signed off
+  or given its views, and doc/restructuring.rst has no routed figure for it.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
   prove six of nine unit tasks; the retry, recompute and falling-edge link tasks were undecided at
   20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
