@@ -197,7 +197,8 @@ proc register_of {pin} {
         return ""
     }
     set inst [$iterm getInst]
-    if {[$inst findITerm CLK] eq "NULL" || ![[$inst getMaster] isSequential]} {
+    # clock gates have a clock pin too, but no D
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL" || ![[$inst getMaster] isSequential]} {
         return ""
     }
     return $inst
