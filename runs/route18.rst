@@ -1,0 +1,151 @@
+route18: the whole block rebuilt with the trackers' M5 pairs
+=============================================================
+
+route18 rebuilt the block from an empty build folder at the power-grid change of 4f0c0f1 (the four
+retry trackers get their own M5 pairs every 5.4 um, run record ir_probe), with the RTL of 53c4c07,
+through global routing, then ran detailed routing, the ECO stage and the finish with ``make final``
+at e08d116, whose ECO stage routes the whole design again from its guides after its edits.
+Synthesis and floorplan came out identical to route17's (same netlist and floorplan database), but
+the placer's routability passes see the power grid, so the placement differs from route17's from
+global placement on.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - wall time
+     - peak memory
+     - SS setup WNS / TNS
+     - hold WNS (SS / FF)
+   * - synthesis
+     - 1
+     - 3:02
+     - 1.3 GB
+     -
+     -
+   * - floorplan, power grid
+     - 8
+     - 0:22, 2:04
+     - 1.1 GB, 3.1 GB
+     -
+     -
+   * - global placement
+     - 8
+     - 40:18
+     - 2.1 GB
+     - -200.1 ps / -191.2 ns
+     - -19.7 / -17.3 ps
+   * - detailed placement and repair
+     - 8
+     - 19:11
+     - 1.5 GB
+     - -35.5 ps / -2.34 ns (route16: -11.5 ps / -0.16 ns)
+     - -0.5 / -17.1 ps
+   * - scan
+     - 8
+     - 2:57
+     - 2.4 GB
+     - -73.9 ps / -15.8 ns (route16: -39.6 ps)
+     - +11.5 / -12.5 ps
+   * - clock tree
+     - 8
+     - 10:51
+     - 2.8 GB
+     - -132.2 ps / -80.4 ns (route16: -97.6 ps)
+     - +21.9 / +13.3 ps
+   * - global routing and repair
+     - 8
+     - 1:25:50
+     - 5.0 GB
+     - -38.7 ps / -8.54 ns (route16: -31.6 ps / -1.6 ns)
+     - +9.8 / +4.4 ps
+   * - detailed routing
+     - 12
+     - 1:09:51
+     - 48.4 GB, with up to 12 GB of swap
+     - -87.1 ps / -47.40 ns extracted (route17: -86.1 ps / -14.09 ns)
+     - +7.9 / +1.1 ps
+
+The stages ran beside other work (up to 22 GB of swap in use during the placement stages and global
+routing), so their times are longer than route16's (global routing 47 minutes there). Global
+routing ended with no overflow. Detailed routing converged to no violation in 17 iterations
+(iteration 0: 56,242 violations in 18 minutes, iteration 1: 9,165 in 26, iteration 2: 6,755 in
+14, iteration 3: 360 in 6).
+
+Routed timing
+-------------
+
+Extracted, 1,922 endpoints fail setup at SS, and 47 pins exceed the slew limit. The failing
+endpoints by register family (``report_checks -format end`` on the routed database with its own
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - endpoints
+     - worst (ps)
+   * - ``u_retry.slot_waiting``
+     - 138
+     - -87.1
+   * - ``u_retry.match_fields``
+     - 4
+     - -85.2
+   * - ``u_retry.slot_retry``
+     - 739
+     - -69.5
+   * - ``u_retry.slot_failed``
+     - 96
+     - -64.9
+   * - ``u_retry.g_slot[].seq``
+     - 209
+     - -60.5
+   * - ``u_retry.candidate_select``
+     - 213
+     - -56.8
+   * - path-table macros (address and data inputs)
+     - 13
+     - -52.2
+   * - grant registers (``u_grant.grant_replay``, ``grant_class``, ``grant_valid``)
+     - 4
+     - -47.2
+   * - ``table_write_header``
+     - 100
+     - -39.4
+
+The worst path runs from ``u_lookup.active_set_read`` through a chain of placement buffers across
+the die (one of them 114 ps for a long wire) into the retry unit's slot state, launched at 426.6 ps
+and captured at 370.9 ps, so the clock tree takes 56 ps of it. Its last gate, an AOI21x1, drives
+8.1 fF with 104 ps of slew. The retry unit's slot state is the family that grew against route17
+(739 slot-retry endpoints), and it is the same logic whose placement changed.
+
+ECO stage
+---------
+
+The ECO stage started on the routed database at e08d116. Its repairs before routing, on the
+extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - tie cells of their own for each constant load
+     - 44 TIELO and 46 TIEHI cells
+   * - electrical repair with 20 ps slew and 10% capacitance margins
+     - 164 slews and 1 capacitance within the margins found, 154 buffers in 155 nets
+   * - Vt swaps with 3 ps setup margin
+     - 2,867 Vt swaps, 27 upsized, 81 pin swaps; SS -87.1 to -40.8 ps, 651 endpoints left
+   * - capture clocks delayed
+     - stopped after 328 registers had one buffer each
+
+The capture-clock step then stopped with STA-2200 on ``u_ws_pipe.u_stage1_gate.u_cell_2``, a clock
+gate whose enable failed setup: the step took every failing endpoint with a clock pin for a flop,
+and a clock gate has no D pin. No database was written. The step now takes only flops (22ef465).
+With the time left, the block was finished from the detailed route instead (``make final
+FLOW_ECO=0``, 4:18) and signed off whole; the ECO stage with its routing has still not completed on
+any database.
