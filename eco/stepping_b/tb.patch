@@ -1,6 +1,6 @@
 --- a/tb/castine_inj_tb.sv
 +++ b/tb/castine_inj_tb.sv
-@@ -348,6 +348,38 @@
+@@ -348,6 +348,43 @@
    logic [7:0] window_epoch = '0;
    bit window_epoch_set = 1'b0;
  
@@ -35,11 +35,16 @@
 +  longint mark_cycle = 0;
 +  int new_since_mark = 0;
 +  int mark_count_at_replay[CLASSES];
++  int link_history[64];
++  longint link_accepted[64];
++  longint credit_pulse_at[CLASSES];
++  int held_without_grant = 0;
++  int armed_not_held = 0;
 +
    initial begin
      for (int t = 0; t < TILES; t++) begin
        fault_map[t] = 8'h00;
-@@ -382,6 +414,12 @@
+@@ -382,6 +419,13 @@
        link_dest[c] = '0;
        link_route[c] = '0;
        last_new_head_cycle[c] = 0;
@@ -49,10 +54,11 @@
 +      replay_late[c] = 1'b0;
 +      replay_link_cycle[c] = -1;
 +      new_link_cycle[c] = 0;
++      credit_pulse_at[c] = -1;
        next_slot[c] = -1;
        class_last_due[c] = 0;
        fabric_delay_min[c] = 10;
-@@ -647,6 +685,7 @@
+@@ -647,6 +691,7 @@
          lost = 1'b1;
        end
        link_open[c] = 1'b0;
@@ -60,7 +66,16 @@
        credit_due[c].delete();
        router_free[c] = 0;
        next_slot[c] = -1;
-@@ -1191,6 +1230,7 @@
+@@ -1139,7 +1184,7 @@
+     rt_credit = 4'b0000;
+     if (core_cycle < 0) return;
+     for (int c = 0; c < CLASSES; c++) begin
+-      if (credit_hold[c]) continue;
++      if (credit_hold[c] && cycle != credit_pulse_at[c]) continue;
+       if (credit_due[c].size() != 0 && credit_due[c][0] <= cycle) begin
+         void'(credit_due[c].pop_front());
+         rt_credit[c] = 1'b1;
+@@ -1191,6 +1236,7 @@
      ce_last = (k == int'(packets[id].len) - 1) && !packets[id].no_last;
      ce_data = packets[id].data[k * 256 +: 256];
      if (!dut_ce_ready[c]) return;
@@ -68,7 +83,7 @@
      if (k == 0) begin
        packets[id].fate = FATE_ACCEPTED;
        packets[id].accept_cycle = 32'(cycle);
-@@ -1260,6 +1300,106 @@
+@@ -1260,6 +1306,111 @@
      end
    endfunction
  
@@ -86,6 +101,10 @@
 +    int delay;
 +    longint ready;
 +    if (!guard_test || !compare_core) return;
++
++    // link flit of each recent cycle, as its class plus 4 when replayed, or -1 for none
++    link_history[cycle % 64] = dut_rt_valid ? int'(dut_rt_tc) + (link_replay[dut_rt_tc] ? CLASSES : 0) : -1;
++    link_accepted[cycle % 64] = -1;
 +
 +    // replays owed past the bound
 +    for (int x = 0; x < CLASSES; x++) begin
@@ -106,7 +125,8 @@
 +    // The span, slot and log rules are taken never to hold a head back in these runs.
 +    if (!link_replay[c]) begin
 +      if (accept_cycles[c].size() != 0) begin
-+        ready = accept_cycles[c].pop_front() + 5;
++        link_accepted[cycle % 64] = accept_cycles[c].pop_front();
++        ready = link_accepted[cycle % 64] + 5;
 +        if (new_link_cycle[c] + 1 > ready) ready = new_link_cycle[c] + 1;
 +        delay = int'(cycle - ready);
 +        if (guard_watch && ready >= new_after) begin
@@ -175,7 +195,7 @@
    // one bench cycle, in the middle of each clk period
    always @(negedge clk) begin
      if (!core_sync3) begin
-@@ -1273,6 +1413,7 @@
+@@ -1273,6 +1424,7 @@
      end
      if (compare_core) compare_core_outputs();
      monitor_link();
@@ -183,7 +203,7 @@
      drive_credits();
      run_fabric();
      drive_an();
-@@ -2961,6 +3102,245 @@
+@@ -2970,6 +3122,376 @@
      finish_run();
    endtask
  
@@ -301,6 +321,124 @@
 +    if (router_free[c] != 0) fail($sformatf("class %0d keeps %0d credits", c, router_free[c]));
 +  endtask
 +
++  function automatic int link_at(input longint at);
++    return link_history[at % 64];
++  endfunction
++
++  function automatic bit new_flits_until(input longint last, input int count);
++    for (longint at = last - count + 1; at <= last; at++)
++      if (link_at(at) < 0 || link_at(at) >= CLASSES) return 1'b0;
++    return 1'b1;
++  endfunction
++
++  task automatic wait_until_cycle(input longint at);
++    while (cycle <= at + 1) wait_cycles(1);
++  endtask
++
++  // held cycles that no replay can take
++  // Classes c and w wait without credit while class 2 sends, so the guard stays armed. Credit comes
++  // back to class c in cycle p, so its engine holds p+2. An ack sent in p-1 retires the slot at the
++  // end of p+1, so the engine holds p+2 from READY and p+3 from IDLE, while one sent in p-2 aborts it
++  // in p+1 and it holds p+2 alone. Class w gets its credit back for the cycle after the held ones.
++  task automatic hold_without_replay(input int c, input int w, input int ack_lead);
++    int x_id;
++    int w_id;
++    int guard;
++    int gap;
++    bit owed;
++    longint pulse;
++    longint first_new;
++    restart_traffic(4'h4);
++    ack_hold_tile = bank_tile(0);
++    starve_credit(c, dest_pool[c], ack_hold_tile, 1'b0, x_id);
++    guard = 0;
++    while (!ack_held && guard < 200) begin
++      wait_cycles(1);
++      guard++;
++    end
++    if (!ack_held) begin
++      fail($sformatf("the ack of the class %0d packet to be retired in a held cycle never arrives", c));
++      return;
++    end
++    starve_credit(w, dest_pool[w], bank_tile(0), 1'b1, w_id);
++    send_nack(x_id);
++    send_nack(w_id);
++    wait_cycles(80);
++
++    owed = packets[x_id].replays == 0 && packets[w_id].replays == 0;
++    pulse = cycle + 20;
++    gap = (ack_lead == 1) ? 2 : 1;
++    held_ack.due = 32'(pulse - ack_lead);
++    an_queue.push_front(held_ack);
++    ack_held = 1'b0;
++    ack_hold_tile = -1;
++    credit_pulse_at[c] = pulse;
++    credit_pulse_at[w] = pulse + gap;
++    wait_until_cycle(pulse + 12);
++    credit_pulse_at[c] = -1;
++    credit_pulse_at[w] = -1;
++
++    // both replays owed and only new flits granted from p-22 to p+1, so N is 15, and the first new
++    // flit after the held cycles was staged in time to be eligible in them
++    first_new = pulse + 5;
++    while (first_new < pulse + 12 && (link_at(first_new) < 0 || link_at(first_new) >= CLASSES)) first_new++;
++    if (!owed || !new_flits_until(pulse + 4, 24) || link_accepted[first_new % 64] < 0
++        || link_accepted[first_new % 64] > pulse) begin
++      $display("cycle %0d: class %0d hold without a replay not reached", cycle, c);
++    end else begin
++      held_without_grant += gap;
++      for (longint at = pulse + 5; at < pulse + 5 + gap; at++) begin
++        if (link_at(at) >= 0)
++          fail($sformatf("class %0d flit on the router link in cycle %0d, 3 cycles after a cycle that class %0d holds without an eligible replay",
++                         link_at(at) % CLASSES, at, c));
++      end
++      if (link_at(pulse + 5 + gap) != CLASSES + w)
++        fail($sformatf("the class %0d replay is not on the link in cycle %0d, the first cycle after the held ones, so N did not stay at 15",
++                       w, pulse + 5 + gap));
++      if (link_at(pulse + 6 + gap) != 2)
++        fail($sformatf("class 2 does not resume in cycle %0d after the class %0d replay", pulse + 6 + gap, w));
++    end
++    wait_replayed(w_id, 400);
++    if (packets[x_id].replays != 0) fail($sformatf("the class %0d replay retired by its ack reaches the link", c));
++    credit_hold[c] = 1'b0;
++    credit_hold[w] = 1'b0;
++  endtask
++
++  // an armed cycle that a replay entering READY in it cannot hold
++  // The class e replay is nacked in cycle a and enters READY in a+11, while class w waits without
++  // credit and keeps N at 15. Cycle a+11 grants a new flit and a+12 the replay, one cycle later than
++  // for an engine that was in READY before.
++  task automatic armed_fresh_replay(input int e, input int w);
++    int e_id;
++    int w_id;
++    longint nack_cycle;
++    restart_traffic(4'h4);
++    starve_credit(w, dest_pool[w], bank_tile(0), 1'b1, w_id);
++    send_nack(w_id);
++    e_id = queue_packet(e, bank_tile(0), 1);
++    packets[e_id].lose_first = 1'b1;
++    wait_sent(e_id, 400);
++    wait_cycles(40);
++    send_nack(e_id);
++    nack_cycle = cycle + 1;
++    wait_until_cycle(nack_cycle + 20);
++
++    if (!new_flits_until(nack_cycle + 13, 16) || packets[w_id].replays != 0) begin
++      $display("cycle %0d: class %0d replay entering READY in an armed cycle not reached", cycle, e);
++    end else begin
++      armed_not_held++;
++      if (link_at(nack_cycle + 14) < 0 || link_at(nack_cycle + 14) >= CLASSES)
++        fail($sformatf("no new flit on the link in cycle %0d, 3 cycles after the armed cycle in which the class %0d replay enters READY",
++                       nack_cycle + 14, e));
++      if (link_at(nack_cycle + 15) != CLASSES + e)
++        fail($sformatf("the class %0d replay that enters READY in an armed cycle is not on the link in cycle %0d, one cycle after an engine that had waited",
++                       e, nack_cycle + 15));
++    end
++    credit_hold[w] = 1'b0;
++    wait_replayed(w_id, 400);
++    if (packets[e_id].replays == 0) fail($sformatf("the class %0d replay is never sent", e));
++  endtask
++
 +  task automatic test_guard();
 +    int x_tile;
 +    int y_tile;
@@ -406,6 +544,19 @@
 +      fail($sformatf("the replay held for credit reaches the link %0d cycles after the credit, the armed guard gives 5",
 +                     replay_link_cycle[1] - credit_cycle));
 +
++    // held cycles without a grant, and armed cycles that are not held
++    hold_without_replay(0, 1, 1);
++    hold_without_replay(1, 3, 2);
++    hold_without_replay(3, 0, 1);
++    hold_without_replay(0, 3, 2);
++    armed_fresh_replay(3, 1);
++    armed_fresh_replay(0, 3);
++    armed_fresh_replay(1, 0);
++    $display("guard: %0d held cycles without a grant, %0d armed cycles not held for a replay entering READY",
++             held_without_grant, armed_not_held);
++    if (held_without_grant == 0) fail("no held cycle without an eligible replay was reached");
++    if (armed_not_held == 0) fail("no armed cycle with a replay entering READY was reached");
++
 +    // idle head latency and a full recompute
 +    stop_traffic();
 +    latency_run = 1'b1;
@@ -429,7 +580,7 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2977,6 +3357,7 @@
+@@ -2986,6 +3508,7 @@
        "review": test_review();
        "credit_reset": test_credit_reset();
        "resync_floor": test_resync_floor();
