@@ -90,13 +90,21 @@ proc random_bits {count} {
 
 # A quarter of the patterns sets each leaf with a probability of 7/8, and another quarter with 1/8,
 # so that wide enables and rare terms are also exercised.
+# The new registers are set in the other half, whose leaves are even, because a change can need
+# all of them set at once: stepping B's guard fires only at a count of 15, which the plain patterns
+# reached in none of 1,024 once its select took registered terms only.
 proc leaf {name} {
     global leaves width
     if {![info exists leaves($name)]} {
         set quarter [expr {$width / 4}]
         set high [expr {[random_bits $quarter] | [random_bits $quarter] | [random_bits $quarter]}]
         set low [expr {[random_bits $quarter] & [random_bits $quarter] & [random_bits $quarter]}]
-        set leaves($name) [expr {([random_bits [expr {2 * $quarter}]] << (2 * $quarter)) | ($high << $quarter) | $low}]
+        set even [random_bits [expr {2 * $quarter}]]
+        if {[info exists ::new_registers] && [string range $name 4 end] in $::new_registers &&
+            [string match reg:* $name]} {
+            set even [expr {(1 << (2 * $quarter)) - 1}]
+        }
+        set leaves($name) [expr {($even << (2 * $quarter)) | ($high << $quarter) | $low}]
     }
     return $leaves($name)
 }

@@ -39,7 +39,13 @@ now routes the whole design again from its guides after the edits (run record ro
 The static drop sat on the four retry trackers, which had one M5 pair each after the core grid's
 pairs moved to 10.8 um. They now get pairs every 5.4 um like the other narrow macros; the flow's
 drop estimate on route17's placement fell from 18.0 to 10.5 mV at the trackers (run record
-ir_probe). The block is being rebuilt from the power grid with that change (run `route18`).
+ir_probe). Run `route18` rebuilt the block from an empty folder with that grid (flow at e08d116,
+RTL of 53c4c07) and routed it to no violation in 17 iterations. Its placement differs from
+route17's, and on the flow's extraction it misses setup by 87.1 ps over 1,922 endpoints (47.4 ns),
+mostly in the retry unit's slot state. Its ECO stage reached -40.8 ps with Vt swaps and then
+stopped on a clock gate in the capture-clock step (fixed in 22ef465), so route18 was finished
+from the detailed route, and its whole sign-off run with `--record` was still running at this
+commit; none of its sign-off figures are in this README (run record route18).
 
 Stepping B exists as patches in `eco/` with its bench (15 of 15), its sign-off configuration
 (`signoff/castine_inj_b.toml`, with the [frozen] table against the base's final database and the
@@ -111,15 +117,19 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 - IR drop: 3.28% on VDD and 3.19% on VSS against 3% on `route17`, worst at the retry tracker macro
   `u_retry.u_tracker2` on the south edge, after the M5 straps moved to 10.8 um outside the three
   narrow macros (route11 at 5.4 um: 1.63% and 1.84%). The trackers now have their own pairs every
-  5.4 um (flow estimate 18.0 to 10.5 mV at the trackers, run record ir_probe); no sign-off figure yet.
+  5.4 um (flow estimate 18.0 to 10.5 mV at the trackers, run record ir_probe), and `route18` has
+  that grid; its pending row is removed on that expectation, and no sign-off figure is in yet.
 - Hold is met in sign-off by only 1.3 ps.
 - Stepping B: with the select and the values under it kept as nets, the ECO patches each changed
   register with one gate (93 cells added, none moved), but with the first grant rule its grant
   loop read -133.6 ps at global routing against the base's -31.4 ps (run record eco_b3). The rule
-  now takes its select from flops (design review B1); the ECO has not run on it. Stepping B's bench
-  does not reach a held cycle without a grant or an armed cycle that is not held, so those two
-  cases of the new rule have no bench check. Stepping B has not been routed, finished, signed off
-  or given its views, and doc/restructuring.rst has no routed figure for it.
+  now takes its select from flops (design review B1), and the bench's guard run reaches and checks
+  its two new cases (a held cycle without a grant, an armed cycle not held for a fresh replay). A
+  replay engine sent back to LOOKUP by a commit, the third cause of a held cycle without a grant,
+  is not reached. The ECO's random patterns met the new select in only 11 of 1,024 patterns, so
+  its choice of values rests on few patterns until the equivalence proof runs. Stepping B has not
+  been routed, finished, signed off or given its views, and doc/restructuring.rst has no routed
+  figure for it.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
   prove six of nine unit tasks; the retry, recompute and falling-edge link tasks were undecided at
   20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
@@ -153,9 +163,12 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   stopped, and the views, scan shift simulation, clock report, four-state check and the whole
   `signoff run --record` by hand. The committed flow now runs the rewritten ECO stage by default,
   which no run has completed, and `make signoff` also builds and signs stepping B.
-- The testbench's runs and the per-stage time of a whole rebuild (global placement about 48
-  minutes, detailed routing 65 minutes, an ECO whose routing visits the whole die) make one
-  `make signoff` of both steppings longer than a working session.
+- The testbench's runs and the per-stage time of a whole rebuild make one `make signoff` of both
+  steppings longer than a working session. `route18` from an empty folder, beside other work:
+  synthesis 3 minutes, power grid 2, global placement 40, detailed placement 19, scan 3, clock
+  tree 11, global routing 86 (47 in route16), detailed routing 70 (48.4 GB), finish 4; the ECO
+  stage routes the whole design again (about as long as detailed routing), and each whole sign-off
+  run takes about 2 hours.
 
 ## Use
 
