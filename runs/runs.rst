@@ -395,15 +395,6 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not judged
      - not routed
      - not measured
-   * - ``route18``
-     - whole rebuild with the trackers' M5 pairs (flow e08d116), detailed routing to convergence, ECO stopped in its capture-clock step, finish from the detailed route
-     - 146,966 at synthesis (same netlist as route17)
-     - -35.5 placed, -132.2 at the clock tree, -38.7 at global routing, -87.1 extracted; -40.8 after the ECO's Vt swaps, not routed
-     - -2.34 placed, -80.4 at the clock tree, -8.54 at global routing, -47.40 extracted
-     - +1.1 extracted
-     - none
-     - 0 routing violations after 17 iterations
-     - 36,016 at synthesis
    * - ``eco_b3``
      - stepping B's ECO on ``route17``'s final database with kept select and value nets, to global routing
      - 146,959 in stepping B's synthesis; 93 cells added, none moved or removed
@@ -413,6 +404,15 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not judged
      - not routed
      - not measured
+   * - ``route18``
+     - whole rebuild with the trackers' M5 pairs (flow e08d116), detailed routing to convergence, ECO stopped in its capture-clock step, finish from the detailed route
+     - 146,966 at synthesis (same netlist as route17)
+     - -35.5 placed, -132.2 at the clock tree, -38.7 at global routing, -87.1 extracted; -40.8 after the ECO's Vt swaps, not routed
+     - -2.34 placed, -80.4 at the clock tree, -8.54 at global routing, -47.40 extracted
+     - +1.1 extracted
+     - none
+     - 0 routing violations after 17 iterations
+     - 36,016 at synthesis
 
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
 the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa), ``place13.rst`` (``place12`` to ``place14``, restructuring steps 8 and 9), ``route6.rst`` (routing and GDS of ``place13``), ``place15.rst`` (restructuring step 10 and setup repair at placement), ``place17.rst`` (``place16`` and ``place17``, restructuring step 11 and logic mapped to LVT and SLVT), ``place18.rst`` (restructuring step 12), ``place19.rst`` (a trial step, not taken), ``route8.rst`` (scan, clock tree and global routing of ``place17`` and ``place18``, and the trial ``place20``), ``route10.rst`` (``route9`` and ``route10``, weight-stream and clock-tree fixes, global routing without incremental routing), ``place21.rst`` (restructuring step 13), ``route11.rst`` (detailed routing, GDS and whole sign-off of ``place21``, and the clock-tree trial ``route12``), ``route13.rst`` (routing markers of ``route12`` and the grid probe), ``eco_b1.rst`` (stepping B's ECO on ``route12``), ``route14.rst`` (``place22`` to global routing), ``route15.rst`` (clock-tree and hold trials on ``place21``), ``route16.rst`` (``place22`` through the new clock-tree and global-routing stages), ``route17.rst`` (detailed routing, ECO trial and whole sign-off of ``route16``), ``eco_b2.rst`` (stepping B's ECO on ``route17``), ``eco_b3.rst`` (stepping B's ECO with one gate at each changed register), ``route18.rst`` (the rebuild with the trackers' M5 pairs),
