@@ -205,5 +205,10 @@ run route16, the loop's worst path at global routing runs from a path-table read
 run route17's routed and extracted database, finished without an ECO, the loop reads -57.7 ps at
 SS at ``u_grant.grant_class[1]``, -53.2 ps at ``grant_class[0]`` and -58.4 ps at the replay engine's
 ``granted`` flag of class 2, all from the same path-table read (``u_lookup.u_table_a3``, clocked at 424.1 ps at SS).
-Stepping B has not been routed, so
-its loop slack on a routed database is not known yet.
+On run route18, the rebuild with the trackers' power grid, the routed and extracted loop reads
+-47.2 ps at ``u_grant.grant_replay``, -47.1 ps at the replay engines' ``granted`` flags and -37.6
+and -36.2 ps at ``grant_class``, while the block's worst paths are in the retry unit's slot state
+(-87.1 ps). Stepping B has not been routed, so its loop slack on a routed database is not known
+yet. With its first grant rule the ECO's patched loop read -133.6 ps at global routing on route17
+against the base's -31.4 ps, which is why the rule now takes its select from flops (Castine-INJ
+specification, Stepping B).
