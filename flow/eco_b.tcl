@@ -18,8 +18,9 @@ report_stage_timing eco_b_base global_routing
 
 # cell functions
 # Each output becomes a Tcl expression over words of random patterns, one bit a pattern.
-# Registers, clock gates and macros are leaves.
-set width 1024
+# Registers, clock gates and macros are leaves. With 1,024 patterns stepping B's guard select was
+# set in 11, too few to tell the values under it apart, so 4,096 are taken.
+set width 4096
 set mask [expr {(1 << $width) - 1}]
 expr {srand(7)}
 
@@ -904,7 +905,7 @@ while {[llength $old_nets]} {
 }
 
 # the patched cones against stepping B on a fresh set of patterns
-set width 4096
+set width 8192
 set mask [expr {(1 << $width) - 1}]
 expr {srand(11)}
 array unset leaves

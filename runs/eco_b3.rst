@@ -93,3 +93,37 @@ database (written after global routing) it passed, and on a copy in which
    macro check: 23 macros in the base, 23 in the ECO, 0 differences
    FAIL u_retry.u_tracker0.u_macro: base {fakeram7_64x28 132624 2160 MY FIRM}, ECO {fakeram7_64x28 133164 2160 MY FIRM}
    macro check: 23 macros in the base, 23 in the ECO, 1 differences
+
+The ECO on the rule with the registered select
+----------------------------------------------
+
+With the rule of design review B1 (the guard holds a cycle only for an engine that waited a cycle),
+the ECO ran on route18's final database (finished without an ECO) with stepping B's synthesis of
+that patch (147,107 cells, 4 new registers, 16 changed register inputs). Its select is rare in
+random patterns, because it needs the count at 15, a waiting engine and its credit at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patterns
+     - inputs differ in
+     - select set in
+     - result
+   * - 1,024, plain
+     - 0
+     - 4
+     - not judged (stopped)
+   * - 1,024, new registers set in half
+     - 2
+     - 11
+     - patched cones differ from stepping B at ``grant_class``, ``g_engine[].granted`` and more
+   * - 4,096, new registers set in half
+     - 4
+     - 29
+     - patched cones differ at ``u_retry.g_engine[0].granted/D`` and ``g_engine[1].granted/D``
+
+In the last run ``grant_class`` took ``replay_class`` and ``g_engine[2].granted`` took
+``replay_pick[2]`` under the select, but 29 patterns did not tell the other engines' values apart,
+and the check on fresh patterns (8,192) stopped the script, as it must, before any edit was routed.
+Patterns aimed at the select's support (the guard count, the waiting flag, the engines' READY and
+credit state) are needed before this ECO can be judged; no timing figure exists for it yet.
