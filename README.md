@@ -55,7 +55,8 @@ database it added 93 cells and moved none, but with the first grant rule the gra
 -133.6 ps at global routing against the base's -31.4 ps, because that rule put this cycle's replay
 eligibility on every new-packet grant (run record eco_b3). The rule now holds a cycle only for a
 replay engine that has waited a cycle, so the select is built from flops (4 flops and 39 gates,
-bench 15 of 15, four-state check passes); its ECO has not run yet. Stepping B has not been routed,
+bench 15 of 15, four-state check passes); its ECO on route18 stops at its own check (see Open
+items). Stepping B has not been routed,
 finished or signed off.
 
 RTL freeze is declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
@@ -126,8 +127,9 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   now takes its select from flops (design review B1), and the bench's guard run reaches and checks
   its two new cases (a held cycle without a grant, an armed cycle not held for a fresh replay). A
   replay engine sent back to LOOKUP by a commit, the third cause of a held cycle without a grant,
-  is not reached. The ECO's random patterns met the new select in only 11 of 1,024 patterns, so
-  its choice of values rests on few patterns until the equivalence proof runs. Stepping B has not
+  is not reached. On route18's final database the ECO's own check on fresh patterns stopped it,
+  because random patterns set the new select in only 29 of 4,096, too few to tell the replay
+  engines' values under it apart; patterns aimed at the select are needed (run record eco_b3). Stepping B has not
   been routed, finished, signed off or given its views, and doc/restructuring.rst has no routed
   figure for it.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
