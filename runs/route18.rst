@@ -149,3 +149,21 @@ and a clock gate has no D pin. No database was written. The step now takes only 
 With the time left, the block was finished from the detailed route instead (``make final
 FLOW_ECO=0``, 4:18) and signed off whole; the ECO stage with its routing has still not completed on
 any database.
+
+A probe of the ECO stage's repairs without routing (the stage's script up to its hold repair, on
+the same routed database and extraction, 45 minutes on 4 threads, 7.0 GB) ran after the fix: Vt
+swaps to -40.8 ps as before, then 471 clock buffers on 418 capture registers (one each on most,
+each limited by the 8 ps hold margin), then 61 hold buffers for 66 endpoints at FF (+7.7 ps after,
+within the 10 ps margin at some, RSZ-0064). Its final timing report called the parasitics
+estimate with a wrong keyword (STA-0562) and printed nothing, so the probe gives no setup figure
+after the clock buffers.
+
+Sign-off
+--------
+
+``signoff run signoff/castine_inj.toml --record`` started on route18's final database (finished
+without an ECO) at repository commit a1f06f0's predecessor state, with the tracker drop row taken
+out of the pending list. When this record was written, lock, size, structure, design, bench (14 of
+14), equiv, coverage, gatesim (20 of 20), mutants, drc, crossings, grid, rtl, placement, lvs and power
+had passed, and the timing, electrical, drop and remaining checks were still running; the verdict
+is not part of this record.
