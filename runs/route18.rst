@@ -162,8 +162,8 @@ Sign-off
 --------
 
 ``signoff run signoff/castine_inj.toml --record`` started on route18's final database (finished
-without an ECO) at repository commit a1f06f0's predecessor state, with the tracker drop row taken
-out of the pending list. When this record was written, lock, size, structure, design, bench (14 of
+without an ECO) at commit 22ef465, with the tracker drop row already taken out of the pending
+list (committed in a1f06f0). When this record was written, lock, size, structure, design, bench (14 of
 14), equiv, coverage, gatesim (20 of 20), mutants, drc, crossings, grid, rtl, placement, lvs and power
 had passed, and the timing, electrical, drop and remaining checks were still running; the verdict
 is not part of this record.
