@@ -167,3 +167,13 @@ list (committed in a1f06f0). When this record was written, lock, size, structure
 14), equiv, coverage, gatesim (20 of 20), mutants, drc, crossings, grid, rtl, placement, lvs and power
 had passed, and the timing, electrical, drop and remaining checks were still running; the verdict
 is not part of this record.
+
+Layout
+------
+
+.. image:: route18_layout.png
+
+Final database of route18 (finished without an ECO), drawn by ``make final_picture``: macros
+brown, cell density in three shades of blue, weight-stream register columns green, grant cells
+red. The picture is close to route17's: the grant cluster again sits west of the spine, beside the
+western path tables.
