@@ -123,6 +123,15 @@ and captured at 370.9 ps, so the clock tree takes 56 ps of it. Its last gate, an
 8.1 fF with 104 ps of slew. The retry unit's slot state is the family that grew against route17
 (739 slot-retry endpoints), and it is the same logic whose placement changed.
 
+The worst paths into ``u_retry.slot_retry[209]`` (-69.5 ps) and ``u_retry.slot_failed[102]``
+(-64.9 ps) start at the same flop. ``u_lookup.active_set_read`` selects between the A and B
+path-table sets for every header that the lookup returns (arrival, four stale and four replay
+headers and the search read), so it drives every bit of those muxes. Its buffer tree (a BUFx24 on
+40 fF, then 114 ps of wire in one BUFx12f stage) brings it to the stale and replay headers at
+about 790 ps, and the retry unit's slot update follows. Copies of this flop, one for each group of
+consumers and kept apart in synthesis, are the change to try at the cause; they are an RTL change
+with these paths as its reason and are not made here.
+
 ECO stage
 ---------
 
