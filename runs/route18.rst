@@ -170,12 +170,54 @@ after the clock buffers.
 Sign-off
 --------
 
-``signoff run signoff/castine_inj.toml --record`` started on route18's final database (finished
-without an ECO) at commit 22ef465, with the tracker drop row already taken out of the pending
-list (committed in a1f06f0). When this record was written, lock, size, structure, design, bench (14 of
-14), equiv, coverage, gatesim (20 of 20), mutants, drc, crossings, grid, rtl, placement, lvs and power
-had passed, and the timing, electrical, drop and remaining checks were still running; the verdict
-is not part of this record.
+``signoff run signoff/castine_inj.toml --record`` ran on route18's final database (finished
+without an ECO) from commit 22ef465, with the tracker drop row already taken out of the pending
+list (committed in a1f06f0). It took 2 hours 27 minutes and ended in ``SIGNOFF FAIL``: 25 checks
+pass, clocks fails, and slack and electrical are open under their rows. Its figures are in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.087119 ns (at least 0), u_lookup.active_set_read/QN to
+        u_retry.slot_waiting[124]/D; 1949 of 49330 endpoints miss, by 47.87 ns in all
+   fail slew/func/SS: 45 pins over; worst u_retry.g_slot[16].u_late_gate.u_cell_1/SE 0.3553 ns
+   fail capacitance/func/SS: 1 pins over; worst _171098_/Y 23.48 fF (at most 23.04)
+   fail port_skew/func/SS/clk: 0.054009 ns (at most 0.05), g_stage[0].u_stage.g_entry[2].data[153]/CLK
+        at 0.4564, mean 0.4024; 2 of 5201 port registers over
+   fail slew/func/TT: 64.094 ps (at most 60), g_stage[0].u_stage.g_entry[2].data[153]/CLK; 2 of 22950 pins over
+   PASS  ir           2 of 2 items passed
+   SIGNOFF FAIL castine_inj (not signed off): 25 passed; failed: clocks; open: slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route17
+     - route18
+   * - static drop VDD / VSS
+     - 3.28% / 3.19% (fail)
+     - 1.92% / 1.81% (pass), worst at ``u_retry.u_tracker2``, 13.5 mV
+   * - setup at SS
+     - -86.1 ps, 1,065 endpoints, 13.51 ns
+     - -87.1 ps, 1,949 endpoints, 47.87 ns
+   * - hold
+     - +1.3 ps
+     - +3.6 ps
+   * - slew at SS / capacitance
+     - 25 pins / none
+     - 45 pins / 1 pin
+   * - clocks
+     - passes
+     - 2 port registers 54 ps from the mean, 2 clock pins at 64 ps of slew at TT
+   * - power on the workload at TT
+     - 176.2 mW
+     - 176.4 mW
+
+The drop is fixed at its cause: the trackers' node reads 13.5 mV, as the flow's probe predicted
+(about 13.4 mV). Routing, DRC, LVS, equivalence, the benches, mutants, coverage, crossings, grid,
+placement, macros, SDC and goals pass. The clock check fails on one staging data register's leaf
+(``g_stage[0].u_stage.g_entry[2].data[153]``), which route17's tree from the same scripts did not
+have, and it has a pending row until the tree is fixed there.
 
 Layout
 ------

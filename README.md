@@ -8,22 +8,23 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
-![Layout of run route17](runs/route17_layout.png)
+![Layout of run route18](runs/route18_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (final database of run `route17`, RTL of commit 53c4c07). The
+green and the grant cells red (final database of run `route18`, RTL of commit 53c4c07). The
 weight-stream band runs between the two macro rows.
 
 ## Status
 
 The design is not signed off. The latest whole `signoff run`, recorded in `runs/signoff.csv`, ran
-in both modes on the final database and GDS of run `route17` (RTL of commit 53c4c07, flow and
-repository at be7867f), finished from the detailed route without an ECO. It ended in
-`SIGNOFF FAIL` after about 2 hours: 21 checks pass, among them every
-function and logic check, placement, grid, power (176.2 mW on the workload at TT), crossings, SDC
-and goals. Setup slack and slew stay open under their pending rows, and the static drop fails
-(3.28% on VDD and 3.19% on VSS against 3%). Routing, DRC, LVS, clocks and record failed only
-because their pending rows, written for route11, covered nothing any more, so they are removed.
+in both modes on the final database and GDS of run `route18` (RTL of commit 53c4c07, flow at
+e08d116, run from commit 22ef465), finished from the detailed route without an ECO. It ended in
+`SIGNOFF FAIL` after 2 hours 27 minutes: 25 checks pass, among them every function and logic
+check, routing, DRC, LVS, placement, grid, the static drop (1.92% on VDD and 1.81% on VSS against
+3%), power (176.4 mW on the workload at TT), crossings, SDC and goals. Setup (-87.1 ps, 1,949
+endpoints) and slew (45 pins) stay open under their pending rows, and the clocks check fails on one
+staging register's leaf (54 ps from the mean, 64 ps of slew at TT), now also under a pending row.
+The run before it, on `route17`, had failed the drop at 3.28%.
 
 Detailed routing now runs to convergence: `route17` routed route16's global route to no violation
 in 17 iterations (1 hour 5 minutes on 12 threads, 48.8 GB with swap), and sign-off's DRC check
@@ -44,8 +45,7 @@ RTL of 53c4c07) and routed it to no violation in 17 iterations. Its placement di
 route17's, and on the flow's extraction it misses setup by 87.1 ps over 1,922 endpoints (47.4 ns),
 mostly in the retry unit's slot state. Its ECO stage reached -40.8 ps with Vt swaps and then
 stopped on a clock gate in the capture-clock step (fixed in 22ef465), so route18 was finished
-from the detailed route, and its whole sign-off run with `--record` was still running at this
-commit; none of its sign-off figures are in this README (run record route18).
+from the detailed route and signed off whole (run record route18).
 
 Stepping B exists as patches in `eco/` with its bench (15 of 15), its sign-off configuration
 (`signoff/castine_inj_b.toml`, with the [frozen] table against the base's final database and the
@@ -84,8 +84,8 @@ review or a failing test, recorded with the change.
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
-| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -86.1 ps, 1,065 of 49,346 endpoints (13.51 ns in all); outputs met | `route17` sign-off | 53c4c07, flow be7867f |
-| hold at FF | >= 0 | met, +1.3 ps (sign-off), +4.4 ps on the flow's extraction | `route17` sign-off | 53c4c07, flow be7867f |
+| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -87.1 ps, 1,949 of 49,330 endpoints (47.87 ns in all); outputs met (route17: -86.1 ps, 1,065 endpoints) | `route18` sign-off | 53c4c07, flow e08d116 |
+| hold at FF | >= 0 | met, +3.6 ps (sign-off), +1.1 ps on the flow's extraction | `route18` sign-off | 53c4c07, flow e08d116 |
 | grant loop | closes in one cycle | +3 ps between grant registers, -1.3 ps into the loop, after setup repair | `place18` | f3e6425, flow b2b0e74 |
 | cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 146,395 (synthesis), 153,722 placed, 172,932 routed before fill | `place21`, `route11` | 249b33a, flow 2d6176f |
 | SLVT share | at most 28% of cells | 6.7% of the routed database (11,543 of 172,932) | `route11` floorplan check | 249b33a, flow 2d6176f |
@@ -93,11 +93,11 @@ review or a failing test, recorded with the change.
 | scan chains | by location, one clock domain each | 15 chains of 1,526 or 1,527 on `clk`, one of 58 on `apb_pclk`; shift simulation on the final netlist passes | `route17` | 53c4c07, flow be7867f |
 | clock tree | built, skew measured | register clock pins 403.6 to 467.6 ps at SS, 219.4 to 256.8 ps at FF; macros 386.9 to 425.7 ps at SS; extracted (`scripts/clock_report.tcl`); sign-off clocks check passes | `route17` | 53c4c07, flow be7867f |
 | global routing | no overflow | none in both routings of the stage (after 9 and 4 congestion iterations) | `place21` | 249b33a, flow 2d6176f |
-| detailed routing | no violation | none after 17 iterations (1:04:39 on 12 threads); sign-off routing check passes | `route17` sign-off | 53c4c07, flow be7867f |
+| detailed routing | no violation | none after 17 iterations (1:09:51 on 12 threads); sign-off routing check passes | `route18` sign-off | 53c4c07, flow e08d116 |
 | GDS | from the final database | streamed, 316 MB | `route17` | 53c4c07, flow be7867f |
-| DRC | no class of error beyond a stock block's | passes | `route17` sign-off | 53c4c07, flow be7867f |
-| LVS | every pin on its net | passes | `route17` sign-off | 53c4c07, flow be7867f |
-| static IR drop, power | 3% per rail | VDD 3.28%, VSS 3.19% (fail); 176.2 mW on the workload at TT | `route17` sign-off | 53c4c07, flow be7867f |
+| DRC | no class of error beyond a stock block's | passes | `route18` sign-off | 53c4c07, flow e08d116 |
+| LVS | every pin on its net | passes | `route18` sign-off | 53c4c07, flow e08d116 |
+| static IR drop, power | 3% per rail | VDD 1.92%, VSS 1.81% (route17: 3.28% and 3.19%); 176.4 mW on the workload at TT | `route18` sign-off | 53c4c07, flow e08d116 |
 
 The design is flat, so there is no hierarchy to time flat. Sign-off figures come from the console report of
 the whole run on `route11` (run record route11, where it says why its report.json is gone); placed figures from `scripts/timing_families.tcl`
@@ -105,21 +105,20 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 
 ## Open items
 
-- Setup: -86.1 ps at SS on `route17` (1,065 endpoints, 13.51 ns). The worst path, the retry unit's
-  slot sequence compare into `u_retry.match_fields[0]`, is captured 82 ps ahead of its launch and
-  its last wire has 227 ps of slew; the grant loop's path-table read (-57.7 ps) and the `ce_dest`
-  input into the path-table address (-57.6 ps) follow. Global routing had read -31.6 ps. The first
-  ECO stage (upsizing and buffering on the routed die) made it -143.3 ps with 400 routing
-  violations. The rewritten stage (Vt swaps, delayed capture clocks, hold buffers) reached -47.5 ps
-  before routing, and its routed attempt stopped at DRT-1231 without a result (run record route17).
-- Electrical: 25 pins over the 0.32 ns slew limit at SS on `route17`, mostly the test-mode SE pins
-  of clock-gate copies; the ECO stage repairs with slew and capacitance margins (108 pins within
-  them on route17), not yet through a routed result.
-- IR drop: 3.28% on VDD and 3.19% on VSS against 3% on `route17`, worst at the retry tracker macro
-  `u_retry.u_tracker2` on the south edge, after the M5 straps moved to 10.8 um outside the three
-  narrow macros (route11 at 5.4 um: 1.63% and 1.84%). The trackers now have their own pairs every
-  5.4 um (flow estimate 18.0 to 10.5 mV at the trackers, run record ir_probe), and `route18` has
-  that grid; its pending row is removed on that expectation, and no sign-off figure is in yet.
+- Setup: -87.1 ps at SS on `route18` (1,949 endpoints, 47.87 ns; route17: -86.1 ps, 1,065
+  endpoints). The two largest families, the retry unit's slot state, start at
+  `u_lookup.active_set_read`, the A/B set select of every lookup header, whose buffer tree crosses
+  the die; copies of that flop by consumer group are the cause-level change to try (run record
+  route18). The ECO stage (Vt swaps, delayed capture clocks, hold buffers, then a full reroute) has
+  not completed with its routing on any database: route17's attempt stopped at DRT-1231 in the
+  router's incremental mode, route18's on a clock gate in the capture-clock step (fixed). Before
+  routing, Vt swaps reach -40.8 ps on route18.
+- Electrical: 45 pins over the 0.32 ns slew limit and 1 over the capacitance limit at SS on
+  `route18` (25 and none on route17), mostly the test-mode SE pins of clock-gate copies; the ECO
+  stage repairs with slew and capacitance margins, not yet through a routed result.
+- Clocks: on `route18` 2 of 5,201 port registers are more than 50 ps from the mean arrival (54.0
+  ps) and 2 clock pins have 64.1 ps of slew at TT, both at the staging register
+  `g_stage[0].u_stage.g_entry[2].data[153]`; route17's tree from the same scripts passed.
 - Hold is met in sign-off by only 1.3 ps.
 - Stepping B: with the select and the values under it kept as nets, the ECO patches each changed
   register with one gate (93 cells added, none moved), but with the first grant rule its grant
