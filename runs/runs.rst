@@ -405,11 +405,11 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not routed
      - not measured
    * - ``route18``
-     - whole rebuild with the trackers' M5 pairs (flow e08d116), detailed routing to convergence, ECO stopped in its capture-clock step, finish from the detailed route
+     - whole rebuild with the trackers' M5 pairs (flow e08d116), detailed routing to convergence, ECO stopped in its capture-clock step, finish from the detailed route, whole sign-off (SIGNOFF FAIL: 25 pass, drop 1.92% and 1.81%, clocks fail, slack and electrical open)
      - 146,966 at synthesis (same netlist as route17)
-     - -35.5 placed, -132.2 at the clock tree, -38.7 at global routing, -87.1 extracted; -40.8 after the ECO's Vt swaps, not routed
-     - -2.34 placed, -80.4 at the clock tree, -8.54 at global routing, -47.40 extracted
-     - +1.1 extracted
+     - -35.5 placed, -132.2 at the clock tree, -38.7 at global routing, -87.1 extracted (sign-off: -87.1); -40.8 after the ECO's Vt swaps, not routed
+     - -2.34 placed, -80.4 at the clock tree, -8.54 at global routing, -47.40 extracted (sign-off: -47.87 over 1,949 endpoints)
+     - +1.1 extracted (sign-off: +3.6)
      - none
      - 0 routing violations after 17 iterations
      - 36,016 at synthesis
