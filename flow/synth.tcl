@@ -47,6 +47,9 @@ yosys proc
 # registers keep their names, so queries and equivalence find them
 setattr -set keep 1 {t:$*dff*} {%x:+[Q]} {t:$*dff*} %d
 
+# the lookup's copies of the table set select stay apart, where opt_merge would make one register of them
+setattr -set keep 1 w:*set_select* w:*compare_set* %u {%ci1:+$dff[Q]} {t:$dff} %i
+
 # generic synthesis, flat
 synth -top $top -flatten -noabc
 opt_clean -purge

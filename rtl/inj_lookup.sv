@@ -157,15 +157,23 @@ module inj_lookup (
   inj_ram_256x64 u_table_b3 (.clk(clk), .enable(set_b_enable[3]), .write(set_b_write[3]), .address(set_b_address[3]), .write_data(table_write_header[255:192]), .read_data(set_b_data[3]));
 
   // return path, one cycle after the read
-  logic        active_set_read;
+  // The set select is registered once for each bank, and synthesis keeps the copies apart, so that
+  // each drives only its own bank's 64 header muxes near that bank's macros. One shared select
+  // needed a buffer tree across the die, which started the worst setup paths into the retry unit.
+  logic [3:0]  set_select;
+  logic        search_set_select;
   logic [1:0]  arrival_bank;
   logic [1:0]  stale_bank [4];
   logic [1:0]  replay_bank [4];
   logic [1:0]  search_bank;
   logic [63:0] active_data [4];
 
+  for (genvar b = 0; b < 4; b++) begin : g_set_select
+    always_ff @(posedge clk) set_select[b] <= active_set;
+  end
+
   always_ff @(posedge clk) begin
-    active_set_read <= active_set;
+    search_set_select <= active_set;
     arrival_bank <= ce_dest[1:0];
     search_bank <= table_read_tile[1:0];
     for (int c = 0; c < 4; c++) begin
@@ -176,13 +184,13 @@ module inj_lookup (
 
   always_comb begin
     for (int b = 0; b < 4; b++)
-      active_data[b] = active_set_read ? set_b_data[b] : set_a_data[b];
+      active_data[b] = set_select[b] ? set_b_data[b] : set_a_data[b];
     arrival_header = active_data[arrival_bank];
     for (int c = 0; c < 4; c++) begin
       stale_header[64*c +: 64] = active_data[stale_bank[c]];
       replay_lookup_header[64*c +: 64] = active_data[replay_bank[c]];
     end
-    table_read_header = active_set_read ? set_a_data[search_bank] : set_b_data[search_bank];
+    table_read_header = search_set_select ? set_a_data[search_bank] : set_b_data[search_bank];
   end
 
   // epoch and valid flags for the staging fronts
