@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=review",
       "+test=credit_reset",
-      "+test=resync_floor"
+      "+test=resync_floor",
+      "+test=drain_reset"
     ]
   },
   "spec": "doc/interface.rst",

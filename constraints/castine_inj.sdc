@@ -110,7 +110,8 @@ port_budget $apb_clock output $apb_budget [get_ports {scan_out[15]}]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock apb_pclk [get_ports apb_presetn]
 
-# resets assert asynchronously, so their release is bounded to one period of their clock and not hold-checked
+# both resets assert and release through their own synchronizers, so the ports arrive at any time:
+# the path to the first stage is bounded to one period of its clock and not hold-checked
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_presetn]

@@ -107,8 +107,9 @@ base.
      - A neighbour first reached by a parent whose route needs an eighth segment was written as
        unreachable although a short route exists.
      - medium
-     - Such a neighbour stays unreached so a later parent can reach it; only tiles unreached at the
-       end keep the invalid header.
+     - The search is breadth-first by segment count and a walk passes over tiles of the level it
+       builds, so every tile with a route of at most seven segments is reached with one of the
+       fewest segments; only tiles unreached at the end keep the invalid header.
      - ``recompute`` (three failed links, source (0,0))
    * - S5
      - An asynchronously asserted reset can reach a macro's address flops and its write enable on
@@ -149,8 +150,8 @@ base.
    * - D5
      - A faulted mesh can fill the 128-tile search queue.
      - medium
-     - Tiles found while it is full are deferred and a rescan queues them; the worst search is
-       6,402 cycles.
+     - A level that overflows the queue takes its parents by a scan of the per-tile level flags;
+       the worst search is 8,529 cycles.
      - ``recompute`` (full queue)
    * - D6
      - Leaving scan shift for functional mode leaves shifted data in every register, including the

@@ -166,7 +166,8 @@ Clocks
 The two clocks are asynchronous to each other and need no phase relation. The constraints give
 30 ps of setup and 8 ps of hold uncertainty on both, with 5% derating on cells and nets and 10% on
 the macros. Both clocks must run while their resets are asserted, because every reset is
-synchronous (see Resets).
+synchronous (see Resets). ``apb_pclk`` may stop between APB transfers while neither reset is
+asserted.
 
 The block contains its own clock trees. The table gives the insertion delay from each clock pin
 to the clock pins of the registers and macros, late at SS and early at FF, on the extracted
@@ -235,8 +236,9 @@ with synchronous assertion and release (Castine-INJ interface, Resets).
    * - ``rst_n``
      - ``clk``
      - 4 ``apb_pclk`` periods (40 ns, 40 ``clk`` cycles)
-     - Clears all traffic state and the epoch, reloads the credits, and starts a search when it ends. The
-       memories keep their contents and the notice receiver keeps applying notices. ``ce_ready``,
+     - Clears the epoch and all traffic state except the resync list, reloads the credits, and starts
+       a search when it ends. The memories keep their contents and the notice receiver keeps applying
+       notices. ``ce_ready``,
        ``rt_valid`` and ``wso_valid`` are 0 throughout, and APB accesses to core registers complete
        with ``apb_pslverr``.
    * - ``apb_presetn``
@@ -482,9 +484,12 @@ The port relies on firmware for the following, each defined in the Castine-INJ i
        the core to start with it. CREDIT is loaded only in the first cycle after a core reset, so a
        later CREDIT write takes effect at the next core reset (Registers).
    * - drain before a core reset
-     - Issue DRAIN and wait for STATUS.IDLE before asserting ``rst_n``. A core reset without a drain
-       loses every staged and unacknowledged packet and leaves a gap in each destination's
-       sequence (Resets).
+     - Issue DRAIN and wait for STATUS.IDLE before asserting ``rst_n``. The drain holds ``ce_ready``
+       low before each class's next head, so the compute engine keeps any packet that it has not
+       started until RESUME or the reset. A core reset after IDLE loses no accepted packet, and a
+       resynchronisation still owed to a destination is kept through it (Retry). A core reset
+       without a drain loses every staged and unacknowledged packet and leaves a gap in each
+       destination's sequence (Resets).
    * - RESYNC_LOST
      - The bit is set when an abandonment finds the resync list full, or leaves the destination's
        resync entry PENDING with a distance of 128 or more. Read ABANDON_INFO for the destination
@@ -497,10 +502,10 @@ Steppings
 ---------
 
 The base stepping ships without the retry-first guard, and stepping B carries it. The guard counts
-consecutive grants to new flits made while any retransmission waits. At 15 it gives the grant to the
-oldest eligible retransmission in the first cycle in which a replay engine that has waited a cycle
-is eligible, so at most 15 new flits go ahead of a replayed flit that stays eligible. A port that
-retransmits nothing behaves as in the base stepping. Both steppings have the same macros, pins, outline and
+the new flits granted while any retransmission waits, and at 15 it holds new heads until a replayed
+flit is granted, so the replay engine's own steps go ahead. The guard holds only while a class
+with a replay in progress has credit, so a class without credit does not stop the others. A port that retransmits nothing behaves as in
+the base stepping. Both steppings have the same macros, pins, outline and
 clock tree, so the pin, supply-pin and macro tables apply to both. The guard's flops join existing clock leaves and
 scan chains, so the chain lengths of stepping B can differ by a few flops. Stepping B's figures
 will be given when its database is built.

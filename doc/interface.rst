@@ -182,16 +182,17 @@ Resets
 ``rst_n`` is sampled by two ``clk`` flops, and a third stage, copied once for each unit, carries the
 second flop's value to the units. The core is in reset while the third stage holds 0. Assertion and
 release are both synchronous, so the core enters and leaves reset on the second clock edge after
-the edge that first samples the new level. Every core register is reset in the first
-cycle of reset. ``ce_ready``, ``rt_valid`` and ``wso_valid`` are 0 in every cycle in which the core
-is in reset. Cycle 0 is the first cycle after the core leaves reset.
+the edge that first samples the new level. Every core register except the status snapshot (see
+Registers) is reset in the first cycle of reset. ``ce_ready``, ``rt_valid`` and ``wso_valid`` are 0
+in every cycle in which the core is in reset. Cycle 0 is the first cycle after the core leaves reset.
 
 The memories keep their contents through a core reset: the path tables, the retransmit buffers, the
 trackers, the sequence table and the fault map. The notice receiver, its FIFO and the fault-map
 writer keep running through a core reset, so a notice that arrives while ``rst_n`` is low is applied.
 The INIT command, not a reset, initialises them. A core reset clears all traffic state: staging,
-credits (reloaded), trackers' flops, retransmissions in progress, counters, the drain flag and the
-epoch. In cycle 0 the core loads its copies of TILE, TIMEOUT and RETRY and the credit counters from
+credits (reloaded), trackers' flops, retransmissions in progress, the replay list, counters, the
+drain flag and the epoch (0, with table set A active). The resync list is kept, as given under Retry.
+In cycle 0 the core loads its copies of TILE, TIMEOUT and RETRY and the credit counters from
 its mirrors of the configuration registers, apart from a write whose toggle change falls in that cycle
 (see Registers), and a full search is requested. No flit is granted until that search commits.
 
@@ -211,14 +212,15 @@ domains completes or is abandoned. This holds for either reset alone and for bot
 and packet framing restart together on both sides of each link. A core reset without a prior drain
 loses every packet that is staged, in the link pipeline or not yet acknowledged. Their destinations
 then hold a gap in their sequence, which only the resynchronisation after an abandonment repairs
-(see Retry), so software must drain before a core reset.
+(see Retry), so software must drain before a core reset. Once a drain has set IDLE, every accepted
+packet has been sent and retired, and a core reset loses none.
 
 At power-up the registers, the synchronizer flops and the memories hold arbitrary values. The
 core's state and outputs are undefined until its third reset stage first holds 0, which is at the
 latest at the third ``clk`` edge with ``rst_n`` low, and the APB side's until its own second
 synchronizer flop first holds 0. Because the router's injection input and the compute engine's sending side are
-in reset while ``rst_n`` is low, they ignore the link until then. The memories and the notice FIFO's pointers
-hold their power-up contents until INIT, which software must issue before the first notice or
+in reset while ``rst_n`` is low, they ignore the link until then. The memories, the resync list and the notice
+FIFO's pointers hold their power-up contents until INIT, which software must issue before the first notice or
 traffic.
 
 In ``test_mode`` both reset synchronizers are bypassed and every clock gate is enabled.
@@ -269,11 +271,17 @@ Each class has a staging FIFO of ``STAGE_DEPTH`` flits (2 in this design). Let o
 number of class c flits staged at the start of cycle t, and rel(c, t) be 1 if the front flit of class
 c is granted or dropped in cycle t. Then
 
-``ce_ready[c]`` in cycle t = 1 if the core is out of reset in cycles t-1 and t, and
-occ(c, t) - rel(c, t) < ``STAGE_DEPTH``.
+``ce_ready[c]`` in cycle t = 1 if the core is out of reset in cycles t-1 and t,
+occ(c, t) - rel(c, t) < ``STAGE_DEPTH``, and either the port is not draining in cycle t or the next
+flit of class c that is accepted is not a head.
 
 ``ce_ready`` is therefore 0 in cycle 0. A flit accepted in cycle t is staged from cycle t+1 and can be
 granted or dropped from cycle t+2.
+
+The port drains in every cycle from the one after the DRAIN command takes effect up to the one at
+whose end RESUME takes effect, which are the cycles in which STATUS.DRAINING reads 1. A drain
+therefore stops acceptance at packet boundaries. A packet whose head was accepted before is
+accepted to its tail, and no further head is accepted. Staged flits are granted as usual.
 
 Each staged head carries a header and a present flag. The header arrives from a path-table lookup;
 the flag is set when the header arrives with the current epoch and is cleared for every staged head
@@ -284,17 +292,38 @@ Path lookup
 
 The active path table holds one header per destination in four banks, bank ``dest[1:0]``, address
 ``dest[9:2]``. A lookup issued in cycle t returns the header of the table that is active in cycle t,
-in cycle t+1. Each bank serves one lookup per cycle, assigned in this order:
+in cycle t+1. Each bank serves one lookup per cycle. In cycle t a lookup can be requested by:
 
-1. the head accepted in cycle t, from ``ce_dest``;
-2. for each class in order 0 to 3, a stale front head: the front flit is a head whose present flag
-   is 0, and no lookup for it was issued in cycle t-1;
-3. for each class in order 0 to 3, a replay engine in state LOOKUP (see Retry).
+* the arrival, which is the head accepted in cycle t, from ``ce_dest``;
+* requester c, for c = 0 to 3, which is the stale front head of class c: the front flit is a head
+  whose present flag is 0, and no lookup for it was issued in cycle t-1;
+* requester 4 + c, for c = 0 to 3, which is the replay engine of class c in state LOOKUP (see
+  Retry).
 
-A request whose bank is taken waits for a later cycle. When a header returns in cycle t+1 it is
-stored with the head it belongs to, and the present flag is set if the header's epoch equals the
-epoch in cycle t+1. A commit at the end of a cycle clears every present flag, and this wins over a
-header stored in the same cycle.
+A bank refuses a requester in cycle t when the requester asks for that bank and the bank's lookup
+goes to another request. Each bank keeps a turn, a requester number that is 0 in cycle 0, and
+assigns its lookup in cycle t as follows:
+
+1. to the arrival, if the arrival asks for the bank and the bank refused no requester in cycle t-1;
+2. otherwise to the first requester that asks for the bank in the order turn, turn + 1, ...,
+   turn + 7 (mod 8), and the turn becomes that requester's number plus 1 (mod 8).
+
+A refused request waits for a later cycle. A refused arrival is still accepted, but its head is
+staged with its present flag 0 and looks its header up as a stale front head once it is at the
+front. When no requester was refused in cycle t-1, the arrival is issued in cycle t, so the head
+latency of an idle port is not changed by this order.
+
+A requester that asks for a bank from cycle t on is issued its lookup no later than cycle t+8. If it
+is refused in cycle t, the bank refuses the arrival in every following cycle until the requester is
+issued, so each of those cycles goes to a requester. A requester that is issued ahead of it moves
+the turn past itself but not past the waiting requester, so at most seven are issued ahead of it. A
+stale front head asks in every cycle until it is issued, because it can be neither granted nor
+dropped without its header. A replay engine therefore leaves LOOKUP at most 9 cycles after it enters
+it, unless it is aborted, and its RETURN step adds one more cycle.
+
+When a header returns in cycle t+1 it is stored with the head it belongs to, and the present flag
+is set if the header's epoch equals the epoch in cycle t+1. A commit at the end of a cycle clears
+every present flag, and this wins over a header stored in the same cycle.
 
 Grant
 -----
@@ -306,9 +335,9 @@ eligible in cycle t when all of the following hold at the start of cycle t:
 * class c is not in the middle of a replayed packet;
 * credit(c) > 0;
 * the front flit of class c was accepted in cycle t-2 or earlier and is not being dropped;
-* if the front flit is a head: the port is not draining; its present flag is 1 and its header is
-  valid; its destination has no entry in the replay list and no resync entry that is SENT, or
-  PENDING with a distance of 128 or more; class c has fewer than 64 slots in use;
+* if the front flit is a head: its present flag is 1 and its header is valid; its destination has
+  no entry in the replay list and no resync entry that is SENT, or PENDING with a distance of 128 or
+  more; class c has fewer than 64 slots in use;
   class c's retransmit log holds at most 252 flits; and (G - T) mod 256 < 127, where G and T are the
   span counters below.
 
@@ -318,11 +347,12 @@ class's replay engine is in state READY, credit(c) > 0, and either the flit is n
 is not in the middle of a new packet and the flit's slot is valid and waiting.
 
 If any new flit is eligible, the grant goes to the first eligible class in the order p, p+1, p+2,
-p+3 (mod 4), where p is the round-robin pointer, and p becomes the granted class plus 1. Otherwise,
+p+3 (mod 4), where p is the round-robin pointer (0 in cycle 0), and p becomes the granted class
+plus 1. Otherwise,
 if any replayed flit is eligible, the grant goes to the class whose engine entered READY earliest
 (ties in class order), and p is unchanged. A class's flits go out contiguously from head to tail,
 and classes interleave flit by flit. This is the rule of the base stepping. Stepping B changes only
-the choice between new and replayed flits, as given under Stepping B below.
+the eligibility of new flits while its guard holds, as given under Stepping B below.
 
 Credits: credit(c) is loaded with the CREDIT register's field in cycle 0. It decreases by 1 in each
 cycle in which class c is granted, and increases by 1 in cycle t+1 for a pulse on ``rt_credit[c]`` in
@@ -339,10 +369,11 @@ Stepping B
 ~~~~~~~~~~
 
 Stepping B has the same ports and registers as the base stepping, the same ID, and the same rules
-everywhere except in one choice of the grant. A retransmission waits in cycle t when, at the start
-of cycle t, a replay engine is in READY and either its flit is not a head or the flit's slot is valid
-and waiting. The port keeps a 4-bit guard count N, which is 0 in cycle 0 and at the end of each
-cycle t becomes:
+everywhere except in the grant. A retransmission waits in cycle t when the replay list holds a
+destination at the start of cycle t (see Retry). A retransmission therefore waits from the end of
+the cycle in which its slot is set waiting until one cycle after the last slot to its destination
+stops waiting (at its replay's tail, or when it is retired or fails again). The port keeps a
+4-bit guard count N, which is 0 in cycle 0 and at the end of each cycle t becomes:
 
 .. list-table::
    :header-rows: 1
@@ -359,25 +390,35 @@ cycle t becomes:
    * - no flit is granted
      - N
 
-The guard holds cycle t when N is 15 at the start of cycle t and the replay engine of some class c
-was in READY and not granted in cycle t-1, and in cycle t ROUTES is set, INIT is not running,
-credit(c) > 0, and either the engine's flit is not a head or class c is not in the middle of a new
-packet. The head's slot is not looked at. In a held cycle no new flit is granted, and the grant goes
-to the eligible replayed flit whose engine entered READY earliest (ties in class order), with p
-unchanged. A held cycle in which no replayed flit is eligible passes without a grant. Every other
-cycle follows the base rule. The Stepping B section of the Castine-INJ specification gives the
-bounds that follow and the corner cases (drops, drain, resets, a retransmission that stops waiting,
-an ineligible oldest engine).
+Class c has replay work in cycle t when its replay engine is not in IDLE or one of its slots is
+waiting in cycle t. The guard holds cycle t when N is 15 at the start of cycle t and some class c
+that has replay work in cycle t-1 has credit(c) > 0 at the start of cycle t. In a held cycle no new
+head is eligible, and a new body flit of class c is eligible only if the replay engine of class c
+was in READY with a head (k = 0) in cycle t-1. Replayed flits are eligible as in the base stepping,
+and the grant follows the base rule over these eligibilities. A held cycle in which none of them is
+eligible passes without a grant. Drops are not grants and go on in held cycles as in any other.
 
-At the ports, a replayed flit appears on the router link 3 cycles after its grant as in the base
-stepping. A replayed flit that is eligible in every cycle from cycle t on is granted, or another
-replayed flit is, no later than cycle t+15, so at most 15 new flits reach the link ahead of it. A
-held cycle passes without a grant only when the engines that hold it have been aborted or sent
-back to LOOKUP since cycle t-1, or hold a head whose slot has stopped waiting, and the link then
-carries no flit 3 cycles later. A port trace of stepping B is that of the base stepping up to the
-first held cycle in which a new flit is eligible. ``ce_ready`` follows the grant that is made, so a
-new front flit that a held cycle passes over is not released in that cycle. RETRANSMITTED counts a
-replayed head that the guard grants like any other.
+A cycle in which N is 15 is not held when every class with replay work has no credit. The base rule
+then grants new flits of the other classes, N stays at 15, and the guard holds again from the first
+cycle in which one of those classes has credit. A class without credit therefore does not stop the
+other classes.
+
+While any retransmission waits, the port grants at most 15 new flits after the last replayed grant,
+or after the wait began. Beyond these it grants new flits only in cycles that are not held for lack
+of credit, and the body flits that end a new packet of a class whose engine holds a replayed head,
+at most 3 for each such class. The next replayed head of a class that has credit and no new
+packet in progress is granted no later than 7 cycles after the later of the first held cycle and
+the cycle in which its slot is set waiting, plus the cycles that its engine waits in LOOKUP for its
+bank (Path lookup) and one lookup more for each commit in between. When several retransmissions
+wait, every held cycle goes to the eligible engine that entered READY earliest, and a grant to any
+of them restarts N.
+
+A replayed flit reaches the router link 3 cycles after its grant as in the base stepping. A port
+trace of stepping B is that of the base stepping up to the first held cycle in which the base rule
+would grant a new flit that the guard holds. ``ce_ready`` follows the grant that is made, so a new
+front flit that a held cycle passes over is not released in that cycle. RETRANSMITTED counts a
+replayed head that a held cycle grants like any other. The Castine-INJ specification, Stepping B,
+derives these bounds and gives the corner cases.
 
 Link output
 -----------
@@ -428,18 +469,33 @@ does not match is ignored, so an ack for an earlier use of a reused slot has no 
 Timeouts. A tick occurs every 128 cycles, in the cycles in which a 7-bit counter that is reset to 0
 reads 127. At a tick, each valid, complete slot that is neither failed nor waiting for replay has its
 age increased (up to 15), and it is marked failed when the new age is TIMEOUT or more. TIMEOUT = 0
-turns timeouts off. The reset values (15 ticks, retry limit 3) give (3 + 1) x 15 x 128 = 7,680
-cycles before a packet is abandoned, longer than the worst search of 6,402 cycles, so a destination
-whose route crossed a new fault is rerouted by the next commit rather than abandoned. A slot's age is cleared when it is sent and when its replay's tail is sent.
+turns timeouts off. A slot's age is cleared when it is sent and when its replay's tail is sent.
+
+The first tick can come one cycle after a send, so a timeout can come (TIMEOUT - 1) x 128 + 1 cycles
+after a send, and a packet is abandoned at its (RETRY_LIMIT + 1)-th timeout. With the reset values
+(TIMEOUT 15, RETRY 7) a packet is therefore abandoned no earlier than 8 x 1,793 = 14,344 cycles
+after its first send. A single notice that arrives in cycle a waits behind at most 15 others, two
+cycles each, and is written by cycle a + 33. Whether it restarts the running search, requests a new
+one or is read by the running search, a search that has seen it starts by cycle a + 34 or is already
+running, and commits by cycle a + 8,562 (see Path recompute), two cycles later for each other notice
+applied while that search runs. A destination whose route crossed the new fault is thus rerouted
+5,782 cycles or more before a packet sent when the notice arrived could be abandoned. A burst of
+notices delays the commit until a search has run without a restart after the last notice to a
+reached tile. A sustained stream of such notices, closer together than a search, keeps restarting
+the search and no commit is made, so packets over the failed links are abandoned and reported as
+usual. Notices that arrive faster than one per two cycles fill the FIFO and are counted in
+NOTICES_LOST.
 
 Triggers. In each cycle the port holds one candidate: the failed slot with the lowest index
 (class x 64 + slot) at the start of the previous cycle, leaving out the previous cycle's own
 candidate. The candidate is taken if it is still failed, unless an ack retires it in the same cycle.
 Its retry count is compared with RETRY_LIMIT when it becomes the candidate. Its replay chain is every valid, complete slot of any class with the
 same destination whose sequence number q satisfies (q - q0) mod 256 < 128, where q0 is the failed
-slot's. If the failed slot's retry count is RETRY_LIMIT or more, every valid slot to that destination,
-complete or not and of any sequence number, is abandoned: it is retired, ABANDONS counts 1 for the
-event, ABANDON_INFO records the failed slot, and the destination's resync entry is set to PENDING.
+slot's. If the failed slot's retry count is RETRY_LIMIT or more, the destination is abandoned.
+Every valid slot to it, complete or not and of any sequence number, is retired, and so is the slot
+that a new head to it takes in the same cycle, whose packet belongs to the abandoned chain. ABANDONS
+counts 1 for the event, ABANDON_INFO records the failed slot, and the destination's resync entry is
+set to PENDING.
 Otherwise every chain slot that is not already waiting is set waiting for replay with its retry
 count increased by 1 (up to 7), and the destination enters the replay list. Either way every chain slot's failed mark
 is cleared. The replay list has four entries. When a replay needs it and it is full and does not hold the
@@ -469,7 +525,7 @@ time, oldest slot first. Its states are:
    * - HOLD
      - the flit is held; go to LOOKUP if k = 0, else to READY
    * - LOOKUP
-     - request a lookup (third priority); when issued go to RETURN
+     - request a lookup as requester 4 + c (see Path lookup); when issued go to RETURN
    * - RETURN
      - the header returns: if its epoch is not the current one, or a commit ends this cycle, go to
        LOOKUP; if it is invalid,
@@ -493,9 +549,17 @@ Resynchronisation. The resync list holds four destinations, each PENDING or SENT
 to a PENDING destination carries the sync bit, and its grant sets the entry to SENT with that slot
 recorded. No new head to a SENT destination is eligible. The entry is freed when its recorded slot is
 retired by an ack; if that slot is abandoned instead, the entry returns to PENDING. An abandonment in
-the same cycle as a sync head's grant leaves the entry PENDING. Because every outstanding packet to
-the destination is abandoned together and nothing more is sent to it until the sync packet is
+the same cycle as a sync head's grant to the destination abandons that head too and leaves the entry
+PENDING, and so does an abandonment in the same cycle as the ack that would free the entry. Because
+every outstanding packet to the destination is abandoned together, including a head granted in the
+abandonment's cycle, and nothing more is sent to it until the sync packet is
 acknowledged, the receiver can never take a later packet for a duplicate.
+
+The resync list is kept through a core reset, like the sequence table whose gaps it repairs, and is
+cleared by INIT (see Commands). At a core reset an entry that is SENT returns to PENDING, because its
+slot is gone, and an entry whose distance is 128 or more is freed. Every other entry keeps its
+destination and distance. Because IDLE does not wait for the list, an entry can stay PENDING through
+a drained core reset, and the next new head to its destination after the reset carries the sync bit.
 
 Each resync entry also holds a distance, an upper bound on how far the destination's next sequence
 number lies past the number that its receiver expects. When an abandonment takes a free entry, the
@@ -540,49 +604,121 @@ Path recompute
 
 Fault notices. A record with ``an_type`` = 2 in cycle t enters a 16-entry notice FIFO at the end of
 cycle t+1. If the FIFO holds 16 notices at the start of cycle t+1 the notice is lost, NOTICES_LOST
-counts 1 and the NOTICE_LOST status bit is set; a notice leaving in the same cycle makes no room. A notice replaces tile ``an_tile``'s 8-bit status in the fault map by a read in one cycle and a
-write in the next. Bit 0 to bit 3 of the status mark the tile's north, east, south and west links as
-faulty, and bits 7 to 4 are kept but not used. A notice starts in cycle t when the FIFO is not empty,
-no notice is being written, INIT is not running, and the search reads the map in neither cycle t nor
-cycle t+1; it leaves the FIFO at the end of cycle t. Each notice requests a search in the cycle of
-its write.
+counts 1 and the NOTICE_LOST status bit is set; a notice leaving in the same cycle makes no room.
+This holds while the core is in reset as well, except in the first cycle of a core reset, which
+clears NOTICES_LOST and NOTICE_LOST. A notice replaces tile ``an_tile``'s 8-bit status in the fault
+map by a read in one cycle and a write in the next. Bit 0 to bit 3 of the status mark the tile's
+north, east, south and west links as faulty, and bits 7 to 4 are kept but not used. A notice starts
+in cycle t when the FIFO is not empty, no notice is being written and INIT is not running; it
+leaves the FIFO at the end of cycle t. The fault map is busy in the cycles in which a notice is read
+or written, and free in the others. A notice that does not restart the search (below) requests a
+search in the cycle of its write.
 
 Search. A search is requested by leaving reset, by an applied notice, by the RECOMPUTE command, by a
-change of the TILE register's core copy and at the end of INIT. It starts in a cycle t0 >= 1 in
-which no search or INIT is running and a request is pending, and clears the request. It builds the
-shadow path table, the one not active, with epoch E+1, where E is the current epoch:
+change of the TILE register's core copy and by INIT. INIT requests it in its last cycle and a TILE
+change in the cycle that writes the core copy. It starts in a cycle t0 >= 1 in which no search or
+INIT is running and a request is pending. A start clears only the request pending at its start.
+It builds the shadow path table, the one not active, with epoch E+1, where E is the current epoch.
+
+The search is breadth-first by segment count. The level of a tile is the number of segments of the
+route it is given, and every tile of level L is taken as a parent before any tile of level L+1.
+Each tile is marked unreached, next level, current level or earlier level. From a parent the search
+walks in a straight line and gives every unreached tile on the line the parent's route with one more
+segment. A walk passes over tiles of the next level, so a turn made by one parent does not cut off
+the line of another.
 
 1. Clear, cycles t0 to t0+255: in cycle t0+i, entry i of every bank is written with an invalid
    header (epoch E+1, all else 0). Every tile is marked unreached.
 2. Source, cycle t0+256: the source tile (the TILE register's core copy at t0) gets a valid header
-   with no segments and is marked reached and put in the queue.
-3. Steps of 4 cycles, while the queue is not empty: the first tile P is taken from the queue. In the
-   first cycle its status and header are read. For each direction in the order north, east, south,
-   west, the neighbour is newly reached if it exists, P's link in that direction is not faulty, it is
-   unreached, and the route fits in seven segments. The neighbour's route is P's route extended by
-   one hop: the last segment grows by 1 if its direction is the same, else a new segment of length
-   1 is added. A neighbour whose route would need an eighth segment stays unreached, so a later
-   parent can reach it. The newly reached neighbours' headers are written, and they are marked
-   reached and appended to the queue in the same order. The queue holds 128 tiles; a tile that finds
-   it full is marked deferred instead.
-4. Rescan: when the queue is empty and some tile is deferred, 256 cycles examine four tiles per
-   cycle in ascending order, and append each deferred tile to the queue while it has room. Step 3
-   then resumes.
-5. Commit, in the cycle in which step 3 would start and the queue is empty and no tile is deferred:
-   the shadow table becomes active and the epoch becomes E+1 at the end of that cycle. SEARCH_CYCLES
-   records the commit cycle minus t0 plus 1.
+   with no segments and is marked current level, level 0. Its status is read in the first cycle
+   from t0+257 in which the fault map is free, and it is captured as the parent of level 0 in the
+   next cycle.
+3. Parent: a parent is taken in a cycle in which the fault map is free, and its status and header
+   are read. In the next cycle they are captured and the parent's walks are chosen. The directions
+   are north, east, south and west for the source, and for any other parent the two directions at
+   right angles to its last segment, in that order. A walk is made in direction d if the neighbour
+   in direction d exists, the parent's link d is not faulty and the neighbour is unreached or of
+   the next level. After a parent without walks, the next parent can be taken in the next cycle.
+4. Walk: the first walk starts in the cycle after the capture, and each further walk in the cycle
+   after the previous one ends. Its first step, to the parent's neighbour, is made in that cycle.
+   Each later step leaves the tile T that the walk has reached, needs T's status read in the cycle
+   before, and is made when the neighbour N of T in direction d exists, T's link d is not faulty and
+   N is unreached or of the next level. The status of each tile reached is read in the cycle of the
+   step that reaches it if the map is free, else in the first later cycle in which it is free, and
+   the next step follows in the cycle after the read. The first step that cannot be made ends the
+   walk in its cycle. An unreached tile reached in the k-th step of a walk gets the parent's route
+   with a new segment (direction d, run length k) and is marked next level; a tile of the next level
+   is passed over unchanged.
+5. Queue: each tile that a walk marks next level is appended to the queue, except tiles of level 7,
+   which are never parents. The queue holds 128 tiles. When a tile finds it full, its level has
+   overflowed and no more tiles of that level are appended. A level that has not overflowed takes
+   its parents from the queue, in order. A level that has overflowed empties the queue as it
+   begins and takes its parents by a scan of the current-level marks, in ascending tile order. In
+   each cycle in which it holds no parent, the scan looks at one row from its position on: it holds
+   the first current-level tile there, which can be taken from the next cycle, and moves past it,
+   or it moves to the start of the next row.
+6. Level step: in a cycle in which a parent would be taken and the level has none left (all taken
+   from the queue, or the scan past the last row and holding none), the search moves to the next
+   level if the current level is below 6 and a walk has marked a tile of the next level. Next-level
+   tiles become current level, current-level tiles earlier level, and parents are taken from the
+   next cycle. Otherwise the search commits in the next cycle.
+7. Commit: the shadow table becomes active and the epoch becomes E+1 at the end of the commit cycle.
+   SEARCH_CYCLES records the commit cycle minus t0 plus 1.
 
-Each tile is taken from the queue once, so a search lasts at most 256 + 1 + 1,024 x 4 + 8 x 256 + 1 =
-6,402 cycles (each rescan is followed by at least 128 steps, so at most eight occur). Tiles that are
-never reached keep the invalid header, and packets to them are dropped.
+Every tile that has a route of at most seven segments, crossing no link that is marked faulty in the
+status of the tile it leaves, is reached with a route of the fewest segments. Tiles that are never
+reached keep the invalid header, and packets to them are dropped.
+
+Restart. A notice written in cycle w, after the source cycle and before the commit cycle of the
+running search, to a tile that is marked in the running search at the start of cycle w, restarts the
+search: the search ends without a commit, and a new search starts in cycle w+1 and clears any
+pending request. The search uses the status of marked tiles only, so a notice to a tile whose
+status has been read always restarts it, and the notice is then in the routes of the next commit. A
+notice to an unmarked tile leaves the search running, and the search reads the new status if it
+reaches that tile.
+
+Length. Without notices a search takes at most 8,529 cycles from t0 to its commit, counted as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part
+     - cycles
+   * - clear, source and the source's read and capture
+     - 259
+   * - parents of levels 1 to 6, at most 1,023, two cycles each to take and capture
+     - 2,046
+   * - steps that reach or pass a tile: each directed link of the mesh at most once
+     - 3,968
+   * - walk ends: at most four walks for the source and two for every other parent
+     - 2,050
+   * - level steps, and scans waiting at most one cycle per row and one to begin, six levels
+     - 204
+   * - final level check and commit
+     - 2
+   * - total
+     - 8,529
+
+A step can pass a link from T to N in direction d only while N is unreached or of the next level.
+Two walks of one level in direction d on the same line start from parents of the current level, and
+the first stops at the second parent, so within a level each directed link is passed once. After
+the walk that passes it, N and the tiles it passes are of that level or earlier, so no walk of a
+later level passes the link again. A walk that reaches or passes no tile is not started and costs
+no cycle, so the walk ends are at most the walks. Each notice that is applied while a search runs
+without restarting it delays that search by at most two cycles, because the search loses the map
+for two cycles.
 
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. An access to any other address, or with
-``apb_paddr[1:0]`` not 0, completes with ``apb_pslverr``. An access to the ID or a configuration
-register, a read of CMD (which returns 0) and a write to a read-only register (which does nothing)
-complete in their first access cycle without error. Writes honour ``apb_pstrb``. ``apb_pready`` and
+The registers are 32 bits wide at word addresses. Bits outside the fields read 0 and ignore writes.
+An access to any other address, or with ``apb_paddr[1:0]`` not 0, completes with ``apb_pslverr`` in
+its first access cycle. An access to the ID or a configuration register and a read of CMD (which
+returns 0) complete in their first access cycle without error. A write to a read-only register does
+nothing and completes without error in its first access cycle, also while the core is in reset.
+Writes honour ``apb_pstrb``. ``apb_pready`` and
 ``apb_pslverr`` are 0 outside the cycle that completes a transfer and while the APB side is in reset.
 
 Every write to a configuration register flips the APB side's write toggle. The toggle passes through
@@ -656,7 +792,7 @@ write at least one ``clk`` period before ``rst_n`` rises for the core to start w
    * - 0x010
      - RETRY
      - RW
-     - 3
+     - 7
      - [2:0] retry limit
    * - 0x020
      - CMD
@@ -706,9 +842,12 @@ write at least one ``clk`` period before ``rst_n`` rises for the core to start w
      - [15:0] length of the last search, from start to commit
 
 Counters wrap at 2^16. STATUS and the counters at 0x024 to 0x040 are core registers, reset by the core
-reset. ROUTES is set at the first commit after reset or INIT and is cleared by both; INIT wins over
-a commit in the same cycle. A flag set in the same cycle as CLEAR stays set. IDLE is set when no tracker slot is
-valid, every class has its loaded credit back and no flit was granted in the last three cycles. ABANDONED,
+reset (NOTICES_LOST and NOTICE_LOST in its first cycle only, see Path recompute), and are read
+through a snapshot that the core reset leaves unchanged. ROUTES is set at the first commit after
+reset or INIT and is cleared by both; INIT wins over a commit in the same cycle. A flag set in the
+same cycle as CLEAR stays set. IDLE is set when no flit is staged, no tracker slot is valid, every
+class has its loaded credit back and no flit was granted in the last three cycles. It does not look
+at the resync list. ABANDONED,
 NOTICE_LOST and RESYNC_LOST are sticky until CLEAR. OUTSTANDING counts valid slots.
 
 Core register reads. A read of a core register raises a request at the end of its first access
@@ -722,12 +861,18 @@ read completes, from the snapshot, in the first APB cycle in which the synchroni
 1; the APB side then lowers its request and accepts no further core access until the synchronized
 acknowledge is 0 again. The core lowers its acknowledge when it sees the request low.
 
+The snapshot is not reset. It changes only when the core loads it as it raises its acknowledge,
+with the OUTSTANDING field written three cycles later even if the core enters reset in between. A
+read that completes without ``apb_pslverr`` therefore returns the word loaded for it, also when the
+core has entered reset after raising its acknowledge.
+
 Commands. A write to CMD uses the same four-phase handshake. The command takes effect in the core
 at the edge at which the core raises its acknowledge, and the write completes when the APB side sees
 that acknowledge. A write with no bit or more than one bit set completes at once with
 ``apb_pslverr`` and does nothing.
 
-An access to a core register while the core is in reset, as seen through a two-flop synchronizer on
+A read of a core register or a command write while the core is in reset, as seen through a
+two-flop synchronizer on
 ``apb_pclk``, completes with ``apb_pslverr``, and so does an access waiting for the core when the core
 enters reset, including one whose acknowledge is seen in the same cycle. A command write counts
 bits [4:0] of the data after the strobes.
@@ -739,15 +884,20 @@ bits [4:0] of the data after the strobes.
    * - command
      - action
    * - INIT
-     - Stops any search, empties the notice FIFO (a notice entering at the same edge is discarded),
+     - Stops any search, empties the notice FIFO (a notice entering or leaving the FIFO at the same
+       edge is discarded),
        and sets the epoch to 0 with table set A active and ROUTES clear. Like a commit, it clears
-       every present flag and sends replay engines in RETURN or READY with k = 0 back to LOOKUP. Then, for 256 cycles, writes fault-map word i (four tiles) and, for i < 128,
+       every present flag and sends replay engines in RETURN or READY with k = 0 back to LOOKUP. It
+       empties the resync list, including an entry that an abandonment sets in the same cycle.
+       Then, for 256 cycles, it writes fault-map word i (four tiles) and, for i < 128,
        sequence-table word i (eight destinations) with zeros in cycle i. No flit is granted while INIT
        runs. A search is requested at the end. INIT is meant for use once after power-up, before
-       traffic.
+       traffic. A core reset stops INIT, which must then be issued again.
    * - DRAIN
-     - New heads stop being granted; packets in progress and replays continue. STATUS.IDLE reports
-       when the port is empty.
+     - Starts a drain. From the next cycle until RESUME, ``ce_ready`` closes each class before its
+       next head (see Compute-engine link and staging), while staged flits, packets in progress and
+       replays are granted as usual. STATUS.IDLE is then set once every accepted packet has been
+       sent and retired, by an ack or by abandonment.
    * - RESUME
      - Ends a drain.
    * - RECOMPUTE
@@ -782,4 +932,9 @@ Limits
    * - full rate needs an ack round trip R of at most
      - 127 cycles for one-flit packets, 508 for four-flit packets
    * - search
-     - at most 6,402 cycles from start to commit
+     - at most 8,529 cycles from start to commit, without notices
+
+R counts from the grant of a packet's head, 3 cycles before the head is on the router link, to the
+fourth cycle after its ack is on the ``an_`` stream. At the ports the link therefore keeps full rate
+while each ack is on ``an_`` at most 120 cycles after its one-flit packet is on the router link, or,
+with four classes of four-flit packets, at most 489 cycles after the packet's tail.

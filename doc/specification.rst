@@ -82,6 +82,12 @@ Because the flit mux reads the granted entry one cycle after the grant, the entr
 releases must not be written at the same edge, so each class holds one physical entry more than
 ``STAGE_DEPTH``.
 
+A drain acts on acceptance alone. ``inj_ce_rx`` keeps its own copy of the drain flag, and both
+``ce_ready`` flops of a class are cleared when that flag's next value is set and the class's next
+accepted flit would be a head. ``ce_ready`` stays a select between two flops, and the drain does not
+reach the grant loop. The new term depends on ``ce_valid`` through the class's framing position,
+as the count term of the same flops already does, so the input path to these flops gains one gate.
+
 The flit word of the entry at the write pointer is clocked in every cycle, whether a flit is
 accepted or not, so its clock gate is enabled from the write pointer's flops alone. That entry holds
 no flit that the class still needs at that edge, because a granted entry is read in the cycle after
@@ -112,7 +118,7 @@ join after that select: the flags of a header that returns in the cycle, replay-
 membership, and the retry unit's replay flags. The lookup compares the epoch and valid bit of every
 macro's word before the set and bank select, so a returning header adds one flag per bank to the
 loop and not its 64-bit mux. A body flit needs none of these terms. A head joins them in one gate
-ahead of the arbiter, and ROUTES, INIT and the drain flag gate the early terms. The arbiter is a
+ahead of the arbiter, and ROUTES and INIT gate the early terms. The arbiter is a
 round robin over the four new eligibilities from the pointer, with the replay pick behind it. Two
 replay engines that are both eligible are both in READY in the next cycle, so the replay pick finds
 their age order from flops.
@@ -122,6 +128,27 @@ consumer take a registered copy of the grant, so the loop carries no large fanou
 
 The loop's placed slack at each restructuring step, and whether each step kept the port trace of
 the model, are recorded in Grant-loop restructuring.
+
+Lookup arbitration
+------------------
+
+Each bank of the active set takes one lookup per cycle, in the order given under Path lookup in the
+interface document. ``inj_lookup`` keeps two terms of state per bank: ``refuse_arrival``, set when
+the bank refused a stale head or a replay engine in the cycle before, and a 3-bit ``turn`` over
+the eight stale and replay requesters. These 16 flops are reset with the compute-engine receiver.
+The flag holds the arrival back and the turn serves the waiting requesters round robin, so a stale
+front head or a replay engine has its lookup issued at most 8 cycles after it first asks, whatever
+the arrivals do. Without the flag, one class's arrivals to a bank can keep a stale head of another
+class or a replay engine waiting for as long as they last. Without the turn, refused arrivals come
+back as stale heads of low class numbers and can do the same to higher ones.
+
+The round robin is settled from the stale and replay requests alone, which are decoded from the
+staging FIFOs' front flops and the engines' state flops. Its pick drives each macro's early address
+and ends at the staging FIFOs' stale flops, the engines' state flops and the turn. The arrival still
+joins last. Its bank claim from the ``ce_dest`` pins gains one gate with the refuse flag at each
+macro's arrival select, and a select of the four flags by ``ce_dest[1:0]`` (``arrival_issued``)
+reaches the staging FIFOs' arrival flops. None of these paths enters the grant loop, which sees the
+lookup only through the flags of a header returning in the next cycle.
 
 Stepping B
 ----------
@@ -135,137 +162,158 @@ functional ECO.
 
 In the base stepping a replayed flit is granted only in a cycle in which no new flit is eligible,
 so steady new traffic can hold a retransmission back for as long as it lasts. The guard bounds that
-wait. After 15 consecutive grants to new flits made while a retransmission waits, the guard holds
-the grant for a retransmission as soon as one that has waited a cycle is eligible.
+wait. It counts the new flits granted while any retransmission waits, and after 15 it holds new
+heads until a replayed flit is granted, for as long as a class with replay work has credit. The count, the held cycles and the bounds at the ports are given in the interface document
+(Grant, Stepping B). This section derives the bounds and gives the corner cases.
 
-Guard count
+Waiting retransmissions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A retransmission waits while the replay list holds its destination. The list's valid flags already
+exist, and an entry is valid from the end of the trigger's cycle that sets its slots waiting until
+the end of the cycle after the last of them stops waiting. The replay engines' states do not enter
+the wait, so an engine in TRACKER, FETCH, LOOKUP or RETURN waits in the same way as one in READY,
+and the count runs while its class's new flits hold back its tracker and log reads or arrivals take
+its lookup bank.
+
+The list differs from the slots' own flags in two ways. It holds a destination while a replayed
+packet's body flits are sent, because the slot waits until the tail's grant, and every replayed flit
+restarts N, so each body flit of a replay has the same bound as its head. It also holds the
+destination one cycle after the last slot stops waiting, which can add one held cycle when a slot
+stops waiting without a grant while N is 15.
+
+Held cycles
 ~~~~~~~~~~~
 
-A retransmission waits in cycle t when, at the start of cycle t, a replay engine is in READY and
-either its flit is not a head or the flit's slot is valid and waiting. These are the terms of a
-replayed flit's eligibility (Grant, in the interface document) that belong to the engine and its
-slot. ROUTES, INIT, credit and the class's new packet are left out.
+A held cycle grants no new head, and every new body flit waits too, except those of a class whose
+engine was in READY with a head in the cycle before. That head cannot be granted while its class is
+in the middle of a new packet, so holding the packet's body flits would hold the head until the slot
+stopped waiting. Each such class has at most 3 body flits left when the stretch begins, and its next
+front flit after the tail is a head, which the stretch holds.
 
-The guard count N is 4 bits wide and is 0 in cycle 0. At the end of each cycle t it takes the value
-of the first row that applies:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - in cycle t
-     - N at the start of cycle t+1
-   * - no retransmission waits
-     - 0
-   * - a replayed flit is granted
-     - 0
-   * - a new flit is granted
-     - N + 1, at most 15
-   * - no flit is granted
-     - N
-
-The guard is armed in cycle t when N is 15 at the start of cycle t.
-
-Grant rule
-~~~~~~~~~~
-
-The guard holds cycle t when it is armed in cycle t and the replay engine of some class c meets all
-of the following:
-
-* the engine was in READY in cycle t-1 and was not granted in cycle t-1;
-* in cycle t, ROUTES is set, INIT is not running and credit(c) > 0;
-* the engine's flit in cycle t-1 is not a head, or class c is not in the middle of a new packet in
-  cycle t.
-
-In a held cycle no new flit is granted. The grant goes to a replayed flit that is eligible in cycle
-t, chosen as in the base stepping from the class whose engine entered READY earliest, with ties in
-class order, and the round-robin pointer p is unchanged. A held cycle in which no replayed flit is
-eligible passes without a grant. Every cycle that is not held is granted by the base rule.
-
-The hold judges READY in cycle t-1 and every other term of the engine's eligibility in cycle t,
-except that it does not look at a head's slot. An engine in READY that is not granted stays in
-READY with the same flit unless it is aborted, so the engine that holds a cycle is eligible in it
-unless it has since been aborted or sent back to LOOKUP, or its head's slot has stopped waiting.
+A cycle is held only when a class with replay work has credit. A replayed flit needs its
+own class's credit, so a stretch held while every such class is out of credit could grant nothing
+until a credit pulse arrived, and the classes with credit would wait on a class without it. Message
+classes are kept apart so that this never happens, and the guard keeps them apart as well. In such a
+cycle the base rule grants new flits, N stays at 15, and the stretch starts again in the first cycle
+in which one of those classes has credit. The engine's steps up to READY do not need credit, and a
+class without credit grants no new flit that would write its tracker or log, so its engine goes on
+to READY while the other classes send. Its head is then granted in the first held cycle in which it
+is eligible.
 
 Bounds and progress
 ~~~~~~~~~~~~~~~~~~~
 
-A replayed flit that is eligible in every cycle from cycle t on is granted, or another replayed
-flit is, no later than cycle t+15, so at most 15 new flits are granted ahead of it. Each cycle from
-t on grants a flit, and every new grant counts, so N is 15 by cycle t+15. From cycle t+1 on the
-flit's engine has been in READY for a cycle and holds every armed cycle. Only cycle t itself can be
-armed without being held by it, when the engine enters READY in cycle t while N is already 15
-because another retransmission waited in cycle t-1. The flit, or an older one, is then granted in
-cycle t+1, one cycle later than if the guard granted in the armed cycle itself.
+N counts every new flit granted in a cycle in which a retransmission waits, starting from 0 at the
+first such cycle and at every replayed grant. From the cycle after the 15th, every cycle in which a
+class with replay work has credit is held until a replayed flit is granted or no retransmission
+waits, because a held cycle grants no new flit other than the body flits above and N stays at 15.
+So at most 15 new flits are granted after the last replayed grant while a retransmission waits.
+After them come at most 3 body flits per class whose engine holds a replayed head, and new flits
+granted in cycles in which no class with replay work has credit.
 
-Every term of the hold other than READY is judged in the cycle that it holds, as in the
-eligibility itself. A replayed head that waits for the tail of a new packet of its class therefore
-holds the first cycle after that tail once the guard is armed, and it or an older replayed flit is
-granted in that cycle. The head holds no cycle while the new packet is in the middle, so a held
-cycle never takes the grant from the body flits that would end that packet. Once armed, the guard
-stays armed until a replayed flit is granted or no retransmission waits, because until then every
-cycle grants a new flit or none and N stays at 15.
+A held stretch starting in cycle h writes a class's tracker and log only for those body flits, whose
+class's engine is past its reads. Every other engine's steps then take a fixed time:
 
-A held cycle passes without a grant only when every engine that holds it has lost its
-eligibility on its own side since cycle t-1:
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
-* the engine was aborted in cycle t-1, because its head's slot was retired or had stopped waiting;
-* a commit in cycle t-1 sent its head back to LOOKUP;
-* its head's slot stopped waiting at the end of cycle t-1. The engine is then still in READY in
-  cycle t and is aborted in it, so cycle t+1 can be held by it and pass without a grant as well,
-  provided another retransmission keeps N at 15.
+   * - state
+     - leaves in
+   * - IDLE
+     - the cycle after its slot is set waiting
+   * - TRACKER
+     - its first cycle after h+1, because the tracker is written in h and h+1 only for new tails
+       granted in h-2 and h-1
+   * - FETCH
+     - its first cycle after h, because the log is written in h only for a new flit granted in h-1
+   * - HOLD
+     - its first cycle
+   * - LOOKUP
+     - the cycle in which its lookup is issued, after the bank arbitration of the path table
+   * - RETURN
+     - its first cycle, to READY, or to LOOKUP again at a commit
+   * - READY
+     - its first cycle when its flit is eligible and the held cycle has no body flit to grant
 
-Such a cycle leaves N at 15 while a retransmission waits, and clears it otherwise, as the table
-gives. These are the only cycles in which a flit can be eligible and none is granted.
+An engine in TRACKER in cycle h therefore reaches READY in h+7, and its head is granted in that
+cycle when no lookup waits and its class has credit and no new packet in progress, so its flit
+reaches the link in h+10. An engine whose slot is set waiting in cycle s of the stretch is granted in
+s+7 in the same way. Each cycle that the lookup waits for its bank and each commit's second lookup
+add to this. When the class is in the middle of a new packet, the body flits that end it go first,
+one per cycle with ``STAGE_DEPTH`` 2 and one every other cycle with ``STAGE_DEPTH`` 1, provided the
+compute engine hands them over, and the head is granted in the cycle after the tail.
 
-On a port that retransmits nothing, no retransmission waits, N stays 0 and no cycle is held. The
+With one waiting retransmission, at most 15 new flits reach the link ahead of its head, then only
+the rest of a new packet of its own class, while its engine takes these steps. With several, each
+held cycle is granted to the eligible engine that entered READY earliest, as in the base stepping's
+replay pick. An engine that is still in its own steps can be passed by one that reaches READY
+earlier, and that grant restarts N, so its bound starts again from that grant. Once in READY, an
+engine is passed only by engines that entered READY before it.
+
+On a port that retransmits nothing, the replay list stays empty, N stays 0 and no cycle is held. The
 port then behaves as the base stepping: it carries one flit per cycle, a head reaches the link 5
-cycles after acceptance on an idle port, and a full recompute takes at most 6,402 cycles, since the
+cycles after acceptance on an idle port, and a full recompute takes at most 8,529 cycles, since the
 guard does not touch the lookup or the search.
 
 Corner cases
 ~~~~~~~~~~~~
 
-* Grants are counted per flit. A new head and a new body flit count 1 each. A drop is not a grant,
-  so it neither counts nor restarts N.
-* A grant to a replayed flit restarts N whether the guard held the cycle or the base rule gave it
-  because no new flit was eligible. A replayed body flit restarts N like a head.
+* Grants are counted per flit, and a new head and a new body flit count 1 each. A drop is not a
+  grant, so it neither counts nor restarts N, and drops go on in held cycles.
+* A grant to a replayed flit restarts N whether the cycle was held or the base rule gave it because
+  no new flit was eligible.
 * A cycle without a grant leaves N as it is while a retransmission waits. This covers ROUTES being
-  clear, INIT running and classes without credit.
-* The drain stops new heads only. New body flits granted while the port drains count, and replayed
-  flits are eligible and hold cycles as in any other cycle.
-* A core reset clears N, and the guard is not armed in cycle 0. An APB reset alone leaves N as it is.
-* A retransmission can stop waiting without a grant: a head in READY is aborted when its slot is
-  retired or stops waiting, and a commit sends it back to LOOKUP. When no other retransmission waits
-  at the start of a cycle, N is 0 from the next cycle. When another one waits, N keeps counting,
-  because it counts grants made while any retransmission waits, and the guard then serves the oldest
-  eligible engine, which need not be the one that was waiting when the count began.
+  clear, INIT running, classes without credit and held cycles with nothing to grant.
+* The guard and the drain act on their own. A held cycle grants no new head whether or not the port
+  drains, and new body flits granted while the port drains count as in any other cycle.
+* A core reset clears N, the replay list and the engines, so the guard does not hold cycle 0. An APB
+  reset alone leaves N as it is.
+* A retransmission can stop waiting without a grant. An ack or an abandonment retires its slot, or
+  the header of its replay is invalid, and the engine is aborted. When the slot stops waiting at the
+  end of cycle u and no other destination is in the replay list, N is 0 from cycle u+3, and cycles
+  u+1 and u+2 can be held without a grant. A commit sends a head in RETURN or READY back to LOOKUP,
+  and its slot goes on waiting, so the guard goes on holding while the lookup is repeated.
 * An engine enters READY afresh for each flit of its packet, after at least one cycle in each of
-  FETCH and HOLD, and its age for the pick counts from the cycle in which it entered READY for its
-  current flit. When no other retransmission waits, N restarts between the flits of a replayed
-  packet, and each of its flits can wait for up to 15 new flits.
-* The oldest waiting engine may be ineligible, because its class has no credit or because its head
-  waits for the end of a new packet of its class. It then holds no cycle. A cycle held by another
-  engine is granted to the oldest eligible engine, and when no engine holds the cycle the guard
-  stays armed.
+  FETCH and HOLD. Its slot waits until the tail's grant, so N counts new flits between the replayed
+  flits, and each replayed flit is granted within the same bound as the head.
+* The oldest waiting engine may be ineligible. If its class has no credit and another class with
+  replay work has credit, the held cycles go to that class's replayed flits. If no class with replay
+  work has credit, no cycle is held and new flits of the other classes go on. If its class is in the
+  middle of a new packet, the body flits of that packet are let through once the engine is in READY,
+  as above.
+* Replay work is read one cycle late. A slot set waiting at the end of cycle s gives its class work
+  from s+1, so s+2 is the first cycle that it can hold. Work counts the engine as well as the waiting
+  slots, so an engine that is aborted in cycle u+1, after its slot stops waiting at the end of u,
+  still holds u+2, and an engine aborted between two waiting slots of its class leaves no cycle
+  unheld.
 
 Implementation
 ~~~~~~~~~~~~~~
 
-The guard sits in ``inj_grant`` and adds four flops, ``guard_count``, which hold N. The count is
-updated from the registered grant (``grant_valid``, ``grant_replay``) and the registered waiting
-flag ``retransmit_waiting``, so none of its logic is in the loop. The arbiter decides in cycle t-1
-the grant of cycle t. The count's next value, built from the same flops, is N at the start of cycle
-t, and the guard is armed for that grant when it is 15.
+The guard sits in ``inj_grant`` and adds four flops, ``guard_count``, which hold N. The flop
+``retransmit_waiting``, which the base stepping keeps for this purpose, takes the OR of the retry
+unit's ``replay_list_valid_next`` and so holds the OR of the list's valid flags. This net already
+runs from ``inj_retry`` to the staging units, and stepping B adds a port for it on ``inj_grant``.
+The count is updated from the registered grant (``grant_valid``, ``grant_replay``) and
+``retransmit_waiting``, so none of its logic is in the loop. The arbiter decides in cycle t-1 the
+grant of cycle t. The count's next value, built from the same flops, is N at the start of cycle t,
+and the select ``guard_select`` is set when it is 15, ``guard_credit`` is set and reset is low.
 
-The select ``guard_select`` is set when the guard is armed for the next grant, some engine is
-eligible early and reset is low. The early eligibility of engine c is ``replay_ready[c] &&
-!grant_retry[c] && routes_ok_next && credit_ok[c] && (!replay_first[c] || !new_middle_next[c])``,
-the hold condition of the grant rule for cycle t, found in cycle t-1. ``replay_ready`` and
-``replay_first`` are decoded from the engine's state flops, and the other terms come from flops and
-the APB commands alone. The engines' next state (``replay_ready_next``, ``replay_first_next``),
-which follows path-table reads, and the arbiter's picks do not reach the select, and nothing that
-the guard adds reads them except the one gate at each steered register input:
+``guard_credit`` is the OR over the classes of ``replay_work[c] && credit_ok[c]``. The retry unit
+drives ``replay_work[c]`` as the OR of its engine state flops decoded against IDLE and the engine's
+own ``waiting_any``, the OR of the class's waiting flags, so it gives replay work in cycle t-1.
+Stepping B adds this port on ``inj_retry`` and ``inj_grant``. ``credit_ok[c]`` is the base arbiter's
+own credit(c) > 0 for cycle t, selected from two flops by the registered grant.
+
+Under the select, the new eligibility of class c is ``body_eligible[c] && replay_ready[c] &&
+replay_first[c]``, the body flit of an open packet while the class's engine is in READY with a head
+in cycle t-1. Its round-robin pick ``held_pick`` uses the same order as the base arbiter. These terms
+come from flops and the APB commands alone, so the select and the held picks stay off the late
+eligibility. The replay pick (``replay_pick``, ``replay_any``) and its age order are those of the
+base stepping. Each steered register input takes one of the following values under the select, and
+each value is kept as a net with ``(* keep *)``, so that the ECO patches the input with one gate:
 
 .. list-table::
    :header-rows: 1
@@ -274,22 +322,22 @@ the guard adds reads them except the one gate at each steered register input:
    * - register input
      - value under the select
    * - ``grant_new_next``, ``grant_new``
-     - 0
-   * - ``grant_valid``, ``grant_replay``
-     - ``replay_any``
-   * - ``grant_class``
-     - ``replay_class``
+     - ``held_pick``
+   * - ``grant_valid``
+     - ``held_valid``, a held body flit or ``replay_any``
+   * - ``grant_replay``
+     - ``held_replay``, ``replay_any`` and no held body flit
    * - ``grant_retry``
-     - ``replay_pick``
+     - ``held_retry``, ``replay_pick`` when no body flit is held
+   * - ``grant_class``
+     - ``held_class``, the class of the held body flit, else of ``replay_pick``
 
 ``grant_new_next`` reaches the staging FIFOs' release and the receiver's ready copy, and the pointer,
-the middle flags and the credits follow from the registered grant as in the base stepping. The
-select and the values under it (``replay_pick``, ``replay_any``, ``replay_class``) are kept as nets
-with ``(* keep *)``, so that the ECO patches each steered input with one gate. The select is low in
-reset cycles, in which every steered register is cleared. The replay pick and its age order
-(``replay_age``) are those of the base stepping. Synthesized alone and mapped as the flow maps the
-block, stepping B's ``inj_grant`` has 4 flops and 39 gates more than the base's (``make
-stepping_b_cells``), against the 300 cells that the ECO may add or move.
+the middle flags and the credits follow from the registered grant as in the base stepping.
+Synthesized alone and mapped as the flow maps the block, stepping B's ``inj_grant`` has 4 flops and
+108 gates more than the base's (``make stepping_b_cells``), against the 300 cells that the ECO may
+add or move. ``replay_work`` in ``inj_retry`` adds about two gates per class on nets that the base
+already has, and that count leaves them out.
 
 Retry
 -----
@@ -310,7 +358,21 @@ the sent flag. The staging FIFO drops a head whose entry is past the window in t
 without a route, once its header is present. That adds one gate after the front's routed flag on
 the paths to the drop flop and to ``ce_ready``'s flops, and none ahead of the arbiter.
 
-Full throughput needs enough buffer for the ack round trip R. With four classes at one flit per
+The resync list is the only traffic state that a core reset keeps. In reset cycles an entry with its
+far flag set is freed, the sent flags are cleared, and the destinations and distances hold. The list
+therefore leaves reset as it stood at the start of the first reset cycle, without the entries past
+the window and with every SENT entry back to PENDING.
+
+An abandonment also retires the slot that a new head to its destination takes in the same cycle.
+Each class compares its own front destination with its copy of the candidate's destination, so the
+term starts at flops and ``grant_class`` does not reach it. It keeps the allocated slot's valid flag
+clear and joins the release and span-tail flags that are found a cycle ahead. It sits in the retry
+unit, after the grant register, and adds nothing to the grant loop.
+
+Full throughput needs enough buffer for the ack round trip R. R counts from the grant of a packet's
+head, 3 cycles before the head is on the router link, to the fourth cycle after its ack is on the
+``an_`` stream, the first cycle in which T has passed the packet's span index. With four classes
+at one flit per
 cycle, each class holds R/4 flits and the port holds R/L packets of L flits. The span limit of
 127 packets binds first: the link is sustained up to R = 127 cycles for one-flit packets and
 R = 508 cycles for four-flit packets. The 252 usable flits of each log allow R up to 1,008 cycles,
@@ -320,15 +382,30 @@ Path recompute
 --------------
 
 The search runs on the shadow table set while lookups use the active set, so the two never meet on
-one macro. North and south neighbours share their parent's bank, and east and west fall in the two
-banks beside it, so a step writes three banks in one cycle and the parent's bank again in the next.
-A step takes 4 cycles: read, compute, three writes, one write. The queue is a 1R1W
-``fakeregfile_32x46`` holding four tile numbers per entry (44 bits and two spare), 128 tiles in
-all, against a largest breadth-first front of about 122 tiles in a fault-free mesh.
+one macro. It is a breadth-first search by segment count. A parent is read (its fault-map word and
+its header from the shadow bank) in one cycle and captured in the next. A walk then makes one step
+per cycle, because each step reads the fault-map word of the tile it moves to in its own cycle and
+the next step uses that word. A notice takes the map for two cycles and delays the search by two
+cycles at most. Step decisions are registered, and the header write, the mark and the append of a
+reached tile follow one cycle later from flops.
 
-The worst case is bounded in the interface document: 256 cycles to clear, one for the source,
-4 per tile for 1,024 tiles and at most eight rescans of 256 cycles, 6,402 cycles in all against the
-limit of 12,000. A fault-free search takes 4,354 cycles.
+Each tile has two flags (settled, found) that encode unreached, next level, current level and
+earlier level. A step passes when the neighbour is not settled and marks it found when it was not
+found either. The level step is one cycle for all 1,024 tiles: settled becomes settled or found, and
+found becomes the old settled. The flags are read through one probe (the four neighbours and the
+tile itself, by a row and a column select), which a walk step, a capture and a notice write share.
+A notice write never meets a step or a capture, because both need the map in the cycle before. The
+scan reads one row of current-level flags per cycle into a 32-way priority pick.
+
+The queue is the 1R1W ``fakeregfile_32x46`` holding four tile numbers per entry (40 bits), 128
+tiles in all, with the partial entry at the tail kept in four gather lanes. It serves the small
+levels, where it keeps the discovery order. A tile appended to an empty queue goes straight to the
+head register, because a register file read would take the first parent of a level one cycle late.
+In a fault-free mesh the first level has at most 62 tiles and the second most of the mesh, so the
+second level overflows and is scanned.
+
+The Search section of the interface document derives the worst case of 8,529 cycles against the
+limit of 12,000. A fault-free search from tile (16, 17) takes 4,423 cycles.
 
 Memories
 --------
@@ -394,7 +471,9 @@ synchronized toggle, commands and status reads cross as four-phase handshakes th
 synchronizers, and the core's reset state crosses to the APB side through a two-flop synchronizer.
 The core keeps a mirror of each configuration register that follows the toggle through a core reset
 as well, and cycle 0 loads the configuration from the mirrors, so a write near the end of a core
-reset cannot be sampled half done.
+reset cannot be sampled half done. The status snapshot is not reset, because the APB side can see the
+acknowledge of a read before it sees a core reset that follows it, and then completes the read from
+the snapshot.
 Each reset is synchronized into its own domain by two flops, with synchronous assertion and release,
 because ASAP7 scan flops have no asynchronous reset and because an asynchronous assertion could reach
 a macro's address flops and its write enable on different edges. The core reset then passes a third

@@ -1,9 +1,9 @@
 Stepping B
 ==========
 
-Stepping B is the base stepping with a retry-first guard in the grant. When 15 new flits in a row
-have been granted while a retransmission waits, the next grant goes to the oldest eligible
-retransmission. The rule is given in the Castine-INJ specification and interface documents, each
+Stepping B is the base stepping with a retry-first guard in the grant. When 15 new flits have been
+granted while a retransmission waits, the guard holds new heads until a replayed flit is granted.
+The rule is given in the Castine-INJ interface document and derived in the specification, each
 under Stepping B. The base RTL, model and testbench stay frozen, so that make rebuilds the base
 database, and stepping B is kept here as patches on them.
 
@@ -21,7 +21,9 @@ trees.
    * - file
      - changes
    * - ``stepping_b/rtl.patch``
-     - ``rtl/inj_grant.sv``: guard count, the early replay eligibility and the grant select
+     - guard count, held picks, credit term and grant select in ``rtl/inj_grant.sv``, each class's
+       replay work flag out of ``rtl/inj_retry.sv``, and both these flags and the replay list's valid
+       flags into the grant in ``rtl/castine_inj.sv``
    * - ``stepping_b/model.patch``
      - ``model/castine_inj_model.sv``: the same rule in the reference model
    * - ``stepping_b/tb.patch``

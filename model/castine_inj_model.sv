@@ -56,12 +56,16 @@ module castine_inj_model #(
   localparam logic [2:0] ENGINE_RETURN  = 3'd5;
   localparam logic [2:0] ENGINE_READY   = 3'd6;
 
-  localparam logic [2:0] SEARCH_IDLE   = 3'd0;
-  localparam logic [2:0] SEARCH_CLEAR  = 3'd1;
-  localparam logic [2:0] SEARCH_SOURCE = 3'd2;
-  localparam logic [2:0] SEARCH_NEXT   = 3'd3;
-  localparam logic [2:0] SEARCH_STEP   = 3'd4;
-  localparam logic [2:0] SEARCH_RESCAN = 3'd5;
+  localparam logic [3:0] SEARCH_IDLE        = 4'd0;
+  localparam logic [3:0] SEARCH_CLEAR       = 4'd1;
+  localparam logic [3:0] SEARCH_SOURCE      = 4'd2;
+  localparam logic [3:0] SEARCH_SOURCE_READ = 4'd3;
+  localparam logic [3:0] SEARCH_PICK        = 4'd4;
+  localparam logic [3:0] SEARCH_CAPTURE     = 4'd5;
+  localparam logic [3:0] SEARCH_LAUNCH      = 4'd6;
+  localparam logic [3:0] SEARCH_WALK        = 4'd7;
+  localparam logic [3:0] SEARCH_COMMIT      = 4'd8;
+  localparam logic [3:0] SEARCH_RESTART     = 4'd9;
 
   localparam logic [4:0] COMMAND_INIT      = 5'b00001;
   localparam logic [4:0] COMMAND_DRAIN     = 5'b00010;
@@ -162,6 +166,8 @@ module castine_inj_model #(
 
   // staging and framing, entry 0 of each class at the front
   staged_flit_t stage [4 * STAGE_DEPTH];
+  logic [2:0]   lookup_turn [4];
+  logic [3:0]   refuse_arrival;
   logic [1:0]   occupancy [4];
   logic [3:0]   in_packet;
   logic [1:0]   flit_count [4];
@@ -254,19 +260,36 @@ module castine_inj_model #(
   logic [7:0]  map_status;
 
   // search and init
-  logic [2:0]    search_state;
+  logic [3:0]    search_state;
   logic          search_request;
   logic [15:0]   search_count;
   logic [8:0]    search_index;
-  logic [1:0]    step_phase;
   logic [9:0]    search_source;
   logic [7:0]    search_epoch;
-  logic [1023:0] reached;
-  logic [1023:0] deferred;
-  logic [10:0]   deferred_count;
+  logic [1023:0] tile_settled;
+  logic [1023:0] tile_found;
+  logic [2:0]    search_level;
+  logic          scan_mode;
+  logic [7:0]    remaining;
+  logic [7:0]    next_count;
+  logic          overflow;
   logic [9:0]    queue [128];
   logic [6:0]    queue_head;
   logic [7:0]    queue_count;
+  logic [9:0]    scan_position;
+  logic          scan_end;
+  logic          scan_head_valid;
+  logic [9:0]    scan_head;
+  logic [9:0]    parent_tile;
+  logic [9:0]    cursor;
+  logic [1:0]    walk_direction;
+  logic [4:0]    walk_run;
+  logic [2:0]    route_count;
+  logic [48:0]   route_segments;
+  logic [3:0]    walk_pending;
+  logic [3:0]    walk_new;
+  logic          data_valid;
+  logic          reset_seen;
   logic          init_running;
   logic [7:0]    init_index;
 
@@ -317,6 +340,32 @@ module castine_inj_model #(
 
   assign core_reset = test_mode ? !rst_n : !reset_sync[2];
 
+  // mesh neighbours, direction codes north 0, east 1, south 2, west 3
+  function automatic logic neighbour_exists(input logic [9:0] tile_number, input logic [1:0] direction);
+    case (direction)
+      2'd0: return tile_number[9:5] != 5'd31;
+      2'd1: return tile_number[4:0] != 5'd31;
+      2'd2: return tile_number[9:5] != 5'd0;
+      default: return tile_number[4:0] != 5'd0;
+    endcase
+  endfunction
+
+  function automatic logic [9:0] neighbour_tile(input logic [9:0] tile_number, input logic [1:0] direction);
+    case (direction)
+      2'd0: return tile_number + 10'd32;
+      2'd1: return tile_number + 10'd1;
+      2'd2: return tile_number - 10'd32;
+      default: return tile_number - 10'd1;
+    endcase
+  endfunction
+
+  function automatic logic [1:0] lowest_direction(input logic [3:0] directions);
+    for (int d = 0; d < 4; d++)
+      if (directions[d])
+        return 2'(d);
+    return 2'd3;
+  endfunction
+
   // grant decision, a function of the state alone
   staged_flit_t front;
   engine_t      machine;
@@ -361,7 +410,7 @@ module castine_inj_model #(
       drop[c] = traffic_on && front_ready[c] &&
                 (dropping[c] || (front.head && front.present && (!front.header[63] || dest_far)));
       // log use counts flits from their grant, so a whole packet always fits
-      head_ok = !draining && front.present && front.header[63] && !dest_held &&
+      head_ok = front.present && front.header[63] && !dest_held &&
                 slots_used[c] < 7'd64 && log_used[c] <= 9'd252 && span_head - span_tail < 8'd127;
       eligible_new[c] = traffic_on && !replay_busy[c] && credit[c] != 6'd0 && front_ready[c] &&
                         !drop[c] && (!front.head || head_ok);
@@ -401,8 +450,10 @@ module castine_inj_model #(
     ce_ready = 4'b0;
     for (int c = 0; c < 4; c++) begin
       release_front[c] = drop[c] || (grant_valid && !grant_replay && grant_class == 2'(c));
+      // a drain closes each class before its next head
       ce_ready[c] = !core_reset && running &&
-                    int'(occupancy[c]) - int'(release_front[c]) < STAGE_DEPTH;
+                    int'(occupancy[c]) - int'(release_front[c]) < STAGE_DEPTH &&
+                    !(draining && !in_packet[c]);
     end
   end
 
@@ -440,8 +491,13 @@ module castine_inj_model #(
   logic [255:0] waiting_next;
   logic [255:0] span_next;
   logic [255:0] in_chain;
-  logic [3:0]   bank_busy;
-  logic [3:0]   stale_lookup;
+  logic [7:0]   lookup_wanted;
+  logic [1:0]   lookup_bank [8];
+  logic [7:0]   lookup_issued;
+  logic [2:0]   requester;
+  logic         arrival_lookup;
+  logic         bank_taken;
+  logic         bank_refused;
   logic [3:0]   engine_abort;
   logic [3:0]   replay_remove;
   logic [3:0]   resync_hit;
@@ -458,9 +514,15 @@ module castine_inj_model #(
   logic         epoch_event;
   logic         request_now;
   logic         search_start;
-  logic         reads_map_now;
-  logic         reads_map_next;
   logic         notice_start;
+  logic         map_free;
+  logic         restart;
+  logic         level_done;
+  logic [3:0]   turns;
+  logic [3:0]   pending;
+  logic [3:0]   unfound;
+  logic [2:0]   count_before;
+  logic [48:0]  segments_before;
   logic         tick;
   logic         sync;
   logic         tail;
@@ -488,14 +550,28 @@ module castine_inj_model #(
   logic         port_idle;
   logic [9:0]   tile_index;
   logic [9:0]   neighbour;
+  logic         found_any;
+  logic [9:0]   scan_hit;
   logic [63:0]  header;
-  logic [2:0]   segments;
   logic [1:0]   last_direction;
   logic         exists;
-  logic         straight;
-  logic [7:0]   queue_size;
-  logic [10:0]  deferred_size;
   logic [15:0]  dropped_heads;
+
+  // a step reaches a new tile: its route, its mark and its place in the queue
+  task search_reach(input logic [9:0] target, input logic [4:0] run);
+    path_table[!active_set][target] <= {1'b1, route_count + 3'd1, search_epoch, 3'b0,
+                                        route_segments | (49'({walk_direction, run}) << (7 * route_count))};
+    tile_found[target] <= 1'b1;
+    if (search_level != 3'd6) begin
+      if (!overflow && queue_count != 8'd128) begin
+        queue[7'(queue_head + 7'(queue_count))] <= target;
+        queue_count <= queue_count + 8'd1;
+        next_count <= next_count + 8'd1;
+      end else begin
+        overflow <= 1'b1;
+      end
+    end
+  endtask
 
   always_ff @(posedge clk) begin
     reset_sync <= {reset_sync[1:0], rst_n};
@@ -509,7 +585,7 @@ module castine_inj_model #(
       tile_mirror <= 10'd0;
       credit_mirror <= {4{6'd16}};
       timeout_mirror <= 4'd15;
-      retry_limit_mirror <= 3'd3;
+      retry_limit_mirror <= 3'd7;
     end else if (toggle_sync[1] != toggle_seen) begin
       tile_mirror <= apb_tile;
       credit_mirror <= apb_credit;
@@ -530,12 +606,9 @@ module castine_inj_model #(
     notice_tile <= an_tile;
     notice_status <= an_status;
 
-    reads_map_now = search_state == SEARCH_NEXT && queue_count != 8'd0;
-    reads_map_next = (search_state == SEARCH_STEP && step_phase == 2'd3 && queue_count != 8'd0) ||
-                     search_state == SEARCH_SOURCE ||
-                     (search_state == SEARCH_RESCAN && search_index == 9'd255);
-    notice_start = notice_count != 5'd0 && !map_writing && !init_running &&
-                   !reads_map_now && !reads_map_next;
+    // notices take the map ahead of the search
+    notice_start = notice_count != 5'd0 && !map_writing && !init_running;
+    map_free = !notice_start && !map_writing;
 
     map_writing <= notice_start;
     if (notice_start) begin
@@ -552,12 +625,15 @@ module castine_inj_model #(
     end
     notice_count <= notice_count + 5'(notice_valid && notice_count != 5'd16) - 5'(notice_start);
 
+    reset_seen <= core_reset;
     if (core_reset) begin
       running <= 1'b0;
       acknowledge <= 1'b0;
-      snapshot <= '0;
       for (int i = 0; i < 4 * STAGE_DEPTH; i++)
         stage[i] <= '0;
+      for (int b = 0; b < 4; b++)
+        lookup_turn[b] <= 3'd0;
+      refuse_arrival <= 4'b0;
       for (int c = 0; c < 4; c++) begin
         occupancy[c] <= 2'd0;
         flit_count[c] <= 2'd0;
@@ -576,9 +652,9 @@ module castine_inj_model #(
         log_used[c] <= 9'd0;
         engine[c] <= '0;
         replay_list_dest[c] <= 10'd0;
-        resync_list_dest[c] <= 10'd0;
-        resync_list_slot[c] <= 8'd0;
-        resync_list_distance[c] <= 8'd0;
+        // the resync list is kept, but a sent entry has lost its slot and one past the window is freed
+        if (resync_list_distance[c] >= 8'd128)
+          resync_list_valid[c] <= 1'b0;
       end
       for (int i = 0; i < 3; i++)
         link_stage[i] <= '0;
@@ -610,7 +686,6 @@ module castine_inj_model #(
       span_tail <= 8'd0;
       tick_count <= 7'd0;
       replay_list_valid <= 4'b0;
-      resync_list_valid <= 4'b0;
       resync_list_sent <= 4'b0;
       ack_valid <= 1'b0;
       ack_nack <= 1'b0;
@@ -631,10 +706,8 @@ module castine_inj_model #(
       search_request <= 1'b0;
       search_count <= 16'd0;
       search_index <= 9'd0;
-      step_phase <= 2'd0;
       search_source <= 10'd0;
       search_epoch <= 8'd0;
-      deferred_count <= 11'd0;
       queue_head <= 7'd0;
       queue_count <= 8'd0;
       init_running <= 1'b0;
@@ -642,14 +715,20 @@ module castine_inj_model #(
       routes <= 1'b0;
       draining <= 1'b0;
       abandoned <= 1'b0;
-      notice_lost <= 1'b0;
       resync_lost <= 1'b0;
       dropped_count <= 16'd0;
       abandon_count <= 16'd0;
       abandon_info <= 26'd0;
       retransmit_count <= 16'd0;
-      notice_lost_count <= 16'd0;
       framing_count <= 16'd0;
+      // lost notices clear in the first cycle of reset only, and count in the later ones
+      if (!reset_seen) begin
+        notice_lost <= 1'b0;
+        notice_lost_count <= 16'd0;
+      end else if (notice_valid && notice_count == 5'd16) begin
+        notice_lost <= 1'b1;
+        notice_lost_count <= notice_lost_count + 16'd1;
+      end
       search_cycles <= 16'd0;
     end else begin
       cycle_zero = !running;
@@ -684,7 +763,7 @@ module castine_inj_model #(
         outstanding = outstanding + 8'(slot_valid[i]);
       port_idle = grant_history == 3'b0 && slot_valid == '0;
       for (int c = 0; c < 4; c++)
-        if (credit[c] != credit_loaded[c])
+        if (credit[c] != credit_loaded[c] || occupancy[c] != 2'd0)
           port_idle = 1'b0;
       status_byte = {resync_lost, notice_lost, abandoned, port_idle, draining, init_running,
                      search_state != SEARCH_IDLE, routes};
@@ -715,30 +794,48 @@ module castine_inj_model #(
         request_now = 1'b1;
 
       // init overrides a commit in the same cycle
-      commit = search_state == SEARCH_NEXT && queue_count == 8'd0 && deferred_count == 11'd0 &&
-               command_now != COMMAND_INIT;
+      commit = search_state == SEARCH_COMMIT && command_now != COMMAND_INIT;
       epoch_event = commit || command_now == COMMAND_INIT;
-      search_start = search_state == SEARCH_IDLE && !init_running && search_request;
+      search_start = search_state == SEARCH_RESTART || (search_state == SEARCH_IDLE && !init_running && search_request);
 
       // lookups, one per bank
       accept = ce_valid && ce_ready[ce_tc];
       arrival_head = accept && !in_packet[ce_tc];
-      bank_busy = 4'b0;
-      if (arrival_head)
-        bank_busy[ce_dest[1:0]] = 1'b1;
-      for (int c = 0; c < 4; c++) begin
-        entry = stage[STAGE_DEPTH * c];
-        stale_lookup[c] = occupancy[c] != 2'd0 && entry.head && !entry.present && !entry.pending &&
-                          !bank_busy[entry.dest[1:0]];
-        if (stale_lookup[c])
-          bank_busy[entry.dest[1:0]] = 1'b1;
-      end
 
       // an engine that is aborting makes no lookup
       for (int c = 0; c < 4; c++) begin
         work = engine[c];
         engine_abort[c] = work.state != ENGINE_IDLE && work.index == 2'd0 &&
                           !slot_waiting[{2'(c), work.slot}];
+      end
+
+      // bank arbitration
+      // Stale heads are requesters 0 to 3 and replay engines 4 to 7. A bank that refused one of
+      // them in the previous cycle refuses the arrival, and serves them in turn from its own turn.
+      for (int c = 0; c < 4; c++) begin
+        entry = stage[STAGE_DEPTH * c];
+        lookup_wanted[c] = occupancy[c] != 2'd0 && entry.head && !entry.present && !entry.pending;
+        lookup_bank[c] = entry.dest[1:0];
+        lookup_wanted[4 + c] = engine[c].state == ENGINE_LOOKUP && !engine_abort[c];
+        lookup_bank[4 + c] = engine[c].dest[1:0];
+      end
+      arrival_lookup = arrival_head && !refuse_arrival[ce_dest[1:0]];
+      lookup_issued = 8'b0;
+      for (int b = 0; b < 4; b++) begin
+        bank_taken = arrival_lookup && ce_dest[1:0] == 2'(b);
+        for (int i = 0; i < 8; i++) begin
+          requester = lookup_turn[b] + 3'(i);
+          if (!bank_taken && lookup_wanted[requester] && lookup_bank[requester] == 2'(b)) begin
+            bank_taken = 1'b1;
+            lookup_issued[requester] = 1'b1;
+            lookup_turn[b] <= requester + 3'd1;
+          end
+        end
+        bank_refused = 1'b0;
+        for (int r = 0; r < 8; r++)
+          if (lookup_wanted[r] && lookup_bank[r] == 2'(b) && !lookup_issued[r])
+            bank_refused = 1'b1;
+        refuse_arrival[b] <= bank_refused;
       end
 
       // staging
@@ -751,7 +848,7 @@ module castine_inj_model #(
             entry.pending = 1'b0;
           end
           entry.fresh = 1'b0;
-          if (i == 0 && stale_lookup[c]) begin
+          if (i == 0 && lookup_issued[c]) begin
             entry.pending = 1'b1;
             entry.returning = path_table[active_set][entry.dest];
           end
@@ -773,7 +870,7 @@ module castine_inj_model #(
           entry.fresh = 1'b1;
           entry.dest = ce_dest;
           entry.data = ce_data;
-          if (!in_packet[c]) begin
+          if (!in_packet[c] && arrival_lookup) begin
             entry.pending = 1'b1;
             entry.returning = path_table[active_set][ce_dest];
           end
@@ -1004,6 +1101,12 @@ module castine_inj_model #(
             end
           end
         end
+        // a new head to the destination in this cycle belongs to the abandoned chain
+        if (trigger_abandon && new_grant && granted.head && granted.dest == dest) begin
+          in_chain[head_index] = 1'b1;
+          valid_next[head_index] = 1'b0;
+          span_next[span_head] = 1'b0;
+        end
         if (trigger_abandon) begin
           abandon_count <= abandon_count + 16'd1;
           abandon_info <= {trigger_index[5:0], trigger_index[7:6], seq, dest};
@@ -1081,8 +1184,7 @@ module castine_inj_model #(
           ENGINE_LOOKUP: begin
             if (engine_abort[c]) begin
               work.state = ENGINE_IDLE;
-            end else if (!bank_busy[work.dest[1:0]]) begin
-              bank_busy[work.dest[1:0]] = 1'b1;
+            end else if (lookup_issued[4 + c]) begin
               work.state = ENGINE_RETURN;
               work.returning = path_table[active_set][work.dest];
             end
@@ -1221,130 +1323,185 @@ module castine_inj_model #(
       end
 
       // search
-      if (map_writing)
+      // a notice written to a tile that the search has reached restarts it in the next cycle
+      restart = map_writing && (tile_settled[map_tile] || tile_found[map_tile]) &&
+                (search_state == SEARCH_SOURCE_READ || search_state == SEARCH_PICK ||
+                 search_state == SEARCH_CAPTURE || search_state == SEARCH_LAUNCH ||
+                 search_state == SEARCH_WALK);
+      if (map_writing && !restart)
         request_now = 1'b1;
       search_count <= search_count + 16'd1;
-      queue_size = queue_count;
-      deferred_size = deferred_count;
-      case (search_state)
-        SEARCH_IDLE: begin
-          if (search_start) begin
-            search_state <= SEARCH_CLEAR;
-            search_index <= 9'd1;
-            search_count <= 16'd1;
-            search_source <= tile;
-            search_epoch <= epoch + 8'd1;
-            reached <= '0;
-            deferred <= '0;
-            deferred_count <= 11'd0;
-            queue_head <= 7'd0;
-            queue_count <= 8'd0;
+      if (search_start) begin
+        search_state <= SEARCH_CLEAR;
+        search_index <= 9'd1;
+        search_count <= 16'd1;
+        search_source <= tile;
+        search_epoch <= epoch + 8'd1;
+        tile_settled <= '0;
+        tile_found <= '0;
+        search_level <= 3'd0;
+        scan_mode <= 1'b0;
+        remaining <= 8'd0;
+        next_count <= 8'd0;
+        overflow <= 1'b0;
+        queue_head <= 7'd0;
+        queue_count <= 8'd0;
+        scan_position <= 10'd0;
+        scan_end <= 1'b0;
+        scan_head_valid <= 1'b0;
+        for (int b = 0; b < 4; b++)
+          path_table[!active_set][b] <= {1'b0, 3'd0, epoch + 8'd1, 52'd0};
+      end else begin
+        case (search_state)
+          SEARCH_CLEAR: begin
             for (int b = 0; b < 4; b++)
-              path_table[!active_set][b] <= {1'b0, 3'd0, epoch + 8'd1, 52'd0};
+              path_table[!active_set][{search_index[7:0], 2'(b)}] <= {1'b0, 3'd0, search_epoch, 52'd0};
+            if (search_index == 9'd255)
+              search_state <= SEARCH_SOURCE;
+            search_index <= search_index + 9'd1;
           end
-        end
-        SEARCH_CLEAR: begin
-          for (int b = 0; b < 4; b++)
-            path_table[!active_set][{search_index[7:0], 2'(b)}] <= {1'b0, 3'd0, search_epoch, 52'd0};
-          if (search_index == 9'd255)
-            search_state <= SEARCH_SOURCE;
-          search_index <= search_index + 9'd1;
-        end
-        SEARCH_SOURCE: begin
-          path_table[!active_set][search_source] <= {1'b1, 3'd0, search_epoch, 52'd0};
-          reached[search_source] <= 1'b1;
-          queue[queue_head] <= search_source;
-          queue_count <= 8'd1;
-          search_state <= SEARCH_NEXT;
-        end
-        SEARCH_NEXT: begin
-          // a whole step is computed in its first cycle, when the map is read
-          if (queue_count != 8'd0) begin
-            tile_index = queue[queue_head];
-            header = path_table[!active_set][tile_index];
-            segments = header[62:60];
-            last_direction = segments == 3'd0 ? 2'd0 : header[7 * (segments - 3'd1) + 5 +: 2];
-            queue_size = queue_count - 8'd1;
+          SEARCH_SOURCE: begin
+            path_table[!active_set][search_source] <= {1'b1, 3'd0, search_epoch, 52'd0};
+            tile_settled[search_source] <= 1'b1;
+            parent_tile <= search_source;
+            cursor <= search_source;
+            search_state <= SEARCH_SOURCE_READ;
+          end
+          SEARCH_SOURCE_READ: begin
+            if (map_free)
+              search_state <= SEARCH_CAPTURE;
+          end
+          SEARCH_PICK: begin
+            level_done = scan_mode ? scan_end && !scan_head_valid : remaining == 8'd0;
+            if (level_done) begin
+              if (search_level == 3'd6 || (next_count == 8'd0 && !overflow)) begin
+                search_state <= SEARCH_COMMIT;
+              end else begin
+                // next level: found tiles become current, current ones earlier
+                search_level <= search_level + 3'd1;
+                scan_mode <= overflow;
+                remaining <= next_count;
+                next_count <= 8'd0;
+                overflow <= 1'b0;
+                tile_settled <= tile_settled | tile_found;
+                tile_found <= tile_settled;
+                if (overflow) begin
+                  queue_head <= 7'd0;
+                  queue_count <= 8'd0;
+                end
+                scan_position <= 10'd0;
+                scan_end <= 1'b0;
+                scan_head_valid <= 1'b0;
+              end
+            end else if (map_free && (!scan_mode || scan_head_valid)) begin
+              tile_index = scan_mode ? scan_head : queue[queue_head];
+              parent_tile <= tile_index;
+              cursor <= tile_index;
+              if (scan_mode) begin
+                scan_head_valid <= 1'b0;
+              end else begin
+                queue_head <= queue_head + 7'd1;
+                queue_count <= queue_count - 8'd1;
+                remaining <= remaining - 8'd1;
+              end
+              search_state <= SEARCH_CAPTURE;
+            end
+          end
+          SEARCH_CAPTURE: begin
+            if (search_level == 3'd0) begin
+              count_before = 3'd0;
+              segments_before = 49'd0;
+              turns = 4'b1111;
+            end else begin
+              header = path_table[!active_set][cursor];
+              count_before = header[62:60];
+              segments_before = header[48:0];
+              last_direction = segments_before[7 * (count_before - 3'd1) + 5 +: 2];
+              turns = last_direction[0] ? 4'b0101 : 4'b1010;
+            end
             for (int d = 0; d < 4; d++) begin
-              case (d)
-                0: begin exists = tile_index[9:5] != 5'd31; neighbour = tile_index + 10'd32; end
-                1: begin exists = tile_index[4:0] != 5'd31; neighbour = tile_index + 10'd1; end
-                2: begin exists = tile_index[9:5] != 5'd0;  neighbour = tile_index - 10'd32; end
-                default: begin exists = tile_index[4:0] != 5'd0; neighbour = tile_index - 10'd1; end
-              endcase
-              straight = segments != 3'd0 && last_direction == 2'(d);
-              if (exists && !fault_map[tile_index][d] && !reached[neighbour] &&
-                  (straight || segments != 3'd7)) begin
-                reached[neighbour] <= 1'b1;
-                if (straight)
-                  path_table[!active_set][neighbour] <=
-                    {1'b1, segments, search_epoch, 3'b0, header[48:0] + (49'd1 << (7 * (segments - 3'd1)))};
-                else
-                  path_table[!active_set][neighbour] <=
-                    {1'b1, segments + 3'd1, search_epoch, 3'b0,
-                     header[48:0] | (49'({2'(d), 5'd1}) << (7 * segments))};
-                if (queue_size != 8'd128) begin
-                  queue[queue_head + 7'd1 + 7'(queue_size)] <= neighbour;
-                  queue_size = queue_size + 8'd1;
+              exists = neighbour_exists(cursor, 2'(d));
+              neighbour = neighbour_tile(cursor, 2'(d));
+              pending[d] = turns[d] && exists && !fault_map[cursor][d] && !tile_settled[neighbour];
+              unfound[d] = !tile_found[neighbour];
+            end
+            route_count <= count_before;
+            route_segments <= segments_before;
+            walk_pending <= pending;
+            walk_new <= unfound;
+            walk_direction <= lowest_direction(pending);
+            search_state <= pending != 4'd0 ? SEARCH_LAUNCH : SEARCH_PICK;
+          end
+          SEARCH_LAUNCH: begin
+            neighbour = neighbour_tile(parent_tile, walk_direction);
+            if (walk_new[walk_direction])
+              search_reach(neighbour, 5'd1);
+            walk_pending[walk_direction] <= 1'b0;
+            cursor <= neighbour;
+            walk_run <= 5'd1;
+            data_valid <= map_free;
+            search_state <= SEARCH_WALK;
+          end
+          SEARCH_WALK: begin
+            // a step needs the status read in the cycle before
+            if (data_valid) begin
+              neighbour = neighbour_tile(cursor, walk_direction);
+              if (neighbour_exists(cursor, walk_direction) && !fault_map[cursor][walk_direction] &&
+                  !tile_settled[neighbour]) begin
+                if (!tile_found[neighbour])
+                  search_reach(neighbour, walk_run + 5'd1);
+                cursor <= neighbour;
+                walk_run <= walk_run + 5'd1;
+                data_valid <= map_free;
+              end else begin
+                data_valid <= 1'b0;
+                cursor <= parent_tile;
+                if (walk_pending != 4'd0) begin
+                  walk_direction <= lowest_direction(walk_pending);
+                  search_state <= SEARCH_LAUNCH;
                 end else begin
-                  deferred[neighbour] <= 1'b1;
-                  deferred_size = deferred_size + 11'd1;
+                  search_state <= SEARCH_PICK;
                 end
               end
+            end else begin
+              data_valid <= map_free;
             end
-            queue_head <= queue_head + 7'd1;
-            queue_count <= queue_size;
-            deferred_count <= deferred_size;
-            step_phase <= 2'd1;
-            search_state <= SEARCH_STEP;
-          end else if (deferred_count != 11'd0) begin
-            // the decision cycle is the rescan's first, for tiles 0 to 3
-            queue_size = queue_count;
-            deferred_size = deferred_count;
-            for (int b = 0; b < 4; b++) begin
-              tile_index = 10'(b);
-              if (deferred[tile_index] && queue_size != 8'd128) begin
-                queue[queue_head + 7'(queue_size)] <= tile_index;
-                queue_size = queue_size + 8'd1;
-                deferred[tile_index] <= 1'b0;
-                deferred_size = deferred_size - 11'd1;
-              end
-            end
-            queue_count <= queue_size;
-            deferred_count <= deferred_size;
-            search_index <= 9'd1;
-            search_state <= SEARCH_RESCAN;
-          end else if (commit) begin
+          end
+          SEARCH_COMMIT: begin
             search_state <= SEARCH_IDLE;
-            active_set <= !active_set;
-            epoch <= epoch + 8'd1;
-            routes <= 1'b1;
-            search_cycles <= search_count + 16'd1;
-          end
-        end
-        SEARCH_STEP: begin
-          step_phase <= step_phase + 2'd1;
-          if (step_phase == 2'd3)
-            search_state <= SEARCH_NEXT;
-        end
-        SEARCH_RESCAN: begin
-          for (int b = 0; b < 4; b++) begin
-            tile_index = {search_index[7:0], 2'(b)};
-            if (deferred[tile_index] && queue_size != 8'd128) begin
-              queue[queue_head + 7'(queue_size)] <= tile_index;
-              queue_size = queue_size + 8'd1;
-              deferred[tile_index] <= 1'b0;
-              deferred_size = deferred_size - 11'd1;
+            if (commit) begin
+              active_set <= !active_set;
+              epoch <= epoch + 8'd1;
+              routes <= 1'b1;
+              search_cycles <= search_count + 16'd1;
             end
           end
-          queue_count <= queue_size;
-          deferred_count <= deferred_size;
-          if (search_index == 9'd255)
-            search_state <= SEARCH_NEXT;
-          search_index <= search_index + 9'd1;
+          default: ;
+        endcase
+
+        // scan of the current level, one row per cycle while no head is held
+        if (scan_mode && !scan_head_valid && !scan_end) begin
+          found_any = 1'b0;
+          for (int x = 31; x >= 0; x--) begin
+            tile_index = {scan_position[9:5], 5'(x)};
+            if (5'(x) >= scan_position[4:0] && tile_settled[tile_index] && !tile_found[tile_index]) begin
+              found_any = 1'b1;
+              scan_hit = tile_index;
+            end
+          end
+          if (found_any) begin
+            scan_head <= scan_hit;
+            scan_head_valid <= 1'b1;
+            scan_position <= scan_hit + 10'd1;
+            scan_end <= scan_hit == 10'd1023;
+          end else begin
+            scan_position <= {scan_position[9:5] + 5'd1, 5'd0};
+            scan_end <= scan_position[9:5] == 5'd31;
+          end
         end
-        default: search_state <= SEARCH_IDLE;
-      endcase
+      end
+      if (restart)
+        search_state <= SEARCH_RESTART;
 
       // init, which wins over a notice write to the same word
       if (init_running) begin
@@ -1369,6 +1526,8 @@ module castine_inj_model #(
         notice_read <= 4'd0;
         notice_write <= 4'd0;
         notice_count <= 5'd0;
+        resync_list_valid <= 4'b0;
+        resync_list_sent <= 4'b0;
       end
 
       search_request <= request_now || (search_request && !search_start);

@@ -125,7 +125,7 @@ module castine_inj_model_apb (
       tile <= 10'd0;
       credit <= {6'd16, 6'd16, 6'd16, 6'd16};
       timeout <= 4'd15;
-      retry_limit <= 3'd3;
+      retry_limit <= 3'd7;
       write_toggle <= 1'b0;
       request <= 1'b0;
       request_command <= 1'b0;

@@ -116,6 +116,7 @@ module castine_inj #(
   // lookup and recompute
   logic         active_set;
   logic         epoch_change;
+  logic         arrival_issued;
   logic [3:0]   stale_issued;
   logic [3:0]   replay_issued;
   logic [63:0]  arrival_header;
@@ -276,6 +277,8 @@ module castine_inj #(
     .stage_count_next (stage_count_next),
     .drop_next        (drop_next),
     .grant_new_next   (grant_new_next),
+    .command_drain    (command_drain),
+    .command_resume   (command_resume),
     .stage_write      (stage_write),
     .stage_write_head (stage_write_head),
     .stage_write_last (stage_write_last),
@@ -295,6 +298,7 @@ module castine_inj #(
       .write_last          (stage_write_last),
       .write_dest          (ce_dest),
       .write_data          (ce_data),
+      .arrival_issued      (arrival_issued),
       .stale_issued        (stale_issued[c]),
       .arrival_header      (arrival_header),
       .arrival_current     (arrival_current),
@@ -330,6 +334,7 @@ module castine_inj #(
 
   inj_lookup u_lookup (
     .clk                  (clk),
+    .reset                (unit_reset[2]),
     .active_set           (active_set),
     .epoch                (epoch),
     .lookup_arrival       (lookup_arrival),
@@ -338,6 +343,7 @@ module castine_inj #(
     .stale_dest           (stale_dest),
     .replay_request       (replay_request),
     .replay_request_dest  (replay_request_dest),
+    .arrival_issued       (arrival_issued),
     .stale_issued         (stale_issued),
     .replay_issued        (replay_issued),
     .arrival_header       (arrival_header),
@@ -376,6 +382,7 @@ module castine_inj #(
     .front_routed_next      (front_routed_next),
     .front_held_next        (front_held_next),
     .dropped_head           (dropped_head),
+    .stage_count_next       (stage_count_next),
     .slots_ok_next          (slots_ok_next),
     .log_ok_next            (log_ok_next),
     .span_ok_next           (span_ok_next),
@@ -455,6 +462,7 @@ module castine_inj #(
     .an_tile                (an_tile),
     .cfg_timeout            (cfg_timeout),
     .cfg_retry_limit        (cfg_retry_limit),
+    .command_init           (command_init),
     .command_clear          (command_clear),
     .epoch                  (epoch),
     .epoch_change           (epoch_change),
@@ -473,6 +481,7 @@ module castine_inj #(
     .new_seq_forward_value  (new_seq_forward_value),
     .flit_data              (flit_data),
     .front_head             (front_head),
+    .front_dest             (front_dest),
     .replay_issued          (replay_issued),
     .replay_lookup_header   (replay_lookup_header),
     .replay_request         (replay_request),

@@ -49,7 +49,7 @@ module inj_apb_regs (
   localparam logic [9:0]  TILE_RESET = 10'd0;
   localparam logic [23:0] CREDIT_RESET = {6'd16, 6'd16, 6'd16, 6'd16};
   localparam logic [3:0]  TIMEOUT_RESET = 4'd15;
-  localparam logic [2:0]  RETRY_LIMIT_RESET = 3'd3;
+  localparam logic [2:0]  RETRY_LIMIT_RESET = 3'd7;
 
   // apb side registers
   logic [9:0]  tile;
@@ -174,7 +174,7 @@ module inj_apb_regs (
 
   // The snapshot word comes straight from core flops and is not timed to
   // apb_pclk. It has been stable since the acknowledge rose, at least two
-  // apb_pclk edges before it is read.
+  // apb_pclk edges before it is read, and a core reset leaves it as it is.
   assign apb_pready = complete;
   assign apb_pslverr = complete && error;
   assign apb_prdata = (complete && !error && !apb_pwrite) ? read_data : 32'b0;
@@ -303,19 +303,16 @@ module inj_apb_regs (
 
   // The outstanding count arrives three cycles late, so it is written three cycles after the rest of
   // the word. The APB side reads the snapshot only after the acknowledge has passed its synchronizer.
+  // Neither the snapshot nor the count's delay line is reset, because a read whose acknowledge the
+  // APB side has already seen can complete from it after the core has entered reset.
   logic [2:0] count_pending;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      count_pending <= 3'b0;
-    else
-      count_pending <= {count_pending[1:0], act && !request_command && (request_index == 3'd0)};
+    count_pending <= {count_pending[1:0], act && !request_command && (request_index == 3'd0)};
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      snapshot <= 32'b0;
-    end else if (count_pending[2]) begin
+    if (count_pending[2]) begin
       snapshot[23:16] <= outstanding;
     end else if (act && !request_command) begin
       case (request_index)

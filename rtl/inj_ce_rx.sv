@@ -13,6 +13,9 @@ module inj_ce_rx #(
   input  logic [3:0]  drop_next,
   input  logic [3:0]  grant_new_next,
 
+  input  logic        command_drain,
+  input  logic        command_resume,
+
   output logic [3:0]  stage_write,
   output logic        stage_write_head,
   output logic        stage_write_last,
@@ -29,6 +32,34 @@ module inj_ce_rx #(
   logic [1:0] class_position;
   logic       accepted;
   logic       short_tail;
+  logic       draining;
+  logic       draining_next;
+  logic [3:0] head_next;
+  logic [3:0] closed_next;
+
+  // drain closes a class before its next head
+  // This copy of the grant's drain flag keeps the ready flops' inputs at the north edge. Its set and
+  // clear are written as branches, so that an unknown command from an APB side that was never reset
+  // leaves it at its reset value in four-state simulation, as the acknowledge flop does.
+  always_comb begin
+    draining_next = draining;
+    if (command_drain)
+      draining_next = 1'b1;
+    else if (command_resume)
+      draining_next = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      draining <= 1'b0;
+    else
+      draining <= draining_next;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_closed
+    assign head_next[c] = stage_write[c] ? stage_write_last : (position[c] == 2'd0);
+    assign closed_next[c] = draining_next && head_next[c];
+  end
 
   // ready for the next cycle, after that cycle's release
   // Both outcomes of the next cycle's grant are registered, and a local copy of that grant picks
@@ -43,8 +74,8 @@ module inj_ce_rx #(
         ready_kept[c] <= 1'b0;
         ready_granted[c] <= 1'b0;
       end else begin
-        ready_kept[c] <= (remaining < 2'(STAGE_DEPTH));
-        ready_granted[c] <= (stage_count_next[2*c +: 2] - 2'd1 < 2'(STAGE_DEPTH));
+        ready_kept[c] <= (remaining < 2'(STAGE_DEPTH)) && !closed_next[c];
+        ready_granted[c] <= (stage_count_next[2*c +: 2] - 2'd1 < 2'(STAGE_DEPTH)) && !closed_next[c];
       end
     end
 

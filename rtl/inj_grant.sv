@@ -19,6 +19,7 @@ module inj_grant (
   input  logic [3:0]   front_routed_next,
   input  logic [3:0]   front_held_next,
   input  logic [3:0]   dropped_head,
+  input  logic [7:0]   stage_count_next,
 
   input  logic [3:0]   slots_ok_next,
   input  logic [3:0]   log_ok_next,
@@ -141,7 +142,7 @@ module inj_grant (
   for (genvar c = 0; c < 4; c++) begin : g_eligible
     assign class_open[c] = routes_ok_next && !replay_middle_next[c] && credit_ok[c] && front_old_next[c];
     assign body_eligible[c] = class_open[c] && !front_head_next[c] && !front_dropping_next[c];
-    assign head_waiting[c] = class_open[c] && front_head_next[c] && !draining_next;
+    assign head_waiting[c] = class_open[c] && front_head_next[c];
     assign head_cleared[c] = front_routed_next[c] && !front_held_next[c]
                              && slots_ok_next[c] && log_ok_next[c] && span_ok_next;
     assign new_eligible[c] = body_eligible[c] || (head_waiting[c] && head_cleared[c]);
@@ -284,13 +285,17 @@ module inj_grant (
         credits_home = 1'b0;
   end
 
-  assign idle = tracker_empty && credits_home && (grant_history == 3'd0);
+  logic staged;
+
+  assign idle = !staged && tracker_empty && credits_home && (grant_history == 3'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      staged <= 1'b0;
       grant_history <= '0;
       dropped <= '0;
     end else begin
+      staged <= |stage_count_next;
       grant_history <= {grant_history[1:0], grant_valid};
       dropped <= dropped + 16'(dropped_head[0]) + 16'(dropped_head[1]) + 16'(dropped_head[2]) + 16'(dropped_head[3]);
     end

@@ -1,5 +1,6 @@
 module inj_lookup (
   input  logic         clk,
+  input  logic         reset,
 
   input  logic         active_set,
   input  logic [7:0]   epoch,
@@ -11,6 +12,7 @@ module inj_lookup (
   input  logic [3:0]   replay_request,
   input  logic [39:0]  replay_request_dest,
 
+  output logic         arrival_issued,
   output logic [3:0]   stale_issued,
   output logic [3:0]   replay_issued,
   output logic [63:0]  arrival_header,
@@ -31,65 +33,76 @@ module inj_lookup (
   output logic [63:0]  table_read_header
 );
 
-  // bank claims in order: arrival, stale heads, replay engines
-  logic [3:0] arrival_claim;
-  logic [3:0] stale_claim [4];
-  logic [3:0] replay_claim [4];
-  logic [3:0] stale_win [4];
-  logic [3:0] replay_win [4];
+  // bank claims
+  // Requesters 0 to 3 are the stale heads of classes 0 to 3, and 4 to 7 their replay engines.
+  logic [3:0]      arrival_claim;
+  logic [3:0]      arrival_win;
+  logic [3:0][7:0] waiting_win;
+  logic [7:0][7:0] waiting_address;
 
-  // every request sees all claims of higher priority at once instead of a running claim vector
   always_comb begin
-    logic [3:0] taken;
     arrival_claim = {3'd0, lookup_arrival} << ce_dest[1:0];
     for (int c = 0; c < 4; c++) begin
-      stale_claim[c] = {3'd0, stale_request[c]} << stale_dest[10*c +: 2];
-      replay_claim[c] = {3'd0, replay_request[c]} << replay_request_dest[10*c +: 2];
-    end
-    for (int c = 0; c < 4; c++) begin
-      taken = arrival_claim;
-      for (int d = 0; d < c; d++)
-        taken = taken | stale_claim[d];
-      stale_win[c] = stale_claim[c] & ~taken;
-      stale_issued[c] = |stale_win[c];
-    end
-    for (int c = 0; c < 4; c++) begin
-      taken = arrival_claim | stale_claim[0] | stale_claim[1] | stale_claim[2] | stale_claim[3];
-      for (int d = 0; d < c; d++)
-        taken = taken | replay_claim[d];
-      replay_win[c] = replay_claim[c] & ~taken;
-      replay_issued[c] = |replay_win[c];
+      waiting_address[c] = stale_dest[10*c+2 +: 8];
+      waiting_address[4+c] = replay_request_dest[10*c+2 +: 8];
     end
   end
 
   // every request but the arrival is settled per macro first, and the arrival selects last
+  // A bank refuses the arrival in the cycle after it refused a requester, so a waiting requester
+  // is held back only by the round robin, which starts at the bank's turn.
   logic [3:0]      other_read;
   logic [3:0][7:0] other_address;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      logic [3:0] stale_before;
-      logic [3:0] replay_before;
-      logic       stale_any;
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic       refuse_arrival;
+    logic [2:0] turn;
+    logic [7:0] claim;
+    logic [7:0] pick;
+    logic       found;
+    logic [3:0] index;
 
-      other_read[b] = 1'b0;
-      other_address[b] = 8'd0;
-      stale_before = 4'd0;
-      replay_before = 4'd0;
+    always_comb begin
       for (int c = 0; c < 4; c++) begin
-        for (int d = 0; d < c; d++) begin
-          stale_before[c] = stale_before[c] | stale_claim[d][b];
-          replay_before[c] = replay_before[c] | replay_claim[d][b];
-        end
+        claim[c] = stale_request[c] && (stale_dest[10*c +: 2] == 2'(b));
+        claim[4+c] = replay_request[c] && (replay_request_dest[10*c +: 2] == 2'(b));
       end
-      stale_any = stale_claim[0][b] | stale_claim[1][b] | stale_claim[2][b] | stale_claim[3][b];
-      for (int c = 0; c < 4; c++) begin
-        if (stale_claim[c][b] && !stale_before[c])
-          other_address[b] = other_address[b] | stale_dest[10*c+2 +: 8];
-        if (replay_claim[c][b] && !stale_any && !replay_before[c])
-          other_address[b] = other_address[b] | replay_request_dest[10*c+2 +: 8];
-        other_read[b] = other_read[b] | stale_claim[c][b] | replay_claim[c][b];
+    end
+
+    // the requesters from the turn on come first, then all of them again
+    inj_pick_lowest #(
+      .COUNT      (16),
+      .DATA_WIDTH (8)
+    ) u_pick (
+      .request ({claim, claim & (8'hFF << turn)}),
+      .data    ({waiting_address, waiting_address}),
+      .found   (found),
+      .index   (index),
+      .picked  (other_address[b])
+    );
+
+    assign other_read[b] = |claim;
+    assign pick = found ? (8'd1 << index[2:0]) : 8'd0;
+    assign arrival_win[b] = arrival_claim[b] && !refuse_arrival;
+    assign waiting_win[b] = arrival_win[b] ? 8'd0 : pick;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        refuse_arrival <= 1'b0;
+        turn <= 3'd0;
+      end else begin
+        refuse_arrival <= |(claim & ~waiting_win[b]);
+        if (found && !arrival_win[b])
+          turn <= index[2:0] + 3'd1;
       end
+    end
+  end
+
+  always_comb begin
+    arrival_issued = |arrival_win;
+    for (int c = 0; c < 4; c++) begin
+      stale_issued[c] = waiting_win[0][c] | waiting_win[1][c] | waiting_win[2][c] | waiting_win[3][c];
+      replay_issued[c] = waiting_win[0][4+c] | waiting_win[1][4+c] | waiting_win[2][4+c] | waiting_win[3][4+c];
     end
   end
 
@@ -138,8 +151,8 @@ module inj_lookup (
         set_b_early_enable[b] = search_access[b];
         set_b_early_address[b] = search_address[b];
       end
-      set_a_arrival[b] = arrival_claim[b] && !active_set;
-      set_b_arrival[b] = arrival_claim[b] && active_set;
+      set_a_arrival[b] = arrival_win[b] && !active_set;
+      set_b_arrival[b] = arrival_win[b] && active_set;
       set_a_enable[b] = set_a_arrival[b] || set_a_early_enable[b];
       set_b_enable[b] = set_b_arrival[b] || set_b_early_enable[b];
       set_a_address[b] = set_a_arrival[b] ? ce_dest[9:2] : set_a_early_address[b];

@@ -24,41 +24,45 @@ module inj_recompute (
   output logic [255:0] table_write_header,
   output logic         table_read_enable,
   output logic [9:0]   table_read_tile,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  table_read_header,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic         seq_clear_enable,
   output logic [6:0]   seq_clear_address
 );
 
-  // search phases, one-hot
+  // search phases, one-hot after the clear
   logic        clearing;
-  logic        step_read;
-  logic        step_compute;
-  logic        step_apply;
-  logic        step_last;
-  logic        rescanning;
+  logic        source_reading;
+  logic        picking;
+  logic        capturing;
+  logic        launching;
+  logic        walking;
   logic        committing;
-  logic        source_step;
+  logic        exploring;
   logic [7:0]  phase_count;
-  logic [12:0] elapsed;
-  logic [12:0] search_length;
+  logic [15:0] elapsed;
+  logic [15:0] search_length;
   logic [7:0]  search_epoch;
-  logic [9:0]  parent;
 
-  // search queue
-  logic [7:0]  queue_count;
-  logic [9:0]  deferred_count;
-  logic        head_valid;
-  logic [9:0]  head_tile;
-  logic [7:0]  read_position;
-  logic [7:0]  write_position;
-  logic [9:0]  gather [4];
-  logic        fetch_pending;
-  logic        queue_read_enable;
-  logic [45:0] queue_read_data;
-  logic        queue_write_enable;
-  logic [45:0] queue_write_data;
+  // levels
+  logic [2:0]  level;
+  logic        scan_mode;
+  logic [7:0]  remaining;
+  logic [7:0]  next_count;
+  logic        overflow;
+  logic        level_done;
+  logic        last_level;
+  logic        boundary;
+
+  // parent and walk
+  logic [9:0]  parent;
+  logic [9:0]  cursor;
+  logic [1:0]  direction;
+  logic [4:0]  run;
+  logic [2:0]  route_count;
+  logic [48:0] route_segments;
+  logic [3:0]  walk_pending;
+  logic [3:0]  walk_new;
+  logic        data_valid;
 
   // notice path
   logic        notice_ready;
@@ -69,6 +73,9 @@ module inj_recompute (
   logic        writer_valid;
   logic [9:0]  writer_tile;
   logic [7:0]  writer_status;
+  logic        map_free;
+  logic        restart;
+  logic        restart_pending;
 
   // fault map port
   logic        map_enable;
@@ -87,28 +94,26 @@ module inj_recompute (
   logic        request_pending;
   logic        start;
   logic        source_cycle;
-  logic        step_read_next;
-  logic        rescan_begin;
+  logic        take;
+  logic        source_take;
+  logic        search_read;
+  logic [9:0]  search_read_tile;
   logic        commit_next;
 
-  assign source_cycle = clearing && (phase_count == 8'd255);
-  assign rescan_begin = step_last && (queue_count == 8'd0) && (deferred_count != 10'd0);
-  assign commit_next = step_last && (queue_count == 8'd0) && (deferred_count == 10'd0);
-  assign step_read_next = !reset && !command_init && (source_cycle || (step_last && (queue_count != 8'd0)) || (rescanning && (phase_count == 8'd255)));
-
   assign request_pending = request || (cfg_tile != tile_previous);
-  assign start = request_pending && !searching && !init_busy && !core_start;
+  assign start = restart_pending || (request_pending && !searching && !init_busy && !core_start);
   assign init_done = init_busy && (init_count == 8'd255);
 
   always_ff @(posedge clk) begin
     tile_previous <= cfg_tile;
   end
 
+  // a notice that restarts the search is served by that restart and requests nothing more
   always_ff @(posedge clk) begin
     if (reset) begin
       request <= 1'b0;
     end else begin
-      request <= (request_pending && !start) || core_start || command_recompute || writer_valid || (init_done && !command_init);
+      request <= (request_pending && !start) || core_start || command_recompute || (writer_valid && !restart) || (init_done && !command_init);
     end
   end
 
@@ -155,7 +160,9 @@ module inj_recompute (
     .lost        (notice_lost)
   );
 
-  assign notice_start = notice_ready && !writer_valid && !init_busy && !step_read && !step_read_next;
+  // notices take the map ahead of the search, which waits for them
+  assign notice_start = notice_ready && !writer_valid && !init_busy;
+  assign map_free = !notice_start && !writer_valid;
 
   // init drops a notice that has been read but not yet written. INIT writes word 0 in that
   // cycle and overwrites the notice's word later anyway.
@@ -167,8 +174,15 @@ module inj_recompute (
     end
   end
 
+  // lost notices, cleared by the first cycle of a core reset only
+  logic reset_seen;
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_seen <= reset;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset && !reset_seen) begin
       notices_lost <= 16'd0;
       notice_lost_flag <= 1'b0;
     end else if (notice_lost) begin
@@ -181,7 +195,7 @@ module inj_recompute (
 
   // fault map
   always_comb begin
-    map_enable = init_busy || writer_valid || notice_start || step_read;
+    map_enable = init_busy || writer_valid || notice_start || search_read;
     map_write = init_busy || writer_valid;
     // byte merge written as a mux, because a variable part-select on the left is read differently by synthesis
     for (int byte_index = 0; byte_index < 4; byte_index++)
@@ -194,7 +208,7 @@ module inj_recompute (
     end else if (notice_start) begin
       map_address = notice_tile[9:2];
     end else begin
-      map_address = head_tile[9:2];
+      map_address = search_read_tile[9:2];
     end
   end
 
@@ -207,55 +221,255 @@ module inj_recompute (
     .read_data  (map_read_data)
   );
 
+  // neighbour of the cursor in the walk direction
+  logic [3:0] exists;
+  logic [9:0] step_tile;
+
+  always_comb begin
+    exists[0] = (cursor[9:5] != 5'd31);
+    exists[1] = (cursor[4:0] != 5'd31);
+    exists[2] = (cursor[9:5] != 5'd0);
+    exists[3] = (cursor[4:0] != 5'd0);
+    case (direction)
+      2'd0: step_tile = cursor + 10'd32;
+      2'd1: step_tile = cursor + 10'd1;
+      2'd2: step_tile = cursor - 10'd32;
+      default: step_tile = cursor - 10'd1;
+    endcase
+  end
+
+  // per-tile flags
+  logic [3:0]  neighbour_settled;
+  logic [3:0]  neighbour_found;
+  logic        probe_reached;
+  logic [31:0] scan_current;
+  logic [9:0]  scan_position;
+  logic        apply_new;
+  logic [9:0]  apply_tile;
+
+  // a notice write never meets a walk step or a capture, which need the map in the cycle before,
+  // so it can borrow the probe
+  inj_recompute_flags u_flags (
+    .clk               (clk),
+    .clear             (start),
+    .advance           (boundary),
+    .mark_tile         (source_cycle ? parent : apply_tile),
+    .mark_settled      (source_cycle),
+    .mark_found        (apply_new),
+    .probe_tile        (writer_valid ? writer_tile : cursor),
+    .neighbour_settled (neighbour_settled),
+    .neighbour_found   (neighbour_found),
+    .probe_reached     (probe_reached),
+    .scan_row          (scan_position[9:5]),
+    .scan_current      (scan_current)
+  );
+
+  // queue and scan heads
+  logic       queue_head_valid;
+  logic [9:0] queue_head;
+  logic       scan_head_valid;
+  logic [9:0] scan_head;
+  logic       scan_end;
+  logic       head_valid;
+  logic [9:0] head_tile;
+
+  // A level taken from the queue was appended whole before it began, a take prefetches the next
+  // head, and an empty queue passes an appended tile straight to the head, so the queue head is
+  // loaded when a parent is wanted two cycles later.
+  assign head_valid = scan_mode ? scan_head_valid : queue_head_valid;
+  assign head_tile = scan_mode ? scan_head : queue_head;
+
+  // search reads
+  assign source_cycle = clearing && (phase_count == 8'd255);
+  assign level_done = scan_mode ? (scan_end && !scan_head_valid) : (remaining == 8'd0);
+  assign last_level = (level == 3'd6) || ((next_count == 8'd0) && !overflow);
+  assign boundary = picking && level_done && !last_level;
+  assign commit_next = picking && level_done && last_level;
+  assign take = picking && !level_done && head_valid && map_free;
+  assign source_take = source_reading && map_free;
+  assign search_read = map_free && (picking ? (!level_done && head_valid) : (source_reading || launching || walking));
+
+  always_comb begin
+    if (picking) begin
+      search_read_tile = head_tile;
+    end else if (source_reading || (walking && !data_valid)) begin
+      search_read_tile = cursor;
+    end else begin
+      search_read_tile = step_tile;
+    end
+  end
+
+  assign table_read_enable = take;
+  assign table_read_tile = head_tile;
+
+  // parent capture
+  logic [2:0]  capture_count;
+  logic [48:0] capture_segments;
+  logic [1:0]  last_direction;
+  logic [3:0]  turns;
+  logic [3:0]  status;
+  logic [3:0]  capture_pending;
+  logic [1:0]  capture_first;
+  logic [1:0]  pending_first;
+
+  assign capture_count = (level == 3'd0) ? 3'd0 : table_read_header[62:60];
+  assign capture_segments = (level == 3'd0) ? 49'd0 : table_read_header[48:0];
+  assign status = map_read_data[8 * cursor[1:0] +: 4];
+
+  always_comb begin
+    case (capture_count)
+      3'd1: last_direction = capture_segments[6:5];
+      3'd2: last_direction = capture_segments[13:12];
+      3'd3: last_direction = capture_segments[20:19];
+      3'd4: last_direction = capture_segments[27:26];
+      3'd5: last_direction = capture_segments[34:33];
+      default: last_direction = capture_segments[41:40];
+    endcase
+    if (level == 3'd0) begin
+      turns = 4'b1111;
+    end else if (last_direction[0]) begin
+      turns = 4'b0101;
+    end else begin
+      turns = 4'b1010;
+    end
+    capture_pending = turns & exists & ~status & ~neighbour_settled;
+    capture_first = capture_pending[0] ? 2'd0 : capture_pending[1] ? 2'd1 : capture_pending[2] ? 2'd2 : 2'd3;
+    pending_first = walk_pending[0] ? 2'd0 : walk_pending[1] ? 2'd1 : walk_pending[2] ? 2'd2 : 2'd3;
+  end
+
+  // walk step
+  logic pass;
+  logic walk_end;
+  logic step_new;
+
+  assign pass = exists[direction] && !status[direction] && !neighbour_settled[direction];
+  assign walk_end = walking && data_valid && !pass;
+  assign step_new = launching ? walk_new[direction] : (walking && data_valid && pass && !neighbour_found[direction]);
+
+  // a notice to a tile that this search has reached restarts it; the bypass covers a step whose
+  // mark is applied in the notice's own cycle
+  assign restart = writer_valid && exploring && !committing && (probe_reached || (apply_new && (apply_tile == writer_tile)));
+
   // search sequence
-  // every table write is issued from flops one cycle after the interface's schedule (clear from
-  // t0+1, the source at t0+257). Only the map reads and the commit are visible, and they keep
-  // their cycles. The source step therefore takes its empty header from a constant.
+  // table writes and marks are issued from flops one cycle after the step that decides them.
+  // Only the map reads and the commit are visible, and they keep their cycles.
   always_ff @(posedge clk) begin
     if (reset || command_init) begin
       searching <= 1'b0;
       clearing <= 1'b0;
-      step_read <= 1'b0;
-      step_compute <= 1'b0;
-      step_apply <= 1'b0;
-      step_last <= 1'b0;
-      rescanning <= 1'b0;
+      source_reading <= 1'b0;
+      picking <= 1'b0;
+      capturing <= 1'b0;
+      launching <= 1'b0;
+      walking <= 1'b0;
       committing <= 1'b0;
-      source_step <= 1'b0;
-      table_read_enable <= 1'b0;
+      exploring <= 1'b0;
+      restart_pending <= 1'b0;
+      data_valid <= 1'b0;
+    end else if (restart) begin
+      clearing <= 1'b0;
+      source_reading <= 1'b0;
+      picking <= 1'b0;
+      capturing <= 1'b0;
+      launching <= 1'b0;
+      walking <= 1'b0;
+      committing <= 1'b0;
+      exploring <= 1'b0;
+      restart_pending <= 1'b1;
+      data_valid <= 1'b0;
     end else begin
       searching <= start || (searching && !committing);
       clearing <= start || (clearing && (phase_count != 8'd255));
-      step_read <= step_read_next;
-      step_compute <= step_read;
-      step_apply <= step_compute;
-      step_last <= step_apply;
-      rescanning <= rescan_begin || (rescanning && (phase_count != 8'd255));
+      source_reading <= source_cycle || (source_reading && !map_free);
+      picking <= (capturing && (capture_pending == 4'd0)) || (walk_end && (walk_pending == 4'd0)) || (picking && !take && !commit_next);
+      capturing <= source_take || take;
+      launching <= (capturing && (capture_pending != 4'd0)) || (walk_end && (walk_pending != 4'd0));
+      walking <= launching || (walking && !walk_end);
       committing <= commit_next;
-      source_step <= source_cycle || (source_step && !step_compute);
-      table_read_enable <= step_read_next && !source_cycle;
+      exploring <= source_cycle || (exploring && !commit_next);
+      restart_pending <= 1'b0;
+      data_valid <= search_read && (launching || (walking && !walk_end));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start || rescan_begin) begin
+    if (start) begin
       phase_count <= 8'd0;
     end else begin
       phase_count <= phase_count + 8'd1;
     end
     if (start) begin
-      elapsed <= 13'd2;
+      elapsed <= 16'd2;
       search_epoch <= epoch + 8'd1;
-      parent <= cfg_tile;
     end else begin
-      elapsed <= elapsed + 13'd1;
-      if (step_read) begin
-        parent <= head_tile;
-      end
+      elapsed <= elapsed + 16'd1;
     end
   end
 
-  assign table_read_tile = head_tile;
+  // parent, cursor and walk direction
+  always_ff @(posedge clk) begin
+    if (start) begin
+      parent <= cfg_tile;
+      cursor <= cfg_tile;
+    end else if (take) begin
+      parent <= head_tile;
+      cursor <= head_tile;
+    end else if (launching || (walking && data_valid && pass)) begin
+      cursor <= step_tile;
+    end else if (walk_end) begin
+      cursor <= parent;
+    end
+    if (capturing) begin
+      route_count <= capture_count;
+      route_segments <= capture_segments;
+      walk_pending <= capture_pending;
+      walk_new <= ~neighbour_found;
+      direction <= capture_first;
+    end else if (launching) begin
+      walk_pending[direction] <= 1'b0;
+    end else if (walk_end) begin
+      direction <= pending_first;
+    end
+    if (launching) begin
+      run <= 5'd1;
+    end else if (walking && data_valid && pass) begin
+      run <= run + 5'd1;
+    end
+  end
+
+  // level steps
+  logic       append;
+  logic       append_refused;
+  logic [7:0] queue_count;
+
+  assign append = apply_new && (level != 3'd6) && !overflow && (queue_count != 8'd128);
+  assign append_refused = apply_new && (level != 3'd6) && !append;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      level <= 3'd0;
+      scan_mode <= 1'b0;
+      remaining <= 8'd0;
+      next_count <= 8'd0;
+      overflow <= 1'b0;
+    end else if (boundary) begin
+      level <= level + 3'd1;
+      scan_mode <= overflow;
+      remaining <= next_count;
+      next_count <= 8'd0;
+      overflow <= 1'b0;
+    end else begin
+      if (take && !scan_mode) begin
+        remaining <= remaining - 8'd1;
+      end
+      if (append) begin
+        next_count <= next_count + 8'd1;
+      end
+      if (append_refused) begin
+        overflow <= 1'b1;
+      end
+    end
+  end
 
   // epoch and commit
   assign epoch_change = committing || command_init;
@@ -274,108 +488,42 @@ module inj_recompute (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      search_length <= 13'd0;
+      search_length <= 16'd0;
     end else if (committing && !command_init) begin
       search_length <= elapsed;
     end
   end
 
-  assign search_cycles = {3'd0, search_length};
+  assign search_cycles = search_length;
 
-  // neighbours of the parent
-  logic [9:0] neighbour [4];
-  logic [3:0] exists;
+  // route of a step
+  logic [2:0]  step_count;
+  logic [48:0] step_segments;
 
-  always_comb begin
-    neighbour[0] = parent + 10'd32;
-    neighbour[1] = parent + 10'd1;
-    neighbour[2] = parent - 10'd32;
-    neighbour[3] = parent - 10'd1;
-    exists[0] = (parent[9:5] != 5'd31);
-    exists[1] = (parent[4:0] != 5'd31);
-    exists[2] = (parent[9:5] != 5'd0);
-    exists[3] = (parent[4:0] != 5'd0);
-  end
-
-  // reached and deferred flags
-  logic [3:0] probe_reached;
-  logic [3:0] near_reached;
-  logic [3:0] group_deferred;
-  logic [3:0] rescan_deferred;
-  logic [3:0] candidate;
-  logic [3:0] appended;
-  logic [3:0] newly;
-
-  inj_recompute_flags u_flags (
-    .clk              (clk),
-    .clear            (start),
-    .probe_tile       (head_tile),
-    .probe_reached    (probe_reached),
-    .parent_tile      (parent),
-    .mark_parent      (source_cycle),
-    .mark_reached     (step_apply ? newly : 4'd0),
-    .mark_deferred    (step_apply ? (newly & ~appended) : 4'd0),
-    .group            (rescanning ? (phase_count + 8'd1) : 8'd0),
-    .group_deferred   (group_deferred),
-    .release_group    (phase_count),
-    .release_deferred (rescanning ? appended : 4'd0)
+  inj_recompute_extend u_extend (
+    .parent_count    (route_count),
+    .parent_segments (route_segments),
+    .direction       (direction),
+    .run             (launching ? 5'd1 : run + 5'd1),
+    .route_count     (step_count),
+    .route_segments  (step_segments)
   );
 
-  // the rescan reads each group of four flags one cycle ahead. Group 0 is loaded whenever no
-  // rescan runs, to be ready in the cycle a rescan begins.
   always_ff @(posedge clk) begin
-    if (step_read) begin
-      near_reached <= probe_reached;
+    if (start || reset || command_init || restart) begin
+      apply_new <= 1'b0;
+    end else begin
+      apply_new <= step_new;
     end
-    rescan_deferred <= group_deferred;
+    apply_tile <= step_tile;
   end
 
-  // route extension, from the parent header as it leaves the table
-  logic [2:0]  parent_count;
-  logic [48:0] parent_segments;
-  logic [3:0]  parent_status;
-  logic [3:0]  fits;
-  logic [2:0]  route_count [4];
-  logic [48:0] route_segments [4];
-  logic [3:0]  newly_next;
-  logic [2:0]  south_count;
-  logic [48:0] south_segments;
-
-  assign parent_count = source_step ? 3'd0 : table_read_header[62:60];
-  assign parent_segments = source_step ? 49'd0 : table_read_header[48:0];
-  assign parent_status = map_read_data[8 * parent[1:0] +: 4];
-
-  for (genvar d = 0; d < 4; d++) begin : g_extend
-    inj_recompute_extend #(
-      .DIRECTION (d)
-    ) u_extend (
-      .parent_count    (parent_count),
-      .parent_segments (parent_segments),
-      .fits            (fits[d]),
-      .route_count     (route_count[d]),
-      .route_segments  (route_segments[d])
-    );
-  end
-
-  assign newly_next = exists & ~parent_status & ~near_reached & fits;
-
-  always_ff @(posedge clk) begin
-    if (step_compute) begin
-      newly <= newly_next;
-      south_count <= route_count[2];
-      south_segments <= route_segments[2];
-    end
-  end
-
-  // shadow table writes
+  // shadow table writes, one header for every enabled bank
   logic [3:0]  write_enable_next;
-  logic [7:0]  write_address [4];
-  logic        write_valid [4];
-  logic [2:0]  write_count [4];
-  logic [48:0] write_segments [4];
-  logic [1:0]  bank;
-
-  assign bank = parent[1:0];
+  logic [7:0]  write_address;
+  logic        write_valid;
+  logic [2:0]  write_count;
+  logic [48:0] write_segments;
 
   always_comb begin
     write_enable_next = 4'd0;
@@ -383,13 +531,9 @@ module inj_recompute (
       if (start || (clearing && !source_cycle)) begin
         write_enable_next = 4'b1111;
       end else if (source_cycle) begin
-        write_enable_next[bank] = 1'b1;
-      end else if (step_compute) begin
-        write_enable_next[bank] = newly_next[0];
-        write_enable_next[bank + 2'd1] = newly_next[1];
-        write_enable_next[bank - 2'd1] = newly_next[3];
-      end else if (step_apply) begin
-        write_enable_next[bank] = newly[2];
+        write_enable_next[parent[1:0]] = 1'b1;
+      end else if (step_new && !restart) begin
+        write_enable_next[step_tile[1:0]] = 1'b1;
       end
     end
   end
@@ -404,175 +548,83 @@ module inj_recompute (
 
   always_ff @(posedge clk) begin
     if (start || clearing) begin
-      for (int b = 0; b < 4; b++) begin
-        write_address[b] <= start ? 8'd0 : phase_count + 8'd1;
-        write_valid[b] <= 1'b0;
-        write_count[b] <= 3'd0;
-        write_segments[b] <= 49'd0;
-      end
+      write_address <= start ? 8'd0 : phase_count + 8'd1;
+      write_valid <= 1'b0;
+      write_count <= 3'd0;
+      write_segments <= 49'd0;
       if (source_cycle) begin
-        write_address[bank] <= parent[9:2];
-        write_valid[bank] <= 1'b1;
+        write_address <= parent[9:2];
+        write_valid <= 1'b1;
       end
-    end else if (step_compute) begin
-      write_address[bank] <= neighbour[0][9:2];
-      write_valid[bank] <= 1'b1;
-      write_count[bank] <= route_count[0];
-      write_segments[bank] <= route_segments[0];
-      write_address[bank + 2'd1] <= neighbour[1][9:2];
-      write_valid[bank + 2'd1] <= 1'b1;
-      write_count[bank + 2'd1] <= route_count[1];
-      write_segments[bank + 2'd1] <= route_segments[1];
-      write_address[bank - 2'd1] <= neighbour[3][9:2];
-      write_valid[bank - 2'd1] <= 1'b1;
-      write_count[bank - 2'd1] <= route_count[3];
-      write_segments[bank - 2'd1] <= route_segments[3];
-    end else if (step_apply) begin
-      write_address[bank] <= neighbour[2][9:2];
-      write_valid[bank] <= 1'b1;
-      write_count[bank] <= south_count;
-      write_segments[bank] <= south_segments;
+    end else if (step_new) begin
+      write_address <= step_tile[9:2];
+      write_valid <= 1'b1;
+      write_count <= step_count;
+      write_segments <= step_segments;
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      table_write_address[8 * b +: 8] = write_address[b];
-      table_write_header[64 * b +: 64] = {write_valid[b], write_count[b], search_epoch, 3'd0, write_segments[b]};
+      table_write_address[8 * b +: 8] = write_address;
+      table_write_header[64 * b +: 64] = {write_valid, write_count, search_epoch, 3'd0, write_segments};
     end
   end
 
-  // appends: the source, a step's new tiles in direction order, or a rescan group
-  logic [9:0] candidate_tile [4];
-  logic [2:0] taken;
-  logic [2:0] place [4];
-  logic [2:0] append_count;
-  logic [9:0] first_tile;
+  // queue: whole entries of four tiles go to the register file, and the partial entry at the
+  // tail stays in the gather lanes, where the head can take a tile in the cycle after its append
+  logic [7:0]  read_position;
+  logic [7:0]  write_position;
+  logic [9:0]  gather [4];
+  logic        fetch_pending;
+  logic        queue_read_enable;
+  logic [45:0] queue_read_data;
+  logic        queue_write_enable;
+  logic        queue_reset;
+  logic        consume;
+  logic        head_wanted;
+  logic        stored_empty;
+  logic        head_in_gather;
+  logic        head_load;
+  logic [9:0]  head_next;
 
-  always_comb begin
-    candidate = 4'd0;
-    for (int d = 0; d < 4; d++) begin
-      candidate_tile[d] = neighbour[d];
-    end
-    if (source_cycle) begin
-      candidate = 4'b0001;
-      candidate_tile[0] = parent;
-    end else if (step_apply) begin
-      candidate = newly;
-    end else if (rescanning) begin
-      candidate = rescan_deferred;
-      for (int d = 0; d < 4; d++) begin
-        candidate_tile[d] = {phase_count, d[1:0]};
-      end
-    end
-  end
-
-  // room for k more tiles is a compare of the count flop with a constant, so a candidate's
-  // append depends only on how many candidates come before it
-  logic [3:0] room;
-  logic [2:0] ahead;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++)
-      room[k] = queue_count < 8'(128 - k);
-  end
-
-  always_comb begin
-    taken = 3'd0;
-    ahead = 3'd0;
-    first_tile = candidate_tile[3];
-    for (int d = 0; d < 4; d++) begin
-      place[d] = {1'b0, write_position[1:0]} + taken;
-      appended[d] = candidate[d] && room[ahead[1:0]];
-      taken = taken + {2'd0, appended[d]};
-      ahead = ahead + {2'd0, candidate[d]};
-    end
-    for (int d = 3; d >= 0; d--) begin
-      if (appended[d]) begin
-        first_tile = candidate_tile[d];
-      end
-    end
-    append_count = taken;
-  end
-
-  // only whole entries of four tiles go to the register file. The partial entry at the tail
-  // stays in the gather lanes, where the head can take a tile in the cycle after its append.
-  logic [9:0] lane_tile [8];
-  logic       flush;
-
-  always_comb begin
-    for (int l = 0; l < 8; l++) begin
-      lane_tile[l] = (l < 4) ? gather[l % 4] : 10'd0;
-      for (int d = 0; d < 4; d++) begin
-        if (appended[d] && (place[d] == l[2:0])) begin
-          lane_tile[l] = candidate_tile[d];
-        end
-      end
-    end
-    flush = (append_count != 3'd0) && (({1'b0, write_position[1:0]} + append_count) >= 3'd4);
-  end
-
-  assign queue_write_enable = flush;
-  assign queue_write_data = {6'd0, lane_tile[3], lane_tile[2], lane_tile[1], lane_tile[0]};
-
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      gather[l] <= flush ? lane_tile[l + 4] : lane_tile[l];
-    end
-  end
-
-  // head of the queue: the next parent, always held in a flop
-  logic       stored_empty;
-  logic       head_in_gather;
-  logic       head_load;
-  logic [9:0] head_next;
-
+  assign queue_reset = start || (boundary && overflow);
+  assign queue_write_enable = append && (write_position[1:0] == 2'd3);
+  assign consume = take && !scan_mode;
+  assign head_wanted = !queue_head_valid || consume;
   assign stored_empty = (read_position == write_position);
   assign head_in_gather = (read_position[7:2] == write_position[7:2]);
+  assign queue_read_enable = head_wanted && !stored_empty && !head_in_gather && !fetch_pending;
 
-  always_comb begin
-    head_load = 1'b0;
-    head_next = first_tile;
-    queue_read_enable = 1'b0;
-    if (searching && !head_valid) begin
-      if (!stored_empty) begin
-        if (head_in_gather) begin
-          head_load = 1'b1;
-          head_next = gather[read_position[1:0]];
-        end else if (fetch_pending) begin
-          head_load = 1'b1;
-          head_next = queue_read_data[10 * read_position[1:0] +: 10];
-        end else begin
-          queue_read_enable = 1'b1;
-        end
-      end else if (append_count != 3'd0) begin
-        head_load = 1'b1;
-      end
+  // An empty queue hands an appended tile straight to the head. A tile that fills lane 3 goes to
+  // the register file at once, and a read from there comes a cycle late for a level that begins
+  // two cycles after the append.
+  assign head_load = head_wanted && (stored_empty ? append : (head_in_gather || fetch_pending));
+  assign head_next = stored_empty ? apply_tile :
+                     head_in_gather ? gather[read_position[1:0]] : queue_read_data[10 * read_position[1:0] +: 10];
+
+  always_ff @(posedge clk) begin
+    if (append) begin
+      gather[write_position[1:0]] <= apply_tile;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      head_valid <= 1'b0;
+    if (queue_reset) begin
+      queue_head_valid <= 1'b0;
       fetch_pending <= 1'b0;
       read_position <= 8'd0;
       write_position <= 8'd0;
       queue_count <= 8'd0;
-      deferred_count <= 10'd0;
     end else begin
-      head_valid <= (head_valid && !step_read) || head_load;
+      queue_head_valid <= (queue_head_valid && !consume) || head_load;
       fetch_pending <= queue_read_enable;
       read_position <= read_position + {7'd0, head_load};
-      write_position <= write_position + {5'd0, append_count};
-      queue_count <= queue_count + {5'd0, append_count} - {7'd0, step_read};
-      if (step_apply) begin
-        deferred_count <= deferred_count + {9'd0, newly[0] && !appended[0]} + {9'd0, newly[1] && !appended[1]} + {9'd0, newly[2] && !appended[2]} + {9'd0, newly[3] && !appended[3]};
-      end else if (rescanning) begin
-        deferred_count <= deferred_count - {7'd0, append_count};
-      end
+      write_position <= write_position + {7'd0, append};
+      queue_count <= queue_count + {7'd0, append} - {7'd0, consume};
     end
     if (head_load) begin
-      head_tile <= head_next;
+      queue_head <= head_next;
     end
   end
 
@@ -584,7 +636,47 @@ module inj_recompute (
     .write_enable  (queue_write_enable),
     .write_address (write_position[6:2]),
     .write_mask    ({46{1'b1}}),
-    .write_data    (queue_write_data)
+    .write_data    ({6'd0, apply_tile, gather[2], gather[1], gather[0]})
   );
+
+  // scan of the current level, one row per cycle while no head is held
+  logic        scan_found;
+  logic [4:0]  scan_column;
+  logic [31:0] scan_request;
+  logic [9:0]  scan_hit;
+
+  assign scan_request = scan_current & ({32{1'b1}} << scan_position[4:0]);
+  assign scan_hit = {scan_position[9:5], scan_column};
+
+  inj_pick_lowest #(
+    .COUNT      (32),
+    .DATA_WIDTH (1)
+  ) u_scan_pick (
+    .request (scan_request),
+    .data    ('0),
+    .found   (scan_found),
+    .index   (scan_column),
+    .picked  ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (start || boundary) begin
+      scan_position <= 10'd0;
+      scan_end <= 1'b0;
+      scan_head_valid <= 1'b0;
+    end else if (take && scan_mode) begin
+      scan_head_valid <= 1'b0;
+    end else if (scan_mode && !scan_head_valid && !scan_end) begin
+      if (scan_found) begin
+        scan_head <= scan_hit;
+        scan_head_valid <= 1'b1;
+        scan_position <= scan_hit + 10'd1;
+        scan_end <= (scan_hit == 10'd1023);
+      end else begin
+        scan_position <= {scan_position[9:5] + 5'd1, 5'd0};
+        scan_end <= (scan_position[9:5] == 5'd31);
+      end
+    end
+  end
 
 endmodule

@@ -12,6 +12,7 @@ module inj_retry (
 
   input  logic [3:0]    cfg_timeout,
   input  logic [2:0]    cfg_retry_limit,
+  input  logic          command_init,
   input  logic          command_clear,
   input  logic [7:0]    epoch,
   input  logic          epoch_change,
@@ -31,6 +32,7 @@ module inj_retry (
   input  logic [7:0]    new_seq_forward_value,
   input  logic [255:0]  flit_data,
   input  logic [3:0]    front_head,
+  input  logic [39:0]   front_dest,
 
   input  logic [3:0]    replay_issued,
   input  logic [255:0]  replay_lookup_header,
@@ -429,6 +431,16 @@ module inj_retry (
   assign trigger_replay = trigger && !abandon;
   assign trigger_abandon = trigger && abandon;
 
+  // new head taken by an abandonment
+  // A head to the destination granted in the abandonment's cycle took its sequence number behind
+  // the gap, and the sync bit goes on a later head, so its slot is abandoned with the chain and
+  // never becomes valid. Each class compares its own front, which keeps grant_class out of it.
+  logic [3:0] head_abandoned;
+
+  for (genvar c = 0; c < 4; c++) begin : g_head_abandoned
+    assign head_abandoned[c] = trigger_abandon && head_granted[c] && (front_dest[10*c +: 10] == chain_dest[c]);
+  end
+
   // replay chain, and every valid slot to the destination for an abandonment
   logic [255:0] slot_same_dest;
   logic [255:0] live_keep;
@@ -637,7 +649,7 @@ module inj_retry (
         slot_failed[i] <= 1'b0;
         slot_waiting[i] <= 1'b0;
       end else if (allocate) begin
-        slot_valid[i] <= 1'b1;
+        slot_valid[i] <= !head_abandoned[C];
         slot_complete[i] <= grant_tail;
         slot_failed[i] <= 1'b0;
         slot_waiting[i] <= 1'b0;
@@ -702,7 +714,7 @@ module inj_retry (
       assign allocated = head_granted[c] && (alloc_pointer[c] == near_slot[k]);
       assign acked = class_acked[c] && (match_index[5:0] == near_slot[k]) && valid && complete;
       assign abandon_hit = |(near_select[k] & slot_same_dest[64*c +: 64]);
-      assign near_valid_next[k] = trigger_abandon ? (allocated || (valid && !acked && !abandon_hit))
+      assign near_valid_next[k] = trigger_abandon ? ((allocated && !head_abandoned[c]) || (valid && !acked && !abandon_hit))
                                                   : (allocated || (valid && !acked));
     end
 
@@ -879,8 +891,9 @@ module inj_retry (
                                                           : (alloc_pointer[c] == near_slot[k] + 6'd1));
       assign acked = class_acked[c] && (match_index[5:0] == near_slot[k]) && valid && complete;
       assign abandon_hit = |(near_select[k] & slot_same_dest[64*c +: 64]);
-      assign near_free_next[k] = !allocated && (complete || finished)
-                                 && (trigger_abandon ? (!valid || acked || abandon_hit) : (!valid || acked));
+      assign near_free_next[k] = allocated ? (head_abandoned[c] && finished)
+                                           : ((complete || finished)
+                                              && (trigger_abandon ? (!valid || acked || abandon_hit) : (!valid || acked)));
       assign near_length_next[k] = allocated ? 2'd0 : (finished ? packet_index[c] : length);
     end
 
@@ -1263,7 +1276,7 @@ module inj_retry (
         new_sync = 1'b1;
       resync_set[e] = trigger_abandon && resync_room && (resync_entry == 2'(e));
       resync_free[e] = ack_retire && resync_valid[e] && resync_sent[e] && (resync_slot[e] == match_index);
-      resync_valid_next[e] = resync_set[e] || (resync_valid[e] && !resync_free[e]);
+      resync_valid_next[e] = !command_init && (resync_set[e] || (resync_valid[e] && !resync_free[e]));
       resync_pending_next[e] = resync_set[e] || (resync_valid[e] && !resync_sent[e] && !resync_use[e]);
       resync_window_lost[e] = resync_far[e] || (resync_near[e] && resync_use[e]);
       if (resync_set[e]) begin
@@ -1294,13 +1307,14 @@ module inj_retry (
     resync_same_written = (failed_dest == pick_candidate[9:0]);
   end
 
+  // The resync list is kept through a core reset, like the sequence table. A sent entry's slot is
+  // gone, so it returns to pending, and an entry past the window is freed.
   always_ff @(posedge clk) begin
     if (reset) begin
       replay_list_valid <= '0;
-      resync_valid <= '0;
+      resync_valid <= resync_valid & ~resync_far;
       resync_sent <= '0;
       resync_far <= '0;
-      resync_near <= '0;
       replay_list_hit_q <= '0;
       resync_hit_q <= '0;
     end else begin
@@ -1319,8 +1333,10 @@ module inj_retry (
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       replay_list_dest[e] <= replay_list_dest_next[10*e +: 10];
-      resync_dest[e] <= resync_dest_write[e];
-      resync_distance[e] <= resync_distance_next[e];
+      if (!reset) begin
+        resync_dest[e] <= resync_dest_write[e];
+        resync_distance[e] <= resync_distance_next[e];
+      end
       if (resync_use[e])
         resync_slot[e] <= {grant_class, alloc_pointer[grant_class]};
     end

@@ -11,6 +11,7 @@ module inj_stage #(
   input  logic [9:0]   write_dest,
   input  logic [255:0] write_data,
 
+  input  logic         arrival_issued,
   input  logic         stale_issued,
   input  logic [63:0]  arrival_header,
   input  logic         arrival_current,
@@ -200,7 +201,7 @@ module inj_stage #(
       arrival_pending <= 1'b0;
       stale_pending <= 1'b0;
     end else begin
-      arrival_pending <= write_enable && write_head;
+      arrival_pending <= write_enable && write_head && arrival_issued;
       stale_pending <= stale_issued;
     end
   end
@@ -226,7 +227,7 @@ module inj_stage #(
   end
 
   assign dropping_next = drop ? !front_last : dropping;
-  assign arrival_next = write_enable && write_head;
+  assign arrival_next = write_enable && write_head && arrival_issued;
   assign advanced_index = advance(read_pointer_next);
 
   logic       advanced_old;

@@ -15,4 +15,4 @@ files = ["tb/castine_inj_tb_pkg.sv", "model/castine_inj_model_apb.sv", "model/ca
          "sim/macros/fakeram7_256x32.v", "sim/macros/fakeregfile_128x64.v", "sim/macros/fakeregfile_32x46.v",
          "tb/castine_inj_tb.sv", "tb/inj_retry_checks.sv"]
 plusargs = ["+test=workload", "+test=one_class", "+test=latency", "+test=weights", "+test=retry", "+test=recompute",
-            "+test=resets", "+test=review", "+test=credit_reset", "+test=resync_floor"]
+            "+test=resets", "+test=review", "+test=credit_reset", "+test=resync_floor", "+test=drain_reset"]

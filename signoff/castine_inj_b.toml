@@ -31,4 +31,5 @@ files = ["build/stepping_b/tb/castine_inj_tb_pkg.sv", "build/stepping_b/model/ca
          "build/stepping_b/sim/macros/fakeregfile_32x46.v", "build/stepping_b/tb/castine_inj_tb.sv",
          "build/stepping_b/tb/inj_retry_checks.sv"]
 plusargs = ["+test=workload", "+test=one_class", "+test=latency", "+test=weights", "+test=retry", "+test=recompute",
-            "+test=resets", "+test=review", "+test=credit_reset", "+test=resync_floor", "+test=guard"]
+            "+test=resets", "+test=review", "+test=credit_reset", "+test=resync_floor", "+test=drain_reset",
+            "+test=guard"]

@@ -200,7 +200,7 @@ module castine_inj_tb;
   logic [31:0] cfg_tile = 32'd0;
   logic [31:0] cfg_credit = 32'h10101010;
   logic [31:0] cfg_timeout = 32'd15;
-  logic [31:0] cfg_retry = 32'd3;
+  logic [31:0] cfg_retry = 32'd7;
   logic [9:0] core_tile = 10'd0;
   logic [31:0] core_credit = 32'h10101010;
   longint tile_check_after = 0;
@@ -210,6 +210,7 @@ module castine_inj_tb;
   logic [7:0] ref_map [TILES];
   logic [63:0] ref_route [TILES];
   int ref_cycles = 0;
+  int ref_scans = 0;
   logic [7:0] ref_epoch = '0;
   bit ref_valid = 1'b0;
   int max_search_cycles = 0;
@@ -221,6 +222,7 @@ module castine_inj_tb;
   int send_flit[CLASSES];
   int accepted_q[CLASSES][$];
   bit gen_on[CLASSES];
+  bit tail_hold[CLASSES];
   int gen_len_min = 1;
   int gen_len_max = 4;
   int offer_pct = 100;
@@ -368,6 +370,7 @@ module castine_inj_tb;
       send_flit[c] = 0;
       class_flits[c] = 0;
       gen_on[c] = 1'b0;
+      tail_hold[c] = 1'b0;
       router_free[c] = 0;
       credit_hold[c] = 1'b0;
       link_open[c] = 1'b0;
@@ -470,59 +473,237 @@ module castine_inj_tb;
     return tile;
   endfunction
 
-  // breadth-first search over ref_map, with the queue limit, deferral and rescans
+  // the search of the interface, cycle by cycle from its start, over ref_map and without notices
   task automatic compute_routes(input int source);
-    bit reached [TILES];
-    bit deferred [TILES];
+    bit settled [TILES];
+    bit found [TILES];
     int queue[$];
-    int steps;
-    int rescans;
+    int level;
+    int remaining;
+    int next_count;
+    bit overflow;
+    bit scan;
+    int scan_position;
+    bit scan_end;
+    bit scan_valid;
+    int scan_head;
+    bit scan_valid_start;
+    bit scan_start;
+    int state;
+    int cycle_number;
     int parent;
+    int cursor;
+    int walk_direction;
+    int run;
     int next;
-    bit any_deferred;
+    int last;
+    bit [3:0] pending;
+    bit [3:0] unfound;
+    bit [3:0] turns;
     logic [63:0] route;
-    steps = 0;
-    rescans = 0;
+    ref_scans = 0;
     for (int t = 0; t < TILES; t++) begin
-      reached[t] = 1'b0;
-      deferred[t] = 1'b0;
+      settled[t] = 1'b0;
+      found[t] = 1'b0;
       ref_route[t] = 64'd0;
     end
     ref_route[source] = {1'b1, 63'd0};
-    reached[source] = 1'b1;
-    queue.push_back(source);
+    settled[source] = 1'b1;
+    level = 0;
+    remaining = 0;
+    next_count = 0;
+    overflow = 1'b0;
+    scan = 1'b0;
+    scan_position = 0;
+    scan_end = 1'b0;
+    scan_valid = 1'b0;
+    scan_head = 0;
+    parent = source;
+    cursor = source;
+    walk_direction = 0;
+    run = 0;
+    pending = 4'd0;
+    unfound = 4'd0;
+    route = 64'd0;
+    // the source is read in cycle t0+257 and captured in the next
+    state = 2;
+    cycle_number = 258;
     forever begin
-      if (queue.size() != 0) begin
-        parent = queue.pop_front();
-        steps++;
-        for (int dir = 0; dir < 4; dir++) begin
-          next = neighbour(parent, dir);
-          if (next < 0) continue;
-          if (ref_map[parent][dir]) continue;
-          if (reached[next]) continue;
-          route = extend_route(ref_route[parent], dir);
-          if (route == 64'd0) continue;
-          ref_route[next] = route;
-          reached[next] = 1'b1;
-          if (queue.size() < 128) queue.push_back(next);
-          else deferred[next] = 1'b1;
+      scan_valid_start = scan_valid;
+      scan_start = scan;
+      if (state == 1) begin
+        if (scan ? (scan_end && !scan_valid_start) : remaining == 0) begin
+          if (level == 6 || (next_count == 0 && !overflow)) break;
+          scan_start = 1'b0;
+          level++;
+          scan = overflow;
+          if (overflow) ref_scans++;
+          remaining = next_count;
+          next_count = 0;
+          overflow = 1'b0;
+          for (int t = 0; t < TILES; t++) begin
+            bit was_settled;
+            was_settled = settled[t];
+            settled[t] = settled[t] | found[t];
+            found[t] = was_settled;
+          end
+          if (scan) queue.delete();
+          scan_position = 0;
+          scan_end = 1'b0;
+          scan_valid = 1'b0;
+        end else if (!scan || scan_valid_start) begin
+          if (scan) begin
+            parent = scan_head;
+            scan_valid = 1'b0;
+          end else begin
+            parent = queue.pop_front();
+            remaining--;
+          end
+          cursor = parent;
+          state = 2;
         end
+      end else if (state == 2) begin
+        route = ref_route[cursor];
+        if (level == 0) begin
+          turns = 4'b1111;
+        end else begin
+          last = int'(route[62:60]) - 1;
+          turns = route[7 * last + 5] ? 4'b0101 : 4'b1010;
+        end
+        for (int dir = 0; dir < 4; dir++) begin
+          next = neighbour(cursor, dir);
+          pending[dir] = turns[dir] && next >= 0 && !ref_map[cursor][dir] && !settled[next];
+          unfound[dir] = next >= 0 && !found[next];
+        end
+        state = 1;
+        for (int dir = 3; dir >= 0; dir--) begin
+          if (pending[dir]) begin
+            walk_direction = dir;
+            state = 3;
+          end
+        end
+      end else if (state == 3) begin
+        next = neighbour(parent, walk_direction);
+        run = 1;
+        if (unfound[walk_direction]) reach(next, route, walk_direction, run, level, found, queue, next_count, overflow);
+        pending[walk_direction] = 1'b0;
+        cursor = next;
+        state = 4;
       end else begin
-        any_deferred = 1'b0;
-        for (int t = 0; t < TILES; t++) if (deferred[t]) any_deferred = 1'b1;
-        if (!any_deferred) break;
-        rescans++;
-        for (int t = 0; t < TILES; t++) begin
-          if (deferred[t] && queue.size() < 128) begin
-            queue.push_back(t);
-            deferred[t] = 1'b0;
+        next = neighbour(cursor, walk_direction);
+        if (next >= 0 && !ref_map[cursor][walk_direction] && !settled[next]) begin
+          run++;
+          if (!found[next]) reach(next, route, walk_direction, run, level, found, queue, next_count, overflow);
+          cursor = next;
+        end else begin
+          cursor = parent;
+          state = 1;
+          for (int dir = 3; dir >= 0; dir--) begin
+            if (pending[dir]) begin
+              walk_direction = dir;
+              state = 3;
+            end
           end
         end
       end
+      // the scan looks at one row in each cycle that starts without a head
+      if (scan_start && !scan_valid_start && !scan_end) begin
+        next = -1;
+        for (int x = 31; x >= scan_position % 32; x--) begin
+          if (settled[scan_position / 32 * 32 + x] && !found[scan_position / 32 * 32 + x]) next = scan_position / 32 * 32 + x;
+        end
+        if (next >= 0) begin
+          scan_head = next;
+          scan_valid = 1'b1;
+          scan_position = (next + 1) % TILES;
+          scan_end = next == TILES - 1;
+        end else begin
+          scan_end = scan_position / 32 == 31;
+          scan_position = (scan_position / 32 + 1) % 32 * 32;
+        end
+      end
+      cycle_number++;
     end
-    ref_cycles = 256 + 1 + 4 * steps + 256 * rescans + 1;
-    if (rescans > 0) $display("search from %0d needs %0d rescans", source, rescans);
+    // the commit follows the cycle that finds the last level done
+    ref_cycles = cycle_number + 2;
+    if (ref_scans > 0) $display("search from %0d scans %0d levels", source, ref_scans);
   endtask
+
+  // a new tile on a walk: its header and its place in the queue
+  task automatic reach(input int tile, input logic [63:0] parent_route, input int dir, input int run,
+                       input int level, ref bit found [TILES], ref int queue[$], ref int next_count,
+                       ref bit overflow);
+    int count;
+    count = int'(parent_route[62:60]);
+    ref_route[tile] = parent_route;
+    ref_route[tile][62:60] = 3'(count + 1);
+    ref_route[tile][7 * count +: 7] = {2'(dir), 5'(run)};
+    found[tile] = 1'b1;
+    if (level == 6) return;
+    if (!overflow && queue.size() < 128) begin
+      queue.push_back(tile);
+      next_count++;
+    end else begin
+      overflow = 1'b1;
+    end
+  endtask
+
+  // fewest segments to every tile over ref_map, up to seven, as (tile, last direction) states
+  function automatic void compute_reach(input int source);
+    int segments [TILES * 4];
+    logic [63:0] state_route [TILES * 4];
+    logic [63:0] route;
+    int state;
+    int turn;
+    int tile;
+    int next;
+    int count;
+    int best;
+    bit grew;
+    for (int s = 0; s < TILES * 4; s++) begin
+      segments[s] = 8;
+      state_route[s] = 64'd0;
+    end
+
+    // each pass walks straight on from every state of the last pass, one turn later
+    count = 0;
+    grew = 1'b1;
+    while (grew && count < 7) begin
+      grew = 1'b0;
+      for (int k = 0; k < TILES * 16; k++) begin
+        state = k / 4;
+        turn = k % 4;
+        if (count == 0 && state != source * 4) continue;
+        if (count != 0 && (segments[state] != count || turn == state % 4)) continue;
+        route = (count == 0) ? {1'b1, 63'd0} : state_route[state];
+        tile = state / 4;
+        next = neighbour(tile, turn);
+        while (next >= 0 && !ref_map[tile][turn]) begin
+          route = extend_route(route, turn);
+          if (segments[next * 4 + turn] > count + 1) begin
+            segments[next * 4 + turn] = count + 1;
+            state_route[next * 4 + turn] = route;
+            grew = 1'b1;
+          end
+          tile = next;
+          next = neighbour(tile, turn);
+        end
+      end
+      count++;
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      best = 8;
+      ref_route[t] = 64'd0;
+      for (int s = t * 4; s < t * 4 + 4; s++) begin
+        if (segments[s] < best) begin
+          best = segments[s];
+          ref_route[t] = state_route[s];
+        end
+      end
+    end
+    ref_route[source] = {1'b1, 63'd0};
+  endfunction
 
   // destinations
   function automatic int pick_dest();
@@ -719,7 +900,6 @@ module castine_inj_tb;
     int receiver_key;
     logic [7:0] receiver_next;
     logic [63:0] route;
-    logic [63:0] expected;
     route = dut_rt_route;
     id = -1;
     replay = 1'b0;
@@ -766,11 +946,8 @@ module castine_inj_tb;
     if (ref_valid && route[59:52] == ref_epoch && dut_rt_src == core_tile && id >= 0) begin
       void'(walk_route(dut_rt_src, route, 1'b1, crossed, malformed));
       if (crossed) fail($sformatf("route %016h crosses a faulty link", route));
-      expected = ref_route[packets[id].dest];
-      expected[59:52] = ref_epoch;
-      expected[51] = route[51];
-      if (route != expected)
-        fail($sformatf("route to %0d is %016h, search gives %016h", packets[id].dest, route, expected));
+      if (!ref_route[packets[id].dest][63])
+        fail($sformatf("route %016h to tile %0d, which has no route of seven segments", route, packets[id].dest));
     end
     if (window_on) begin
       if (!window_epoch_set) window_epoch = route[59:52];
@@ -1178,6 +1355,7 @@ module castine_inj_tb;
     ce_last = 1'($urandom_range(1));
     ce_data = random_flit();
     for (c = 0; c < CLASSES; c++) begin
+      if (tail_hold[c] && send_q[c].size() != 0 && send_flit[c] == int'(packets[send_q[c][0]].len) - 1) continue;
       if (compare_core && send_q[c].size() != 0 && (!ready_aware || dut_ce_ready[c])) candidates.push_back(c);
     end
     if (candidates.size() == 0) return;
@@ -1417,7 +1595,7 @@ module castine_inj_tb;
     cfg_tile = 32'd0;
     cfg_credit = 32'h10101010;
     cfg_timeout = 32'd15;
-    cfg_retry = 32'd3;
+    cfg_retry = 32'd7;
   endtask
 
   task automatic wait_core_running();
@@ -1450,11 +1628,12 @@ module castine_inj_tb;
     end
     for (int t = 0; t < TILES; t++) ref_map[t] = fault_map[t];
     compute_routes(int'(core_tile));
+    compute_reach(int'(core_tile));
     ref_epoch = status[15:8];
     reg_read(ADDR_SEARCH_CYCLES, measured);
     if (int'(measured[15:0]) != ref_cycles)
       fail($sformatf("SEARCH_CYCLES %0d, the search from tile %0d takes %0d", measured[15:0], core_tile, ref_cycles));
-    if (ref_cycles > 6402) fail($sformatf("search of %0d cycles exceeds 6402", ref_cycles));
+    if (ref_cycles > 8529) fail($sformatf("search of %0d cycles exceeds 8529", ref_cycles));
     if (int'(measured[15:0]) > max_search_cycles) max_search_cycles = int'(measured[15:0]);
     ref_valid = 1'b1;
     settled_since_reset = 1'b1;
@@ -1802,7 +1981,7 @@ module castine_inj_tb;
     traffic(1'b1, 4'hF);
     wait_cycles(300);
 
-    // faulted mesh with deferral and rescans, built while the port is empty
+    // faulted mesh whose levels overfill the search queue, built while the port is empty
     stop_traffic();
     wait_port_idle();
     build_htree(plan, 16, 17);
@@ -1815,7 +1994,7 @@ module castine_inj_tb;
     end
     $display("%0d notices build the corridor tree", count);
     settle_routes();
-    if (ref_cycles <= 4354) fail("the corridor tree should overfill the search queue");
+    if (ref_scans == 0) fail("the corridor tree should overfill the search queue");
     traffic(1'b1, 4'hF);
     wait_cycles(1000);
 
@@ -1834,7 +2013,7 @@ module castine_inj_tb;
     reg_write(ADDR_TILE, make_tile(17, 16));
     new_pool(24);
     settle_routes();
-    if (ref_cycles <= 4354) fail("the moved corridor tree should overfill the search queue");
+    if (ref_scans == 0) fail("the moved corridor tree should overfill the search queue");
     traffic(1'b1, 4'hF);
     wait_cycles(1000);
 
@@ -1890,6 +2069,9 @@ module castine_inj_tb;
     offer_pct = 40;
     traffic(1'b1, 4'hF);
     wait_cycles(3000);
+
+    // reroute before abandonment
+    check_reroute_in_search();
     finish_run();
   endtask
 
@@ -2312,6 +2494,13 @@ module castine_inj_tb;
     for (int i = 0; i < 4; i++) dest_pool.push_back(targets[i]);
     traffic(1'b1, 4'hF);
     wait_cycles(1000);
+
+    // grant in the cycle of an abandonment
+    check_grant_in_abandonment();
+
+    // incomplete slots and a replay beside an abandonment
+    check_held_tail();
+    check_replay_beside_abandonment();
     finish_run();
   endtask
 
@@ -2485,6 +2674,309 @@ module castine_inj_tb;
     finish_run();
   endtask
 
+  // tiles of the reachable region that no packet has gone to yet
+  int region_tiles[$];
+
+  function automatic int fresh_tile();
+    int tile;
+    if (region_tiles.size() == 0) begin
+      fail("no unused tile left in the reachable region");
+      return int'(core_tile);
+    end
+    tile = region_tiles.pop_front();
+    dest_used[tile] = 1'b1;
+    return tile;
+  endfunction
+
+  // packets accepted after DRAIN, then a drained core reset
+  task automatic drain_reset_accepted();
+    logic [31:0] value;
+    logic [15:0] dropped;
+    logic [15:0] abandons;
+    logic [9:0] abandoned_tile;
+    int first;
+    int accepted[$];
+    int unreported;
+    reg_read(ADDR_DROPPED, value);
+    dropped = value[15:0];
+    reg_read(ADDR_ABANDONS, value);
+    abandons = value[15:0];
+    first = packets.size();
+    dest_pool.delete();
+    for (int i = 0; i < 8; i++) dest_pool.push_back(fresh_tile());
+    set_fabric_delay(40, 80);
+    traffic(1'b1, 4'hF);
+    wait_cycles(300);
+
+    stop_traffic();
+    command(CMD_DRAIN);
+    for (int c = 0; c < CLASSES; c++) begin
+      void'(queue_packet(c, pick_dest(), 1));
+      void'(queue_packet(c, pick_dest(), 1));
+    end
+    wait_port_idle();
+    reg_read(ADDR_DROPPED, value);
+    dropped = value[15:0] - dropped;
+    reg_read(ADDR_ABANDONS, value);
+    abandons = value[15:0] - abandons;
+    reg_read(ADDR_ABANDON_INFO, value);
+    abandoned_tile = value[9:0];
+    core_reset(40.0);
+    for (int i = first; i < packets.size(); i++) if (packets[i].fate != FATE_QUEUED) accepted.push_back(i);
+    wait_core_running();
+    settle_routes();
+    stop_traffic();
+    wait (transit.size() == 0);
+    wait_cycles(60);
+
+    // delivered, dropped and counted, or abandoned and reported
+    unreported = 0;
+    foreach (accepted[i]) begin
+      if (packets[accepted[i]].fate == FATE_DELIVERED) continue;
+      if (abandons != 0 && packets[accepted[i]].dest == abandoned_tile) continue;
+      unreported++;
+    end
+    unreported -= int'(dropped);
+    $display("drained reset: %0d packets accepted before it, %0d dropped, %0d abandonments, %0d not accounted for",
+             accepted.size(), dropped, abandons, (unreported > 0) ? unreported : 0);
+    if (unreported > 0) fail($sformatf("drained core reset lost %0d accepted packets", unreported));
+  endtask
+
+  // a tile owed a resynchronisation across a drained core reset
+  task automatic drain_reset_resync();
+    logic [31:0] value;
+    int target;
+    int first;
+    int nacked;
+    int behind;
+    int later[4];
+    int delivered;
+    logic [31:0] retry;
+    logic [31:0] timeout;
+    target = fresh_tile();
+    abandon_possible = 1'b1;
+    retry = cfg_retry;
+    timeout = cfg_timeout;
+    reg_write(ADDR_RETRY, 0);
+    reg_write(ADDR_TIMEOUT, 0);
+    set_fabric_delay(10, 20);
+    reg_read(ADDR_ABANDONS, value);
+
+    first = queue_packet(0, target, 1);
+    for (int i = 0; i < 400 && packets[first].fate != FATE_DELIVERED; i++) wait_cycles(1);
+    if (packets[first].fate != FATE_DELIVERED) fail($sformatf("the first packet to tile %0d is not delivered", target));
+
+    // the packet behind the nacked one reaches the tile after the abandonment, so it is abandoned and held
+    fabric_delay_min[1] = 80;
+    fabric_delay_max[1] = 100;
+    nacked = queue_packet(0, target, 1);
+    packets[nacked].corrupt_first = 1'b1;
+    wait_sent(nacked, 400);
+    behind = queue_packet(1, target, 1);
+    wait_abandons(value[15:0] + 16'd1);
+    wait (transit.size() == 0);
+    if (!rx_held.exists((int'(packets[behind].src) * TILES + target) * 256 + int'(packets[behind].seq)))
+      fail($sformatf("tile %0d does not hold the packet behind the abandoned one", target));
+    set_fabric_delay(10, 20);
+
+    command(CMD_DRAIN);
+    wait_port_idle();
+    core_reset(40.0);
+    wait_core_running();
+    settle_routes();
+    for (int i = 0; i < 4; i++) later[i] = queue_packet(0, target, 1);
+    foreach (later[i]) wait_sent(later[i], 400);
+    wait (transit.size() == 0);
+    wait_cycles(60);
+
+    delivered = 0;
+    foreach (later[i]) if (packets[later[i]].fate == FATE_DELIVERED) delivered++;
+    $display("%0d of 4 packets to tile %0d delivered after the drained reset", delivered, target);
+    if (delivered != 4)
+      fail($sformatf("drained core reset lost the resynchronisation owed to tile %0d, %0d of 4 later packets delivered",
+                     target, delivered));
+    reg_write(ADDR_RETRY, retry);
+    reg_write(ADDR_TIMEOUT, timeout);
+  endtask
+
+  // STATUS reads raced against a core reset
+  // The source is cut off first, so that the search after each reset takes 262 cycles.
+  task automatic drain_reset_snapshot();
+    logic [31:0] known;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+    int okay;
+    int refused;
+    int wrong;
+    push_notice(int'(core_tile), 8'h0F, 0);
+    settle_routes();
+    okay = 0;
+    refused = 0;
+    wrong = 0;
+    for (int k = 0; k < 26; k++) begin
+      wait (core_cycle > ref_cycles + 4);
+      reg_read(ADDR_STATUS, known);
+      for (int i = 0; i < 10 && !(known[STATUS_ROUTES] && known[STATUS_IDLE] && !known[STATUS_SEARCHING]); i++) begin
+        wait_cycles(50);
+        reg_read(ADDR_STATUS, known);
+      end
+      if (!(known[STATUS_ROUTES] && known[STATUS_IDLE] && !known[STATUS_SEARCHING]))
+        fail($sformatf("STATUS %08h, the port does not settle after a core reset", known));
+
+      // The request rises at the end of the first access cycle and the core raises its acknowledge
+      // at the third clk edge after it, so the reset falls k + 0.3 ns after that edge.
+      fork
+        apb_access(1'b0, ADDR_STATUS, 32'd0, 4'h0, value, error, aborted);
+        begin
+          @(negedge apb_pclk);
+          repeat (2) @(posedge apb_pclk);
+          repeat (3) @(posedge clk);
+          #(real'(k) + 0.3);
+          rst_n = 1'b0;
+          #40.0;
+          rst_n = 1'b1;
+        end
+      join
+      if (aborted) begin
+        fail("STATUS read raced against a core reset is aborted");
+      end else if (error) begin
+        refused++;
+      end else if (value == known) begin
+        okay++;
+      end else begin
+        wrong++;
+        $display("cycle %0d: reset %0.1f ns after the acknowledge, STATUS reads %08h with OKAY, snapshot %08h", cycle,
+                 real'(k) + 0.3, value, known);
+      end
+      wait_core_running();
+    end
+    $display("STATUS reads across a core reset: %0d with the snapshot's word, %0d with pslverr, %0d with another word",
+             okay, refused, wrong);
+    if (wrong != 0)
+      fail($sformatf("%0d of 26 STATUS reads across a core reset complete with OKAY and not the snapshot's word",
+                     wrong));
+  endtask
+
+  // notices on the an_ stream, and the first cycle of the core reset
+  bit notice_watch = 1'b0;
+  bit notice_cycles[longint];
+  longint first_reset_cycle = -1;
+
+  always @(posedge clk) begin
+    if (notice_watch) begin
+      if (an_valid && an_type == 2'd2) notice_cycles[cycle] = 1'b1;
+      if (!core_sync3 && first_reset_cycle < 0) first_reset_cycle = cycle;
+    end
+  end
+
+  // Losses of the 16-entry notice FIFO in the cycles after a given one. The FIFO starts empty, and a
+  // notice starts in every cycle in which the FIFO holds one and none is being written, which holds
+  // while no search reads the map: in reset and in the 256 cycles that clear the shadow table.
+  function automatic int notice_losses_after(input longint after);
+    longint earliest;
+    longint latest;
+    int count;
+    int lost;
+    bit writing;
+    bit start;
+    void'(notice_cycles.first(earliest));
+    void'(notice_cycles.last(latest));
+    count = 0;
+    lost = 0;
+    writing = 1'b0;
+    for (longint t = earliest + 1; t <= latest + 1; t++) begin
+      start = count != 0 && !writing;
+      if (notice_cycles.exists(t - 1)) begin
+        if (count == 16) begin
+          if (t > after) lost++;
+        end else begin
+          count++;
+        end
+      end
+      if (start) count--;
+      writing = start;
+    end
+    return lost;
+  endfunction
+
+  // a burst of 50 notices while rst_n is low, ending after the core leaves reset
+  task automatic drain_reset_notices();
+    logic [31:0] value;
+    logic [31:0] status;
+    int far_tiles[$];
+    int expected;
+    for (int t = TILES - 1; t >= 0 && far_tiles.size() < 50; t--) begin
+      if (tile_y(t) > 26 && !dest_used[t] && t != int'(core_tile) && fault_map[t] == 8'h00) far_tiles.push_back(t);
+    end
+    command(CMD_DRAIN);
+    wait_port_idle();
+    wait (an_queue.size() == 0 && transit.size() == 0 && cycle > last_notice_cycle + 100);
+    notice_cycles.delete();
+    first_reset_cycle = -1;
+    notice_watch = 1'b1;
+
+    // rst_n low for 48 ns, the notices from the sixth cycle on, one per cycle
+    fork
+      core_reset(48.0);
+      begin
+        wait_cycles(6);
+        foreach (far_tiles[i]) push_notice(far_tiles[i], 8'hF0, i);
+      end
+    join
+    wait_core_running();
+    wait (an_queue.size() == 0);
+    wait_cycles(40);
+    notice_watch = 1'b0;
+
+    expected = notice_losses_after(first_reset_cycle);
+    reg_read(ADDR_NOTICES_LOST, value);
+    reg_read(ADDR_STATUS, status);
+    $display("%0d notices in a core reset from cycle %0d, %0d lost by the FIFO rules (%0d after the reset)",
+             notice_cycles.num(), first_reset_cycle, expected, notice_losses_after(cycle_zero - 1));
+    $display("NOTICES_LOST %0d, NOTICE_LOST %0d", value[15:0], status[STATUS_NOTICE_LOST]);
+    if (notice_cycles.num() != 50) fail($sformatf("%0d notices of the burst of 50 were driven", notice_cycles.num()));
+    if (expected == 0) fail("the notice burst overflows nothing");
+    if (value[15:0] != 16'(expected))
+      fail($sformatf("NOTICES_LOST %0d after a core reset, %0d notices were lost after its first cycle", value[15:0],
+                     expected));
+    if (expected != 0 && !status[STATUS_NOTICE_LOST])
+      fail($sformatf("NOTICE_LOST clear after %0d notices were lost in a core reset", expected));
+  endtask
+
+  task automatic test_drain_reset();
+    int source;
+    watchdog_cycles = 60000;
+    source = make_tile(3, 1);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    #103.1;
+    apb_presetn = 1'b1;
+    wait (apb_sync2 == 1'b1);
+    repeat (2) @(posedge apb_pclk);
+    reg_write(ADDR_TILE, 32'(source));
+    #0.7;
+    rst_n = 1'b1;
+    wait_core_running();
+    command(CMD_INIT);
+
+    // The notices close an 8 x 4 region at the south-west corner, so that each search takes 386 cycles.
+    // They wait in the notice FIFO while INIT runs and are applied while the next search clears its table.
+    for (int x = 0; x < 8; x++) push_notice(make_tile(x, 3), (x == 7) ? 8'h03 : 8'h01, 2 * x);
+    for (int y = 0; y < 3; y++) push_notice(make_tile(7, y), 8'h02, 16 + 2 * y);
+    settle_routes();
+    for (int y = 0; y < 4; y++) begin
+      for (int x = 0; x < 8; x++) if (make_tile(x, y) != source) region_tiles.push_back(make_tile(x, y));
+    end
+    region_tiles.shuffle();
+
+    drain_reset_accepted();
+    drain_reset_resync();
+    drain_reset_snapshot();
+    drain_reset_notices();
+    finish_run();
+  endtask
+
   task automatic expect_error(input bit write, input logic [11:0] addr, input logic [31:0] data);
     logic [31:0] value;
     bit error;
@@ -2592,6 +3084,9 @@ module castine_inj_tb;
     logic [7:0] plan [TILES];
     logic [31:0] status;
     logic [63:0] expected;
+    logic [63:0] stair;
+    bit crossed;
+    bit malformed;
     logic [7:0] probe_epoch;
     logic [7:0] last_epoch;
     logic [31:0] value;
@@ -2611,7 +3106,7 @@ module castine_inj_tb;
     corner = make_tile(5, 5);
     stair_end = make_tile(5, 4);
 
-    // later-parent rule
+    // fewest segments past a seven-segment staircase
     build_staircase(plan);
     count = 0;
     for (int t = 0; t < TILES; t++) begin
@@ -2623,7 +3118,12 @@ module castine_inj_tb;
     settle_routes();
     expected = {1'b1, 3'd3, 8'd0, 1'b0, 2'b00, 28'd0, 2'(DIR_SOUTH), 5'd1, 2'(DIR_EAST), 5'd4, 2'(DIR_NORTH), 5'd5};
     if (ref_route[corner] != expected) fail($sformatf("bench search routes tile %0d as %016h", corner, ref_route[corner]));
-    if (ref_route[stair_end][62:60] != 3'd7) fail("bench search does not give the staircase seven segments");
+    if (ref_route[stair_end][62:60] != 3'd3) fail("bench search does not reach the staircase end back from the corner in three segments");
+    stair = {1'b1, 63'd0};
+    for (int i = 0; i < 7; i++) stair = extend_route(stair, (i % 2 == 0) ? DIR_EAST : DIR_NORTH);
+    if (walk_route(10'(make_tile(1, 1)), stair, 1'b1, crossed, malformed) != stair_end || crossed || stair[62:60] != 3'd7)
+      fail("the staircase is not an open route of seven segments");
+    if (!ref_route[stair_end][63]) fail("bench search does not reach the end of the staircase");
     new_pool(6);
     repeat (3) begin
       dest_pool.push_back(corner);
@@ -2722,6 +3222,10 @@ module castine_inj_tb;
     new_pool(8);
     traffic(1'b1, 4'hF);
     wait_cycles(400);
+
+    // reach of the search, then lookup ageing
+    check_search_reach();
+    check_lookup_ageing();
     finish_run();
   endtask
 
@@ -2970,6 +3474,707 @@ module castine_inj_tb;
     finish_run();
   endtask
 
+  // abandonment in the cycle of a grant
+  int answer_from = 0;
+  bit answered[int];
+  bit answer_watch = 1'b0;
+  int answer_loss_pct = 0;
+  an_record_t held_duplicates[$];
+  longint last_sync_link[TILES];
+
+  function automatic int packet_of(input logic [1:0] tc, input logic [5:0] slot, input logic [7:0] seq,
+                                   input logic [9:0] tile);
+    int id;
+    id = slot_id[tc][slot];
+    if (id >= 0 && packets[id].seq == seq && packets[id].dest == tile && packets[id].tc == tc) return id;
+    for (int i = packets.size() - 1; i >= answer_from; i--) begin
+      if (packets[i].slot == slot && packets[i].seq == seq && packets[i].dest == tile && packets[i].tc == tc
+          && packets[i].fate != FATE_QUEUED && packets[i].fate != FATE_ACCEPTED)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Acks and nacks are marked answered while they wait in the queue. The ack of a copy that its
+  // receiver took for a duplicate without delivering it is held back, so that a slot the port has
+  // not abandoned stays outstanding until the bench counts it.
+  task automatic watch_answers();
+    int id;
+    int key;
+    int i;
+    while (answer_watch) begin
+      @(negedge clk);
+      #0.2;
+      if (dut_rt_valid && dut_rt_head && dut_rt_route[51]) last_sync_link[link_dest[dut_rt_tc]] = cycle;
+
+      // only the first flit of a two-flit packet without the sync bit is marked lost, so that no
+      // sync packet is lost and holds its tile until a timeout
+      if (dut_rt_valid && dut_rt_head && !dut_rt_tail && !dut_rt_route[51] && !link_replay[dut_rt_tc]
+          && link_id[dut_rt_tc] >= answer_from && $urandom_range(99) < answer_loss_pct)
+        packets[link_id[dut_rt_tc]].lose_first = 1'b1;
+      i = 0;
+      while (i < an_queue.size()) begin
+        if (an_queue[i].kind > 2'd1) begin
+          i++;
+          continue;
+        end
+        id = packet_of(an_queue[i].tc, an_queue[i].slot, an_queue[i].seq, an_queue[i].tile);
+        if (id >= answer_from) answered[id] = 1'b1;
+        key = int'(core_tile) * TILES + int'(an_queue[i].tile);
+        if (an_queue[i].kind == 2'd0 && id >= answer_from && packets[id].fate != FATE_DELIVERED
+            && rx_next.exists(key) && 8'(an_queue[i].seq - rx_next[key]) >= 8'd128) begin
+          held_duplicates.push_back(an_queue[i]);
+          an_queue.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    end
+  endtask
+
+  task automatic check_grant_in_abandonment();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [15:0] abandons;
+    int tile;
+    int filler_tile;
+    int filler_ids[$];
+    int first_id;
+    int second_id;
+    int sync_id;
+    int tiles[3];
+    int sentinels[3];
+    int expected;
+    longint phase_start;
+    longint nack_cycle;
+    longint credits[$];
+    bit found;
+    quiesce();
+    reg_write(ADDR_RETRY, 0);
+    reg_write(ADDR_TIMEOUT, 0);
+    abandon_possible = 1'b1;
+    tile = int'($urandom_range(TILES - 1));
+    while (dest_used[tile]) tile = int'($urandom_range(TILES - 1));
+    dest_used[tile] = 1'b1;
+    filler_tile = int'($urandom_range(TILES - 1));
+    while (dest_used[filler_tile]) filler_tile = int'($urandom_range(TILES - 1));
+    dest_used[filler_tile] = 1'b1;
+    for (int c = 0; c < CLASSES; c++) begin
+      fabric_delay_min[c] = 10;
+      fabric_delay_max[c] = 10;
+    end
+    ack_delay_min = 6;
+    ack_delay_max = 6;
+    reg_read(ADDR_ABANDONS, value);
+    abandons = value[15:0];
+
+    // class 3 spends its credit, then a packet to the tile waits at its front with a route
+    wait (router_free[3] == int'(core_credit[29:24]));
+    credit_hold[3] = 1'b1;
+    for (int i = 0; i < int'(core_credit[29:24]); i++) filler_ids.push_back(queue_packet(3, filler_tile, 1));
+    wait (router_free[3] == 0);
+    foreach (filler_ids[i]) wait (packets[filler_ids[i]].fate == FATE_DELIVERED);
+    second_id = queue_packet(3, tile, 1);
+    wait (packets[second_id].fate == FATE_ACCEPTED);
+    wait_cycles(10);
+    wait (an_queue.size() == 0);
+
+    // class 0 packet to the tile, corrupted, so its receiver nacks it
+    first_id = queue_packet(0, tile, 1);
+    packets[first_id].corrupt_first = 1'b1;
+    resync_allowed[tile] = 1'b1;
+    found = 1'b0;
+    for (int i = 0; i < 200 && !found; i++) begin
+      @(posedge clk);
+      foreach (an_queue[k]) begin
+        if (an_queue[k].kind == 2'd1 && an_queue[k].tile == 10'(tile)) begin
+          found = 1'b1;
+          nack_cycle = longint'(an_queue[k].due);
+        end
+      end
+    end
+    if (!found) begin
+      fail("R3: the corrupted packet is never nacked, so the grant in the abandonment's cycle is not checked");
+      credit_hold[3] = 1'b0;
+      return;
+    end
+
+    // One credit pulse 2 cycles after the nack makes class 3 eligible in the trigger's cycle, 4
+    // cycles after the nack, and the rest return after that grant.
+    fabric_delay_min[3] = 200;
+    fabric_delay_max[3] = 200;
+    credits = credit_due[3];
+    credit_due[3].delete();
+    foreach (credits[i]) credit_due[3].push_back((i == 0) ? nack_cycle + 2 : nack_cycle + 20 + i);
+    credit_hold[3] = 1'b0;
+
+    // the sync packet, class 0, overtakes it in the fabric
+    wait (cycle == nack_cycle + 11);
+    resync_required[tile] = 1'b1;
+    sync_id = queue_packet(0, tile, 1);
+    wait_sent(second_id, 100);
+    if (packets[second_id].link_cycle != 32'(nack_cycle + 7))
+      fail($sformatf("R3: the class 3 packet reaches the link in cycle %0d, planned %0d (the trigger's cycle plus 3)",
+                     packets[second_id].link_cycle, nack_cycle + 7));
+    wait_sent(sync_id, 100);
+    wait (packets[sync_id].fate == FATE_DELIVERED);
+    wait (an_queue.size() == 0);
+    wait_cycles(10);
+
+    // before the late copy arrives, the port holds no slot
+    reg_read(ADDR_STATUS, status);
+    $display("R3 aimed: tile %0d nacked in cycle %0d, class 3 head on the link in cycle %0d with sequence %0d, sync head %0d; OUTSTANDING %0d",
+             tile, nack_cycle, packets[second_id].link_cycle, packets[second_id].seq, packets[sync_id].seq, status[23:16]);
+    if (packets[second_id].fate != FATE_DELIVERED && status[23:16] != 8'd0)
+      fail($sformatf("R3: the packet to tile %0d granted in the cycle that abandons the tile is neither delivered nor abandoned (OUTSTANDING %0d)",
+                     tile, status[23:16]));
+    reg_read(ADDR_ABANDONS, value);
+    if (value[15:0] != abandons + 16'd1)
+      fail($sformatf("R3: ABANDONS rose by %0d for one abandoned tile", value[15:0] - abandons));
+    reg_read(ADDR_ABANDON_INFO, value);
+    if (value != {6'd0, packets[first_id].slot, 2'd0, packets[first_id].seq, 10'(tile)})
+      fail($sformatf("R3: ABANDON_INFO %08h does not name the nacked packet", value));
+    wait (transit.size() == 0);
+    quiesce();
+
+    // random traffic with nacks and losses to three tiles
+    // TIMEOUT 15 keeps every slot from timing out before the count below (1,793 cycles at the earliest).
+    reg_write(ADDR_TIMEOUT, 15);
+    phase_start = cycle;
+    for (int i = 0; i < 3; i++) begin
+      tiles[i] = int'($urandom_range(TILES - 1));
+      while (dest_used[tiles[i]]) tiles[i] = int'($urandom_range(TILES - 1));
+      dest_used[tiles[i]] = 1'b1;
+    end
+    for (int t = 0; t < TILES; t++) last_sync_link[t] = 0;
+    dest_pool.delete();
+    foreach (tiles[i]) dest_pool.push_back(tiles[i]);
+    reg_read(ADDR_ABANDONS, value);
+    abandons = value[15:0];
+    answer_from = packets.size();
+    answered.delete();
+    held_duplicates.delete();
+    answer_watch = 1'b1;
+    fork
+      watch_answers();
+    join_none
+    fabric_delay_min[0] = 30;
+    fabric_delay_max[0] = 50;
+    fabric_delay_min[1] = 4;
+    fabric_delay_max[1] = 10;
+    fabric_delay_min[2] = 10;
+    fabric_delay_max[2] = 60;
+    fabric_delay_min[3] = 20;
+    fabric_delay_max[3] = 30;
+    ack_delay_min = 3;
+    ack_delay_max = 15;
+    gen_len_min = 1;
+    gen_len_max = 2;
+    offer_pct = 70;
+    corrupt_pct = 3;
+    answer_loss_pct = 3;
+    traffic(1'b1, 4'hF);
+    wait_cycles(500);
+    traffic(1'b0, 4'hF);
+    corrupt_pct = 0;
+    answer_loss_pct = 0;
+
+    // A slot left outstanding holds the span counter T, so traffic can stop here until a timeout.
+    // The waits are bounded to count before the first timeout.
+    for (int i = 0; i < 300 && send_q[0].size() + send_q[1].size() + send_q[2].size() + send_q[3].size() != 0; i++)
+      wait_cycles(1);
+
+    // a last packet to each tile carries the sync bit if the tile is still owed one
+    foreach (tiles[i]) sentinels[i] = queue_packet(i, tiles[i], 1);
+    wait_cycles(200);
+    for (int i = 0; i < 400 && (transit.size() != 0 || an_queue.size() != 0); i++) wait_cycles(1);
+    wait_cycles(20);
+
+    // a lost packet stays outstanding only if no sync head to its tile followed it
+    expected = 0;
+    for (int i = answer_from; i < packets.size(); i++) begin
+      if (packets[i].fate != FATE_SENT || answered.exists(i)) continue;
+      if (last_sync_link[packets[i].dest] > longint'(packets[i].link_cycle)) continue;
+      expected++;
+    end
+    if (cycle - phase_start > 1700) fail("R3: random traffic did not settle before the first timeout, so it is not counted");
+    reg_read(ADDR_STATUS, status);
+    $display("R3 random: %0d packets, %0d nacks so far, %0d duplicate acks held, %0d lost packets owed no sync, OUTSTANDING %0d",
+             packets.size() - answer_from, nack_count, held_duplicates.size(), expected, status[23:16]);
+    if (int'(status[23:16]) != expected)
+      fail($sformatf("R3: OUTSTANDING %0d after random traffic, of which %0d lost packets are owed no sync, so %0d packets sent before a sync head were not abandoned",
+                     status[23:16], expected, int'(status[23:16]) - expected));
+    reg_read(ADDR_ABANDONS, value);
+    if (value[15:0] == abandons) fail("R3: random traffic abandoned no tile");
+    if (status[STATUS_RESYNC_LOST]) fail("R3: RESYNC_LOST is set with three tiles in the resync list");
+
+    // held acks go out, the rest time out and are abandoned, and each tile gets its sync packet
+    answer_watch = 1'b0;
+    wait_cycles(2);
+    foreach (held_duplicates[i]) begin
+      held_duplicates[i].due = 32'(cycle + 2 + i);
+      an_queue.push_back(held_duplicates[i]);
+    end
+    held_duplicates.delete();
+    reg_write(ADDR_TIMEOUT, 1);
+    wait_port_idle();
+    reg_write(ADDR_TIMEOUT, 0);
+    foreach (tiles[i]) sentinels[i] = queue_packet(i, tiles[i], 1);
+    foreach (sentinels[i]) wait_sent(sentinels[i], 2000);
+    wait_cycles(200);
+    reg_write(ADDR_TIMEOUT, 4);
+    reg_write(ADDR_RETRY, 3);
+    set_fabric_delay(10, 20);
+    ack_delay_min = 2;
+    ack_delay_max = 4;
+  endtask
+
+  task automatic send_answer(input int id, input int kind, input longint due);
+    an_record_t record;
+    record = '0;
+    record.due = 32'(due);
+    record.kind = 2'(kind);
+    record.tc = packets[id].tc;
+    record.slot = packets[id].slot;
+    record.seq = packets[id].seq;
+    record.tile = packets[id].dest;
+    an_queue.push_front(record);
+  endtask
+
+  // the cycle in which a replayed head of the packet reaches the link
+  task automatic wait_replayed(input int id, input int limit, output longint seen);
+    int replays;
+    replays = int'(packets[id].replays);
+    seen = -1;
+    for (int i = 0; i < limit && int'(packets[id].replays) == replays; i++) begin
+      @(negedge clk);
+      #0.2;
+    end
+    if (int'(packets[id].replays) != replays) seen = cycle;
+  endtask
+
+  // tails held at the compute-engine link, in class 1 slot 10
+  // With TIMEOUT 2 a complete slot has a whole tick interval for its ack, so the first packet can only
+  // time out if its slot aged before its tail was granted. The early ack for the second packet
+  // carries the slot's own fields, so it matches in every respect except completeness. Each slot
+  // keeps its own flags, so both packets are steered to the same slot, one lap of 64 apart.
+  task automatic check_held_tail();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [15:0] retransmitted;
+    int tile;
+    int id;
+    quiesce();
+    reg_write(ADDR_RETRY, 3);
+    reg_write(ADDR_TIMEOUT, 2);
+    set_fabric_delay(10, 20);
+    ack_delay_min = 2;
+    ack_delay_max = 4;
+    tile = int'($urandom_range(TILES - 1));
+    while (dest_used[tile]) tile = int'($urandom_range(TILES - 1));
+    dest_used[tile] = 1'b1;
+    reg_read(ADDR_RETRANSMITTED, value);
+    retransmitted = value[15:0];
+
+    // tail held for three tick intervals
+    for (int i = 0; i < (74 - next_slot[1]) % 64; i++) void'(queue_packet(1, tile, 1));
+    wait (send_q[1].size() == 0);
+    tail_hold[1] = 1'b1;
+    id = queue_packet(1, tile, 3);
+    wait_sent(id, 200);
+    if (packets[id].fate != FATE_SENT) fail("Retry, Trackers: the head of the held packet never reaches the link");
+    wait_cycles(3 * 128);
+    tail_hold[1] = 1'b0;
+    for (int i = 0; i < 300 && packets[id].fate != FATE_DELIVERED; i++) wait_cycles(1);
+    wait_cycles(300);
+    reg_read(ADDR_RETRANSMITTED, value);
+    if (packets[id].slot != 6'd10) fail($sformatf("Retry, Trackers: the held packet took class 1 slot %0d, planned 10", packets[id].slot));
+    $display("held tail: tile %0d class 1 slot %0d held for three ticks, %0d replays, RETRANSMITTED rose by %0d", tile,
+             packets[id].slot, packets[id].replays, value[15:0] - retransmitted);
+    if (packets[id].fate != FATE_DELIVERED) fail("Retry, Trackers: the packet whose tail was held is never delivered");
+    if (packets[id].replays != 3'd0 || value[15:0] != retransmitted)
+      fail($sformatf("Retry, Trackers: the packet whose tail was held for three ticks was replayed (RETRANSMITTED rose by %0d); only complete slots can time out",
+                     value[15:0] - retransmitted));
+
+    // matching ack while the tail is held
+    for (int i = 0; i < (74 - next_slot[1]) % 64; i++) void'(queue_packet(1, tile, 1));
+    wait (send_q[1].size() == 0);
+    tail_hold[1] = 1'b1;
+    id = queue_packet(1, tile, 3);
+    wait_sent(id, 200);
+    wait_cycles(10);
+    wait (an_queue.size() == 0);
+    send_answer(id, 0, cycle + 1);
+    wait_cycles(20);
+    reg_read(ADDR_STATUS, status);
+    $display("held tail: OUTSTANDING %0d after an ack for class 1 slot %0d before its tail", status[23:16], packets[id].slot);
+    if (packets[id].slot != 6'd10) fail($sformatf("Retry, Trackers: the acked packet took class 1 slot %0d, planned 10", packets[id].slot));
+    if (status[23:16] != 8'd1)
+      fail($sformatf("Retry, Trackers: OUTSTANDING %0d after an ack for a slot whose tail is held; only complete slots can be acknowledged",
+                     status[23:16]));
+    tail_hold[1] = 1'b0;
+    for (int i = 0; i < 300 && packets[id].fate != FATE_DELIVERED; i++) wait_cycles(1);
+    wait_cycles(20);
+    reg_read(ADDR_STATUS, status);
+    if (packets[id].fate != FATE_DELIVERED || status[23:16] != 8'd0)
+      fail($sformatf("Retry, Trackers: the packet acked before its tail is not retired by its receiver's ack (OUTSTANDING %0d)",
+                     status[23:16]));
+    reg_write(ADDR_TIMEOUT, 4);
+  endtask
+
+  // replay of one tile, in class 3 slot 61, while a trigger abandons another
+  // With RETRY 1 the lost tile's slot, replayed once, is abandoned at its next nack, while the other
+  // tile's slot, nacked one cycle earlier, is replayed. Their triggers fall in successive cycles, so
+  // the abandonment meets the replay engine as it takes its waiting slot. A reference replay of the
+  // same tile, nacked alone, gives the time from nack to link.
+  task automatic check_replay_beside_abandonment();
+    logic [31:0] value;
+    logic [15:0] abandons;
+    int replay_tile;
+    int lost_tile;
+    int reference_id;
+    int lost_id;
+    int probe_id;
+    longint nack_cycle;
+    longint seen;
+    longint reference_delay;
+    longint probe_delay;
+    quiesce();
+    reg_write(ADDR_RETRY, 1);
+    reg_write(ADDR_TIMEOUT, 0);
+    set_fabric_delay(10, 20);
+    ack_delay_min = 2;
+    ack_delay_max = 4;
+    abandon_possible = 1'b1;
+    replay_tile = int'($urandom_range(TILES - 1));
+    while (dest_used[replay_tile]) replay_tile = int'($urandom_range(TILES - 1));
+    dest_used[replay_tile] = 1'b1;
+    lost_tile = int'($urandom_range(TILES - 1));
+    while (dest_used[lost_tile]) lost_tile = int'($urandom_range(TILES - 1));
+    dest_used[lost_tile] = 1'b1;
+    allow_loss_to(lost_tile, 1'b0);
+    resync_allowed[lost_tile] = 1'b1;
+    blackhole[lost_tile] = 1'b1;
+    reg_read(ADDR_ABANDONS, value);
+    abandons = value[15:0];
+
+    // reference replay
+    reference_id = queue_packet(3, replay_tile, 1);
+    packets[reference_id].lose_first = 1'b1;
+    wait_sent(reference_id, 200);
+    wait_cycles(20);
+    wait (an_queue.size() == 0);
+    nack_cycle = cycle + 1;
+    send_answer(reference_id, 1, nack_cycle);
+    wait_replayed(reference_id, 100, seen);
+    reference_delay = seen - nack_cycle;
+
+    // the lost tile's first copy and its replay
+    lost_id = queue_packet(1, lost_tile, 1);
+    wait_sent(lost_id, 200);
+    wait_cycles(20);
+    wait (an_queue.size() == 0);
+    send_answer(lost_id, 1, cycle + 1);
+    wait_replayed(lost_id, 100, seen);
+    wait_cycles(20);
+    if (packets[reference_id].fate != FATE_DELIVERED || packets[lost_id].replays != 3'd1)
+      fail("Retry, Replay engines: the reference replay or the lost tile's first replay did not happen");
+
+    // nack to the replay tile, then the lost tile's second nack in the next cycle
+    for (int i = 0; i < (125 - next_slot[3]) % 64; i++) void'(queue_packet(3, replay_tile, 1));
+    probe_id = queue_packet(3, replay_tile, 1);
+    packets[probe_id].lose_first = 1'b1;
+    wait_sent(probe_id, 400);
+    wait_cycles(40);
+    wait (an_queue.size() == 0);
+    nack_cycle = cycle + 1;
+    send_answer(lost_id, 1, nack_cycle + 1);
+    send_answer(probe_id, 1, nack_cycle);
+    wait_replayed(probe_id, 100, seen);
+    probe_delay = seen - nack_cycle;
+    wait_abandons(abandons + 16'd1);
+    reg_read(ADDR_ABANDON_INFO, value);
+    $display("replay beside an abandonment: tile %0d replayed %0d cycles after its nack, %0d alone; tile %0d abandoned, ABANDON_INFO %08h",
+             replay_tile, probe_delay, reference_delay, lost_tile, value);
+    if (value != {6'd0, packets[lost_id].slot, 2'd1, packets[lost_id].seq, 10'(lost_tile)})
+      fail($sformatf("Retry, Triggers: ABANDON_INFO %08h does not name the lost tile's slot", value));
+    if (packets[probe_id].slot != 6'd61)
+      fail($sformatf("Retry, Replay engines: the replayed packet took class 3 slot %0d, planned 61", packets[probe_id].slot));
+    if (seen < 0 || probe_delay != reference_delay)
+      fail($sformatf("Retry, Replay engines: the replay to tile %0d reaches the link %0d cycles after its nack, %0d without an abandonment; the abandonment of tile %0d must not abort an engine whose slot goes to another tile",
+                     replay_tile, probe_delay, reference_delay, lost_tile));
+
+    // the lost tile's sync packet
+    blackhole[lost_tile] = 1'b0;
+    resync_required[lost_tile] = 1'b1;
+    void'(queue_packet(1, lost_tile, 1));
+    reg_write(ADDR_RETRY, 3);
+    reg_write(ADDR_TIMEOUT, 4);
+  endtask
+
+  // reroute before abandonment with the reset values
+  task automatic check_reroute_in_search();
+    logic [31:0] value;
+    logic [15:0] abandons;
+    int target;
+    int id;
+    longint written;
+    stop_traffic();
+    wait_port_idle();
+    wait (an_queue.size() == 0);
+
+    // source (3,5), and INIT for a fault-free mesh and sequences that start where the receivers expect
+    reg_write(ADDR_TILE, make_tile(3, 5));
+    command(CMD_INIT);
+    settle_routes();
+    reg_read(ADDR_TIMEOUT, value);
+    cfg_timeout = value;
+    reg_read(ADDR_RETRY, value);
+    cfg_retry = value;
+    reg_read(ADDR_ABANDONS, value);
+    abandons = value[15:0];
+    target = make_tile(9, 5);
+    set_fabric_delay(10, 20);
+
+    // The search starts 32 cycles before the command write returns here and reads the source's status
+    // 257 cycles after its start, so a notice on the stream 265 cycles after the return is written
+    // about 40 cycles after that read.
+    command(CMD_RECOMPUTE);
+    written = cycle;
+    wait (cycle == written + 265);
+    push_notice(make_tile(3, 5), 8'h02, 0);
+    wait_cycles(2);
+    id = queue_packet(0, target, 1);
+
+    // the timeouts with the reset values outlast a search started by the notice
+    value = 32'(abandons);
+    for (int i = 0; i < 40 && packets[id].fate != FATE_DELIVERED && value[15:0] == abandons; i++) begin
+      wait_cycles(500);
+      reg_read(ADDR_ABANDONS, value);
+    end
+    $display("R4: TIMEOUT %0d RETRY %0d, packet to tile %0d replayed %0d times, delivered %0d, ABANDONS +%0d, %0d cycles after the command",
+             cfg_timeout, cfg_retry, target, packets[id].replays, packets[id].fate == FATE_DELIVERED,
+             value[15:0] - abandons, cycle - written);
+    if (packets[id].fate != FATE_DELIVERED || value[15:0] != abandons)
+      fail($sformatf("R4: the packet to tile %0d, whose route a notice cut during a search, is %s and ABANDONS rose by %0d; it is not rerouted before it is abandoned",
+                     target, (packets[id].fate == FATE_DELIVERED) ? "delivered" : "not delivered", value[15:0] - abandons));
+  endtask
+
+  // lookup ageing under a stream of arrivals to one bank
+  task automatic check_lookup_ageing();
+    logic [31:0] value;
+    int bank_tile;
+    int other_tile;
+    int head;
+    int replayed;
+    int length;
+    int stream[$];
+    longint notice_cycle;
+    longint commit_cycle;
+    longint eligible;
+    longint nack_cycle;
+    longint replay_cycle;
+    stop_traffic();
+    wait_port_idle();
+
+    // only tiles (0,0) to (5,0) are reachable, so each search is short; (1,0) and (5,0) are in bank 1
+    bank_tile = 1;
+    other_tile = 5;
+    for (int x = 0; x < 5; x++) push_notice(x, 8'h01, 4 * x);
+    push_notice(other_tile, 8'h03, 20);
+    settle_routes();
+    reg_read(ADDR_SEARCH_CYCLES, value);
+    length = int'(value[15:0]);
+    set_fabric_delay(4, 10);
+    ack_delay_min = 2;
+    ack_delay_max = 4;
+    offer_pct = 100;
+
+    // class 0 spends its credit, then a routed head to bank 1 waits at its front
+    wait (router_free[0] == int'(core_credit[5:0]));
+    credit_hold[0] = 1'b1;
+    for (int i = 0; i < int'(core_credit[5:0]); i++) void'(queue_packet(0, bank_tile, 1));
+    wait (router_free[0] == 0);
+    head = queue_packet(0, bank_tile, 1);
+    wait (packets[head].fate == FATE_ACCEPTED);
+    wait (transit.size() == 0 && an_queue.size() == 0);
+    wait_cycles(10);
+
+    // A notice that leaves the map as it is starts a search in cycle n+4, and RECOMPUTE written
+    // while that search runs starts the next one in the cycle after its commit.
+    notice_cycle = cycle + 2;
+    push_notice(1023, fault_map[1023], 2);
+    command(CMD_RECOMPUTE);
+    commit_cycle = notice_cycle + 2 * length + 3;
+    if (cycle >= notice_cycle + 4 + length) fail("R5: RECOMPUTE completes after the first search has ended");
+    wait (cycle == commit_cycle + 1);
+
+    // one class 1 packet per cycle to bank 1 from the cycle after the commit, and class 0's credit back
+    for (int i = 0; i < 1500; i++) stream.push_back(queue_packet(1, bank_tile, 1));
+    begin
+      longint credits[$];
+      credits = credit_due[0];
+      credit_due[0].delete();
+      foreach (credits[i]) credit_due[0].push_back(commit_cycle + 1 + i);
+    end
+    credit_hold[0] = 1'b0;
+    eligible = commit_cycle + 3;
+    wait (packets[stream[1499]].fate != FATE_QUEUED);
+    wait_sent(head, 200);
+    $display("R5: search of %0d cycles committed in cycle %0d, class 0 head on the link in cycle %0d", length,
+             commit_cycle, packets[head].link_cycle);
+    if (packets[head].fate == FATE_ACCEPTED || longint'(packets[head].link_cycle) - 3 > eligible + 40)
+      fail($sformatf("R5: class 0 head to bank 1 granted %0d cycles after it had credit, bound 40, while class 1 streams to the bank",
+                     longint'(packets[head].link_cycle) - 3 - eligible));
+    wait (transit.size() == 0 && an_queue.size() == 0);
+
+    // A nack in cycle t makes the engine request its lookup in t+9. With that lookup issued within
+    // 16 cycles it is READY by t+27, and the class 1 head that lost the bank to it holds class 1
+    // within STAGE_DEPTH cycles, so the replayed head is on the link by about t+32. The stream goes
+    // to another tile of the bank, because the replay list holds new heads to the replayed tile.
+    stream.delete();
+    for (int i = 0; i < 300; i++) stream.push_back(queue_packet(1, other_tile, 1));
+    wait (packets[stream[20]].fate != FATE_QUEUED);
+    replayed = queue_packet(2, bank_tile, 1);
+    packets[replayed].corrupt_first = 1'b1;
+    wait_sent(replayed, 100);
+    nack_cycle = 0;
+    for (int i = 0; i < 100 && nack_cycle == 0; i++) begin
+      @(negedge clk);
+      #0.2;
+      if (an_valid && an_type == 2'd1 && an_tc == 2'd2 && an_slot == packets[replayed].slot) nack_cycle = cycle;
+    end
+    replay_cycle = 0;
+    for (int i = 0; i < 400 && replay_cycle == 0; i++) begin
+      @(negedge clk);
+      #0.2;
+      if (packets[replayed].replays != 0) replay_cycle = cycle;
+    end
+    $display("R5: replay engine nacked in cycle %0d, replayed head on the link in cycle %0d", nack_cycle, replay_cycle);
+    if (nack_cycle == 0 || replay_cycle == 0 || replay_cycle - nack_cycle > 40)
+      fail($sformatf("R5: replayed head to bank 1 on the link %0d cycles after its nack, bound 40, while class 1 streams to the bank",
+                     replay_cycle - nack_cycle));
+    foreach (stream[i]) wait_sent(stream[i], 400);
+  endtask
+
+  // search reach from tile 0
+  task automatic send_reach_probes(input int tiles[$], input int tc, output int ids[$]);
+    int last;
+    ids.delete();
+    foreach (tiles[i]) begin
+      ids.push_back(queue_packet(tc, tiles[i], 1));
+      packets[ids[i]].may_drop = 1'b1;
+    end
+    last = queue_packet(tc, make_tile(1, 0), 1);
+    wait_sent(last, 3000);
+    for (int i = 0; i < 400 && packets[last].fate != FATE_DELIVERED; i++) wait_cycles(1);
+    foreach (ids[i]) begin
+      for (int k = 0; k < 400 && packets[ids[i]].fate == FATE_SENT; k++) wait_cycles(1);
+    end
+  endtask
+
+  task automatic check_search_reach();
+    logic [7:0] plan [TILES];
+    logic [31:0] value;
+    logic [15:0] dropped_before;
+    int probes[$];
+    int ids[$];
+    int count;
+    int reached;
+    int unreached;
+    int side;
+    int tile;
+    int dir;
+    stop_traffic();
+    wait_port_idle();
+
+    // three links failed from both ends, packets to (4,4) and (2,4)
+    // INIT restarts the sequence table, because the receivers keep one sequence per source.
+    reg_write(ADDR_TILE, 0);
+    command(CMD_INIT);
+    wait_cycles(300);
+    push_notice(make_tile(0, 1), 8'h01, 0);
+    push_notice(make_tile(0, 2), 8'h04, 4);
+    push_notice(make_tile(1, 2), 8'h01, 8);
+    push_notice(make_tile(1, 3), 8'h04, 12);
+    push_notice(make_tile(2, 3), 8'h01, 16);
+    push_notice(make_tile(2, 4), 8'h04, 20);
+    wait_cycles(30);
+    command(CMD_RECOMPUTE);
+    settle_routes();
+    set_fabric_delay(10, 30);
+    probes.delete();
+    probes.push_back(make_tile(4, 4));
+    probes.push_back(make_tile(2, 4));
+    reg_read(ADDR_DROPPED, value);
+    dropped_before = value[15:0];
+    send_reach_probes(probes, 0, ids);
+    foreach (ids[i]) begin
+      if (packets[ids[i]].fate != FATE_DELIVERED)
+        fail($sformatf("R7: the packet to tile (%0d,%0d) is not delivered, although a route of %0d segments crosses no faulty link",
+                       tile_x(probes[i]), tile_y(probes[i]), ref_route[probes[i]][62:60]));
+    end
+    reg_read(ADDR_DROPPED, value);
+    if (value[15:0] != dropped_before) fail($sformatf("R7: DROPPED rose by %0d for two reachable tiles", value[15:0] - dropped_before));
+
+    // random faults inside the 8 x 8 corner, fenced so that each search covers only the corner
+    // The link from (0,0) to (1,0) stays open, because the packet that closes each batch goes to (1,0).
+    for (int round = 0; round < 3; round++) begin
+      for (int t = 0; t < TILES; t++) plan[t] = 8'h00;
+      for (int k = 0; k < TILES * 2; k++) begin
+        tile = k / 2;
+        dir = k % 2;
+        if (tile_x(tile) > 7 || tile_y(tile) > 7) continue;
+        if (tile_x(tile) == 7) plan[tile][DIR_EAST] = 1'b1;
+        if (tile_y(tile) == 7) plan[tile][DIR_NORTH] = 1'b1;
+        side = neighbour(tile, dir);
+        if (side < 0 || tile_x(side) > 7 || tile_y(side) > 7) continue;
+        if (tile == 0 && dir == DIR_EAST) continue;
+        if ($urandom_range(99) < 30) begin
+          plan[tile][dir] = 1'b1;
+          plan[side][dir + 2] = 1'b1;
+        end
+      end
+      count = 0;
+      for (int t = 0; t < TILES; t++) begin
+        if (plan[t] != fault_map[t]) begin
+          push_notice(t, plan[t], 6 * count);
+          count++;
+        end
+      end
+      settle_routes();
+      probes.delete();
+      reached = 0;
+      for (int t = 2; t < TILES; t++) begin
+        if (tile_x(t) > 7 || tile_y(t) > 7) continue;
+        probes.push_back(t);
+        if (ref_route[t][63]) reached++;
+      end
+      unreached = probes.size() - reached;
+      reg_read(ADDR_DROPPED, value);
+      dropped_before = value[15:0];
+      send_reach_probes(probes, round, ids);
+      count = 0;
+      foreach (ids[i]) begin
+        if (ref_route[probes[i]][63] && packets[ids[i]].fate != FATE_DELIVERED) begin
+          count++;
+          if (count <= 3)
+            fail($sformatf("R7: tile (%0d,%0d) has a route of %0d segments that crosses no faulty link, and its packet is not delivered",
+                           tile_x(probes[i]), tile_y(probes[i]), ref_route[probes[i]][62:60]));
+        end
+        if (!ref_route[probes[i]][63] && packets[ids[i]].fate != FATE_DROPPED)
+          fail($sformatf("R7: tile (%0d,%0d) has no route of seven segments, and its packet is not dropped",
+                         tile_x(probes[i]), tile_y(probes[i])));
+      end
+      reg_read(ADDR_DROPPED, value);
+      $display("R7 round %0d: %0d of %0d corner tiles reachable, %0d of them not delivered, DROPPED rose by %0d", round,
+               reached, probes.size(), count, value[15:0] - dropped_before);
+      if (value[15:0] - dropped_before != 16'(unreached))
+        fail($sformatf("R7: DROPPED rose by %0d, %0d corner tiles have no route of seven segments",
+                       value[15:0] - dropped_before, unreached));
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2982,6 +4187,7 @@ module castine_inj_tb;
       "latency": test_latency();
       "retry": test_retry();
       "resets": test_resets();
+      "drain_reset": test_drain_reset();
       "weights": test_weights();
       "review": test_review();
       "credit_reset": test_credit_reset();

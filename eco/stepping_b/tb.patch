@@ -1,6 +1,6 @@
 --- a/tb/castine_inj_tb.sv
 +++ b/tb/castine_inj_tb.sv
-@@ -348,6 +348,43 @@
+@@ -348,6 +348,48 @@
    logic [7:0] window_epoch = '0;
    bit window_epoch_set = 1'b0;
  
@@ -39,12 +39,17 @@
 +  longint link_accepted[64];
 +  longint credit_pulse_at[CLASSES];
 +  int held_without_grant = 0;
-+  int armed_not_held = 0;
++  int armed_fresh_checked = 0;
++  int wait_id = -1;
++  longint wait_nack = -1;
++  longint wait_head = -1;
++  int wait_new = 0;
++  int stream_gaps = 0;
 +
    initial begin
      for (int t = 0; t < TILES; t++) begin
        fault_map[t] = 8'h00;
-@@ -382,6 +419,13 @@
+@@ -382,6 +424,13 @@
        link_dest[c] = '0;
        link_route[c] = '0;
        last_new_head_cycle[c] = 0;
@@ -58,7 +63,7 @@
        next_slot[c] = -1;
        class_last_due[c] = 0;
        fabric_delay_min[c] = 10;
-@@ -647,6 +691,7 @@
+@@ -647,6 +696,7 @@
          lost = 1'b1;
        end
        link_open[c] = 1'b0;
@@ -66,7 +71,7 @@
        credit_due[c].delete();
        router_free[c] = 0;
        next_slot[c] = -1;
-@@ -1139,7 +1184,7 @@
+@@ -1139,7 +1189,7 @@
      rt_credit = 4'b0000;
      if (core_cycle < 0) return;
      for (int c = 0; c < CLASSES; c++) begin
@@ -75,7 +80,7 @@
        if (credit_due[c].size() != 0 && credit_due[c][0] <= cycle) begin
          void'(credit_due[c].pop_front());
          rt_credit[c] = 1'b1;
-@@ -1191,6 +1236,7 @@
+@@ -1191,6 +1241,7 @@
      ce_last = (k == int'(packets[id].len) - 1) && !packets[id].no_last;
      ce_data = packets[id].data[k * 256 +: 256];
      if (!dut_ce_ready[c]) return;
@@ -83,7 +88,7 @@
      if (k == 0) begin
        packets[id].fate = FATE_ACCEPTED;
        packets[id].accept_cycle = 32'(cycle);
-@@ -1260,6 +1306,111 @@
+@@ -1260,6 +1311,133 @@
      end
    endfunction
  
@@ -94,13 +99,33 @@
 +    return now - replay_link_cycle[c] >= 8;
 +  endfunction
 +
++  // new flits ahead of one replayed head, from its nack on the an_ stream
++  // The an_ inputs still hold the previous cycle's record here, because drive_an runs later.
++  function automatic void watch_retransmission();
++    int c;
++    if (wait_id < 0) return;
++    if (wait_nack < 0 && an_valid && an_type == 2'd1 && an_tc == packets[wait_id].tc
++        && an_slot == packets[wait_id].slot && an_seq == packets[wait_id].seq && an_tile == packets[wait_id].dest)
++      wait_nack = cycle - 1;
++    if (wait_nack < 0 || wait_head >= 0) return;
++    c = int'(dut_rt_tc);
++    if (dut_rt_valid && link_replay[c]) begin
++      if (dut_rt_head && link_id[c] == wait_id) wait_head = cycle;
++      return;
++    end
++    if (cycle >= wait_nack + 3 && cycle <= wait_nack + 16 && !dut_rt_valid) stream_gaps++;
++    if (dut_rt_valid && cycle >= wait_nack + 14) wait_new++;
++  endfunction
++
 +  function automatic void watch_guard();
 +    int c;
 +    int expected;
 +    int expected_gap;
++    int shortest_gap;
 +    int delay;
 +    longint ready;
 +    if (!guard_test || !compare_core) return;
++    watch_retransmission();
 +
 +    // link flit of each recent cycle, as its class plus 4 when replayed, or -1 for none
 +    link_history[cycle % 64] = dut_rt_valid ? int'(dut_rt_tc) + (link_replay[dut_rt_tc] ? CLASSES : 0) : -1;
@@ -162,17 +187,19 @@
 +
 +    // new flits since the last replayed flit
 +    // While another engine waits, the count runs on from each replayed grant and the next replay
-+    // follows 15 new flits. A lone engine waits again 3 cycles after each flit of its packet.
++    // follows 15 new flits. The next flit of a lone engine's packet follows at most 15 new flits and
++    // the 2 granted in its own FETCH and HOLD steps.
 +    if (guard_watch && gap_open && gap_idle == 0) begin
 +      expected_gap = -1;
++      shortest_gap = 15;
 +      if (gap_others_waiting) expected_gap = 15;
 +      else if (gap_class == c && !gap_tail) expected_gap = 17;
 +      if (expected_gap >= 0) begin
 +        gap_checks++;
-+        if (gap_new != expected_gap) begin
++        if (gap_new < shortest_gap || gap_new > expected_gap) begin
 +          gap_misses++;
-+          $display("cycle %0d: class %0d replayed flit after %0d new flits, the guard gives %0d", cycle, c,
-+                   gap_new, expected_gap);
++          $display("cycle %0d: class %0d replayed flit after %0d new flits, the guard gives %0d to %0d", cycle, c,
++                   gap_new, shortest_gap, expected_gap);
 +        end
 +      end
 +    end
@@ -195,7 +222,7 @@
    // one bench cycle, in the middle of each clk period
    always @(negedge clk) begin
      if (!core_sync3) begin
-@@ -1273,6 +1424,7 @@
+@@ -1273,6 +1451,7 @@
      end
      if (compare_core) compare_core_outputs();
      monitor_link();
@@ -203,7 +230,7 @@
      drive_credits();
      run_fabric();
      drive_an();
-@@ -2970,6 +3122,376 @@
+@@ -2970,6 +3149,440 @@
      finish_run();
    endtask
  
@@ -242,7 +269,7 @@
 +    return replay_left[0] + replay_left[1] + replay_left[2] + replay_left[3] != 0;
 +  endfunction
 +
-+  task automatic wait_replayed(input int id, input int limit);
++  task automatic wait_guard_replay(input int id, input int limit);
 +    for (int i = 0; i < limit && packets[id].replays == 0; i++) wait_cycles(1);
 +  endtask
 +
@@ -398,20 +425,22 @@
 +      if (link_at(pulse + 6 + gap) != 2)
 +        fail($sformatf("class 2 does not resume in cycle %0d after the class %0d replay", pulse + 6 + gap, w));
 +    end
-+    wait_replayed(w_id, 400);
++    wait_guard_replay(w_id, 400);
 +    if (packets[x_id].replays != 0) fail($sformatf("the class %0d replay retired by its ack reaches the link", c));
 +    credit_hold[c] = 1'b0;
 +    credit_hold[w] = 1'b0;
 +  endtask
 +
-+  // an armed cycle that a replay entering READY in it cannot hold
-+  // The class e replay is nacked in cycle a and enters READY in a+11, while class w waits without
-+  // credit and keeps N at 15. Cycle a+11 grants a new flit and a+12 the replay, one cycle later than
-+  // for an engine that was in READY before.
++  // a retransmission set waiting while the guard is armed
++  // Class w waits without credit and keeps N at 15, so once the class e slot waits from a+5, no new
++  // flit is granted apart from the 6 in its engine's own steps (IDLE to RETURN). The replayed head is
++  // in READY from a+11 and on the link by a+15.
 +  task automatic armed_fresh_replay(input int e, input int w);
 +    int e_id;
 +    int w_id;
++    int new_flits;
 +    longint nack_cycle;
++    longint head_cycle;
 +    restart_traffic(4'h4);
 +    starve_credit(w, dest_pool[w], bank_tile(0), 1'b1, w_id);
 +    send_nack(w_id);
@@ -423,20 +452,66 @@
 +    nack_cycle = cycle + 1;
 +    wait_until_cycle(nack_cycle + 20);
 +
-+    if (!new_flits_until(nack_cycle + 13, 16) || packets[w_id].replays != 0) begin
-+      $display("cycle %0d: class %0d replay entering READY in an armed cycle not reached", cycle, e);
++    head_cycle = -1;
++    new_flits = 0;
++    for (longint at = nack_cycle + 8; at <= nack_cycle + 20 && head_cycle < 0; at++) begin
++      if (link_at(at) == CLASSES + e) head_cycle = at;
++      else if (link_at(at) >= 0 && link_at(at) < CLASSES) new_flits++;
++    end
++    if (packets[w_id].replays != 0) begin
++      $display("cycle %0d: class %0d retransmission set waiting in an armed cycle not reached", cycle, e);
 +    end else begin
-+      armed_not_held++;
-+      if (link_at(nack_cycle + 14) < 0 || link_at(nack_cycle + 14) >= CLASSES)
-+        fail($sformatf("no new flit on the link in cycle %0d, 3 cycles after the armed cycle in which the class %0d replay enters READY",
-+                       nack_cycle + 14, e));
-+      if (link_at(nack_cycle + 15) != CLASSES + e)
-+        fail($sformatf("the class %0d replay that enters READY in an armed cycle is not on the link in cycle %0d, one cycle after an engine that had waited",
++      armed_fresh_checked++;
++      $display("armed guard: class %0d replayed head on the link %0d cycles after its nack, %0d new flits after its slot waits",
++               e, (head_cycle < 0) ? -1 : head_cycle - nack_cycle, new_flits);
++      if (new_flits > 6)
++        fail($sformatf("retry-first guard: %0d new flits reach the router link while the class %0d retransmission waits with N at 15, its engine's own steps allow 6",
++                       new_flits, e));
++      if (head_cycle < 0 || head_cycle > nack_cycle + 15)
++        fail($sformatf("retry-first guard: the class %0d replayed head, set waiting with N at 15, is not on the router link by cycle %0d, 15 cycles after its nack",
 +                       e, nack_cycle + 15));
 +    end
 +    credit_hold[w] = 1'b0;
-+    wait_replayed(w_id, 400);
++    wait_guard_replay(w_id, 400);
 +    if (packets[e_id].replays == 0) fail($sformatf("the class %0d replay is never sent", e));
++  endtask
++
++  // one class 0 retransmission behind a stream of one-flit packets
++  // P's slot waits from a+5, where a is the cycle of its nack on the an_ stream. Its engine needs
++  // IDLE, TRACKER, FETCH, HOLD, LOOKUP and RETURN, one cycle each, so new flits granted in a+5 to a+10
++  // are left out and at most 15 may follow. The last of these is granted in a+25 at the latest, and the
++  // tracker write of its tail ends in a+27, so the engine's steps take a+28 to a+32 and the head is
++  // granted in a+33 and on the link in a+36. A lookup that arrivals take from the engine is issued
++  // within 16 cycles, which puts an engine that its own class does not delay on the link by a+30.
++  task automatic retransmission_behind_stream(input int stream_class);
++    int id;
++    restart_traffic(1 << stream_class);
++    id = queue_packet(0, bank_tile(0), 1);
++    packets[id].corrupt_first = 1'b1;
++    wait_nack = -1;
++    wait_head = -1;
++    wait_new = 0;
++    stream_gaps = 0;
++    wait_id = id;
++    wait_guard_replay(id, 800);
++    wait_id = -1;
++    stop_traffic();
++
++    $display("class %0d stream: class 0 replayed head on the link %0d cycles after its nack, %0d new flits ahead of it after the engine's own steps",
++             stream_class, (wait_head < 0) ? -1 : wait_head - wait_nack, wait_new);
++    if (wait_nack < 0) begin
++      fail($sformatf("the nack of the class 0 packet behind the class %0d stream never reaches the port", stream_class));
++    end else if (stream_gaps != 0) begin
++      fail($sformatf("the class %0d stream leaves %0d link cycles empty around the nack, so the guard is not tested",
++                     stream_class, stream_gaps));
++    end else begin
++      if (wait_new > 15)
++        fail($sformatf("retry-first guard: %0d new flits reach the router link ahead of the class 0 replayed head behind the class %0d stream, at most 15 while a retransmission waits beyond its engine's own steps",
++                       wait_new, stream_class));
++      if (wait_head < 0 || wait_head - wait_nack > 36)
++        fail($sformatf("retry-first guard: the class 0 replayed head behind the class %0d stream is not on the router link by 36 cycles after its nack, its retransmission waits from its slot",
++                       stream_class));
++    end
 +  endtask
 +
 +  task automatic test_guard();
@@ -450,6 +525,7 @@
 +    int guard;
 +    longint nack_cycle;
 +    longint credit_cycle;
++    int stream_pool[$];
 +    watchdog_cycles = 40000;
 +    guard_test = 1'b1;
 +    power_up(make_tile(14, 6));
@@ -507,7 +583,7 @@
 +    owe_replays(1, 1, nack_cycle);
 +    new_after = cycle;
 +    guard_watch = 1'b1;
-+    wait_replayed(y_id, 800);
++    wait_guard_replay(y_id, 800);
 +    guard_watch = 1'b0;
 +    replay_left[1] = 0;
 +    $display("aborted replay: %0d new flits between the next nack and its replay", mark_count_at_replay[1]);
@@ -536,7 +612,7 @@
 +      guard++;
 +    end while (!rt_credit[1] && guard < 100);
 +    credit_cycle = cycle;
-+    wait_replayed(w_id, 800);
++    wait_guard_replay(w_id, 800);
 +    $display("armed guard: credit returned in cycle %0d, replay on the link in cycle %0d", credit_cycle,
 +             replay_link_cycle[1]);
 +    if (packets[w_id].replays == 0) fail("the replay held for credit is never sent");
@@ -544,7 +620,7 @@
 +      fail($sformatf("the replay held for credit reaches the link %0d cycles after the credit, the armed guard gives 5",
 +                     replay_link_cycle[1] - credit_cycle));
 +
-+    // held cycles without a grant, and armed cycles that are not held
++    // held cycles without a grant, and retransmissions set waiting while armed
 +    hold_without_replay(0, 1, 1);
 +    hold_without_replay(1, 3, 2);
 +    hold_without_replay(3, 0, 1);
@@ -552,10 +628,25 @@
 +    armed_fresh_replay(3, 1);
 +    armed_fresh_replay(0, 3);
 +    armed_fresh_replay(1, 0);
-+    $display("guard: %0d held cycles without a grant, %0d armed cycles not held for a replay entering READY",
-+             held_without_grant, armed_not_held);
++    $display("guard: %0d held cycles without a grant, %0d retransmissions set waiting while armed",
++             held_without_grant, armed_fresh_checked);
 +    if (held_without_grant == 0) fail("no held cycle without an eligible replay was reached");
-+    if (armed_not_held == 0) fail("no armed cycle with a replay entering READY was reached");
++    if (armed_fresh_checked == 0) fail("no retransmission set waiting while the guard is armed was reached");
++
++    // retransmissions behind a one-flit stream, with the credit word loaded by a core reset
++    reg_write(ADDR_TIMEOUT, 0);
++    reg_write(ADDR_RETRY, 7);
++    reg_write(ADDR_CREDIT, credit_word(63, 63, 63, 63));
++    drained_core_reset();
++    settle_routes();
++    gen_len_min = 1;
++    gen_len_max = 1;
++    retransmission_behind_stream(0);
++    stream_pool = dest_pool;
++    dest_pool.delete();
++    for (int i = 0; i < 8; i++) dest_pool.push_back(bank_tile(0));
++    retransmission_behind_stream(1);
++    dest_pool = stream_pool;
 +
 +    // idle head latency and a full recompute
 +    stop_traffic();
@@ -580,7 +671,7 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2986,6 +3508,7 @@
+@@ -2986,6 +3599,7 @@
        "review": test_review();
        "credit_reset": test_credit_reset();
        "resync_floor": test_resync_floor();

@@ -20,6 +20,7 @@ module consumers_grant (clk, free);
   logic [3:0]  front_routed_next;
   logic [3:0]  front_held_next;
   logic [3:0]  dropped_head;
+  logic [7:0]  stage_count_next;
   logic [3:0]  slots_ok_next;
   logic [3:0]  log_ok_next;
   logic        span_ok_next;
@@ -34,13 +35,13 @@ module consumers_grant (clk, free);
   input logic [$bits({reset, core_start, cfg_credit_load, rt_credit, command_init, command_drain, command_resume,
                       epoch_change, front_head, front_last, front_dest, front_old_next,
                       front_head_next, front_dropping_next, front_routed_next, front_held_next,
-                      dropped_head, slots_ok_next, log_ok_next, span_ok_next, replay_ready,
+                      dropped_head, stage_count_next, slots_ok_next, log_ok_next, span_ok_next, replay_ready,
                       replay_ready_next, replay_first, replay_first_next, replay_last,
                       tracker_empty, other_core_start})-1:0] free;
 
   assign {reset, core_start, cfg_credit_load, rt_credit, command_init, command_drain, command_resume,
           epoch_change, front_head, front_last, front_dest, front_old_next, front_head_next,
-          front_dropping_next, front_routed_next, front_held_next, dropped_head, slots_ok_next,
+          front_dropping_next, front_routed_next, front_held_next, dropped_head, stage_count_next, slots_ok_next,
           log_ok_next, span_ok_next, replay_ready, replay_ready_next, replay_first,
           replay_first_next, replay_last, tracker_empty, other_core_start} = free;
 

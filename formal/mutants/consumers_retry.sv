@@ -13,6 +13,7 @@ module consumers_retry (clk, free);
   logic [9:0]    an_tile;
   logic [3:0]    cfg_timeout;
   logic [2:0]    cfg_retry_limit;
+  logic          command_init;
   logic          command_clear;
   logic [7:0]    epoch;
   logic          epoch_change;
@@ -31,6 +32,7 @@ module consumers_retry (clk, free);
   logic [7:0]    new_seq_forward_value;
   logic [255:0]  flit_data;
   logic [3:0]    front_head;
+  logic [39:0]   front_dest;
   logic [3:0]    replay_issued;
   logic [255:0]  replay_lookup_header;
   logic [3:0]    other_cfg_timeout;
@@ -44,17 +46,17 @@ module consumers_retry (clk, free);
   logic [111:0]  trackers;
 
   input logic [$bits({reset, test_mode, an_valid, an_type, an_tc, an_slot, an_seq, an_tile, cfg_timeout, cfg_retry_limit,
-                command_clear, epoch, epoch_change, grant_valid, grant_class, grant_replay, grant_new, grant_retry,
-                grant_head, grant_tail, grant_dest, new_seq, new_seq_word, new_seq_lane, new_seq_forward,
-                new_seq_forward_value, flit_data, front_head, replay_issued, replay_lookup_header,
+                command_init, command_clear, epoch, epoch_change, grant_valid, grant_class, grant_replay, grant_new,
+                grant_retry, grant_head, grant_tail, grant_dest, new_seq, new_seq_word, new_seq_lane, new_seq_forward,
+                new_seq_forward_value, flit_data, front_head, front_dest, replay_issued, replay_lookup_header,
                 other_cfg_timeout, other_cfg_retry_limit, other_new_seq, other_new_seq_word,
                 other_new_seq_forward_value, other_replay_lookup_header, buffers, trackers})-1:0] free;
 
   always_ff @(posedge clk) begin
     {reset, test_mode, an_valid, an_type, an_tc, an_slot, an_seq, an_tile, cfg_timeout, cfg_retry_limit,
-     command_clear, epoch, epoch_change, grant_valid, grant_class, grant_replay, grant_new, grant_retry,
-     grant_head, grant_tail, grant_dest, new_seq, new_seq_word, new_seq_lane, new_seq_forward,
-     new_seq_forward_value, flit_data, front_head, replay_issued, replay_lookup_header,
+     command_init, command_clear, epoch, epoch_change, grant_valid, grant_class, grant_replay, grant_new,
+     grant_retry, grant_head, grant_tail, grant_dest, new_seq, new_seq_word, new_seq_lane, new_seq_forward,
+     new_seq_forward_value, flit_data, front_head, front_dest, replay_issued, replay_lookup_header,
      other_cfg_timeout, other_cfg_retry_limit, other_new_seq, other_new_seq_word,
      other_new_seq_forward_value, other_replay_lookup_header, buffers, trackers} <= free;
   end

@@ -10,6 +10,7 @@ module consumers_stage (clk, free);
   logic         write_last;
   logic [9:0]   write_dest;
   logic [255:0] write_data;
+  logic         arrival_issued;
   logic         stale_issued;
   logic [63:0]  arrival_header;
   logic         arrival_current;
@@ -28,20 +29,20 @@ module consumers_stage (clk, free);
   logic [66:0]  other_arrival;
   logic [66:0]  other_stale;
 
-  input logic [$bits({reset, test_mode, write_enable, write_head, write_last, write_dest, write_data, stale_issued,
+  input logic [$bits({reset, test_mode, write_enable, write_head, write_last, write_dest, write_data, arrival_issued, stale_issued,
                 arrival_header, arrival_current, arrival_routed, arrival_void, stale_header, stale_current,
                 stale_routed, stale_void, epoch_change, grant_release, routes_ok_next, list_valid_next,
                 list_dest_next, resync_far_next, other_arrival, other_stale})-1:0] free;
 
   always_ff @(posedge clk) begin
-    {reset, test_mode, write_enable, write_head, write_last, write_dest, write_data, stale_issued,
+    {reset, test_mode, write_enable, write_head, write_last, write_dest, write_data, arrival_issued, stale_issued,
      arrival_header, arrival_current, arrival_routed, arrival_void, stale_header, stale_current,
      stale_routed, stale_void, epoch_change, grant_release, routes_ok_next, list_valid_next,
      list_dest_next, resync_far_next, other_arrival, other_stale} <= free;
   end
 
   // lookup results seen by the mutant
-  // A result may differ unless its lookup was issued in the cycle before: an arriving head for
+  // A result may differ unless its lookup was issued in the cycle before: an issued arriving head for
   // the arrival result, stale_issued for the stale one.
   logic        arrival_before;
   logic        stale_before;
@@ -49,7 +50,7 @@ module consumers_stage (clk, free);
   logic [66:0] gate_stale;
 
   always_ff @(posedge clk) begin
-    arrival_before <= write_enable && write_head;
+    arrival_before <= write_enable && write_head && arrival_issued;
     stale_before <= stale_issued;
   end
 

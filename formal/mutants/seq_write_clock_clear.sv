@@ -27,6 +27,7 @@ module seq_write_clock_clear (clk, free);
   logic [3:0]   front_routed_next;
   logic [3:0]   front_held_next;
   logic [3:0]   dropped_head;
+  logic [7:0]   stage_count_next;
   logic [3:0]   slots_ok_next;
   logic [3:0]   log_ok_next;
   logic         span_ok_next;
@@ -43,14 +44,14 @@ module seq_write_clock_clear (clk, free);
                       command_resume, command_recompute, command_clear, an_valid, an_type,
                       an_tile, an_status, table_read_header, front_head, front_last, front_dest,
                       front_old_next, front_head_next, front_dropping_next, front_routed_next,
-                      front_held_next, dropped_head, slots_ok_next, log_ok_next, span_ok_next,
+                      front_held_next, dropped_head, stage_count_next, slots_ok_next, log_ok_next, span_ok_next,
                       replay_ready, replay_ready_next, replay_first, replay_first_next,
                       replay_last, tracker_empty, fault_map, queue})-1:0] free;
 
   assign {reset, core_start, cfg_tile, cfg_credit_load, rt_credit, command_init, command_drain,
           command_resume, command_recompute, command_clear, an_valid, an_type, an_tile, an_status,
           table_read_header, front_head, front_last, front_dest, front_old_next, front_head_next,
-          front_dropping_next, front_routed_next, front_held_next, dropped_head, slots_ok_next,
+          front_dropping_next, front_routed_next, front_held_next, dropped_head, stage_count_next, slots_ok_next,
           log_ok_next, span_ok_next, replay_ready, replay_ready_next, replay_first,
           replay_first_next, replay_last, tracker_empty, fault_map, queue} = free;
 

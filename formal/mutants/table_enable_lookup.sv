@@ -3,6 +3,7 @@ module table_enable_lookup (clk, free);
   input logic clk;
 
   // unit inputs, free in every cycle
+  logic         reset;
   logic         active_set;
   logic [7:0]   epoch;
   logic         lookup_arrival;
@@ -25,15 +26,16 @@ module table_enable_lookup (clk, free);
   logic [447:0] tables;
 
   // free values
-  input logic [$bits({active_set, epoch, lookup_arrival, ce_dest, stale_request, stale_dest, replay_request,
+  input logic [$bits({reset, active_set, epoch, lookup_arrival, ce_dest, stale_request, stale_dest, replay_request,
                       replay_request_dest, table_write_enable, table_write_address, table_write_header,
                       table_read_enable, table_read_tile, content, written, gold_idle, gate_idle, tables})-1:0] free;
 
-  assign {active_set, epoch, lookup_arrival, ce_dest, stale_request, stale_dest, replay_request,
+  assign {reset, active_set, epoch, lookup_arrival, ce_dest, stale_request, stale_dest, replay_request,
           replay_request_dest, table_write_enable, table_write_address, table_write_header,
           table_read_enable, table_read_tile, content, written, gold_idle, gate_idle, tables} = free;
 
   // gold outputs
+  logic         arrival_issued;
   logic [3:0]   stale_issued;
   logic [3:0]   replay_issued;
   logic [63:0]  arrival_header;
@@ -48,6 +50,7 @@ module table_enable_lookup (clk, free);
   logic [63:0]  table_read_header;
 
   // mutant outputs
+  logic         gate_arrival_issued;
   logic [3:0]   gate_stale_issued;
   logic [3:0]   gate_replay_issued;
   logic [63:0]  gate_arrival_header;
@@ -65,6 +68,7 @@ module table_enable_lookup (clk, free);
 
   inj_lookup u_gate (
     .*,
+    .arrival_issued       (gate_arrival_issued),
     .stale_issued         (gate_stale_issued),
     .replay_issued        (gate_replay_issued),
     .arrival_header       (gate_arrival_header),
@@ -154,13 +158,14 @@ module table_enable_lookup (clk, free);
   logic       search_before;
 
   always_ff @(posedge clk) begin
-    arrival_before <= lookup_arrival;
+    arrival_before <= arrival_issued;
     stale_before <= stale_issued;
     replay_before <= replay_issued;
     search_before <= table_read_enable;
   end
 
   always_ff @(posedge clk) begin
+    assert (gate_arrival_issued == arrival_issued);
     assert (gate_stale_issued == stale_issued);
     assert (gate_replay_issued == replay_issued);
     if (arrival_before)
