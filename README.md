@@ -11,82 +11,81 @@ one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 ![Layout of run route18](runs/route18_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (final database of run `route18`, RTL of commit 53c4c07). The
-weight-stream band runs between the two macro rows.
+green and the grant cells red (final database of run `route18`, RTL of commit 53c4c07, before the
+port-defect change below). The weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off. The latest whole `signoff run`, recorded in `runs/signoff.csv`, ran
-in both modes on the final database and GDS of run `route18` (RTL of commit 53c4c07, flow at
-e08d116, run from commit 22ef465), finished from the detailed route without an ECO. It ended in
-`SIGNOFF FAIL` after 2 hours 27 minutes: 25 checks pass, among them every function and logic
-check, routing, DRC, LVS, placement, grid, the static drop (1.92% on VDD and 1.81% on VSS against
-3%), power (176.4 mW on the workload at TT), crossings, SDC and goals. Setup (-87.1 ps, 1,949
-endpoints) and slew (45 pins) stay open under their pending rows, and the clocks check fails on one
-staging register's leaf (54 ps from the mean, 64 ps of slew at TT), now also under a pending row.
-The run before it, on `route17`, had failed the drop at 3.28%.
+The design is not signed off, and the current RTL has no routed database. Commit 19b29e5 changed
+the RTL, the reference model, the documents and the testbench for nine defects seen at the ports:
+the drain now stops acceptance at packet boundaries and IDLE waits for the staging, the resync list
+is kept through a core reset, an abandonment also retires a head granted to its destination in the
+same cycle, a notice to a tile that the running search has read restarts the search and RETRY resets
+to 7, each path-table bank serves waiting lookups by round robin, stepping B's guard counts from the
+moment a slot waits, the search is breadth-first by segment count (every tile with a route of at
+most seven segments is reached; at most 8,529 cycles), the status snapshot is not reset by the core
+reset, and notices lost in a core reset's later cycles are counted. Each defect has a testbench
+section that fails on the RTL before the change and passes after it (the new run `drain_reset`, and
+sections in `retry`, `recompute` and `review`; stepping B's in its `guard` run). Commit b035ff0 before
+it gave each path-table bank its own copy of the set select, which took the placed setup miss from
+-35.5 to -21.6 ps on the previous RTL (run record place23).
 
-Detailed routing now runs to convergence: `route17` routed route16's global route to no violation
-in 17 iterations (1 hour 5 minutes on 12 threads, 48.8 GB with swap), and sign-off's DRC check
-passes on it. Setup misses 1.0 GHz by 86.1 ps at SS (1,065 of 49,346 endpoints, 13.5 ns in all,
-route11: -106.8 ps and 91.1 ns), mostly in the retry unit's slot compare and the grant loop's
-path-table read. Hold is met at both corners, and the outputs meet their budgets. 25 pins exceed
-the 0.32 ns slew limit, mostly the test-mode pins of clock-gate copies. The ECO stage (Vt swaps,
-delayed capture clocks and hold buffers, with slew and capacitance margins) took setup from -86.1
-to -47.5 ps before routing on that database, but the router's incremental mode ran over the whole
-die and stopped at DRT-1231 in its third iteration, so that run gave no routed figure; the stage
-now routes the whole design again from its guides after the edits (run record route17).
+The current RTL was laid out from an empty folder as far as global routing (run record route19).
+Run `route19`, on 19b29e5 without its last search fix (a select in front of the search queue's
+head), has 149,487 cells at synthesis and misses setup at SS by 28.0 ps after placement repair (5
+endpoints; route18: -35.5 ps and 2.34 ns), -54.7 ps with scan flops and -92.4 ps at the clock tree;
+its global routing had no overflow in the first pass, and the setup repair that follows it was still running at the commit of these figures (-67.8 ps and 33.8 ns over 2,076 endpoints at its 1,050th step). Run `route20` repeats it on 19b29e5 itself and reached the power grid and was in global placement at that commit. Detailed routing,
+the ECO stage, the finish and sign-off of the current RTL have not been run.
 
-The static drop sat on the four retry trackers, which had one M5 pair each after the core grid's
-pairs moved to 10.8 um. They now get pairs every 5.4 um like the other narrow macros; the flow's
-drop estimate on route17's placement fell from 18.0 to 10.5 mV at the trackers (run record
-ir_probe). Run `route18` rebuilt the block from an empty folder with that grid (flow at e08d116,
-RTL of 53c4c07) and routed it to no violation in 17 iterations. Its placement differs from
-route17's, and on the flow's extraction it misses setup by 87.1 ps over 1,922 endpoints (47.4 ns),
-mostly in the retry unit's slot state. Its ECO stage reached -40.8 ps with Vt swaps and then
-stopped on a clock gate in the capture-clock step (fixed in 22ef465), so route18 was finished
-from the detailed route and signed off whole (run record route18).
+The latest whole `signoff run`, recorded in `runs/signoff.csv`, is of the previous RTL: it ran in both
+modes on the final database and GDS of run `route18` (RTL of commit 53c4c07, flow at e08d116, run
+from commit 22ef465), finished from the detailed route without an ECO. It ended in `SIGNOFF FAIL`
+after 2 hours 27 minutes: 25 checks pass, among them every function and logic check, routing, DRC,
+LVS, placement, grid, the static drop (1.92% on VDD and 1.81% on VSS against 3%), power (176.4 mW on
+the workload at TT), crossings, SDC and goals. Setup (-87.1 ps, 1,949 endpoints) and slew (45 pins)
+stayed open under their pending rows, and the clocks check failed on one staging register's leaf
+(54 ps from the mean, 64 ps of slew at TT), also under a pending row. These rows stand until the
+current RTL is laid out and signed off, and their figures are route18's.
 
-Stepping B exists as patches in `eco/` with its bench (15 of 15), its sign-off configuration
+Stepping B exists as patches in `eco/` with its bench, its sign-off configuration
 (`signoff/castine_inj_b.toml`, with the [frozen] table against the base's final database and the
-ECO size goal) and its ECO script. The RTL patch keeps the guard's select and the values under it
-as nets, so the ECO patches each changed register input with one gate: on route17's final
-database it added 93 cells and moved none, but with the first grant rule the grant loop read
--133.6 ps at global routing against the base's -31.4 ps, because that rule put this cycle's replay
-eligibility on every new-packet grant (run record eco_b3). The rule now holds a cycle only for a
-replay engine that has waited a cycle, so the select is built from flops (4 flops and 39 gates,
-bench 15 of 15, four-state check passes); its ECO on route18 stops at its own check (see Open
-items). Stepping B has not been routed,
-finished or signed off.
+ECO size goal) and its ECO script. Its guard counts new grants while any slot waits and, at 15, holds new heads while a class with
+replay work has credit (Castine-INJ interface, Stepping B); its bench passes 16 of 16 items (`make
+test_b` at 19b29e5), and its patch adds 4 flops and 108 gates to the grant unit against the limit
+of 300. Stepping B has not been routed, finished or signed
+off on any database of the current RTL; its earlier ECO attempts on route17 and route18 are in run
+records eco_b2 and eco_b3.
 
-RTL freeze is declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
+RTL freeze was declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
 macros 17,939 um2; at 48% utilization and 2:1, rounded up to the 2.16 um grid, the core is
 393.12 x 196.56 um (77,272 um2, 47.1% at the floorplan) and the die 397.44 x 200.88 um, now held by
 the floorplan as the frozen outline; `STAGE_DEPTH` is 2. Since then the RTL changed for reasons that
-reports and reviews gave, each recorded with its commit: the router-link outputs are masked by
-registered copies of the valid instead of the core reset's copy (route11's output miss, 408dc48),
-the configuration words reach the core only through toggle-qualified mirrors (the CREDIT crossing's
-admitted fault, 408dc48), and a resync distance drops and reports heads that design review M8
-showed would be lost silently (53c4c07). From here on an RTL change needs a reason from a report, a
-review or a failing test, recorded with the change.
+reports, reviews and failing tests gave, each recorded with its commit: the router-link outputs are
+masked by registered copies of the valid instead of the core reset's copy (route11's output miss,
+408dc48), the configuration words reach the core only through toggle-qualified mirrors (the CREDIT
+crossing's admitted fault, 408dc48), a resync distance drops and reports heads that design review M8
+showed would be lost silently (53c4c07), the set select is copied per bank (route18's worst paths,
+b035ff0), and the nine port defects above (19b29e5).
+
+Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect change.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
-| full recompute | under 12,000 cycles | 4,354 to 4,866 in the testbench, 6,402 bound | testbench, all runs | 61170c6 |
-| testbench against the model | identical port traces | 14 of 14 items at 20d28d3 (runs 53 to 55 s); 12 of 12 items at 249b33a; runs took 49 s in the `route11` sign-off run, 57 to 66 s under placement load, against 40 s | sign-off bench check | 249b33a |
+| full recompute | under 12,000 cycles | 4,423 fault-free in the testbench, 8,529 bound (interface, Path recompute) | testbench, all runs | 19b29e5 |
+| testbench against the model | identical port traces | 15 of 15 items, eleven runs in 70 s (against 40 s) | sign-off bench check, `make test` | 19b29e5 |
 | equivalence and RTL check | RTL and netlists agree | both pass; 10 of 72,085 RTL-check points rest on 20,000 random cycles | sign-off equiv and rtl checks, `route11` | 249b33a |
-| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; no control survivor | sign-off mutants check, `route11` and `make test` | 249b33a |
+| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control | sign-off mutants check, `make test` | 19b29e5 |
 | gate-level bench | passes on both netlists | 16 of 16 items (synthesized and final netlists of `route11`) | sign-off gatesim check | 249b33a |
-| coverage | 90% of lines and branches | 99.35% of lines (1,381 of 1,390), 98.66% of branches (588 of 596) | sign-off coverage check | 494ee34 |
+| coverage | 90% of lines and branches | 99.50% of lines (1,386 of 1,393), 98.90% of branches (632 of 639) | sign-off coverage check, `make test` | 19b29e5 |
 | no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 249b33a |
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
 | core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -87.1 ps, 1,949 of 49,330 endpoints (47.87 ns in all); outputs met (route17: -86.1 ps, 1,065 endpoints) | `route18` sign-off | 53c4c07, flow e08d116 |
 | hold at FF | >= 0 | met, +3.6 ps (sign-off), +1.1 ps on the flow's extraction | `route18` sign-off | 53c4c07, flow e08d116 |
-| grant loop | closes in one cycle | +3 ps between grant registers, -1.3 ps into the loop, after setup repair | `place18` | f3e6425, flow b2b0e74 |
+| grant loop | closes in one cycle | not met, -47.2 ps at `u_grant.grant_replay` and -37.6 ps at `grant_class`, routed and extracted | `route18` | 53c4c07, flow e08d116 |
 | cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 146,395 (synthesis), 153,722 placed, 172,932 routed before fill | `place21`, `route11` | 249b33a, flow 2d6176f |
 | SLVT share | at most 28% of cells | 6.7% of the routed database (11,543 of 172,932) | `route11` floorplan check | 249b33a, flow 2d6176f |
 | outline | 2:1, 48% starting utilization; die 79,000 to 80,500 um2, frozen | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.1% at the floorplan, 53.6% routed | `route11` floorplan check | 249b33a, flow 2d6176f |
@@ -105,11 +104,29 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 
 ## Open items
 
+- The current RTL has not been routed or signed off. Global routing of route19 is the furthest stage (run record route19). The stepping B ECO, its
+  sign-off and the views wait for a routed base database of this RTL.
+- A core reset finds its first cycle with a flop of the recompute unit, which clears NOTICES_LOST
+  and NOTICE_LOST. If that flop and the reset synchronizer all power up in the reset state, the
+  first reset after power-up does not clear them, so they keep their power-up values until a later
+  reset (about 1 in 16 random starts). The testbench starts from zeros and the four-state check is
+  not affected; a gate-level run with random initial values can show it.
+- The testbench's exact model of the search (`compute_routes`, which gives each search's length)
+  was written with the new search RTL. The reachability rule of the search is checked
+  independently (`compute_reach`, a search over tile and direction states), and every head's route
+  is walked through the fault map.
+- Stepping B: no check at the ports fails when the guard holds a cycle while every class with
+  replay work lacks credit; the guard run only reports such a case as not reached. The base
+  `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
+  earlier sections leave the slot pointers, and failed under a first version of the guard for that
+  reason alone.
+- The items below are of run `route18`, the previous RTL (53c4c07), and stand until the current RTL
+  is signed off.
 - Setup: -87.1 ps at SS on `route18` (1,949 endpoints, 47.87 ns; route17: -86.1 ps, 1,065
   endpoints). The two largest families, the retry unit's slot state, start at
   `u_lookup.active_set_read`, the A/B set select of every lookup header, whose buffer tree crosses
-  the die; copies of that flop by consumer group are the cause-level change to try (run record
-  route18). The ECO stage (Vt swaps, delayed capture clocks, hold buffers, then a full reroute) has
+  the die; the select is now registered once for each bank (b035ff0), which took the placed miss
+  on that RTL from -35.5 to -21.6 ps (run record place23). The ECO stage (Vt swaps, delayed capture clocks, hold buffers, then a full reroute) has
   not completed with its routing on any database: route17's attempt stopped at DRT-1231 in the
   router's incremental mode, route18's on a clock gate in the capture-clock step (fixed). Before
   routing, Vt swaps reach -40.8 ps on route18.
@@ -119,18 +136,13 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 - Clocks: on `route18` 2 of 5,201 port registers are more than 50 ps from the mean arrival (54.0
   ps) and 2 clock pins have 64.1 ps of slew at TT, both at the staging register
   `g_stage[0].u_stage.g_entry[2].data[153]`; route17's tree from the same scripts passed.
-- Hold is met in sign-off by only 1.3 ps.
-- Stepping B: with the select and the values under it kept as nets, the ECO patches each changed
-  register with one gate (93 cells added, none moved), but with the first grant rule its grant
-  loop read -133.6 ps at global routing against the base's -31.4 ps (run record eco_b3). The rule
-  now takes its select from flops (design review B1), and the bench's guard run reaches and checks
-  its two new cases (a held cycle without a grant, an armed cycle not held for a fresh replay). A
-  replay engine sent back to LOOKUP by a commit, the third cause of a held cycle without a grant,
-  is not reached. On route18's final database the ECO's own check on fresh patterns stopped it,
-  because random patterns set the new select in only 29 of 4,096, too few to tell the replay
-  engines' values under it apart; patterns aimed at the select are needed (run record eco_b3). Stepping B has not
-  been routed, finished, signed off or given its views, and doc/restructuring.rst has no routed
-  figure for it.
+- Hold is met in sign-off by only 3.6 ps (`route18`).
+- Stepping B: on route17 the ECO patched each changed register input with one gate (93 cells added,
+  none moved), but the first grant rule read -133.6 ps at global routing (run record eco_b3). On
+  route18's final database the ECO's own check on fresh patterns stopped it, because random patterns
+  set the guard's select too rarely to tell the values under it apart (run record eco_b3). The guard
+  rule has changed since (it counts while any slot waits); its synthesis adds 112 cells to the grant
+  unit and a one-gate output per class to the retry unit, and the ECO script has not been run on it.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
   prove six of nine unit tasks; the retry, recompute and falling-edge link tasks were undecided at
   20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
