@@ -50,7 +50,7 @@ Stages
    * - global routing and repair
      - -38.7 ps / -8.54 ns, no overflow
      - not run
-     - first pass without overflow; setup repair still running at -67.8 ps / -33.8 ns over 2,076 endpoints when this record was written
+     - first pass without overflow; setup repair -139.1 to -57.1 ps, 2,076 to 41 endpoints (TNS over those endpoints -57.4 to -0.88 ns); hold repair and the second pass still running when recorded
 
 After global placement the worst paths end at ``u_retry.match_fields`` (-248 ps) and
 ``u_retry.candidate_select`` (-205 ps), families that route18 also had. Repair at detailed
@@ -66,7 +66,7 @@ into it, from a path-table macro, +2.6 ps. No failing path starts at the new loo
 the new search. The first global routing had no overflow on any layer (M2 55.4%, M3 48.5%, M4
 49.6% of capacity).
 
-The setup repair after global routing moved slowly: after 1,050 steps (about 25 minutes) it held WNS at -67.8 ps at ``u_retry.candidate_hit`` and had taken TNS from -42.0 to -33.8 ns. The record was written while it ran, so the routed figures of this stage are not in it.
+The setup repair after the first global routing started at -139.1 ps over 2,076 endpoints and ended at -57.1 ps over 41 (the endpoints' TNS -57.4 to -0.88 ns), with 320 buffers inserted, 2,447 cells resized (1,880 of them Vt swaps) and 10 cloned, and stopped with RSZ-0062. Through most of it the worst endpoint was ``u_retry.candidate_hit`` (-67.8 ps, then -60.0 ps); at its end the worst is ``u_lookup.u_table_b3.u_macro/addr_in[6]``, a path-table macro's address, which the lookup's new round robin now selects from the stale and replay requests (the arbitration's request-to-address logic went from 13 to 16 gate levels in a generic synthesis of the unit). That path, and the retry unit's candidate select, are the causes to work on before detailed routing. Hold repair (636 endpoints at FF) and the second global routing were still running when this record was written, so the stage's final figures and its database are not in it.
 
 ``runs/route19_place.png`` shows route19 after detailed placement, in the colours of the README's
 picture (macros brown, cell density in blue, weight-stream registers green, grant cells red).
@@ -78,7 +78,10 @@ count above comes from route19's synthesis report, written before that.
 Not run
 -------
 
-Detailed routing, the ECO stage, the finish and the sign-off of the current RTL did not fit in the
-working session and were not started: detailed routing alone took 70 minutes and 48 GB on route18,
+Detailed routing, the ECO stage, the finish and the sign-off of the current RTL were not started
+with these runs: detailed routing alone took 70 minutes and 48 GB on route18,
 and a whole sign-off about two and a half hours. Stepping B's ECO waits for that routed database.
-route20 reached the power grid and was in global placement at that commit.
+route20 reached global placement. Its global placement read -237.7 ps and 98.4 ns at SS. On that
+database the project's floorplan check found nothing failed (49.0% utilization, 6.5% SLVT, every
+endpoint constrained; chains open, as before scan) and ``signoff run --early`` passed placement,
+exceptions, constrained and sdc, as CI runs them.

@@ -423,11 +423,11 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not routed
      - 35,984 at synthesis
    * - ``route19``
-     - port-defect RTL (19b29e5 without its queue-head fix) from an empty folder to global routing; global routing's setup repair still running when recorded
+     - port-defect RTL (19b29e5 without its queue-head fix) from an empty folder to global routing; global routing's setup repair done, hold repair running when recorded
      - 149,487
-     - -248.3 after global placement, -28.0 placed, -54.7 with scan, -92.4 at the clock tree, -67.8 during the repair at global routing
-     - -108.2 after global placement, -0.08 placed, -3.54 with scan, -34.3 at the clock tree, -33.8 during the repair at global routing
-     - +8.2 at the clock tree, not yet repaired at global routing
+     - -248.3 after global placement, -28.0 placed, -54.7 with scan, -92.4 at the clock tree, -57.1 after the setup repair at global routing (41 endpoints)
+     - -108.2 after global placement, -0.08 placed, -3.54 with scan, -34.3 at the clock tree, -0.88 over the failing endpoints after that repair
+     - +8.2 at the clock tree, 636 FF endpoints before the hold repair at global routing
      - none in the first global routing
      - not routed
      - 36,333 at synthesis

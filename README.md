@@ -30,12 +30,16 @@ sections in `retry`, `recompute` and `review`; stepping B's in its `guard` run).
 it gave each path-table bank its own copy of the set select, which took the placed setup miss from
 -35.5 to -21.6 ps on the previous RTL (run record place23).
 
-The current RTL was laid out from an empty folder as far as global routing (run record route19).
-Run `route19`, on 19b29e5 without its last search fix (a select in front of the search queue's
-head), has 149,487 cells at synthesis and misses setup at SS by 28.0 ps after placement repair (5
+The current RTL was laid out from an empty folder as far as global routing (run record route19). Run
+`route19`, on 19b29e5 without its last search fix (a select in front of the search queue's head),
+has 149,487 cells at synthesis and misses setup at SS by 28.0 ps after placement repair (5
 endpoints; route18: -35.5 ps and 2.34 ns), -54.7 ps with scan flops and -92.4 ps at the clock tree;
-its global routing had no overflow in the first pass, and the setup repair that follows it was still running at the commit of these figures (-67.8 ps and 33.8 ns over 2,076 endpoints at its 1,050th step). Run `route20` repeats it on 19b29e5 itself and reached the power grid and was in global placement at that commit. Detailed routing,
-the ECO stage, the finish and sign-off of the current RTL have not been run.
+at global routing, with no overflow in the first pass, setup repair took the miss from -139.1 ps
+over 2,076 endpoints to -57.1 ps over 41 (0.88 ns), worst at a path-table macro's address, which the
+new round robin of the lookup now drives (run record route19; route18: -38.7 ps and 8.54 ns). Its
+hold repair and second routing were still running at this commit. Run `route20` repeats it on
+19b29e5 itself and reached global placement. Detailed routing, the ECO stage, the finish and
+sign-off of the current RTL have not been run.
 
 The latest whole `signoff run`, recorded in `runs/signoff.csv`, is of the previous RTL: it ran in both
 modes on the final database and GDS of run `route18` (RTL of commit 53c4c07, flow at e08d116, run
