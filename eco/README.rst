@@ -65,20 +65,34 @@ ECO on the routed database
 The ECO starts from the base stepping's routed database and leaves the macros, pins and clock tree
 as they are. Registers of the database and of stepping B's synthesized netlist are matched by name.
 Gate and net names differ between the two syntheses and are not used. For every register input of
-stepping B, the function of its net is evaluated over 1,024 random patterns of the registers, ports
+stepping B, the function of its net is evaluated over 4,096 random patterns of the registers, ports
 and macro outputs, and compared with the function of the same pin in the database. A register is
 new when the database has no register of its name, and changed when an input's function differs or
 its cone reads a new register. The script prints both lists.
 
-Each new cone is built net by net from stepping B's netlist. A net whose function and structural
-support already exist in the database is taken from there (the nearest driver first), or else from
-the complement through an inverter, and only the rest is copied from the synthesized cells. New
+Each new cone is built net by net from stepping B's netlist. Every logic net of the database is
+evaluated first. A net whose function and structural support already exist in the database is taken
+from there (the nearest driver first); failing that, a net of the same function whose support lies
+within the wanted one; then the complement of either through an inverter; and only the rest is
+copied from the synthesized cells. Synthesis merges the base's eligibility terms into larger gates,
+so without the second kind of match the guard's held picks were copied back to the stage units
+(404 cells on route20's scan database, against 230 with it). New
 instances and nets are named ``eco_b_cell_N`` and ``eco_b_net_N``, and new registers keep their
 RTL names. Cells left without loads are then removed, and every patched cone is checked against
-stepping B on 4,096 new patterns. Random patterns are a screen only, and ``stepping_b_equiv`` is the
+stepping B on 8,192 new patterns. Random patterns are a screen only, and ``stepping_b_equiv`` is the
 proof. Note that synthesis merges registers with the same next state, so a changed grant output can
 be held by a register of another unit (for example ``grant_new[c]`` in
 ``g_stage[c].u_stage.grant_release``).
+
+A changed register input whose new cone reads a new register keeps its old net, and one gate at
+the register takes the new value under a select: the smallest net of stepping B that reads a new
+register and covers every difference (``u_grant.guard_select``, kept as a net in the RTL for this).
+The value under the select is a constant, a database net, or a net of stepping B that reads no new
+register, built as above (the held picks, kept as nets too). An input whose new cone reads no new register
+(``u_grant.retransmit_waiting``, which counts from the replay list instead of the ready engines)
+changed for a reason of its own, so its cone is copied. Synthesis can leave a kept net of stepping
+B driven by ``1'bx`` when it rebuilt that net's logic elsewhere; the script reads such a net as an
+undriven leaf, and stops if a new cone needs it.
 
 A new register is an SDFH of the synthesized drive and Vt. It takes the clock leaf net and scan
 enable of the nearest register of its own unit on the same clock, and enters that register's scan

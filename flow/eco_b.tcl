@@ -149,6 +149,11 @@ proc net_key {text} {
     if {[regexp {^1'[bh]([01])$} $text -> bit]} {
         return const:$bit
     }
+    # Synthesis drives a kept net whose logic it rebuilt elsewhere from 1'bx (insbuf). Such a net
+    # is an undriven leaf here; a new cone that read one would stop the ECO, which has no driver for it.
+    if {$text eq "1'bx"} {
+        return undriven:x
+    }
     error "eco_b: connection $text not understood"
 }
 
@@ -448,6 +453,16 @@ foreach item $changed_pins {
     dict set base_slacks $name/$pin [list [get_property $sta_pin slack_max] [get_property $sta_pin slack_min]]
 }
 
+# every logic net of the database in the pool, so that a new cone can find the base's nets outside
+# the changed registers' old cones too
+set pool_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
+    db_value $net
+    incr pool_nets
+}
+puts "eco_b: [array size db_pool] values among $pool_nets nets of the database"
+
 # edits
 # Every connection made or broken is noted, so exactly those nets are routed again.
 set touched [dict create]
@@ -511,7 +526,11 @@ proc centroid {insts} {
 }
 lassign [centroid [lmap item $changed_pins { set db_registers([lindex $item 0]) }]] center_x center_y
 
-proc matching_net {value support} {
+# With within set, a net whose structural support lies inside the wanted one also serves: synthesis
+# merges the base's eligibility terms into larger gates, so few of stepping B's nets find a net of
+# the same support there. Such a match rests on the patterns alone, as every match of a select
+# value does, and the check on fresh patterns and stepping_b_equiv stand behind it.
+proc matching_net {value support {within 0}} {
     global db_pool db_nets mask center_x center_y
     if {$value == 0 || $value == $mask || ![info exists db_pool($value)]} {
         return ""
@@ -519,7 +538,16 @@ proc matching_net {value support} {
     set best ""
     foreach id $db_pool($value) {
         set net $db_nets($id)
-        if {[db_support $net] ne $support} continue
+        if {$within} {
+            set inside 1
+            foreach leaf [db_support $net] {
+                if {$leaf ni $support} {
+                    set inside 0
+                    break
+                }
+            }
+            if {!$inside} continue
+        } elseif {[db_support $net] ne $support} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             set distance inf
@@ -570,7 +598,13 @@ proc realize {key} {
     } else {
         set net [matching_net $value $support]
         if {$net eq ""} {
+            set net [matching_net $value $support 1]
+        }
+        if {$net eq ""} {
             set source [matching_net [expr {~$value & $mask}] $support]
+            if {$source eq ""} {
+                set source [matching_net [expr {~$value & $mask}] $support 1]
+            }
             if {$source ne ""} {
                 set inverter [new_cell INVx1_ASAP7_75t_L ${::prefix}_cell_[incr ::serial]]
                 attach [$inverter findITerm A] $source
@@ -667,6 +701,8 @@ proc value_under {select new support place} {
     return $best
 }
 
+# An input whose new cone reads no new register (stepping B's retransmit_waiting) changed for a
+# reason of its own, which no select of the new registers covers: its cone is copied.
 set select_pins {}
 set differ 0
 foreach item $changed_pins {
@@ -674,6 +710,10 @@ foreach item $changed_pins {
     set old_net [[$db_registers($name) findITerm $pin] getNet]
     if {$old_net eq "NULL"} continue
     set key [dict get [lindex $synth_cells($name) 1] $pin]
+    if {![reads_new_register $key]} {
+        puts "eco_b: $name/$pin reads no new register, so its cone is copied"
+        continue
+    }
     set old [db_value $old_net]
     set new [synth_value $key]
     set differ [expr {$differ | ($old ^ $new)}]

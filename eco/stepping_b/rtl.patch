@@ -47,7 +47,7 @@
  
    // next-cycle state seen by the arbiter
    logic        draining_next;
-@@ -205,10 +204,71 @@
+@@ -205,10 +204,74 @@
      replay_any = |replay_eligible;
    end
  
@@ -72,6 +72,9 @@
 +  logic [1:0] replay_class;
 +
 +  // the grant under the select, kept as nets so that the ECO adds one gate at each register input
++  // grant_valid and grant_replay take theirs by AND and OR, not by a select: Yosys's opt_share
++  // merged a select's two inputs, which share replay_any, and left held_valid and held_replay
++  // undriven although they are kept.
 +  (* keep *) logic [3:0] held_pick;
 +  (* keep *) logic       held_valid;
 +  (* keep *) logic       held_replay;
@@ -120,7 +123,7 @@
    assign pick = new_any ? new_pick : replay_pick;
  
    always_comb begin
-@@ -231,19 +291,21 @@
+@@ -231,19 +294,21 @@
        replay_middle <= '0;
        replay_age <= '0;
        retransmit_waiting <= 1'b0;
@@ -133,9 +136,9 @@
 -      grant_replay <= !new_any && replay_any;
 -      grant_new <= new_pick;
 -      grant_retry <= new_any ? 4'd0 : replay_pick;
-+      grant_valid <= guard_select ? held_valid : new_any || replay_any;
++      grant_valid <= (guard_select && held_valid) || (!guard_select && (new_any || replay_any));
 +      grant_class <= guard_select ? held_class : pick_class;
-+      grant_replay <= guard_select ? held_replay : !new_any && replay_any;
++      grant_replay <= (guard_select && held_replay) || (!guard_select && !new_any && replay_any);
 +      grant_new <= guard_select ? held_pick : new_pick;
 +      grant_retry <= guard_select ? held_retry : (new_any ? 4'd0 : replay_pick);
        pointer <= pointer_next;
