@@ -12,8 +12,9 @@ The layout figures below were read from the final database of run ``route17`` (R
 53c4c07, flow and repository at be7867f), finished from its detailed route without an ECO, and
 from the whole sign-off run on it, which failed on setup and slew. Its routing is clean in the
 router's count and in sign-off's DRC and LVS checks. The tables of signal pins, supply pins and
-macros were read from that database with ``scripts/integration_tables.tcl``; the scan chain
-lengths are those of ``route12`` and were not read again. What is open is listed in the Status and Open items sections of the README.
+macros were read from that database with ``scripts/integration_tables.tcl``; the same script on the
+final database of ``route20`` (RTL of 19b29e5) gives the same pin ranges, supply pins and macro
+positions. The scan chain lengths are ``route20``'s, read from its scan stage's chain list. What is open is listed in the Status and Open items sections of the README.
 
 Outline and views
 -----------------
@@ -454,8 +455,8 @@ halo of 1.08 um.
 Test
 ----
 
-The block has 16 scan chains, each in one clock domain. In ``route12`` chains 0 to 14 hold 1,520
-flops each on ``clk`` and chain 15 holds 58 flops on ``apb_pclk``. Scan shift runs both clocks at
+The block has 16 scan chains, each in one clock domain. In ``route20`` chains 0 to 14 hold 1,519
+or 1,520 flops each on ``clk`` (22,797 in all) and chain 15 holds 58 flops on ``apb_pclk``. Scan shift runs both clocks at
 100 MHz with ``scan_en`` and ``test_mode`` both 1. Both pins are 0 in functional operation.
 
 In ``test_mode`` the reset synchronizers are bypassed and every clock gate is enabled. The test

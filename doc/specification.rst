@@ -309,9 +309,11 @@ own credit(c) > 0 for cycle t, selected from two flops by the registered grant.
 
 Under the select, the new eligibility of class c is ``body_eligible[c] && replay_ready[c] &&
 replay_first[c]``, the body flit of an open packet while the class's engine is in READY with a head
-in cycle t-1. Its round-robin pick ``held_pick`` uses the same order as the base arbiter. These terms
-come from flops and the APB commands alone, so the select and the held picks stay off the late
-eligibility. The replay pick (``replay_pick``, ``replay_any``) and its age order are those of the
+in cycle t-1. Its round-robin pick ``held_pick`` uses the same order as the base arbiter. The select
+comes from flops and the APB commands alone, so it stays off the late eligibility; the held picks do
+not, since ``body_eligible`` reads the staging's next front state, which the arriving head's lookup
+reaches in the same cycle (on route20's database the ECO's held picks end 380 ps late at
+``u_grant.grant_class[0]``, run record route20). The replay pick (``replay_pick``, ``replay_any``) and its age order are those of the
 base stepping. Each steered register input takes one of the following values under the select, and
 each value is kept as a net with ``(* keep *)``, so that the ECO patches the input with one gate:
 

@@ -738,8 +738,8 @@ set select_keys [synth_cone [lmap item $select_pins { lindex $item 4 }]]
 set unit_prefixes [lsort -unique [lmap name $new_registers { regsub {\.[^.]*$} $name . }]]
 foreach key [array names synth_driver] {
     if {[lindex $synth_driver($key) 0] ne "cell" || $key in $new_registers} continue
-    foreach prefix $unit_prefixes {
-        if {[string first $prefix $key] == 0 && $key ni $select_keys} {
+    foreach unit_prefix $unit_prefixes {
+        if {[string first $unit_prefix $key] == 0 && $key ni $select_keys} {
             lappend select_keys $key
         }
     }

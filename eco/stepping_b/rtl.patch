@@ -47,7 +47,7 @@
  
    // next-cycle state seen by the arbiter
    logic        draining_next;
-@@ -205,10 +204,74 @@
+@@ -205,10 +204,76 @@
      replay_any = |replay_eligible;
    end
  
@@ -109,8 +109,10 @@
 +
 +  assign guard_credit = |(replay_work & credit_ok);
 +
-+  // The select and the held picks read only flops and the commands, so they stay off the late
-+  // eligibility. The select is low in reset cycles, in which every register behind it is cleared.
++  // The select reads only flops and the commands, so it stays off the late eligibility. The held
++  // picks do not: body_eligible reads the staging's next front state, which the arriving head's
++  // lookup reaches in the same cycle.
++  // The select is low in reset cycles, in which every register behind it is cleared.
 +  (* keep *) logic guard_select;
 +
 +  assign guard_select = (guard_count_next == 4'd15) && guard_credit && !reset;
@@ -123,7 +125,7 @@
    assign pick = new_any ? new_pick : replay_pick;
  
    always_comb begin
-@@ -231,19 +294,21 @@
+@@ -231,19 +296,21 @@
        replay_middle <= '0;
        replay_age <= '0;
        retransmit_waiting <= 1'b0;

@@ -8,57 +8,53 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
-![Layout of run route18](runs/route18_layout.png)
+![Layout of run route20](runs/route20_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (final database of run `route18`, RTL of commit 53c4c07, before the
-port-defect change below). The weight-stream band runs between the two macro rows.
+green and the grant cells red (final database of run `route20`, RTL of commit 19b29e5). The
+weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off, and the current RTL has no routed database. Commit 19b29e5 changed
-the RTL, the reference model, the documents and the testbench for nine defects seen at the ports:
-the drain now stops acceptance at packet boundaries and IDLE waits for the staging, the resync list
-is kept through a core reset, an abandonment also retires a head granted to its destination in the
-same cycle, a notice to a tile that the running search has read restarts the search and RETRY resets
-to 7, each path-table bank serves waiting lookups by round robin, stepping B's guard counts from the
-moment a slot waits, the search is breadth-first by segment count (every tile with a route of at
-most seven segments is reached; at most 8,529 cycles), the status snapshot is not reset by the core
-reset, and notices lost in a core reset's later cycles are counted. Each defect has a testbench
-section that fails on the RTL before the change and passes after it (the new run `drain_reset`, and
-sections in `retry`, `recompute` and `review`; stepping B's in its `guard` run). Commit b035ff0 before
-it gave each path-table bank its own copy of the set select, which took the placed setup miss from
--35.5 to -21.6 ps on the previous RTL (run record place23).
+The design is not signed off. Commit 19b29e5 changed the RTL, the reference model, the documents
+and the testbench for nine defects seen at the ports: the drain now stops acceptance at packet
+boundaries and IDLE waits for the staging, the resync list is kept through a core reset, an
+abandonment also retires a head granted to its destination in the same cycle, a notice to a tile
+that the running search has read restarts the search and RETRY resets to 7, each path-table bank
+serves waiting lookups by round robin, stepping B's guard counts from the moment a slot waits, the
+search is breadth-first by segment count (every tile with a route of at most seven segments is
+reached; at most 8,529 cycles), the status snapshot is not reset by the core reset, and notices
+lost in a core reset's later cycles are counted. Each defect has a testbench section that fails on
+the RTL before the change and passes after it (the new run `drain_reset`, and sections in `retry`,
+`recompute` and `review`; stepping B's in its `guard` run).
 
-The current RTL was laid out from an empty folder as far as global routing (run record route19). Run
-`route19`, on 19b29e5 without its last search fix (a select in front of the search queue's head),
-has 149,487 cells at synthesis and misses setup at SS by 28.0 ps after placement repair (5
-endpoints; route18: -35.5 ps and 2.34 ns), -54.7 ps with scan flops and -92.4 ps at the clock tree;
-at global routing, with no overflow in the first pass, setup repair took the miss from -139.1 ps
-over 2,076 endpoints to -57.1 ps over 41 (0.88 ns), worst at a path-table macro's address, which the
-new round robin of the lookup now drives (run record route19; route18: -38.7 ps and 8.54 ns). Its
-hold repair and second routing were still running at this commit. Run `route20` repeats it on
-19b29e5 itself and reached global placement. Detailed routing, the ECO stage, the finish and
-sign-off of the current RTL have not been run.
+That RTL is laid out as run `route20` (run record route20), from an empty build folder with the
+flow of 19b29e5: 148,756 cells at synthesis, -3.1 ps at SS after placement repair, -100.2 ps at the
+clock tree, no overflow in any global routing, and detailed routing clean after 17 iterations (0
+violations, 0 antenna violations). It was finished from the detailed route without the ECO stage
+(`make final FLOW_ECO=0`): the flow's extraction reads -151.0 ps at SS (TNS -23.41 ns) and +5.6 ps of
+hold at FF. The worst paths run from the input `ce_tc` through the lookup's new per-bank round
+robin to the address pins of the path tables at the east end of the upper macro row (-151 ps),
+then through the link's CRC (-102 ps) and the retry unit's resync and engine state (-97 ps); these
+are the causes for the next closure step.
 
-The latest whole `signoff run`, recorded in `runs/signoff.csv`, is of the previous RTL: it ran in both
-modes on the final database and GDS of run `route18` (RTL of commit 53c4c07, flow at e08d116, run
-from commit 22ef465), finished from the detailed route without an ECO. It ended in `SIGNOFF FAIL`
-after 2 hours 27 minutes: 25 checks pass, among them every function and logic check, routing, DRC,
-LVS, placement, grid, the static drop (1.92% on VDD and 1.81% on VSS against 3%), power (176.4 mW on
-the workload at TT), crossings, SDC and goals. Setup (-87.1 ps, 1,949 endpoints) and slew (45 pins)
-stayed open under their pending rows, and the clocks check failed on one staging register's leaf
-(54 ps from the mean, 64 ps of slew at TT), also under a pending row. These rows stand until the
-current RTL is laid out and signed off, and their figures are route18's.
+A whole `signoff run --record` on route20's final database and GDS started from commit 0b80281
+and was still running when this commit was made; its checks that had ended all passed: design,
+bench, equiv, coverage, gatesim, rtl, crossings, mutants, DRC (168 of 840 windows drawn), LVS (metal
+traced to the cells' pins; the kit has no device deck), grid and power. The drop and power
+row below and the pending rows for electrical and clocks still give the previous RTL's sign-off
+figures (route18, RTL 53c4c07: `SIGNOFF FAIL` with setup -87.1 ps over 1,949 endpoints, 45 slew
+pins, and one staging register's clock leaf 54 ps from the mean).
 
 Stepping B exists as patches in `eco/` with its bench, its sign-off configuration
 (`signoff/castine_inj_b.toml`, with the [frozen] table against the base's final database and the
-ECO size goal) and its ECO script. Its guard counts new grants while any slot waits and, at 15, holds new heads while a class with
-replay work has credit (Castine-INJ interface, Stepping B); its bench passes 16 of 16 items (`make
-test_b` at 19b29e5), and its patch adds 4 flops and 108 gates to the grant unit against the limit
-of 300. Stepping B has not been routed, finished or signed
-off on any database of the current RTL; its earlier ECO attempts on route17 and route18 are in run
-records eco_b2 and eco_b3.
+ECO size goal) and its ECO script. Its guard counts new grants while any slot waits and, at 15,
+holds new heads while a class with replay work has credit (Castine-INJ interface, Stepping B); its
+bench passes 16 of 16 items (`make test_b` at 0b80281), and its patch adds 4 flops and 100 gates to
+the grant unit against the limit of 300. On route20's final database its ECO adds 229 cells and
+moves none, but reads -380.1 ps at SS after global routing, at `u_grant.grant_class[0]`: the held
+picks that the guard selects read the same late eligibility as the new picks (run record route20).
+Stepping B has not been detailed-routed, finished or signed off on any database of the current RTL.
 
 RTL freeze was declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
 macros 17,939 um2; at 48% utilization and 2:1, rounded up to the 2.16 um grid, the core is
@@ -87,19 +83,19 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
-| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -87.1 ps, 1,949 of 49,330 endpoints (47.87 ns in all); outputs met (route17: -86.1 ps, 1,065 endpoints) | `route18` sign-off | 53c4c07, flow e08d116 |
-| hold at FF | >= 0 | met, +3.6 ps (sign-off), +1.1 ps on the flow's extraction | `route18` sign-off | 53c4c07, flow e08d116 |
-| grant loop | closes in one cycle | not met, -47.2 ps at `u_grant.grant_replay` and -37.6 ps at `grant_class`, routed and extracted | `route18` | 53c4c07, flow e08d116 |
-| cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 146,395 (synthesis), 153,722 placed, 172,932 routed before fill | `place21`, `route11` | 249b33a, flow 2d6176f |
-| SLVT share | at most 28% of cells | 6.7% of the routed database (11,543 of 172,932) | `route11` floorplan check | 249b33a, flow 2d6176f |
-| outline | 2:1, 48% starting utilization; die 79,000 to 80,500 um2, frozen | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.1% at the floorplan, 53.6% routed | `route11` floorplan check | 249b33a, flow 2d6176f |
-| scan chains | by location, one clock domain each | 15 chains of 1,526 or 1,527 on `clk`, one of 58 on `apb_pclk`; shift simulation on the final netlist passes | `route17` | 53c4c07, flow be7867f |
-| clock tree | built, skew measured | register clock pins 403.6 to 467.6 ps at SS, 219.4 to 256.8 ps at FF; macros 386.9 to 425.7 ps at SS; extracted (`scripts/clock_report.tcl`); sign-off clocks check passes | `route17` | 53c4c07, flow be7867f |
-| global routing | no overflow | none in both routings of the stage (after 9 and 4 congestion iterations) | `place21` | 249b33a, flow 2d6176f |
-| detailed routing | no violation | none after 17 iterations (1:09:51 on 12 threads); sign-off routing check passes | `route18` sign-off | 53c4c07, flow e08d116 |
-| GDS | from the final database | streamed, 316 MB | `route17` | 53c4c07, flow be7867f |
-| DRC | no class of error beyond a stock block's | passes | `route18` sign-off | 53c4c07, flow e08d116 |
-| LVS | every pin on its net | passes | `route18` sign-off | 53c4c07, flow e08d116 |
+| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -151.0 ps, TNS -23.41 ns on the flow's extraction, worst at path-table addresses (route18's sign-off: -87.1 ps, 1,949 endpoints) | `route20` finish | 19b29e5 |
+| hold at FF | >= 0 | met, +5.6 ps on the flow's extraction (route18's sign-off: +3.6 ps) | `route20` finish | 19b29e5 |
+| grant loop | closes in one cycle | not met, -82.4 ps at `u_grant.grant_class[0]`, -65.8 ps at `grant_replay` and -50.0 ps at `grant_valid` on the final SPEF (route18: -47.2 and -37.6 ps) | `route20` | 19b29e5 |
+| cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 148,756 (synthesis), 168,430 instances in the final netlist (no taps or fill, 23 macros) | `route20` | 19b29e5 |
+| SLVT share | at most 28% of cells | 8.4% of the routed database (14,129 of 168,407 cells) | `route20` floorplan check | 19b29e5 |
+| outline | 2:1, 48% starting utilization; die 79,000 to 80,500 um2, frozen | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.4% at the floorplan, 53.7% routed; the project's floorplan check passes on the routed database | `route20` floorplan check | 19b29e5 |
+| scan chains | by location, one clock domain each | 15 chains of 1,519 or 1,520 on `clk`, one of 58 on `apb_pclk`; shift simulation on the final netlist passes (`make scan_shift`, 16 chains, no bit wrong) | `route20` | 19b29e5 |
+| clock tree | built, skew measured | register clock pins 393.2 to 472.5 ps at SS (mean 426.6), 213.9 to 260.1 ps at FF; macros 382.2 to 416.3 ps at SS; extracted (`make clock_report`) | `route20` | 19b29e5 |
+| global routing | no overflow | none in any of the stage's three routings | `route20` | 19b29e5 |
+| detailed routing | no violation | none after 17 iterations (2:01:00 on 12 threads, 48.9 GB), no antenna violation | `route20` | 19b29e5 |
+| GDS | from the final database | streamed, 324 MB | `route20` | 19b29e5 |
+| DRC | no class of error beyond a stock block's | passes (168 of 840 windows drawn) | `route20` sign-off | 19b29e5 |
+| LVS | every pin on its net | passes | `route20` sign-off | 19b29e5 |
 | static IR drop, power | 3% per rail | VDD 1.92%, VSS 1.81% (route17: 3.28% and 3.19%); 176.4 mW on the workload at TT | `route18` sign-off | 53c4c07, flow e08d116 |
 
 The design is flat, so there is no hierarchy to time flat. Sign-off figures come from the console report of
@@ -108,8 +104,17 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 
 ## Open items
 
-- The current RTL has not been routed or signed off. Global routing of route19 is the furthest stage (run record route19). The stepping B ECO, its
-  sign-off and the views wait for a routed base database of this RTL.
+- Setup at SS on `route20` (current RTL): -151.0 ps and 23.41 ns on the flow's extraction (run
+  record route20). The worst paths start at the input `ce_tc` (400 ps budget) and pass the lookup's
+  new per-bank round robin, which decides from the arriving class whether the head takes its bank,
+  to the address pins of `u_table_b2` and `u_table_b3` at the east end of the upper macro row: 11
+  gates, then a 216 um wire of 200 ps. A later clock on those tables is no cure, since the paths out
+  of them have 0.8 ps or less. The next families are the link's CRC slices (-102 ps), the retry
+  unit's resync compare and engine state (-97 ps) and the staging grant release (-93 ps). The ECO
+  stage (Vt swaps, delayed capture clocks, hold buffers, then a full routing pass) has not completed
+  with its routing on any database: route17's attempt stopped at DRT-1231 in the router's
+  incremental mode, route18's on a clock gate in its capture-clock step (fixed since), and on
+  route20 it was not run, because it needs the memory of a routing pass and about two hours more.
 - A core reset finds its first cycle with a flop of the recompute unit, which clears NOTICES_LOST
   and NOTICE_LOST. If that flop and the reset synchronizer all power up in the reset state, the
   first reset after power-up does not clear them, so they keep their power-up values until a later
@@ -124,35 +129,31 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
   earlier sections leave the slot pointers, and failed under a first version of the guard for that
   reason alone.
-- The items below are of run `route18`, the previous RTL (53c4c07), and stand until the current RTL
-  is signed off.
-- Setup: -87.1 ps at SS on `route18` (1,949 endpoints, 47.87 ns; route17: -86.1 ps, 1,065
-  endpoints). The two largest families, the retry unit's slot state, start at
-  `u_lookup.active_set_read`, the A/B set select of every lookup header, whose buffer tree crosses
-  the die; the select is now registered once for each bank (b035ff0), which took the placed miss
-  on that RTL from -35.5 to -21.6 ps (run record place23). The ECO stage (Vt swaps, delayed capture clocks, hold buffers, then a full reroute) has
-  not completed with its routing on any database: route17's attempt stopped at DRT-1231 in the
-  router's incremental mode, route18's on a clock gate in the capture-clock step (fixed). Before
-  routing, Vt swaps reach -40.8 ps on route18.
-- Electrical: 45 pins over the 0.32 ns slew limit and 1 over the capacitance limit at SS on
-  `route18` (25 and none on route17), mostly the test-mode SE pins of clock-gate copies; the ECO
-  stage repairs with slew and capacitance margins, not yet through a routed result.
-- Clocks: on `route18` 2 of 5,201 port registers are more than 50 ps from the mean arrival (54.0
-  ps) and 2 clock pins have 64.1 ps of slew at TT, both at the staging register
-  `g_stage[0].u_stage.g_entry[2].data[153]`; route17's tree from the same scripts passed.
-- Hold is met in sign-off by only 3.6 ps (`route18`).
-- Stepping B: on route17 the ECO patched each changed register input with one gate (93 cells added,
-  none moved), but the first grant rule read -133.6 ps at global routing (run record eco_b3). On
-  route18's final database the ECO's own check on fresh patterns stopped it, because random patterns
-  set the guard's select too rarely to tell the values under it apart (run record eco_b3). The guard
-  rule has changed since (it counts while any slot waits); its synthesis adds 112 cells to the grant
-  unit and a one-gate output per class to the retry unit, and the ECO script has not been run on it.
+- Electrical and clock checks of the current RTL wait for route20's sign-off. On `route18` (previous
+  RTL) sign-off found 45 pins over the 0.32 ns slew limit and 1 over the capacitance limit at SS,
+  mostly the test-mode SE pins of clock-gate copies, and one staging register's clock leaf 54.0 ps
+  from the mean arrival with 64.1 ps of slew at TT.
+- Hold at FF is met by +5.6 ps on route20's own extraction (+3.6 ps in route18's sign-off).
+- Stepping B: on route20's final database its ECO adds 229 cells and moves none (limit 300): the
+  guard's four count flops, one gate at each of 16 changed register inputs under the guard's
+  select, a copy of `retransmit_waiting`'s cone, and the held picks built where the base has no net
+  of their function. After global routing it reads -380.1 ps at SS (`u_grant.grant_class[0]`;
+  `u_retry.g_engine[0..2].granted` -293 to -335 ps), because the held picks read `body_eligible`,
+  which the arriving head's lookup reaches in the same cycle; the patch's comment and the
+  specification had claimed they read flops only. The held picks need a registered form before
+  stepping B is routed. The equivalence recipe of `make stepping_b_equiv`, run on this ECO, proves
+  138 of 152 register points and leaves 14 of the 16 inputs patched under the guard's select
+  unproven, so the ECO is not shown equal to stepping B's RTL: its values under the select were
+  chosen on 489 random patterns, partly through nets matched by function within a support. Its
+  detailed routing, finish and sign-off have not been run (run record route20). That ECO run named its
+  added cells `u_grant._cell_N` through a reused script variable, fixed since.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
   prove six of nine unit tasks; the retry, recompute and falling-edge link tasks were undecided at
   20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
   on its visible change (`make mutant_proofs_bad`, nine of nine).
-- The integration notes' scan chain lengths are still `route12`'s; pins, supply pins and macros
-  were read from `route17` (`scripts/integration_tables.tcl`).
+- The integration notes' timing figures (clock latencies, port budgets' slack) are still
+  `route17`'s; their pin, supply-pin and macro tables agree with route20's final database and
+  their scan chain lengths are route20's.
 - Step 12's replay engines check an abandonment against their own destination, which must equal
   their slot's while the slot stays live. A bound check (`tb/inj_retry_checks.sv`) asserts it in every
   cycle of the coverage check's runs, and it failed on a forced destination. It cannot run in the
@@ -174,18 +175,17 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   The bench's `credit_reset` run writes CREDIT at eleven offsets around cycle 0 and checks that every
   class loads one whole word; no run makes a TILE, TIMEOUT or RETRY toggle change fall in cycle 0.
   The crossings check passes on `route17`'s layout of this RTL.
-- `make signoff` as one command has not been run from a clean checkout. `route17` ran detailed
-  routing with `make final` on route16's global route (its stages up to global routing come from
-  route14 and route16 in the same folder), then `make final FLOW_ECO=0` after the ECO stage was
-  stopped, and the views, scan shift simulation, clock report, four-state check and the whole
-  `signoff run --record` by hand. The committed flow now runs the rewritten ECO stage by default,
-  which no run has completed, and `make signoff` also builds and signs stepping B.
+- `make signoff` as one command has not been run from a clean checkout. `route20` ran its stages
+  with make in one build folder (synthesis to detailed placement in one session, the rest in the
+  next), finished with `make final FLOW_ECO=0`, and ran the scan shift simulation, clock report and
+  the whole `signoff run --record` by hand. The committed flow runs the ECO stage by default, which
+  no run has completed, and `make signoff` also builds and signs stepping B.
 - The testbench's runs and the per-stage time of a whole rebuild make one `make signoff` of both
-  steppings longer than a working session. `route18` from an empty folder, beside other work:
-  synthesis 3 minutes, power grid 2, global placement 40, detailed placement 19, scan 3, clock
-  tree 11, global routing 86 (47 in route16), detailed routing 70 (48.4 GB), finish 4; the ECO
-  stage routes the whole design again (about as long as detailed routing), and each whole sign-off
-  run takes about 2 hours.
+  steppings longer than a working session. `route20` from an empty folder: synthesis 6 minutes,
+  power grid 5, global placement 51, detailed placement 17, scan 5, clock tree 16, global routing
+  113, detailed routing 121 (48.9 GB, with up to 12 GB of swap), finish 7; the ECO stage routes
+  the whole design again (about as long as detailed routing), and a whole sign-off run took about
+  2.5 hours on route18.
 
 ## Use
 
