@@ -180,10 +180,27 @@ sign off. The held picks need a form that reads registered terms before stepping
 Sign-off
 --------
 
-``signoff run signoff/castine_inj.toml --record`` started on route20's final database and GDS from
-commit 0b80281 (with this record's documents not yet committed; the checks read the RTL, bench,
-constraints and configuration, which are those of 0b80281). Checks that had ended when this record
-was first written: lock, size (137,007 of the 292,000 cells planned), design, bench (15 of 15),
-equiv, coverage, gatesim (22 of 22), rtl, crossings, mutants, DRC (168 of 840 windows drawn; 52,435
-markers in 15 rules that stock blocks break too, not judged), LVS (the GDS's metal traced to the
-cells' pins; the kit has no device deck), grid and power all passed.
+``signoff run signoff/castine_inj.toml --record`` ran on route20's final database and GDS from
+commit 0b80281 (the checks read its RTL, bench, constraints and configuration; its pending list
+still held route18's rows). From the run's console, with the checks that had reported when this record was written; the
+routing check was running and the checks after it, the verdict and the run's lines in
+``runs/signoff.csv`` had not come:
+
+.. code-block:: text
+
+   PASS  size, design, bench (15 of 15), equiv, coverage, gatesim (22 of 22), rtl, crossings,
+         mutants, drc (168 of 840 windows), lvs, grid, power, parasitics, corners, exceptions,
+         constrained, sdc, placement, ir (VDD 1.92%, VSS 1.81% in its logs), macros
+   OPEN  electrical: slew/func/SS 166 pins over; worst u_retry.g_slot[209].u_late_gate.u_cell_1/SE
+         0.4445 ns (at most 0.32); TT 82 pins, FF 78 pins; the same in shift mode
+   OPEN  slack: setup/func/SS -0.13689 ns, ce_tc[1] to u_lookup.u_table_b2.u_macro/addr_in[4];
+         1024 of 49122 endpoints miss, by 21.93 ns in all
+         setup/func/TT -0.015205 ns, ce_tc[1] to u_lookup.u_table_b3.u_macro/addr_in[1]; 2 endpoints
+         hold/func/FF and hold/shift/FF -0.002529 ns, wsi_data[158] to u_ws_pipe.stage1_data[158]/D;
+         1 endpoint
+   FAIL  clocks: 16 of 17 items passed; "nothing fails under the pending row castine_inj:clocks:
+         remove the row"
+
+Every clock item passed (skew, slew and port registers at each corner); the clocks check failed
+only because route18's pending row for its clock leaf was still listed. The row is removed, and
+the rows for slack and electrical now carry route20's figures.

@@ -432,11 +432,11 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not routed
      - 36,333 at synthesis
    * - ``route20``
-     - port-defect RTL (19b29e5) from an empty folder, detailed routing to convergence, finish from the detailed route without the ECO stage; whole sign-off started (its checks through power passed when recorded)
+     - port-defect RTL (19b29e5) from an empty folder, detailed routing to convergence, finish from the detailed route without the ECO stage; whole sign-off, not ended when recorded: clocks failed only on route18's stale pending row, slack and electrical open, every other check that had reported passed
      - 148,756 at synthesis, 168,430 in the final netlist
-     - -237.7 after global placement, -3.1 placed, -33.5 with scan, -100.2 at the clock tree, -96.5 after the setup repair at global routing and -161.1 at the stage's end, -151.0 extracted
-     - -98.4 after global placement, -0.004 placed, -9.90 with scan, -87.2 at the clock tree, -7.13 at global routing, -23.41 extracted
-     - +11.7 at the clock tree, +10.0 at global routing, +5.6 extracted
+     - -237.7 after global placement, -3.1 placed, -33.5 with scan, -100.2 at the clock tree, -96.5 after the setup repair at global routing and -161.1 at the stage's end, -151.0 extracted (sign-off: -136.9)
+     - -98.4 after global placement, -0.004 placed, -9.90 with scan, -87.2 at the clock tree, -7.13 at global routing, -23.41 extracted (sign-off: -21.93 over 1,024 endpoints)
+     - +11.7 at the clock tree, +10.0 at global routing, +5.6 extracted (sign-off: -2.5 on one input path)
      - none in three routings
      - 0 routing violations after 17 iterations, 0 antenna violations
      - 36,239 at synthesis

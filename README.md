@@ -38,13 +38,16 @@ robin to the address pins of the path tables at the east end of the upper macro 
 then through the link's CRC (-102 ps) and the retry unit's resync and engine state (-97 ps); these
 are the causes for the next closure step.
 
-A whole `signoff run --record` on route20's final database and GDS started from commit 0b80281
-and was still running when this commit was made; its checks that had ended all passed: design,
-bench, equiv, coverage, gatesim, rtl, crossings, mutants, DRC (168 of 840 windows drawn), LVS (metal
-traced to the cells' pins; the kit has no device deck), grid and power. The drop and power
-row below and the pending rows for electrical and clocks still give the previous RTL's sign-off
-figures (route18, RTL 53c4c07: `SIGNOFF FAIL` with setup -87.1 ps over 1,949 endpoints, 45 slew
-pins, and one staging register's clock leaf 54 ps from the mean).
+A whole `signoff run --record` on route20's final database and GDS ran from commit 0b80281
+(its console; the run had not ended when this commit was made, so its verdict and its lines in
+`runs/signoff.csv` are not in it, and the routing check and those after it had not reported). Passed: size, design, bench (15 of 15), equiv, coverage,
+gatesim (22 of 22), rtl, crossings, mutants, DRC (168 of 840 windows drawn), LVS (metal traced to
+the cells' pins; the kit has no device deck), grid, power, parasitics, corners, exceptions,
+constrained, SDC and placement. Open under their pending rows: setup at SS, -136.9 ps over 1,024 of
+49,122 endpoints (21.93 ns), worst from `ce_tc[1]` to `u_table_b2`'s address; setup at TT, -15.2 ps
+on 2 endpoints; hold at FF, -2.5 ps on one weight-stream input (`wsi_data[158]`); and slew, 166
+pins over 0.32 ns at SS (worst 0.4445 ns on a clock-gate copy's test-mode SE pin). The clocks check
+passed every clock item and failed only on its pending row, left from route18 and now removed.
 
 Stepping B exists as patches in `eco/` with its bench, its sign-off configuration
 (`signoff/castine_inj_b.toml`, with the [frozen] table against the base's final database and the
@@ -83,20 +86,20 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
-| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -151.0 ps, TNS -23.41 ns on the flow's extraction, worst at path-table addresses (route18's sign-off: -87.1 ps, 1,949 endpoints) | `route20` finish | 19b29e5 |
-| hold at FF | >= 0 | met, +5.6 ps on the flow's extraction (route18's sign-off: +3.6 ps) | `route20` finish | 19b29e5 |
+| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -136.9 ps, 1,024 of 49,122 endpoints (21.93 ns in all), worst at path-table addresses; -151.0 ps on the flow's extraction (route18's sign-off: -87.1 ps, 1,949 endpoints) | `route20` sign-off | 19b29e5 |
+| hold at FF | >= 0 | not met: -2.5 ps on one input path in sign-off; +5.6 ps on the flow's extraction (route18's sign-off: +3.6 ps) | `route20` sign-off | 19b29e5 |
 | grant loop | closes in one cycle | not met, -82.4 ps at `u_grant.grant_class[0]`, -65.8 ps at `grant_replay` and -50.0 ps at `grant_valid` on the final SPEF (route18: -47.2 and -37.6 ps) | `route20` | 19b29e5 |
 | cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 148,756 (synthesis), 168,430 instances in the final netlist (no taps or fill, 23 macros) | `route20` | 19b29e5 |
 | SLVT share | at most 28% of cells | 8.4% of the routed database (14,129 of 168,407 cells) | `route20` floorplan check | 19b29e5 |
 | outline | 2:1, 48% starting utilization; die 79,000 to 80,500 um2, frozen | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.4% at the floorplan, 53.7% routed; the project's floorplan check passes on the routed database | `route20` floorplan check | 19b29e5 |
 | scan chains | by location, one clock domain each | 15 chains of 1,519 or 1,520 on `clk`, one of 58 on `apb_pclk`; shift simulation on the final netlist passes (`make scan_shift`, 16 chains, no bit wrong) | `route20` | 19b29e5 |
-| clock tree | built, skew measured | register clock pins 393.2 to 472.5 ps at SS (mean 426.6), 213.9 to 260.1 ps at FF; macros 382.2 to 416.3 ps at SS; extracted (`make clock_report`) | `route20` | 19b29e5 |
+| clock tree | built, skew measured | register clock pins 393.2 to 472.5 ps at SS (mean 426.6), 213.9 to 260.1 ps at FF; macros 382.2 to 416.3 ps at SS; extracted (`make clock_report`); sign-off's clock items all pass | `route20` | 19b29e5 |
 | global routing | no overflow | none in any of the stage's three routings | `route20` | 19b29e5 |
 | detailed routing | no violation | none after 17 iterations (2:01:00 on 12 threads, 48.9 GB), no antenna violation | `route20` | 19b29e5 |
 | GDS | from the final database | streamed, 324 MB | `route20` | 19b29e5 |
 | DRC | no class of error beyond a stock block's | passes (168 of 840 windows drawn) | `route20` sign-off | 19b29e5 |
 | LVS | every pin on its net | passes | `route20` sign-off | 19b29e5 |
-| static IR drop, power | 3% per rail | VDD 1.92%, VSS 1.81% (route17: 3.28% and 3.19%); 176.4 mW on the workload at TT | `route18` sign-off | 53c4c07, flow e08d116 |
+| static IR drop, power | 3% per rail | VDD 1.92%, VSS 1.81% (from the run's IR logs), power check passes (its figure not read here; route18: 176.4 mW on the workload at TT) | `route20` sign-off | 19b29e5 |
 
 The design is flat, so there is no hierarchy to time flat. Sign-off figures come from the console report of
 the whole run on `route11` (run record route11, where it says why its report.json is gone); placed figures from `scripts/timing_families.tcl`
@@ -129,11 +132,12 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
   earlier sections leave the slot pointers, and failed under a first version of the guard for that
   reason alone.
-- Electrical and clock checks of the current RTL wait for route20's sign-off. On `route18` (previous
-  RTL) sign-off found 45 pins over the 0.32 ns slew limit and 1 over the capacitance limit at SS,
-  mostly the test-mode SE pins of clock-gate copies, and one staging register's clock leaf 54.0 ps
-  from the mean arrival with 64.1 ps of slew at TT.
-- Hold at FF is met by +5.6 ps on route20's own extraction (+3.6 ps in route18's sign-off).
+- Electrical: 166 pins over the 0.32 ns slew limit at SS on route20 (82 at TT, 78 at FF, both
+  modes), worst 0.4445 ns on `u_retry.g_slot[209].u_late_gate.u_cell_1/SE`: the test-mode SE pins
+  of the clock-gate copies, as on route18 (45 pins there). The ECO stage's electrical repair with
+  margins has not completed with its routing on any database.
+- Hold at FF misses by 2.5 ps in route20's sign-off on one input path (`wsi_data[158]` to
+  `u_ws_pipe.stage1_data[158]`), in both modes; the flow's own extraction read +5.6 ps.
 - Stepping B: on route20's final database its ECO adds 229 cells and moves none (limit 300): the
   guard's four count flops, one gate at each of 16 changed register inputs under the guard's
   select, a copy of `retransmit_waiting`'s cone, and the held picks built where the base has no net
