@@ -43,7 +43,7 @@ A whole `signoff run --record` on route20's final database and GDS ran from comm
 `runs/signoff.csv` are not in it, and the routing check and those after it had not reported). Passed: size, design, bench (15 of 15), equiv, coverage,
 gatesim (22 of 22), rtl, crossings, mutants, DRC (168 of 840 windows drawn), LVS (metal traced to
 the cells' pins; the kit has no device deck), grid, power, parasitics, corners, exceptions,
-constrained, SDC and placement. Open under their pending rows: setup at SS, -136.9 ps over 1,024 of
+constrained, SDC, placement, IR (VDD 1.92%, VSS 1.81%) and macros. Open under their pending rows: setup at SS, -136.9 ps over 1,024 of
 49,122 endpoints (21.93 ns), worst from `ce_tc[1]` to `u_table_b2`'s address; setup at TT, -15.2 ps
 on 2 endpoints; hold at FF, -2.5 ps on one weight-stream input (`wsi_data[158]`); and slew, 166
 pins over 0.32 ns at SS (worst 0.4445 ns on a clock-gate copy's test-mode SE pin). The clocks check
