@@ -937,4 +937,4 @@ Limits
 R counts from the grant of a packet's head, 3 cycles before the head is on the router link, to the
 fourth cycle after its ack is on the ``an_`` stream. At the ports the link therefore keeps full rate
 while each ack is on ``an_`` at most 120 cycles after its one-flit packet is on the router link, or,
-with four classes of four-flit packets, at most 489 cycles after the packet's tail.
+for four-flit packets, at most 501 cycles after the packet's head is on the router link.
