@@ -536,6 +536,10 @@ The band between the macro rows (y 86 to 122 um) is free of macros across the wh
 columns at one third and two thirds of the width after global placement. The ``wsi_`` and ``wso_``
 pins face the band on the west and east edges. The compute-engine and ack pins are on the north edge,
 the router link and credits on the south edge, and the APB and scan pins on M6 on the west edge.
+The compute-engine control pins (``ce_valid``, ``ce_tc``, ``ce_dest``, ``ce_last`` and ``ce_ready``)
+are at the middle of the north edge, between the two halves of ``ce_data``, because an arriving
+head's lookup reaches the address pins of path tables at both ends of the macro row in its own
+cycle.
 
 Power
 -----

@@ -146,7 +146,13 @@ proc port_names {patterns} {
     return $names
 }
 
-set north [port_names {ce_valid ce_tc* ce_dest* ce_last ce_data* ce_ready* clk rst_n an_*}]
+# The compute-engine control pins stand at the middle of the edge, between the two halves of
+# ce_data, because an arriving head's lookup drives the address pins of path tables at both ends of
+# the macro row in its own cycle. At the west end of the spine they were 274 um from the farthest
+# table (run route20).
+set ce_data [port_names {ce_data*}]
+set ce_control [port_names {ce_valid ce_tc* ce_dest* ce_last ce_ready*}]
+set north [concat [lrange $ce_data 0 146] $ce_control [lrange $ce_data 147 end] [port_names {clk rst_n an_*}]]
 place_group $north north $spine_x0 $spine_x1 {M5 M7}
 set south [port_names {rt_*}]
 place_group $south south $spine_x0 $spine_x1 {M5 M7}

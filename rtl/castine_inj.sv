@@ -96,7 +96,7 @@ module castine_inj #(
   logic [3:0]    stage_write;
   logic          stage_write_head;
   logic          stage_write_last;
-  logic          lookup_arrival;
+  logic [3:0]    head_open;
   logic [7:0]    stage_count_next;
   logic [3:0]    drop_next;
   logic [3:0]    dropped_head;
@@ -282,7 +282,7 @@ module castine_inj #(
     .stage_write      (stage_write),
     .stage_write_head (stage_write_head),
     .stage_write_last (stage_write_last),
-    .lookup_arrival   (lookup_arrival),
+    .head_open        (head_open),
     .framing          (framing)
   );
 
@@ -337,7 +337,9 @@ module castine_inj #(
     .reset                (unit_reset[2]),
     .active_set           (active_set),
     .epoch                (epoch),
-    .lookup_arrival       (lookup_arrival),
+    .ce_valid             (ce_valid),
+    .ce_tc                (ce_tc),
+    .head_open            (head_open),
     .ce_dest              (ce_dest),
     .stale_request        (stale_request),
     .stale_dest           (stale_dest),

@@ -19,7 +19,7 @@ module inj_ce_rx #(
   output logic [3:0]  stage_write,
   output logic        stage_write_head,
   output logic        stage_write_last,
-  output logic        lookup_arrival,
+  output logic [3:0]  head_open,
 
   output logic [15:0] framing
 );
@@ -96,9 +96,6 @@ module inj_ce_rx #(
   assign framing_next = framing + 16'd1;
 
   // acceptance and packet framing
-  // head_open is kept so that ce_tc only selects it, ahead of the bank claim
-  (* keep *) logic [3:0] head_open;
-
   for (genvar c = 0; c < 4; c++) begin : g_open
     assign head_open[c] = ce_ready[c] && (position[c] == 2'd0);
   end
@@ -108,7 +105,6 @@ module inj_ce_rx #(
   assign class_position = position[ce_tc];
   assign stage_write_head = (class_position == 2'd0);
   assign stage_write_last = ce_last || (class_position == 2'd3);
-  assign lookup_arrival = ce_valid && head_open[ce_tc];
   assign short_tail = accepted && !ce_last && (class_position == 2'd3);
 
   always_ff @(posedge clk) begin

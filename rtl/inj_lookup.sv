@@ -5,7 +5,9 @@ module inj_lookup (
   input  logic         active_set,
   input  logic [7:0]   epoch,
 
-  input  logic         lookup_arrival,
+  input  logic         ce_valid,
+  input  logic [1:0]   ce_tc,
+  input  logic [3:0]   head_open,
   input  logic [9:0]   ce_dest,
   input  logic [3:0]   stale_request,
   input  logic [39:0]  stale_dest,
@@ -35,13 +37,12 @@ module inj_lookup (
 
   // bank claims
   // Requesters 0 to 3 are the stale heads of classes 0 to 3, and 4 to 7 their replay engines.
-  logic [3:0]      arrival_claim;
   logic [3:0]      arrival_win;
+  logic [3:0]      refuse_arrival;
   logic [3:0][7:0] waiting_win;
   logic [7:0][7:0] waiting_address;
 
   always_comb begin
-    arrival_claim = {3'd0, lookup_arrival} << ce_dest[1:0];
     for (int c = 0; c < 4; c++) begin
       waiting_address[c] = stale_dest[10*c+2 +: 8];
       waiting_address[4+c] = replay_request_dest[10*c+2 +: 8];
@@ -55,7 +56,6 @@ module inj_lookup (
   logic [3:0][7:0] other_address;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic       refuse_arrival;
     logic [2:0] turn;
     logic [7:0] claim;
     logic [7:0] pick;
@@ -83,15 +83,14 @@ module inj_lookup (
 
     assign other_read[b] = |claim;
     assign pick = found ? (8'd1 << index[2:0]) : 8'd0;
-    assign arrival_win[b] = arrival_claim[b] && !refuse_arrival;
     assign waiting_win[b] = arrival_win[b] ? 8'd0 : pick;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        refuse_arrival <= 1'b0;
+        refuse_arrival[b] <= 1'b0;
         turn <= 3'd0;
       end else begin
-        refuse_arrival <= |(claim & ~waiting_win[b]);
+        refuse_arrival[b] <= |(claim & ~waiting_win[b]);
         if (found && !arrival_win[b])
           turn <= index[2:0] + 3'd1;
       end
@@ -117,6 +116,27 @@ module inj_lookup (
     assign search_address[b] = table_write_enable[b] ? table_write_address[8*b +: 8] : table_read_tile[9:2];
   end
 
+  // arrival claims by set
+  // Every flop term is folded per bank, set and class ahead of the select by ce_tc, so that the
+  // compute-engine pins pass one select and one gate on their way to the address muxes of tables
+  // at both ends of the macro row.
+  (* keep *) logic [3:0][3:0] set_a_open;
+  (* keep *) logic [3:0][3:0] set_b_open;
+  logic [3:0]                 set_a_arrival;
+  logic [3:0]                 set_b_arrival;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 4; c++) begin
+        set_a_open[b][c] = head_open[c] && !refuse_arrival[b] && !active_set;
+        set_b_open[b][c] = head_open[c] && !refuse_arrival[b] && active_set;
+      end
+      set_a_arrival[b] = ce_valid && (ce_dest[1:0] == 2'(b)) && set_a_open[b][ce_tc];
+      set_b_arrival[b] = ce_valid && (ce_dest[1:0] == 2'(b)) && set_b_open[b][ce_tc];
+      arrival_win[b] = set_a_arrival[b] || set_b_arrival[b];
+    end
+  end
+
   // macro ports without the arrival
   // The early address is kept, or abc puts the late arrival claim back at the head of the
   // and-or chain.
@@ -124,8 +144,6 @@ module inj_lookup (
   logic [3:0]                 set_b_early_enable;
   (* keep *) logic [3:0][7:0] set_a_early_address;
   (* keep *) logic [3:0][7:0] set_b_early_address;
-  logic [3:0]                 set_a_arrival;
-  logic [3:0]                 set_b_arrival;
 
   logic [3:0]  set_a_enable;
   logic [3:0]  set_b_enable;
@@ -151,8 +169,6 @@ module inj_lookup (
         set_b_early_enable[b] = search_access[b];
         set_b_early_address[b] = search_address[b];
       end
-      set_a_arrival[b] = arrival_win[b] && !active_set;
-      set_b_arrival[b] = arrival_win[b] && active_set;
       set_a_enable[b] = set_a_arrival[b] || set_a_early_enable[b];
       set_b_enable[b] = set_b_arrival[b] || set_b_early_enable[b];
       set_a_address[b] = set_a_arrival[b] ? ce_dest[9:2] : set_a_early_address[b];

@@ -6,7 +6,9 @@ module table_enable_lookup (clk, free);
   logic         reset;
   logic         active_set;
   logic [7:0]   epoch;
-  logic         lookup_arrival;
+  logic         ce_valid;
+  logic [1:0]   ce_tc;
+  logic [3:0]   head_open;
   logic [9:0]   ce_dest;
   logic [3:0]   stale_request;
   logic [39:0]  stale_dest;
@@ -26,11 +28,11 @@ module table_enable_lookup (clk, free);
   logic [447:0] tables;
 
   // free values
-  input logic [$bits({reset, active_set, epoch, lookup_arrival, ce_dest, stale_request, stale_dest, replay_request,
+  input logic [$bits({reset, active_set, epoch, ce_valid, ce_tc, head_open, ce_dest, stale_request, stale_dest, replay_request,
                       replay_request_dest, table_write_enable, table_write_address, table_write_header,
                       table_read_enable, table_read_tile, content, written, gold_idle, gate_idle, tables})-1:0] free;
 
-  assign {reset, active_set, epoch, lookup_arrival, ce_dest, stale_request, stale_dest, replay_request,
+  assign {reset, active_set, epoch, ce_valid, ce_tc, head_open, ce_dest, stale_request, stale_dest, replay_request,
           replay_request_dest, table_write_enable, table_write_address, table_write_header,
           table_read_enable, table_read_tile, content, written, gold_idle, gate_idle, tables} = free;
 
