@@ -221,7 +221,9 @@ latest at the third ``clk`` edge with ``rst_n`` low, and the APB side's until it
 synchronizer flop first holds 0. Because the router's injection input and the compute engine's sending side are
 in reset while ``rst_n`` is low, they ignore the link until then. The memories, the resync list and the notice
 FIFO's pointers hold their power-up contents until INIT, which software must issue before the first notice or
-traffic.
+traffic. NOTICES_LOST and NOTICE_LOST can keep their power-up values through the first core reset, whose first
+cycle is found from a flop that has no reset, and INIT clears them (see Path recompute). From that INIT both
+read 0 until a notice is lost.
 
 In ``test_mode`` both reset synchronizers are bypassed and every clock gate is enabled.
 
@@ -474,17 +476,19 @@ turns timeouts off. A slot's age is cleared when it is sent and when its replay'
 The first tick can come one cycle after a send, so a timeout can come (TIMEOUT - 1) x 128 + 1 cycles
 after a send, and a packet is abandoned at its (RETRY_LIMIT + 1)-th timeout. With the reset values
 (TIMEOUT 15, RETRY 7) a packet is therefore abandoned no earlier than 8 x 1,793 = 14,344 cycles
-after its first send. A single notice that arrives in cycle a waits behind at most 15 others, two
-cycles each, and is written by cycle a + 33. Whether it restarts the running search, requests a new
-one or is read by the running search, a search that has seen it starts by cycle a + 34 or is already
-running, and commits by cycle a + 8,562 (see Path recompute), two cycles later for each other notice
-applied while that search runs. A destination whose route crossed the new fault is thus rerouted
-5,782 cycles or more before a packet sent when the notice arrived could be abandoned. A burst of
-notices delays the commit until a search has run without a restart after the last notice to a
-reached tile. A sustained stream of such notices, closer together than a search, keeps restarting
-the search and no commit is made, so packets over the failed links are abandoned and reported as
-usual. Notices that arrive faster than one per two cycles fill the FIFO and are counted in
-NOTICES_LOST.
+after its first send. A notice that arrives in cycle a waits behind at most 15 others, two cycles
+each, and is written by cycle a + 33, unless it waits for a commit because 256 notices have started
+for the running search request (see Path recompute). A notice that is written while no search runs, that
+restarts the running search in its restart window, or whose tile the running search has not marked
+is used by a search that is running or starts by cycle a + 34, and that search commits by cycle
+a + 11,120. A notice written in a commit cycle requests a search that starts in the next cycle, with
+the same bound. A destination whose route crossed the new fault is then rerouted at least 3,224
+cycles before a packet sent to it when the notice arrived can be abandoned. Any other notice, to a
+marked tile after the restart window or waiting for a commit, is used by the following search. That
+search starts by the third cycle after the running search's commit and commits within 11,087
+cycles of its start, which can be after the abandonment, and the packet is then abandoned and
+reported as usual. Notices that arrive faster than one per two cycles fill the FIFO and are counted
+in NOTICES_LOST.
 
 Triggers. In each cycle the port holds one candidate: the failed slot with the lowest index
 (class x 64 + slot) at the start of the previous cycle, leaving out the previous cycle's own
@@ -605,11 +609,13 @@ Path recompute
 Fault notices. A record with ``an_type`` = 2 in cycle t enters a 16-entry notice FIFO at the end of
 cycle t+1. If the FIFO holds 16 notices at the start of cycle t+1 the notice is lost, NOTICES_LOST
 counts 1 and the NOTICE_LOST status bit is set; a notice leaving in the same cycle makes no room.
-This holds while the core is in reset as well, except in the first cycle of a core reset, which
-clears NOTICES_LOST and NOTICE_LOST. A notice replaces tile ``an_tile``'s 8-bit status in the fault
+This holds while the core is in reset as well. The first cycle of a core reset and the cycle at
+whose end INIT empties the FIFO clear NOTICES_LOST and NOTICE_LOST instead, so a notice lost in
+either cycle is not counted. A notice replaces tile ``an_tile``'s 8-bit status in the fault
 map by a read in one cycle and a write in the next. Bit 0 to bit 3 of the status mark the tile's
 north, east, south and west links as faulty, and bits 7 to 4 are kept but not used. A notice starts
-in cycle t when the FIFO is not empty, no notice is being written and INIT is not running; it
+in cycle t when the FIFO is not empty, no notice is being written, INIT is not running and, while a
+search runs, fewer than 256 notices have started since its request's first start (see Restart); it
 leaves the FIFO at the end of cycle t. The fault map is busy in the cycles in which a notice is read
 or written, and free in the others. A notice that does not restart the search (below) requests a
 search in the cycle of its write.
@@ -669,13 +675,21 @@ Every tile that has a route of at most seven segments, crossing no link that is 
 status of the tile it leaves, is reached with a route of the fewest segments. Tiles that are never
 reached keep the invalid header, and packets to them are dropped.
 
-Restart. A notice written in cycle w, after the source cycle and before the commit cycle of the
-running search, to a tile that is marked in the running search at the start of cycle w, restarts the
-search: the search ends without a commit, and a new search starts in cycle w+1 and clears any
-pending request. The search uses the status of marked tiles only, so a notice to a tile whose
-status has been read always restarts it, and the notice is then in the routes of the next commit. A
-notice to an unmarked tile leaves the search running, and the search reads the new status if it
-reaches that tile.
+Restart. A search request is served from the cycle s in which a search starts for it, its first
+start, and a restart continues the same request up to its commit. A notice written in a cycle w of
+the request's restart window (w < s + 2,048), after the source cycle and before the commit cycle of
+the running search, to a tile that is marked in the running search at the start of cycle w,
+restarts the search: the search ends without a commit, and a new search starts in cycle w+1 and
+clears any pending request. The search uses the status of marked tiles only, so the notice is then
+in the routes of the next commit. A notice to a marked tile that is written in cycle s + 2,048 or
+later, or in the commit cycle, leaves the search running and requests a search, which starts after
+the commit. A notice to an unmarked tile leaves the search running, and the search reads the new
+status if it reaches that tile.
+
+At most 256 notices start from cycle s to the commit cycle. Once the 256th has started, no notice
+starts until the cycle after the commit, and the notices behind it wait in the FIFO, where a notice
+that finds the FIFO full is lost and counted as above. Every notice that is neither lost nor
+discarded by INIT is therefore in the routes of a later commit.
 
 Length. Without notices a search takes at most 8,529 cycles from t0 to its commit, counted as
 follows:
@@ -709,6 +723,29 @@ later level passes the link again. A walk that reaches or passes no tile is not 
 no cycle, so the walk ends are at most the walks. Each notice that is applied while a search runs
 without restarting it delays that search by at most two cycles, because the search loses the map
 for two cycles.
+
+Under notices, a request whose first start is in cycle s commits by cycle s + 11,086. Counted from
+s to the commit cycle, as SEARCH_CYCLES counts a search, that is at most 11,087 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part
+     - cycles
+   * - cycles s to s + 2,047, in which the last restart is written at the latest
+     - 2,048
+   * - the search that starts after the last restart, without notices
+     - 8,529
+   * - notices that start during that search, at most 255 because a restart used one, two cycles each
+     - 510
+   * - total
+     - 11,087
+
+Without a restart the first search is the last, it meets at most 256 notices, and the request
+commits within 9,041 cycles. A request that is made in cycle q while no search or INIT runs starts
+in cycle q+1, so the search requested by leaving reset in cycle 0 commits by cycle 11,087. A request
+that is made while a search runs starts in the cycle after that search's commit.
 
 Registers
 ---------
@@ -842,9 +879,9 @@ write at least one ``clk`` period before ``rst_n`` rises for the core to start w
      - [15:0] length of the last search, from start to commit
 
 Counters wrap at 2^16. STATUS and the counters at 0x024 to 0x040 are core registers, reset by the core
-reset (NOTICES_LOST and NOTICE_LOST in its first cycle only, see Path recompute), and are read
-through a snapshot that the core reset leaves unchanged. ROUTES is set at the first commit after
-reset or INIT and is cleared by both; INIT wins over a commit in the same cycle. A flag set in the
+reset (NOTICES_LOST and NOTICE_LOST in its first cycle only, and also by INIT, see Path recompute),
+and are read through a snapshot that the core reset leaves unchanged. ROUTES is set at the first
+commit after reset or INIT and is cleared by both; INIT wins over a commit in the same cycle. A flag set in the
 same cycle as CLEAR stays set. IDLE is set when no flit is staged, no tracker slot is valid, every
 class has its loaded credit back and no flit was granted in the last three cycles. It does not look
 at the resync list. ABANDONED,
@@ -885,9 +922,9 @@ bits [4:0] of the data after the strobes.
      - action
    * - INIT
      - Stops any search, empties the notice FIFO (a notice entering or leaving the FIFO at the same
-       edge is discarded),
-       and sets the epoch to 0 with table set A active and ROUTES clear. Like a commit, it clears
-       every present flag and sends replay engines in RETURN or READY with k = 0 back to LOOKUP. It
+       edge is discarded), clears NOTICES_LOST and NOTICE_LOST (a notice lost at that edge is not
+       counted), and sets the epoch to 0 with table set A active and ROUTES clear. Like a commit, it
+       clears every present flag and sends replay engines in RETURN or READY with k = 0 back to LOOKUP. It
        empties the resync list, including an entry that an abandonment sets in the same cycle.
        Then, for 256 cycles, it writes fault-map word i (four tiles) and, for i < 128,
        sequence-table word i (eight destinations) with zeros in cycle i. No flit is granted while INIT
@@ -933,6 +970,8 @@ Limits
      - 127 cycles for one-flit packets, 508 for four-flit packets
    * - search
      - at most 8,529 cycles from start to commit, without notices
+   * - search request, under notices
+     - at most 11,087 cycles from first start to commit
 
 R counts from the grant of a packet's head, 3 cycles before the head is on the router link, to the
 fourth cycle after its ack is on the ``an_`` stream. At the ports the link therefore keeps full rate

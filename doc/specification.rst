@@ -406,8 +406,20 @@ head register, because a register file read would take the first parent of a lev
 In a fault-free mesh the first level has at most 62 tiles and the second most of the mesh, so the
 second level overflows and is scanned.
 
-The Search section of the interface document derives the worst case of 8,529 cycles against the
-limit of 12,000. A fault-free search from tile (16, 17) takes 4,423 cycles.
+A stream of notices to reached tiles would restart the search for as long as it lasts, so each
+request bounds what notices can do to it from its first start. An 11-bit counter is loaded with
+2,047 at the first start and counts down to 0, and a notice restarts the search only while it is
+not 0, so the last restart falls within 2,048 cycles. A 9-bit counter counts the notices that take
+the map, and its top bit stops the FIFO's output until the commit, so that notices take at most 512
+cycles of map time from the search. Later notices wait in the FIFO and request the next search when
+they are written. Both counters are loaded at the first start and have no reset, because they are
+used only while a search runs. Each adds one input, decoded from its flops, to the restart term
+or to the notice start. Synthesized alone (Yosys, ASAP7 SS), the recompute unit grows by 20 flops
+and 34 gates.
+
+The Castine-INJ interface (Path recompute) derives the worst case of 8,529 cycles for one search
+and 11,087 cycles from a request's first start to its commit under any notices, against the limit
+of 12,000. A fault-free search from tile (16, 17) takes 4,423 cycles.
 
 Memories
 --------

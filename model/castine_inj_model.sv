@@ -263,6 +263,8 @@ module castine_inj_model #(
   logic [3:0]    search_state;
   logic          search_request;
   logic [15:0]   search_count;
+  logic [11:0]   request_cycles;
+  logic [8:0]    request_notices;
   logic [8:0]    search_index;
   logic [9:0]    search_source;
   logic [7:0]    search_epoch;
@@ -606,9 +608,12 @@ module castine_inj_model #(
     notice_tile <= an_tile;
     notice_status <= an_status;
 
-    // notices take the map ahead of the search
-    notice_start = notice_count != 5'd0 && !map_writing && !init_running;
+    // notices take the map ahead of the search, up to 256 for each search request
+    notice_start = notice_count != 5'd0 && !map_writing && !init_running &&
+                   !(search_state != SEARCH_IDLE && request_notices == 9'd256);
     map_free = !notice_start && !map_writing;
+    if (notice_start && search_state != SEARCH_IDLE)
+      request_notices <= request_notices + 9'd1;
 
     map_writing <= notice_start;
     if (notice_start) begin
@@ -1323,14 +1328,22 @@ module castine_inj_model #(
       end
 
       // search
-      // a notice written to a tile that the search has reached restarts it in the next cycle
+      // A notice written to a tile that the search has reached restarts it in the next cycle, while
+      // fewer than 2,048 cycles have passed since the first start of the request.
       restart = map_writing && (tile_settled[map_tile] || tile_found[map_tile]) &&
                 (search_state == SEARCH_SOURCE_READ || search_state == SEARCH_PICK ||
                  search_state == SEARCH_CAPTURE || search_state == SEARCH_LAUNCH ||
-                 search_state == SEARCH_WALK);
+                 search_state == SEARCH_WALK) && request_cycles < 12'd2048;
       if (map_writing && !restart)
         request_now = 1'b1;
       search_count <= search_count + 16'd1;
+      if (request_cycles != 12'd2048)
+        request_cycles <= request_cycles + 12'd1;
+      // a restart serves the same request, so only a start from idle begins its counts
+      if (search_start && search_state == SEARCH_IDLE) begin
+        request_cycles <= 12'd1;
+        request_notices <= 9'(notice_start);
+      end
       if (search_start) begin
         search_state <= SEARCH_CLEAR;
         search_index <= 9'd1;
@@ -1526,6 +1539,8 @@ module castine_inj_model #(
         notice_read <= 4'd0;
         notice_write <= 4'd0;
         notice_count <= 5'd0;
+        notice_lost <= 1'b0;
+        notice_lost_count <= 16'd0;
         resync_list_valid <= 4'b0;
         resync_list_sent <= 4'b0;
       end

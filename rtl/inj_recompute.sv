@@ -76,6 +76,7 @@ module inj_recompute (
   logic        map_free;
   logic        restart;
   logic        restart_pending;
+  logic        notice_held;
 
   // fault map port
   logic        map_enable;
@@ -93,6 +94,7 @@ module inj_recompute (
   logic        request;
   logic        request_pending;
   logic        start;
+  logic        first_start;
   logic        source_cycle;
   logic        take;
   logic        source_take;
@@ -102,6 +104,7 @@ module inj_recompute (
 
   assign request_pending = request || (cfg_tile != tile_previous);
   assign start = restart_pending || (request_pending && !searching && !init_busy && !core_start);
+  assign first_start = start && !restart_pending;
   assign init_done = init_busy && (init_count == 8'd255);
 
   always_ff @(posedge clk) begin
@@ -161,7 +164,7 @@ module inj_recompute (
   );
 
   // notices take the map ahead of the search, which waits for them
-  assign notice_start = notice_ready && !writer_valid && !init_busy;
+  assign notice_start = notice_ready && !writer_valid && !init_busy && !notice_held;
   assign map_free = !notice_start && !writer_valid;
 
   // init drops a notice that has been read but not yet written. INIT writes word 0 in that
@@ -174,7 +177,24 @@ module inj_recompute (
     end
   end
 
-  // lost notices, cleared by the first cycle of a core reset only
+  // notices per request
+  // A request takes at most 256 notices from its first start to its commit, and later ones wait in
+  // the FIFO, so that a stream of notices cannot hold the map from the search.
+  logic [8:0] request_notices;
+
+  assign notice_held = searching && request_notices[8];
+
+  always_ff @(posedge clk) begin
+    if (first_start) begin
+      request_notices <= {8'd0, notice_start};
+    end else if (notice_start && searching) begin
+      request_notices <= request_notices + 9'd1;
+    end
+  end
+
+  // lost notices, cleared by INIT and by the first cycle of a core reset
+  // reset_seen has no reset, so the first reset after power-up can miss its first cycle. INIT,
+  // which must follow power-up, clears both as well.
   logic reset_seen;
 
   always_ff @(posedge clk) begin
@@ -182,7 +202,7 @@ module inj_recompute (
   end
 
   always_ff @(posedge clk) begin
-    if (reset && !reset_seen) begin
+    if ((reset && !reset_seen) || command_init) begin
       notices_lost <= 16'd0;
       notice_lost_flag <= 1'b0;
     end else if (notice_lost) begin
@@ -346,9 +366,21 @@ module inj_recompute (
   assign walk_end = walking && data_valid && !pass;
   assign step_new = launching ? walk_new[direction] : (walking && data_valid && pass && !neighbour_found[direction]);
 
-  // a notice to a tile that this search has reached restarts it; the bypass covers a step whose
-  // mark is applied in the notice's own cycle
-  assign restart = writer_valid && exploring && !committing && (probe_reached || (apply_new && (apply_tile == writer_tile)));
+  // restart window, open for the 2,047 cycles after a request's first start
+  logic [10:0] restart_window;
+
+  always_ff @(posedge clk) begin
+    if (first_start) begin
+      restart_window <= 11'd2047;
+    end else if (restart_window != 11'd0) begin
+      restart_window <= restart_window - 11'd1;
+    end
+  end
+
+  // a notice to a tile that this search has reached restarts it while the window is open; the
+  // bypass covers a step whose mark is applied in the notice's own cycle
+  assign restart = writer_valid && exploring && !committing && (restart_window != 11'd0) &&
+                   (probe_reached || (apply_new && (apply_tile == writer_tile)));
 
   // search sequence
   // table writes and marks are issued from flops one cycle after the step that decides them.
