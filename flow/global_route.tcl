@@ -56,12 +56,20 @@ detailed_placement
 global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_repaired_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# second hold repair
+# second setup and hold repair
 # Legalizing and routing the repaired design again took up to 13 ps of hold from the input-port
-# paths (ce_data[192] to a staging entry: 15.0 ps after repair, 2.1 ps routed again), so hold is
-# repaired once more on the new routes, and the design is routed a third time.
+# paths (ce_data[192] to a staging entry: 15.0 ps after repair, 2.1 ps routed again), and 65 ps of
+# setup (route20: -96.5 ps when repair ended, -161.1 ps on the new routes), because repair sees the
+# nets it changes with placement estimates. Setup and hold are therefore repaired once more on the
+# new routes, and the design is routed a third time.
+report_stage_timing global_route_rerouted global_routing
+if {![info exists ::env(FLOW_GR_SETUP_REPAIR)] || $::env(FLOW_GR_SETUP_REPAIR)} {
+    repair_timing -setup -max_utilization 70 -verbose
+}
 if {$hold_repair} {
     repair_hold_timing
+}
+if {$hold_repair || ![info exists ::env(FLOW_GR_SETUP_REPAIR)] || $::env(FLOW_GR_SETUP_REPAIR)} {
     detailed_placement
     global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_second_congestion.rpt -verbose
     estimate_parasitics -global_routing
