@@ -6,7 +6,7 @@ specification was written. Each row is a case that broke the plan, its severity,
 fixed it, and the testbench run or flow run that covers it. Run names are the testbench's plusargs
 (``test=NAME``). Rows R1 to R10 come from the first review, S1 to S6 from the second, and D1 to D6
 from writing the specification and the model. Rows M1 to M9 are counterexamples of the Murphi
-models of the retry protocol and pipeline. Rows B1 and B2 come from stepping B's ECO on the routed
+models of the retry protocol and pipeline. Rows B1 to B3 come from stepping B's ECO on the routed
 base.
 
 .. list-table::
@@ -231,3 +231,12 @@ base.
      - high
      - Not taken. The rule of B1 judges eligibility, apart from READY, in the held cycle itself.
      - worked through on paper only, not reproduced in a run
+   * - B3
+     - The held picks took the replay pick, which the lookup's arbitration reaches through the
+       engines' next state, so the ECO's copy of them put the patched grant registers at -380.1 ps
+       after global routing on route20.
+     - high
+     - A held cycle looks only at engines that were in READY in the cycle before. A replayed flit
+       needs its engine to stay in READY and a body flit must have been its class's front in the
+       cycle before, so every value under the select reads flops and terms that settle early.
+     - stepping B bench (``guard``, ``retry``, ``workload``); the ECO not yet run with this rule

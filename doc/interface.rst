@@ -353,8 +353,8 @@ p+3 (mod 4), where p is the round-robin pointer (0 in cycle 0), and p becomes th
 plus 1. Otherwise,
 if any replayed flit is eligible, the grant goes to the class whose engine entered READY earliest
 (ties in class order), and p is unchanged. A class's flits go out contiguously from head to tail,
-and classes interleave flit by flit. This is the rule of the base stepping. Stepping B changes only
-the eligibility of new flits while its guard holds, as given under Stepping B below.
+and classes interleave flit by flit. This is the rule of the base stepping. Stepping B changes the
+eligibility and the order of the grant only while its guard holds, as given under Stepping B below.
 
 Credits: credit(c) is loaded with the CREDIT register's field in cycle 0. It decreases by 1 in each
 cycle in which class c is granted, and increases by 1 in cycle t+1 for a pulse on ``rt_credit[c]`` in
@@ -394,10 +394,18 @@ stops waiting (at its replay's tail, or when it is retired or fails again). The 
 
 Class c has replay work in cycle t when its replay engine is not in IDLE or one of its slots is
 waiting in cycle t. The guard holds cycle t when N is 15 at the start of cycle t and some class c
-that has replay work in cycle t-1 has credit(c) > 0 at the start of cycle t. In a held cycle no new
-head is eligible, and a new body flit of class c is eligible only if the replay engine of class c
-was in READY with a head (k = 0) in cycle t-1. Replayed flits are eligible as in the base stepping,
-and the grant follows the base rule over these eligibilities. A held cycle in which none of them is
+that has replay work in cycle t-1 has credit(c) > 0 at the start of cycle t. In a held cycle t,
+eligibility is as follows:
+
+* no new head is eligible;
+* a replayed flit of class c is eligible when it is eligible as in the base stepping and the engine
+  of class c was in READY in cycle t-1;
+* a new body flit of class c is eligible when it is eligible as in the base stepping, the engine of
+  class c was in READY with a head (k = 0) in cycle t-1, and the flit was the front flit of class c
+  in cycle t-1 as well.
+
+The grant goes to the eligible flit whose class's engine began its stay in READY earliest, with ties
+in class order, and p changes as after any grant of a new flit. A held cycle in which no flit is
 eligible passes without a grant. Drops are not grants and go on in held cycles as in any other.
 
 A cycle in which N is 15 is not held when every class with replay work has no credit. The base rule
@@ -409,15 +417,15 @@ While any retransmission waits, the port grants at most 15 new flits after the l
 or after the wait began. Beyond these it grants new flits only in cycles that are not held for lack
 of credit, and the body flits that end a new packet of a class whose engine holds a replayed head,
 at most 3 for each such class. The next replayed head of a class that has credit and no new
-packet in progress is granted no later than 7 cycles after the later of the first held cycle and
+packet in progress is granted no later than 8 cycles after the later of the first held cycle and
 the cycle in which its slot is set waiting, plus the cycles that its engine waits in LOOKUP for its
-bank (Path lookup) and one lookup more for each commit in between. When several retransmissions
-wait, every held cycle goes to the eligible engine that entered READY earliest, and a grant to any
-of them restarts N.
+bank (Path lookup) and one lookup more for each commit in between, provided no engine that entered
+READY before it has a flit to grant. When several retransmissions wait, every held cycle goes to the
+eligible engine that entered READY earliest, and a grant to any of them restarts N.
 
 A replayed flit reaches the router link 3 cycles after its grant as in the base stepping. A port
-trace of stepping B is that of the base stepping up to the first held cycle in which the base rule
-would grant a new flit that the guard holds. ``ce_ready`` follows the grant that is made, so a new
+trace of stepping B is that of the base stepping up to the first held cycle whose grant differs from
+the one that the base rule would make. ``ce_ready`` follows the grant that is made, so a new
 front flit that a held cycle passes over is not released in that cycle. RETRANSMITTED counts a
 replayed head that a held cycle grants like any other. The Castine-INJ specification, Stepping B,
 derives these bounds and gives the corner cases.

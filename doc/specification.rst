@@ -185,11 +185,22 @@ stops waiting without a grant while N is 15.
 Held cycles
 ~~~~~~~~~~~
 
-A held cycle grants no new head, and every new body flit waits too, except those of a class whose
+A held cycle grants no new head, and it looks only at the engines that were in READY in the cycle
+before. A replayed flit is eligible in it when it is eligible by the base rule and its engine was in
+READY in the cycle before as well. Every new body flit waits too, except those of a class whose
 engine was in READY with a head in the cycle before. That head cannot be granted while its class is
 in the middle of a new packet, so holding the packet's body flits would hold the head until the slot
-stopped waiting. Each such class has at most 3 body flits left when the stretch begins, and its next
-front flit after the tail is a head, which the stretch holds.
+stopped waiting. Such a body flit is eligible when it is eligible by the base rule and was the
+front flit of its class in the cycle before as well, so these flits go at most every other cycle.
+Each such class has at most 3 body flits left when the stretch begins, and its next front flit after
+the tail is a head, which the stretch holds. Among the eligible flits, the held cycle is granted to
+the class whose engine's stay in READY began earliest, as the base stepping orders its replays, so a
+body flit and a replayed flit are ordered by the age of their engines.
+
+These conditions let the held grant be decided from flops and from terms that settle early, without
+the arbiter's own eligibility (Implementation). A head whose header returns in a held stretch
+enters READY and is granted in the following cycle at the earliest, one cycle later than the base
+rule would grant it.
 
 A cycle is held only when a class with replay work has credit. A replayed flit needs its
 own class's credit, so a stretch held while every such class is out of credit could grant nothing
@@ -235,22 +246,23 @@ class's engine is past its reads. Every other engine's steps then take a fixed t
    * - RETURN
      - its first cycle, to READY, or to LOOKUP again at a commit
    * - READY
-     - its first cycle when its flit is eligible and the held cycle has no body flit to grant
+     - its second cycle, when its flit is eligible and no engine that entered READY before it has a
+       flit to grant
 
-An engine in TRACKER in cycle h therefore reaches READY in h+7, and its head is granted in that
-cycle when no lookup waits and its class has credit and no new packet in progress, so its flit
-reaches the link in h+10. An engine whose slot is set waiting in cycle s of the stretch is granted in
-s+7 in the same way. Each cycle that the lookup waits for its bank and each commit's second lookup
-add to this. When the class is in the middle of a new packet, the body flits that end it go first,
-one per cycle with ``STAGE_DEPTH`` 2 and one every other cycle with ``STAGE_DEPTH`` 1, provided the
-compute engine hands them over, and the head is granted in the cycle after the tail.
+An engine in TRACKER in cycle h therefore reaches READY in h+7, and its head is granted in h+8 when
+no lookup waits and its class has credit and no new packet in progress, so its flit reaches the link
+in h+11. An engine whose slot is set waiting in cycle s of the stretch is granted in s+8 in the same
+way. Each cycle that the lookup waits for its bank and each commit's second lookup add to this. When
+the class is in the middle of a new packet, the body flits that end it go first, one every other
+cycle provided the compute engine hands them over, and the head is granted in the cycle after the
+tail.
 
 With one waiting retransmission, at most 15 new flits reach the link ahead of its head, then only
 the rest of a new packet of its own class, while its engine takes these steps. With several, each
-held cycle is granted to the eligible engine that entered READY earliest, as in the base stepping's
-replay pick. An engine that is still in its own steps can be passed by one that reaches READY
-earlier, and that grant restarts N, so its bound starts again from that grant. Once in READY, an
-engine is passed only by engines that entered READY before it.
+held cycle is granted to the engine that entered READY earliest among those with an eligible flit,
+as in the base stepping's replay pick. An engine that is still in its own steps can be passed by one
+that reaches READY earlier, and that grant restarts N, so its bound starts again from that grant.
+Once in READY, an engine is passed only by engines that entered READY before it.
 
 On a port that retransmits nothing, the replay list stays empty, N stays 0 and no cycle is held. The
 port then behaves as the base stepping: it carries one flit per cycle, a head reaches the link 5
@@ -307,15 +319,39 @@ own ``waiting_any``, the OR of the class's waiting flags, so it gives replay wor
 Stepping B adds this port on ``inj_retry`` and ``inj_grant``. ``credit_ok[c]`` is the base arbiter's
 own credit(c) > 0 for cycle t, selected from two flops by the registered grant.
 
-Under the select, the new eligibility of class c is ``body_eligible[c] && replay_ready[c] &&
-replay_first[c]``, the body flit of an open packet while the class's engine is in READY with a head
-in cycle t-1. Its round-robin pick ``held_pick`` uses the same order as the base arbiter. The select
-comes from flops and the APB commands alone, so it stays off the late eligibility; the held picks do
-not, since ``body_eligible`` reads the staging's next front state, which the arriving head's lookup
-reaches in the same cycle (on route20's database the ECO's held picks end 380 ps late at
-``u_grant.grant_class[0]``, run record route20). The replay pick (``replay_pick``, ``replay_any``) and its age order are those of the
-base stepping. Each steered register input takes one of the following values under the select, and
-each value is kept as a net with ``(* keep *)``, so that the ECO patches the input with one gate:
+The held picks read only flops and terms that settle early in the cycle, so that nothing of the
+arbiter's own eligibility, the lookup or the compute-engine pins reaches them. Their inputs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - source
+   * - ``replay_ready``, ``replay_first``
+     - the engine's state and index flops decoded, READY and k = 0 in cycle t-1
+   * - ``replay_stays_ready``
+     - added to ``inj_retry``: READY and not granted in cycle t-1, and either k > 0 or the slot
+       stays live (``stays_live``) and no commit lands
+   * - ``front_body``
+     - added to ``inj_stage``: ``kept_old && !kept_head && !dropping``, the front of cycle t-1 as a
+       staged body flit outside a dropped packet
+   * - ``grant_new``, ``credit_ok``, ``new_middle_next``, ``routes_ok_next``
+     - the registered grant and the base arbiter's terms selected by it
+   * - ``replay_age``
+     - the age flops of the engines in READY
+
+``replay_stays_ready`` has the function of ``replay_ready && replay_ready_next``, but
+``replay_ready_next`` decodes ``engine_state_next``, whose cone also carries the lookup's issue and
+the returning header, which come late. In a held cycle a class is a candidate with a body flit
+(``held_body``: READY with a head in t-1, ``front_body``, not granted in t-1, ``credit_ok`` and
+``routes_ok_next``) or with a replayed flit (``held_replay_eligible``: ``replay_stays_ready``,
+``credit_ok``, ``routes_ok_next``, and no new packet in progress for a head). The two exclude each
+other, because a body flit at the front means that the class is in the middle of a new packet.
+``held_oldest`` picks the candidate whose engine is oldest by ``replay_age``, which orders every
+candidate as it stands because each was in READY in t-1. Each steered register input takes one of
+the following values under the select, and each value is kept as a net with ``(* keep *)``, so that
+the ECO patches the input with one gate:
 
 .. list-table::
    :header-rows: 1
@@ -324,21 +360,26 @@ each value is kept as a net with ``(* keep *)``, so that the ECO patches the inp
    * - register input
      - value under the select
    * - ``grant_new_next``, ``grant_new``
-     - ``held_pick``
-   * - ``grant_valid``
-     - ``held_valid``, a held body flit or ``replay_any``
-   * - ``grant_replay``
-     - ``held_replay``, ``replay_any`` and no held body flit
+     - ``held_pick``, ``held_oldest && held_body``
    * - ``grant_retry``
-     - ``held_retry``, ``replay_pick`` when no body flit is held
+     - ``held_retry``, ``held_oldest && !held_body``
+   * - ``grant_valid``
+     - ``held_valid``, any candidate
+   * - ``grant_replay``
+     - ``held_replay``, any bit of ``held_retry``
    * - ``grant_class``
-     - ``held_class``, the class of the held body flit, else of ``replay_pick``
+     - ``held_class``, the class of ``held_oldest``
 
 ``grant_new_next`` reaches the staging FIFOs' release and the receiver's ready copy, and the pointer,
 the middle flags and the credits follow from the registered grant as in the base stepping.
-Synthesized alone and mapped as the flow maps the block, stepping B's ``inj_grant`` has 4 flops and
-108 gates more than the base's (``make stepping_b_cells``), against the 300 cells that the ECO may
-add or move. ``replay_work`` in ``inj_retry`` adds about two gates per class on nets that the base
+
+Synthesized with the flow's script (``make stepping_b_synth``), the held values are 14 to 18 gate
+levels from flops and ports and ``guard_select`` is 15, while the base stepping's grant register
+inputs are 23 to 26 levels deep. The ECO's select gate is therefore the only level that the guard
+adds to each steered input. Synthesized alone and mapped as the flow maps the block, stepping B's
+``inj_grant`` has 4 flops and 122 gates more than the base's (``make stepping_b_cells``), against
+the 300 cells that the ECO may add or move. ``replay_work`` and ``replay_stays_ready`` in
+``inj_retry`` and ``front_body`` in ``inj_stage`` add a few gates per class on nets that the base
 already has, and that count leaves them out.
 
 Retry

@@ -22,8 +22,9 @@ trees.
      - changes
    * - ``stepping_b/rtl.patch``
      - guard count, held picks, credit term and grant select in ``rtl/inj_grant.sv``, each class's
-       replay work flag out of ``rtl/inj_retry.sv``, and both these flags and the replay list's valid
-       flags into the grant in ``rtl/castine_inj.sv``
+       replay work and staying-ready flags out of ``rtl/inj_retry.sv``, each class's front body flag
+       out of ``rtl/inj_stage.sv``, and these flags and the replay list's valid flags into the grant
+       in ``rtl/castine_inj.sv``
    * - ``stepping_b/model.patch``
      - ``model/castine_inj_model.sv``: the same rule in the reference model
    * - ``stepping_b/tb.patch``
@@ -84,14 +85,18 @@ proof. Note that synthesis merges registers with the same next state, so a chang
 be held by a register of another unit (for example ``grant_new[c]`` in
 ``g_stage[c].u_stage.grant_release``).
 
-A changed register input whose new cone reads a new register keeps its old net, and one gate at
-the register takes the new value under a select: the smallest net of stepping B that reads a new
+A changed register input whose new cone reads a new register keeps its old net, and one gate at the
+register takes the new value under a select: the smallest net of stepping B that reads a new
 register and covers every difference (``u_grant.guard_select``, kept as a net in the RTL for this).
 The value under the select is a constant, a database net, or a net of stepping B that reads no new
-register, built as above (the held picks, kept as nets too). An input whose new cone reads no new register
+register, built as above (the held picks, kept as nets too). The value is chosen on the patterns in
+which the select is set, and one that is 0 on all of them is taken as the constant 0. A held body
+pick needs an engine in READY with a head and a body flit at the front of its class, which random
+patterns seldom give together with the select, so the script can take 0 for ``grant_new``, and
+``stepping_b_equiv`` is what shows such a choice. An input whose new cone reads no new register
 (``u_grant.retransmit_waiting``, which counts from the replay list instead of the ready engines)
-changed for a reason of its own, so its cone is copied. Synthesis can leave a kept net of stepping
-B driven by ``1'bx`` when it rebuilt that net's logic elsewhere; the script reads such a net as an
+changed for a reason of its own, so its cone is copied. Synthesis can leave a kept net of stepping B
+driven by ``1'bx`` when it rebuilt that net's logic elsewhere; the script reads such a net as an
 undriven leaf, and stops if a new cone needs it.
 
 A new register is an SDFH of the synthesized drive and Vt. It takes the clock leaf net and scan

@@ -1,42 +1,78 @@
 --- a/rtl/castine_inj.sv
 +++ b/rtl/castine_inj.sv
-@@ -160,6 +160,7 @@
+@@ -106,6 +106,7 @@
+   logic [3:0]    front_old_next;
+   logic [3:0]    front_head_next;
+   logic [3:0]    front_dropping_next;
++  logic [3:0]    front_body;
+   logic [3:0]    front_routed_next;
+   logic [3:0]    front_held_next;
+   logic [3:0]    stale_request;
+@@ -160,6 +161,8 @@
    logic [3:0]    replay_first;
    logic [3:0]    replay_first_next;
    logic [3:0]    replay_last;
 +  logic [3:0]    replay_work;
++  logic [3:0]    replay_stays_ready;
    logic [3:0]    replay_list_valid_next;
    logic [39:0]   replay_list_dest_next;
    logic [3:0]    resync_sent_next;
-@@ -391,6 +392,8 @@
+@@ -320,6 +323,7 @@
+       .front_head          (front_head[c]),
+       .front_last          (front_last[c]),
+       .front_dest          (front_dest[10*c +: 10]),
++      .front_body          (front_body[c]),
+       .front_old_next      (front_old_next[c]),
+       .front_head_next     (front_head_next[c]),
+       .front_dropping_next (front_dropping_next[c]),
+@@ -376,6 +380,7 @@
+     .front_head             (front_head),
+     .front_last             (front_last),
+     .front_dest             (front_dest),
++    .front_body             (front_body),
+     .front_old_next         (front_old_next),
+     .front_head_next        (front_head_next),
+     .front_dropping_next    (front_dropping_next),
+@@ -391,6 +396,9 @@
      .replay_first           (replay_first),
      .replay_first_next      (replay_first_next),
      .replay_last            (replay_last),
 +    .replay_work            (replay_work),
++    .replay_stays_ready     (replay_stays_ready),
 +    .replay_list_valid_next (replay_list_valid_next),
      .tracker_empty          (tracker_empty),
      .routes_ok_next         (routes_ok_next),
      .grant_new_next         (grant_new_next),
-@@ -494,6 +497,7 @@
+@@ -494,6 +502,8 @@
      .replay_first           (replay_first),
      .replay_first_next      (replay_first_next),
      .replay_last            (replay_last),
 +    .replay_work            (replay_work),
++    .replay_stays_ready     (replay_stays_ready),
      .replay_list_valid_next (replay_list_valid_next),
      .replay_list_dest_next  (replay_list_dest_next),
      .resync_sent_next       (resync_sent_next),
 --- a/rtl/inj_grant.sv
 +++ b/rtl/inj_grant.sv
-@@ -29,6 +29,8 @@
+@@ -13,6 +13,7 @@
+   input  logic [3:0]   front_head,
+   input  logic [3:0]   front_last,
+   input  logic [39:0]  front_dest,
++  input  logic [3:0]   front_body,
+   input  logic [3:0]   front_old_next,
+   input  logic [3:0]   front_head_next,
+   input  logic [3:0]   front_dropping_next,
+@@ -29,6 +30,9 @@
    input  logic [3:0]   replay_first,
    input  logic [3:0]   replay_first_next,
    input  logic [3:0]   replay_last,
 +  input  logic [3:0]   replay_work,
++  input  logic [3:0]   replay_stays_ready,
 +  input  logic [3:0]   replay_list_valid_next,
    input  logic         tracker_empty,
  
    output logic         routes_ok_next,
-@@ -57,10 +59,7 @@
+@@ -57,10 +61,7 @@
    logic [5:0]  replay_age;
    logic [2:0]  grant_history;
  
@@ -47,7 +83,7 @@
  
    // next-cycle state seen by the arbiter
    logic        draining_next;
-@@ -205,10 +204,76 @@
+@@ -205,10 +206,88 @@
      replay_any = |replay_eligible;
    end
  
@@ -64,44 +100,58 @@
 +      guard_count_next = guard_count;
 +  end
 +
-+  // A held grant takes no new head. A class whose engine sits in READY on a replayed head keeps
-+  // the body flits of its open packet, because that head cannot go before the packet's tail.
-+  logic [3:0] held_eligible;
-+  logic       held_any;
-+  logic [1:0] held_new_class;
-+  logic [1:0] replay_class;
++  // held picks
++  // A held cycle looks only at engines that were in READY in the cycle before, and at body flits
++  // that were the front then, so that its picks read flops and early terms. A class whose engine
++  // holds a replayed head keeps the body flits of its open packet, because that head cannot go
++  // before the packet's tail.
++  logic [3:0] held_body;
++  logic [3:0] held_replay_eligible;
++  logic [3:0] held_candidate;
++  logic [3:0] held_oldest;
++
++  for (genvar c = 0; c < 4; c++) begin : g_held
++    assign held_body[c] = routes_ok_next && replay_ready[c] && replay_first[c] && credit_ok[c]
++                          && front_body[c] && !grant_new[c];
++    assign held_replay_eligible[c] = routes_ok_next && replay_stays_ready[c] && credit_ok[c]
++                                     && (!replay_first[c] || !new_middle_next[c]);
++    assign held_candidate[c] = held_body[c] || held_replay_eligible[c];
++  end
++
++  // every candidate's engine was in READY, so the age flops order them as they stand
++  always_comb begin
++    held_oldest = '0;
++    for (int c = 0; c < 4; c++) begin
++      held_oldest[c] = held_candidate[c];
++      for (int d = 0; d < 4; d++) begin
++        if (d < c && held_candidate[d] && replay_age[pair_index(d, c)])
++          held_oldest[c] = 1'b0;
++        if (d > c && held_candidate[d] && !replay_age[pair_index(c, d)])
++          held_oldest[c] = 1'b0;
++      end
++    end
++  end
 +
 +  // the grant under the select, kept as nets so that the ECO adds one gate at each register input
 +  // grant_valid and grant_replay take theirs by AND and OR, not by a select: Yosys's opt_share
-+  // merged a select's two inputs, which share replay_any, and left held_valid and held_replay
-+  // undriven although they are kept.
++  // merged a select's two inputs once and left the kept nets undriven.
 +  (* keep *) logic [3:0] held_pick;
 +  (* keep *) logic       held_valid;
 +  (* keep *) logic       held_replay;
 +  (* keep *) logic [3:0] held_retry;
 +  (* keep *) logic [1:0] held_class;
 +
-+  for (genvar c = 0; c < 4; c++) begin : g_held
-+    assign held_eligible[c] = body_eligible[c] && replay_ready[c] && replay_first[c];
-+    assign held_pick[c] = held_eligible[c] && !(|(held_eligible & ahead[c]));
-+  end
++  assign held_pick = held_oldest & held_body;
++  assign held_retry = held_oldest & ~held_body;
++  assign held_valid = |held_candidate;
++  assign held_replay = |held_retry;
 +
 +  always_comb begin
-+    held_new_class = '0;
-+    replay_class = '0;
-+    for (int c = 0; c < 4; c++) begin
-+      if (held_pick[c])
-+        held_new_class = 2'(c);
-+      if (replay_pick[c])
-+        replay_class = 2'(c);
-+    end
++    held_class = '0;
++    for (int c = 0; c < 4; c++)
++      if (held_oldest[c])
++        held_class = 2'(c);
 +  end
-+
-+  assign held_any = |held_eligible;
-+  assign held_valid = held_any || replay_any;
-+  assign held_replay = !held_any && replay_any;
-+  assign held_retry = held_any ? 4'd0 : replay_pick;
-+  assign held_class = held_any ? held_new_class : replay_class;
 +
 +  // A class with replay work but no credit does not hold the others, so the held cycles end while
 +  // every such class is out of credit and start again when one gets it back.
@@ -109,10 +159,8 @@
 +
 +  assign guard_credit = |(replay_work & credit_ok);
 +
-+  // The select reads only flops and the commands, so it stays off the late eligibility. The held
-+  // picks do not: body_eligible reads the staging's next front state, which the arriving head's
-+  // lookup reaches in the same cycle.
-+  // The select is low in reset cycles, in which every register behind it is cleared.
++  // The select stays off the late eligibility like the held picks. It is low in reset cycles, in
++  // which every register behind it is cleared.
 +  (* keep *) logic guard_select;
 +
 +  assign guard_select = (guard_count_next == 4'd15) && guard_credit && !reset;
@@ -125,7 +173,7 @@
    assign pick = new_any ? new_pick : replay_pick;
  
    always_comb begin
-@@ -231,19 +296,21 @@
+@@ -231,19 +310,21 @@
        replay_middle <= '0;
        replay_age <= '0;
        retransmit_waiting <= 1'b0;
@@ -155,15 +203,23 @@
      end
 --- a/rtl/inj_retry.sv
 +++ b/rtl/inj_retry.sv
-@@ -47,6 +47,7 @@
+@@ -47,6 +47,8 @@
    output logic [3:0]    replay_first,
    output logic [3:0]    replay_first_next,
    output logic [3:0]    replay_last,
 +  output logic [3:0]    replay_work,
++  output logic [3:0]    replay_stays_ready,
    output logic [3:0]    replay_list_valid_next,
    output logic [39:0]   replay_list_dest_next,
    output logic [3:0]    resync_sent_next,
-@@ -1230,6 +1231,8 @@
+@@ -1227,9 +1229,15 @@
+     // read, and a slot that has stayed live since the engine took it cannot have been reused.
+     assign stays_live = live && !engine_acked && !(trigger_abandon && (engine_dest[c] == failed_dest));
+     assign replay_ready_next[c] = (engine_state_next[c] == READY) && ((engine_index_next[c] != 2'd0) || stays_live);
++    // replay_ready && replay_ready_next without engine_state_next, whose cone carries the lookup's
++    // issue and the returning header
++    assign replay_stays_ready[c] = (engine_state[c] == READY) && !granted
++                                   && ((engine_index[c] != 2'd0) || (stays_live && !epoch_change));
      assign replay_first[c] = (engine_index[c] == 2'd0);
      assign replay_first_next[c] = (engine_index_next[c] == 2'd0);
      assign replay_last[c] = last;
@@ -172,3 +228,23 @@
      assign replay_slot[6*c +: 6] = engine_slot[c];
      assign replay_seq[8*c +: 8] = engine_seq[c];
      assign replay_dest[10*c +: 10] = engine_dest[c];
+--- a/rtl/inj_stage.sv
++++ b/rtl/inj_stage.sv
+@@ -36,6 +36,7 @@
+   output logic         front_head,
+   output logic         front_last,
+   output logic [9:0]   front_dest,
++  output logic         front_body,
+ 
+   output logic         front_old_next,
+   output logic         front_head_next,
+@@ -293,6 +294,9 @@
+     end
+   end
+ 
++  // this cycle's front is a staged body flit outside a dropped packet, from flops alone
++  assign front_body = kept_old && !kept_head && !dropping;
++
+   // stale lookup, skipped in the cycle after a lookup for the same head
+   assign stale_request = kept_old && kept_head && !kept_present && !kept_arrival && !kept_stale;
+   assign stale_dest = kept_dest;

@@ -53,11 +53,12 @@ Stepping B exists as patches in `eco/` with its bench, its sign-off configuratio
 (`signoff/castine_inj_b.toml`, with the [frozen] table against the base's final database and the
 ECO size goal) and its ECO script. Its guard counts new grants while any slot waits and, at 15,
 holds new heads while a class with replay work has credit (Castine-INJ interface, Stepping B); its
-bench passes 16 of 16 items (`make test_b` at 0b80281), and its patch adds 4 flops and 100 gates to
-the grant unit against the limit of 300. On route20's final database its ECO adds 229 cells and
-moves none, but reads -380.1 ps at SS after global routing, at `u_grant.grant_class[0]`: the held
-picks that the guard selects read the same late eligibility as the new picks (run record route20).
-Stepping B has not been detailed-routed, finished or signed off on any database of the current RTL.
+bench passes 16 of 16 items (`make test_b` at 0b80281). On route20's final database the ECO of that
+patch adds 229 cells and moves none, but reads -380.1 ps at SS after global routing, at
+`u_grant.grant_class[0]`, because its held picks read the arbiter's late replay pick (run record
+route20). The held picks now read flops and early terms only, and the patch adds 4 flops
+and 122 gates to the grant unit against the limit of 300; no ECO has been run with it. Stepping B
+has not been detailed-routed, finished or signed off on any database of the current RTL.
 
 RTL freeze was declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
 macros 17,939 um2; at 48% utilization and 2:1, rounded up to the 2.16 um grid, the core is
@@ -142,15 +143,17 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   guard's four count flops, one gate at each of 16 changed register inputs under the guard's
   select, a copy of `retransmit_waiting`'s cone, and the held picks built where the base has no net
   of their function. After global routing it reads -380.1 ps at SS (`u_grant.grant_class[0]`;
-  `u_retry.g_engine[0..2].granted` -293 to -335 ps), because the held picks read `body_eligible`,
-  which the arriving head's lookup reaches in the same cycle; the patch's comment and the
-  specification had claimed they read flops only. The held picks need a registered form before
-  stepping B is routed. The equivalence recipe of `make stepping_b_equiv`, run on this ECO, proves
-  138 of 152 register points and leaves 14 of the 16 inputs patched under the guard's select
-  unproven, so the ECO is not shown equal to stepping B's RTL: its values under the select were
-  chosen on 489 random patterns, partly through nets matched by function within a support. Its
-  detailed routing, finish and sign-off have not been run (run record route20). That ECO run named its
-  added cells `u_grant._cell_N` through a reused script variable, fixed since.
+  `u_retry.g_engine[0..2].granted` -293 to -335 ps), because those held picks read the replay pick,
+  which the lookup's arbitration reaches through the engines' next state. The patch now builds them
+  from flops and early terms (Castine-INJ specification, Stepping B), and the ECO has not been run
+  with it. The equivalence recipe of `make stepping_b_equiv`, run on route20's ECO, proves 138 of
+  152 register points and leaves 14 of the 16 inputs patched under the guard's select unproven, so
+  that ECO is not shown equal to stepping B's RTL: its values under the select were chosen on 489
+  random patterns, partly through nets matched by function within a support. `flow/eco_b.tcl` takes
+  a value that is 0 on all of those patterns as the constant 0, and a held body pick is that rare
+  whatever form the held picks have, so the script can still take 0 for the staging releases. Its
+  detailed routing, finish and sign-off have not been run (run record route20). That ECO run named
+  its added cells `u_grant._cell_N` through a reused script variable, fixed since.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
   prove six of nine unit tasks; the retry, recompute and falling-edge link tasks were undecided at
   20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
