@@ -165,6 +165,9 @@ module castine_inj_tb;
     return value;
   endfunction
 
+  // set when the bound checks (tb/inj_retry_checks.sv) give the recompute unit nonzero power-up values
+  bit power_up_values = 1'b0;
+
   // reset seen by each domain through its own two flops
   logic core_sync1 = 1'b0;
   logic core_sync2 = 1'b0;
@@ -215,6 +218,7 @@ module castine_inj_tb;
   bit ref_valid = 1'b0;
   int max_search_cycles = 0;
   longint last_notice_cycle = 0;
+  string settle_rule = "";
 
   // packets and the compute engine
   packet_t packets[$];
@@ -1632,7 +1636,8 @@ module castine_inj_tb;
     ref_epoch = status[15:8];
     reg_read(ADDR_SEARCH_CYCLES, measured);
     if (int'(measured[15:0]) != ref_cycles)
-      fail($sformatf("SEARCH_CYCLES %0d, the search from tile %0d takes %0d", measured[15:0], core_tile, ref_cycles));
+      fail($sformatf("%sSEARCH_CYCLES %0d, the search from tile %0d takes %0d", settle_rule, measured[15:0], core_tile,
+                     ref_cycles));
     if (ref_cycles > 8529) fail($sformatf("search of %0d cycles exceeds 8529", ref_cycles));
     if (int'(measured[15:0]) > max_search_cycles) max_search_cycles = int'(measured[15:0]);
     ref_valid = 1'b1;
@@ -2072,6 +2077,9 @@ module castine_inj_tb;
 
     // reroute before abandonment
     check_reroute_in_search();
+
+    // first commit under fault notices after a drained core reset
+    check_commit_under_notices();
     finish_run();
   endtask
 
@@ -2945,6 +2953,9 @@ module castine_inj_tb;
   endtask
 
   task automatic test_drain_reset();
+    logic [31:0] value;
+    logic [31:0] status;
+    string origin;
     int source;
     watchdog_cycles = 60000;
     source = make_tile(3, 1);
@@ -2965,6 +2976,21 @@ module castine_inj_tb;
     for (int x = 0; x < 8; x++) push_notice(make_tile(x, 3), (x == 7) ? 8'h03 : 8'h01, 2 * x);
     for (int y = 0; y < 3; y++) push_notice(make_tile(7, y), 8'h02, 16 + 2 * y);
     settle_routes();
+
+    // loss registers after start-up
+    // The eleven notices wait in the FIFO behind INIT, so none is lost, and whatever the loss registers
+    // held at power-up, INIT has cleared them.
+    origin = power_up_values ? "nonzero loss registers and the first-reset flop set" : "zeros";
+    reg_read(ADDR_NOTICES_LOST, value);
+    reg_read(ADDR_STATUS, status);
+    $display("start-up from %s: NOTICES_LOST %0d, STATUS.NOTICE_LOST %0d after INIT and the first commit", origin,
+             value[15:0], status[STATUS_NOTICE_LOST]);
+    if (value[15:0] != 16'd0)
+      fail($sformatf("NOTICES_LOST reads %0d after power-up, INIT and the first commit with no notice lost; INIT clears it (Castine-INJ interface, Commands)",
+                     value[15:0]));
+    if (status[STATUS_NOTICE_LOST])
+      fail("STATUS.NOTICE_LOST reads 1 after power-up, INIT and the first commit with no notice lost; INIT clears it (Castine-INJ interface, Commands)");
+
     for (int y = 0; y < 4; y++) begin
       for (int x = 0; x < 8; x++) if (make_tile(x, y) != source) region_tiles.push_back(make_tile(x, y));
     end
@@ -3958,6 +3984,182 @@ module castine_inj_tb;
     if (packets[id].fate != FATE_DELIVERED || value[15:0] != abandons)
       fail($sformatf("R4: the packet to tile %0d, whose route a notice cut during a search, is %s and ABANDONS rose by %0d; it is not rerouted before it is abandoned",
                      target, (packets[id].fate == FATE_DELIVERED) ? "delivered" : "not delivered", value[15:0] - abandons));
+  endtask
+
+  // first commit after a drained core reset while fault notices arrive
+  localparam int COMMIT_LIMIT = 12000;
+
+  int near_tiles[$];
+  int near_ids[$];
+  longint commit_seen = -1;
+  longint commit_clear = 0;
+  logic [31:0] commit_status = '0;
+
+  // drain, rst_n low for 4 apb_pclk periods, then eight one-flit packets from cycle 20
+  task automatic reset_with_near_packets();
+    command(CMD_DRAIN);
+    wait_port_idle();
+    expect_clean_reset = 1'b1;
+    core_reset(40.0);
+    wait (core_cycle == 20);
+    near_ids.delete();
+    for (int i = 0; i < 8; i++) near_ids.push_back(queue_packet(i % CLASSES, near_tiles[i], 1));
+  endtask
+
+  // STATUS read until ROUTES is set, keeping the start of the last read that found it clear
+  // The APB side sees the core leave reset through its own synchronizer, so the first read waits.
+  task automatic watch_first_commit();
+    logic [31:0] status;
+    longint start;
+    commit_seen = -1;
+    commit_clear = 0;
+    wait (core_cycle >= 100);
+    while (commit_seen < 0 && core_cycle < 4 * COMMIT_LIMIT) begin
+      start = core_cycle;
+      reg_read(ADDR_STATUS, status);
+      commit_status = status;
+      if (status[STATUS_ROUTES]) begin
+        commit_seen = core_cycle;
+      end else begin
+        commit_clear = start;
+        wait_cycles(150);
+      end
+    end
+  endtask
+
+  // packets of the eight that are not on the router link by a given core cycle
+  function automatic int near_late(input longint limit);
+    int late;
+    late = 0;
+    foreach (near_ids[i]) begin
+      if (packets[near_ids[i]].fate != FATE_SENT && packets[near_ids[i]].fate != FATE_DELIVERED) late++;
+      else if (longint'(packets[near_ids[i]].link_cycle) - cycle_zero > limit) late++;
+    end
+    return late;
+  endfunction
+
+  task automatic check_first_commit(input string notices);
+    int late;
+    $display("cycle %0d: %s, STATUS.ROUTES reads 1 in cycle %0d after the core reset (STATUS %08h)", cycle,
+             notices, commit_seen, commit_status);
+    if (commit_seen < 0 || commit_seen > COMMIT_LIMIT)
+      fail($sformatf("no commit within %0d cycles of the search requested in cycle 0, with %s: STATUS.ROUTES %s; a search request must commit within %0d cycles whatever the notices (Castine-INJ interface, Path recompute)",
+                     COMMIT_LIMIT, notices, (commit_seen < 0) ? "never reads 1" : $sformatf("first reads 1 in cycle %0d", commit_seen),
+                     COMMIT_LIMIT));
+
+    // the staged packets follow the commit onto the router link
+    while (near_late(COMMIT_LIMIT) != 0 && core_cycle <= COMMIT_LIMIT) wait_cycles(10);
+    late = near_late(COMMIT_LIMIT);
+    if (late != 0)
+      fail($sformatf("%0d of the 8 packets accepted from cycle 20 are not on the router link by cycle %0d, with %s; no flit is granted until the first commit, which must come within %0d cycles (Castine-INJ interface, Resets)",
+                     late, COMMIT_LIMIT, notices, COMMIT_LIMIT));
+    for (int i = 0; i < 400 && near_late(8 * COMMIT_LIMIT) != 0; i++) wait_cycles(100);
+    if (near_late(8 * COMMIT_LIMIT) != 0) fail("the packets staged before the first commit never reach the router link");
+  endtask
+
+  // one notice for tile 1023 every 3,000 cycles from cycle 300, until the commit is seen or the limit passes
+  task automatic commit_with_flapping_notices(input logic [7:0] first, input logic [7:0] second);
+    reset_with_near_packets();
+    fork
+      watch_first_commit();
+      for (int k = 0; ; k++) begin
+        wait (core_cycle == 299 + 3000 * k || commit_seen >= 0 || core_cycle >= COMMIT_LIMIT);
+        if (commit_seen >= 0 || core_cycle >= COMMIT_LIMIT) break;
+        push_notice(TILES - 1, (k % 2 == 0) ? first : second, 1);
+      end
+    join
+    if (first == second)
+      check_first_commit($sformatf("a notice for tile 1023 every 3000 cycles from cycle 300, status %02h", first));
+    else
+      check_first_commit($sformatf("a notice for tile 1023 every 3000 cycles from cycle 300, status %02h and %02h in turn",
+                                   first, second));
+  endtask
+
+  // a notice every two cycles to rows 30 and 31 from cycle 40, until the commit is seen or the limit passes
+  // Notices 100 to 109 start before the 256th and notices 260 to 269 wait in the FIFO for the commit, so
+  // all of them must reach the fault map. They cut the north links of twenty tiles of row 30, which the
+  // search after the stream shows. The others give tiles of row 31 status bits that are not used, so
+  // that a lost one leaves the map as the bench keeps it.
+  task automatic commit_with_notice_stream();
+    logic [31:0] value;
+    logic [31:0] status;
+    longint key;
+    int count;
+    int before_commit;
+    reset_with_near_packets();
+    notice_cycles.delete();
+    notice_watch = 1'b1;
+    fork
+      watch_first_commit();
+      begin
+        while (core_cycle < 40) wait_cycles(1);
+        count = 0;
+        while (commit_seen < 0 && core_cycle < COMMIT_LIMIT) begin
+          count++;
+          if (count >= 100 && count <= 109) push_notice(make_tile(count - 80, 30), 8'h01, 0);
+          else if (count >= 260 && count <= 269) push_notice(make_tile(count - 260, 30), 8'h01, 0);
+          else push_notice(make_tile(count % 32, 31), 8'h10, 0);
+          wait_cycles(2);
+        end
+      end
+    join
+    wait_cycles(4);
+    notice_watch = 1'b0;
+    check_first_commit("a notice every two cycles to rows 30 and 31 from cycle 40");
+
+    // lost notices: from the request's first start to its commit at most 256 notices start and 16 wait
+    before_commit = 0;
+    if (notice_cycles.first(key)) begin
+      do begin
+        if (key - cycle_zero < commit_clear) before_commit++;
+      end while (notice_cycles.next(key));
+    end
+    reg_read(ADDR_NOTICES_LOST, value);
+    reg_read(ADDR_STATUS, status);
+    $display("%0d notices in the stream, %0d of them before cycle %0d, which precedes the commit; NOTICES_LOST %0d, NOTICE_LOST %0d",
+             notice_cycles.num(), before_commit, commit_clear, value[15:0], status[STATUS_NOTICE_LOST]);
+    if (status[STATUS_NOTICE_LOST] != (value[15:0] != 16'd0))
+      fail($sformatf("STATUS.NOTICE_LOST %0d with NOTICES_LOST %0d since the core reset; every lost notice sets it (Castine-INJ interface, Path recompute)",
+                     status[STATUS_NOTICE_LOST], value[15:0]));
+    if (int'(value[15:0]) < before_commit - 272)
+      fail($sformatf("NOTICES_LOST %0d, but %0d notices reached the port between the request's first start and its commit, and at most 256 of them can start and 16 wait in the FIFO (Castine-INJ interface, Path recompute)",
+                     value[15:0], before_commit));
+    if (int'(value[15:0]) > notice_cycles.num() - 272)
+      fail($sformatf("NOTICES_LOST %0d of %0d notices, but the first 256 after the request's first start must start and the next 16 wait in the FIFO (Castine-INJ interface, Path recompute)",
+                     value[15:0], notice_cycles.num()));
+
+    // the kept notices in the routes of the last commit
+    settle_rule = "a notice that is not lost must be in the routes of a later commit (Castine-INJ interface, Path recompute): ";
+    settle_routes();
+    settle_rule = "";
+  endtask
+
+  task automatic check_commit_under_notices();
+    int source;
+    int count;
+    stop_traffic();
+    wait_port_idle();
+    wait (an_queue.size() == 0);
+
+    // fault-free mesh, a source near the middle and 63 credits, all loaded by the core resets below
+    count = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (fault_map[t][3:0] != 4'd0) begin
+        push_notice(t, 8'h00, 2 * count);
+        count++;
+      end
+    end
+    source = make_tile(15, 15);
+    reg_write(ADDR_TILE, source);
+    reg_write(ADDR_CREDIT, 32'h3F3F3F3F);
+    near_tiles.delete();
+    for (int dir = 0; dir < 4; dir++) near_tiles.push_back(neighbour(source, dir));
+    for (int dir = 0; dir < 4; dir++) near_tiles.push_back(neighbour(neighbour(source, dir), (dir + 1) % 4));
+    set_fabric_delay(10, 40);
+
+    commit_with_flapping_notices(8'h02, 8'h00);
+    commit_with_flapping_notices(8'h10, 8'h10);
+    commit_with_notice_stream();
   endtask
 
   // lookup ageing under a stream of arrivals to one bank

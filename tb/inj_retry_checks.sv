@@ -42,3 +42,26 @@ module inj_retry_checks (
 endmodule
 
 bind inj_retry inj_retry_checks u_checks (.*);
+
+// power-up values for the drain_reset run
+// The recompute unit's first-reset flop and both loss registers start nonzero in the design and in the
+// model, while rst_n and apb_presetn are low from before the first clk edge. Each line names one flop,
+// so a rename in the RTL or the model needs the same change here.
+module inj_recompute_power_up;
+
+  initial begin
+    string test;
+    if ($value$plusargs("test=%s", test) && test == "drain_reset") begin
+      inj_recompute.reset_seen = 1'b1;
+      inj_recompute.notices_lost = 16'hF68A;
+      inj_recompute.notice_lost_flag = 1'b1;
+      castine_inj_tb.model.reset_seen = 1'b1;
+      castine_inj_tb.model.notice_lost_count = 16'hF68A;
+      castine_inj_tb.model.notice_lost = 1'b1;
+      castine_inj_tb.power_up_values = 1'b1;
+    end
+  end
+
+endmodule
+
+bind inj_recompute inj_recompute_power_up u_power_up ();

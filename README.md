@@ -122,8 +122,9 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 - A core reset finds its first cycle with a flop of the recompute unit, which clears NOTICES_LOST
   and NOTICE_LOST. If that flop and the reset synchronizer all power up in the reset state, the
   first reset after power-up does not clear them, so they keep their power-up values until a later
-  reset (about 1 in 16 random starts). The testbench starts from zeros and the four-state check is
-  not affected; a gate-level run with random initial values can show it.
+  reset (about 1 in 16 random starts). The testbench starts from zeros, except in the `drain_reset`
+  run of its build with the bound checks (`tb/inj_retry_checks.sv`), which sets that flop and both
+  registers at power-up and fails on this. The four-state check is not affected.
 - The testbench's exact model of the search (`compute_routes`, which gives each search's length)
   was written with the new search RTL. The reachability rule of the search is checked
   independently (`compute_reach`, a search over tile and direction states), and every head's route
