@@ -7,7 +7,7 @@ fixed it, and the testbench run or flow run that covers it. Run names are the te
 (``test=NAME``). Rows R1 to R10 come from the first review, S1 to S6 from the second, and D1 to D6
 from writing the specification and the model. Rows M1 to M9 are counterexamples of the Murphi
 models of the retry protocol and pipeline. Rows B1 to B3 come from stepping B's ECO on the routed
-base.
+base. Row P1 is a defect seen at the ports after layout whose fix changed the plan.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +240,12 @@ base.
        needs its engine to stay in READY and a body flit must have been its class's front in the
        cycle before, so every value under the select reads flops and terms that settle early.
      - stepping B bench (``guard``, ``retry``, ``workload``); the ECO not yet run with this rule
+   * - P1
+     - A notice written to a tile that the running search had marked restarted the search without
+       limit. With one notice for a far tile every 3,000 cycles, about 3,000 cycles into each search
+       of 4,400, no search committed, so after a core reset no flit was granted.
+     - high
+     - A restart is allowed only in the 2,048 cycles after a request's first start, and a request
+       takes at most 256 notices until its commit; later notices wait in the FIFO. A request commits
+       within 11,087 cycles whatever the notices (Castine-INJ interface, Path recompute).
+     - ``recompute`` (commit under notices every 3,000 cycles and under one every two cycles)
