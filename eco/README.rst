@@ -71,33 +71,40 @@ and macro outputs, and compared with the function of the same pin in the databas
 new when the database has no register of its name, and changed when an input's function differs or
 its cone reads a new register. The script prints both lists.
 
-Each new cone is built net by net from stepping B's netlist. Every logic net of the database is
-evaluated first. A net whose function and structural support already exist in the database is taken
-from there (the nearest driver first); failing that, a net of the same function whose support lies
-within the wanted one; then the complement of either through an inverter; and only the rest is
-copied from the synthesized cells. Synthesis merges the base's eligibility terms into larger gates,
-so without the second kind of match the guard's held picks were copied back to the stage units
-(404 cells on route20's scan database, against 230 with it). New
-instances and nets are named ``eco_b_cell_N`` and ``eco_b_net_N``, and new registers keep their
-RTL names. Cells left without loads are then removed, and every patched cone is checked against
-stepping B on 8,192 new patterns. Random patterns are a screen only, and ``stepping_b_equiv`` is the
-proof. Note that synthesis merges registers with the same next state, so a changed grant output can
-be held by a register of another unit (for example ``grant_new[c]`` in
+Each new cone is built net by net from stepping B's netlist, and a database net takes the place of
+a synthesized one only where the two are shown to be equal. Every net of both designs gets a
+structural literal. Registers, ports and macro outputs are leaves, and a gate is keyed by its truth
+table over the literals of its distinct inputs, so buffers, inverters, drive, Vt and pin order do not
+count. A net of stepping B takes the nearest database net of its literal, or else the complement of
+one through an inverter. A net that no literal matches is paired by the patterns with at most two
+database nets whose leaves lie within its own. Each pair is written out as two cones over the same
+leaves (``eco_b_proof.v``) and proved with Yosys's ``equiv_simple``
+(``reports/eco_b_proof.txt``), and only proved pairs are used. The rest is copied from the
+synthesized cells. The two syntheses build the replay list's flags differently, so without these
+proofs the cone of ``u_grant.retransmit_waiting`` alone took 690 cells on route20. New instances and
+nets are named ``eco_b_cell_N`` and ``eco_b_net_N``, and new registers keep their RTL names. Cells
+left without loads are then removed, and every patched cone is compared with stepping B on 8,192 new
+patterns. The patterns are a screen only, and ``stepping_b_equiv`` is the proof of the patched
+registers. Note that synthesis merges registers with the same next state, so a changed grant output
+can be held by a register of another unit (for example ``grant_new[c]`` in
 ``g_stage[c].u_stage.grant_release``).
 
 A changed register input whose new cone reads a new register keeps its old net, and one gate at the
-register takes the new value under a select: the smallest net of stepping B that reads a new
-register and covers every difference (``u_grant.guard_select``, kept as a net in the RTL for this).
-The value under the select is a constant, a database net, or a net of stepping B that reads no new
-register, built as above (the held picks, kept as nets too). The value is chosen on the patterns in
-which the select is set, and one that is 0 on all of them is taken as the constant 0. A held body
-pick needs an engine in READY with a head and a body flit at the front of its class, which random
-patterns seldom give together with the select, so the script can take 0 for ``grant_new``, and
-``stepping_b_equiv`` is what shows such a choice. An input whose new cone reads no new register
-(``u_grant.retransmit_waiting``, which counts from the replay list instead of the ready engines)
-changed for a reason of its own, so its cone is copied. Synthesis can leave a kept net of stepping B
-driven by ``1'bx`` when it rebuilt that net's logic elsewhere; the script reads such a net as an
-undriven leaf, and stops if a new cone needs it.
+register takes the new value under a select. The select is the smallest net of stepping B that reads
+a new register and covers every difference on the patterns (``u_grant.guard_select``, kept as a net
+in the RTL for this). The value under the select is taken from stepping B's cone of the input, with
+the select's node tied to its set value and with every node that this implies tied too, such as the
+grant's reset. Where the tied cone reaches a net that stepping B keeps by name in the new registers'
+unit and that reads no new register (``u_grant.held_pick``, ``held_valid``, ``held_replay``,
+``held_retry`` and ``held_class``), that net's own cone is built as above. The few gates between it
+and the register, such as the reset term of a register in another unit, are copied with the tied
+nodes folded in. The value therefore equals the input's new function wherever the select is set,
+and no value or constant is chosen from patterns. A select under which some input reaches no kept
+net is passed over, and when none is left the changed inputs' whole cones are copied. An input whose
+new cone reads no new register (``u_grant.retransmit_waiting``, which counts from the replay list
+instead of the ready engines) changed for a reason of its own, so its cone is copied. Synthesis can
+leave a kept net of stepping B driven by ``1'bx`` when it rebuilt that net's logic elsewhere; the
+script reads such a net as an undriven leaf, and stops if a new cone needs it.
 
 A new register is an SDFH of the synthesized drive and Vt. It takes the clock leaf net and scan
 enable of the nearest register of its own unit on the same clock, and enters that register's scan

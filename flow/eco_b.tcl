@@ -19,7 +19,7 @@ report_stage_timing eco_b_base global_routing
 # cell functions
 # Each output becomes a Tcl expression over words of random patterns, one bit a pattern.
 # Registers, clock gates and macros are leaves. With 1,024 patterns stepping B's guard select was
-# set in 11, too few to tell the values under it apart, so 4,096 are taken.
+# set in 11, too few to choose the select by, so 4,096 are taken.
 set width 4096
 set mask [expr {(1 << $width) - 1}]
 expr {srand(7)}
@@ -359,6 +359,144 @@ proc db_support {net} {
     return $support
 }
 
+# structural functions
+# A net's literal is twice a node number plus its polarity, with 0 and 1 for the constants. A gate's
+# node is keyed by its truth table over its distinct input nodes, once constants and unused inputs
+# are folded in and the table is 0 with every input 0. Buffers, inverters, drive, Vt and pin order
+# then drop out, and two nets of either design with the same literal have the same function of the
+# registers, ports and macro outputs.
+set node_count 0
+proc node_literal {key} {
+    global node_ids node_keys node_count
+    if {![info exists node_ids($key)]} {
+        set node_ids($key) [incr node_count]
+        set node_keys($node_count) $key
+    }
+    expr {2 * $node_ids($key)}
+}
+
+proc projection {count index} {
+    global projections
+    if {![info exists projections($count,$index)]} {
+        set word 0
+        for {set bit [expr {(1 << $count) - 1}]} {$bit >= 0} {incr bit -1} {
+            set word [expr {($word << 1) | (($bit >> $index) & 1)}]
+        }
+        set projections($count,$index) $word
+    }
+    return $projections($count,$index)
+}
+
+proc gate_literal {model pin literals} {
+    lassign [dict get $model $pin] inputs lambda
+    set nodes {}
+    foreach input $inputs {
+        set node [expr {[dict get $literals $input] >> 1}]
+        if {$node} {
+            lappend nodes $node
+        }
+    }
+    set nodes [lsort -integer -unique $nodes]
+    while {1} {
+        set count [llength $nodes]
+        set mask [expr {(1 << (1 << $count)) - 1}]
+        set values {}
+        foreach input $inputs {
+            set literal [dict get $literals $input]
+            set index [lsearch -exact -integer -sorted $nodes [expr {$literal >> 1}]]
+            set word [expr {$index < 0 ? 0 : [projection $count $index]}]
+            dict set values $input [expr {$literal & 1 ? ~$word & $mask : $word}]
+        }
+        set table [apply $lambda $values $mask]
+        set used {}
+        foreach node $nodes index [lsearch -all $nodes *] {
+            set word [projection $count $index]
+            if {(($table & $word) >> (1 << $index)) != ($table & ~$word & $mask)} {
+                lappend used $node
+            }
+        }
+        if {[llength $used] == $count} break
+        set nodes $used
+    }
+    set polarity [expr {$table & 1}]
+    if {$polarity} {
+        set table [expr {~$table & $mask}]
+    }
+    if {$count == 0} {
+        return $polarity
+    }
+    if {$count == 1 && $table == 2} {
+        return [expr {2 * [lindex $nodes 0] + $polarity}]
+    }
+    expr {[node_literal "$table [join $nodes ,]"] | $polarity}
+}
+
+# An output without a Liberty function gets a node of its own, because instance names of the two
+# syntheses coincide.
+proc synth_literal {key} {
+    global synth_literals synth_driver synth_cells
+    if {[info exists synth_literals($key)]} {
+        return $synth_literals($key)
+    }
+    if {[string match const:* $key]} {
+        set literal [string index $key end]
+    } elseif {![info exists synth_driver($key)]} {
+        set literal [node_literal undriven:synth:$key]
+    } else {
+        lassign $synth_driver($key) kind cell pin
+        if {$kind eq "port"} {
+            set literal [node_literal leaf:port:$key]
+        } else {
+            lassign $synth_cells($cell) master connections
+            set model [cell_model $master]
+            if {[dict exists $model $pin]} {
+                set literals {}
+                foreach input [lindex [dict get $model $pin] 0] {
+                    dict set literals $input [synth_literal [dict get $connections $input]]
+                }
+                set literal [gate_literal $model $pin $literals]
+            } elseif {[is_leaf_master $master]} {
+                set literal [expr {[node_literal leaf:[leaf_name $cell $pin]] | ($pin eq "QN")}]
+            } else {
+                set literal [node_literal opaque:synth:$key]
+            }
+        }
+    }
+    set synth_literals($key) $literal
+}
+
+proc db_literal {net} {
+    global db_literals
+    set id [$net getId]
+    if {[info exists db_literals($id)]} {
+        return $db_literals($id)
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set pin [[$driver getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        set model [cell_model $master]
+        if {[dict exists $model $pin]} {
+            set literals {}
+            foreach input [lindex [dict get $model $pin] 0] {
+                set input_net [[$inst findITerm $input] getNet]
+                dict set literals $input [expr {$input_net eq "NULL" ? 0 : [db_literal $input_net]}]
+            }
+            set literal [gate_literal $model $pin $literals]
+        } elseif {[is_leaf_master $master]} {
+            set literal [expr {[node_literal leaf:[leaf_name [db_leaf_name $inst] $pin]] | ($pin eq "QN")}]
+        } else {
+            set literal [node_literal opaque:db:$id]
+        }
+    } elseif {[llength [$net getBTerms]]} {
+        set literal [node_literal leaf:port:[[lindex [$net getBTerms] 0] getName]]
+    } else {
+        set literal [node_literal undriven:db:$id]
+    }
+    set db_literals($id) $literal
+}
+
 # registers and macros of the database
 foreach inst [$block getInsts] {
     if {[is_leaf_master [[$inst getMaster] getName]] && [db_leaf_name $inst] eq [plain_name [$inst getName]]} {
@@ -453,15 +591,14 @@ foreach item $changed_pins {
     dict set base_slacks $name/$pin [list [get_property $sta_pin slack_max] [get_property $sta_pin slack_min]]
 }
 
-# every logic net of the database in the pool, so that a new cone can find the base's nets outside
-# the changed registers' old cones too
-set pool_nets 0
+# every logic net of the database by its literal
+set literal_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
-    db_value $net
-    incr pool_nets
+    lappend db_by_literal([db_literal $net]) $net
+    incr literal_nets
 }
-puts "eco_b: [array size db_pool] values among $pool_nets nets of the database"
+puts "eco_b: [array size db_by_literal] structural functions among $literal_nets nets of the database"
 
 # edits
 # Every connection made or broken is noted, so exactly those nets are routed again.
@@ -499,6 +636,11 @@ proc new_cell {master name} {
     return $inst
 }
 
+proc remember {net literal} {
+    set ::db_literals([$net getId]) $literal
+    lappend ::db_by_literal($literal) $net
+}
+
 # new registers as scan flops, with their synthesized drive and Vt
 foreach name $new_registers {
     set master [lindex $synth_cells($name) 0]
@@ -509,11 +651,11 @@ foreach name $new_registers {
     set net [new_net]
     [$inst findITerm QN] connect $net
     set db_registers($name) $inst
+    remember $net [expr {[node_literal leaf:reg:$name] | 1}]
 }
 
-# Each net of a new cone takes the nearest database net with the same function and structural
-# support, then such a net's complement through an inverter, and only then a copy of the synthesized
-# cell. Random patterns alone took nets that differ in one pattern of 4,096 in a trial.
+# Each net of a new cone takes the nearest database net of the same literal, then the nearest net
+# of the complement through an inverter, and only then a copy of the synthesized cell.
 proc centroid {insts} {
     set x 0
     set y 0
@@ -526,28 +668,13 @@ proc centroid {insts} {
 }
 lassign [centroid [lmap item $changed_pins { set db_registers([lindex $item 0]) }]] center_x center_y
 
-# With within set, a net whose structural support lies inside the wanted one also serves: synthesis
-# merges the base's eligibility terms into larger gates, so few of stepping B's nets find a net of
-# the same support there. Such a match rests on the patterns alone, as every match of a select
-# value does, and the check on fresh patterns and stepping_b_equiv stand behind it.
-proc matching_net {value support {within 0}} {
-    global db_pool db_nets mask center_x center_y
-    if {$value == 0 || $value == $mask || ![info exists db_pool($value)]} {
+proc nearest_net {literal} {
+    global db_by_literal center_x center_y
+    if {![info exists db_by_literal($literal)]} {
         return ""
     }
     set best ""
-    foreach id $db_pool($value) {
-        set net $db_nets($id)
-        if {$within} {
-            set inside 1
-            foreach leaf [db_support $net] {
-                if {$leaf ni $support} {
-                    set inside 0
-                    break
-                }
-            }
-            if {!$inside} continue
-        } elseif {[db_support $net] ne $support} continue
+    foreach net $db_by_literal($literal) {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             set distance inf
@@ -563,55 +690,43 @@ proc matching_net {value support {within 0}} {
     return $best
 }
 
-proc remember {net value support} {
-    set id [$net getId]
-    set ::db_values($id) $value
-    set ::db_supports($id) $support
-    set ::db_nets($id) $net
-    lappend ::db_pool($value) $id
-}
-
 proc realize {key} {
-    global realized synth_driver synth_cells db_registers copies mask
+    global realized synth_driver synth_cells db_registers copies
     if {[info exists realized($key)]} {
         return $realized($key)
     }
-    lassign $synth_driver($key) kind cell pin
-    set value [synth_value $key]
-    set support [synth_support $key]
-    if {$kind eq "port"} {
-        set net [[$::block findBTerm $key] getNet]
-        set match [matching_net $value $support]
-        if {$match ne ""} {
-            set net $match
+    if {![string match const:* $key] && ![info exists synth_driver($key)]} {
+        error "eco_b: $key, read by a new cone, has no driver in stepping B"
+    }
+    set literal [synth_literal $key]
+    set net [nearest_net $literal]
+    if {$net eq ""} {
+        lassign [expr {[info exists synth_driver($key)] ? $synth_driver($key) : "const"}] kind cell pin
+        if {$kind ne "cell"} {
+            error "eco_b: $key, read by a new cone, is not in the database"
         }
-    } elseif {[is_leaf_master [lindex $synth_cells($cell) 0]]} {
-        if {![info exists db_registers($cell)]} {
-            error "eco_b: $cell, read by a new cone, is not in the database"
-        }
-        set iterm [$db_registers($cell) findITerm $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            set net [new_net]
-            $iterm connect $net
-        }
-    } else {
-        set net [matching_net $value $support]
-        if {$net eq ""} {
-            set net [matching_net $value $support 1]
-        }
-        if {$net eq ""} {
-            set source [matching_net [expr {~$value & $mask}] $support]
-            if {$source eq ""} {
-                set source [matching_net [expr {~$value & $mask}] $support 1]
+        lassign $synth_cells($cell) master connections
+        if {[is_leaf_master $master]} {
+            if {![info exists db_registers($cell)]} {
+                error "eco_b: $cell, read by a new cone, is not in the database"
             }
+            set iterm [$db_registers($cell) findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "eco_b: $cell has no pin $pin in the database"
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                set net [new_net]
+                $iterm connect $net
+            }
+        } else {
+            set source [nearest_net [expr {$literal ^ 1}]]
             if {$source ne ""} {
                 set inverter [new_cell INVx1_ASAP7_75t_L ${::prefix}_cell_[incr ::serial]]
                 attach [$inverter findITerm A] $source
                 set net [new_net]
                 attach [$inverter findITerm Y] $net
             } else {
-                lassign $synth_cells($cell) master connections
                 if {![info exists copies($cell)]} {
                     set copy [new_cell $master ${::prefix}_cell_[incr ::serial]]
                     set copies($cell) $copy
@@ -624,8 +739,8 @@ proc realize {key} {
                 set net [new_net]
                 attach [$copies($cell) findITerm $pin] $net
             }
-            remember $net $value $support
         }
+        remember $net $literal
     }
     set realized($key) $net
     return $net
@@ -635,8 +750,8 @@ proc realize {key} {
 # A changed input whose new function equals the old one except under a select keeps its old net,
 # and one gate at the register takes the new value under that select. The late arbiter nets then
 # pass one more gate instead of a copied cone. The select is the smallest net of stepping B that
-# reads a new register and covers every difference; each input's value under it must be a constant
-# or a database net whose support lies within the new function's.
+# reads a new register and covers every difference. Each input's value under it is a kept net of
+# stepping B, whose cone is built like any other.
 proc popcount {value} {
     set count 0
     while {$value} {
@@ -663,42 +778,144 @@ proc synth_cone {keys} {
     dict keys $seen
 }
 
-proc value_under {select new support place} {
-    global db_pool db_nets mask
-    if {($new & $select) == 0} {
-        return const:0
+# The value under a select is stepping B's cone of the input with the select's node tied to its set
+# value, and with every node that this implies tied too (the grant's reset, for one). Where the tied
+# cone reaches a net kept by name in stepping B, that net's own cone is built, and the gates between
+# it and the register (the reset term of another unit's register, for one) are copied as they are
+# tied. Both agree with the input's new function wherever the select is set, because the tied nodes
+# have those values there. Nets of the tied cone are never remembered for later matches, since they
+# hold only under the select. A select under which some input reaches no kept net is not taken.
+proc force_node {node value} {
+    global forced node_keys
+    if {[dict exists $forced $node]} return
+    dict set forced $node $value
+    if {![regexp {^([0-9]+) ([0-9,]+)$} $node_keys($node) -> table inputs]} return
+    set inputs [split $inputs ,]
+    set count [llength $inputs]
+    set mask [expr {(1 << (1 << $count)) - 1}]
+    set onset [expr {$value ? $table : ~$table & $mask}]
+    foreach input $inputs index [lsearch -all $inputs *] {
+        set word [projection $count $index]
+        if {($onset & $word) == 0} {
+            force_node $input 0
+        } elseif {($onset & ~$word & $mask) == 0} {
+            force_node $input 1
+        }
     }
-    if {($new & $select) == $select} {
-        return const:1
+}
+
+proc force_literal {literal} {
+    force_node [expr {$literal >> 1}] [expr {($literal & 1) ^ 1}]
+}
+
+proc cofactor_literal {key} {
+    global cofactors forced synth_driver synth_cells
+    if {[info exists cofactors($key)]} {
+        return $cofactors($key)
     }
-    lassign $place x y
-    set best ""
-    foreach value [array names db_pool] {
-        foreach polarity {0 1} {
-            set candidate [expr {$polarity ? ~$value & $mask : $value}]
-            if {(($candidate ^ $new) & $select) != 0} continue
-            foreach id $db_pool($value) {
-                set net $db_nets($id)
-                set driver [$net getFirstOutput]
-                if {$driver eq "NULL"} continue
-                set inside 1
-                foreach leaf [db_support $net] {
-                    if {$leaf ni $support} {
-                        set inside 0
-                        break
-                    }
-                }
-                if {!$inside} continue
-                lassign [[$driver getInst] getLocation] driver_x driver_y
-                set distance [expr {abs($driver_x - $x) + abs($driver_y - $y) + $polarity}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best [list $polarity $net]
-                    set best_distance $distance
+    set literal [synth_literal $key]
+    set node [expr {$literal >> 1}]
+    if {[dict exists $forced $node]} {
+        set literal [expr {[dict get $forced $node] ^ ($literal & 1)}]
+    } elseif {[info exists synth_driver($key)] && [lindex $synth_driver($key) 0] eq "cell"} {
+        lassign $synth_driver($key) kind cell pin
+        lassign $synth_cells($cell) master connections
+        set model [cell_model $master]
+        if {[dict exists $model $pin]} {
+            set literals {}
+            foreach input [lindex [dict get $model $pin] 0] {
+                dict set literals $input [cofactor_literal [dict get $connections $input]]
+            }
+            set literal [gate_literal $model $pin $literals]
+        }
+    }
+    set cofactors($key) $literal
+}
+
+proc kept_net {literal} {
+    global kept_nets
+    if {[info exists kept_nets($literal)]} {
+        return [lindex $kept_nets($literal) 0]
+    }
+    return ""
+}
+
+# kept nets reached through the nets that the tied nodes change
+proc kept_under {key} {
+    global walked synth_driver synth_cells
+    if {[info exists walked($key)]} {
+        return {}
+    }
+    set walked($key) 1
+    set literal [cofactor_literal $key]
+    if {$literal < 2 || $literal == [synth_literal $key]} {
+        return {}
+    }
+    foreach polarity {0 1} {
+        set kept [kept_net [expr {$literal ^ $polarity}]]
+        if {$kept ne ""} {
+            return [list $kept]
+        }
+    }
+    set found {}
+    lassign $synth_driver($key) kind cell pin
+    lassign $synth_cells($cell) master connections
+    foreach input [lindex [dict get [cell_model $master] $pin] 0] {
+        lappend found {*}[kept_under [dict get $connections $input]]
+    }
+    lsort -unique $found
+}
+
+proc realize_value {key} {
+    global valued value_copies synth_driver synth_cells tie_high tie_low
+    if {[info exists valued($key)]} {
+        return $valued($key)
+    }
+    set literal [cofactor_literal $key]
+    set inverted 0
+    if {$literal == [synth_literal $key]} {
+        set net [realize $key]
+    } elseif {$literal < 2} {
+        set net [nearest_net $literal]
+        if {$net eq ""} {
+            lassign [expr {$literal ? $tie_high : $tie_low}] master pin
+            set tie [new_cell $master ${::prefix}_cell_[incr ::serial]]
+            set net [new_net]
+            attach [$tie findITerm $pin] $net
+        }
+    } elseif {[kept_net $literal] ne ""} {
+        set net [realize [kept_net $literal]]
+    } elseif {[kept_net [expr {$literal ^ 1}]] ne ""} {
+        set net [realize [kept_net [expr {$literal ^ 1}]]]
+        set inverted 1
+    } elseif {[nearest_net $literal] ne ""} {
+        set net [nearest_net $literal]
+    } elseif {[nearest_net [expr {$literal ^ 1}]] ne ""} {
+        set net [nearest_net [expr {$literal ^ 1}]]
+        set inverted 1
+    } else {
+        lassign $synth_driver($key) kind cell pin
+        lassign $synth_cells($cell) master connections
+        if {![info exists value_copies($cell)]} {
+            set copy [new_cell $master ${::prefix}_cell_[incr ::serial]]
+            set value_copies($cell) $copy
+            foreach input [input_pins $master] {
+                if {[dict exists $connections $input]} {
+                    attach [$copy findITerm $input] [realize_value [dict get $connections $input]]
                 }
             }
         }
+        set net [new_net]
+        attach [$value_copies($cell) findITerm $pin] $net
     }
-    return $best
+    if {$inverted} {
+        set inverter [new_cell INVx1_ASAP7_75t_L ${::prefix}_cell_[incr ::serial]]
+        attach [$inverter findITerm A] $net
+        set net [new_net]
+        attach [$inverter findITerm Y] $net
+    }
+    set valued($key) $net
+    return $net
 }
 
 # An input whose new cone reads no new register (stepping B's retransmit_waiting) changed for a
@@ -759,6 +976,11 @@ foreach key $select_keys {
 # A select that synthesis merged into larger gates is looked for as a new register ANDed with a
 # database net.
 if {![llength $candidates]} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            db_value $net
+        }
+    }
     foreach name $new_registers {
         set register [leaf reg:$name]
         foreach value [array names db_pool] {
@@ -774,42 +996,316 @@ if {![llength $candidates]} {
 
 puts "eco_b: [llength $candidates] select candidates among [llength $select_keys] nets"
 
-# Where no database net has an input's value under the select, a net of stepping B that reads no
-# new register and has that value is built from the database's nets (realize), such as a value
-# that the RTL keeps as a net for the purpose.
-proc synth_value_under {select new} {
-    global mask select_keys
-    foreach key $select_keys {
-        if {[reads_new_register $key]} continue
-        set value [synth_value $key]
-        foreach polarity {0 1} {
-            set candidate [expr {$polarity ? ~$value & $mask : $value}]
-            if {(($candidate ^ $new) & $select) == 0} {
-                return [list synth $polarity $key]
-            }
-        }
-    }
-    return ""
+# nets kept by name in the new registers' units that read no new register, not register outputs
+set kept_keys {}
+foreach key [lsort [array names synth_driver]] {
+    lassign $synth_driver($key) kind cell
+    if {$kind ne "cell" || [regexp {^_[0-9]+_$} $key] || [is_leaf_master [lindex $synth_cells($cell) 0]] ||
+        [lsearch -exact $unit_prefixes [regsub {\.[^.]*$} $key .]] < 0} continue
+    set literal [synth_literal $key]
+    if {$literal < 2 || [string match leaf:* $node_keys([expr {$literal >> 1}])] || [reads_new_register $key]} continue
+    lappend kept_keys $key
 }
-set late_pins {}
+puts "eco_b: [llength $kept_keys] kept nets for the values under a select"
+
+set choices {}
 foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 19] {
     lassign $candidate size select_kind select_key select_polarity select_value
+    set forced [dict create]
+    if {$select_kind eq "synth"} {
+        force_literal [expr {[synth_literal $select_key] ^ $select_polarity}]
+    } else {
+        lassign $select_key register_name term_net
+        force_literal [node_literal leaf:reg:$register_name]
+        force_literal [expr {[db_literal $term_net] ^ $select_polarity}]
+    }
+    array unset cofactors
+    array unset kept_nets
+    foreach key $kept_keys {
+        lappend kept_nets([cofactor_literal $key]) $key
+    }
     set choices {}
     foreach item $select_pins {
         lassign $item name pin old_net new key
-        set choice [value_under $select_value $new [synth_support $key] [$db_registers($name) getLocation]]
-        if {$choice eq ""} {
-            set choice [synth_value_under $select_value $new]
-        }
-        if {$choice eq ""} {
-            puts "eco_b: select $select_kind $select_key ([popcount $select_value] patterns) gives $name/$pin no value"
+        set literal [cofactor_literal $key]
+        array unset walked
+        set kept [kept_under $key]
+        if {$literal >= 2 && ![llength $kept]} {
+            puts "eco_b: select $select_kind $select_key ([popcount $select_value] patterns) leaves $name/$pin without a kept net"
             set choices {}
             break
         }
-        lappend choices $choice
+        lappend choices [expr {$literal < 2 ? "const:$literal" : [list $key $kept]}]
     }
-    if {![llength $choices]} continue
+    if {[llength $choices]} break
+}
 
+# proofs
+# A net of a new cone that no literal matches can still equal a database net that the patterns pair
+# with it, such as the replay list's flags, which the two syntheses built differently. Each such
+# pair is written out as two netlists over the same leaves and proved with Yosys's equiv_simple,
+# and only the proved pairs are added to the literals.
+proc plan {key} {
+    global planned synth_driver synth_cells
+    if {[info exists planned($key)] || ![info exists synth_driver($key)]} return
+    set planned($key) 1
+    set literal [synth_literal $key]
+    if {[nearest_net $literal] ne "" || [nearest_net [expr {$literal ^ 1}]] ne ""} return
+    lassign $synth_driver($key) kind cell pin
+    if {$kind ne "cell" || [is_leaf_master [lindex $synth_cells($cell) 0]]} return
+    lappend ::proof_keys $key
+    lassign $synth_cells($cell) master connections
+    foreach input [input_pins $master] {
+        if {[dict exists $connections $input]} {
+            plan [dict get $connections $input]
+        }
+    }
+}
+
+proc plan_value {key} {
+    global planned_values synth_driver synth_cells
+    if {[info exists planned_values($key)]} return
+    set planned_values($key) 1
+    set literal [cofactor_literal $key]
+    if {$literal == [synth_literal $key]} {
+        plan $key
+    } elseif {[kept_net $literal] ne ""} {
+        plan [kept_net $literal]
+    } elseif {[kept_net [expr {$literal ^ 1}]] ne ""} {
+        plan [kept_net [expr {$literal ^ 1}]]
+    } elseif {$literal >= 2 && [nearest_net $literal] eq "" && [nearest_net [expr {$literal ^ 1}]] eq ""} {
+        lassign $synth_driver($key) kind cell pin
+        lassign $synth_cells($cell) master connections
+        foreach input [input_pins $master] {
+            if {[dict exists $connections $input]} {
+                plan_value [dict get $connections $input]
+            }
+        }
+    }
+}
+
+set proof_keys {}
+if {[llength $choices]} {
+    foreach item $select_pins choice $choices {
+        if {![string match const:* $choice]} {
+            plan_value [lindex $item 4]
+        }
+    }
+    if {$select_kind eq "synth"} {
+        plan $select_key
+    }
+}
+foreach item $changed_pins {
+    if {[llength $choices] && [lsearch -exact -index 0 $select_pins [lindex $item 0]] >= 0} continue
+    plan [dict get [lindex $synth_cells([lindex $item 0]) 1] [lindex $item 1]]
+}
+foreach name $new_registers {
+    lassign $synth_cells($name) master connections
+    foreach pin [input_pins $master] {
+        if {$pin ne "CLK" && [dict exists $connections $pin]} {
+            plan [dict get $connections $pin]
+        }
+    }
+}
+
+# up to two database nets for each, the nearest of those whose leaves all lie within its own
+set pairs {}
+if {[llength $proof_keys]} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+            db_value $net
+        }
+    }
+}
+foreach key $proof_keys {
+    set value [synth_value $key]
+    set support [synth_support $key]
+    set found {}
+    foreach polarity {0 1} {
+        set wanted [expr {$polarity ? ~$value & $mask : $value}]
+        if {$wanted == 0 || $wanted == $mask || ![info exists db_pool($wanted)]} continue
+        foreach id $db_pool($wanted) {
+            set net $db_nets($id)
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inside 1
+            foreach leaf [db_support $net] {
+                if {$leaf ni $support} {
+                    set inside 0
+                    break
+                }
+            }
+            if {!$inside} continue
+            lassign [[$driver getInst] getLocation] x y
+            lappend found [list [expr {abs($x - $center_x) + abs($y - $center_y)}] $net $polarity]
+        }
+    }
+    foreach item [lrange [lsort -integer -index 0 $found] 0 1] {
+        lappend pairs [list $key {*}[lrange $item 1 2]]
+    }
+}
+
+# Both netlists take every leaf as an input named after it, and pair N as the output pair_N.
+proc verilog_name {name} {
+    return "\\$name "
+}
+
+proc leaf_assign {lines_name wire leaf inverted} {
+    upvar $lines_name lines
+    lappend ::proof_leaves $leaf
+    lappend lines "  assign [verilog_name $wire] = [expr {$inverted ? "~" : ""}][verilog_name l.$leaf];"
+}
+
+proc synth_proof_netlist {keys} {
+    global synth_driver synth_cells
+    set lines {}
+    set wires {}
+    set seen [dict create]
+    while {[llength $keys]} {
+        set keys [lassign $keys key]
+        if {[dict exists $seen $key]} continue
+        dict set seen $key 1
+        lappend wires s.$key
+        if {[string match const:* $key]} {
+            lappend lines "  assign [verilog_name s.$key] = 1'b[string index $key end];"
+        } elseif {![info exists synth_driver($key)]} {
+            leaf_assign lines s.$key undriven:synth:$key 0
+        } else {
+            lassign $synth_driver($key) kind cell pin
+            if {$kind eq "port"} {
+                leaf_assign lines s.$key port:$key 0
+                continue
+            }
+            lassign $synth_cells($cell) master connections
+            if {[is_leaf_master $master]} {
+                leaf_assign lines s.$key [leaf_name $cell $pin] [expr {$pin eq "QN"}]
+                continue
+            }
+            if {[dict exists $seen cell:$cell]} continue
+            dict set seen cell:$cell 1
+            set pins {}
+            dict for {name net} $connections {
+                lappend pins ".$name\([verilog_name s.$net]\)"
+                if {$name in [input_pins $master]} {
+                    lappend keys $net
+                } else {
+                    lappend wires s.$net
+                }
+            }
+            lappend lines "  $master [verilog_name s.cell.$cell]\([join $pins ,]\);"
+        }
+    }
+    list $wires $lines
+}
+
+proc db_proof_netlist {nets} {
+    set lines {}
+    set wires {}
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set id [$net getId]
+        if {[dict exists $seen $id]} continue
+        dict set seen $id 1
+        lappend wires d.$id
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            if {[llength [$net getBTerms]]} {
+                leaf_assign lines d.$id port:[[lindex [$net getBTerms] 0] getName] 0
+            } else {
+                leaf_assign lines d.$id undriven:db:$id 0
+            }
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$driver getMTerm] getName]
+        if {[is_leaf_master $master]} {
+            leaf_assign lines d.$id [leaf_name [db_leaf_name $inst] $pin] [expr {$pin eq "QN"}]
+            continue
+        }
+        if {[dict exists $seen inst:[$inst getId]]} continue
+        dict set seen inst:[$inst getId] 1
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            lappend pins ".[[$iterm getMTerm] getName]\([verilog_name d.[$other getId]]\)"
+            if {[$iterm isInputSignal]} {
+                lappend nets $other
+            } else {
+                lappend wires d.[$other getId]
+            }
+        }
+        lappend lines "  $master [verilog_name d.inst.[$inst getId]]\([join $pins ,]\);"
+    }
+    list $wires $lines
+}
+
+set proved 0
+if {[llength $pairs]} {
+    set proof_leaves {}
+    lassign [synth_proof_netlist [lmap pair $pairs { lindex $pair 0 }]] synth_wires synth_lines
+    lassign [db_proof_netlist [lmap pair $pairs { lindex $pair 1 }]] db_wires db_lines
+    set index 0
+    set outputs [lmap pair $pairs { format pair_%d [incr index] }]
+    set ports [concat [lmap leaf [lsort -unique $proof_leaves] { verilog_name l.$leaf }] $outputs]
+    set handle [open $out/eco_b_proof.v w]
+    foreach module {gold gate} wires [list $synth_wires $db_wires] lines [list $synth_lines $db_lines] {
+        puts $handle "module $module ([join $ports ,]);"
+        foreach leaf [lsort -unique $proof_leaves] {
+            puts $handle "  input [verilog_name l.$leaf];"
+        }
+        foreach output $outputs {
+            puts $handle "  output $output;"
+        }
+        foreach wire [lsort -unique $wires] {
+            puts $handle "  wire [verilog_name $wire];"
+        }
+        puts $handle [join $lines \n]
+        foreach output $outputs pair $pairs {
+            lassign $pair key net polarity
+            set source [expr {$module eq "gold" ? "s.$key" : "d.[$net getId]"}]
+            puts $handle "  assign $output = [expr {$module eq "gate" && $polarity ? "~" : ""}][verilog_name $source];"
+        }
+        puts $handle "endmodule"
+    }
+    close $handle
+
+    set handle [open $out/eco_b_proof.ys w]
+    foreach lib [std_libs SS] {
+        if {![string match *SEQ* $lib]} {
+            puts $handle "read_liberty $lib"
+        }
+    }
+    puts $handle "read_verilog $out/eco_b_proof.v"
+    puts $handle "hierarchy -check"
+    puts $handle "flatten -noscopeinfo gold gate"
+    puts $handle "equiv_make gold gate equiv"
+    puts $handle "hierarchy -top equiv"
+    puts $handle "equiv_simple"
+    puts $handle "tee -o $reports/eco_b_proof.txt equiv_status"
+    close $handle
+    exec yosys -q -s $out/eco_b_proof.ys > $out/eco_b_proof.log 2>@1
+
+    set handle [open $reports/eco_b_proof.txt]
+    set status [read $handle]
+    close $handle
+    if {![regexp {Found ([0-9]+) \$equiv cells} $status -> total] || $total != [llength $pairs]} {
+        error "eco_b: Yosys checked [expr {[info exists total] ? $total : 0}] of [llength $pairs] pairs, see $reports/eco_b_proof.txt"
+    }
+    set unproved [lsort -unique [regexp -all -inline {pair_[0-9]+_gold} $status]]
+    foreach output $outputs pair $pairs {
+        if {"${output}_gold" in $unproved} continue
+        lassign $pair key net polarity
+        lappend db_by_literal([expr {[synth_literal $key] ^ $polarity}]) $net
+        incr proved
+    }
+}
+puts "eco_b: [llength $proof_keys] nets without a structural match, [llength $pairs] pairs tried, $proved proved"
+
+set late_pins {}
+if {[llength $choices]} {
     set select_low ""
     if {$select_kind eq "synth"} {
         set select_net [realize $select_key]
@@ -848,27 +1344,19 @@ foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 19] {
         set iterm [$db_registers($name) findITerm $pin]
         set out_net [new_net]
         if {$choice eq "const:0"} {
+            puts "eco_b: $name/$pin takes 0 under the select"
             set gate [new_cell AND2x2_ASAP7_75t_SL ${::prefix}_cell_[incr ::serial]]
             attach [$gate findITerm A] $old_net
             attach [$gate findITerm B] [select_net 0]
         } elseif {$choice eq "const:1"} {
+            puts "eco_b: $name/$pin takes 1 under the select"
             set gate [new_cell OR2x2_ASAP7_75t_SL ${::prefix}_cell_[incr ::serial]]
             attach [$gate findITerm A] $old_net
             attach [$gate findITerm B] [select_net 1]
         } else {
-            if {[lindex $choice 0] eq "synth"} {
-                lassign $choice kind polarity value_key
-                set value_net [realize $value_key]
-                puts "eco_b: $name/$pin takes $value_key under the select"
-            } else {
-                lassign $choice polarity value_net
-            }
-            if {$polarity} {
-                set inverter [new_cell INVx1_ASAP7_75t_R ${::prefix}_cell_[incr ::serial]]
-                attach [$inverter findITerm A] $value_net
-                set value_net [new_net]
-                attach [$inverter findITerm Y] $value_net
-            }
+            lassign $choice key kept
+            set value_net [realize_value $key]
+            puts "eco_b: $name/$pin takes [join $kept {, }] under the select"
             set gate [new_cell AO22x2_ASAP7_75t_SL ${::prefix}_cell_[incr ::serial]]
             attach [$gate findITerm A1] $old_net
             attach [$gate findITerm A2] [select_net 0]
@@ -880,9 +1368,7 @@ foreach candidate [lrange [lsort -integer -index 0 $candidates] 0 19] {
         lappend late_pins [list $name $pin]
     }
     puts "eco_b: [llength $late_pins] register inputs patched by a select set in $size of $width patterns"
-    break
-}
-if {![llength $late_pins]} {
+} else {
     puts "eco_b: no select covers the changed register inputs; their cones are copied"
 }
 
