@@ -145,10 +145,18 @@ back as stale heads of low class numbers and can do the same to higher ones.
 The round robin is settled from the stale and replay requests alone, which are decoded from the
 staging FIFOs' front flops and the engines' state flops. Its pick drives each macro's early address
 and ends at the staging FIFOs' stale flops, the engines' state flops and the turn. The arrival still
-joins last. Its bank claim from the ``ce_dest`` pins gains one gate with the refuse flag at each
-macro's arrival select, and a select of the four flags by ``ce_dest[1:0]`` (``arrival_issued``)
-reaches the staging FIFOs' arrival flops. None of these paths enters the grant loop, which sees the
-lookup only through the flags of a header returning in the next cycle.
+joins last. For each bank, set and class, the head-open flag, the refuse flag and the set select
+are combined from flops, so the ``ce_tc``, ``ce_valid`` and ``ce_dest`` pins pass one select by
+``ce_tc`` and one gate before each macro's address mux, and a select of the four claims by
+``ce_dest[1:0]`` (``arrival_issued``) reaches the staging FIFOs' arrival flops. None of these paths
+enters the grant loop, which sees the lookup only through the flags of a header returning in the
+next cycle.
+
+The epoch compare and the valid bit of every returning word are evaluated at its macro, before the
+set and bank selects, and the staging fronts and the replay engines take these flags through a
+select of their own. So a replay engine's next state, which the slots of its class read in the same
+cycle, waits for one flag from the macro rather than for the whole 64-bit word to cross the spine
+(run record route21).
 
 Stepping B
 ----------

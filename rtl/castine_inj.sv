@@ -128,6 +128,8 @@ module castine_inj #(
   logic [3:0]   stale_routed;
   logic [3:0]   stale_void;
   logic [255:0] replay_lookup_header;
+  logic [3:0]   replay_current;
+  logic [3:0]   replay_void;
   logic [3:0]   table_write_enable;
   logic [31:0]  table_write_address;
   logic [255:0] table_write_header;
@@ -357,6 +359,8 @@ module castine_inj #(
     .stale_routed         (stale_routed),
     .stale_void           (stale_void),
     .replay_lookup_header (replay_lookup_header),
+    .replay_current       (replay_current),
+    .replay_void          (replay_void),
     .table_write_enable   (table_write_enable),
     .table_write_address  (table_write_address),
     .table_write_header   (table_write_header),
@@ -486,6 +490,8 @@ module castine_inj #(
     .front_dest             (front_dest),
     .replay_issued          (replay_issued),
     .replay_lookup_header   (replay_lookup_header),
+    .replay_current         (replay_current),
+    .replay_void            (replay_void),
     .replay_request         (replay_request),
     .replay_request_dest    (replay_request_dest),
     .slots_ok_next          (slots_ok_next),

@@ -26,6 +26,8 @@ module inj_lookup (
   output logic [3:0]   stale_routed,
   output logic [3:0]   stale_void,
   output logic [255:0] replay_lookup_header,
+  output logic [3:0]   replay_current,
+  output logic [3:0]   replay_void,
 
   input  logic [3:0]   table_write_enable,
   input  logic [31:0]  table_write_address,
@@ -222,7 +224,7 @@ module inj_lookup (
     table_read_header = search_set_select ? set_a_data[search_bank] : set_b_data[search_bank];
   end
 
-  // epoch and valid flags for the staging fronts
+  // epoch and valid flags for the staging fronts and the replay engines
   // Each macro's word is compared before the set and bank select, and a copy of the set select
   // drives only these one-bit muxes, so the 64-bit header fanout stays off the grant path. The
   // compare results are kept, or abc shares the header mux and compares after it. The void flag
@@ -261,6 +263,8 @@ module inj_lookup (
       stale_current[c] = bank_current[stale_bank[c]];
       stale_routed[c] = bank_routed[stale_bank[c]];
       stale_void[c] = bank_void[stale_bank[c]];
+      replay_current[c] = bank_current[replay_bank[c]];
+      replay_void[c] = bank_void[replay_bank[c]];
     end
   end
 

@@ -36,6 +36,8 @@ module inj_retry (
 
   input  logic [3:0]    replay_issued,
   input  logic [255:0]  replay_lookup_header,
+  input  logic [3:0]    replay_current,
+  input  logic [3:0]    replay_void,
   output logic [3:0]    replay_request,
   output logic [39:0]   replay_request_dest,
 
@@ -496,8 +498,7 @@ module inj_retry (
   for (genvar c = 0; c < 4; c++) begin : g_engine_event
     assign engine_header[c] = replay_lookup_header[64*c +: 64];
     assign engine_tail_sent[c] = grant_retry[c] && grant_tail;
-    assign engine_no_route[c] = (engine_state[c] == RETURN) && !epoch_change
-                                && (engine_header[c][59:52] == epoch) && !engine_header[c][63];
+    assign engine_no_route[c] = (engine_state[c] == RETURN) && !epoch_change && replay_void[c];
   end
 
   // slot updates: ack first, then the chain, then nack, timeout and engine marks
@@ -1137,9 +1138,9 @@ module inj_retry (
             engine_state_next[c] = RETURN;
         end
         RETURN: begin
-          if (epoch_change || (engine_header[c][59:52] != epoch))
+          if (epoch_change || !replay_current[c])
             engine_state_next[c] = LOOKUP;
-          else if (!engine_header[c][63])
+          else if (replay_void[c])
             engine_state_next[c] = IDLE;
           else
             engine_state_next[c] = READY;

@@ -35,12 +35,16 @@ module consumers_retry (clk, free);
   logic [39:0]   front_dest;
   logic [3:0]    replay_issued;
   logic [255:0]  replay_lookup_header;
+  logic [3:0]    replay_current;
+  logic [3:0]    replay_void;
   logic [3:0]    other_cfg_timeout;
   logic [2:0]    other_cfg_retry_limit;
   logic [7:0]    other_new_seq;
   logic [63:0]   other_new_seq_word;
   logic [7:0]    other_new_seq_forward_value;
   logic [255:0]  other_replay_lookup_header;
+  logic [3:0]    other_replay_current;
+  logic [3:0]    other_replay_void;
 
   logic [1023:0] buffers;
   logic [111:0]  trackers;
@@ -48,17 +52,17 @@ module consumers_retry (clk, free);
   input logic [$bits({reset, test_mode, an_valid, an_type, an_tc, an_slot, an_seq, an_tile, cfg_timeout, cfg_retry_limit,
                 command_init, command_clear, epoch, epoch_change, grant_valid, grant_class, grant_replay, grant_new,
                 grant_retry, grant_head, grant_tail, grant_dest, new_seq, new_seq_word, new_seq_lane, new_seq_forward,
-                new_seq_forward_value, flit_data, front_head, front_dest, replay_issued, replay_lookup_header,
+                new_seq_forward_value, flit_data, front_head, front_dest, replay_issued, replay_lookup_header, replay_current, replay_void,
                 other_cfg_timeout, other_cfg_retry_limit, other_new_seq, other_new_seq_word,
-                other_new_seq_forward_value, other_replay_lookup_header, buffers, trackers})-1:0] free;
+                other_new_seq_forward_value, other_replay_lookup_header, other_replay_current, other_replay_void, buffers, trackers})-1:0] free;
 
   always_ff @(posedge clk) begin
     {reset, test_mode, an_valid, an_type, an_tc, an_slot, an_seq, an_tile, cfg_timeout, cfg_retry_limit,
      command_init, command_clear, epoch, epoch_change, grant_valid, grant_class, grant_replay, grant_new,
      grant_retry, grant_head, grant_tail, grant_dest, new_seq, new_seq_word, new_seq_lane, new_seq_forward,
-     new_seq_forward_value, flit_data, front_head, front_dest, replay_issued, replay_lookup_header,
+     new_seq_forward_value, flit_data, front_head, front_dest, replay_issued, replay_lookup_header, replay_current, replay_void,
      other_cfg_timeout, other_cfg_retry_limit, other_new_seq, other_new_seq_word,
-     other_new_seq_forward_value, other_replay_lookup_header, buffers, trackers} <= free;
+     other_new_seq_forward_value, other_replay_lookup_header, other_replay_current, other_replay_void, buffers, trackers} <= free;
   end
 
   // functional mode: with test_mode set the clock gates stay open and the held flit and route load
@@ -69,7 +73,7 @@ module consumers_retry (clk, free);
   // cfg_timeout and cfg_retry_limit may differ in every cycle after a reset cycle.
   // The sequence number may differ in the cycle after a reset, the forwarded one while it is not
   // forwarded, and each word lane but the selected one always. A replay header may differ unless
-  // its lookup was issued in the cycle before.
+  // its lookup was issued in the cycle before, and so may its flags.
   logic         reset_previous;
   logic [3:0]   replay_before;
   logic [3:0]   gate_cfg_timeout;
@@ -78,6 +82,8 @@ module consumers_retry (clk, free);
   logic [63:0]  gate_new_seq_word;
   logic [7:0]   gate_new_seq_forward_value;
   logic [255:0] gate_replay_lookup_header;
+  logic [3:0]   gate_replay_current;
+  logic [3:0]   gate_replay_void;
 
   always_ff @(posedge clk) begin
     reset_previous <= reset;
@@ -110,9 +116,12 @@ module consumers_retry (clk, free);
     for (int k = 0; k < 8; k++)
       gate_new_seq_word[8*k +: 8] = ((new_seq_lane == 3'(k)) && !new_seq_forward && !reset_previous)
                                     ? new_seq_word[8*k +: 8] : other_new_seq_word[8*k +: 8];
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 4; c++) begin
       gate_replay_lookup_header[64*c +: 64] = (replay_before[c] || engine_return[c]) ? replay_lookup_header[64*c +: 64]
                                                                : other_replay_lookup_header[64*c +: 64];
+      gate_replay_current[c] = (replay_before[c] || engine_return[c]) ? replay_current[c] : other_replay_current[c];
+      gate_replay_void[c] = (replay_before[c] || engine_return[c]) ? replay_void[c] : other_replay_void[c];
+    end
   end
 
   // gold outputs
@@ -187,6 +196,8 @@ module consumers_retry (clk, free);
     .new_seq_word           (gate_new_seq_word),
     .new_seq_forward_value  (gate_new_seq_forward_value),
     .replay_lookup_header   (gate_replay_lookup_header),
+    .replay_current         (gate_replay_current),
+    .replay_void            (gate_replay_void),
     .replay_request         (gate_replay_request),
     .replay_request_dest    (gate_replay_request_dest),
     .slots_ok_next          (gate_slots_ok_next),

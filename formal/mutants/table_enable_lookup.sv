@@ -49,6 +49,8 @@ module table_enable_lookup (clk, free);
   logic [3:0]   stale_routed;
   logic [3:0]   stale_void;
   logic [255:0] replay_lookup_header;
+  logic [3:0]   replay_current;
+  logic [3:0]   replay_void;
   logic [63:0]  table_read_header;
 
   // mutant outputs
@@ -64,6 +66,8 @@ module table_enable_lookup (clk, free);
   logic [3:0]   gate_stale_routed;
   logic [3:0]   gate_stale_void;
   logic [255:0] gate_replay_lookup_header;
+  logic [3:0]   gate_replay_current;
+  logic [3:0]   gate_replay_void;
   logic [63:0]  gate_table_read_header;
 
   inj_lookup u_gold (.*);
@@ -82,6 +86,8 @@ module table_enable_lookup (clk, free);
     .stale_routed         (gate_stale_routed),
     .stale_void           (gate_stale_void),
     .replay_lookup_header (gate_replay_lookup_header),
+    .replay_current       (gate_replay_current),
+    .replay_void          (gate_replay_void),
     .table_read_header    (gate_table_read_header)
   );
 
@@ -178,7 +184,8 @@ module table_enable_lookup (clk, free);
         assert ({gate_stale_header[64*c +: 64], gate_stale_current[c], gate_stale_routed[c], gate_stale_void[c]}
                 == {stale_header[64*c +: 64], stale_current[c], stale_routed[c], stale_void[c]});
       if (replay_before[c])
-        assert (gate_replay_lookup_header[64*c +: 64] == replay_lookup_header[64*c +: 64]);
+        assert ({gate_replay_lookup_header[64*c +: 64], gate_replay_current[c], gate_replay_void[c]}
+                == {replay_lookup_header[64*c +: 64], replay_current[c], replay_void[c]});
     end
     if (search_before)
       assert (gate_table_read_header == table_read_header);

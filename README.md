@@ -16,49 +16,58 @@ weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off. Commit 19b29e5 changed the RTL, the reference model, the documents
-and the testbench for nine defects seen at the ports: the drain now stops acceptance at packet
-boundaries and IDLE waits for the staging, the resync list is kept through a core reset, an
-abandonment also retires a head granted to its destination in the same cycle, a notice to a tile
-that the running search has read restarts the search and RETRY resets to 7, each path-table bank
-serves waiting lookups by round robin, stepping B's guard counts from the moment a slot waits, the
-search is breadth-first by segment count (every tile with a route of at most seven segments is
-reached; at most 8,529 cycles), the status snapshot is not reset by the core reset, and notices
-lost in a core reset's later cycles are counted. Each defect has a testbench section that fails on
-the RTL before the change and passes after it (the new run `drain_reset`, and sections in `retry`,
-`recompute` and `review`; stepping B's in its `guard` run).
+The design is not signed off, and the current RTL has not been routed.
 
-That RTL is laid out as run `route20` (run record route20), from an empty build folder with the
-flow of 19b29e5: 148,756 cells at synthesis, -3.1 ps at SS after placement repair, -100.2 ps at the
-clock tree, no overflow in any global routing, and detailed routing clean after 17 iterations (0
-violations, 0 antenna violations). It was finished from the detailed route without the ECO stage
-(`make final FLOW_ECO=0`): the flow's extraction reads -151.0 ps at SS (TNS -23.41 ns) and +5.6 ps of
-hold at FF. The worst paths run from the input `ce_tc` through the lookup's new per-bank round
-robin to the address pins of the path tables at the east end of the upper macro row (-151 ps),
-then through the link's CRC (-102 ps) and the retry unit's resync and engine state (-97 ps); these
-are the causes for the next closure step.
+Commit 19b29e5 changed the RTL, the reference model, the documents and the testbench for nine
+defects seen at the ports: the drain stops acceptance at packet boundaries and IDLE waits for the
+staging, the resync list is kept through a core reset, an abandonment also retires a head granted
+to its destination in the same cycle, a notice to a tile that the running search has read
+restarts the search and RETRY resets to 7, each path-table bank serves waiting lookups by round
+robin, stepping B's guard counts from the moment a slot waits, the search is breadth-first by
+segment count (every tile with a route of at most seven segments is reached), the status snapshot
+is not reset by the core reset, and notices lost in a core reset's later cycles are counted.
 
-A whole `signoff run --record` on route20's final database and GDS ran from commit 0b80281
-(its console; the run had not ended when this commit was made, so its verdict and its lines in
-`runs/signoff.csv` are not in it, and the routing check and those after it had not reported). Passed: size, design, bench (15 of 15), equiv, coverage,
-gatesim (22 of 22), rtl, crossings, mutants, DRC (168 of 840 windows drawn), LVS (metal traced to
-the cells' pins; the kit has no device deck), grid, power, parasitics, corners, exceptions,
-constrained, SDC, placement, IR (VDD 1.92%, VSS 1.81%) and macros. Open under their pending rows: setup at SS, -136.9 ps over 1,024 of
-49,122 endpoints (21.93 ns), worst from `ce_tc[1]` to `u_table_b2`'s address; setup at TT, -15.2 ps
-on 2 endpoints; hold at FF, -2.5 ps on one weight-stream input (`wsi_data[158]`); and slew, 166
-pins over 0.32 ns at SS (worst 0.4445 ns on a clock-gate copy's test-mode SE pin). The clocks check
-passed every clock item and failed only on its pending row, left from route18 and now removed.
+The current RTL adds to that: a search request allows restarts only in the 2,048 cycles after its
+first start and takes at most 256 notices until its commit, so it commits within 11,087 cycles
+whatever the notices (Castine-INJ interface, Path recompute); INIT clears NOTICES_LOST and
+NOTICE_LOST, so neither keeps a power-up value; the lookup forms its arrival claim from flops ahead
+of the `ce_tc` select, and the replay engines take their epoch and valid flags from compares made
+at each path-table macro, as the staging fronts do (neither changes a port trace); and the
+compute-engine control pins stand at the middle of the north edge. The testbench's `recompute` run
+checks the first commit under a notice every 3,000 cycles and under one every two cycles, and its
+`drain_reset` run, in the build with `tb/inj_retry_checks.sv`, the loss registers after a power-up
+with set values; both fail on the RTL before the change. Every base run passes (bench and model
+identical cycle for cycle).
+
+Layouts of the current RTL's parts (run record route21): `trial21` (the lookup and pin change
+alone) reached -8.5 ps at SS after placement repair. `route21` (also the recompute change) came
+out at -103.8 ps placed and -177.5 ps at the clock tree, its worst paths from the west-end path
+table through the replay engines' epoch compare into the retry unit's slot state, and was stopped
+during global routing's setup repair. The engines' per-macro flags are the change made for those
+paths; `route22` is the layout of that RTL.
+
+The last routed layout is `route20`, of the RTL of 19b29e5 (run record route20): 148,756 cells,
+-3.1 ps at SS after placement repair, -100.2 ps at the clock tree, detailed routing clean after 17
+iterations, finished without the ECO stage. A whole `signoff run --record` from 0b80281 on it had
+not ended when that work was recorded (the routing check and those after it had not reported).
+Passed: size, design, bench, equiv, coverage, gatesim, rtl, crossings, mutants, DRC, LVS, grid,
+power, parasitics, corners, exceptions, constrained, SDC, placement, IR (VDD 1.92%, VSS 1.81%) and
+macros. Open: setup at SS, -136.9 ps over 1,024 of 49,122 endpoints (21.93 ns), worst from
+`ce_tc[1]` to `u_table_b2`'s address; setup at TT, -15.2 ps on 2 endpoints; hold at FF, -2.5 ps on
+`wsi_data[158]`; slew, 166 pins over 0.32 ns at SS (clock-gate copies' test-mode SE pins).
 
 Stepping B exists as patches in `eco/` with its bench, its sign-off configuration
-(`signoff/castine_inj_b.toml`, with the [frozen] table against the base's final database and the
-ECO size goal) and its ECO script. Its guard counts new grants while any slot waits and, at 15,
-holds new heads while a class with replay work has credit (Castine-INJ interface, Stepping B); its
-bench passes 16 of 16 items (`make test_b` at 0b80281). On route20's final database the ECO of that
-patch adds 229 cells and moves none, but reads -380.1 ps at SS after global routing, at
-`u_grant.grant_class[0]`, because its held picks read the arbiter's late replay pick (run record
-route20). The held picks now read flops and early terms only, and the patch adds 4 flops
-and 122 gates to the grant unit against the limit of 300; no ECO has been run with it. Stepping B
-has not been detailed-routed, finished or signed off on any database of the current RTL.
+(`signoff/castine_inj_b.toml`) and its ECO script. Its guard counts new grants while any slot
+waits and, at 15, holds new heads while a class with replay work has credit; a held cycle looks
+only at engines that were in READY in the cycle before, so every value that the guard selects
+reads flops and early terms (Castine-INJ specification, Stepping B). The patch adds 4 flops and
+about 122 gates to the grant unit (`make stepping_b_cells`). The ECO script builds each value under
+the guard's select from the net that stepping B keeps for it, reusing database nets only where
+their structural function matches or Yosys proves them equal. On route20's final database (run
+record eco_b4, stepping B synthesized from route20's RTL) it adds 164 cells and moves none, `make
+stepping_b_equiv`'s recipe proves 152 of 152 register points, and the ECO's worst register input
+reads -105.3 ps at SS after global routing (-72.9 ps on the base). Stepping B has not been
+detailed-routed, finished or signed off on any database of the current RTL.
 
 RTL freeze was declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
 macros 17,939 um2; at 48% utilization and 2:1, rounded up to the 2.16 um grid, the core is
@@ -69,7 +78,8 @@ masked by registered copies of the valid instead of the core reset's copy (route
 408dc48), the configuration words reach the core only through toggle-qualified mirrors (the CREDIT
 crossing's admitted fault, 408dc48), a resync distance drops and reports heads that design review M8
 showed would be lost silently (53c4c07), the set select is copied per bank (route18's worst paths,
-b035ff0), and the nine port defects above (19b29e5).
+b035ff0), the nine port defects above (19b29e5), and the second port-defect change with the lookup's
+and replay engines' restructuring (this RTL).
 
 Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect change.
 
@@ -77,7 +87,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 |---|---|---|---|---|
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
-| full recompute | under 12,000 cycles | 4,423 fault-free in the testbench, 8,529 bound (interface, Path recompute) | testbench, all runs | 19b29e5 |
+| full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,087 from a request to its commit under any notices (interface, Path recompute) | testbench, all runs | this RTL |
 | testbench against the model | identical port traces | 15 of 15 items, eleven runs in 70 s (against 40 s) | sign-off bench check, `make test` | 19b29e5 |
 | equivalence and RTL check | RTL and netlists agree | both pass; 10 of 72,085 RTL-check points rest on 20,000 random cycles | sign-off equiv and rtl checks, `route11` | 249b33a |
 | mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control | sign-off mutants check, `make test` | 19b29e5 |
@@ -87,6 +97,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
+| core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | route21: -103.8 ps and -80.4 ns after placement repair, -177.5 ps at the clock tree; trial21 (without the recompute change): -8.5 ps placed | `route21`, `trial21` | 2eb0ead, 70ba7bf |
 | core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -136.9 ps, 1,024 of 49,122 endpoints (21.93 ns in all), worst at path-table addresses; -151.0 ps on the flow's extraction (route18's sign-off: -87.1 ps, 1,949 endpoints) | `route20` sign-off | 19b29e5 |
 | hold at FF | >= 0 | not met: -2.5 ps on one input path in sign-off; +5.6 ps on the flow's extraction (route18's sign-off: +3.6 ps) | `route20` sign-off | 19b29e5 |
 | grant loop | closes in one cycle | not met, -82.4 ps at `u_grant.grant_class[0]`, -65.8 ps at `grant_replay` and -50.0 ps at `grant_valid` on the final SPEF (route18: -47.2 and -37.6 ps) | `route20` | 19b29e5 |
@@ -108,23 +119,31 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 
 ## Open items
 
-- Setup at SS on `route20` (current RTL): -151.0 ps and 23.41 ns on the flow's extraction (run
-  record route20). The worst paths start at the input `ce_tc` (400 ps budget) and pass the lookup's
-  new per-bank round robin, which decides from the arriving class whether the head takes its bank,
-  to the address pins of `u_table_b2` and `u_table_b3` at the east end of the upper macro row: 11
-  gates, then a 216 um wire of 200 ps. A later clock on those tables is no cure, since the paths out
-  of them have 0.8 ps or less. The next families are the link's CRC slices (-102 ps), the retry
-  unit's resync compare and engine state (-97 ps) and the staging grant release (-93 ps). The ECO
-  stage (Vt swaps, delayed capture clocks, hold buffers, then a full routing pass) has not completed
-  with its routing on any database: route17's attempt stopped at DRT-1231 in the router's
-  incremental mode, route18's on a clock gate in its capture-clock step (fixed since), and on
-  route20 it was not run, because it needs the memory of a routing pass and about two hours more.
-- A core reset finds its first cycle with a flop of the recompute unit, which clears NOTICES_LOST
-  and NOTICE_LOST. If that flop and the reset synchronizer all power up in the reset state, the
-  first reset after power-up does not clear them, so they keep their power-up values until a later
-  reset (about 1 in 16 random starts). The testbench starts from zeros, except in the `drain_reset`
-  run of its build with the bound checks (`tb/inj_retry_checks.sv`), which sets that flop and both
-  registers at power-up and fails on this. The four-state check is not affected.
+- Timing: no layout of the current RTL has reached routing. route21 (run record route21) missed
+  by -103.8 ps after placement repair and -177.5 ps at the clock tree, against route20's -3.1 and
+  -100.2 ps, with its worst paths from `u_table_a0` through the replay engines into the slot state;
+  the trial of the lookup change alone reached -8.5 ps placed, so the placement result swings by
+  about 100 ps between netlists that differ by a few dozen cells. The paths from `ce_tc` into the
+  east path tables still read -70 to -78 ps placed in route21 (the port's wire to its first buffer,
+  96 ps, and the tables' address muxes placed 230 um from their pins). On route20 (previous RTL)
+  sign-off read -136.9 ps at SS, then the link's CRC slices (-102 ps), the retry unit's resync
+  compare and engine state (-97 ps) and the staging grant release (-93 ps). The ECO stage (Vt swaps,
+  delayed capture clocks, hold buffers, then a full routing pass) has not completed with its routing
+  on any database: route17's attempt stopped at DRT-1231 in the router's incremental mode, route18's
+  on a clock gate in its capture-clock step (fixed since), and on route20 it was not run.
+- The clock tree clocks the path tables late against the registers that their data reaches
+  (route21 at the clock tree: `u_table_a0` at 446.7 ps, `u_retry.slot_retry[436]` at 352.1 ps on the
+  placement estimate), which took 95 ps of route21's worst path; the tree's macro feed was not
+  changed.
+- A core reset finds its first cycle with a flop of the recompute unit that has no reset, so the
+  first core reset after power-up can leave NOTICES_LOST and NOTICE_LOST at their power-up values;
+  INIT, which software must issue after power-up, clears both. The `drain_reset` run of the build
+  with the bound checks (`tb/inj_retry_checks.sv`) sets that flop and both registers at power-up and
+  checks that they read 0 after INIT; the design's own bench starts from zeros and cannot show it.
+- Under a sustained stream of fault notices, a search request takes 256 of them and the rest wait
+  in the 16-entry FIFO until its commit, so a stream faster than one notice per search length loses
+  notices and sets NOTICE_LOST (one notice every two cycles from cycle 300 to 16,300 lost 6,960 of
+  them in a directed run). A periodic status broadcast on the `an_` stream would do the same.
 - The testbench's exact model of the search (`compute_routes`, which gives each search's length)
   was written with the new search RTL. The reachability rule of the search is checked
   independently (`compute_reach`, a search over tile and direction states), and every head's route
@@ -134,27 +153,18 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
   earlier sections leave the slot pointers, and failed under a first version of the guard for that
   reason alone.
-- Electrical: 166 pins over the 0.32 ns slew limit at SS on route20 (82 at TT, 78 at FF, both
+- Electrical: 166 pins over the 0.32 ns slew limit at SS on route20, of the previous RTL (82 at TT, 78 at FF, both
   modes), worst 0.4445 ns on `u_retry.g_slot[209].u_late_gate.u_cell_1/SE`: the test-mode SE pins
   of the clock-gate copies, as on route18 (45 pins there). The ECO stage's electrical repair with
   margins has not completed with its routing on any database.
-- Hold at FF misses by 2.5 ps in route20's sign-off on one input path (`wsi_data[158]` to
+- Hold at FF misses by 2.5 ps in route20's sign-off (previous RTL) on one input path (`wsi_data[158]` to
   `u_ws_pipe.stage1_data[158]`), in both modes; the flow's own extraction read +5.6 ps.
-- Stepping B: on route20's final database its ECO adds 229 cells and moves none (limit 300): the
-  guard's four count flops, one gate at each of 16 changed register inputs under the guard's
-  select, a copy of `retransmit_waiting`'s cone, and the held picks built where the base has no net
-  of their function. After global routing it reads -380.1 ps at SS (`u_grant.grant_class[0]`;
-  `u_retry.g_engine[0..2].granted` -293 to -335 ps), because those held picks read the replay pick,
-  which the lookup's arbitration reaches through the engines' next state. The patch now builds them
-  from flops and early terms (Castine-INJ specification, Stepping B), and the ECO has not been run
-  with it. The equivalence recipe of `make stepping_b_equiv`, run on route20's ECO, proves 138 of
-  152 register points and leaves 14 of the 16 inputs patched under the guard's select unproven, so
-  that ECO is not shown equal to stepping B's RTL: its values under the select were chosen on 489
-  random patterns, partly through nets matched by function within a support. `flow/eco_b.tcl` takes
-  a value that is 0 on all of those patterns as the constant 0, and a held body pick is that rare
-  whatever form the held picks have, so the script can still take 0 for the staging releases. Its
-  detailed routing, finish and sign-off have not been run (run record route20). That ECO run named
-  its added cells `u_grant._cell_N` through a reused script variable, fixed since.
+- Stepping B: the ECO with the registered held picks has run only on route20's database, with
+  stepping B synthesized from route20's RTL (run record eco_b4: 164 cells, 152 of 152 register points
+  proven, detailed routing left out). Its select is still chosen from random patterns, and its
+  equality with the old input where the select is low is shown only by the equivalence run for the
+  registers it lists. The guard run's armed-guard replayed heads now reach the link 15 cycles after
+  their nack, at the check's limit of 15.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
   prove six of nine unit tasks; the retry, recompute and falling-edge link tasks were undecided at
   20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
