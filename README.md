@@ -79,7 +79,7 @@ masked by registered copies of the valid instead of the core reset's copy (route
 crossing's admitted fault, 408dc48), a resync distance drops and reports heads that design review M8
 showed would be lost silently (53c4c07), the set select is copied per bank (route18's worst paths,
 b035ff0), the nine port defects above (19b29e5), and the second port-defect change with the lookup's
-and replay engines' restructuring (this RTL).
+and replay engines' restructuring (82157bc).
 
 Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect change.
 
@@ -87,7 +87,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 |---|---|---|---|---|
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
-| full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,087 from a request to its commit under any notices (interface, Path recompute) | testbench, all runs | this RTL |
+| full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,087 from a request to its commit under any notices (interface, Path recompute) | testbench, all runs | 82157bc |
 | testbench against the model | identical port traces | 15 of 15 items, eleven runs in 70 s (against 40 s) | sign-off bench check, `make test` | 19b29e5 |
 | equivalence and RTL check | RTL and netlists agree | both pass; 10 of 72,085 RTL-check points rest on 20,000 random cycles | sign-off equiv and rtl checks, `route11` | 249b33a |
 | mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control | sign-off mutants check, `make test` | 19b29e5 |
