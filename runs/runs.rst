@@ -470,8 +470,18 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not routed
      - not measured
 
+   * - ``route22``
+     - RTL 82157bc from an empty folder to detailed placement; scan, clock tree and global routing started
+     - 148,745
+     - -255.7 after global placement, -25.0 placed
+     - -98.7 after global placement, -0.085 placed
+     - -14.7 placed (before the clock tree's repair)
+     - not routed
+     - not routed
+     - 36,232 at synthesis
+
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
-the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa), ``place13.rst`` (``place12`` to ``place14``, restructuring steps 8 and 9), ``route6.rst`` (routing and GDS of ``place13``), ``place15.rst`` (restructuring step 10 and setup repair at placement), ``place17.rst`` (``place16`` and ``place17``, restructuring step 11 and logic mapped to LVT and SLVT), ``place18.rst`` (restructuring step 12), ``place19.rst`` (a trial step, not taken), ``route8.rst`` (scan, clock tree and global routing of ``place17`` and ``place18``, and the trial ``place20``), ``route10.rst`` (``route9`` and ``route10``, weight-stream and clock-tree fixes, global routing without incremental routing), ``place21.rst`` (restructuring step 13), ``route11.rst`` (detailed routing, GDS and whole sign-off of ``place21``, and the clock-tree trial ``route12``), ``route13.rst`` (routing markers of ``route12`` and the grid probe), ``eco_b1.rst`` (stepping B's ECO on ``route12``), ``route14.rst`` (``place22`` to global routing), ``route15.rst`` (clock-tree and hold trials on ``place21``), ``route16.rst`` (``place22`` through the new clock-tree and global-routing stages), ``route17.rst`` (detailed routing, ECO trial and whole sign-off of ``route16``), ``eco_b2.rst`` (stepping B's ECO on ``route17``), ``eco_b3.rst`` (stepping B's ECO with one gate at each changed register), ``route18.rst`` (the rebuild with the trackers' M5 pairs), ``place23.rst`` (the lookup's set select copied per bank), ``route19.rst`` (``route19`` and ``route20``, the port-defect RTL to global routing), ``route20.rst`` (``route20`` routed, finished and signed off, and stepping B's ECO on it), ``eco_b4.rst`` (stepping B's ECO with held picks from flops and values under the select from kept nets), ``route21.rst`` (``trial21`` and ``route21``, the second port-defect RTL to global routing, stopped),
+the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa), ``place13.rst`` (``place12`` to ``place14``, restructuring steps 8 and 9), ``route6.rst`` (routing and GDS of ``place13``), ``place15.rst`` (restructuring step 10 and setup repair at placement), ``place17.rst`` (``place16`` and ``place17``, restructuring step 11 and logic mapped to LVT and SLVT), ``place18.rst`` (restructuring step 12), ``place19.rst`` (a trial step, not taken), ``route8.rst`` (scan, clock tree and global routing of ``place17`` and ``place18``, and the trial ``place20``), ``route10.rst`` (``route9`` and ``route10``, weight-stream and clock-tree fixes, global routing without incremental routing), ``place21.rst`` (restructuring step 13), ``route11.rst`` (detailed routing, GDS and whole sign-off of ``place21``, and the clock-tree trial ``route12``), ``route13.rst`` (routing markers of ``route12`` and the grid probe), ``eco_b1.rst`` (stepping B's ECO on ``route12``), ``route14.rst`` (``place22`` to global routing), ``route15.rst`` (clock-tree and hold trials on ``place21``), ``route16.rst`` (``place22`` through the new clock-tree and global-routing stages), ``route17.rst`` (detailed routing, ECO trial and whole sign-off of ``route16``), ``eco_b2.rst`` (stepping B's ECO on ``route17``), ``eco_b3.rst`` (stepping B's ECO with one gate at each changed register), ``route18.rst`` (the rebuild with the trackers' M5 pairs), ``place23.rst`` (the lookup's set select copied per bank), ``route19.rst`` (``route19`` and ``route20``, the port-defect RTL to global routing), ``route20.rst`` (``route20`` routed, finished and signed off, and stepping B's ECO on it), ``eco_b4.rst`` (stepping B's ECO with held picks from flops and values under the select from kept nets), ``route21.rst`` (``trial21`` and ``route21``, the second port-defect RTL to global routing, stopped), ``route22.rst`` (the current RTL placed),
 ``route1.rst`` (scan, clock tree and global routing of ``place3``),
 ``four_state.rst`` (reset check), ``mutant_proofs.rst`` (proofs for the three surviving mutants), ``floorplan_check.rst`` (the project's
 floorplan check on a bad input), ``ir_probe.rst`` (the retry trackers' M5 pairs judged by the flow's

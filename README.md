@@ -44,7 +44,10 @@ alone) reached -8.5 ps at SS after placement repair. `route21` (also the recompu
 out at -103.8 ps placed and -177.5 ps at the clock tree, its worst paths from the west-end path
 table through the replay engines' epoch compare into the retry unit's slot state, and was stopped
 during global routing's setup repair. The engines' per-macro flags are the change made for those
-paths; `route22` is the layout of that RTL.
+paths. `route22`, the layout of the current RTL (run record route22), reached -25.0 ps at SS after
+placement repair with 13 failing endpoints (the ack match of the slot sequence numbers), the path
+tables' paths into the slot state down to -0.4 ps; its scan, clock-tree and global-routing stages
+were running when this was written, and it has not been routed or signed off.
 
 The last routed layout is `route20`, of the RTL of 19b29e5 (run record route20): 148,756 cells,
 -3.1 ps at SS after placement repair, -100.2 ps at the clock tree, detailed routing clean after 17
@@ -97,7 +100,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
-| core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | route21: -103.8 ps and -80.4 ns after placement repair, -177.5 ps at the clock tree; trial21 (without the recompute change): -8.5 ps placed | `route21`, `trial21` | 2eb0ead, 70ba7bf |
+| core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -25.0 ps and -0.085 ns after placement repair (13 endpoints); route21 without the replay engines' flags: -103.8 ps placed, -177.5 ps at the clock tree | `route22`, `route21` | 82157bc, 2eb0ead |
 | core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -136.9 ps, 1,024 of 49,122 endpoints (21.93 ns in all), worst at path-table addresses; -151.0 ps on the flow's extraction (route18's sign-off: -87.1 ps, 1,949 endpoints) | `route20` sign-off | 19b29e5 |
 | hold at FF | >= 0 | not met: -2.5 ps on one input path in sign-off; +5.6 ps on the flow's extraction (route18's sign-off: +3.6 ps) | `route20` sign-off | 19b29e5 |
 | grant loop | closes in one cycle | not met, -82.4 ps at `u_grant.grant_class[0]`, -65.8 ps at `grant_replay` and -50.0 ps at `grant_valid` on the final SPEF (route18: -47.2 and -37.6 ps) | `route20` | 19b29e5 |
