@@ -136,6 +136,11 @@ fixed positions along with the outline and the macros.
      -
      -
 
+The compute-engine control pins (``ce_valid``, ``ce_tc``, ``ce_dest``, ``ce_last`` and ``ce_ready``)
+stand in the middle of their group, at x 193.17 to 203.63 um between ``ce_data[146]`` and
+``ce_data[147]`` (floorplan of ``route22``); the group's range and every other position in the
+table are unchanged.
+
 The spacing between neighbouring pins is about 0.62 um on the north edge (1.2 to 1.28 um on one
 layer), 0.50 um on the south edge (0.96 to 1.02 um on one layer), 0.13 um in the weight-stream
 groups (0.24 to 0.32 um on one layer), 0.48 um in the APB group and 2.47 um in the scan group.

@@ -173,8 +173,9 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
   on its visible change (`make mutant_proofs_bad`, nine of nine).
 - The integration notes' timing figures (clock latencies, port budgets' slack) are still
-  `route17`'s; their pin, supply-pin and macro tables agree with route20's final database and
-  their scan chain lengths are route20's.
+  `route17`'s; their pin, supply-pin and macro tables agree with route20's final database, apart
+  from the compute-engine control pins, which route22's floorplan moved to the middle of their group
+  (stated there), and their scan chain lengths are route20's.
 - Step 12's replay engines check an abandonment against their own destination, which must equal
   their slot's while the slot stays live. A bound check (`tb/inj_retry_checks.sv`) asserts it in every
   cycle of the coverage check's runs, and it failed on a forced destination. It cannot run in the
