@@ -63,9 +63,10 @@ Stepping B exists as patches in `eco/` with its bench, its sign-off configuratio
 (`signoff/castine_inj_b.toml`) and its ECO script. Its guard counts new grants while any slot
 waits and, at 15, holds new heads while a class with replay work has credit; a held cycle looks
 only at engines that were in READY in the cycle before, so every value that the guard selects
-reads flops and early terms (Castine-INJ specification, Stepping B). The patch adds 4 flops and
-about 122 gates to the grant unit (`make stepping_b_cells`). The ECO script builds each value under
-the guard's select from the net that stepping B keeps for it, reusing database nets only where
+reads flops and early terms (Castine-INJ specification, Stepping B). Its design and bench checks
+pass on the RTL of 82157bc (`make test_b`: 14 of 14 and 16 of 16 items), and the patch adds 4 flops
+and about 122 gates to the grant unit (`make stepping_b_cells`). The ECO script builds each value
+under the guard's select from the net that stepping B keeps for it, reusing database nets only where
 their structural function matches or Yosys proves them equal. On route20's final database (run
 record eco_b4, stepping B synthesized from route20's RTL) it adds 164 cells and moves none, `make
 stepping_b_equiv`'s recipe proves 152 of 152 register points, and the ECO's worst register input
