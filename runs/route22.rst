@@ -4,8 +4,8 @@ route22: the current RTL placed
 route22 is the layout of the RTL of 82157bc (route21's RTL with the replay engines' per-macro epoch
 and valid flags) with the flow of that commit, from an empty build folder on 8 threads. Its first
 synthesis stopped with a segmentation fault in Yosys's opt_clean after 36 seconds; the same
-command run again completed, and that netlist is the one placed. The scan, clock-tree and
-global-routing stages were started from the saved placement when this record was written.
+command run again completed, and that netlist is the one placed. The scan and clock-tree
+stages followed; global routing was running when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +30,14 @@ global-routing stages were started from the saved placement when this record was
      - -3.1 ps / -0.004 ns
      - -103.8 ps / -80.4 ns
      - -25.0 ps / -0.085 ns, FF hold -14.7 ps before the clock tree's repair (9:24)
+   * - scan
+     - -33.5 ps / -9.90 ns
+     - -118.0 ps / -109.5 ns
+     - -49.3 ps / -10.70 ns
+   * - clock tree, FF hold
+     - -100.2 ps / -87.2 ns, +11.7 ps
+     - -177.5 ps / -201.4 ns, +13.8 ps
+     - -133.7 ps / -80.6 ns, +12.7 ps (route18: -132.2 ps / -80.4 ns)
 
 After placement repair 13 endpoints fail at SS (``scripts/timing_families.tcl``):
 
@@ -48,4 +56,6 @@ has +35.8 ps on the placement estimate.
 
 .. image:: route22_place.png
 
-Not run when recorded: the clock tree, routing, finish and sign-off.
+The clock tree takes 108.7 ps from the placed slack, as in route18 (96.7 ps) and route20 (97.1 ps),
+and the flow leaves setup repair to global routing. Not run when recorded: global routing (started),
+detailed routing, the ECO stage, finish and sign-off.

@@ -471,11 +471,11 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - not measured
 
    * - ``route22``
-     - RTL 82157bc from an empty folder to detailed placement; scan, clock tree and global routing started
+     - RTL 82157bc from an empty folder to the clock tree; global routing started
      - 148,745
-     - -255.7 after global placement, -25.0 placed
-     - -98.7 after global placement, -0.085 placed
-     - -14.7 placed (before the clock tree's repair)
+     - -255.7 after global placement, -25.0 placed, -49.3 with scan, -133.7 at the clock tree
+     - -98.7 after global placement, -0.085 placed, -10.70 with scan, -80.6 at the clock tree
+     - +12.7 at the clock tree
      - not routed
      - not routed
      - 36,232 at synthesis

@@ -46,8 +46,9 @@ table through the replay engines' epoch compare into the retry unit's slot state
 during global routing's setup repair. The engines' per-macro flags are the change made for those
 paths. `route22`, the layout of the current RTL (run record route22), reached -25.0 ps at SS after
 placement repair with 13 failing endpoints (the ack match of the slot sequence numbers), the path
-tables' paths into the slot state down to -0.4 ps; its scan, clock-tree and global-routing stages
-were running when this was written, and it has not been routed or signed off.
+tables' paths into the slot state down to -0.4 ps, then -133.7 ps at the clock tree (route18:
+-132.2 ps, route20: -100.2 ps); its global routing was running when this was written, and it has
+not been routed or signed off.
 
 The last routed layout is `route20`, of the RTL of 19b29e5 (run record route20): 148,756 cells,
 -3.1 ps at SS after placement repair, -100.2 ps at the clock tree, detailed routing clean after 17
