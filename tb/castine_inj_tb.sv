@@ -4162,18 +4162,63 @@ module castine_inj_tb;
     commit_with_notice_stream();
   endtask
 
+  // a stale class 0 head to bank_tile at its front, looked up while class 1 streams to the bank
+  // The head asks for the bank in every cycle from C+1, after the commit in cycle C, so its lookup is
+  // issued by C+9, its header returns by C+10 and it is granted by C+12, behind at most one class 1 flit.
+  task automatic stale_head_under_stream(input int bank_tile, input int length, input int searches);
+    int head;
+    int stream[$];
+    longint credits[$];
+    longint notice_cycle;
+    longint commit_cycle;
+
+    // class 0 spends its credit, then a routed head waits at its front
+    wait (router_free[0] == int'(core_credit[5:0]));
+    credit_hold[0] = 1'b1;
+    for (int i = 0; i < int'(core_credit[5:0]); i++) void'(queue_packet(0, bank_tile, 1));
+    wait (router_free[0] == 0);
+    head = queue_packet(0, bank_tile, 1);
+    wait (packets[head].fate == FATE_ACCEPTED);
+    wait (transit.size() == 0 && an_queue.size() == 0);
+    wait_cycles(10);
+
+    // A notice that leaves the map as it is starts a search in cycle n+4, and RECOMPUTE written
+    // while that search runs starts the next one in the cycle after its commit.
+    notice_cycle = cycle + 2;
+    push_notice(1023, fault_map[1023], 2);
+    if (searches > 1) begin
+      command(CMD_RECOMPUTE);
+      if (cycle >= notice_cycle + 4 + length) fail("R5: RECOMPUTE completes after the first search has ended");
+    end
+    commit_cycle = notice_cycle + searches * length + 3;
+    wait (cycle == commit_cycle + 1);
+
+    // one class 1 packet per cycle to the bank from the cycle after the commit, and class 0's credit back
+    for (int i = 0; i < 1500; i++) stream.push_back(queue_packet(1, bank_tile, 1));
+    credits = credit_due[0];
+    credit_due[0].delete();
+    foreach (credits[i]) credit_due[0].push_back(commit_cycle + 1 + i);
+    credit_hold[0] = 1'b0;
+    wait (packets[stream[1499]].fate != FATE_QUEUED);
+    wait_sent(head, 200);
+    $display("R5: search of %0d cycles committed in cycle %0d, class 0 head to tile %0d on the link in cycle %0d", length,
+             commit_cycle, bank_tile, packets[head].link_cycle);
+    if (packets[head].fate == FATE_ACCEPTED || longint'(packets[head].link_cycle) > commit_cycle + 15)
+      fail($sformatf("R5: class 0 head to bank %0d on the link %0d cycles after the commit in cycle %0d while class 1 streams to the bank, but its lookup is due within 8 cycles of its request, so the bound is 15 (Castine-INJ interface, Path lookup)",
+                     bank_tile % 4, longint'(packets[head].link_cycle) - commit_cycle, commit_cycle));
+    wait (transit.size() == 0 && an_queue.size() == 0);
+  endtask
+
   // lookup ageing under a stream of arrivals to one bank
   task automatic check_lookup_ageing();
     logic [31:0] value;
+    logic [7:0] epoch;
     int bank_tile;
     int other_tile;
-    int head;
     int replayed;
     int length;
+    int searches;
     int stream[$];
-    longint notice_cycle;
-    longint commit_cycle;
-    longint eligible;
     longint nack_cycle;
     longint replay_cycle;
     stop_traffic();
@@ -4191,44 +4236,7 @@ module castine_inj_tb;
     ack_delay_min = 2;
     ack_delay_max = 4;
     offer_pct = 100;
-
-    // class 0 spends its credit, then a routed head to bank 1 waits at its front
-    wait (router_free[0] == int'(core_credit[5:0]));
-    credit_hold[0] = 1'b1;
-    for (int i = 0; i < int'(core_credit[5:0]); i++) void'(queue_packet(0, bank_tile, 1));
-    wait (router_free[0] == 0);
-    head = queue_packet(0, bank_tile, 1);
-    wait (packets[head].fate == FATE_ACCEPTED);
-    wait (transit.size() == 0 && an_queue.size() == 0);
-    wait_cycles(10);
-
-    // A notice that leaves the map as it is starts a search in cycle n+4, and RECOMPUTE written
-    // while that search runs starts the next one in the cycle after its commit.
-    notice_cycle = cycle + 2;
-    push_notice(1023, fault_map[1023], 2);
-    command(CMD_RECOMPUTE);
-    commit_cycle = notice_cycle + 2 * length + 3;
-    if (cycle >= notice_cycle + 4 + length) fail("R5: RECOMPUTE completes after the first search has ended");
-    wait (cycle == commit_cycle + 1);
-
-    // one class 1 packet per cycle to bank 1 from the cycle after the commit, and class 0's credit back
-    for (int i = 0; i < 1500; i++) stream.push_back(queue_packet(1, bank_tile, 1));
-    begin
-      longint credits[$];
-      credits = credit_due[0];
-      credit_due[0].delete();
-      foreach (credits[i]) credit_due[0].push_back(commit_cycle + 1 + i);
-    end
-    credit_hold[0] = 1'b0;
-    eligible = commit_cycle + 3;
-    wait (packets[stream[1499]].fate != FATE_QUEUED);
-    wait_sent(head, 200);
-    $display("R5: search of %0d cycles committed in cycle %0d, class 0 head on the link in cycle %0d", length,
-             commit_cycle, packets[head].link_cycle);
-    if (packets[head].fate == FATE_ACCEPTED || longint'(packets[head].link_cycle) - 3 > eligible + 40)
-      fail($sformatf("R5: class 0 head to bank 1 granted %0d cycles after it had credit, bound 40, while class 1 streams to the bank",
-                     longint'(packets[head].link_cycle) - 3 - eligible));
-    wait (transit.size() == 0 && an_queue.size() == 0);
+    stale_head_under_stream(bank_tile, length, 2);
 
     // A nack in cycle t makes the engine request its lookup in t+9. With that lookup issued within
     // 16 cycles it is READY by t+27, and the class 1 head that lost the bank to it holds class 1
@@ -4257,6 +4265,18 @@ module castine_inj_tb;
       fail($sformatf("R5: replayed head to bank 1 on the link %0d cycles after its nack, bound 40, while class 1 streams to the bank",
                      replay_cycle - nack_cycle));
     foreach (stream[i]) wait_sent(stream[i], 400);
+    wait (transit.size() == 0 && an_queue.size() == 0);
+
+    // the same head to (4,0) in bank 0, with table set B active from the last commit on
+    // Set A is active at epoch 0 and every commit changes the set, so set B is active at an odd epoch.
+    reg_read(ADDR_STATUS, value);
+    epoch = value[15:8];
+    searches = epoch[0] ? 2 : 1;
+    stale_head_under_stream(make_tile(4, 0), length, searches);
+    reg_read(ADDR_STATUS, value);
+    if (value[15:8] != epoch + 8'(searches) || !value[8])
+      fail($sformatf("epoch %0d after %0d searches from epoch %0d, so table set B was not active for the bank 0 stream",
+                     value[15:8], searches, epoch));
   endtask
 
   // search reach from tile 0
