@@ -93,11 +93,11 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
 | full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,087 from a request to its commit under any notices (interface, Path recompute) | testbench, all runs | 82157bc |
-| testbench against the model | identical port traces | 15 of 15 items, eleven runs in 70 s (against 40 s) | sign-off bench check, `make test` | 19b29e5 |
+| testbench against the model | identical port traces | 15 of 15 items, eleven runs in 68 s (against 40 s); again 15 of 15 with the set B lookup case | sign-off bench check, `make test` | 82157bc, 477ff38 |
 | equivalence and RTL check | RTL and netlists agree | both pass; 10 of 72,085 RTL-check points rest on 20,000 random cycles | sign-off equiv and rtl checks, `route11` | 249b33a |
-| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control | sign-off mutants check, `make test` | 19b29e5 |
+| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control (a survivor in the lookup's set B refusal term after the lookup change got a testbench case, which kills it) | sign-off mutants check | 477ff38 |
 | gate-level bench | passes on both netlists | 16 of 16 items (synthesized and final netlists of `route11`) | sign-off gatesim check | 249b33a |
-| coverage | 90% of lines and branches | 99.50% of lines (1,386 of 1,393), 98.90% of branches (632 of 639) | sign-off coverage check, `make test` | 19b29e5 |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the design's own bench | sign-off coverage check, `make test` | 82157bc |
 | no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 249b33a |
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
