@@ -3620,7 +3620,7 @@ module castine_inj_tb;
       end
     end
     if (!found) begin
-      fail("R3: the corrupted packet is never nacked, so the grant in the abandonment's cycle is not checked");
+      fail("abandon-cycle grant: the corrupted packet is never nacked, so the grant in the abandonment's cycle is not checked");
       credit_hold[3] = 1'b0;
       return;
     end
@@ -3640,7 +3640,7 @@ module castine_inj_tb;
     sync_id = queue_packet(0, tile, 1);
     wait_sent(second_id, 100);
     if (packets[second_id].link_cycle != 32'(nack_cycle + 7))
-      fail($sformatf("R3: the class 3 packet reaches the link in cycle %0d, planned %0d (the trigger's cycle plus 3)",
+      fail($sformatf("abandon-cycle grant: the class 3 packet reaches the link in cycle %0d, planned %0d (the trigger's cycle plus 3)",
                      packets[second_id].link_cycle, nack_cycle + 7));
     wait_sent(sync_id, 100);
     wait (packets[sync_id].fate == FATE_DELIVERED);
@@ -3652,14 +3652,14 @@ module castine_inj_tb;
     $display("R3 aimed: tile %0d nacked in cycle %0d, class 3 head on the link in cycle %0d with sequence %0d, sync head %0d; OUTSTANDING %0d",
              tile, nack_cycle, packets[second_id].link_cycle, packets[second_id].seq, packets[sync_id].seq, status[23:16]);
     if (packets[second_id].fate != FATE_DELIVERED && status[23:16] != 8'd0)
-      fail($sformatf("R3: the packet to tile %0d granted in the cycle that abandons the tile is neither delivered nor abandoned (OUTSTANDING %0d)",
+      fail($sformatf("abandon-cycle grant: the packet to tile %0d granted in the cycle that abandons the tile is neither delivered nor abandoned (OUTSTANDING %0d)",
                      tile, status[23:16]));
     reg_read(ADDR_ABANDONS, value);
     if (value[15:0] != abandons + 16'd1)
-      fail($sformatf("R3: ABANDONS rose by %0d for one abandoned tile", value[15:0] - abandons));
+      fail($sformatf("abandon-cycle grant: ABANDONS rose by %0d for one abandoned tile", value[15:0] - abandons));
     reg_read(ADDR_ABANDON_INFO, value);
     if (value != {6'd0, packets[first_id].slot, 2'd0, packets[first_id].seq, 10'(tile)})
-      fail($sformatf("R3: ABANDON_INFO %08h does not name the nacked packet", value));
+      fail($sformatf("abandon-cycle grant: ABANDON_INFO %08h does not name the nacked packet", value));
     wait (transit.size() == 0);
     quiesce();
 
@@ -3723,16 +3723,16 @@ module castine_inj_tb;
       if (last_sync_link[packets[i].dest] > longint'(packets[i].link_cycle)) continue;
       expected++;
     end
-    if (cycle - phase_start > 1700) fail("R3: random traffic did not settle before the first timeout, so it is not counted");
+    if (cycle - phase_start > 1700) fail("abandon-cycle grant: random traffic did not settle before the first timeout, so it is not counted");
     reg_read(ADDR_STATUS, status);
     $display("R3 random: %0d packets, %0d nacks so far, %0d duplicate acks held, %0d lost packets owed no sync, OUTSTANDING %0d",
              packets.size() - answer_from, nack_count, held_duplicates.size(), expected, status[23:16]);
     if (int'(status[23:16]) != expected)
-      fail($sformatf("R3: OUTSTANDING %0d after random traffic, of which %0d lost packets are owed no sync, so %0d packets sent before a sync head were not abandoned",
+      fail($sformatf("abandon-cycle grant: OUTSTANDING %0d after random traffic, of which %0d lost packets are owed no sync, so %0d packets sent before a sync head were not abandoned",
                      status[23:16], expected, int'(status[23:16]) - expected));
     reg_read(ADDR_ABANDONS, value);
-    if (value[15:0] == abandons) fail("R3: random traffic abandoned no tile");
-    if (status[STATUS_RESYNC_LOST]) fail("R3: RESYNC_LOST is set with three tiles in the resync list");
+    if (value[15:0] == abandons) fail("abandon-cycle grant: random traffic abandoned no tile");
+    if (status[STATUS_RESYNC_LOST]) fail("abandon-cycle grant: RESYNC_LOST is set with three tiles in the resync list");
 
     // held acks go out, the rest time out and are abandoned, and each tile gets its sync packet
     answer_watch = 1'b0;
@@ -3978,11 +3978,11 @@ module castine_inj_tb;
       wait_cycles(500);
       reg_read(ADDR_ABANDONS, value);
     end
-    $display("R4: TIMEOUT %0d RETRY %0d, packet to tile %0d replayed %0d times, delivered %0d, ABANDONS +%0d, %0d cycles after the command",
+    $display("reset timeouts: TIMEOUT %0d RETRY %0d, packet to tile %0d replayed %0d times, delivered %0d, ABANDONS +%0d, %0d cycles after the command",
              cfg_timeout, cfg_retry, target, packets[id].replays, packets[id].fate == FATE_DELIVERED,
              value[15:0] - abandons, cycle - written);
     if (packets[id].fate != FATE_DELIVERED || value[15:0] != abandons)
-      fail($sformatf("R4: the packet to tile %0d, whose route a notice cut during a search, is %s and ABANDONS rose by %0d; it is not rerouted before it is abandoned",
+      fail($sformatf("reset timeouts: the packet to tile %0d, whose route a notice cut during a search, is %s and ABANDONS rose by %0d; it is not rerouted before it is abandoned",
                      target, (packets[id].fate == FATE_DELIVERED) ? "delivered" : "not delivered", value[15:0] - abandons));
   endtask
 
@@ -4188,7 +4188,7 @@ module castine_inj_tb;
     push_notice(1023, fault_map[1023], 2);
     if (searches > 1) begin
       command(CMD_RECOMPUTE);
-      if (cycle >= notice_cycle + 4 + length) fail("R5: RECOMPUTE completes after the first search has ended");
+      if (cycle >= notice_cycle + 4 + length) fail("lookup under stream: RECOMPUTE completes after the first search has ended");
     end
     commit_cycle = notice_cycle + searches * length + 3;
     wait (cycle == commit_cycle + 1);
@@ -4201,10 +4201,10 @@ module castine_inj_tb;
     credit_hold[0] = 1'b0;
     wait (packets[stream[1499]].fate != FATE_QUEUED);
     wait_sent(head, 200);
-    $display("R5: search of %0d cycles committed in cycle %0d, class 0 head to tile %0d on the link in cycle %0d", length,
+    $display("lookup under stream: search of %0d cycles committed in cycle %0d, class 0 head to tile %0d on the link in cycle %0d", length,
              commit_cycle, bank_tile, packets[head].link_cycle);
     if (packets[head].fate == FATE_ACCEPTED || longint'(packets[head].link_cycle) > commit_cycle + 15)
-      fail($sformatf("R5: class 0 head to bank %0d on the link %0d cycles after the commit in cycle %0d while class 1 streams to the bank, but its lookup is due within 8 cycles of its request, so the bound is 15 (Castine-INJ interface, Path lookup)",
+      fail($sformatf("lookup under stream: class 0 head to bank %0d on the link %0d cycles after the commit in cycle %0d while class 1 streams to the bank, but its lookup is due within 8 cycles of its request, so the bound is 15 (Castine-INJ interface, Path lookup)",
                      bank_tile % 4, longint'(packets[head].link_cycle) - commit_cycle, commit_cycle));
     wait (transit.size() == 0 && an_queue.size() == 0);
   endtask
@@ -4260,9 +4260,9 @@ module castine_inj_tb;
       #0.2;
       if (packets[replayed].replays != 0) replay_cycle = cycle;
     end
-    $display("R5: replay engine nacked in cycle %0d, replayed head on the link in cycle %0d", nack_cycle, replay_cycle);
+    $display("lookup under stream: replay engine nacked in cycle %0d, replayed head on the link in cycle %0d", nack_cycle, replay_cycle);
     if (nack_cycle == 0 || replay_cycle == 0 || replay_cycle - nack_cycle > 40)
-      fail($sformatf("R5: replayed head to bank 1 on the link %0d cycles after its nack, bound 40, while class 1 streams to the bank",
+      fail($sformatf("lookup under stream: replayed head to bank 1 on the link %0d cycles after its nack, bound 40, while class 1 streams to the bank",
                      replay_cycle - nack_cycle));
     foreach (stream[i]) wait_sent(stream[i], 400);
     wait (transit.size() == 0 && an_queue.size() == 0);
@@ -4333,11 +4333,11 @@ module castine_inj_tb;
     send_reach_probes(probes, 0, ids);
     foreach (ids[i]) begin
       if (packets[ids[i]].fate != FATE_DELIVERED)
-        fail($sformatf("R7: the packet to tile (%0d,%0d) is not delivered, although a route of %0d segments crosses no faulty link",
+        fail($sformatf("reachable routes: the packet to tile (%0d,%0d) is not delivered, although a route of %0d segments crosses no faulty link",
                        tile_x(probes[i]), tile_y(probes[i]), ref_route[probes[i]][62:60]));
     end
     reg_read(ADDR_DROPPED, value);
-    if (value[15:0] != dropped_before) fail($sformatf("R7: DROPPED rose by %0d for two reachable tiles", value[15:0] - dropped_before));
+    if (value[15:0] != dropped_before) fail($sformatf("reachable routes: DROPPED rose by %0d for two reachable tiles", value[15:0] - dropped_before));
 
     // random faults inside the 8 x 8 corner, fenced so that each search covers only the corner
     // The link from (0,0) to (1,0) stays open, because the packet that closes each batch goes to (1,0).
@@ -4381,18 +4381,18 @@ module castine_inj_tb;
         if (ref_route[probes[i]][63] && packets[ids[i]].fate != FATE_DELIVERED) begin
           count++;
           if (count <= 3)
-            fail($sformatf("R7: tile (%0d,%0d) has a route of %0d segments that crosses no faulty link, and its packet is not delivered",
+            fail($sformatf("reachable routes: tile (%0d,%0d) has a route of %0d segments that crosses no faulty link, and its packet is not delivered",
                            tile_x(probes[i]), tile_y(probes[i]), ref_route[probes[i]][62:60]));
         end
         if (!ref_route[probes[i]][63] && packets[ids[i]].fate != FATE_DROPPED)
-          fail($sformatf("R7: tile (%0d,%0d) has no route of seven segments, and its packet is not dropped",
+          fail($sformatf("reachable routes: tile (%0d,%0d) has no route of seven segments, and its packet is not dropped",
                          tile_x(probes[i]), tile_y(probes[i])));
       end
       reg_read(ADDR_DROPPED, value);
       $display("R7 round %0d: %0d of %0d corner tiles reachable, %0d of them not delivered, DROPPED rose by %0d", round,
                reached, probes.size(), count, value[15:0] - dropped_before);
       if (value[15:0] - dropped_before != 16'(unreached))
-        fail($sformatf("R7: DROPPED rose by %0d, %0d corner tiles have no route of seven segments",
+        fail($sformatf("reachable routes: DROPPED rose by %0d, %0d corner tiles have no route of seven segments",
                        value[15:0] - dropped_before, unreached));
     end
   endtask
