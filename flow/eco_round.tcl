@@ -53,7 +53,8 @@ proc round_snapshot {} {
 
 # New and resized cells are legalized with every other placed cell locked, so no unchanged cell
 # moves under its wires. The padding is not kept in the database.
-proc round_legalize {} {
+# cells added and cells given another master since the snapshot
+proc round_changes {} {
     set ::round_added 0
     set ::round_resized 0
     set changed [dict create]
@@ -67,6 +68,11 @@ proc round_legalize {} {
             dict set changed $name 1
         }
     }
+    return $changed
+}
+
+proc round_legalize {} {
+    set changed [round_changes]
     set_placement_padding -global -left 1 -right 1
     set locked {}
     foreach inst [$::block getInsts] {
@@ -86,7 +92,8 @@ proc round_legalize {} {
 # The router can stop with DRT-1231 on a pin of a net that was not touched, whose old wire blocks
 # the pin's access. That net's wires are removed too and the routing is started again.
 # A cell swapped for another Vt of the same size keeps its pins, so its wires stand.
-proc round_route {stage} {
+# cells added, moved, or given a master of another outline since the snapshot
+proc round_moved {} {
     set moved [dict create]
     foreach inst [$::block getInsts] {
         set name [$inst getName]
@@ -102,7 +109,12 @@ proc round_route {stage} {
             dict set moved $name 1
         }
     }
-    set ::round_nets 0
+    return $moved
+}
+
+# nets whose pins changed or whose cells moved
+proc round_touched_nets {moved} {
+    set touched_nets {}
     foreach net [$::block getNets] {
         if {[$net isSpecial]} continue
         set name [$net getName]
@@ -112,10 +124,19 @@ proc round_route {stage} {
             set touched [dict exists $moved [[$iterm getInst] getName]]
         }
         if {$touched} {
-            incr ::round_nets
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
+            lappend touched_nets $net
+        }
+    }
+    return $touched_nets
+}
+
+proc round_route {stage} {
+    set moved [round_moved]
+    set ::round_nets 0
+    foreach net [round_touched_nets $moved] {
+        incr ::round_nets
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
     puts "$stage: $::round_added cells added, $::round_resized resized, [dict size $moved] placed, $::round_nets nets to route"

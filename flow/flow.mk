@@ -15,7 +15,8 @@ export FLOW_CTS_SETUP_REPAIR ?= 0
 export FLOW_GR_SETUP_REPAIR ?= 1
 export FLOW_HOLD_REPAIR ?= 1
 $(FLOW_OUT)/5_detail_route.odb: private FLOW_THREADS := 12
-# the ECO stage routes the whole design again (flow/eco_round.tcl), so it gets the same threads
+# the ECO stage with FLOW_ECO_EDITS=all routes the whole design again (flow/eco_round.tcl), so it
+# gets the same threads
 $(FLOW_OUT)/5_eco.odb: private FLOW_THREADS := 12
 
 FLOW_LOGS := $(FLOW_OUT)/logs
@@ -115,12 +116,15 @@ $(FLOW_OUT)/5_global_route.odb: $(call stamps,$(FLOW_OUT)/4_cts.odb flow/global_
 $(FLOW_OUT)/5_detail_route.odb: $(call stamps,$(FLOW_OUT)/5_global_route.odb flow/detail_route.tcl $(FLOW_COMMON))
 	$(call flow_openroad,detail_route)
 
-# electrical, setup and hold repair on the routed database, with only the changed nets routed again
+# the ECO stage on the routed database: Vt swaps by default, which change no wire;
+# FLOW_ECO_EDITS=all adds electrical, capture-clock and hold repair and routes the design again
+# (the setting is not stamped: remove 5_eco.odb when changing it)
+export FLOW_ECO_EDITS ?= vt
 $(FLOW_OUT)/5_eco.odb: $(call stamps,$(FLOW_OUT)/5_detail_route.odb flow/eco.tcl flow/eco_round.tcl flow/repair.tcl $(FLOW_COMMON))
 	$(call flow_openroad,eco)
 
-# FLOW_ECO=0 finishes from the detailed route. The ECO's detailed routing loads the whole die and
-# needs about the memory of a full routing pass.
+# FLOW_ECO=0 finishes from the detailed route. The ECO's detailed routing (FLOW_ECO_EDITS=all)
+# loads the whole die and needs about the memory of a full routing pass.
 export FLOW_ECO ?= 1
 FLOW_ROUTED_0 := 5_detail_route.odb
 FLOW_ROUTED_1 := 5_eco.odb
