@@ -27,6 +27,12 @@ if {$edits ni {vt all}} {
 round_snapshot
 # A master swap reports its nets to the global router, which crashes in addDirtyNet unless its
 # incremental mode has been started (signal 11 in the swap-only round's first swap on route20).
+# In that mode the routed wires of the swapped cells' nets are taken away: route22's first
+# swap-only round wrote a database in which 4,229 nets had no wire, and the sign-off's LVS found
+# them open. The swap-only round therefore keeps a copy of every wire and puts it back.
+if {$edits eq "vt"} {
+    set saved_wires [save_wires]
+}
 global_route -start_incremental
 if {$edits eq "all"} {
     # electrical repair
@@ -67,29 +73,84 @@ if {$edits eq "all"} {
     set markers [round_route eco]
     extract_routed $out/5_eco.spef
 } else {
-    # The swap move also takes a larger drive of the same function (35 cells on route20, such as
-    # INVx1 to INVx2), whose outline is wider. Each such cell keeps its original drive in the Vt
-    # that the move chose.
+    # The swap move also takes other cells of the same function: a larger drive (38 cells upsized
+    # on route20, such as INVx1 to INVx2, whose outline is wider), or a plain buffer for a hold
+    # buffer of the same outline (HB4xp67_R to BUFx4_SL on route22's input paths), whose pins lie
+    # elsewhere and which gives up the hold delay. A cell whose cell name, Vt aside, changed keeps
+    # its own cell, in the new Vt where that is faster and the cell is no hold buffer.
+    set vt_rank {R 0 L 1 SL 2}
     set kept 0
-    foreach name [dict keys [round_moved]] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::round_cells $name]} continue
         set old_master [lindex [dict get $::round_cells $name] 0]
-        regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] -> tag
-        regsub {_ASAP7_75t_[A-Z]+$} $old_master "_ASAP7_75t_$tag" kept_name
-        set kept_master [[ord::get_db] findMaster $kept_name]
-        if {$kept_master eq "NULL"} {
-            set kept_master [[ord::get_db] findMaster $old_master]
+        set new_master [[$inst getMaster] getName]
+        if {$old_master eq $new_master} continue
+        if {![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $old_master -> old_base old_tag] ||
+            ![regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $new_master -> new_base new_tag]} {
+            error "eco: $name swapped from $old_master to $new_master, which the round cannot name"
         }
-        $inst swapMaster $kept_master
+        if {$old_base eq $new_base} continue
+        set master [[ord::get_db] findMaster $old_master]
+        if {![string match HB* $old_base] && [dict get $vt_rank $new_tag] > [dict get $vt_rank $old_tag]} {
+            set faster [[ord::get_db] findMaster ${old_base}_ASAP7_75t_$new_tag]
+            if {$faster ne "NULL"} {
+                set master $faster
+            }
+        }
+        $inst swapMaster $master
         incr kept
     }
-    puts "eco: $kept cells given another drive by the swap move kept their original drive"
+    puts "eco: $kept cells given another cell by the swap move kept their own"
+
+    # A faster cell on a hold path takes hold slack. Swapped cells on the paths that miss hold at
+    # either corner go back to their own Vt, until no such path holds a swapped cell.
+    set reverted 0
+    for {set pass 0} {$pass < 10} {incr pass} {
+        set changed 0
+        foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 2000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} continue
+                set name [get_full_name $cell]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![dict exists $::round_cells $name]} continue
+                set old_master [lindex [dict get $::round_cells $name] 0]
+                if {[[$inst getMaster] getName] ne $old_master} {
+                    $inst swapMaster [[ord::get_db] findMaster $old_master]
+                    incr changed
+                }
+            }
+        }
+        incr reverted $changed
+        if {!$changed} break
+    }
+    puts "eco: $reverted swapped cells on paths that miss hold put back to their own Vt"
+    set restored [restore_wires $saved_wires]
+    set unrouted 0
+    foreach {net copy} $saved_wires {
+        if {[$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+    puts "eco: wires of $restored nets put back after the swaps, $unrouted routed nets left without a wire"
+    if {$unrouted} {
+        error "eco: $unrouted nets that were routed have no wire"
+    }
     # every cell keeps its place and outline and every net its pins, so no wire changes and the
     # extraction stands; the round stops if that is not so
     round_changes
     set moved [round_moved]
     set ::round_nets [llength [round_touched_nets $moved]]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::round_cells $name]} continue
+        regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $::round_cells $name] 0] {} old_base
+        regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} new_base
+        if {$old_base ne $new_base} {
+            dict set moved $name 1
+        }
+    }
     if {$::round_added || [dict size $moved] || $::round_nets} {
         foreach name [lrange [dict keys $moved] 0 19] {
             set inst [$block findInst $name]
@@ -100,6 +161,8 @@ if {$edits eq "all"} {
     # the global routes are not rebuilt: no net changed, and the guides are not read after this
     puts "eco: $::round_resized cells swapped to another Vt, no cell moved and no net changed, routing left out"
     set markers 0
+    # extracted again, so that the report reads the restored wires and the new cells' pins
+    extract_routed $out/5_eco.spef
 }
 report_stage_timing eco_after extracted
 lassign [violation_counts] slew capacitance setup hold

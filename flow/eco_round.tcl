@@ -24,6 +24,35 @@ proc extract_routed {spef} {
     }
 }
 
+# A copy of every signal wire, so that wires that a step takes away can be put back
+proc save_wires {} {
+    set saved {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            set copy [odb::dbWire_create $::block]
+            $copy append $wire
+            lappend saved $net $copy
+        }
+    }
+    return $saved
+}
+
+# Puts a saved wire back on each net that has lost its own, drops the other copies, and returns the
+# number put back.
+proc restore_wires {saved} {
+    set restored 0
+    foreach {net copy} $saved {
+        if {[$net getWire] eq "NULL"} {
+            $copy attach $net
+            incr restored
+        } else {
+            odb::dbWire_destroy $copy
+        }
+    }
+    return $restored
+}
+
 proc violation_counts {} {
     list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]

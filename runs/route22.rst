@@ -110,45 +110,57 @@ ECO stage and finish
 --------------------
 
 The ECO stage now makes Vt swaps alone by default (``FLOW_ECO_EDITS=vt``): a cell of another Vt has
-the same outline and pins in ASAP7, so no wire changes and the routed database needs no routing
-pass. On route20's routed database, a probe of this round showed that ``repair_timing -sequence
-vt_swap`` still upsized 38 cells and swapped the pins of 41, which would have needed new wires; the
-repair now runs with every other move switched off, cells whose outline changed would be given back
-their drive in the new Vt, and the stage stops if any cell was added or moved or any net changed. Its
-first attempt on route20 stopped with a segmentation fault in the global router's callback on the
-first swap (``addDirtyNet``), so the stage starts the router's incremental mode before the repair.
+the same outline and pins in ASAP7, so the routed wires can stay and the database needs no routing
+pass. Four faults of that round were found on the way, each on a database:
 
-On route22 (8:51 on 12 threads, 7.4 GB), on its own extraction of the routed database:
+* On route20's routed database, the first probe stopped with a segmentation fault in the global
+  router's callback on the first swap (``addDirtyNet``), so the stage starts the router's incremental
+  mode before the repair.
+* The second probe showed that ``repair_timing -sequence vt_swap`` still upsized 38 cells and
+  swapped the pins of 41, which would need new wires; every other move is now switched off.
+* route22's first ECO run (1,474 swaps, 8:51 on 12 threads) wrote a database in which the 4,229
+  nets of the swapped cells had no wire: the router's incremental mode takes them away. Its finish
+  read -155.6 ps at SS and -13.0 ps of hold at FF, on an extraction without those wires, and the
+  sign-off run started on it failed LVS with 4,229 open nets (``ce_data[35]``: ``hold52689/A`` on M1
+  does not reach the port). That run was stopped, and no figure of it is used.
+* In the same run the swap move replaced two hold buffers (``HB4xp67_ASAP7_75t_R``) by plain buffers
+  of the same outline (``BUFx4_ASAP7_75t_SL``), whose pins lie elsewhere and which give up the hold
+  delay: the -13.0 ps at FF was on one of them (``ce_data[35]`` to a staging entry).
+
+The round now keeps a copy of every wire and puts it back on each net that lost it, gives every cell
+whose cell name (Vt aside) changed its own cell back (in the faster Vt, unless it is a hold buffer),
+puts swapped cells on paths that miss hold back to their own Vt, stops if a routed net has no wire or
+a cell changed its name, place or outline, and extracts the database again before its report.
+
+The second ECO run on route22, on the stage's extraction of the routed database:
 
 .. code-block:: text
 
    eco_before ss  setup  WNS    -180.6 ps  TNS     -19811.0 ps   (945 endpoints)
    eco_before ss  hold   WNS      -9.8 ps  TNS        -17.9 ps
    eco_before ff  hold   WNS      -1.8 ps  TNS         -3.9 ps
-   eco: 1474 cells swapped to another Vt, no cell moved and no net changed, routing left out
-   eco_after  ss  setup  WNS    -173.4 ps  TNS      -2811.4 ps   (133 endpoints)
+   eco: 2 cells given another cell by the swap move kept their own
+   eco: 0 swapped cells on paths that miss hold put back to their own Vt
+   eco: wires of 4229 nets put back after the swaps, 0 routed nets left without a wire
+   eco: 1472 cells swapped to another Vt, no cell moved and no net changed, routing left out
+   eco_after  ss  setup  WNS    -173.4 ps  TNS      -2862.2 ps   (136 endpoints)
    eco_after  ss  hold   WNS      -9.8 ps  TNS        -17.9 ps
    eco_after  ff  hold   WNS      -1.8 ps  TNS         -3.9 ps
-   161 slew violations before, 158 after; 8 hold violations
+   158 slew violations remain (161 before), 8 hold violations
 
-The finish stage (4:24, 6.0 GB) placed 1,148,160 filler cells, wrote the database, DEF, netlist,
-SPEF and a GDS of 316 MB, and timed its own extraction (one rule set for both corners):
+The finish stage placed the filler cells, wrote the database, DEF, netlist, SPEF and a GDS of
+325 MB, and read the same figures on its own extraction (SS -173.4 ps / -2.86 ns, FF hold -1.8 ps).
 
-.. code-block:: text
-
-   final    ss  setup  WNS    -155.6 ps  TNS      -1269.4 ps
-   final    ss  hold   WNS      -9.8 ps  TNS        -16.2 ps
-   final    ff  setup  WNS     158.1 ps  TNS          0.0 ps
-   final    ff  hold   WNS     -13.0 ps  TNS        -31.0 ps
-
-The routed database reads 46 to 72 ps worse than the global route's -109.0 ps. The worst path on the
-final SPEF (``u_retry.record_select[114]`` to ``u_retry.match_fields[3]``, -155.6 ps at SS) is
-launched at 455.5 ps of clock insertion and captured at 366.0 ps (89.5 ps against it, 12.4 ps of it
-given back as reconvergence pessimism), and one net on it, ``_241518_/Y`` (OA211x2, 40.0 fF),
-has 234 ps of slew and 107.8 ps of wire delay to its load. The launch register hangs on a
-clock net with 30 leaf buffers (``clkbuf_8_230__f_clk``, 64.5 fF, 82.5 ps of slew). The worst hold
-path at FF runs from the input ``ce_data[35]`` to a staging entry (-13.0 ps): the input's budget
-takes a clock latency of 230.0 ps, and the staging register is clocked at 310.3 ps.
+The routed database reads 64 to 72 ps worse than the global route's -109.0 ps. The worst path on the
+final SPEF (``u_retry.record_select[198]`` to ``u_retry.match_fields[3]``, -173.4 ps at SS) is
+launched at 448.5 ps of clock insertion and captured at 367.3 ps, so 81 ps of the miss is clock
+skew; the launch register hangs below a clock net with 21 leaf buffers (``clkbuf_8_141__f_clk``),
+the capture register below one with 12. The first run's worst path of the same family showed one
+net (``_241518_/Y``, OA211x2, 40.0 fF) with 234 ps of slew and 107.8 ps of wire delay. The grant
+loop reads -58.4 ps at ``u_grant.grant_class[0]``, -48.5 ps at ``grant_class[1]``, -23.0 ps at
+``grant_replay`` and -24.6 ps at ``grant_valid`` on the final SPEF (route18: -47.2 ps). The clock
+report on the extracted tree (``make clock_report``): register clock pins 401.6 to 478.7 ps at SS
+(mean 431.5), 220.0 to 269.0 ps at FF; macros 386.4 to 426.7 ps at SS, 213.3 to 241.4 ps at FF.
 
 .. image:: route22_layout.png
 
