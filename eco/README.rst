@@ -112,8 +112,9 @@ chain just ahead of it, so no clock buffer is added. ``build/flow/b/scan_chains.
 list with the new lengths. The new cells are legalized with every other cell locked, and the stage
 fails when more than 300 cells are added or moved. Each new cell is then given the drive and Vt
 that suit its path best. The wires of every net whose connections changed are removed, and those
-nets are routed again, globally and then in detail. ``reports/eco_b_registers.txt`` lists the slack
-of every patched register before and after.
+nets are routed again, globally and then in detail; the script counts the congested cells that the
+global routing leaves and does not start detailed routing while any remains.
+``reports/eco_b_registers.txt`` lists the slack of every patched register before and after.
 
 .. list-table::
    :header-rows: 1

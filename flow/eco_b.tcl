@@ -1667,7 +1667,23 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $reports/eco_b_congestion.rpt
+# The incremental routing of the ECO's nets stops with GRT-0116 on congestion and writes no report
+# (seen on a base database whose swapped cells' nets had lost their wires). Congestion is allowed so
+# that a trial without detailed routing still reports its timing, the congested cells are counted,
+# and detailed routing does not start while any remains.
+file delete -force $reports/eco_b_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_b_congestion.rpt
+set congestion_items 0
+if {[file exists $reports/eco_b_congestion.rpt]} {
+    set handle [open $reports/eco_b_congestion.rpt]
+    set congestion_items [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+}
+puts "eco_b: $congestion_items congested global-routing cells after the incremental routing"
+set eco_b_route [expr {![info exists ::env(FLOW_ECO_B_ROUTE)] || $::env(FLOW_ECO_B_ROUTE)}]
+if {$congestion_items && $eco_b_route} {
+    error "eco_b: global routing left $congestion_items congested cells"
+}
 
 report_stage_timing eco_b global_routing
 set handle [open $reports/eco_b_registers.txt w]
