@@ -166,3 +166,45 @@ report on the extracted tree (``make clock_report``): register clock pins 401.6 
 
 Macros are brown, cell density in three shades of blue, the weight-stream register columns green
 and the grant cells red (final database).
+
+Sign-off
+--------
+
+A whole ``signoff run --record`` was started on the first finished database and stopped after LVS
+failed on its 4,229 open nets (above); until then it had passed size, structure, design, bench
+(15 of 15, runs 63 s), equiv, coverage (99.5% of lines, 98.9% of branches), gatesim, rtl, crossings,
+DRC and mutants (27 of 30, survivors 18, 21 and 22; 20 of 20 control) at 3b2b62d.
+
+On the database finished again, ``signoff run --record --only`` with every check but design, bench,
+coverage and mutants (which judge the RTL and testbench, unchanged since that run), from c810514:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 66 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  rtl          6 of 6 items passed, 485 s
+   PASS  gatesim      22 of 22 items passed, 568 s
+   PASS  grid         7 of 7 items passed, 688 s
+   PASS  parasitics   3 of 3 items passed, 2415 s
+   OPEN  electrical   7 of 13 items passed, 2415 s
+   PASS  drc          3 of 3 items passed, 2417 s
+   OPEN  slack        33 of 36 items passed, 2421 s
+   PASS  corners      11 of 11 items passed, 2421 s
+   PASS  power        4 of 4 items passed, 5089 s
+   (not reported after 104 minutes: crossings, placement, macros, routing, ir, lvs, clocks, sdc, constrained, exceptions)
+
+Setup at SS misses by 173.4 ps over 162 of 49,207 endpoints (3.07 ns), worst
+``u_retry.record_select[198]`` to ``u_retry.match_fields[3]``; setup at TT passes; hold at FF passes
+and hold at SS misses by 0.5 ps on one scan path (``scan_in[7]`` to
+``g_stage[3].u_stage.g_entry[1].data[76]/SI``), in both modes. 157 pins break the 0.32 ns slew limit
+at SS (48 at TT, 44 at FF, the same in shift mode), worst 0.5183 ns on ``place38152/A``, the far end
+of a 111 um net driven by a BUFx3; 20 of them are clock-gate copies' test-mode SE pins.
+
+The run was still going when this was recorded (its audit of the SS timing had run for over an
+hour); crossings, placement, macros, routing, IR, LVS, clocks, SDC, constrained and exceptions had
+not reported, so none of them is passed on this database. LVS in particular has only failed on
+route22 so far, on the first finished database. The scan shift simulation and the four-state check
+were not run on route22. The project's floorplan check passes on the routed database after the
+ECO (15 of 15 items: 53.8% utilization, SLVT 9.0%, 16 chains of 1,521 or 1,522 and 58 flops).

@@ -8,15 +8,18 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
-![Layout of run route20](runs/route20_layout.png)
+![Layout of run route22](runs/route22_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (final database of run `route20`, RTL of commit 19b29e5). The
+green and the grant cells red (final database of run `route22`, RTL of commit 82157bc). The
 weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off, and the current RTL has not been routed.
+The design is not signed off. The current RTL (82157bc) is routed, finished and signed off in part
+as run `route22`: setup at SS misses by 173.4 ps, hold at SS by 0.5 ps on one scan path, and 157
+pins break the slew limit. Stepping B's ECO on it is proven equal but not routed. The figures below
+are from the flow and sign-off of commit c810514 on the RTL of 82157bc.
 
 Commit 19b29e5 changed the RTL, the reference model, the documents and the testbench for nine
 defects seen at the ports: the drain stops acceptance at packet boundaries and IDLE waits for the
@@ -39,26 +42,25 @@ checks the first commit under a notice every 3,000 cycles and under one every tw
 with set values; both fail on the RTL before the change. Every base run passes (bench and model
 identical cycle for cycle).
 
-Layouts of the current RTL's parts (run record route21): `trial21` (the lookup and pin change
-alone) reached -8.5 ps at SS after placement repair. `route21` (also the recompute change) came
-out at -103.8 ps placed and -177.5 ps at the clock tree, its worst paths from the west-end path
-table through the replay engines' epoch compare into the retry unit's slot state, and was stopped
-during global routing's setup repair. The engines' per-macro flags are the change made for those
-paths. `route22`, the layout of the current RTL (run record route22), reached -25.0 ps at SS after
-placement repair with 13 failing endpoints (the ack match of the slot sequence numbers), the path
-tables' paths into the slot state down to -0.4 ps, then -133.7 ps at the clock tree (route18:
--132.2 ps, route20: -100.2 ps); its global routing was running when this was written, and it has
-not been routed or signed off.
+`route22` is the layout of the current RTL (run record route22), built from an empty folder:
+148,745 cells at synthesis, -25.0 ps at SS after placement repair, -133.7 ps at the clock tree,
+-109.0 ps after global routing's two repairs (route20: -161.1 ps), detailed routing clean after 17
+iterations (1:24 on 12 threads, 48.5 GB), the ECO stage's 1,472 Vt swaps, which change no wire
+(-180.6 to -173.4 ps at SS and TNS -19.8 to -2.9 ns on the flow's extraction), and the finish to
+GDS. The routed database reads 64 to 72 ps worse than the global route. Its worst paths run from
+the slots' record selects to the ack match (`u_retry.match_fields`), and about 81 ps of the worst
+one is clock skew (launch at 448.5 ps, capture at 367.3 ps). The grant loop reads -58.4 ps at
+`u_grant.grant_class[0]` on the flow's final SPEF.
 
-The last routed layout is `route20`, of the RTL of 19b29e5 (run record route20): 148,756 cells,
--3.1 ps at SS after placement repair, -100.2 ps at the clock tree, detailed routing clean after 17
-iterations, finished without the ECO stage. A whole `signoff run --record` from 0b80281 on it had
-not ended when that work was recorded (the routing check and those after it had not reported).
-Passed: size, design, bench, equiv, coverage, gatesim, rtl, crossings, mutants, DRC, LVS, grid,
-power, parasitics, corners, exceptions, constrained, SDC, placement, IR (VDD 1.92%, VSS 1.81%) and
-macros. Open: setup at SS, -136.9 ps over 1,024 of 49,122 endpoints (21.93 ns), worst from
-`ce_tc[1]` to `u_table_b2`'s address; setup at TT, -15.2 ps on 2 endpoints; hold at FF, -2.5 ps on
-`wsi_data[158]`; slew, 166 pins over 0.32 ns at SS (clock-gate copies' test-mode SE pins).
+`signoff run --record --only` on route22 (every check but design, bench, coverage and mutants, which
+judge the RTL and testbench and passed on this RTL and testbench in `make test` and in a whole run stopped on the first finished database, run record route22):
+passed size, structure, equiv, rtl, gatesim, grid, parasitics, drc, corners, power; open (failed, with a pending row) electrical, slack; failed without a pending row none; N/A antenna (the kit has no antenna rules). The checks crossings, placement, macros, routing, ir, lvs, clocks, sdc, constrained, exceptions had not reported when this was recorded, after 104 minutes of the run, so they are not passed.
+
+Against the figures stated before the port-defect change (route18's sign-off: -87.1 ps at SS,
+grant loop -47.2 ps, setup at TT and hold at FF met, 45 slew pins), route22 is worse on setup at SS
+(-173.4 ps), the grant loop (-58.4 ps) and slew (157 pins), and adds a hold miss at SS of 0.5 ps;
+setup at TT and hold at FF are met as they were. The port-defect repairs are therefore not yet laid
+out at or above the earlier figures.
 
 Stepping B exists as patches in `eco/` with its bench, its sign-off configuration
 (`signoff/castine_inj_b.toml`) and its ECO script. Its guard counts new grants while any slot
@@ -66,13 +68,12 @@ waits and, at 15, holds new heads while a class with replay work has credit; a h
 only at engines that were in READY in the cycle before, so every value that the guard selects
 reads flops and early terms (Castine-INJ specification, Stepping B). Its design and bench checks
 pass on the RTL of 82157bc (`make test_b`: 14 of 14 and 16 of 16 items), and the patch adds 4 flops
-and about 122 gates to the grant unit (`make stepping_b_cells`). The ECO script builds each value
-under the guard's select from the net that stepping B keeps for it, reusing database nets only where
-their structural function matches or Yosys proves them equal. On route20's final database (run
-record eco_b4, stepping B synthesized from route20's RTL) it adds 164 cells and moves none, `make
-stepping_b_equiv`'s recipe proves 152 of 152 register points, and the ECO's worst register input
-reads -105.3 ps at SS after global routing (-72.9 ps on the base). Stepping B has not been
-detailed-routed, finished or signed off on any database of the current RTL.
+and about 122 gates to the grant unit (`make stepping_b_cells`). On route22's final database (run
+record eco_b5, stepping B synthesized from the current RTL) the ECO adds 129 cells and moves none,
+and `make stepping_b_equiv` proves 152 of 152 register points. After its global routing the patched
+register inputs read -113.2 to -179.3 ps at SS (worst `u_grant.grant_replay`, -38.3 ps on the base),
+80 to 180 ps worse than the base. Stepping B has not been detailed-routed, finished or signed off on
+route22: its routing needs the memory of a whole routing pass.
 
 RTL freeze was declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
 macros 17,939 um2; at 48% utilization and 2:1, rounded up to the 2.16 um grid, the core is
@@ -94,52 +95,51 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
 | full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,087 from a request to its commit under any notices (interface, Path recompute) | testbench, all runs | 82157bc |
 | testbench against the model | identical port traces | 15 of 15 items, eleven runs in 68 s (against 40 s); again 15 of 15 with the set B lookup case | sign-off bench check, `make test` | 82157bc, 477ff38 |
-| equivalence and RTL check | RTL and netlists agree | both pass; 10 of 72,085 RTL-check points rest on 20,000 random cycles | sign-off equiv and rtl checks, `route11` | 249b33a |
+| equivalence and RTL check | RTL and netlists agree | both pass on route22 (final netlist against the synthesized one and against the RTL, with scan_en and test_mode at 0) | sign-off equiv and rtl checks, `route22` | 82157bc, flow c810514 |
 | mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control (a survivor in the lookup's set B refusal term after the lookup change got a testbench case, which kills it) | sign-off mutants check | 477ff38 |
-| gate-level bench | passes on both netlists | 16 of 16 items (synthesized and final netlists of `route11`) | sign-off gatesim check | 249b33a |
+| gate-level bench | passes on both netlists | 22 of 22 items (synthesized and final netlists of `route22`) | sign-off gatesim check | 82157bc, flow c810514 |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the design's own bench | sign-off coverage check, `make test` | 82157bc |
 | no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 249b33a |
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
 | core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -25.0 ps and -0.085 ns after placement repair (13 endpoints); route21 without the replay engines' flags: -103.8 ps placed, -177.5 ps at the clock tree | `route22`, `route21` | 82157bc, 2eb0ead |
-| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -136.9 ps, 1,024 of 49,122 endpoints (21.93 ns in all), worst at path-table addresses; -151.0 ps on the flow's extraction (route18's sign-off: -87.1 ps, 1,949 endpoints) | `route20` sign-off | 19b29e5 |
-| hold at FF | >= 0 | not met: -2.5 ps on one input path in sign-off; +5.6 ps on the flow's extraction (route18's sign-off: +3.6 ps) | `route20` sign-off | 19b29e5 |
-| grant loop | closes in one cycle | not met, -82.4 ps at `u_grant.grant_class[0]`, -65.8 ps at `grant_replay` and -50.0 ps at `grant_valid` on the final SPEF (route18: -47.2 and -37.6 ps) | `route20` | 19b29e5 |
-| cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 148,756 (synthesis), 168,430 instances in the final netlist (no taps or fill, 23 macros) | `route20` | 19b29e5 |
-| SLVT share | at most 28% of cells | 8.4% of the routed database (14,129 of 168,407 cells) | `route20` floorplan check | 19b29e5 |
-| outline | 2:1, 48% starting utilization; die 79,000 to 80,500 um2, frozen | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.4% at the floorplan, 53.7% routed; the project's floorplan check passes on the routed database | `route20` floorplan check | 19b29e5 |
-| scan chains | by location, one clock domain each | 15 chains of 1,519 or 1,520 on `clk`, one of 58 on `apb_pclk`; shift simulation on the final netlist passes (`make scan_shift`, 16 chains, no bit wrong) | `route20` | 19b29e5 |
-| clock tree | built, skew measured | register clock pins 393.2 to 472.5 ps at SS (mean 426.6), 213.9 to 260.1 ps at FF; macros 382.2 to 416.3 ps at SS; extracted (`make clock_report`); sign-off's clock items all pass | `route20` | 19b29e5 |
-| global routing | no overflow | none in any of the stage's three routings | `route20` | 19b29e5 |
-| detailed routing | no violation | none after 17 iterations (2:01:00 on 12 threads, 48.9 GB), no antenna violation | `route20` | 19b29e5 |
-| GDS | from the final database | streamed, 324 MB | `route20` | 19b29e5 |
-| DRC | no class of error beyond a stock block's | passes (168 of 840 windows drawn) | `route20` sign-off | 19b29e5 |
-| LVS | every pin on its net | passes | `route20` sign-off | 19b29e5 |
-| static IR drop, power | 3% per rail | VDD 1.92%, VSS 1.81% (from the run's IR logs), power check passes (its figure not read here; route18: 176.4 mW on the workload at TT) | `route20` sign-off | 19b29e5 |
+| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -173.4 ps, 162 of 49,207 endpoints (3.07 ns in all), worst `u_retry.record_select[198]` to `u_retry.match_fields[3]`; -173.4 ps on the flow's extraction (route18's sign-off: -87.1 ps; route20's: -136.9 ps); setup at TT passes | `route22` sign-off | 82157bc, flow c810514 |
+| hold at FF | >= 0 | passes in sign-off; at SS one scan path misses by 0.5 ps (`scan_in[7]`); the flow's extraction read -1.8 ps at FF | `route22` sign-off | 82157bc, flow c810514 |
+| grant loop | closes in one cycle | not met, -58.4 ps at `u_grant.grant_class[0]`, -48.5 ps at `grant_class[1]`, -23.0 ps at `grant_replay` and -24.6 ps at `grant_valid` on the final SPEF (route18: -47.2 ps) | `route22` | 82157bc, flow c810514 |
+| cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 148,745 (synthesis), 169,306 instances in the final database without taps and fill (23 macros among them) | `route22` | 82157bc |
+| SLVT share | at most 28% of cells | 9.0% of the routed database (15,265 of 169,283 cells) | `route22` floorplan check | 82157bc, flow c810514 |
+| outline | 2:1, 48% starting utilization; die 79,000 to 80,500 um2, frozen | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.4% at the floorplan, 53.8% routed; the project's floorplan check passes on the routed database | `route22` floorplan check | 82157bc |
+| scan chains | by location, one clock domain each | 15 chains of 1,521 or 1,522 on `clk`, one of 58 on `apb_pclk` (`route22`); the shift simulation passed on route20's final netlist (16 chains, no bit wrong) and was not run on route22's | `route22`, `route20` | 82157bc, 19b29e5 |
+| clock tree | built, skew measured | register clock pins 401.6 to 478.7 ps at SS (mean 431.5), 220.0 to 269.0 ps at FF; macros 386.4 to 426.7 ps at SS; extracted (`make clock_report`); sign-off's clock items: not reported in route22's run when this was recorded (route20: all pass) | `route22` | 82157bc, flow c810514 |
+| global routing | no overflow | none in any of the stage's three routings | `route22` | 82157bc |
+| detailed routing | no violation | none after 17 iterations (1:24:06 on 12 threads, 48.5 GB), no antenna violation | `route22` | 82157bc |
+| GDS | from the final database | streamed, 325 MB | `route22` | 82157bc, flow c810514 |
+| DRC | no class of error beyond a stock block's | passes (168 of 840 windows drawn) | `route22` sign-off | 82157bc, flow c810514 |
+| LVS | every pin on its net | not reported in the run on the database finished again when this was recorded; it failed on the first finished database (4,229 nets without wires, since mended; run record route22); route20: passes | `route22` sign-off | 82157bc, flow c810514 |
+| static IR drop, power | 3% per rail | power check passes (its figure not read here); the IR drop check had not reported when this was recorded (route20: VDD 1.92%, VSS 1.81%) | `route22` sign-off | 82157bc, flow c810514 |
 
-The design is flat, so there is no hierarchy to time flat. Sign-off figures come from the console report of
-the whole run on `route11` (run record route11, where it says why its report.json is gone); placed figures from `scripts/timing_families.tcl`
-(run record place13) and the stage reports of each run.
+The design is flat, so there is no hierarchy to time flat. Sign-off figures of route22 come from the
+console report of its `signoff run --record --only` (run record route22), those of earlier runs from
+their records; placed figures from `scripts/timing_families.tcl` (run record place13) and the stage
+reports of each run.
 
 ## Open items
 
-- Timing: no layout of the current RTL has reached routing. route21 (run record route21) missed
-  by -103.8 ps after placement repair and -177.5 ps at the clock tree, against route20's -3.1 and
-  -100.2 ps, with its worst paths from `u_table_a0` through the replay engines into the slot state;
-  the trial of the lookup change alone reached -8.5 ps placed, so the placement result swings by
-  about 100 ps between netlists that differ by a few dozen cells. The paths from `ce_tc` into the
-  east path tables still read -70 to -78 ps placed in route21 (the port's wire to its first buffer,
-  96 ps, and the tables' address muxes placed 230 um from their pins). On route20 (previous RTL)
-  sign-off read -136.9 ps at SS, then the link's CRC slices (-102 ps), the retry unit's resync
-  compare and engine state (-97 ps) and the staging grant release (-93 ps). The ECO stage (Vt swaps,
-  delayed capture clocks, hold buffers, then a full routing pass) has not completed with its routing
-  on any database: route17's attempt stopped at DRT-1231 in the router's incremental mode, route18's
-  on a clock gate in its capture-clock step (fixed since), and on route20 it was not run.
-- The clock tree clocks the path tables late against the registers that their data reaches
-  (route21 at the clock tree: `u_table_a0` at 446.7 ps, `u_retry.slot_retry[436]` at 352.1 ps on the
-  placement estimate), which took 95 ps of route21's worst path; the tree's macro feed was not
-  changed.
+- Timing: route22 signs off at -173.4 ps at SS over 162 endpoints (3.07 ns), worst from the slots'
+  record selects to the ack match (`u_retry.record_select[198]` to `u_retry.match_fields[3]`), with
+  about 81 ps of clock skew against it, and a grant loop of -58.4 ps; route18 (earlier RTL) signed
+  off at -87.1 ps with a grant loop of -47.2 ps. Each routing after a repair at global routing took
+  back 50 to 75 ps of what the repair gained on its placement estimates of the nets it changed, and
+  detailed routing another 64 to 72 ps (-109.0 to -180.6 ps). The ECO stage now makes Vt swaps alone
+  (1,472 on route22, -180.6 to -173.4 ps); its full round (electrical repair, delayed capture clocks,
+  hold buffers and a routing pass, `FLOW_ECO_EDITS=all`) has not completed on any database: route17's
+  attempt stopped at DRT-1231 in the router's incremental mode, route18's (flow of e08d116) on a
+  clock gate in its capture-clock step (fixed since), and it was not run on route20 or route22.
+- The clock tree costs 100 to 110 ps of setup on every run (route18, 20, 22): the macros and some
+  register groups are clocked late against the registers that their data reaches (route22's worst
+  path: launch 448.5 ps, capture 367.3 ps at SS; register clock pins span 401.6 to 478.7 ps). The
+  tree's structure was not changed.
 - A core reset finds its first cycle with a flop of the recompute unit that has no reset, so the
   first core reset after power-up can leave NOTICES_LOST and NOTICE_LOST at their power-up values;
   INIT, which software must issue after power-up, clears both. The `drain_reset` run of the build
@@ -158,18 +158,20 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
   earlier sections leave the slot pointers, and failed under a first version of the guard for that
   reason alone.
-- Electrical: 166 pins over the 0.32 ns slew limit at SS on route20, of the previous RTL (82 at TT, 78 at FF, both
-  modes), worst 0.4445 ns on `u_retry.g_slot[209].u_late_gate.u_cell_1/SE`: the test-mode SE pins
-  of the clock-gate copies, as on route18 (45 pins there). The ECO stage's electrical repair with
-  margins has not completed with its routing on any database.
-- Hold at FF misses by 2.5 ps in route20's sign-off (previous RTL) on one input path (`wsi_data[158]` to
-  `u_ws_pipe.stage1_data[158]`), in both modes; the flow's own extraction read +5.6 ps.
-- Stepping B: the ECO with the registered held picks has run only on route20's database, with
-  stepping B synthesized from route20's RTL (run record eco_b4: 164 cells, 152 of 152 register points
-  proven, detailed routing left out). Its select is still chosen from random patterns, and its
-  equality with the old input where the select is low is shown only by the equivalence run for the
-  registers it lists. The guard run's armed-guard replayed heads now reach the link 15 cycles after
-  their nack, at the check's limit of 15.
+- Electrical: 157 pins over the 0.32 ns slew limit at SS on route22 (48 at TT, 44 at FF, both
+  modes), worst 0.5183 ns on `place38152/A`, a 111 um net driven by a BUFx3; the others are long
+  nets of the retry unit's held flits, the link's CRC inputs and the clock-gate copies' test-mode SE
+  pins (20 of them). Global routing's repair with a 20% slew margin did not see them; the ECO
+  stage's electrical repair needs a routing pass.
+- Hold at SS misses by 0.5 ps on one scan path in route22's sign-off (`scan_in[7]` to
+  `g_stage[3].u_stage.g_entry[1].data[76]/SI`), in both modes; hold at FF passes.
+- Stepping B: the ECO on route22 (run record eco_b5: 129 cells, 152 of 152 register points
+  proven) leaves its patched register inputs 80 to 180 ps worse than the base after global routing
+  (worst `u_grant.grant_replay`, -179.3 ps), against 20 to 37 ps on route20; the reason was not
+  traced. It has not been detailed-routed, finished or signed off. Its select is still chosen from
+  random patterns, and its equality with the old input where the select is low is shown only by the
+  equivalence run for the registers it lists. The guard run's armed-guard replayed heads reach the
+  link 15 cycles after their nack, at the check's limit of 15.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
   prove six of nine unit tasks; the retry, recompute and falling-edge link tasks were undecided at
   20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
@@ -177,7 +179,8 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 - The integration notes' timing figures (clock latencies, port budgets' slack) are still
   `route17`'s; their pin, supply-pin and macro tables agree with route20's final database, apart
   from the compute-engine control pins, which route22's floorplan moved to the middle of their group
-  (stated there), and their scan chain lengths are route20's.
+  (stated there), and their scan chain lengths are route20's (route22: 15 chains of 1,521 or 1,522
+  flops on `clk`, one of 58 on `apb_pclk`).
 - Step 12's replay engines check an abandonment against their own destination, which must equal
   their slot's while the slot stays live. A bound check (`tb/inj_retry_checks.sv`) asserts it in every
   cycle of the coverage check's runs, and it failed on a forced destination. It cannot run in the
@@ -199,17 +202,18 @@ the whole run on `route11` (run record route11, where it says why its report.jso
   The bench's `credit_reset` run writes CREDIT at eleven offsets around cycle 0 and checks that every
   class loads one whole word; no run makes a TILE, TIMEOUT or RETRY toggle change fall in cycle 0.
   The crossings check passes on `route17`'s layout of this RTL.
-- `make signoff` as one command has not been run from a clean checkout. `route20` ran its stages
-  with make in one build folder (synthesis to detailed placement in one session, the rest in the
-  next), finished with `make final FLOW_ECO=0`, and ran the scan shift simulation, clock report and
-  the whole `signoff run --record` by hand. The committed flow runs the ECO stage by default, which
-  no run has completed, and `make signoff` also builds and signs stepping B.
+- `make signoff` as one command has not been run from a clean checkout. `route22` ran its stages
+  with make in one build folder over two sessions (global routing was run again after the first
+  session ended in it), with the ECO stage's first run redone after its faults were fixed, and ran
+  the clock report, floorplan check and a `signoff run --record --only` by hand; the scan shift
+  simulation and four-state check were not run on it. `make signoff` also builds and signs stepping
+  B, whose routing and sign-off have not run on a database of the current RTL.
 - The testbench's runs and the per-stage time of a whole rebuild make one `make signoff` of both
-  steppings longer than a working session. `route20` from an empty folder: synthesis 6 minutes,
-  power grid 5, global placement 51, detailed placement 17, scan 5, clock tree 16, global routing
-  113, detailed routing 121 (48.9 GB, with up to 12 GB of swap), finish 7; the ECO stage routes
-  the whole design again (about as long as detailed routing), and a whole sign-off run took about
-  2.5 hours on route18.
+  steppings longer than a working session. `route22` from an empty folder: synthesis 4 minutes,
+  global placement 38, detailed placement 9, scan 5, clock tree 15, global routing 81, detailed
+  routing 84 (48.5 GB, with swap in use), ECO stage 9 (Vt swaps only), finish 4; the sign-off
+  checks on the database took about more than 104 minutes, and a whole sign-off run about 2.5 hours
+  on route18.
 
 ## Use
 
@@ -221,7 +225,7 @@ the whole run on `route11` (run record route11, where it says why its report.jso
 | `make picture` | the placement picture |
 | `make model` | the Murphi models of the retry protocol and pipeline (outside CI) |
 | `make four_state` | the four-state reset check in Icarus |
-| `make final` | scan, clock tree, routing, the ECO stage and finish after `make place`; `FLOW_ECO=0` finishes from the detailed route |
+| `make final` | scan, clock tree, routing, the ECO stage and finish after `make place`; the ECO stage makes Vt swaps only, which change no wire (`FLOW_ECO_EDITS=all` adds electrical, capture-clock and hold repair and a routing pass, which has not completed on any database); `FLOW_ECO=0` finishes from the detailed route |
 | `make signoff` | both steppings to GDS (stepping B by its ECO on the base's routed database), the whole `signoff run --record` on each, the scan shift simulation, clock report and four-state check of each, and stepping B's macro-place check |
 | `make views` | the hand-off views of the base (`make stepping_b_views` for stepping B) |
 | `make test_b` | stepping B's design and bench checks on the patched copy |
