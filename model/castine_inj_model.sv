@@ -264,7 +264,7 @@ module castine_inj_model #(
   logic          search_request;
   logic [15:0]   search_count;
   logic [11:0]   request_cycles;
-  logic [8:0]    request_notices;
+  logic [9:0]    request_notices;
   logic [8:0]    search_index;
   logic [9:0]    search_source;
   logic [7:0]    search_epoch;
@@ -608,12 +608,13 @@ module castine_inj_model #(
     notice_tile <= an_tile;
     notice_status <= an_status;
 
-    // notices take the map ahead of the search, up to 256 for each search request
+    // notices take the map ahead of the search, without limit in the request's restart window and
+    // up to 704 after it
     notice_start = notice_count != 5'd0 && !map_writing && !init_running &&
-                   !(search_state != SEARCH_IDLE && request_notices == 9'd256);
+                   !(search_state != SEARCH_IDLE && request_notices == 10'd704);
     map_free = !notice_start && !map_writing;
-    if (notice_start && search_state != SEARCH_IDLE)
-      request_notices <= request_notices + 9'd1;
+    if (notice_start && search_state != SEARCH_IDLE && request_cycles == 12'd2048)
+      request_notices <= request_notices + 10'd1;
 
     map_writing <= notice_start;
     if (notice_start) begin
@@ -1342,7 +1343,7 @@ module castine_inj_model #(
       // a restart serves the same request, so only a start from idle begins its counts
       if (search_start && search_state == SEARCH_IDLE) begin
         request_cycles <= 12'd1;
-        request_notices <= 9'(notice_start);
+        request_notices <= 10'd0;
       end
       if (search_start) begin
         search_state <= SEARCH_CLEAR;

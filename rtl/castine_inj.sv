@@ -159,6 +159,7 @@ module castine_inj #(
   logic          span_ok_next;
   logic [3:0]    replay_ready;
   logic [3:0]    replay_ready_next;
+  logic [3:0]    replay_entering;
   logic [3:0]    replay_first;
   logic [3:0]    replay_first_next;
   logic [3:0]    replay_last;
@@ -394,6 +395,7 @@ module castine_inj #(
     .span_ok_next           (span_ok_next),
     .replay_ready           (replay_ready),
     .replay_ready_next      (replay_ready_next),
+    .replay_entering        (replay_entering),
     .replay_first           (replay_first),
     .replay_first_next      (replay_first_next),
     .replay_last            (replay_last),
@@ -499,6 +501,7 @@ module castine_inj #(
     .span_ok_next           (span_ok_next),
     .replay_ready           (replay_ready),
     .replay_ready_next      (replay_ready_next),
+    .replay_entering        (replay_entering),
     .replay_first           (replay_first),
     .replay_first_next      (replay_first_next),
     .replay_last            (replay_last),

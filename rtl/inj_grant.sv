@@ -26,6 +26,7 @@ module inj_grant (
   input  logic         span_ok_next,
   input  logic [3:0]   replay_ready,
   input  logic [3:0]   replay_ready_next,
+  input  logic [3:0]   replay_entering,
   input  logic [3:0]   replay_first,
   input  logic [3:0]   replay_first_next,
   input  logic [3:0]   replay_last,
@@ -83,13 +84,16 @@ module inj_grant (
   end
 
   // age order of engines in READY, one bit per pair: set when the lower class is older
+  // Every entry to READY is recorded, also one whose head's slot is retired in that cycle and which
+  // is therefore not eligible, so that the order of engines in READY is always the order in which
+  // they began their stays there.
   function automatic int pair_index(input int low, input int high);
     pair_index = (low == 0) ? high - 1 : low + high;
   endfunction
 
   logic [3:0] entering_ready;
 
-  assign entering_ready = replay_ready_next & ~replay_ready;
+  assign entering_ready = replay_entering;
 
   always_comb begin
     for (int low = 0; low < 3; low++) begin

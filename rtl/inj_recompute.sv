@@ -77,6 +77,7 @@ module inj_recompute (
   logic        restart;
   logic        restart_pending;
   logic        notice_held;
+  logic [10:0] restart_window;
 
   // fault map port
   logic        map_enable;
@@ -177,18 +178,22 @@ module inj_recompute (
     end
   end
 
-  // notices per request
-  // A request takes at most 256 notices from its first start to its commit, and later ones wait in
-  // the FIFO, so that a stream of notices cannot hold the map from the search.
-  logic [8:0] request_notices;
+  // notices per request after its restart window
+  // Notices that start in the restart window take map time inside the window's 2,048 cycles. After
+  // the window closes a request takes at most 704 notices until its commit (704 = 512 + 128 + 64,
+  // the first count with bits 9, 7 and 6 set), and later ones wait in the FIFO, so that a stream of
+  // notices cannot hold the map from the search for more than 1,408 cycles.
+  logic [9:0] request_notices;
+  logic       window_closed;
 
-  assign notice_held = searching && request_notices[8];
+  assign window_closed = (restart_window == 11'd0);
+  assign notice_held = searching && request_notices[9] && request_notices[7] && request_notices[6];
 
   always_ff @(posedge clk) begin
     if (first_start) begin
-      request_notices <= {8'd0, notice_start};
-    end else if (notice_start && searching) begin
-      request_notices <= request_notices + 9'd1;
+      request_notices <= 10'd0;
+    end else if (notice_start && searching && window_closed) begin
+      request_notices <= request_notices + 10'd1;
     end
   end
 
@@ -367,7 +372,6 @@ module inj_recompute (
   assign step_new = launching ? walk_new[direction] : (walking && data_valid && pass && !neighbour_found[direction]);
 
   // restart window, open for the 2,047 cycles after a request's first start
-  logic [10:0] restart_window;
 
   always_ff @(posedge clk) begin
     if (first_start) begin

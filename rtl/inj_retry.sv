@@ -46,6 +46,7 @@ module inj_retry (
   output logic          span_ok_next,
   output logic [3:0]    replay_ready,
   output logic [3:0]    replay_ready_next,
+  output logic [3:0]    replay_entering,
   output logic [3:0]    replay_first,
   output logic [3:0]    replay_first_next,
   output logic [3:0]    replay_last,
@@ -1228,6 +1229,8 @@ module inj_retry (
     // read, and a slot that has stayed live since the engine took it cannot have been reused.
     assign stays_live = live && !engine_acked && !(trigger_abandon && (engine_dest[c] == failed_dest));
     assign replay_ready_next[c] = (engine_state_next[c] == READY) && ((engine_index_next[c] != 2'd0) || stays_live);
+    // every entry to READY, eligible or not, for the age order
+    assign replay_entering[c] = (engine_state_next[c] == READY) && (engine_state[c] != READY);
     assign replay_first[c] = (engine_index[c] == 2'd0);
     assign replay_first_next[c] = (engine_index_next[c] == 2'd0);
     assign replay_last[c] = last;

@@ -8,7 +8,7 @@
    logic [3:0]    front_routed_next;
    logic [3:0]    front_held_next;
    logic [3:0]    stale_request;
-@@ -160,6 +161,8 @@
+@@ -163,6 +164,8 @@
    logic [3:0]    replay_first;
    logic [3:0]    replay_first_next;
    logic [3:0]    replay_last;
@@ -17,7 +17,7 @@
    logic [3:0]    replay_list_valid_next;
    logic [39:0]   replay_list_dest_next;
    logic [3:0]    resync_sent_next;
-@@ -320,6 +323,7 @@
+@@ -323,6 +326,7 @@
        .front_head          (front_head[c]),
        .front_last          (front_last[c]),
        .front_dest          (front_dest[10*c +: 10]),
@@ -25,7 +25,7 @@
        .front_old_next      (front_old_next[c]),
        .front_head_next     (front_head_next[c]),
        .front_dropping_next (front_dropping_next[c]),
-@@ -376,6 +380,7 @@
+@@ -383,6 +387,7 @@
      .front_head             (front_head),
      .front_last             (front_last),
      .front_dest             (front_dest),
@@ -33,7 +33,7 @@
      .front_old_next         (front_old_next),
      .front_head_next        (front_head_next),
      .front_dropping_next    (front_dropping_next),
-@@ -391,6 +396,9 @@
+@@ -399,6 +404,9 @@
      .replay_first           (replay_first),
      .replay_first_next      (replay_first_next),
      .replay_last            (replay_last),
@@ -43,7 +43,7 @@
      .tracker_empty          (tracker_empty),
      .routes_ok_next         (routes_ok_next),
      .grant_new_next         (grant_new_next),
-@@ -494,6 +502,8 @@
+@@ -505,6 +513,8 @@
      .replay_first           (replay_first),
      .replay_first_next      (replay_first_next),
      .replay_last            (replay_last),
@@ -62,7 +62,7 @@
    input  logic [3:0]   front_old_next,
    input  logic [3:0]   front_head_next,
    input  logic [3:0]   front_dropping_next,
-@@ -29,6 +30,9 @@
+@@ -30,6 +31,9 @@
    input  logic [3:0]   replay_first,
    input  logic [3:0]   replay_first_next,
    input  logic [3:0]   replay_last,
@@ -72,7 +72,7 @@
    input  logic         tracker_empty,
  
    output logic         routes_ok_next,
-@@ -57,10 +61,7 @@
+@@ -58,10 +62,7 @@
    logic [5:0]  replay_age;
    logic [2:0]  grant_history;
  
@@ -83,7 +83,7 @@
  
    // next-cycle state seen by the arbiter
    logic        draining_next;
-@@ -205,10 +206,88 @@
+@@ -209,10 +210,88 @@
      replay_any = |replay_eligible;
    end
  
@@ -173,7 +173,7 @@
    assign pick = new_any ? new_pick : replay_pick;
  
    always_comb begin
-@@ -231,19 +310,21 @@
+@@ -235,19 +314,21 @@
        replay_middle <= '0;
        replay_age <= '0;
        retransmit_waiting <= 1'b0;
@@ -203,7 +203,7 @@
      end
 --- a/rtl/inj_retry.sv
 +++ b/rtl/inj_retry.sv
-@@ -47,6 +47,8 @@
+@@ -50,6 +50,8 @@
    output logic [3:0]    replay_first,
    output logic [3:0]    replay_first_next,
    output logic [3:0]    replay_last,
@@ -212,10 +212,10 @@
    output logic [3:0]    replay_list_valid_next,
    output logic [39:0]   replay_list_dest_next,
    output logic [3:0]    resync_sent_next,
-@@ -1227,9 +1229,15 @@
-     // read, and a slot that has stayed live since the engine took it cannot have been reused.
-     assign stays_live = live && !engine_acked && !(trigger_abandon && (engine_dest[c] == failed_dest));
+@@ -1231,9 +1233,15 @@
      assign replay_ready_next[c] = (engine_state_next[c] == READY) && ((engine_index_next[c] != 2'd0) || stays_live);
+     // every entry to READY, eligible or not, for the age order
+     assign replay_entering[c] = (engine_state_next[c] == READY) && (engine_state[c] != READY);
 +    // replay_ready && replay_ready_next without engine_state_next, whose cone carries the lookup's
 +    // issue and the returning header
 +    assign replay_stays_ready[c] = (engine_state[c] == READY) && !granted
