@@ -2080,6 +2080,11 @@ module castine_inj_tb;
 
     // first commit under fault notices after a drained core reset
     check_commit_under_notices();
+
+    // whole fault maps at the notice rate after start-up
+    offer_pct = 100;
+    map_after_init(make_tile(9, 22));
+    slow_map_after_start_up(make_tile(25, 6));
     finish_run();
   endtask
 
@@ -4076,16 +4081,20 @@ module castine_inj_tb;
   endtask
 
   // a notice every two cycles to rows 30 and 31 from cycle 40, until the commit is seen or the limit passes
-  // Notices 100 to 109 start before the 256th and notices 260 to 269 wait in the FIFO for the commit, so
-  // all of them must reach the fault map. They cut the north links of twenty tiles of row 30, which the
-  // search after the stream shows. The others give tiles of row 31 status bits that are not used, so
-  // that a lost one leaves the map as the bench keeps it.
+  // The search requested in cycle 0 starts in cycle 1, so its restart window is cycles 1 to 2,048.
+  // Notice n is on the stream in cycle 39 + 2n and starts two cycles later, so notices 1 to 1,003
+  // start in the window, 1,004 to 1,707 are the 704 that can start after it, and 1,708 to 1,723 wait
+  // in the FIFO for the commit. Notices 100 to 109 start in the window and notices 1,711 to 1,720
+  // wait, so all of them must reach the fault map. They cut the north links of twenty tiles of row
+  // 30, which the search after the stream shows. The others give tiles of row 31 status bits that are
+  // not used, so that a lost one leaves the map as the bench keeps it.
   task automatic commit_with_notice_stream();
     logic [31:0] value;
     logic [31:0] status;
     longint key;
     int count;
     int before_commit;
+    int in_window;
     reset_with_near_packets();
     notice_cycles.delete();
     notice_watch = 1'b1;
@@ -4097,7 +4106,7 @@ module castine_inj_tb;
         while (commit_seen < 0 && core_cycle < COMMIT_LIMIT) begin
           count++;
           if (count >= 100 && count <= 109) push_notice(make_tile(count - 80, 30), 8'h01, 0);
-          else if (count >= 260 && count <= 269) push_notice(make_tile(count - 260, 30), 8'h01, 0);
+          else if (count >= 1711 && count <= 1720) push_notice(make_tile(count - 1711, 30), 8'h01, 0);
           else push_notice(make_tile(count % 32, 31), 8'h10, 0);
           wait_cycles(2);
         end
@@ -4107,26 +4116,29 @@ module castine_inj_tb;
     notice_watch = 1'b0;
     check_first_commit("a notice every two cycles to rows 30 and 31 from cycle 40");
 
-    // lost notices: from the request's first start to its commit at most 256 notices start and 16 wait
+    // lost notices
+    // Every notice that starts in the window is kept, then at most 704 start and 16 wait until the commit.
     before_commit = 0;
+    in_window = 0;
     if (notice_cycles.first(key)) begin
       do begin
         if (key - cycle_zero < commit_clear) before_commit++;
+        if (key - cycle_zero + 2 <= 2048) in_window++;
       end while (notice_cycles.next(key));
     end
     reg_read(ADDR_NOTICES_LOST, value);
     reg_read(ADDR_STATUS, status);
-    $display("%0d notices in the stream, %0d of them before cycle %0d, which precedes the commit; NOTICES_LOST %0d, NOTICE_LOST %0d",
-             notice_cycles.num(), before_commit, commit_clear, value[15:0], status[STATUS_NOTICE_LOST]);
+    $display("%0d notices in the stream, %0d of them start in the restart window and %0d arrive before cycle %0d, which precedes the commit; NOTICES_LOST %0d, NOTICE_LOST %0d",
+             notice_cycles.num(), in_window, before_commit, commit_clear, value[15:0], status[STATUS_NOTICE_LOST]);
     if (status[STATUS_NOTICE_LOST] != (value[15:0] != 16'd0))
       fail($sformatf("STATUS.NOTICE_LOST %0d with NOTICES_LOST %0d since the core reset; every lost notice sets it (Castine-INJ interface, Path recompute)",
                      status[STATUS_NOTICE_LOST], value[15:0]));
-    if (int'(value[15:0]) < before_commit - 272)
-      fail($sformatf("NOTICES_LOST %0d, but %0d notices reached the port between the request's first start and its commit, and at most 256 of them can start and 16 wait in the FIFO (Castine-INJ interface, Path recompute)",
-                     value[15:0], before_commit));
-    if (int'(value[15:0]) > notice_cycles.num() - 272)
-      fail($sformatf("NOTICES_LOST %0d of %0d notices, but the first 256 after the request's first start must start and the next 16 wait in the FIFO (Castine-INJ interface, Path recompute)",
-                     value[15:0], notice_cycles.num()));
+    if (int'(value[15:0]) < before_commit - in_window - 720)
+      fail($sformatf("NOTICES_LOST %0d, but %0d notices reached the port before the commit, of which the %0d in the restart window, 704 after it and 16 in the FIFO can be kept (Castine-INJ interface, Path recompute)",
+                     value[15:0], before_commit, in_window));
+    if (int'(value[15:0]) > notice_cycles.num() - in_window - 720)
+      fail($sformatf("NOTICES_LOST %0d of %0d notices, but the %0d that start in the restart window and the next 704 must start and 16 more wait in the FIFO (Castine-INJ interface, Path recompute)",
+                     value[15:0], notice_cycles.num(), in_window));
 
     // the kept notices in the routes of the last commit
     settle_rule = "a notice that is not lost must be in the routes of a later commit (Castine-INJ interface, Path recompute): ";
@@ -4160,6 +4172,183 @@ module castine_inj_tb;
     commit_with_flapping_notices(8'h02, 8'h00);
     commit_with_flapping_notices(8'h10, 8'h10);
     commit_with_notice_stream();
+  endtask
+
+  // start-up of the integration notes: both resets, TILE and CREDIT, INIT and the first commit
+  task automatic start_up(input int tile, input logic [31:0] credit);
+    stop_traffic();
+    command(CMD_DRAIN);
+    wait_port_idle();
+    wait (transit.size() == 0 && an_queue.size() == 0);
+    expect_clean_reset = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    cfg_tile = 32'd0;
+    cfg_credit = 32'h10101010;
+    cfg_timeout = 32'd15;
+    cfg_retry = 32'd7;
+    #50.0;
+    apb_presetn = 1'b1;
+    wait (apb_sync2 == 1'b1);
+    repeat (2) @(posedge apb_pclk);
+    reg_write(ADDR_TILE, 32'(tile));
+    reg_write(ADDR_CREDIT, credit);
+    #0.7;
+    rst_n = 1'b1;
+    wait_core_running();
+    command(CMD_INIT);
+    settle_routes();
+  endtask
+
+  // about one tile in six with one or two failed links, each link failed from both ends
+  function automatic int scatter_faults(ref logic [7:0] plan [TILES]);
+    int tile;
+    int dir;
+    int side;
+    int links;
+    int faulty;
+    for (int t = 0; t < TILES; t++) plan[t] = 8'h00;
+    links = 0;
+    while (links < 88) begin
+      tile = int'($urandom_range(TILES - 1));
+      dir = int'($urandom_range(3));
+      side = neighbour(tile, dir);
+      if (side < 0 || plan[tile][dir]) continue;
+      if ($countones(plan[tile][3:0]) == 2 || $countones(plan[side][3:0]) == 2) continue;
+      plan[tile][dir] = 1'b1;
+      plan[side][(dir + 2) % 4] = 1'b1;
+      links++;
+    end
+    faulty = 0;
+    for (int t = 0; t < TILES; t++) if (plan[t] != 8'h00) faulty++;
+    return faulty;
+  endfunction
+
+  // a packet to every other tile, delivered where the reference search reaches it and dropped elsewhere
+  task automatic probe_every_tile(input string origin);
+    logic [31:0] value;
+    logic [15:0] dropped_before;
+    int ids[$];
+    int unreached;
+    int undelivered;
+    int guard;
+    reg_read(ADDR_DROPPED, value);
+    dropped_before = value[15:0];
+    unreached = 0;
+    for (int t = 0; t < TILES; t++) begin
+      if (t == int'(core_tile)) continue;
+      ids.push_back(queue_packet(t % CLASSES, t, 1));
+      packets[ids[$]].may_drop = !ref_route[t][63];
+      if (!ref_route[t][63]) unreached++;
+    end
+    guard = 0;
+    while (send_q[0].size() + send_q[1].size() + send_q[2].size() + send_q[3].size() != 0 && guard < 4000) begin
+      wait_cycles(10);
+      guard++;
+    end
+    undelivered = 0;
+    foreach (ids[i]) begin
+      if (!ref_route[packets[ids[i]].dest][63]) continue;
+      for (int k = 0; k < 2000 && packets[ids[i]].fate != FATE_DELIVERED; k++) wait_cycles(1);
+      if (packets[ids[i]].fate != FATE_DELIVERED) undelivered++;
+    end
+    reg_read(ADDR_DROPPED, value);
+    $display("%s: %0d tiles probed, %0d without a route of seven segments, %0d of the others not delivered, DROPPED rose by %0d",
+             origin, ids.size(), unreached, undelivered, value[15:0] - dropped_before);
+    if (undelivered != 0)
+      fail($sformatf("%s: %0d tiles that have a route of at most seven segments over the notices' faults do not get their packets (Castine-INJ interface, Path recompute)",
+                     origin, undelivered));
+    if (value[15:0] - dropped_before != 16'(unreached))
+      fail($sformatf("%s: DROPPED rose by %0d, %0d tiles have no route of seven segments over the notices' faults",
+                     origin, value[15:0] - dropped_before, unreached));
+  endtask
+
+  // lost notices since INIT
+  task automatic expect_no_lost_notice(input string origin, output bit clean);
+    logic [31:0] value;
+    logic [31:0] status;
+    wait (an_queue.size() == 0);
+    wait_cycles(40);
+    reg_read(ADDR_NOTICES_LOST, value);
+    reg_read(ADDR_STATUS, status);
+    $display("%s: NOTICES_LOST %0d, NOTICE_LOST %0d", origin, value[15:0], status[STATUS_NOTICE_LOST]);
+    clean = value[15:0] == 16'd0 && !status[STATUS_NOTICE_LOST];
+    if (!clean)
+      fail($sformatf("%s: NOTICES_LOST %0d and NOTICE_LOST %0d, but notices at one every two cycles or slower are taken without loss while the search request lets them start (Castine-INJ interface, Path recompute)",
+                     origin, value[15:0], status[STATUS_NOTICE_LOST]));
+  endtask
+
+  // a whole fault map after INIT, one notice every two cycles from the first start of INIT's search
+  // INIT runs from 32 cycles before the command write returns here, so its search starts 224 cycles
+  // after the return, and notice k is on the stream 2k cycles later.
+  localparam int INIT_SEARCH_AFTER = 224;
+
+  task automatic map_after_init(input int source);
+    logic [7:0] plan [TILES];
+    logic [31:0] status;
+    longint first_start;
+    longint start;
+    longint clear_seen;
+    longint commit_by;
+    int faulty;
+    bit clean;
+    string origin;
+    start_up(source, 32'h3F3F3F3F);
+    faulty = scatter_faults(plan);
+    command(CMD_INIT);
+    first_start = cycle + INIT_SEARCH_AFTER;
+    for (int t = 0; t < TILES; t++) push_notice(t, plan[t], INIT_SEARCH_AFTER + 2 * t);
+    origin = $sformatf("whole map after INIT from tile %0d", source);
+
+    // STATUS until ROUTES, which INIT cleared
+    clear_seen = -1;
+    commit_by = -1;
+    while (commit_by < 0 && cycle < first_start + 2 * COMMIT_LIMIT) begin
+      start = cycle;
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_ROUTES]) commit_by = cycle;
+      else clear_seen = start;
+    end
+    $display("%s: 1024 notices, %0d tiles with failed links, from cycle %0d; STATUS.ROUTES clear at cycle %0d and set by cycle %0d",
+             origin, faulty, first_start, clear_seen, commit_by);
+    if (commit_by < 0 || commit_by - first_start > COMMIT_LIMIT)
+      fail($sformatf("%s: no commit within %0d cycles of the search's first start in cycle %0d; a search request must commit within 11,986 cycles whatever the notices (Castine-INJ interface, Path recompute)",
+                     origin, COMMIT_LIMIT, first_start));
+    expect_no_lost_notice(origin, clean);
+
+    // probes over a map that the port does not hold would only repeat the loss, so they follow a clean one
+    settle_rule = "a notice that is not lost must be in the routes of a later commit (Castine-INJ interface, Path recompute): ";
+    settle_routes();
+    settle_rule = "";
+    if (clean) probe_every_tile(origin);
+  endtask
+
+  // 542 notices at one every four cycles after start-up, the last 29 after the restart window
+  task automatic slow_map_after_start_up(input int source);
+    logic [7:0] plan [TILES];
+    int order[$];
+    int faulty;
+    bit clean;
+    string origin;
+    start_up(source, 32'h3F3F3F3F);
+    void'(scatter_faults(plan));
+    for (int t = 0; t < TILES; t++) order.push_back(t);
+    order.shuffle();
+    faulty = 0;
+    for (int k = 0; k < 542; k++) begin
+      push_notice(order[k], plan[order[k]], 10 + 4 * k);
+      if (plan[order[k]] != 8'h00) faulty++;
+    end
+    origin = $sformatf("542 notices after start-up from tile %0d", source);
+    $display("%s: %0d of them for tiles with failed links", origin, faulty);
+    expect_no_lost_notice(origin, clean);
+
+    // the map in the routes, and probes after a clean one
+    settle_rule = "a notice that is not lost must be in the routes of a later commit (Castine-INJ interface, Path recompute): ";
+    settle_routes();
+    settle_rule = "";
+    if (clean) probe_every_tile(origin);
   endtask
 
   // a stale class 0 head to bank_tile at its front, looked up while class 1 streams to the bank
