@@ -1,6 +1,6 @@
 --- a/tb/castine_inj_tb.sv
 +++ b/tb/castine_inj_tb.sv
-@@ -348,6 +348,48 @@
+@@ -354,6 +354,52 @@
    logic [7:0] window_epoch = '0;
    bit window_epoch_set = 1'b0;
  
@@ -45,11 +45,15 @@
 +  longint wait_head = -1;
 +  int wait_new = 0;
 +  int stream_gaps = 0;
++  longint credit_pulses[CLASSES][$];
++  bit link_head_history[64];
++  logic [3:0] ready_history[64];
++  int an_history[64];
 +
    initial begin
      for (int t = 0; t < TILES; t++) begin
        fault_map[t] = 8'h00;
-@@ -382,6 +424,13 @@
+@@ -389,6 +435,13 @@
        link_dest[c] = '0;
        link_route[c] = '0;
        last_new_head_cycle[c] = 0;
@@ -63,7 +67,7 @@
        next_slot[c] = -1;
        class_last_due[c] = 0;
        fabric_delay_min[c] = 10;
-@@ -647,6 +696,7 @@
+@@ -832,6 +885,7 @@
          lost = 1'b1;
        end
        link_open[c] = 1'b0;
@@ -71,16 +75,18 @@
        credit_due[c].delete();
        router_free[c] = 0;
        next_slot[c] = -1;
-@@ -1139,7 +1189,7 @@
+@@ -1320,7 +1374,9 @@
      rt_credit = 4'b0000;
      if (core_cycle < 0) return;
      for (int c = 0; c < CLASSES; c++) begin
 -      if (credit_hold[c]) continue;
-+      if (credit_hold[c] && cycle != credit_pulse_at[c]) continue;
++      while (credit_pulses[c].size() != 0 && credit_pulses[c][0] < cycle) void'(credit_pulses[c].pop_front());
++      if (credit_hold[c] && cycle != credit_pulse_at[c] && !(credit_pulses[c].size() != 0 && credit_pulses[c][0] == cycle))
++        continue;
        if (credit_due[c].size() != 0 && credit_due[c][0] <= cycle) begin
          void'(credit_due[c].pop_front());
          rt_credit[c] = 1'b1;
-@@ -1191,6 +1241,7 @@
+@@ -1373,6 +1429,7 @@
      ce_last = (k == int'(packets[id].len) - 1) && !packets[id].no_last;
      ce_data = packets[id].data[k * 256 +: 256];
      if (!dut_ce_ready[c]) return;
@@ -88,7 +94,7 @@
      if (k == 0) begin
        packets[id].fate = FATE_ACCEPTED;
        packets[id].accept_cycle = 32'(cycle);
-@@ -1260,6 +1311,133 @@
+@@ -1442,6 +1499,136 @@
      end
    endfunction
  
@@ -129,6 +135,9 @@
 +
 +    // link flit of each recent cycle, as its class plus 4 when replayed, or -1 for none
 +    link_history[cycle % 64] = dut_rt_valid ? int'(dut_rt_tc) + (link_replay[dut_rt_tc] ? CLASSES : 0) : -1;
++    link_head_history[cycle % 64] = dut_rt_valid && dut_rt_head;
++    ready_history[cycle % 64] = dut_ce_ready;
++    an_history[(cycle - 1) % 64] = an_valid ? int'(an_type) * 256 + int'(an_tc) * 64 + int'(an_slot) : -1;
 +    link_accepted[cycle % 64] = -1;
 +
 +    // replays owed past the bound
@@ -222,7 +231,7 @@
    // one bench cycle, in the middle of each clk period
    always @(negedge clk) begin
      if (!core_sync3) begin
-@@ -1273,6 +1451,7 @@
+@@ -1455,6 +1642,7 @@
      end
      if (compare_core) compare_core_outputs();
      monitor_link();
@@ -230,8 +239,8 @@
      drive_credits();
      run_fabric();
      drive_an();
-@@ -2970,6 +3149,440 @@
-     finish_run();
+@@ -4586,6 +4774,576 @@
+     end
    endtask
  
 +  // tiles of one lookup bank, and a pool outside it, so that replay lookups never wait behind new heads
@@ -514,6 +523,138 @@
 +    end
 +  endtask
 +
++  // held pick after an engine enters READY as its head's slot is retired
++  // Cycle t is the first held cycle. Classes 0, 2 and 3 have full staging and no credit, and each of
++  // their grants from t-15 on follows a credit pulse two cycles ahead: 2, eight flits of class 0, 3,
++  // 2, 0, 3, 0 and 2, so N is 12 at t-3 and 15 at t. The class 0 slot is nacked in t-20 and waits from
++  // t-15, and its engine's log read waits behind the eight class 0 grants, so it is in LOOKUP in t-3,
++  // RETURN in t-2 and READY in t-1. The class 1 slot is nacked in t-13 and its engine is in READY from
++  // t-2. Class 0 is in the middle of a new packet whose third flit is its front in t-1 and t. The late
++  // ack of the class 0 slot's first copy is on the an_ stream in t-lead, so the slot is retired at the
++  // end of t-1 (lead 3) or of its RETURN cycle t-2 (lead 4). Either way t goes to class 1's replayed
++  // head, whose engine began its stay in READY first, N restarts and class 3's head follows in t+1.
++  function automatic bit head_at(input longint at);
++    return link_head_history[at % 64];
++  endfunction
++
++  function automatic string grant_seen(input longint at);
++    if (link_at(at) < 0) return "nothing";
++    if (link_at(at) >= CLASSES) return $sformatf("a class %0d replayed flit", link_at(at) - CLASSES);
++    return $sformatf("a class %0d new flit", link_at(at));
++  endfunction
++
++  function automatic an_record_t answer_for(input int id, input int kind, input longint due);
++    an_record_t record;
++    record = '0;
++    record.due = 32'(due);
++    record.kind = 2'(kind);
++    record.tc = packets[id].tc;
++    record.slot = packets[id].slot;
++    record.seq = packets[id].seq;
++    record.tile = packets[id].dest;
++    return record;
++  endfunction
++
++  task automatic held_pick_after_retired_entry(input int lead);
++    int planned [15] = '{2, 0, 0, 0, 0, 0, 0, 0, 0, 3, 2, 0, 3, 0, 2};
++    int retired_tile;
++    int replay_tile;
++    int retired_id;
++    int replay_id;
++    int spent_id;
++    int guard;
++    longint held;
++    bit reached;
++    string seen;
++    restart_traffic(4'h0);
++    pool_outside_bank(0, 4);
++    retired_tile = bank_tile(0);
++    replay_tile = bank_tile(0);
++
++    // classes 2, 3 and 0 spend their credit, the last class 0 packet with its ack held
++    // The held ack keeps T at that packet, so the other classes spend their credit first and the span
++    // stays under 127.
++    starve_credit(2, dest_pool[2], dest_pool[2], 1'b0, spent_id);
++    starve_credit(3, dest_pool[3], dest_pool[3], 1'b0, spent_id);
++    ack_hold_tile = retired_tile;
++    starve_credit(0, dest_pool[0], retired_tile, 1'b0, retired_id);
++    guard = 0;
++    while (!ack_held && guard < 200) begin
++      wait_cycles(1);
++      guard++;
++    end
++    if (!ack_held) fail("the ack of the class 0 packet to be retired on its entry to READY never arrives");
++
++    // the class 1 packet whose first copy is lost
++    replay_id = queue_packet(1, replay_tile, 1);
++    packets[replay_id].lose_first = 1'b1;
++    wait_sent(replay_id, 400);
++
++    // four-flit packets of class 0 and one-flit packets of classes 2 and 3 fill their staging
++    for (int i = 0; i < 4; i++) void'(queue_packet(0, dest_pool[0], 4));
++    for (int i = 0; i < 12; i++) begin
++      void'(queue_packet(2, dest_pool[2], 1));
++      void'(queue_packet(3, dest_pool[3], 1));
++    end
++    guard = 0;
++    while ((dut_ce_ready[0] || dut_ce_ready[2] || dut_ce_ready[3] || transit.size() != 0 || an_queue.size() != 0
++            || router_free[1] != int'(core_credit[13:8])) && guard < 400) begin
++      wait_cycles(1);
++      guard++;
++    end
++    wait_cycles(20);
++
++    // answers and credit pulses, all relative to t
++    held = cycle + 40;
++    an_queue.push_front(answer_for(retired_id, 1, held - 20));
++    an_queue.push_front(answer_for(replay_id, 1, held - 13));
++    held_ack.due = 32'(held - lead);
++    an_queue.push_front(held_ack);
++    ack_held = 1'b0;
++    ack_hold_tile = -1;
++    for (longint at = held - 16; at <= held - 9; at++) credit_pulses[0].push_back(at);
++    credit_pulses[0].push_back(held - 6);
++    credit_pulses[0].push_back(held - 4);
++    credit_pulses[0].push_back(held - 2);
++    credit_pulses[2].push_back(held - 17);
++    credit_pulses[2].push_back(held - 7);
++    credit_pulses[2].push_back(held - 3);
++    credit_pulses[3].push_back(held - 8);
++    credit_pulses[3].push_back(held - 5);
++    credit_pulses[3].push_back(held - 1);
++    wait_until_cycle(held + 6);
++    for (int c = 0; c < CLASSES; c++) credit_hold[c] = 1'b0;
++
++    // the stimulus as seen at the ports, grants three cycles ahead of the link
++    reached = an_history[(held - 20) % 64] == 256 + int'(packets[retired_id].slot)
++              && an_history[(held - 13) % 64] == 256 + 64 + int'(packets[replay_id].slot)
++              && an_history[(held - lead) % 64] == int'(packets[retired_id].slot);
++    seen = "";
++    for (int i = 0; i < 15; i++) begin
++      if (link_at(held - 12 + i) != planned[i]) reached = 1'b0;
++      seen = {seen, $sformatf(" %0d", link_at(held - 12 + i))};
++    end
++    if (!reached) begin
++      fail($sformatf("held pick after an entry to READY with a retired slot, ack lead %0d, not reached: the grants from t-15 are link classes%s, planned 2 0 0 0 0 0 0 0 0 3 2 0 3 0 2",
++                     lead, seen));
++    end else begin
++      $display("held pick after an entry to READY with a retired slot, ack lead %0d: t is cycle %0d, link classes from t+3 (4 and up replayed) %0d %0d, ce_ready in t+1 %04b",
++               lead, held, link_at(held + 3), link_at(held + 4), ready_history[(held + 1) % 64]);
++      if (link_at(held + 3) != CLASSES + 1 || !head_at(held + 3))
++        fail($sformatf("retry-first guard: the held cycle %0d, with class 1's engine in READY from t-2 and class 0's from t-1, grants %s; it goes to class 1's replayed head, whose engine began its stay in READY earliest (Castine-INJ interface, Grant, Stepping B)",
++                       held, grant_seen(held + 3)));
++      if (!ready_history[(held + 1) % 64][3])
++        fail($sformatf("retry-first guard: ce_ready[3] is 0 in cycle %0d, after the held cycle; a replayed grant in t restarts N, so t+1 is not held and class 3's head is granted (Castine-INJ interface, Grant, Stepping B)",
++                       held + 1));
++      if (link_at(held + 4) != 3 || !head_at(held + 4))
++        fail($sformatf("retry-first guard: cycle %0d after the held cycle grants %s, not class 3's new head; a replayed grant in t restarts N, so t+1 is not held",
++                       held + 1, grant_seen(held + 4)));
++    end
++    wait_guard_replay(replay_id, 400);
++    if (packets[replay_id].replays == 0) fail("the class 1 replay of the held pick is never sent");
++    if (packets[retired_id].replays != 0) fail("the class 0 replay whose slot was retired on its entry to READY reaches the link");
++  endtask
++
 +  task automatic test_guard();
 +    int x_tile;
 +    int y_tile;
@@ -665,13 +806,17 @@
 +    if (idle_latency_samples < 6) fail($sformatf("only %0d idle latency samples", idle_latency_samples));
 +    command(CMD_RECOMPUTE);
 +    settle_routes();
++
++    // held pick against an engine whose slot is retired as it enters READY
++    held_pick_after_retired_entry(3);
++    held_pick_after_retired_entry(4);
 +    finish_run();
 +  endtask
 +
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -2986,6 +3599,7 @@
+@@ -4603,6 +5361,7 @@
        "review": test_review();
        "credit_reset": test_credit_reset();
        "resync_floor": test_resync_floor();
