@@ -6,8 +6,9 @@ specification was written. Each row is a case that broke the plan, its severity,
 fixed it, and the testbench run or flow run that covers it. Run names are the testbench's plusargs
 (``test=NAME``). Rows R1 to R10 come from the first review, S1 to S6 from the second, and D1 to D6
 from writing the specification and the model. Rows M1 to M9 are counterexamples of the Murphi
-models of the retry protocol and pipeline. Rows B1 to B3 come from stepping B's ECO on the routed
-base. Row P1 is a defect seen at the ports after layout whose fix changed the plan.
+models of the retry protocol and pipeline. Rows B1 to B4 come from stepping B's ECO on the routed
+base and its held pick. Rows P1 and P2 are defects seen at the ports after layout whose fixes changed
+the plan.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +246,25 @@ base. Row P1 is a defect seen at the ports after layout whose fix changed the pl
        limit. With one notice for a far tile every 3,000 cycles, about 3,000 cycles into each search
        of 4,400, no search committed, so after a core reset no flit was granted.
      - high
-     - A restart is allowed only in the 2,048 cycles after a request's first start, and a request
-       takes at most 256 notices until its commit; later notices wait in the FIFO. A request commits
-       within 11,087 cycles whatever the notices (Castine-INJ interface, Path recompute).
+     - A restart is allowed only in the 2,048 cycles after a request's first start. After that
+       window a request takes at most 704 notices until its commit, and later notices wait in the
+       FIFO. A request commits within 11,986 cycles whatever the notices (Castine-INJ interface, Path
+       recompute).
      - ``recompute`` (commit under notices every 3,000 cycles and under one every two cycles)
+   * - P2
+     - The first bound on notices let a request take 256 notices from its first start to its
+       commit. A whole fault map sent after INIT at one notice per two cycles stopped at the 256th,
+       about 520 cycles into a search of thousands, and 752 of 1,024 notices were lost.
+     - high
+     - Notices that start in the restart window are not limited, because the window's own 2,048
+       cycles bound their map time. Only notices after the window count against the limit of 704.
+     - ``recompute`` (a whole map after INIT at one notice per two cycles, none lost)
+   * - B4
+     - The replay age flops recorded an entry to READY only for an eligible engine. An engine whose
+       head's slot was retired in its entry cycle kept the order of an earlier stay, and a held cycle
+       went to its class's body flit ahead of an older engine's replayed head.
+     - medium
+     - The age flops record every entry to READY (``replay_entering``). The base replay pick never
+       grants such an engine, so its traces do not change.
+     - stepping B bench (``guard``, the held cycle after an engine enters READY with its slot
+       retired)

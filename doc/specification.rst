@@ -121,7 +121,9 @@ loop and not its 64-bit mux. A body flit needs none of these terms. A head joins
 ahead of the arbiter, and ROUTES and INIT gate the early terms. The arbiter is a
 round robin over the four new eligibilities from the pointer, with the replay pick behind it. Two
 replay engines that are both eligible are both in READY in the next cycle, so the replay pick finds
-their age order from flops.
+their age order from flops. The age flops record every entry to READY (``replay_entering`` from the
+retry unit), also that of an engine whose head's slot is retired in its entry cycle. Such an engine
+is never eligible, but it is in READY for a cycle, and stepping B's held pick reads its age then.
 
 The credit counters and the arbiter sit beside the south pins. The flit mux and every other wide
 consumer take a registered copy of the grant, so the loop carries no large fanout.
@@ -347,7 +349,7 @@ arbiter's own eligibility, the lookup or the compute-engine pins reaches them. T
    * - ``grant_new``, ``credit_ok``, ``new_middle_next``, ``routes_ok_next``
      - the registered grant and the base arbiter's terms selected by it
    * - ``replay_age``
-     - the age flops of the engines in READY
+     - the age flops of the engines in READY, set by every entry to READY
 
 ``replay_stays_ready`` has the function of ``replay_ready && replay_ready_next``, but
 ``replay_ready_next`` decodes ``engine_state_next``, whose cone also carries the lookup's issue and
@@ -458,16 +460,17 @@ second level overflows and is scanned.
 A stream of notices to reached tiles would restart the search for as long as it lasts, so each
 request bounds what notices can do to it from its first start. An 11-bit counter is loaded with
 2,047 at the first start and counts down to 0, and a notice restarts the search only while it is
-not 0, so the last restart falls within 2,048 cycles. A 9-bit counter counts the notices that take
-the map, and its top bit stops the FIFO's output until the commit, so that notices take at most 512
-cycles of map time from the search. Later notices wait in the FIFO and request the next search when
-they are written. Both counters are loaded at the first start and have no reset, because they are
-used only while a search runs. Each adds one input, decoded from its flops, to the restart term
-or to the notice start. Synthesized alone (Yosys, ASAP7 SS), the recompute unit grows by 20 flops
-and 34 gates.
+not 0, so the last restart falls within 2,048 cycles. Notices that start while the counter is not 0
+take map time inside those 2,048 cycles and are not limited. A 10-bit counter counts the notices
+that start after it reaches 0, and its decode of 704 (bits 9, 7 and 6) stops the FIFO's output until
+the commit, so that after the window notices take at most 1,408 cycles of map time from the search.
+Later notices wait in the FIFO and request the next search when they are written. Both counters are
+loaded at the first start and have no reset, because they are used only while a search runs.
+Synthesized alone (Yosys with abc on the ASAP7 SS libraries), the recompute unit has 21 flops more
+than without the two counters, and 18,878 cells against 18,522.
 
 The Castine-INJ interface (Path recompute) derives the worst case of 8,529 cycles for one search
-and 11,087 cycles from a request's first start to its commit under any notices, against the limit
+and 11,986 cycles from a request's first start to its commit under any notices, against the limit
 of 12,000. A fault-free search from tile (16, 17) takes 4,423 cycles.
 
 Memories
