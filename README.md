@@ -16,10 +16,14 @@ weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off. The current RTL (82157bc) is routed, finished and signed off in part
-as run `route22`: setup at SS misses by 173.4 ps, hold at SS by 0.5 ps on one scan path, and 157
-pins break the slew limit. Stepping B's ECO on it is proven equal but not routed. The figures below
-are from the flow and sign-off of commit c810514 on the RTL of 82157bc.
+The design is not signed off. The current RTL (b046b34, with the testbench of 451f185) is routed
+and finished as run `route23` (flow of c810514, unchanged): detailed routing clean, the ECO stage's
+1,590 Vt swaps, and on the flow's extraction -95.0 ps at SS (TNS -1.68 ns over 84 endpoints), hold
+-14.3 ps at FF and -0.4 ps at SS, and 78 slew violations. Its sign-off run and stepping B's ECO on
+it had been started, not finished, when this was written, so no sign-off figure of route23 exists.
+The last layout signed off in part is `route22`, on the previous RTL (82157bc): setup at SS missed
+by 173.4 ps, hold at SS by 0.5 ps on one scan path, and 157 pins broke the slew limit. Figures below
+name their run and commit.
 
 Commit 19b29e5 changed the RTL, the reference model, the documents and the testbench for nine
 defects seen at the ports: the drain stops acceptance at packet boundaries and IDLE waits for the
@@ -30,19 +34,39 @@ robin, stepping B's guard counts from the moment a slot waits, the search is bre
 segment count (every tile with a route of at most seven segments is reached), the status snapshot
 is not reset by the core reset, and notices lost in a core reset's later cycles are counted.
 
-The current RTL adds to that: a search request allows restarts only in the 2,048 cycles after its
-first start and takes at most 256 notices until its commit, so it commits within 11,087 cycles
-whatever the notices (Castine-INJ interface, Path recompute); INIT clears NOTICES_LOST and
-NOTICE_LOST, so neither keeps a power-up value; the lookup forms its arrival claim from flops ahead
-of the `ce_tc` select, and the replay engines take their epoch and valid flags from compares made
-at each path-table macro, as the staging fronts do (neither changes a port trace); and the
-compute-engine control pins stand at the middle of the north edge. The testbench's `recompute` run
-checks the first commit under a notice every 3,000 cycles and under one every two cycles, and its
-`drain_reset` run, in the build with `tb/inj_retry_checks.sv`, the loss registers after a power-up
-with set values; both fail on the RTL before the change. Every base run passes (bench and model
-identical cycle for cycle).
+The second port-defect change (82157bc) added to that: a search request allows restarts only in the
+2,048 cycles after its first start; INIT clears NOTICES_LOST and NOTICE_LOST, so neither keeps a
+power-up value; the lookup forms its arrival claim from flops ahead of the `ce_tc` select, and the
+replay engines take their epoch and valid flags from compares made at each path-table macro, as the
+staging fronts do (neither changes a port trace); and the compute-engine control pins stand at the
+middle of the north edge.
 
-`route22` is the layout of the current RTL (run record route22), built from an empty folder:
+The current RTL (b046b34) changes two rules of that change. Notices that start in a search
+request's restart window are not limited, and after the window the request takes at most 704
+notices until its commit, so a whole fault map of 1,024 notices at one per two cycles loses none and
+every request still commits within 11,986 cycles of its first start (Castine-INJ interface, Path
+recompute); the earlier limit of 256 notices from the first start lost 752 of such a map. The replay
+age flops record every entry to READY, so stepping B's held pick no longer takes an engine whose
+slot was retired in its entry cycle for the oldest. The testbench's `recompute` run checks the
+whole map after INIT, 542 notices at one per four cycles, the first commit under a notice every
+3,000 cycles and under one every two cycles; its `drain_reset` run, in the build with
+`tb/inj_retry_checks.sv`, checks the loss registers after a power-up with set values; stepping B's
+`guard` run checks the held cycle after such an entry. Each of these fails on the RTL before its
+change. `make test` on this RTL and testbench (commit 451f185) passes lock, design, bench (15 of 15
+items, every run identical to the model cycle for cycle), coverage (99.5% of lines, 98.9% of
+branches) and mutants (27 of 30, survivors 18, 21 and 22; 100% of control mutants), and `make
+test_b` passes stepping B's design (14 of 14) and bench (16 of 16) checks.
+
+`route23` (run record route23) placed the current RTL from an empty folder: 149,476 cells at
+synthesis, -58.0 ps at SS after placement repair (1,189 endpoints, against 13 in route22), -75.0 ps
+with scan flops, -129.5 ps at the clock tree and -57.2 ps after global routing, with FF hold at
+-20.8 ps on three scan inputs after the last legalization. Global routing took 2:03 on 8 threads,
+detailed routing 1:54 on 12 (20 iterations to no violation, 48.9 GB with swap in use), the ECO
+stage 17 minutes (1,590 Vt swaps, -130.6 to -95.0 ps at SS, TNS -17.7 to -1.68 ns) and the finish
+6 minutes, to a GDS of 326 MB. The routed database reads 38 ps worse than the global route
+(route22: 64 to 72 ps).
+
+`route22` is the layout of the previous RTL (run record route22), built from an empty folder:
 148,745 cells at synthesis, -25.0 ps at SS after placement repair, -133.7 ps at the clock tree,
 -109.0 ps after global routing's two repairs (route20: -161.1 ps), detailed routing clean after 17
 iterations (1:24 on 12 threads, 48.5 GB), the ECO stage's 1,472 Vt swaps, which change no wire
@@ -84,8 +108,8 @@ masked by registered copies of the valid instead of the core reset's copy (route
 408dc48), the configuration words reach the core only through toggle-qualified mirrors (the CREDIT
 crossing's admitted fault, 408dc48), a resync distance drops and reports heads that design review M8
 showed would be lost silently (53c4c07), the set select is copied per bank (route18's worst paths,
-b035ff0), the nine port defects above (19b29e5), and the second port-defect change with the lookup's
-and replay engines' restructuring (82157bc).
+b035ff0), the nine port defects above (19b29e5), the second port-defect change with the lookup's
+and replay engines' restructuring (82157bc), and the notice budget and age flops above (b046b34).
 
 Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect change.
 
@@ -145,14 +169,28 @@ reports of each run.
   INIT, which software must issue after power-up, clears both. The `drain_reset` run of the build
   with the bound checks (`tb/inj_retry_checks.sv`) sets that flop and both registers at power-up and
   checks that they read 0 after INIT; the design's own bench starts from zeros and cannot show it.
-- Under a sustained stream of fault notices, a search request takes 256 of them and the rest wait
-  in the 16-entry FIFO until its commit, so a stream faster than one notice per search length loses
-  notices and sets NOTICE_LOST (one notice every two cycles from cycle 300 to 16,300 lost 6,960 of
-  them in a directed run). A periodic status broadcast on the `an_` stream would do the same.
+- Notices are taken without loss at up to one per two cycles for as long as each search request
+  lets them start: without limit in its 2,048-cycle restart window, then 704 notices (1,408 cycles of
+  map time) until its commit. A stream that holds the map longer than that budget, such as more
+  than 1,728 notices at one per two cycles from a request's first start, fills the 16-entry FIFO
+  until the commit, and the notices that find it full are lost and counted in NOTICES_LOST
+  (in the `recompute` run, one notice every two cycles from cycle 40 after a core reset
+  until the commit loses 2,063 of 3,858). A periodic status broadcast on the `an_` stream would do the same.
 - The testbench's exact model of the search (`compute_routes`, which gives each search's length)
   was written with the new search RTL. The reachability rule of the search is checked
   independently (`compute_reach`, a search over tile and direction states), and every head's route
   is walked through the fault map.
+- Stepping B's held cycles are slower than the figures first stated for them, a miss against
+  those figures. The interface once gave a replayed head of a class with credit and no new packet
+  in progress at most 7 cycles from the later of the first held cycle and the cycle in which its
+  slot is set waiting, and the body flits that end a class's new packet one per cycle with
+  `STAGE_DEPTH` 2. Stepping B now meets 8 cycles and grants such body flits every other cycle,
+  because a held cycle looks only at engines that were in READY in the cycle before and at body
+  flits that were their class's front then (Castine-INJ specification, Stepping B). The earlier
+  rule took its held values from the replay pick, the lookup's arbitration and the round-robin
+  order, 19 to 24 gate levels deep, and the ECO's copy of them left the patched grant registers at
+  -380 ps after global routing on route20's database (run record eco_b4). The guard's requirement,
+  the next grant to the oldest waiting retransmission once 15 new grants have passed, still holds.
 - Stepping B: no check at the ports fails when the guard holds a cycle while every class with
   replay work lacks credit; the guard run only reports such a case as not reached. The base
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
@@ -195,8 +233,8 @@ reports of each run.
   packets abandoned until the sequence would leave the receiver's window, after which the port drops
   every head to that destination until a core reset. Either way the registers give software no
   command to resynchronise the destination (Castine-INJ interface, Retry).
-- The testbench's runs took 49 s in the `route11` sign-off run and 57 to 66 s under the load of
-  placement runs, against the 40 s that sign-off asks for.
+- The testbench's runs took 95 s in all in `make test` at 451f185 (49 s in the `route11` sign-off
+  run), against the 40 s that sign-off asks for.
 - The configuration words (TILE, CREDIT, TIMEOUT, RETRY) now reach the core only through loads
   qualified by the synchronized write toggle, into core-side mirrors that cycle 0 reads (408dc48).
   The bench's `credit_reset` run writes CREDIT at eleven offsets around cycle 0 and checks that every
