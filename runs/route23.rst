@@ -97,6 +97,11 @@ and 12.5 ps worse on hold at FF (-1.8 ps): the six hold misses are the scan inpu
 routing's last legalization left short, which the swap-only ECO stage does not repair.
 
 Not run on route23 when this was recorded: sign-off (started on the final database), the clock
-report on the extracted tree, the scan shift simulation, the four-state check, the layout picture
+report on the extracted tree, the scan shift simulation, the four-state check
 and stepping B's ECO (started, global routing only).
 
+
+.. image:: route23_layout.png
+
+Macros are brown, cell density in three shades of blue, the weight-stream register columns green
+and the grant cells red (final database).

@@ -8,10 +8,10 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
-![Layout of run route22](runs/route22_layout.png)
+![Layout of run route23](runs/route23_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (final database of run `route22`, RTL of commit 82157bc). The
+green and the grant cells red (final database of run `route23`, RTL of commit b046b34). The
 weight-stream band runs between the two macro rows.
 
 ## Status
