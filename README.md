@@ -123,7 +123,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control (a survivor in the lookup's set B refusal term after the lookup change got a testbench case, which kills it) | sign-off mutants check | 477ff38 |
 | gate-level bench | passes on both netlists | 22 of 22 items (synthesized and final netlists of `route22`) | sign-off gatesim check | 82157bc, flow c810514 |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the design's own bench | sign-off coverage check, `make test` | 82157bc |
-| no control output unknown after each reset | none unknown | none unknown (three resets) | `make four_state` | 249b33a |
+| no control output unknown after each reset | none unknown | fails: Icarus Verilog 13 does not compile the lookup's arrival loop of 82157bc (24 elaboration errors), so the check has not run on the current RTL; none unknown at 249b33a (three resets) | `make four_state` | 451f185, 249b33a |
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
@@ -210,6 +210,10 @@ reports of each run.
   random patterns, and its equality with the old input where the select is low is shown only by the
   equivalence run for the registers it lists. The guard run's armed-guard replayed heads reach the
   link 15 cycles after their nack, at the check's limit of 15.
+- `make four_state` fails on the current RTL: Icarus Verilog 13 rejects the lookup's arrival loop
+  (`rtl/inj_lookup.sv`, `set_a_open[b][ce_tc]` in an `always_comb` loop over `b`, since 82157bc)
+  with 24 elaboration errors, so no control output has been checked for unknowns after reset since
+  249b33a. The RTL compiles in Verilator and Yosys, and sign-off's gatesim and rtl checks pass.
 - The formal harnesses for mutants 18, 21 and 22 (`make mutant_proofs`, run record mutant_proofs)
   prove six of nine unit tasks; the retry, recompute and falling-edge link tasks were undecided at
   20 minutes in their last versions, so no mutant is proved and none has a test. Each harness fails
