@@ -96,8 +96,11 @@ Against route22 the final database is 78.4 ps better at SS (-173.4 ps), 79 slew 
 and 12.5 ps worse on hold at FF (-1.8 ps): the six hold misses are the scan inputs that global
 routing's last legalization left short, which the swap-only ECO stage does not repair.
 
-Not run on route23 when this was recorded: sign-off (started on the final database), the clock
-report on the extracted tree, the scan shift simulation, the four-state check
+The clock report on the extracted tree (``make clock_report``): register clock pins 401.2 to 479.2 ps
+at SS (mean 429.2, spread 78.0 ps), 217.7 to 274.2 ps at FF; macros 382.9 to 417.7 ps at SS.
+
+Not run on route23 when this was recorded: the whole of its sign-off (started on the final
+database), the scan shift simulation, the four-state check
 and stepping B's ECO (started, global routing only).
 
 
