@@ -99,9 +99,14 @@ routing's last legalization left short, which the swap-only ECO stage does not r
 The clock report on the extracted tree (``make clock_report``): register clock pins 401.2 to 479.2 ps
 at SS (mean 429.2, spread 78.0 ps), 217.7 to 274.2 ps at FF; macros 382.9 to 417.7 ps at SS.
 
-Not run on route23 when this was recorded: the whole of its sign-off (started on the final
-database), the scan shift simulation, the four-state check
-and stepping B's ECO (started, global routing only).
+The scan shift simulation on the final netlist (``make scan_shift``) flushed all 16 chains (15 of
+1,521 or 1,522 flops on ``clk``, one of 58 on ``apb_pclk``) with no bit wrong. The four-state
+check does not compile the current RTL in Icarus (README, open items).
+
+Sign-off (``signoff run --record --only`` with every check but lock, design, bench, coverage and
+mutants) had passed size, structure, equiv, crossings, gatesim (22 of 22), LVS, rtl, DRC, grid and
+power when this was recorded; antenna is N/A (the kit has no antenna rules) and frozen N/A; the
+timing, placement, macros, routing and IR checks had not reported.
 
 
 .. image:: route23_layout.png

@@ -21,8 +21,9 @@ and finished as run `route23` (flow of c810514, unchanged): detailed routing cle
 1,590 Vt swaps, and on the flow's extraction -95.0 ps at SS (TNS -1.68 ns over 84 endpoints), hold
 -14.3 ps at FF and -0.4 ps at SS, and 78 slew violations. Its sign-off run (every check but lock,
 design, bench, coverage and mutants, which `make test` passed on this RTL and testbench) had passed
-size, structure, equiv, crossings, gatesim, LVS, rtl and DRC when this was written, and the timing,
-grid, placement, routing, power and IR checks had not reported. Stepping B's ECO on route23 (run
+size, structure, equiv, crossings, gatesim, LVS, rtl, DRC, grid and power when this was written, and
+the timing, placement, macros, routing and IR checks had not reported. The scan shift simulation
+flushed all 16 chains of route23's final netlist with no bit wrong. Stepping B's ECO on route23 (run
 record eco_b6) adds 129 cells, moves none and reads -96.5 ps at SS after its global routing; its
 equivalence proof, detailed routing and sign-off had not finished.
 The last layout signed off in part is `route22`, on the previous RTL (82157bc): setup at SS missed
