@@ -139,7 +139,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 148,745 (synthesis), 169,306 instances in the final database without taps and fill (23 macros among them) | `route22` | 82157bc |
 | SLVT share | at most 28% of cells | 9.0% of the routed database (15,265 of 169,283 cells) | `route22` floorplan check | 82157bc, flow c810514 |
 | outline | 2:1, 48% starting utilization; die 79,000 to 80,500 um2, frozen | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.4% at the floorplan, 53.8% routed; the project's floorplan check passes on the routed database | `route22` floorplan check | 82157bc |
-| scan chains | by location, one clock domain each | 15 chains of 1,521 or 1,522 on `clk`, one of 58 on `apb_pclk` (`route22`); the shift simulation passed on route20's final netlist (16 chains, no bit wrong) and was not run on route22's | `route22`, `route20` | 82157bc, 19b29e5 |
+| scan chains | by location, one clock domain each | 15 chains of 1,521 or 1,522 on `clk`, one of 58 on `apb_pclk`; the shift simulation flushed all 16 on route23's final netlist with no bit wrong | `route23` | b046b34 |
 | clock tree | built, skew measured | register clock pins 401.6 to 478.7 ps at SS (mean 431.5), 220.0 to 269.0 ps at FF; macros 386.4 to 426.7 ps at SS; extracted (`make clock_report`); sign-off's clock items: not reported in route22's run when this was recorded (route20: all pass) | `route22` | 82157bc, flow c810514 |
 | global routing | no overflow | none in any of the stage's three routings | `route22` | 82157bc |
 | detailed routing | no violation | none after 17 iterations (1:24:06 on 12 threads, 48.5 GB), no antenna violation | `route22` | 82157bc |
