@@ -37,8 +37,12 @@ against 80 to 180 ps on route22 (run record eco_b5), whose cause was not traced.
 within its cell limit (129 of 300) and moves no cell. The FF hold figure is the base's own, on the
 scan inputs of ``u_retry.g_engine[2].held_flit`` (run record route23).
 
-``make stepping_b_equiv`` was running when this was recorded, so the patched netlist is not yet
-proven equal to stepping B's synthesized one on route23.
+``make stepping_b_equiv`` on the patched netlist against stepping B's synthesized one (about 31
+minutes, beside the base's sign-off run):
+
+.. code-block:: text
+
+   PASS equiv_b: 152 register states of u_grant.* u_ce_rx.* g_stage*.u_stage.grant_release u_retry.g_engine*.granted
 
 Not run: stepping B's detailed routing, finish and sign-off on route23, for lack of session time
 after the base's 1:54 of detailed routing.

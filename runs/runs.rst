@@ -498,7 +498,7 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - 0 routing violations after 20 iterations
      - 36,349 at synthesis
    * - ``eco_b6``
-     - stepping B's ECO on route23's final database (RTL b046b34), to global routing
+     - stepping B's ECO on route23's final database (RTL b046b34), to global routing; equivalence of 152 register points proven
      - 129 cells added, 0 moved
      - -96.5 after global routing, at stepping B's ``u_retry.g_engine[0].granted`` (-48.3 on the base)
      - -0.99

@@ -24,8 +24,9 @@ design, bench, coverage and mutants, which `make test` passed on this RTL and te
 size, structure, equiv, crossings, gatesim, LVS, rtl, DRC, grid and power when this was written, and
 the timing, placement, macros, routing and IR checks had not reported. The scan shift simulation
 flushed all 16 chains of route23's final netlist with no bit wrong. Stepping B's ECO on route23 (run
-record eco_b6) adds 129 cells, moves none and reads -96.5 ps at SS after its global routing; its
-equivalence proof, detailed routing and sign-off had not finished.
+record eco_b6) adds 129 cells, moves none and reads -96.5 ps at SS after its global routing; `make
+stepping_b_equiv` proves 152 of 152 register points; its detailed routing, finish and sign-off
+had not run.
 The last layout signed off in part is `route22`, on the previous RTL (82157bc): setup at SS missed
 by 173.4 ps, hold at SS by 0.5 ps on one scan path, and 157 pins broke the slew limit. Figures below
 name their run and commit.
