@@ -209,11 +209,12 @@ reports of each run.
   stage's electrical repair needs a routing pass.
 - Hold at SS misses by 0.5 ps on one scan path in route22's sign-off (`scan_in[7]` to
   `g_stage[3].u_stage.g_entry[1].data[76]/SI`), in both modes; hold at FF passes.
-- Stepping B: the ECO on route22 (run record eco_b5: 129 cells, 152 of 152 register points
-  proven) leaves its patched register inputs 80 to 180 ps worse than the base after global routing
-  (worst `u_grant.grant_replay`, -179.3 ps), against 20 to 37 ps on route20; the reason was not
-  traced. It has not been detailed-routed, finished or signed off. Its select is still chosen from
-  random patterns, and its equality with the old input where the select is low is shown only by the
+- Stepping B: the ECO on route23 (run record eco_b6: 129 cells, none moved, 152 of 152 register
+  points proven) leaves its patched register inputs 20 to 48 ps worse than the base after global
+  routing (worst `u_retry.g_engine[0].granted`, -96.5 ps), as on route20 (20 to 37 ps); on route22
+  the loss was 80 to 180 ps, and its reason was not traced. Stepping B has not been
+  detailed-routed, finished or signed off on route23. Its select is still chosen from random
+  patterns, and its equality with the old input where the select is low is shown only by the
   equivalence run for the registers it lists. The guard run's armed-guard replayed heads reach the
   link 15 cycles after their nack, at the check's limit of 15.
 - `make four_state` fails on the current RTL: Icarus Verilog 13 rejects the lookup's arrival loop
