@@ -104,12 +104,33 @@ The scan shift simulation on the final netlist (``make scan_shift``) flushed all
 check does not compile the current RTL in Icarus (README, open items).
 
 Sign-off (``signoff run --record --only`` with every check but lock, design, bench, coverage and
-mutants) had passed size, structure, equiv, crossings, gatesim (22 of 22), LVS, rtl, DRC, grid and
-power when this was recorded; antenna is N/A (the kit has no antenna rules) and frozen N/A; the
-timing, placement, macros, routing and IR checks had not reported.
+mutants, which ``make test`` passed on this RTL and testbench):
 
+.. code-block:: text
 
-.. image:: route23_layout.png
+   PASS  size         2 of 2 items passed, 59 s
+   PASS  structure    7 of 7 items passed, 98 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 218 s
+   PASS  crossings    9 of 9 items passed, 466 s
+   PASS  gatesim      22 of 22 items passed, 818 s
+   PASS  lvs          7 of 7 items passed, 1049 s
+   PASS  rtl          6 of 6 items passed, 1053 s
+   PASS  drc          3 of 3 items passed, 1493 s
+   PASS  grid         7 of 7 items passed, 2574 s
+   PASS  power        4 of 4 items passed, 2898 s
+   PASS  placement    4 of 4 items passed, 3368 s
+   OPEN  electrical   7 of 13 items passed, 4997 s
+   PASS  parasitics   3 of 3 items passed, 4997 s
+   OPEN  slack        31 of 36 items passed, 5004 s
+   PASS  corners      11 of 11 items passed, 5004 s
+   fail setup/func/SS: -0.095024 ns (at least 0), u_retry.slot_failed[102]/QN to u_retry.resync_hit_q[0]/D; 100 of 49150 endpoints miss, by 1.786 ns in all
+   fail hold/func/FF: -0.014292 ns (at least 0), u_retry.g_engine[3].held_flit[195]/QN to u_retry.g_engine[2].held_flit[190]/SI; 4 of 49139 endpoints miss
+   fail slew/func/SS: 77 pins over; worst place33071/A 0.5564 ns (at most 0.32), u_link_tx.crc_flit[241]/D 0.5282 ns
 
-Macros are brown, cell density in three shades of blue, the weight-stream register columns green
-and the grant cells red (final database).
+Against route22's sign-off, setup at SS is 78.4 ps better (-95.0 against -173.4 ps, 100 endpoints
+against 162) and slew at SS has 77 pins against 157, but hold at FF now misses by 14.3 ps on four
+scan inputs of ``u_retry.g_engine[2].held_flit`` (route22: met at FF, -0.5 ps at SS). Those are the
+endpoints that global routing's last legalization left short and that the swap-only ECO stage does
+not repair. The checks macros, routing, IR, clocks, SDC, constrained and exceptions had not reported
+when this was recorded, so none of them is passed on route23.

@@ -20,10 +20,12 @@ The design is not signed off. The current RTL (b046b34, with the testbench of 45
 and finished as run `route23` (flow of c810514, unchanged): detailed routing clean, the ECO stage's
 1,590 Vt swaps, and on the flow's extraction -95.0 ps at SS (TNS -1.68 ns over 84 endpoints), hold
 -14.3 ps at FF and -0.4 ps at SS, and 78 slew violations. Its sign-off run (every check but lock,
-design, bench, coverage and mutants, which `make test` passed on this RTL and testbench) had passed
-size, structure, equiv, crossings, gatesim, LVS, rtl, DRC, grid and power when this was written, and
-the timing, placement, macros, routing and IR checks had not reported. The scan shift simulation
-flushed all 16 chains of route23's final netlist with no bit wrong. Stepping B's ECO on route23 (run
+design, bench, coverage and mutants, which `make test` passed on this RTL and testbench) passes
+size, structure, equiv, crossings, gatesim, LVS, rtl, DRC, grid, power, placement, parasitics and
+corners, and is open on slack and electrical: setup at SS misses by 95.0 ps over 100 of 49,150
+endpoints (1.79 ns), hold at FF by 14.3 ps on four scan inputs (at TT by 3.3 ps on one), and 77 pins
+break the slew limit at SS. The checks macros, routing, IR, clocks, SDC, constrained and exceptions
+had not reported when this was written. Stepping B's ECO on route23 (run
 record eco_b6) adds 129 cells, moves none and reads -96.5 ps at SS after its global routing; `make
 stepping_b_equiv` proves 152 of 152 register points; its detailed routing, finish and sign-off
 had not run.
