@@ -136,19 +136,19 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
 | core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -25.0 ps and -0.085 ns after placement repair (13 endpoints); route21 without the replay engines' flags: -103.8 ps placed, -177.5 ps at the clock tree | `route22`, `route21` | 82157bc, 2eb0ead |
-| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -173.4 ps, 162 of 49,207 endpoints (3.07 ns in all), worst `u_retry.record_select[198]` to `u_retry.match_fields[3]`; -173.4 ps on the flow's extraction (route18's sign-off: -87.1 ps; route20's: -136.9 ps); setup at TT passes | `route22` sign-off | 82157bc, flow c810514 |
-| hold at FF | >= 0 | passes in sign-off; at SS one scan path misses by 0.5 ps (`scan_in[7]`); the flow's extraction read -1.8 ps at FF | `route22` sign-off | 82157bc, flow c810514 |
+| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -95.0 ps, 100 of 49,150 endpoints (1.79 ns in all), worst `u_retry.slot_failed[102]` to `u_retry.resync_hit_q[0]`; route22 (previous RTL): -173.4 ps over 162 endpoints | `route23` sign-off | b046b34, flow c810514 |
+| hold at FF | >= 0 | not met: -14.3 ps at FF over 4 endpoints and -3.3 ps at TT over 1, all scan inputs of `u_retry.g_engine[2].held_flit`, both modes (route22: met at FF, -0.5 ps at SS) | `route23` sign-off | b046b34, flow c810514 |
 | grant loop | closes in one cycle | not met, -58.4 ps at `u_grant.grant_class[0]`, -48.5 ps at `grant_class[1]`, -23.0 ps at `grant_replay` and -24.6 ps at `grant_valid` on the final SPEF (route18: -47.2 ps) | `route22` | 82157bc, flow c810514 |
 | cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 148,745 (synthesis), 169,306 instances in the final database without taps and fill (23 macros among them) | `route22` | 82157bc |
 | SLVT share | at most 28% of cells | 9.0% of the routed database (15,265 of 169,283 cells) | `route22` floorplan check | 82157bc, flow c810514 |
 | outline | 2:1, 48% starting utilization; die 79,000 to 80,500 um2, frozen | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.4% at the floorplan, 53.8% routed; the project's floorplan check passes on the routed database | `route22` floorplan check | 82157bc |
 | scan chains | by location, one clock domain each | 15 chains of 1,521 or 1,522 on `clk`, one of 58 on `apb_pclk`; the shift simulation flushed all 16 on route23's final netlist with no bit wrong | `route23` | b046b34 |
 | clock tree | built, skew measured | register clock pins 401.6 to 478.7 ps at SS (mean 431.5), 220.0 to 269.0 ps at FF; macros 386.4 to 426.7 ps at SS; extracted (`make clock_report`); sign-off's clock items: not reported in route22's run when this was recorded (route20: all pass) | `route22` | 82157bc, flow c810514 |
-| global routing | no overflow | none in any of the stage's three routings | `route22` | 82157bc |
-| detailed routing | no violation | none after 17 iterations (1:24:06 on 12 threads, 48.5 GB), no antenna violation | `route22` | 82157bc |
-| GDS | from the final database | streamed, 325 MB | `route22` | 82157bc, flow c810514 |
-| DRC | no class of error beyond a stock block's | passes (168 of 840 windows drawn) | `route22` sign-off | 82157bc, flow c810514 |
-| LVS | every pin on its net | not reported in the run on the database finished again when this was recorded; it failed on the first finished database (4,229 nets without wires, since mended; run record route22); route20: passes | `route22` sign-off | 82157bc, flow c810514 |
+| global routing | no overflow | none in any of the stage's three routings | `route23` | b046b34 |
+| detailed routing | no violation | none after 20 iterations (1:54 on 12 threads, 48.9 GB) | `route23` | b046b34 |
+| GDS | from the final database | streamed, 326 MB | `route23` | b046b34, flow c810514 |
+| DRC | no class of error beyond a stock block's | passes | `route23` sign-off | b046b34, flow c810514 |
+| LVS | every pin on its net | passes (7 of 7 items) | `route23` sign-off | b046b34, flow c810514 |
 | static IR drop, power | 3% per rail | power check passes (its figure not read here); the IR drop check had not reported when this was recorded (route20: VDD 1.92%, VSS 1.81%) | `route22` sign-off | 82157bc, flow c810514 |
 
 The design is flat, so there is no hierarchy to time flat. Sign-off figures of route22 come from the
