@@ -124,6 +124,7 @@ mutants, which ``make test`` passed on this RTL and testbench):
    PASS  parasitics   3 of 3 items passed, 4997 s
    OPEN  slack        31 of 36 items passed, 5004 s
    PASS  corners      11 of 11 items passed, 5004 s
+   PASS  ir           2 of 2 items passed, 8349 s (VDD 1.92%, VSS 1.81%)
    fail setup/func/SS: -0.095024 ns (at least 0), u_retry.slot_failed[102]/QN to u_retry.resync_hit_q[0]/D; 100 of 49150 endpoints miss, by 1.786 ns in all
    fail hold/func/FF: -0.014292 ns (at least 0), u_retry.g_engine[3].held_flit[195]/QN to u_retry.g_engine[2].held_flit[190]/SI; 4 of 49139 endpoints miss
    fail slew/func/SS: 77 pins over; worst place33071/A 0.5564 ns (at most 0.32), u_link_tx.crc_flit[241]/D 0.5282 ns
@@ -132,5 +133,5 @@ Against route22's sign-off, setup at SS is 78.4 ps better (-95.0 against -173.4 
 against 162) and slew at SS has 77 pins against 157, but hold at FF now misses by 14.3 ps on four
 scan inputs of ``u_retry.g_engine[2].held_flit`` (route22: met at FF, -0.5 ps at SS). Those are the
 endpoints that global routing's last legalization left short and that the swap-only ECO stage does
-not repair. The checks macros, routing, IR, clocks, SDC, constrained and exceptions had not reported
+not repair. The checks macros, routing, clocks, SDC, constrained and exceptions had not reported
 when this was recorded, so none of them is passed on route23.

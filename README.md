@@ -21,10 +21,10 @@ and finished as run `route23` (flow of c810514, unchanged): detailed routing cle
 1,590 Vt swaps, and on the flow's extraction -95.0 ps at SS (TNS -1.68 ns over 84 endpoints), hold
 -14.3 ps at FF and -0.4 ps at SS, and 78 slew violations. Its sign-off run (every check but lock,
 design, bench, coverage and mutants, which `make test` passed on this RTL and testbench) passes
-size, structure, equiv, crossings, gatesim, LVS, rtl, DRC, grid, power, placement, parasitics and
-corners, and is open on slack and electrical: setup at SS misses by 95.0 ps over 100 of 49,150
+size, structure, equiv, crossings, gatesim, LVS, rtl, DRC, grid, power, placement, parasitics,
+corners and IR, and is open on slack and electrical: setup at SS misses by 95.0 ps over 100 of 49,150
 endpoints (1.79 ns), hold at FF by 14.3 ps on four scan inputs (at TT by 3.3 ps on one), and 77 pins
-break the slew limit at SS. The checks macros, routing, IR, clocks, SDC, constrained and exceptions
+break the slew limit at SS. The checks macros, routing, clocks, SDC, constrained and exceptions
 had not reported when this was written. Stepping B's ECO on route23 (run
 record eco_b6) adds 129 cells, moves none and reads -96.5 ps at SS after its global routing; `make
 stepping_b_equiv` proves 152 of 152 register points; its detailed routing, finish and sign-off
@@ -149,7 +149,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | GDS | from the final database | streamed, 326 MB | `route23` | b046b34, flow c810514 |
 | DRC | no class of error beyond a stock block's | passes | `route23` sign-off | b046b34, flow c810514 |
 | LVS | every pin on its net | passes (7 of 7 items) | `route23` sign-off | b046b34, flow c810514 |
-| static IR drop, power | 3% per rail | power check passes (its figure not read here); the IR drop check had not reported when this was recorded (route20: VDD 1.92%, VSS 1.81%) | `route22` sign-off | 82157bc, flow c810514 |
+| static IR drop, power | 3% per rail | IR check passes: VDD 1.92%, VSS 1.81% (static, fed over the 73 M6 pin shapes of each rail); power check passes | `route23` sign-off | b046b34, flow c810514 |
 
 The design is flat, so there is no hierarchy to time flat. Sign-off figures of route22 come from the
 console report of its `signoff run --record --only` (run record route22), those of earlier runs from
