@@ -29,8 +29,8 @@ had not reported when this was written. Stepping B's ECO on route23 (run
 record eco_b6) adds 129 cells, moves none and reads -96.5 ps at SS after its global routing; `make
 stepping_b_equiv` proves 152 of 152 register points; its detailed routing, finish and sign-off
 had not run.
-The last layout signed off in part is `route22`, on the previous RTL (82157bc): setup at SS missed
-by 173.4 ps, hold at SS by 0.5 ps on one scan path, and 157 pins broke the slew limit. Figures below
+The layout before it, `route22` on the previous RTL (82157bc), missed setup at SS by 173.4 ps, hold
+at SS by 0.5 ps on one scan path, and 157 pins broke the slew limit. Figures below
 name their run and commit.
 
 Commit 19b29e5 changed the RTL, the reference model, the documents and the testbench for nine
@@ -125,7 +125,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 |---|---|---|---|---|
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
-| full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,087 from a request to its commit under any notices (interface, Path recompute) | testbench, all runs | 82157bc |
+| full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,986 from a request's first start to its commit under any notices (interface, Path recompute) | testbench, all runs | b046b34 |
 | testbench against the model | identical port traces | 15 of 15 items, eleven runs in 68 s (against 40 s); again 15 of 15 with the set B lookup case | sign-off bench check, `make test` | 82157bc, 477ff38 |
 | equivalence and RTL check | RTL and netlists agree | both pass on route22 (final netlist against the synthesized one and against the RTL, with scan_en and test_mode at 0) | sign-off equiv and rtl checks, `route22` | 82157bc, flow c810514 |
 | mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control (a survivor in the lookup's set B refusal term after the lookup change got a testbench case, which kills it) | sign-off mutants check | 477ff38 |
@@ -158,20 +158,20 @@ reports of each run.
 
 ## Open items
 
-- Timing: route22 signs off at -173.4 ps at SS over 162 endpoints (3.07 ns), worst from the slots'
-  record selects to the ack match (`u_retry.record_select[198]` to `u_retry.match_fields[3]`), with
-  about 81 ps of clock skew against it, and a grant loop of -58.4 ps; route18 (earlier RTL) signed
-  off at -87.1 ps with a grant loop of -47.2 ps. Each routing after a repair at global routing took
-  back 50 to 75 ps of what the repair gained on its placement estimates of the nets it changed, and
-  detailed routing another 64 to 72 ps (-109.0 to -180.6 ps). The ECO stage now makes Vt swaps alone
-  (1,472 on route22, -180.6 to -173.4 ps); its full round (electrical repair, delayed capture clocks,
-  hold buffers and a routing pass, `FLOW_ECO_EDITS=all`) has not completed on any database: route17's
+- Timing: route23 signs off at -95.0 ps at SS over 100 of 49,150 endpoints (1.79 ns in all),
+  worst from a slot's failed flag to the resync compare (`u_retry.slot_failed[102]` to
+  `u_retry.resync_hit_q[0]`), against -87.1 ps on route18 (earlier RTL). Global routing ended at
+  -57.2 ps, detailed routing read -130.6 ps on the extraction, and the ECO stage's 1,590 Vt swaps
+  brought it to -95.0 ps. The grant loop was not measured on route23's final SPEF (route22: -58.4 ps,
+  route18: -47.2 ps). The ECO stage's full round (electrical repair, delayed capture clocks, hold
+  buffers and a routing pass, `FLOW_ECO_EDITS=all`) has not completed on any database: route17's
   attempt stopped at DRT-1231 in the router's incremental mode, route18's (flow of e08d116) on a
-  clock gate in its capture-clock step (fixed since), and it was not run on route20 or route22.
-- The clock tree costs 100 to 110 ps of setup on every run (route18, 20, 22): the macros and some
-  register groups are clocked late against the registers that their data reaches (route22's worst
-  path: launch 448.5 ps, capture 367.3 ps at SS; register clock pins span 401.6 to 478.7 ps). The
-  tree's structure was not changed.
+  clock gate in its capture-clock step (fixed since), and it was not run on route20, route22 or
+  route23.
+- The clock tree took 54.5 ps of setup at SS from the scan stage's slack in route23 (route22: 84.4
+  ps). On the extracted tree the register clock pins lie at 401.2 to 479.2 ps at SS (spread 78.0
+  ps) and the macros at 382.9 to 417.7 ps, so some registers are clocked well after the macros whose
+  data they capture. The tree's structure was not changed.
 - A core reset finds its first cycle with a flop of the recompute unit that has no reset, so the
   first core reset after power-up can leave NOTICES_LOST and NOTICE_LOST at their power-up values;
   INIT, which software must issue after power-up, clears both. The `drain_reset` run of the build
@@ -204,13 +204,14 @@ reports of each run.
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
   earlier sections leave the slot pointers, and failed under a first version of the guard for that
   reason alone.
-- Electrical: 157 pins over the 0.32 ns slew limit at SS on route22 (48 at TT, 44 at FF, both
-  modes), worst 0.5183 ns on `place38152/A`, a 111 um net driven by a BUFx3; the others are long
-  nets of the retry unit's held flits, the link's CRC inputs and the clock-gate copies' test-mode SE
-  pins (20 of them). Global routing's repair with a 20% slew margin did not see them; the ECO
-  stage's electrical repair needs a routing pass.
-- Hold at SS misses by 0.5 ps on one scan path in route22's sign-off (`scan_in[7]` to
-  `g_stage[3].u_stage.g_entry[1].data[76]/SI`), in both modes; hold at FF passes.
+- Electrical: 77 pins over the 0.32 ns slew limit at SS in route23's sign-off (20 at TT, 18 at
+  FF), worst 0.5564 ns on `place33071/A` and 0.5282 ns on `u_link_tx.crc_flit[241]/D`, against 45
+  on route18. Global routing's repair keeps a 20% slew margin and the ECO stage, which makes Vt swaps
+  only, does not repair slew.
+- Hold at FF misses by 14.3 ps on four scan inputs of `u_retry.g_engine[2].held_flit` in route23's
+  sign-off (worst from `u_retry.g_engine[3].held_flit[195]`), and at TT by 3.3 ps on one. Global
+  routing's hold repair had passed them before its last legalization and routing, and the swap-only
+  ECO stage does not repair hold.
 - Stepping B: the ECO on route23 (run record eco_b6: 129 cells, none moved, 152 of 152 register
   points proven) leaves its patched register inputs 20 to 48 ps worse than the base after global
   routing (worst `u_retry.g_engine[0].granted`, -96.5 ps), as on route20 (20 to 37 ps); on route22
