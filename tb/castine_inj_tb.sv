@@ -2085,6 +2085,7 @@ module castine_inj_tb;
     offer_pct = 100;
     map_after_init(make_tile(9, 22));
     slow_map_after_start_up(make_tile(25, 6));
+    map_late_in_search(make_tile(6, 24));
     finish_run();
   endtask
 
@@ -4342,6 +4343,84 @@ module castine_inj_tb;
     end
     origin = $sformatf("542 notices after start-up from tile %0d", source);
     $display("%s: %0d of them for tiles with failed links", origin, faulty);
+    expect_no_lost_notice(origin, clean);
+
+    // the map in the routes, and probes after a clean one
+    settle_rule = "a notice that is not lost must be in the routes of a later commit (Castine-INJ interface, Path recompute): ";
+    settle_routes();
+    settle_rule = "";
+    if (clean) probe_every_tile(origin);
+  endtask
+
+  // a whole fault map at the notice rate, from 2,100 cycles after the first start of a search that
+  // one notice requested
+  // The notice is on the stream in cycle a, is written in a + 3 and requests the search, which starts
+  // in s = a + 4. No notice is written in the restart window, so the search is never restarted and
+  // SEARCH_CYCLES of its commit counts from s.
+  localparam int LATE_MAP_AFTER = 2100;
+
+  function automatic int tile_distance(input int from, input int to);
+    int dx;
+    int dy;
+    dx = tile_x(from) - tile_x(to);
+    dy = tile_y(from) - tile_y(to);
+    return ((dx < 0) ? -dx : dx) + ((dy < 0) ? -dy : dy);
+  endfunction
+
+  task automatic map_late_in_search(input int source);
+    logic [7:0] plan [TILES];
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [7:0] epoch;
+    longint first_start;
+    longint start;
+    longint old_seen;
+    longint commit_by;
+    longint commit;
+    int far;
+    int faulty;
+    bit clean;
+    string origin;
+    start_up(source, 32'h3F3F3F3F);
+    reg_read(ADDR_STATUS, status);
+    epoch = status[15:8];
+    faulty = scatter_faults(plan);
+
+    // the tile with failed links farthest from the source
+    far = -1;
+    for (int t = 0; t < TILES; t++) begin
+      if (plan[t] == 8'h00) continue;
+      if (far < 0 || tile_distance(t, source) > tile_distance(far, source)) far = t;
+    end
+    push_notice(far, plan[far], 10);
+    first_start = cycle + 14;
+    for (int t = 0; t < TILES; t++) push_notice(t, plan[t], 14 + LATE_MAP_AFTER + 2 * t);
+    origin = $sformatf("whole map from %0d cycles after a first start, from tile %0d", LATE_MAP_AFTER, source);
+
+    // STATUS until the epoch moves on, then the length of that search
+    old_seen = -1;
+    commit_by = -1;
+    while (commit_by < 0 && cycle < first_start + 2 * COMMIT_LIMIT) begin
+      start = cycle;
+      reg_read(ADDR_STATUS, status);
+      if (status[15:8] != epoch) commit_by = cycle;
+      else old_seen = start;
+    end
+    reg_read(ADDR_SEARCH_CYCLES, value);
+    commit = first_start + longint'(value[15:0]) - 1;
+    $display("%s: notice for tile %0d in cycle %0d, first start %0d, 1024 notices from cycle %0d, %0d tiles with failed links",
+             origin, far, first_start - 4, first_start, first_start + LATE_MAP_AFTER, faulty);
+    $display("%s: epoch %0d seen in cycle %0d and %0d by cycle %0d, SEARCH_CYCLES %0d, commit in cycle s + %0d",
+             origin, epoch, old_seen, status[15:8], commit_by, value[15:0], commit - first_start);
+    if (commit_by < 0 || old_seen - first_start > 11998)
+      fail($sformatf("%s: no commit by cycle s + 11,998 (s = %0d); a search request must commit within 11,999 cycles of its first start whatever the notices (Castine-INJ interface, Path recompute)",
+                     origin, first_start));
+    else if (commit < old_seen - 1 || commit > commit_by)
+      fail($sformatf("%s: SEARCH_CYCLES %0d puts the commit in cycle %0d, but STATUS shows it between cycles %0d and %0d; no notice was written in the restart window, so the search runs from s to its commit",
+                     origin, value[15:0], commit, old_seen, commit_by));
+    if (int'(value[15:0]) > 11999)
+      fail($sformatf("%s: SEARCH_CYCLES %0d from the first start; a search request must commit within 11,999 cycles whatever the notices (Castine-INJ interface, Path recompute)",
+                     origin, value[15:0]));
     expect_no_lost_notice(origin, clean);
 
     // the map in the routes, and probes after a clean one
