@@ -7,7 +7,7 @@ fixed it, and the testbench run or flow run that covers it. Run names are the te
 (``test=NAME``). Rows R1 to R10 come from the first review, S1 to S6 from the second, and D1 to D6
 from writing the specification and the model. Rows M1 to M9 are counterexamples of the Murphi
 models of the retry protocol and pipeline. Rows B1 to B4 come from stepping B's ECO on the routed
-base and its held pick. Rows P1 and P2 are defects seen at the ports after layout whose fixes changed
+base and its held pick. Rows P1 to P3 are defects seen at the ports after layout whose fixes changed
 the plan.
 
 .. list-table::
@@ -246,19 +246,29 @@ the plan.
        limit. With one notice for a far tile every 3,000 cycles, about 3,000 cycles into each search
        of 4,400, no search committed, so after a core reset no flit was granted.
      - high
-     - A restart is allowed only in the 2,048 cycles after a request's first start. After that
-       window a request takes at most 704 notices until its commit, and later notices wait in the
-       FIFO. A request commits within 11,986 cycles whatever the notices (Castine-INJ interface, Path
-       recompute).
+     - A restart is allowed only in the 2,048 cycles after a request's first start, and notices
+       start only while the request's notice budget allows them (P3), so a request commits within
+       11,999 cycles whatever the notices (Castine-INJ interface, Path recompute).
      - ``recompute`` (commit under notices every 3,000 cycles and under one every two cycles)
    * - P2
      - The first bound on notices let a request take 256 notices from its first start to its
        commit. A whole fault map sent after INIT at one notice per two cycles stopped at the 256th,
        about 520 cycles into a search of thousands, and 752 of 1,024 notices were lost.
      - high
-     - Notices that start in the restart window are not limited, because the window's own 2,048
-       cycles bound their map time. Only notices after the window count against the limit of 704.
+     - Notices are bounded by the map time that the request can still give them (P3), not by a
+       count from the first start.
      - ``recompute`` (a whole map after INIT at one notice per two cycles, none lost)
+   * - P3
+     - The second bound let a request take notices without limit in its 2,048-cycle restart window
+       and then at most 704 until its commit, whatever part of the window it had used. A whole fault
+       map sent 2,100 cycles after a first start without restart, at one notice per two cycles, lost
+       304 notices, and 51 tiles kept a wrong status in the fault map.
+     - high
+     - A notice budget is loaded at every start with 3,470 less the cycles since the request's
+       first start and loses 2 for each notice, so a notice waits for the commit only where taking
+       it could make the commit come 12,000 or more cycles after the first start.
+     - ``recompute`` (a whole map from 2,100 cycles after a first start, none lost, and 1,000
+       notices after a restart at 1,600 cycles, 49 lost as the budget gives)
    * - B4
      - The replay age flops recorded an entry to READY only for an eligible engine. An engine whose
        head's slot was retired in its entry cycle kept the order of an earlier stay, and a held cycle

@@ -485,24 +485,29 @@ The first tick can come one cycle after a send, so a timeout can come (TIMEOUT -
 after a send, and a packet is abandoned at its (RETRY_LIMIT + 1)-th timeout. With the reset values
 (TIMEOUT 15, RETRY 7) a packet is therefore abandoned no earlier than 8 x 1,793 = 14,344 cycles
 after its first send. A notice that arrives in cycle a waits behind at most 15 others, two cycles
-each, and is written by cycle a + 33, unless it waits for a commit because 704 notices have started
-since the running search request's restart window closed (see Path recompute). A notice that is
+each, and is written by cycle a + 33, unless it waits for a commit because the running search
+request's notice budget allows no more notices (see Path recompute). A notice that is
 written while no search runs, that restarts the running search in its restart window, or whose tile
 the running search has not marked is used by a search that is running or starts by cycle a + 34,
-and that search commits by cycle a + 12,019. A notice written in a commit cycle requests a search
+and that search commits by cycle a + 12,032. A notice written in a commit cycle requests a search
 that starts in the next cycle, with the same bound. A destination whose route crossed the new fault
-is then rerouted at least 2,325 cycles before a packet sent to it when the notice arrived can be
+is then rerouted at least 2,312 cycles before a packet sent to it when the notice arrived can be
 abandoned. Any other notice, to a marked tile after the restart window or waiting for a commit, is
 used by the following search. That search starts by the third cycle after the running search's
-commit and commits within 11,986 cycles of its start, which can be after the abandonment, and the
+commit and commits within 11,999 cycles of its start, which can be after the abandonment, and the
 packet is then abandoned and reported as usual.
 
 Notices are taken without loss at up to one per two cycles, the rate at which the FIFO drains, for
-as long as each search request lets them start: without limit in its restart window (the 2,048
-cycles from its first start) and for 704 notices, 1,408 cycles of map time, after it. A whole fault
-map of 1,024 notices sent from a request's first start therefore loses none. Notices that arrive
-faster than one per two cycles, or that keep coming after a request's 704th notice past its window,
-fill the FIFO and are counted in NOTICES_LOST.
+as long as the running search request's notice budget allows them to start (see Path recompute): a
+notice waits for a commit only where taking it could make the request's commit come 12,000 or more
+cycles from its first start, counted with the search at its worst length. After a request's first
+start, if it is not restarted, up to 1,735 notices start before its commit. After a restart that
+starts the search k cycles after the first start, up to (3,470 - k) / 2 notices, rounded down and
+at least 711, start before the commit, besides those taken before the restart. A whole fault map
+of 1,024 notices at one per two cycles therefore loses none when it is sent from a request's first
+start, or from its last start if that comes at most 1,422 cycles after the first. Notices that
+arrive faster than one per two cycles, or that keep coming after the budget is spent, fill the FIFO
+and are counted in NOTICES_LOST.
 
 Triggers. In each cycle the port holds one candidate: the failed slot with the lowest index
 (class x 64 + slot) at the start of the previous cycle, leaving out the previous cycle's own
@@ -629,8 +634,7 @@ either cycle is not counted. A notice replaces tile ``an_tile``'s 8-bit status i
 map by a read in one cycle and a write in the next. Bit 0 to bit 3 of the status mark the tile's
 north, east, south and west links as faulty, and bits 7 to 4 are kept but not used. A notice starts
 in cycle t when the FIFO is not empty, no notice is being written, INIT is not running and, while a
-search runs and its request's restart window has closed, fewer than 704 notices have started since
-the window closed (see Restart); it leaves the FIFO at the end of cycle t. The fault map is busy in the cycles in which a notice is read
+search runs, its request's notice budget allows it (see Notice budget); it leaves the FIFO at the end of cycle t. The fault map is busy in the cycles in which a notice is read
 or written, and free in the others. A notice that does not restart the search (below) requests a
 search in the cycle of its write.
 
@@ -700,11 +704,15 @@ later, or in the commit cycle, leaves the search running and requests a search, 
 the commit. A notice to an unmarked tile leaves the search running, and the search reads the new
 status if it reaches that tile.
 
-Notices that start in cycles s to s + 2,047 are not limited. From cycle s + 2,048 to the commit cycle
-at most 704 notices start. Once the 704th has started, no notice starts until the cycle after the
-commit, and the notices behind it wait in the FIFO, where a notice that finds the FIFO full is lost
-and counted as above. Every notice that is neither lost nor discarded by INIT is therefore in the
-routes of a later commit.
+Notice budget. Let s be the request's first start, t0 the cycle in which its running search started
+(s, or the cycle after the write of its last restart), and m the number of notices that have started
+in cycles t0+1 to t-1. While the search runs, a notice starts in cycle t only if
+(t0 - s) + 2(m + 1) <= 3,470, so that the request's commit cycle stays at most s + 11,998 (see
+Length). Once that fails, no notice starts until the cycle after the commit, and the notices behind
+wait in the FIFO, where a notice that finds the FIFO full is lost and counted as above. A notice that
+starts in cycle t0 or earlier is written by cycle t0+1, while the search clears and does not read the
+map, so it does not count. Every notice that is neither lost nor discarded by INIT is in the routes
+of a later commit.
 
 Length. Without notices a search takes at most 8,529 cycles from t0 to its commit, counted as
 follows:
@@ -739,8 +747,8 @@ no cycle, so the walk ends are at most the walks. Each notice that is applied wh
 without restarting it delays that search by at most two cycles, because the search loses the map
 for two cycles.
 
-Under notices, a request whose first start is in cycle s commits by cycle s + 11,985. Counted from
-s to the commit cycle, as SEARCH_CYCLES counts a search, that is at most 11,986 cycles:
+Under notices, a request whose first start is in cycle s commits by cycle s + 11,998. Counted from
+s to the commit cycle, as SEARCH_CYCLES counts a search, that is at most 11,999 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -748,23 +756,21 @@ s to the commit cycle, as SEARCH_CYCLES counts a search, that is at most 11,986 
 
    * - part
      - cycles
-   * - cycles s to s + 2,047, in which the last restart is written at the latest
-     - 2,048
-   * - the search that starts after the last restart, without notices
+   * - cycles s to t0 - 1, before the search that commits starts in cycle t0
+     - t0 - s
+   * - that search, without notices
      - 8,529
-   * - the write of a notice that starts in cycle s + 2,047
-     - 1
-   * - notices that start from cycle s + 2,048, at most 704, two cycles each
-     - 1,408
-   * - total
-     - 11,986
+   * - the m notices that start from cycle t0 + 1, two cycles each
+     - 2m
+   * - total, since (t0 - s) + 2m <= 3,470 by the notice budget
+     - at most 11,999
 
-The last search starts in a cycle t0 of at most s + 2,048. The notices that start from t0 to cycle
-s + 2,047 hold the map only in those cycles and the next, so with the cycles s to t0 - 1 they take
-at most 2,049 cycles. Without a restart the first search is the last and the same count holds. A
-request that is made in cycle q while no search or INIT runs starts in cycle q+1, so the search
-requested by leaving reset in cycle 0 commits by cycle 11,986. A request that is made while a
-search runs starts in the cycle after that search's commit.
+A notice that starts while the search runs without restarting it holds the map in its own cycle and
+the next, so it delays the search by at most two cycles. Restarts are written at the latest in cycle
+s + 2,047, so t0 is at most s + 2,048 and the budget then still allows 711 notices. A request that is
+made in cycle q while no search or INIT runs starts in cycle q+1, so the search requested by leaving
+reset in cycle 0 commits by cycle 11,999. A request that is made while a search runs starts in the
+cycle after that search's commit.
 
 Registers
 ---------
@@ -990,7 +996,7 @@ Limits
    * - search
      - at most 8,529 cycles from start to commit, without notices
    * - search request, under notices
-     - at most 11,986 cycles from first start to commit
+     - at most 11,999 cycles from first start to commit
 
 R counts from the grant of a packet's head, 3 cycles before the head is on the router link, to the
 fourth cycle after its ack is on the ``an_`` stream. At the ports the link therefore keeps full rate

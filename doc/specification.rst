@@ -460,17 +460,20 @@ second level overflows and is scanned.
 A stream of notices to reached tiles would restart the search for as long as it lasts, so each
 request bounds what notices can do to it from its first start. An 11-bit counter is loaded with
 2,047 at the first start and counts down to 0, and a notice restarts the search only while it is
-not 0, so the last restart falls within 2,048 cycles. Notices that start while the counter is not 0
-take map time inside those 2,048 cycles and are not limited. A 10-bit counter counts the notices
-that start after it reaches 0, and its decode of 704 (bits 9, 7 and 6) stops the FIFO's output until
-the commit, so that after the window notices take at most 1,408 cycles of map time from the search.
-Later notices wait in the FIFO and request the next search when they are written. Both counters are
-loaded at the first start and have no reset, because they are used only while a search runs.
-Synthesized alone (Yosys with abc on the ASAP7 SS libraries), the recompute unit has 21 flops more
-than without the two counters, and 18,878 cells against 18,522.
+not 0, so the last restart falls within 2,048 cycles. A 12-bit notice budget counts the cycles that
+the request may still give to notices. It is loaded with 3,470 at a first start and with 1,422 plus
+the window counter at a restart, which is 3,470 less the cycles since the first start, and each
+notice that starts while the search runs, after its start cycle, takes 2 from it. While it reads
+less than 2 (bits 11 to 1 all 0) the FIFO's output stops until the commit, and later notices wait in
+the FIFO and request the next search when they are written. The budget thus follows the cycles that
+the request has used: the cycles before its last start and two for each notice since. In a restart's
+start cycle the hold still reads the budget of the search that ended, which is at least 1,422 there,
+because that search's start and its notices fit in the window. The window counter is loaded at a
+first start and the budget at every start. Neither has a reset, because both are used only while a
+search runs.
 
 The Castine-INJ interface (Path recompute) derives the worst case of 8,529 cycles for one search
-and 11,986 cycles from a request's first start to its commit under any notices, against the limit
+and 11,999 cycles from a request's first start to its commit under any notices, against the limit
 of 12,000. A fault-free search from tile (16, 17) takes 4,423 cycles.
 
 Memories

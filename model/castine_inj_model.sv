@@ -264,7 +264,8 @@ module castine_inj_model #(
   logic          search_request;
   logic [15:0]   search_count;
   logic [11:0]   request_cycles;
-  logic [9:0]    request_notices;
+  logic [11:0]   search_offset;
+  logic [10:0]   search_notices;
   logic [8:0]    search_index;
   logic [9:0]    search_source;
   logic [7:0]    search_epoch;
@@ -608,13 +609,15 @@ module castine_inj_model #(
     notice_tile <= an_tile;
     notice_status <= an_status;
 
-    // notices take the map ahead of the search, without limit in the request's restart window and
-    // up to 704 after it
+    // notices take the map ahead of the search, within the request's notice budget
+    // The budget counts from the cycle after the running search's start, so a search in its start
+    // cycle (idle, or restarting) holds back no notice.
     notice_start = notice_count != 5'd0 && !map_writing && !init_running &&
-                   !(search_state != SEARCH_IDLE && request_notices == 10'd704);
+                   !(search_state != SEARCH_IDLE && search_state != SEARCH_RESTART &&
+                     int'(search_offset) + 2 * (int'(search_notices) + 1) > 3470);
     map_free = !notice_start && !map_writing;
-    if (notice_start && search_state != SEARCH_IDLE && request_cycles == 12'd2048)
-      request_notices <= request_notices + 10'd1;
+    if (notice_start && search_state != SEARCH_IDLE && search_state != SEARCH_RESTART)
+      search_notices <= search_notices + 11'd1;
 
     map_writing <= notice_start;
     if (notice_start) begin
@@ -1341,11 +1344,12 @@ module castine_inj_model #(
       if (request_cycles != 12'd2048)
         request_cycles <= request_cycles + 12'd1;
       // a restart serves the same request, so only a start from idle begins its counts
-      if (search_start && search_state == SEARCH_IDLE) begin
+      // A restart starts by s + 2,048, so request_cycles reads t0 - s in its start cycle.
+      if (search_start && search_state == SEARCH_IDLE)
         request_cycles <= 12'd1;
-        request_notices <= 10'd0;
-      end
       if (search_start) begin
+        search_offset <= (search_state == SEARCH_IDLE) ? 12'd0 : request_cycles;
+        search_notices <= 11'd0;
         search_state <= SEARCH_CLEAR;
         search_index <= 9'd1;
         search_count <= 16'd1;

@@ -178,22 +178,22 @@ module inj_recompute (
     end
   end
 
-  // notices per request after its restart window
-  // Notices that start in the restart window take map time inside the window's 2,048 cycles. After
-  // the window closes a request takes at most 704 notices until its commit (704 = 512 + 128 + 64,
-  // the first count with bits 9, 7 and 6 set), and later ones wait in the FIFO, so that a stream of
-  // notices cannot hold the map from the search for more than 1,408 cycles.
-  logic [9:0] request_notices;
-  logic       window_closed;
+  // notice budget of a search request
+  // A request whose first start is s and whose running search started in cycle t0 commits by cycle
+  // t0 + 8,528 + 2m, where m counts the notices that start in cycles t0+1 and later (each holds the
+  // map for two cycles). A notice starts while the search runs only if (t0 - s) + 2(m + 1) <= 3,470,
+  // so the request commits by cycle s + 11,998. budget holds 3,470 - (t0 - s) - 2m: 3,470 at a first
+  // start, and 1,422 + restart_window at a restart, since restart_window reads 2,048 - (t0 - s) in
+  // cycle t0 (Castine-INJ interface, Path recompute).
+  logic [11:0] budget;
 
-  assign window_closed = (restart_window == 11'd0);
-  assign notice_held = searching && request_notices[9] && request_notices[7] && request_notices[6];
+  assign notice_held = searching && (budget[11:1] == 11'd0);
 
   always_ff @(posedge clk) begin
-    if (first_start) begin
-      request_notices <= 10'd0;
-    end else if (notice_start && searching && window_closed) begin
-      request_notices <= request_notices + 10'd1;
+    if (start) begin
+      budget <= first_start ? 12'd3470 : 12'd1422 + {1'b0, restart_window};
+    end else if (notice_start && searching) begin
+      budget <= budget - 12'd2;
     end
   end
 

@@ -1978,7 +1978,7 @@ module castine_inj_tb;
     int quiet_tiles[$];
     int unreachable;
     int side;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 180000;
     power_up(make_tile(16, 17));
     new_pool(24);
     set_fabric_delay(10, 40);
@@ -2086,6 +2086,7 @@ module castine_inj_tb;
     map_after_init(make_tile(9, 22));
     slow_map_after_start_up(make_tile(25, 6));
     map_late_in_search(make_tile(6, 24));
+    budget_after_restart();
     finish_run();
   endtask
 
@@ -3993,7 +3994,15 @@ module castine_inj_tb;
   endtask
 
   // first commit after a drained core reset while fault notices arrive
-  localparam int COMMIT_LIMIT = 12000;
+  // A request commits by cycle s + 11,998 of its first start s, and the search requested by leaving
+  // reset starts in cycle 1, so it commits by cycle 11,999.
+  localparam int REQUEST_COMMIT_AFTER = 11998;
+  localparam int COMMIT_LIMIT = 1 + REQUEST_COMMIT_AFTER;
+
+  // After a commit in cycle C each class's front head asks for its header from C+1, is issued its
+  // lookup by C+9 and is granted by C+14 behind the other three classes. The second head of the class
+  // asks from the cycle after that grant and is granted by C+28, so both are on the link by C+31.
+  localparam int NEAR_AFTER_COMMIT = 31;
 
   int near_tiles[$];
   int near_ids[$];
@@ -4028,7 +4037,8 @@ module castine_inj_tb;
         commit_seen = core_cycle;
       end else begin
         commit_clear = start;
-        wait_cycles(150);
+        // reads follow each other near the limit, so that a late commit shows as late
+        if (core_cycle < COMMIT_LIMIT - 400) wait_cycles(150);
       end
     end
   endtask
@@ -4048,17 +4058,18 @@ module castine_inj_tb;
     int late;
     $display("cycle %0d: %s, STATUS.ROUTES reads 1 in cycle %0d after the core reset (STATUS %08h)", cycle,
              notices, commit_seen, commit_status);
-    if (commit_seen < 0 || commit_seen > COMMIT_LIMIT)
-      fail($sformatf("no commit within %0d cycles of the search requested in cycle 0, with %s: STATUS.ROUTES %s; a search request must commit within %0d cycles whatever the notices (Castine-INJ interface, Path recompute)",
-                     COMMIT_LIMIT, notices, (commit_seen < 0) ? "never reads 1" : $sformatf("first reads 1 in cycle %0d", commit_seen),
+    // a read that starts in cycle c and finds ROUTES clear places the commit after c
+    if (commit_seen < 0 || commit_clear >= COMMIT_LIMIT)
+      fail($sformatf("no commit by cycle %0d after the core reset, with %s: STATUS.ROUTES %s; the search requested in cycle 0 starts in cycle 1 and must commit by cycle %0d whatever the notices (Castine-INJ interface, Path recompute)",
+                     COMMIT_LIMIT, notices, (commit_seen < 0) ? "never reads 1" : $sformatf("reads 0 in a read from cycle %0d", commit_clear),
                      COMMIT_LIMIT));
 
     // the staged packets follow the commit onto the router link
-    while (near_late(COMMIT_LIMIT) != 0 && core_cycle <= COMMIT_LIMIT) wait_cycles(10);
-    late = near_late(COMMIT_LIMIT);
+    while (near_late(COMMIT_LIMIT + NEAR_AFTER_COMMIT) != 0 && core_cycle <= COMMIT_LIMIT + NEAR_AFTER_COMMIT) wait_cycles(10);
+    late = near_late(COMMIT_LIMIT + NEAR_AFTER_COMMIT);
     if (late != 0)
-      fail($sformatf("%0d of the 8 packets accepted from cycle 20 are not on the router link by cycle %0d, with %s; no flit is granted until the first commit, which must come within %0d cycles (Castine-INJ interface, Resets)",
-                     late, COMMIT_LIMIT, notices, COMMIT_LIMIT));
+      fail($sformatf("%0d of the 8 packets accepted from cycle 20 are not on the router link by cycle %0d, with %s; no flit is granted until the first commit, which must come by cycle %0d, and the staged heads then look their headers up again (Castine-INJ interface, Resets and Path lookup)",
+                     late, COMMIT_LIMIT + NEAR_AFTER_COMMIT, notices, COMMIT_LIMIT));
     for (int i = 0; i < 400 && near_late(8 * COMMIT_LIMIT) != 0; i++) wait_cycles(100);
     if (near_late(8 * COMMIT_LIMIT) != 0) fail("the packets staged before the first commit never reach the router link");
   endtask
@@ -4082,20 +4093,30 @@ module castine_inj_tb;
   endtask
 
   // a notice every two cycles to rows 30 and 31 from cycle 40, until the commit is seen or the limit passes
-  // The search requested in cycle 0 starts in cycle 1, so its restart window is cycles 1 to 2,048.
-  // Notice n is on the stream in cycle 39 + 2n and starts two cycles later, so notices 1 to 1,003
-  // start in the window, 1,004 to 1,707 are the 704 that can start after it, and 1,708 to 1,723 wait
-  // in the FIFO for the commit. Notices 100 to 109 start in the window and notices 1,711 to 1,720
-  // wait, so all of them must reach the fault map. They cut the north links of twenty tiles of row
-  // 30, which the search after the stream shows. The others give tiles of row 31 status bits that are
-  // not used, so that a lost one leaves the map as the bench keeps it.
+  // The search requested in cycle 0 starts in cycle s = 1. Notice n is on the stream in cycle 39 + 2n
+  // and starts two cycles later. With the request's running search started in cycle t0, every notice
+  // that starts by t0 is taken, then (3,470 - (t0 - s)) / 2 more, and the next 16 wait in the FIFO
+  // for the commit. The stream keeps pace with that budget, so notices 1 to 1,714 start after any
+  // restart (1,715 for an odd t0) and 1 to 1,735 without one. Notices 100 to 109 and 1,718 to 1,727
+  // are kept in every case, and they cut the north links of twenty tiles of row 30, which the search
+  // after the stream shows. The others give tiles of row 31 status bits that are not used, so that a
+  // lost one leaves the map as the bench keeps it.
+  localparam int NOTICE_BUDGET = 3470;
+  localparam int RESTART_WINDOW = 2048;
+
   task automatic commit_with_notice_stream();
     logic [31:0] value;
     logic [31:0] status;
+    logic [31:0] measured;
     longint key;
+    longint last_first;
+    longint last_final;
     int count;
     int before_commit;
-    int in_window;
+    int started;
+    int kept;
+    int kept_min;
+    int kept_max;
     reset_with_near_packets();
     notice_cycles.delete();
     notice_watch = 1'b1;
@@ -4107,39 +4128,64 @@ module castine_inj_tb;
         while (commit_seen < 0 && core_cycle < COMMIT_LIMIT) begin
           count++;
           if (count >= 100 && count <= 109) push_notice(make_tile(count - 80, 30), 8'h01, 0);
-          else if (count >= 1711 && count <= 1720) push_notice(make_tile(count - 1711, 30), 8'h01, 0);
+          else if (count >= 1718 && count <= 1727) push_notice(make_tile(count - 1718, 30), 8'h01, 0);
           else push_notice(make_tile(count % 32, 31), 8'h10, 0);
           wait_cycles(2);
         end
       end
     join
+
+    // the length of the committed search, read before the next search can commit
+    reg_read(ADDR_SEARCH_CYCLES, measured);
     wait_cycles(4);
     notice_watch = 1'b0;
     check_first_commit("a notice every two cycles to rows 30 and 31 from cycle 40");
 
     // lost notices
-    // Every notice that starts in the window is kept, then at most 704 start and 16 wait until the commit.
+    // The commit falls after cycle commit_clear and before commit_seen, and SEARCH_CYCLES counts it
+    // from t0. A restart follows a write after the source cycle s + 256 and before s + 2,048, so t0 is
+    // s or in s + 258 to s + 2,048. Each t0 that fits gives the notices kept.
+    last_first = commit_clear + 2 - longint'(measured[15:0]);
+    last_final = commit_seen - longint'(measured[15:0]);
+    if (last_first < 1) last_first = 1;
+    if (last_final > 1 + RESTART_WINDOW) last_final = 1 + RESTART_WINDOW;
+    kept_min = notice_cycles.num();
+    kept_max = 0;
+    for (longint t0 = last_first; t0 <= last_final; t0++) begin
+      if (t0 > 1 && t0 < 259) continue;
+      started = 0;
+      if (notice_cycles.first(key)) begin
+        do begin
+          if (key - cycle_zero + 2 <= t0) started++;
+        end while (notice_cycles.next(key));
+      end
+      kept = started + (NOTICE_BUDGET - int'(t0 - 1)) / 2 + 16;
+      if (kept < kept_min) kept_min = kept;
+      if (kept > kept_max) kept_max = kept;
+    end
     before_commit = 0;
-    in_window = 0;
     if (notice_cycles.first(key)) begin
       do begin
         if (key - cycle_zero < commit_clear) before_commit++;
-        if (key - cycle_zero + 2 <= 2048) in_window++;
       end while (notice_cycles.next(key));
     end
     reg_read(ADDR_NOTICES_LOST, value);
     reg_read(ADDR_STATUS, status);
-    $display("%0d notices in the stream, %0d of them start in the restart window and %0d arrive before cycle %0d, which precedes the commit; NOTICES_LOST %0d, NOTICE_LOST %0d",
-             notice_cycles.num(), in_window, before_commit, commit_clear, value[15:0], status[STATUS_NOTICE_LOST]);
+    $display("%0d notices in the stream, SEARCH_CYCLES %0d puts the request's last start in cycle %0d to %0d, so %0d to %0d are kept before the commit, and %0d arrive before cycle %0d, which precedes the commit; NOTICES_LOST %0d, NOTICE_LOST %0d",
+             notice_cycles.num(), measured[15:0], last_first, last_final, kept_min, kept_max, before_commit, commit_clear,
+             value[15:0], status[STATUS_NOTICE_LOST]);
+    if (kept_max == 0)
+      fail($sformatf("SEARCH_CYCLES %0d with the commit after cycle %0d and before cycle %0d puts the last start neither in cycle 1 nor in cycles 259 to %0d (Castine-INJ interface, Path recompute)",
+                     measured[15:0], commit_clear, commit_seen, 1 + RESTART_WINDOW));
     if (status[STATUS_NOTICE_LOST] != (value[15:0] != 16'd0))
       fail($sformatf("STATUS.NOTICE_LOST %0d with NOTICES_LOST %0d since the core reset; every lost notice sets it (Castine-INJ interface, Path recompute)",
                      status[STATUS_NOTICE_LOST], value[15:0]));
-    if (int'(value[15:0]) < before_commit - in_window - 720)
-      fail($sformatf("NOTICES_LOST %0d, but %0d notices reached the port before the commit, of which the %0d in the restart window, 704 after it and 16 in the FIFO can be kept (Castine-INJ interface, Path recompute)",
-                     value[15:0], before_commit, in_window));
-    if (int'(value[15:0]) > notice_cycles.num() - in_window - 720)
-      fail($sformatf("NOTICES_LOST %0d of %0d notices, but the %0d that start in the restart window and the next 704 must start and 16 more wait in the FIFO (Castine-INJ interface, Path recompute)",
-                     value[15:0], notice_cycles.num(), in_window));
+    if (int'(value[15:0]) < before_commit - kept_max)
+      fail($sformatf("NOTICES_LOST %0d, but %0d notices reached the port before the commit, of which at most %0d start within the notice budget or wait in the FIFO (Castine-INJ interface, Path recompute)",
+                     value[15:0], before_commit, kept_max));
+    if (int'(value[15:0]) > notice_cycles.num() - kept_min)
+      fail($sformatf("NOTICES_LOST %0d of %0d notices, but at least %0d start within the notice budget or wait in the FIFO (Castine-INJ interface, Path recompute)",
+                     value[15:0], notice_cycles.num(), kept_min));
 
     // the kept notices in the routes of the last commit
     settle_rule = "a notice that is not lost must be in the routes of a later commit (Castine-INJ interface, Path recompute): ";
@@ -4313,9 +4359,9 @@ module castine_inj_tb;
     end
     $display("%s: 1024 notices, %0d tiles with failed links, from cycle %0d; STATUS.ROUTES clear at cycle %0d and set by cycle %0d",
              origin, faulty, first_start, clear_seen, commit_by);
-    if (commit_by < 0 || commit_by - first_start > COMMIT_LIMIT)
-      fail($sformatf("%s: no commit within %0d cycles of the search's first start in cycle %0d; a search request must commit within 11,986 cycles whatever the notices (Castine-INJ interface, Path recompute)",
-                     origin, COMMIT_LIMIT, first_start));
+    if (commit_by < 0 || clear_seen - first_start >= REQUEST_COMMIT_AFTER)
+      fail($sformatf("%s: no commit by cycle s + 11,998 (s = %0d); a search request must commit within 11,999 cycles of its first start whatever the notices (Castine-INJ interface, Path recompute)",
+                     origin, first_start));
     expect_no_lost_notice(origin, clean);
 
     // probes over a map that the port does not hold would only repeat the loss, so they follow a clean one
@@ -4412,7 +4458,7 @@ module castine_inj_tb;
              origin, far, first_start - 4, first_start, first_start + LATE_MAP_AFTER, faulty);
     $display("%s: epoch %0d seen in cycle %0d and %0d by cycle %0d, SEARCH_CYCLES %0d, commit in cycle s + %0d",
              origin, epoch, old_seen, status[15:8], commit_by, value[15:0], commit - first_start);
-    if (commit_by < 0 || old_seen - first_start > 11998)
+    if (commit_by < 0 || old_seen - first_start >= REQUEST_COMMIT_AFTER)
       fail($sformatf("%s: no commit by cycle s + 11,998 (s = %0d); a search request must commit within 11,999 cycles of its first start whatever the notices (Castine-INJ interface, Path recompute)",
                      origin, first_start));
     else if (commit < old_seen - 1 || commit > commit_by)
@@ -4428,6 +4474,87 @@ module castine_inj_tb;
     settle_routes();
     settle_rule = "";
     if (clean) probe_every_tile(origin);
+  endtask
+
+  // the notice budget of a restarted request
+  // A notice requests a search with its first start in s, and a notice for the source tile, written
+  // in cycle s + 1,599, restarts it in t0 = s + 1,600. From s + 2,050, after the restart window, 1,000
+  // notices at one every two cycles carry each tile's status unchanged. (3,470 - 1,600) / 2 = 935 of
+  // them start, 16 wait in the FIFO and the rest are lost, because the commit comes after the last.
+  localparam int RESTART_AFTER = 1600;
+  localparam int BUDGET_STREAM = 1000;
+
+  task automatic budget_after_restart();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [7:0] epoch;
+    longint first_start;
+    longint last_start;
+    longint last_notice;
+    longint start;
+    longint old_seen;
+    longint commit_by;
+    longint commit;
+    int source;
+    int far;
+    int taken;
+    int expected;
+    logic [15:0] lost_before;
+    string origin;
+    wait (transit.size() == 0 && an_queue.size() == 0);
+    reg_read(ADDR_NOTICES_LOST, value);
+    lost_before = value[15:0];
+    reg_read(ADDR_STATUS, status);
+    epoch = status[15:8];
+    source = int'(core_tile);
+    far = make_tile(31 - tile_x(source), 31 - tile_y(source));
+
+    // acks share the an_ stream, so the notices go out on an idle port and keep their cycles
+    push_notice(far, fault_map[far], 10);
+    first_start = cycle + 14;
+    last_start = first_start + RESTART_AFTER;
+    push_notice(source, fault_map[source], 14 + RESTART_AFTER - 4);
+    for (int n = 0; n < BUDGET_STREAM; n++) push_notice(n, fault_map[n], 14 + RESTART_WINDOW + 2 + 2 * n);
+    last_notice = first_start + RESTART_WINDOW + 2 + 2 * (BUDGET_STREAM - 1);
+    taken = (NOTICE_BUDGET - RESTART_AFTER) / 2;
+    expected = BUDGET_STREAM - taken - 16;
+    origin = $sformatf("restart %0d cycles after the first start, from tile %0d", RESTART_AFTER, source);
+
+    // STATUS until the epoch moves on, then the length of the search from its restart
+    old_seen = -1;
+    commit_by = -1;
+    while (commit_by < 0 && cycle < first_start + 2 * COMMIT_LIMIT) begin
+      start = cycle;
+      reg_read(ADDR_STATUS, status);
+      if (status[15:8] != epoch) commit_by = cycle;
+      else old_seen = start;
+    end
+    reg_read(ADDR_SEARCH_CYCLES, value);
+    commit = last_start + longint'(value[15:0]) - 1;
+    $display("%s: first start %0d, restart %0d, %0d notices from cycle %0d to %0d; epoch %0d seen in cycle %0d, SEARCH_CYCLES %0d, commit in cycle s + %0d",
+             origin, first_start, last_start, BUDGET_STREAM, first_start + RESTART_WINDOW + 2, last_notice, epoch, old_seen,
+             value[15:0], commit - first_start);
+    if (commit_by < 0 || old_seen - first_start >= REQUEST_COMMIT_AFTER)
+      fail($sformatf("%s: no commit by cycle s + 11,998 (s = %0d); a search request must commit within 11,999 cycles of its first start whatever the notices (Castine-INJ interface, Path recompute)",
+                     origin, first_start));
+    else if (commit < old_seen - 1 || commit > commit_by)
+      fail($sformatf("%s: SEARCH_CYCLES %0d puts the commit in cycle %0d, but STATUS shows it between cycles %0d and %0d; the notice for the source tile written in cycle s + %0d restarts the search (Castine-INJ interface, Path recompute)",
+                     origin, value[15:0], commit, old_seen, commit_by, RESTART_AFTER - 1));
+    if (old_seen < last_notice)
+      fail($sformatf("%s: the commit is not seen after the last notice in cycle %0d, so the losses are not settled", origin, last_notice));
+
+    // losses from the budget of the restarted search
+    reg_read(ADDR_NOTICES_LOST, value);
+    reg_read(ADDR_STATUS, status);
+    $display("%s: %0d notices start within the budget and 16 wait, NOTICES_LOST rose by %0d, NOTICE_LOST %0d", origin, taken,
+             value[15:0] - lost_before, status[STATUS_NOTICE_LOST]);
+    if (int'(value[15:0] - lost_before) != expected || !status[STATUS_NOTICE_LOST])
+      fail($sformatf("%s: NOTICES_LOST rose by %0d and NOTICE_LOST reads %0d, but %0d of the %0d notices start within the budget of a search restarted %0d cycles after its first start and 16 wait, so %0d are lost (Castine-INJ interface, Path recompute)",
+                     origin, value[15:0] - lost_before, status[STATUS_NOTICE_LOST], taken, BUDGET_STREAM, RESTART_AFTER, expected));
+
+    settle_rule = "a notice that is not lost must be in the routes of a later commit (Castine-INJ interface, Path recompute): ";
+    settle_routes();
+    settle_rule = "";
   endtask
 
   // a stale class 0 head to bank_tile at its front, looked up while class 1 streams to the bank

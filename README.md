@@ -16,8 +16,10 @@ weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off. The current RTL (b046b34, with the testbench of 451f185) is routed
-and finished as run `route23` (flow of c810514, unchanged): detailed routing clean, the ECO stage's
+The design is not signed off, and neither stepping of the current RTL has a finished layout. The
+current RTL changes the recompute unit's notice budget (below), and its layout, run `route24`, had
+not finished when this was written. The last finished layout of the base stepping is `route23`, of
+the RTL of b046b34 with the testbench of 451f185 and the flow of c810514: detailed routing clean, the ECO stage's
 1,590 Vt swaps, and on the flow's extraction -95.0 ps at SS (TNS -1.68 ns over 84 endpoints), hold
 -14.3 ps at FF and -0.4 ps at SS, and 78 slew violations. Its sign-off run (every check but lock,
 design, bench, coverage and mutants, which `make test` passed on this RTL and testbench) passes
@@ -49,7 +51,7 @@ replay engines take their epoch and valid flags from compares made at each path-
 staging fronts do (neither changes a port trace); and the compute-engine control pins stand at the
 middle of the north edge.
 
-The current RTL (b046b34) changes two rules of that change. Notices that start in a search
+RTL b046b34 changed two rules of that change. Notices that start in a search
 request's restart window are not limited, and after the window the request takes at most 704
 notices until its commit, so a whole fault map of 1,024 notices at one per two cycles loses none and
 every request still commits within 11,986 cycles of its first start (Castine-INJ interface, Path
@@ -60,10 +62,19 @@ whole map after INIT, 542 notices at one per four cycles, the first commit under
 3,000 cycles and under one every two cycles; its `drain_reset` run, in the build with
 `tb/inj_retry_checks.sv`, checks the loss registers after a power-up with set values; stepping B's
 `guard` run checks the held cycle after such an entry. Each of these fails on the RTL before its
-change. `make test` on this RTL and testbench (commit 451f185) passes lock, design, bench (15 of 15
+change. `make test` on that RTL and testbench (commit 451f185) passed lock, design, bench (15 of 15
 items, every run identical to the model cycle for cycle), coverage (99.5% of lines, 98.9% of
 branches) and mutants (27 of 30, survivors 18, 21 and 22; 100% of control mutants), and `make
-test_b` passes stepping B's design (14 of 14) and bench (16 of 16) checks.
+test_b` passed stepping B's design (14 of 14) and bench (16 of 16) checks.
+
+The current RTL replaces that notice limit with a budget that follows the cycles a request has
+used. A notice waits for the commit only where taking it could make the request commit 12,000 or
+more cycles after its first start, counted with the search at its worst length, and every request
+commits within 11,999 cycles of its first start (Castine-INJ interface, Path recompute). Under the
+limit of 704 a whole fault map sent 2,100 cycles after a first start, without restart, lost 304
+notices. The `recompute` run now also sends such a map, which loses none and commits 6,390 cycles
+after the first start, and 1,000 notices after a restart 1,600 cycles after the first start, of
+which 49 are lost as the budget gives (280 under the limit of 704).
 
 `route23` (run record route23) placed the current RTL from an empty folder: 149,476 cells at
 synthesis, -58.0 ps at SS after placement repair (1,189 endpoints, against 13 in route22), -75.0 ps
@@ -125,7 +136,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 |---|---|---|---|---|
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
-| full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,986 from a request's first start to its commit under any notices (interface, Path recompute) | testbench, all runs | b046b34 |
+| full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,999 from a request's first start to its commit under any notices (interface, Path recompute) | testbench, all runs | current RTL |
 | testbench against the model | identical port traces | 15 of 15 items, eleven runs in 68 s (against 40 s); again 15 of 15 with the set B lookup case | sign-off bench check, `make test` | 82157bc, 477ff38 |
 | equivalence and RTL check | RTL and netlists agree | both pass on route22 (final netlist against the synthesized one and against the RTL, with scan_en and test_mode at 0) | sign-off equiv and rtl checks, `route22` | 82157bc, flow c810514 |
 | mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control (a survivor in the lookup's set B refusal term after the lookup change got a testbench case, which kills it) | sign-off mutants check | 477ff38 |
@@ -177,13 +188,13 @@ reports of each run.
   INIT, which software must issue after power-up, clears both. The `drain_reset` run of the build
   with the bound checks (`tb/inj_retry_checks.sv`) sets that flop and both registers at power-up and
   checks that they read 0 after INIT; the design's own bench starts from zeros and cannot show it.
-- Notices are taken without loss at up to one per two cycles for as long as each search request
-  lets them start: without limit in its 2,048-cycle restart window, then 704 notices (1,408 cycles of
-  map time) until its commit. A stream that holds the map longer than that budget, such as more
-  than 1,728 notices at one per two cycles from a request's first start, fills the 16-entry FIFO
-  until the commit, and the notices that find it full are lost and counted in NOTICES_LOST
-  (in the `recompute` run, one notice every two cycles from cycle 40 after a core reset
-  until the commit loses 2,063 of 3,858). A periodic status broadcast on the `an_` stream would do the same.
+- Notices are taken without loss at up to one per two cycles while the running search request's
+  notice budget allows them to start: up to 1,735 after a first start without restart, and after a
+  restart k cycles after the first start up to (3,470 - k) / 2, at least 711. A stream that holds
+  the map longer fills the 16-entry FIFO until the commit, and the notices that find it full are
+  lost and counted in NOTICES_LOST (in the `recompute` run, one notice every two cycles from cycle
+  40 after a core reset until the commit loses 2,058 of 3,858). A periodic status broadcast on the
+  `an_` stream would do the same.
 - The testbench's exact model of the search (`compute_routes`, which gives each search's length)
   was written with the new search RTL. The reachability rule of the search is checked
   independently (`compute_reach`, a search over tile and direction states), and every head's route
