@@ -162,7 +162,7 @@ endef
 
 $(eval $(call view_rules,$(FLOW_OUT)))
 
-.PHONY: scan cts global_route detail_route markers final_picture eco final views scan_shift clock_report
+.PHONY: scan cts global_route detail_route markers final_picture eco final views scan_shift clock_report grant_loop
 views: $(call view_files,$(FLOW_OUT))
 scan: $(FLOW_OUT)/3_scan.odb
 cts: $(FLOW_OUT)/4_cts.odb
@@ -181,6 +181,11 @@ final: $(FLOW_OUT)/6_final.odb
 # every chain flushed in shift mode on the final netlist
 scan_shift: $(FLOW_OUT)/6_final.odb
 	scripts/scan_shift.sh $(FLOW_OUT)/6_final.v $(FLOW_OUT)/scan_chains.txt $(FLOW_OUT)/scan_shift
+
+# worst setup slack at SS into each register group of the grant unit, on the final SPEF
+grant_loop: $(FLOW_OUT)/6_final.odb
+	set -o pipefail; FLOW_OUT=$(FLOW_OUT) FLOW_SDC=$(FLOW_SDC) FLOW_ODB=$< FLOW_SPEF=$(FLOW_OUT)/6_final.spef \
+	    openroad -exit -no_init -threads $(FLOW_THREADS) scripts/grant_loop.tcl 2>&1 | tee $(FLOW_LOGS)/grant_loop.log
 
 # insertion delay and skew at both corners on extracted parasitics
 clock_report: $(FLOW_OUT)/6_final.odb

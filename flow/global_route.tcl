@@ -29,13 +29,17 @@ global_route -congestion_iterations 30 -congestion_report_file $reports/global_r
 # twice on an edge usage that had run below zero (GRT-0228, GRT-0229). Nets that repair changes are
 # estimated from placement until the whole design is routed again below.
 estimate_parasitics -global_routing
-# Global-routing parasitics gave 0.81 of the extracted slew on route5's failing pins, and sign-off
-# found 1,365 slews over the limit after this repair, so it keeps a margin.
-repair_design_all_modes -slew_margin 20 -cap_margin 10
+# Global-routing parasitics gave 0.81 of the extracted slew on route5's failing pins, so repair keeps
+# a margin of 30% (1 / 0.81 is 1.23). With 20%, route23's sign-off found 77 pins over the limit.
+set slew_margin 30
+repair_design_all_modes -slew_margin $slew_margin -cap_margin 10
 # a run that only has to reach the later stages leaves out setup repair with FLOW_GR_SETUP_REPAIR=0
 # (-max_iterations does not bound it: 1,646 iterations in 60 minutes at 9,765 violating endpoints)
+# Setup repair sizes down and removes buffers after the electrical repair, so electrical repair
+# follows each setup repair.
 if {![info exists ::env(FLOW_GR_SETUP_REPAIR)] || $::env(FLOW_GR_SETUP_REPAIR)} {
     repair_timing -setup -max_utilization 70 -verbose
+    repair_design_all_modes -slew_margin $slew_margin -cap_margin 10
 }
 # hold repair can be left to the routed database with FLOW_HOLD_REPAIR=0
 # As at the clock tree, -max_passes bounds the endpoint visits (10,000 by default), so the limit is
@@ -65,6 +69,7 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_rerouted global_routing
 if {![info exists ::env(FLOW_GR_SETUP_REPAIR)] || $::env(FLOW_GR_SETUP_REPAIR)} {
     repair_timing -setup -max_utilization 70 -verbose
+    repair_design_all_modes -slew_margin $slew_margin -cap_margin 10
 }
 if {$hold_repair} {
     repair_hold_timing
@@ -73,6 +78,28 @@ if {$hold_repair || ![info exists ::env(FLOW_GR_SETUP_REPAIR)] || $::env(FLOW_GR
     detailed_placement
     global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_second_congestion.rpt -verbose
     estimate_parasitics -global_routing
+}
+
+# last hold and slew repair
+# In route23 the last legalization and routing left three scan inputs of the retry unit's held
+# flits at -20.8 ps of hold at FF, which the hold repair before them had passed, and Vt swaps on the
+# routed database cannot mend hold. Hold and slew are therefore checked on the final routes and
+# repaired, legalized and routed again, at most twice.
+if {$hold_repair} {
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set hold_worst [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]],
+                                  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]])}]
+        set slew_count [sta::max_slew_violation_count]
+        puts "global_route: last repair pass $pass, hold WNS $hold_worst ps, $slew_count slew violations"
+        if {$hold_worst >= 0 && $slew_count == 0} {
+            break
+        }
+        repair_design_all_modes -slew_margin $slew_margin -cap_margin 10
+        repair_hold_timing
+        detailed_placement
+        global_route -congestion_iterations 30 -congestion_report_file $reports/global_route_last_${pass}_congestion.rpt -verbose
+        estimate_parasitics -global_routing
+    }
 }
 
 global_connect
