@@ -20,7 +20,9 @@ if {![llength $grant]} {
 }
 puts "grant registers: [llength $grant]"
 
-# worst setup path into each grant register group at SS
+# worst setup path of the core clock into each grant register group at SS
+# The APB command and configuration crossings into the unit are constrained by max_delay in their
+# own path group and are left out.
 set groups {}
 foreach cell $grant {
     regsub {\[[0-9]+\]$} [get_full_name $cell] {} group
@@ -29,13 +31,13 @@ foreach cell $grant {
 set worst_all ""
 foreach group [lsort [dict keys $groups]] {
     set pins [get_pins -of_objects [dict get $groups $group] -filter "direction == input"]
-    set paths [find_timing_paths -scenes ss -path_delay max -to $pins -group_path_count 1]
+    set paths [find_timing_paths -scenes ss -path_delay max -from [get_clocks clk] -to $pins -group_path_count 1]
     if {![llength $paths]} {
         puts [format "grant_loop %-40s unconstrained" $group]
         continue
     }
     set path [lindex $paths 0]
-    set slack [sta::time_sta_ui [get_property $path slack]]
+    set slack [get_property $path slack]
     set start [get_full_name [get_property $path startpoint]]
     puts [format "grant_loop %-40s %8.1f ps  from %s" $group $slack $start]
     if {$worst_all eq "" || $slack < $worst_all} {
