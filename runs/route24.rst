@@ -116,3 +116,35 @@ and the grant cells red (final database).
    * - grant loop
      - not measured
      - -28.3 ps
+
+The clock report on the extracted tree (``make clock_report``): register clock pins 410.7 to 488.6 ps
+at SS (mean 435.5, spread 77.9 ps), 224.2 to 260.5 ps at FF; macros 391.7 to 443.5 ps at SS.
+
+The scan shift simulation on the final netlist (``make scan_shift``) flushed all 16 chains (15 of
+1,521 or 1,522 flops on ``clk``, one of 58 on ``apb_pclk``) with no bit wrong. The four-state
+check does not compile the current RTL in Icarus (README, open items) and was not run.
+
+Sign-off
+--------
+
+``signoff run --record --only`` with every check but lock, design, bench, coverage and mutants,
+which ``make test`` passed on this RTL and testbench, beside stepping B's ECO run (eco_b7). When
+this was written it had reported:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 84 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 233 s
+   PASS  placement    4 of 4 items passed, 258 s
+   PASS  crossings    9 of 9 items passed, 288 s
+   PASS  grid         7 of 7 items passed, 474 s
+   PASS  gatesim      22 of 22 items passed, 773 s
+   PASS  rtl          6 of 6 items passed, 914 s
+   PASS  drc          3 of 3 items passed, 1289 s
+   PASS  lvs          7 of 7 items passed, 2680 s
+
+The checks slack, electrical, clocks, macros, routing, power, IR, corners, parasitics, SDC,
+constrained and exceptions had not reported, so none of them is passed on route24.

@@ -8,115 +8,65 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
-![Layout of run route23](runs/route23_layout.png)
+![Layout of run route24](runs/route24_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (final database of run `route23`, RTL of commit b046b34). The
+green and the grant cells red (final database of run `route24`, RTL of commit 7ea5cde). The
 weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off, and neither stepping of the current RTL has a finished layout. The
-current RTL changes the recompute unit's notice budget (below), and its layout, run `route24`, had
-not finished when this was written. The last finished layout of the base stepping is `route23`, of
-the RTL of b046b34 with the testbench of 451f185 and the flow of c810514: detailed routing clean, the ECO stage's
-1,590 Vt swaps, and on the flow's extraction -95.0 ps at SS (TNS -1.68 ns over 84 endpoints), hold
--14.3 ps at FF and -0.4 ps at SS, and 78 slew violations. Its sign-off run (every check but lock,
-design, bench, coverage and mutants, which `make test` passed on this RTL and testbench) passes
-size, structure, equiv, crossings, gatesim, LVS, rtl, DRC, grid, power, placement, parasitics,
-corners and IR, and is open on slack and electrical: setup at SS misses by 95.0 ps over 100 of 49,150
-endpoints (1.79 ns), hold at FF by 14.3 ps on four scan inputs (at TT by 3.3 ps on one), and 77 pins
-break the slew limit at SS. The checks macros, routing, clocks, SDC, constrained and exceptions
-had not reported when this was written. Stepping B's ECO on route23 (run
-record eco_b6) adds 129 cells, moves none and reads -96.5 ps at SS after its global routing; `make
-stepping_b_equiv` proves 152 of 152 register points; its detailed routing, finish and sign-off
-had not run.
-The layout before it, `route22` on the previous RTL (82157bc), missed setup at SS by 173.4 ps, hold
-at SS by 0.5 ps on one scan path, and 157 pins broke the slew limit. Figures below
-name their run and commit.
+The design is not signed off. The current RTL (commit 7ea5cde, with its testbench) is laid out as
+run `route24` (flow of d60776e) from an empty folder to GDS: detailed routing clean, the ECO
+stage's 1,031 Vt swaps, and on the flow's extraction -44.6 ps at SS (TNS -0.53 ns over 47
+endpoints), hold met at SS (+8.5 ps) and FF (+4.5 ps), 3 slew violations, and a grant loop of
+-28.3 ps (`make grant_loop`). Its sign-off run (`signoff run --record --only` with every check but
+lock, design, bench, coverage and mutants, which `make test` passed on this RTL and testbench)
+passes size, structure, equiv, placement, crossings, grid, gatesim, rtl, DRC and LVS (antenna and
+frozen are N/A); slack, electrical, clocks, macros, routing, power, IR, corners, parasitics, SDC,
+constrained and exceptions had not reported when this was written, so none of them is passed on
+route24, and the setup, hold and slew figures above are the flow's, not sign-off's.
 
-Commit 19b29e5 changed the RTL, the reference model, the documents and the testbench for nine
-defects seen at the ports: the drain stops acceptance at packet boundaries and IDLE waits for the
-staging, the resync list is kept through a core reset, an abandonment also retires a head granted
-to its destination in the same cycle, a notice to a tile that the running search has read
-restarts the search and RETRY resets to 7, each path-table bank serves waiting lookups by round
-robin, stepping B's guard counts from the moment a slot waits, the search is breadth-first by
-segment count (every tile with a route of at most seven segments is reached), the status snapshot
-is not reset by the core reset, and notices lost in a core reset's later cycles are counted.
+Stepping B's ECO on route24's final database (run record eco_b7) adds 151 cells, removes 6 and
+moves none, and reads -61.8 ps at SS after its global routing (the base -37.2 ps on the same
+estimate). Its detailed routing had started and not finished when this was written, so its finish,
+equivalence proof and sign-off had not run on route24. On route23's database the same ECO (run
+record eco_b6, RTL b046b34) was proven equal to stepping B's synthesized netlist on 152 of 152
+register points (`make stepping_b_equiv`) and was not routed.
 
-The second port-defect change (82157bc) added to that: a search request allows restarts only in the
-2,048 cycles after its first start; INIT clears NOTICES_LOST and NOTICE_LOST, so neither keeps a
-power-up value; the lookup forms its arrival claim from flops ahead of the `ce_tc` select, and the
-replay engines take their epoch and valid flags from compares made at each path-table macro, as the
-staging fronts do (neither changes a port trace); and the compute-engine control pins stand at the
-middle of the north edge.
+The last finished layout of each stepping: the base is `route24` (RTL 7ea5cde, run record
+route24). Stepping B has no finished layout of any RTL: every ECO of it so far (run records eco_b1
+to eco_b6, and eco_b7 on route24) stopped at or before global routing, so no GDS of stepping B
+carries its guard.
 
-RTL b046b34 changed two rules of that change. Notices that start in a search
-request's restart window are not limited, and after the window the request takes at most 704
-notices until its commit, so a whole fault map of 1,024 notices at one per two cycles loses none and
-every request still commits within 11,986 cycles of its first start (Castine-INJ interface, Path
-recompute); the earlier limit of 256 notices from the first start lost 752 of such a map. The replay
-age flops record every entry to READY, so stepping B's held pick no longer takes an engine whose
-slot was retired in its entry cycle for the oldest. The testbench's `recompute` run checks the
-whole map after INIT, 542 notices at one per four cycles, the first commit under a notice every
-3,000 cycles and under one every two cycles; its `drain_reset` run, in the build with
-`tb/inj_retry_checks.sv`, checks the loss registers after a power-up with set values; stepping B's
-`guard` run checks the held cycle after such an entry. Each of these fails on the RTL before its
-change. `make test` on that RTL and testbench (commit 451f185) passed lock, design, bench (15 of 15
-items, every run identical to the model cycle for cycle), coverage (99.5% of lines, 98.9% of
+`make test` on the current RTL and testbench passes lock, design, bench (15 of 15 items, every run
+identical to the model cycle for cycle, the runs taking 75 s), coverage (99.5% of lines, 98.9% of
 branches) and mutants (27 of 30, survivors 18, 21 and 22; 100% of control mutants), and `make
-test_b` passed stepping B's design (14 of 14) and bench (16 of 16) checks.
+test_b` passes stepping B's design (14 of 14) and bench (16 of 16) checks.
 
-The current RTL replaces that notice limit with a budget that follows the cycles a request has
-used. A notice waits for the commit only where taking it could make the request commit 12,000 or
-more cycles after its first start, counted with the search at its worst length, and every request
-commits within 11,999 cycles of its first start (Castine-INJ interface, Path recompute). Under the
-limit of 704 a whole fault map sent 2,100 cycles after a first start, without restart, lost 304
-notices. The `recompute` run now also sends such a map, which loses none and commits 6,390 cycles
-after the first start, and 1,000 notices after a restart 1,600 cycles after the first start, of
-which 49 are lost as the budget gives (280 under the limit of 704).
+The current RTL bounds what fault notices can do to a path recompute by a notice budget that
+follows the cycles a search request has used. A restart is allowed only in the 2,048 cycles after a
+request's first start, and a notice waits for the commit only where taking it could make the
+request commit 12,000 or more cycles after its first start, counted with the search at its worst
+length, so every request commits within 11,999 cycles (Castine-INJ interface, Path recompute). The
+testbench's `recompute` run checks a whole fault map after INIT, one sent 2,100 cycles after a
+first start (304 notices lost under the earlier fixed limit of 704, none now), 1,000 notices after
+a restart, 542 notices at one per four cycles, and the first commit under a notice every 3,000
+cycles and under one every two cycles. The port defects that the RTL changes since 19b29e5 mend,
+and the runs that show each, are given in design review rows P1 to P3 and B1 to B4
+(Castine-INJ design review) and in the run records.
 
-`route23` (run record route23) placed the current RTL from an empty folder: 149,476 cells at
-synthesis, -58.0 ps at SS after placement repair (1,189 endpoints, against 13 in route22), -75.0 ps
-with scan flops, -129.5 ps at the clock tree and -57.2 ps after global routing, with FF hold at
--20.8 ps on three scan inputs after the last legalization. Global routing took 2:03 on 8 threads,
-detailed routing 1:54 on 12 (20 iterations to no violation, 48.9 GB with swap in use), the ECO
-stage 17 minutes (1,590 Vt swaps, -130.6 to -95.0 ps at SS, TNS -17.7 to -1.68 ns) and the finish
-6 minutes, to a GDS of 326 MB. The routed database reads 38 ps worse than the global route
-(route22: 64 to 72 ps).
-
-`route22` is the layout of the previous RTL (run record route22), built from an empty folder:
-148,745 cells at synthesis, -25.0 ps at SS after placement repair, -133.7 ps at the clock tree,
--109.0 ps after global routing's two repairs (route20: -161.1 ps), detailed routing clean after 17
-iterations (1:24 on 12 threads, 48.5 GB), the ECO stage's 1,472 Vt swaps, which change no wire
-(-180.6 to -173.4 ps at SS and TNS -19.8 to -2.9 ns on the flow's extraction), and the finish to
-GDS. The routed database reads 64 to 72 ps worse than the global route. Its worst paths run from
-the slots' record selects to the ack match (`u_retry.match_fields`), and about 81 ps of the worst
-one is clock skew (launch at 448.5 ps, capture at 367.3 ps). The grant loop reads -58.4 ps at
-`u_grant.grant_class[0]` on the flow's final SPEF.
-
-`signoff run --record --only` on route22 (every check but design, bench, coverage and mutants, which
-judge the RTL and testbench and passed on this RTL and testbench in `make test` and in a whole run stopped on the first finished database, run record route22):
-passed size, structure, equiv, rtl, gatesim, grid, parasitics, drc, corners, power; open (failed, with a pending row) electrical, slack; failed without a pending row none; N/A antenna (the kit has no antenna rules). The checks crossings, placement, macros, routing, ir, lvs, clocks, sdc, constrained, exceptions had not reported when this was recorded, after 104 minutes of the run, so they are not passed.
-
-Against the figures stated before the port-defect change (route18's sign-off: -87.1 ps at SS,
-grant loop -47.2 ps, setup at TT and hold at FF met, 45 slew pins), route22 is worse on setup at SS
-(-173.4 ps), the grant loop (-58.4 ps) and slew (157 pins), and adds a hold miss at SS of 0.5 ps;
-setup at TT and hold at FF are met as they were. The port-defect repairs are therefore not yet laid
-out at or above the earlier figures.
+Against the figures stated before the port-defect repairs (route18's sign-off: -87.1 ps at SS,
+grant loop -47.2 ps, setup at TT and hold at FF met, 45 slew pins), route24 on the flow's extraction reads -44.6 ps at SS, a grant loop
+of -28.3 ps on the final SPEF, hold met at SS and FF, and 3 slew violations. Sign-off's own setup,
+hold and slew figures of route24, at SS, TT and FF, had not reported when this was written.
 
 Stepping B exists as patches in `eco/` with its bench, its sign-off configuration
 (`signoff/castine_inj_b.toml`) and its ECO script. Its guard counts new grants while any slot
 waits and, at 15, holds new heads while a class with replay work has credit; a held cycle looks
 only at engines that were in READY in the cycle before, so every value that the guard selects
-reads flops and early terms (Castine-INJ specification, Stepping B). Its design and bench checks
-pass on the RTL of 82157bc (`make test_b`: 14 of 14 and 16 of 16 items), and the patch adds 4 flops
-and about 122 gates to the grant unit (`make stepping_b_cells`). On route22's final database (run
-record eco_b5, stepping B synthesized from the current RTL) the ECO adds 129 cells and moves none,
-and `make stepping_b_equiv` proves 152 of 152 register points. After its global routing the patched
-register inputs read -113.2 to -179.3 ps at SS (worst `u_grant.grant_replay`, -38.3 ps on the base),
-80 to 180 ps worse than the base. Stepping B has not been detailed-routed, finished or signed off on
-route22: its routing needs the memory of a whole routing pass.
+reads flops and early terms (Castine-INJ specification, Stepping B). The patch adds 4 flops and
+about 122 gates to the grant unit (`make stepping_b_cells`).
 
 RTL freeze was declared at commit 249b33a (step 13). Measured at its floorplan: cells 18,449 um2,
 macros 17,939 um2; at 48% utilization and 2:1, rounded up to the 2.16 um grid, the core is
@@ -127,8 +77,9 @@ masked by registered copies of the valid instead of the core reset's copy (route
 408dc48), the configuration words reach the core only through toggle-qualified mirrors (the CREDIT
 crossing's admitted fault, 408dc48), a resync distance drops and reports heads that design review M8
 showed would be lost silently (53c4c07), the set select is copied per bank (route18's worst paths,
-b035ff0), the nine port defects above (19b29e5), the second port-defect change with the lookup's
-and replay engines' restructuring (82157bc), and the notice budget and age flops above (b046b34).
+b035ff0), nine port defects (19b29e5), the second port-defect change with the lookup's and replay
+engines' restructuring (82157bc), the first notice budget and the replay age flops (b046b34), and
+the notice budget that follows the cycles a request has used (7ea5cde).
 
 Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect change.
 
@@ -137,29 +88,29 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
 | full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,999 from a request's first start to its commit under any notices (interface, Path recompute) | testbench, all runs | 7ea5cde |
-| testbench against the model | identical port traces | 15 of 15 items, eleven runs in 68 s (against 40 s); again 15 of 15 with the set B lookup case | sign-off bench check, `make test` | 82157bc, 477ff38 |
-| equivalence and RTL check | RTL and netlists agree | both pass on route22 (final netlist against the synthesized one and against the RTL, with scan_en and test_mode at 0) | sign-off equiv and rtl checks, `route22` | 82157bc, flow c810514 |
-| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 20 of 20 control (a survivor in the lookup's set B refusal term after the lookup change got a testbench case, which kills it) | sign-off mutants check | 477ff38 |
-| gate-level bench | passes on both netlists | 22 of 22 items (synthesized and final netlists of `route22`) | sign-off gatesim check | 82157bc, flow c810514 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the design's own bench | sign-off coverage check, `make test` | 82157bc |
+| testbench against the model | identical port traces | 15 of 15 items, eleven runs in 75 s (against 40 s) | sign-off bench check, `make test` | 7ea5cde |
+| equivalence and RTL check | RTL and netlists agree | both pass on route24 (final netlist against the synthesized one and against the RTL, with scan_en and test_mode at 0) | sign-off equiv and rtl checks, `route24` | 7ea5cde, flow d60776e |
+| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 100% of control mutants | sign-off mutants check, `make test` | 7ea5cde |
+| gate-level bench | passes on both netlists | 22 of 22 items (synthesized and final netlists of `route24`) | sign-off gatesim check | 7ea5cde, flow d60776e |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the design's own bench | sign-off coverage check, `make test` | 7ea5cde |
 | no control output unknown after each reset | none unknown | fails: Icarus Verilog 13 does not compile the lookup's arrival loop of 82157bc (24 elaboration errors), so the check has not run on the current RTL; none unknown at 249b33a (three resets) | `make four_state` | 451f185, 249b33a |
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
-| core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -25.0 ps and -0.085 ns after placement repair (13 endpoints); route21 without the replay engines' flags: -103.8 ps placed, -177.5 ps at the clock tree | `route22`, `route21` | 82157bc, 2eb0ead |
-| core clock at SS, extracted | 1.0 ns, WNS >= 0 | WNS -95.0 ps, 100 of 49,150 endpoints (1.79 ns in all), worst `u_retry.slot_failed[102]` to `u_retry.resync_hit_q[0]`; route22 (previous RTL): -173.4 ps over 162 endpoints | `route23` sign-off | b046b34, flow c810514 |
-| hold at FF | >= 0 | not met: -14.3 ps at FF over 4 endpoints and -3.3 ps at TT over 1, all scan inputs of `u_retry.g_engine[2].held_flit`, both modes (route22: met at FF, -0.5 ps at SS) | `route23` sign-off | b046b34, flow c810514 |
-| grant loop | closes in one cycle | not met, -58.4 ps at `u_grant.grant_class[0]`, -48.5 ps at `grant_class[1]`, -23.0 ps at `grant_replay` and -24.6 ps at `grant_valid` on the final SPEF (route18: -47.2 ps) | `route22` | 82157bc, flow c810514 |
+| core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -1.3 ps and -0.002 ns after placement repair, -27.4 ps with scan flops, -105.2 ps at the clock tree, -67.5 ps after global routing | `route24` | 7ea5cde, flow d60776e |
+| core clock at SS, extracted | 1.0 ns, WNS >= 0 | not met: -44.6 ps and -0.53 ns over 47 endpoints on the flow's extraction, worst `u_recompute.table_write_enable[0]`; sign-off's slack check had not reported (route23: -95.0 ps in sign-off) | `route24` | 7ea5cde, flow d60776e |
+| hold at FF | >= 0 | met on the flow's extraction, +4.5 ps at FF and +8.5 ps at SS; sign-off's slack check had not reported (route23: -14.3 ps at FF in sign-off) | `route24` | 7ea5cde, flow d60776e |
+| grant loop | closes in one cycle | not met, -28.3 ps at `u_grant.grant_class`, -1.5 ps at `grant_valid`, +2.8 ps at `grant_replay`, each from the `ce_tc` inputs, on the flow's final SPEF (route22: -58.4 ps, route18: -47.2 ps) | `route24`, `make grant_loop` | 7ea5cde, flow d60776e |
 | cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 148,745 (synthesis), 169,306 instances in the final database without taps and fill (23 macros among them) | `route22` | 82157bc |
 | SLVT share | at most 28% of cells | 9.0% of the routed database (15,265 of 169,283 cells) | `route22` floorplan check | 82157bc, flow c810514 |
 | outline | 2:1, 48% starting utilization; die 79,000 to 80,500 um2, frozen | core 393.12 x 196.56 um, die 397.44 x 200.88 um; 47.4% at the floorplan, 53.8% routed; the project's floorplan check passes on the routed database | `route22` floorplan check | 82157bc |
-| scan chains | by location, one clock domain each | 15 chains of 1,521 or 1,522 on `clk`, one of 58 on `apb_pclk`; the shift simulation flushed all 16 on route23's final netlist with no bit wrong | `route23` | b046b34 |
-| clock tree | built, skew measured | register clock pins 401.6 to 478.7 ps at SS (mean 431.5), 220.0 to 269.0 ps at FF; macros 386.4 to 426.7 ps at SS; extracted (`make clock_report`); sign-off's clock items: not reported in route22's run when this was recorded (route20: all pass) | `route22` | 82157bc, flow c810514 |
-| global routing | no overflow | none in any of the stage's three routings | `route23` | b046b34 |
-| detailed routing | no violation | none after 20 iterations (1:54 on 12 threads, 48.9 GB) | `route23` | b046b34 |
-| GDS | from the final database | streamed, 326 MB | `route23` | b046b34, flow c810514 |
-| DRC | no class of error beyond a stock block's | passes | `route23` sign-off | b046b34, flow c810514 |
-| LVS | every pin on its net | passes (7 of 7 items) | `route23` sign-off | b046b34, flow c810514 |
+| scan chains | by location, one clock domain each | 15 chains of 1,521 or 1,522 on `clk`, one of 58 on `apb_pclk`; the shift simulation flushed all 16 on route24's final netlist with no bit wrong | `route24` | 7ea5cde |
+| clock tree | built, skew measured | register clock pins 410.7 to 488.6 ps at SS (mean 435.5), 224.2 to 260.5 ps at FF; macros 391.7 to 443.5 ps at SS; extracted (`make clock_report`); sign-off's clocks check had not reported | `route24` | 7ea5cde, flow d60776e |
+| global routing | no overflow | none in any of the stage's five routings | `route24` | 7ea5cde |
+| detailed routing | no violation | none after 18 iterations (1:19 on 12 threads, 48.9 GB) | `route24` | 7ea5cde |
+| GDS | from the final database | streamed, 324 MB | `route24` | 7ea5cde, flow d60776e |
+| DRC | no class of error beyond a stock block's | passes | `route24` sign-off | 7ea5cde, flow d60776e |
+| LVS | every pin on its net | passes (7 of 7 items) | `route24` sign-off | 7ea5cde, flow d60776e |
 | static IR drop, power | 3% per rail | IR check passes: VDD 1.92%, VSS 1.81% (static, fed over the 73 M6 pin shapes of each rail); power check passes | `route23` sign-off | b046b34, flow c810514 |
 
 The design is flat, so there is no hierarchy to time flat. Sign-off figures of route22 come from the
@@ -169,20 +120,19 @@ reports of each run.
 
 ## Open items
 
-- Timing: route23 signs off at -95.0 ps at SS over 100 of 49,150 endpoints (1.79 ns in all),
-  worst from a slot's failed flag to the resync compare (`u_retry.slot_failed[102]` to
-  `u_retry.resync_hit_q[0]`), against -87.1 ps on route18 (earlier RTL). Global routing ended at
-  -57.2 ps, detailed routing read -130.6 ps on the extraction, and the ECO stage's 1,590 Vt swaps
-  brought it to -95.0 ps. The grant loop was not measured on route23's final SPEF (route22: -58.4 ps,
-  route18: -47.2 ps). The ECO stage's full round (electrical repair, delayed capture clocks, hold
-  buffers and a routing pass, `FLOW_ECO_EDITS=all`) has not completed on any database: route17's
-  attempt stopped at DRT-1231 in the router's incremental mode, route18's (flow of e08d116) on a
-  clock gate in its capture-clock step (fixed since), and it was not run on route20, route22 or
-  route23.
-- The clock tree took 54.5 ps of setup at SS from the scan stage's slack in route23 (route22: 84.4
-  ps). On the extracted tree the register clock pins lie at 401.2 to 479.2 ps at SS (spread 78.0
-  ps) and the macros at 382.9 to 417.7 ps, so some registers are clocked well after the macros whose
-  data they capture. The tree's structure was not changed.
+- Timing: route24 reads -44.6 ps at SS over 47 endpoints on the flow's extraction (sign-off's
+  slack check had not reported), worst from the recompute unit's `writer_valid` to its table write
+  enable, through a 43-load buffer whose wire takes 125 ps, launched about 59 ps later on the clock
+  tree than it is captured. The grant loop reads -28.3 ps at `u_grant.grant_class` from the `ce_tc`
+  inputs. Global routing ended at -67.5 ps, detailed routing read -95.8 ps on the extraction, and
+  the ECO stage's 1,031 Vt swaps brought it to -44.6 ps. The ECO stage's full round (electrical
+  repair, delayed capture clocks, hold buffers and a routing pass, `FLOW_ECO_EDITS=all`) has not
+  completed on any database: route17's attempt stopped at DRT-1231 in the router's incremental
+  mode, route18's (flow of e08d116) on a clock gate in its capture-clock step (fixed since), and it
+  was not run on route20 or later.
+- On route24's extracted tree the register clock pins lie at 410.7 to 488.6 ps at SS (spread 77.9
+  ps) and the macros at 391.7 to 443.5 ps, so some registers are clocked well after the registers
+  and macros whose data they capture. The tree's structure was not changed.
 - A core reset finds its first cycle with a flop of the recompute unit that has no reset, so the
   first core reset after power-up can leave NOTICES_LOST and NOTICE_LOST at their power-up values;
   INIT, which software must issue after power-up, clears both. The `drain_reset` run of the build
@@ -215,22 +165,19 @@ reports of each run.
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
   earlier sections leave the slot pointers, and failed under a first version of the guard for that
   reason alone.
-- Electrical: 77 pins over the 0.32 ns slew limit at SS in route23's sign-off (20 at TT, 18 at
-  FF), worst 0.5564 ns on `place33071/A` and 0.5282 ns on `u_link_tx.crc_flit[241]/D`, against 45
-  on route18. Global routing's repair keeps a 20% slew margin and the ECO stage, which makes Vt swaps
-  only, does not repair slew.
-- Hold at FF misses by 14.3 ps on four scan inputs of `u_retry.g_engine[2].held_flit` in route23's
-  sign-off (worst from `u_retry.g_engine[3].held_flit[195]`), and at TT by 3.3 ps on one. Global
-  routing's hold repair had passed them before its last legalization and routing, and the swap-only
-  ECO stage does not repair hold.
-- Stepping B: the ECO on route23 (run record eco_b6: 129 cells, none moved, 152 of 152 register
-  points proven) leaves its patched register inputs 20 to 48 ps worse than the base after global
-  routing (worst `u_retry.g_engine[0].granted`, -96.5 ps), as on route20 (20 to 37 ps); on route22
-  the loss was 80 to 180 ps, and its reason was not traced. Stepping B has not been
-  detailed-routed, finished or signed off on route23. Its select is still chosen from random
-  patterns, and its equality with the old input where the select is low is shown only by the
-  equivalence run for the registers it lists. The guard run's armed-guard replayed heads reach the
-  link 15 cycles after their nack, at the check's limit of 15.
+- Electrical: route24 has 3 slew violations at SS on the flow's extraction (worst
+  `u_retry.g_engine[2].held_flit[93]/D` at global routing, 328.6 ps against 320); sign-off's
+  electrical check had not reported. Global routing now repairs slew with a 30% margin after each
+  setup repair and on its final routes, and the ECO stage, which makes Vt swaps only, does not
+  repair slew.
+- Stepping B: the ECO on route24 (run record eco_b7: 151 cells added, 6 removed, none moved)
+  leaves its patched register inputs 20 to 39 ps worse than the base after global routing (worst
+  `u_grant.grant_class[1]`, -61.8 ps), as on route23 (20 to 48 ps). Stepping B has no finished
+  layout: its detailed routing on route24 had not finished when this was written, and its
+  equivalence proof on route24 had not ended. Its select is still chosen from random patterns, and
+  its equality with the old input where the select is low is shown only by the equivalence run for
+  the registers it lists. The guard run's armed-guard replayed heads reach the link 15 cycles after
+  their nack, at the check's limit of 15.
 - `make four_state` fails on the current RTL: Icarus Verilog 13 rejects the lookup's arrival loop
   (`rtl/inj_lookup.sv`, `set_a_open[b][ce_tc]` in an `always_comb` loop over `b`, since 82157bc)
   with 24 elaboration errors, so no control output has been checked for unknowns after reset since
@@ -258,25 +205,23 @@ reports of each run.
   packets abandoned until the sequence would leave the receiver's window, after which the port drops
   every head to that destination until a core reset. Either way the registers give software no
   command to resynchronise the destination (Castine-INJ interface, Retry).
-- The testbench's runs took 95 s in all in `make test` at 451f185 (49 s in the `route11` sign-off
-  run), against the 40 s that sign-off asks for.
+- The testbench's runs took 75 s in all in `make test` at 7ea5cde, against the 40 s that sign-off
+  asks for.
 - The configuration words (TILE, CREDIT, TIMEOUT, RETRY) now reach the core only through loads
   qualified by the synchronized write toggle, into core-side mirrors that cycle 0 reads (408dc48).
   The bench's `credit_reset` run writes CREDIT at eleven offsets around cycle 0 and checks that every
   class loads one whole word; no run makes a TILE, TIMEOUT or RETRY toggle change fall in cycle 0.
   The crossings check passes on `route17`'s layout of this RTL.
-- `make signoff` as one command has not been run from a clean checkout. `route22` ran its stages
-  with make in one build folder over two sessions (global routing was run again after the first
-  session ended in it), with the ECO stage's first run redone after its faults were fixed, and ran
-  the clock report, floorplan check and a `signoff run --record --only` by hand; the scan shift
-  simulation and four-state check were not run on it. `make signoff` also builds and signs stepping
-  B, whose routing and sign-off have not run on a database of the current RTL.
-- The testbench's runs and the per-stage time of a whole rebuild make one `make signoff` of both
-  steppings longer than a working session. `route22` from an empty folder: synthesis 4 minutes,
-  global placement 38, detailed placement 9, scan 5, clock tree 15, global routing 81, detailed
-  routing 84 (48.5 GB, with swap in use), ECO stage 9 (Vt swaps only), finish 4; the sign-off
-  checks on the database took about more than 104 minutes, and a whole sign-off run about 2.5 hours
-  on route18.
+- `make signoff` as one command has not been run from a clean checkout. `route24` ran the base's
+  stages with one `make final` from an empty build folder, then the clock report, grant loop, scan
+  shift simulation and a `signoff run --record --only` by hand; the four-state check was not run
+  on it (it does not compile the current RTL). `make signoff` also builds and signs stepping B,
+  whose routing had not finished on route24 when this was written.
+- The per-stage time of a whole rebuild makes one `make signoff` of both steppings longer than a
+  working session. `route24` from an empty folder on 12 threads: synthesis 3 minutes, global
+  placement 38, detailed placement 8, scan 3, clock tree 10, global routing 110, detailed routing 79
+  (48.9 GB, with swap in use), ECO stage 15 (Vt swaps only), finish 6; a whole sign-off run took
+  about 2.5 hours on route18.
 
 ## Use
 
