@@ -4,7 +4,7 @@ eco_b7: stepping B's ECO on route24
 Stepping B's ECO (``flow/eco_b.tcl``, unchanged) on route24's final database, the layout of the
 current RTL (7ea5cde), with stepping B synthesized from the same RTL and the patches of
 ``eco/stepping_b`` (149,106 cells), every register in scope, with detailed routing
-(``make stepping_b_final`` on 8 threads), beside route24's sign-off run.
+(``make stepping_b_final`` on 8 threads), beside route24's sign-off run and the equivalence run.
 
 .. code-block:: text
 
@@ -39,3 +39,20 @@ The patched inputs lose 20 to 39 ps against the base on this estimate, as on rou
 The ECO stays within its cell limit (151 added, 6 removed, against 300) and moves no cell. Both
 hold figures are the base's own on global-routing estimates (``eco_b_base``); the same database
 meets hold at both corners on the flow's extraction (run record route24).
+
+The equivalence run of ``make stepping_b_equiv`` (``eco/equiv_b.tcl`` on the patched netlist
+``5_eco.v`` against stepping B's synthesized one, the registers of the grant unit, ``u_ce_rx``, the
+stages' ``grant_release`` and the engines' ``granted``), started by hand with the target's own
+command while routing ran, proved every register point in 32 minutes (6.3 GB):
+
+.. code-block:: text
+
+   Proved 152 previously unproven $equiv cells.
+   PASS equiv_b: 152 register states of u_grant.* u_ce_rx.* g_stage*.u_stage.grant_release u_retry.g_engine*.granted
+
+Detailed routing started after 22 minutes. Beside the sign-off run and the equivalence run it held
+37 GB with up to 45 GB of swap in use, and its first iteration had reached 70% (806 violations)
+after 38:49, where the base's took 22 minutes alone. It could not have ended within the working
+session, so it was stopped, by hand, to give the sign-off run the memory; make then removed the
+global-routing database as the target of a failed recipe. Not run on route24: stepping B's detailed
+routing, finish, views, scan shift, macro check and sign-off.

@@ -516,13 +516,13 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - 0 routing violations after 18 iterations
      - 36,279 at synthesis
    * - ``eco_b7``
-     - stepping B's ECO on route24's final database (RTL 7ea5cde), with detailed routing; routing not finished when recorded
+     - stepping B's ECO on route24's final database (RTL 7ea5cde); equivalence of 152 register points proven; detailed routing stopped in its first iteration
      - 151 cells added, 6 removed, 0 moved
      - -61.8 after global routing, at stepping B's ``u_grant.grant_class[1]`` (-37.2 on the base)
      - -0.76
      - -20.1 at FF (the base's own, on global-routing estimates)
      - none
-     - not finished
+     - stopped
      - not measured
 
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of

@@ -29,10 +29,10 @@ route24, and the setup, hold and slew figures above are the flow's, not sign-off
 
 Stepping B's ECO on route24's final database (run record eco_b7) adds 151 cells, removes 6 and
 moves none, and reads -61.8 ps at SS after its global routing (the base -37.2 ps on the same
-estimate). Its detailed routing had started and not finished when this was written, so its finish,
-equivalence proof and sign-off had not run on route24. On route23's database the same ECO (run
-record eco_b6, RTL b046b34) was proven equal to stepping B's synthesized netlist on 152 of 152
-register points (`make stepping_b_equiv`) and was not routed.
+estimate), and the patched netlist is proven equal to stepping B's synthesized one on 152 of 152
+register points (the command of `make stepping_b_equiv`). Its detailed routing was stopped in its
+first iteration, because beside the base's sign-off run it ran in swap and could not end within the
+session, so stepping B's routing, finish and sign-off have not run on route24.
 
 The last finished layout of each stepping: the base is `route24` (RTL 7ea5cde, run record
 route24). Stepping B has no finished layout of any RTL: every ECO of it so far (run records eco_b1
@@ -172,9 +172,9 @@ reports of each run.
   repair slew.
 - Stepping B: the ECO on route24 (run record eco_b7: 151 cells added, 6 removed, none moved)
   leaves its patched register inputs 20 to 39 ps worse than the base after global routing (worst
-  `u_grant.grant_class[1]`, -61.8 ps), as on route23 (20 to 48 ps). Stepping B has no finished
-  layout: its detailed routing on route24 had not finished when this was written, and its
-  equivalence proof on route24 had not ended. Its select is still chosen from random patterns, and
+  `u_grant.grant_class[1]`, -61.8 ps), as on route23 (20 to 48 ps); 152 of 152 register points
+  are proven. Stepping B has no finished layout: its detailed routing on route24 was stopped in
+  its first iteration (run record eco_b7). Its select is still chosen from random patterns, and
   its equality with the old input where the select is low is shown only by the equivalence run for
   the registers it lists. The guard run's armed-guard replayed heads reach the link 15 cycles after
   their nack, at the check's limit of 15.
@@ -216,7 +216,7 @@ reports of each run.
   stages with one `make final` from an empty build folder, then the clock report, grant loop, scan
   shift simulation and a `signoff run --record --only` by hand; the four-state check was not run
   on it (it does not compile the current RTL). `make signoff` also builds and signs stepping B,
-  whose routing had not finished on route24 when this was written.
+  whose routing has not run to its end on route24.
 - The per-stage time of a whole rebuild makes one `make signoff` of both steppings longer than a
   working session. `route24` from an empty folder on 12 threads: synthesis 3 minutes, global
   placement 38, detailed placement 8, scan 3, clock tree 10, global routing 110, detailed routing 79
