@@ -22,10 +22,12 @@ stage's 1,031 Vt swaps, and on the flow's extraction -44.6 ps at SS (TNS -0.53 n
 endpoints), hold met at SS (+8.5 ps) and FF (+4.5 ps), 3 slew violations, and a grant loop of
 -28.3 ps (`make grant_loop`). Its sign-off run (`signoff run --record --only` with every check but
 lock, design, bench, coverage and mutants, which `make test` passed on this RTL and testbench)
-passes size, structure, equiv, placement, crossings, grid, gatesim, rtl, DRC and LVS (antenna and
-frozen are N/A); slack, electrical, clocks, macros, routing, power, IR, corners, parasitics, SDC,
-constrained and exceptions had not reported when this was written, so none of them is passed on
-route24, and the setup, hold and slew figures above are the flow's, not sign-off's.
+passes size, structure, equiv, placement, crossings, grid, gatesim, rtl, DRC, LVS, parasitics and
+corners (antenna and frozen are N/A), and is open on slack and electrical: setup at SS misses by
+44.6 ps over 78 of 49,251 endpoints (0.85 ns in all), while setup at TT and hold at every corner
+pass, and 3 pins break the slew limit at SS (1 at TT, worst 0.3647 ns). Clocks, macros, routing,
+power, IR, SDC, constrained and exceptions had not reported when this was written, so none of them
+is passed on route24.
 
 Stepping B's ECO on route24's final database (run record eco_b7) adds 151 cells, removes 6 and
 moves none, and reads -61.8 ps at SS after its global routing (the base -37.2 ps on the same
@@ -57,9 +59,9 @@ and the runs that show each, are given in design review rows P1 to P3 and B1 to 
 (Castine-INJ design review) and in the run records.
 
 Against the figures stated before the port-defect repairs (route18's sign-off: -87.1 ps at SS,
-grant loop -47.2 ps, setup at TT and hold at FF met, 45 slew pins), route24 on the flow's extraction reads -44.6 ps at SS, a grant loop
-of -28.3 ps on the final SPEF, hold met at SS and FF, and 3 slew violations. Sign-off's own setup,
-hold and slew figures of route24, at SS, TT and FF, had not reported when this was written.
+grant loop -47.2 ps, setup at TT and hold at FF met, 45 slew pins), route24's sign-off is better on every one: -44.6 ps at SS,
+setup at TT and hold at every corner met, and 3 slew pins, with a grant loop of -28.3 ps on the
+flow's final SPEF. Stepping B has no layout to compare.
 
 Stepping B exists as patches in `eco/` with its bench, its sign-off configuration
 (`signoff/castine_inj_b.toml`) and its ECO script. Its guard counts new grants while any slot
@@ -98,8 +100,8 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
 | core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -1.3 ps and -0.002 ns after placement repair, -27.4 ps with scan flops, -105.2 ps at the clock tree, -67.5 ps after global routing | `route24` | 7ea5cde, flow d60776e |
-| core clock at SS, extracted | 1.0 ns, WNS >= 0 | not met: -44.6 ps and -0.53 ns over 47 endpoints on the flow's extraction, worst `u_recompute.table_write_enable[0]`; sign-off's slack check had not reported (route23: -95.0 ps in sign-off) | `route24` | 7ea5cde, flow d60776e |
-| hold at FF | >= 0 | met on the flow's extraction, +4.5 ps at FF and +8.5 ps at SS; sign-off's slack check had not reported (route23: -14.3 ps at FF in sign-off) | `route24` | 7ea5cde, flow d60776e |
+| core clock at SS, extracted | 1.0 ns, WNS >= 0 | not met: WNS -44.6 ps, 78 of 49,251 endpoints (0.85 ns in all), worst `u_recompute.writer_valid` to `u_recompute.table_write_enable[0]`; setup at TT met (route23: -95.0 ps at SS) | `route24` sign-off | 7ea5cde, flow d60776e |
+| hold at FF | >= 0 | met at FF, TT and SS, both modes (route23: -14.3 ps at FF) | `route24` sign-off | 7ea5cde, flow d60776e |
 | grant loop | closes in one cycle | not met, -28.3 ps at `u_grant.grant_class`, -1.5 ps at `grant_valid`, +2.8 ps at `grant_replay`, each from the `ce_tc` inputs, on the flow's final SPEF (route22: -58.4 ps, route18: -47.2 ps) | `route24`, `make grant_loop` | 7ea5cde, flow d60776e |
 | cells | about 146,000 planned (corrected from 48,000), at most 292,000 | 148,745 (synthesis), 169,306 instances in the final database without taps and fill (23 macros among them) | `route22` | 82157bc |
 | SLVT share | at most 28% of cells | 9.0% of the routed database (15,265 of 169,283 cells) | `route22` floorplan check | 82157bc, flow c810514 |
@@ -120,8 +122,8 @@ reports of each run.
 
 ## Open items
 
-- Timing: route24 reads -44.6 ps at SS over 47 endpoints on the flow's extraction (sign-off's
-  slack check had not reported), worst from the recompute unit's `writer_valid` to its table write
+- Timing: route24 signs off at -44.6 ps at SS over 78 of 49,251 endpoints (0.85 ns in all), with
+  setup at TT and hold at every corner met, worst from the recompute unit's `writer_valid` to its table write
   enable, through a 43-load buffer whose wire takes 125 ps, launched about 59 ps later on the clock
   tree than it is captured. The grant loop reads -28.3 ps at `u_grant.grant_class` from the `ce_tc`
   inputs. Global routing ended at -67.5 ps, detailed routing read -95.8 ps on the extraction, and
@@ -165,9 +167,9 @@ reports of each run.
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
   earlier sections leave the slot pointers, and failed under a first version of the guard for that
   reason alone.
-- Electrical: route24 has 3 slew violations at SS on the flow's extraction (worst
-  `u_retry.g_engine[2].held_flit[93]/D` at global routing, 328.6 ps against 320); sign-off's
-  electrical check had not reported. Global routing now repairs slew with a 30% margin after each
+- Electrical: 3 pins over the 0.32 ns slew limit at SS in route24's sign-off, both modes (worst
+  0.3647 ns on `u_retry.g_engine[2].held_flit[93]/D`, then `place37290/A` at 0.3304 ns), and 1 at
+  TT (route23: 77 at SS). Global routing now repairs slew with a 30% margin after each
   setup repair and on its final routes, and the ECO stage, which makes Vt swaps only, does not
   repair slew.
 - Stepping B: the ECO on route24 (run record eco_b7: 151 cells added, 6 removed, none moved)
