@@ -54,5 +54,8 @@ Detailed routing started after 22 minutes. Beside the sign-off run and the equiv
 37 GB with up to 45 GB of swap in use, and its first iteration had reached 70% (806 violations)
 after 38:49, where the base's took 22 minutes alone. It could not have ended within the working
 session, so it was stopped, by hand, to give the sign-off run the memory; make then removed the
-global-routing database as the target of a failed recipe. Not run on route24: stepping B's detailed
-routing, finish, views, scan shift, macro check and sign-off.
+global-routing database as the target of a failed recipe. A second start on 12 threads, once the
+sign-off run's large checks had ended, repeated the ECO's figures above and reached 90% of the
+first routing iteration (1,095 violations) after 42 minutes, again in swap beside the sign-off's
+timing runs, and was stopped for the same reason. Not run on route24: stepping B's detailed routing,
+finish, views, scan shift, macro check and sign-off.
