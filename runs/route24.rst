@@ -149,6 +149,7 @@ this was written it had reported:
    PASS  parasitics   3 of 3 items passed, 4526 s
    OPEN  slack        35 of 36 items passed, 4536 s
    PASS  corners      11 of 11 items passed, 4536 s
+   PASS  power        4 of 4 items passed, 8316 s
    fail slew/func/SS: 3 pins over; worst u_retry.g_engine[2].held_flit[93]/D 0.3647 ns (at most 0.32), place37290/A 0.3304 ns (at most 0.32)
    fail slew/func/TT: 1 pins over; worst u_retry.g_engine[2].held_flit[93]/D 0.3283 ns (at most 0.32)
    fail setup/func/SS: -0.044601 ns (at least 0), u_recompute.writer_valid/QN to u_recompute.table_write_enable[0]/D; 78 of 49251 endpoints miss, by 0.8474 ns in all
@@ -157,5 +158,5 @@ The shift mode fails slew on the same pins. Against route23's sign-off, setup at
 better (78 endpoints against 100), hold passes at every corner (route23: -14.3 ps at FF on four
 scan inputs), and slew at SS has 3 pins against 77. The sign-off's pending notes printed with the
 failures are the rows of route23, which the pending list held when the run started. The checks
-clocks, macros, routing, power, IR, SDC, constrained and exceptions had not reported when this was
+clocks, macros, routing, IR, SDC, constrained and exceptions had not reported when this was
 recorded, so none of them is passed on route24.

@@ -22,11 +22,11 @@ stage's 1,031 Vt swaps, and on the flow's extraction -44.6 ps at SS (TNS -0.53 n
 endpoints), hold met at SS (+8.5 ps) and FF (+4.5 ps), 3 slew violations, and a grant loop of
 -28.3 ps (`make grant_loop`). Its sign-off run (`signoff run --record --only` with every check but
 lock, design, bench, coverage and mutants, which `make test` passed on this RTL and testbench)
-passes size, structure, equiv, placement, crossings, grid, gatesim, rtl, DRC, LVS, parasitics and
-corners (antenna and frozen are N/A), and is open on slack and electrical: setup at SS misses by
+passes size, structure, equiv, placement, crossings, grid, gatesim, rtl, DRC, LVS, parasitics,
+corners and power (antenna and frozen are N/A), and is open on slack and electrical: setup at SS misses by
 44.6 ps over 78 of 49,251 endpoints (0.85 ns in all), while setup at TT and hold at every corner
 pass, and 3 pins break the slew limit at SS (1 at TT, worst 0.3647 ns). Clocks, macros, routing,
-power, IR, SDC, constrained and exceptions had not reported when this was written, so none of them
+IR, SDC, constrained and exceptions had not reported when this was written, so none of them
 is passed on route24.
 
 Stepping B's ECO on route24's final database (run record eco_b7) adds 151 cells, removes 6 and
