@@ -2553,6 +2553,26 @@ module castine_inj_tb;
     if (status[STATUS_DRAINING]) fail("a core reset leaves DRAINING set");
   endtask
 
+  // SEARCH_CYCLES between a core reset and the first commit after it
+  // The core reset clears SEARCH_CYCLES, and only a commit writes it, so a read whose snapshot is taken
+  // before the first commit after the reset reads 0. STATUS is read after it: ROUTES clear there
+  // places the SEARCH_CYCLES snapshot before that commit. ROUTES set leaves the check undecided, and
+  // an undecided check fails.
+  task automatic check_search_cycles_after_reset(input string which);
+    logic [31:0] value;
+    logic [31:0] status;
+    reg_read(ADDR_SEARCH_CYCLES, value);
+    reg_read(ADDR_STATUS, status);
+    $display("cycle %0d: after %s, SEARCH_CYCLES reads %0d and then STATUS.ROUTES %0d", cycle, which,
+             value[15:0], status[STATUS_ROUTES]);
+    if (status[STATUS_ROUTES])
+      fail($sformatf("after %s, STATUS.ROUTES reads 1 after the SEARCH_CYCLES read, so the read may follow the first commit and cannot show the reset value",
+                     which));
+    else if (value != 32'd0)
+      fail($sformatf("SEARCH_CYCLES reads %0d after %s and before the first commit; the core reset clears it to 0 (Castine-INJ interface, Registers)",
+                     value[15:0], which));
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     logic [31:0] status;
@@ -2569,6 +2589,7 @@ module castine_inj_tb;
 
     // drain, reset, traffic: sequence numbers continue
     drained_core_reset();
+    check_search_cycles_after_reset("a drained core reset");
     settle_routes();
     if (core_tile != 10'd171) fail("the core reset changed the tile number");
     traffic(1'b1, 4'hF);
@@ -2655,6 +2676,7 @@ module castine_inj_tb;
     join
     new_pool(8);
     wait_core_running();
+    check_search_cycles_after_reset("both resets together");
     settle_routes();
     wait_cycles(250);
 
