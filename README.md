@@ -16,12 +16,12 @@ weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off. The current RTL (commit 7ea5cde, with its testbench) is laid out as
+The design is not signed off. The current RTL (commit 7ea5cde) is laid out as
 run `route24` (flow of d60776e) from an empty folder to GDS: detailed routing clean, the ECO
 stage's 1,031 Vt swaps, and on the flow's extraction -44.6 ps at SS (TNS -0.53 ns over 47
 endpoints), hold met at SS (+8.5 ps) and FF (+4.5 ps), 3 slew violations, and a grant loop of
 -28.3 ps (`make grant_loop`). Its sign-off run (`signoff run --record --only` with every check but
-lock, design, bench, coverage and mutants, which `make test` passed on this RTL and testbench)
+lock, design, bench, coverage and mutants, which `make test` passed on this RTL with the testbench of 7ea5cde and of f47e3a6)
 passes size, structure, equiv, placement, crossings, grid, gatesim, rtl, DRC, LVS, parasitics,
 corners and power (antenna and frozen are N/A), and is open on slack and electrical: setup at SS misses by
 44.6 ps over 78 of 49,251 endpoints (0.85 ns in all), while setup at TT and hold at every corner
@@ -41,10 +41,14 @@ route24). Stepping B has no finished layout of any RTL: every ECO of it so far (
 to eco_b6, and eco_b7 on route24) stopped at or before global routing, so no GDS of stepping B
 carries its guard.
 
-`make test` on the current RTL and testbench passes lock, design, bench (15 of 15 items, every run
-identical to the model cycle for cycle, the runs taking 75 s), coverage (99.5% of lines, 98.9% of
-branches) and mutants (27 of 30, survivors 18, 21 and 22; 100% of control mutants), and `make
-test_b` passes stepping B's design (14 of 14) and bench (16 of 16) checks.
+`make test` on the current RTL (7ea5cde) and testbench (f47e3a6) passes lock, design, bench (15 of
+15 items, every run identical to the model cycle for cycle, the runs taking 78 s), coverage (99.5%
+of lines, 98.9% of branches) and mutants (27 of 30, survivors 18, 21 and 22; 100% of control
+mutants), and `make test_b` passes stepping B's design (14 of 14) and bench (16 of 16) checks. The
+testbench's `resets` run reads SEARCH_CYCLES after a drained core reset and after both resets
+together, before the first commit (STATUS.ROUTES read after it still 0), and fails unless it reads
+0; with the core reset value of the recompute unit's search length changed from 0 to 1 it fails
+both reads, on the model comparison and on its own check, while every other run passes.
 
 The current RTL bounds what fault notices can do to a path recompute by a notice budget that
 follows the cycles a search request has used. A restart is allowed only in the 2,048 cycles after a
@@ -90,11 +94,11 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | link throughput, four classes | 1 flit per cycle | 1.0000 | testbench `workload` | 61170c6 |
 | idle head latency | at most 6 cycles | 5 | testbench `latency` | 61170c6 |
 | full recompute | under 12,000 cycles | 4,423 fault-free in the testbench; bound 8,529 without notices, 11,999 from a request's first start to its commit under any notices (interface, Path recompute) | testbench, all runs | 7ea5cde |
-| testbench against the model | identical port traces | 15 of 15 items, eleven runs in 75 s (against 40 s) | sign-off bench check, `make test` | 7ea5cde |
+| testbench against the model | identical port traces | 15 of 15 items, eleven runs in 78 s (against 40 s) | sign-off bench check, `make test` | 7ea5cde, testbench f47e3a6 |
 | equivalence and RTL check | RTL and netlists agree | both pass on route24 (final netlist against the synthesized one and against the RTL, with scan_en and test_mode at 0) | sign-off equiv and rtl checks, `route24` | 7ea5cde, flow d60776e |
-| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 100% of control mutants | sign-off mutants check, `make test` | 7ea5cde |
-| gate-level bench | passes on both netlists | 22 of 22 items (synthesized and final netlists of `route24`) | sign-off gatesim check | 7ea5cde, flow d60776e |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the design's own bench | sign-off coverage check, `make test` | 7ea5cde |
+| mutants | at least 26 of 30 and 14 of 20 control | 27 of 30, survivors 18, 21 and 22; 100% of control mutants | sign-off mutants check, `make test` | 7ea5cde, testbench f47e3a6 |
+| gate-level bench | passes on both netlists | 22 of 22 items (synthesized and final netlists of `route24`, testbench of 7ea5cde) | sign-off gatesim check | 7ea5cde, flow d60776e |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches by the design's own bench | sign-off coverage check, `make test` | 7ea5cde, testbench f47e3a6 |
 | no control output unknown after each reset | none unknown | fails: Icarus Verilog 13 does not compile the lookup's arrival loop of 82157bc (24 elaboration errors), so the check has not run on the current RTL; none unknown at 249b33a (three resets) | `make four_state` | 451f185, 249b33a |
 | core clock at SS, 0.63 V, 100 C, OCV, placed | within about 50 ps of 1.0 ns | WNS -348 ps, TNS -568 ns, no setup repair | `place14` | 61170c6 |
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
