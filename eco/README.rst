@@ -53,8 +53,13 @@ Make targets
    * - ``stepping_b_eco``
      - runs ``flow/eco_b.tcl`` on the base stepping's ``6_final.odb`` and writes
        ``build/flow/b/5_eco.odb`` with its netlist and scan chain list
+   * - ``stepping_b_vt``
+     - Vt swaps on ``build/flow/b/5_eco.odb`` by the base's ECO stage (``flow/eco.tcl``, swaps
+       only), written as ``build/flow/b/5_eco_vt.odb``; no cell is added or moved and no wire
+       changes
    * - ``stepping_b_final``
-     - fill, final database, DEF, netlist, SPEF and GDS of stepping B, by ``flow/finish.tcl``
+     - fill, final database, DEF, netlist, SPEF and GDS of stepping B from ``5_eco_vt.odb``, by
+       ``flow/finish.tcl``
    * - ``stepping_b_equiv``
      - proves the patched netlist against ``build/flow/b/1_synth.v`` register by register
    * - ``stepping_b_scan_shift``

@@ -38,7 +38,7 @@ $(ECO_B_OUT)/stamps/%.md5: % flow-force
 	@mkdir -p $(dir $@)
 	@md5sum $< > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
-.PHONY: stepping_b_synth stepping_b_eco stepping_b_final stepping_b_equiv stepping_b_scan_shift
+.PHONY: stepping_b_synth stepping_b_eco stepping_b_vt stepping_b_final stepping_b_equiv stepping_b_scan_shift
 
 $(ECO_B_OUT)/1_synth.v: $(call eco_b_stamps,flow/synth.tcl flow/platform.tcl design.json $(RTL_FILES) eco/stepping_b/rtl.patch)
 	$(MAKE) stepping_b_src
@@ -59,13 +59,22 @@ $(ECO_B_OUT)/5_eco_global_route.odb: $(call eco_b_stamps,$(ECO_B_BASE)/6_final.o
 
 $(ECO_B_OUT)/5_eco.odb $(ECO_B_OUT)/5_eco.v $(ECO_B_OUT)/scan_chains.txt: $(ECO_B_OUT)/5_eco_global_route.odb
 
-$(ECO_B_OUT)/6_final.odb: $(call eco_b_stamps,$(ECO_B_OUT)/5_eco.odb flow/finish.tcl $(FLOW_COMMON))
-	FLOW_OUT=$(ECO_B_OUT) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_ROUTED=5_eco.odb \
+# Vt swaps on the routed ECO database, the base's own ECO stage (flow/eco.tcl): a swap keeps each
+# cell's place, outline and pins, so no wire changes and no cell is added or moved
+$(ECO_B_OUT)/5_eco_vt.odb: $(call eco_b_stamps,$(ECO_B_OUT)/5_eco.odb flow/eco.tcl flow/eco_round.tcl flow/repair.tcl $(FLOW_COMMON))
+	FLOW_OUT=$(ECO_B_OUT) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) ECO_INPUT=5_eco ECO_OUTPUT=5_eco_vt FLOW_ECO_EDITS=vt \
+	    /usr/bin/time -v -o $(ECO_B_LOGS)/eco_vt.time openroad -exit -no_init -threads $(FLOW_THREADS) flow/eco.tcl \
+	    > $(ECO_B_LOGS)/eco_vt.log 2>&1 || (tail -30 $(ECO_B_LOGS)/eco_vt.log; exit 1)
+	@grep -E '^eco' $(ECO_B_LOGS)/eco_vt.log
+
+$(ECO_B_OUT)/6_final.odb: $(call eco_b_stamps,$(ECO_B_OUT)/5_eco_vt.odb flow/finish.tcl $(FLOW_COMMON))
+	FLOW_OUT=$(ECO_B_OUT) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) FLOW_ROUTED=5_eco_vt.odb \
 	    /usr/bin/time -v -o $(ECO_B_LOGS)/finish.time openroad -exit -no_init -threads $(FLOW_THREADS) flow/finish.tcl \
 	    > $(ECO_B_LOGS)/finish.log 2>&1 || (tail -30 $(ECO_B_LOGS)/finish.log; exit 1)
 
 stepping_b_synth: $(ECO_B_OUT)/1_synth.v
 stepping_b_eco: $(ECO_B_OUT)/5_eco_global_route.odb
+stepping_b_vt: $(ECO_B_OUT)/5_eco_vt.odb
 stepping_b_final: $(ECO_B_OUT)/6_final.odb
 
 # the patched netlist against stepping B's synthesized one, register by register

@@ -3,14 +3,18 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco_round.tcl]
 
-read_db $out/5_detail_route.odb
+# The base stepping reads the detailed route and writes 5_eco; stepping B gives its ECO's routed
+# database and another output name (eco/eco.mk).
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_detail_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
+read_db $out/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 set_dont_use [get_lib_cells [lmap pattern $dont_use_cells { string cat */$pattern }]]
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-extract_routed $out/5_detail_route.spef
+extract_routed $out/$eco_input.spef
 report_stage_timing eco_before extracted
 lassign [violation_counts] slew capacitance setup hold
 puts "eco_before: $slew slew, $capacitance capacitance, $setup setup and $hold hold violations"
@@ -71,7 +75,7 @@ if {$edits eq "all"} {
 
     round_legalize
     set markers [round_route eco]
-    extract_routed $out/5_eco.spef
+    extract_routed $out/$eco_output.spef
 } else {
     # The swap move also takes other cells of the same function: a larger drive (38 cells upsized
     # on route20, such as INVx1 to INVx2, whose outline is wider), or a plain buffer for a hold
@@ -162,10 +166,10 @@ if {$edits eq "all"} {
     puts "eco: $::round_resized cells swapped to another Vt, no cell moved and no net changed, routing left out"
     set markers 0
     # extracted again, so that the report reads the restored wires and the new cells' pins
-    extract_routed $out/5_eco.spef
+    extract_routed $out/$eco_output.spef
 }
 report_stage_timing eco_after extracted
 lassign [violation_counts] slew capacitance setup hold
 puts "eco: $::round_added cells added, $::round_resized resized; $slew slew, $capacitance capacitance and $hold hold violations remain ($setup setup endpoints), $markers routing violations"
 
-write_db $out/5_eco.odb
+write_db $out/$eco_output.odb

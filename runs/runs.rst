@@ -524,9 +524,27 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - none
      - stopped
      - not measured
+   * - ``route25``
+     - RTL 7ea5cde rebuilt from an empty folder to GDS (route24's flow); equal to route24 through the clock tree
+     - 149,180
+     - -254.4 after global placement, -1.3 placed, -27.4 with scan, -105.2 at the clock tree, -40.5 after global routing, -82.0 routed, -46.1 after the ECO
+     - -104.6 after global placement, -0.002 placed, -6.00 with scan, -51.1 at the clock tree, -1.34 after global routing, -16.1 routed, -0.83 after the ECO
+     - +13.2 at the clock tree, +7.8 after global routing, +3.5 routed and after the ECO
+     - none in five routings
+     - 0 routing violations after 18 iterations
+     - 36,279 at synthesis
+   * - ``eco_b8``
+     - stepping B's ECO on route25's final database, with routing, Vt swaps and finish; running when recorded
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not reported
+     - not measured
 
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of
-the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa), ``place13.rst`` (``place12`` to ``place14``, restructuring steps 8 and 9), ``route6.rst`` (routing and GDS of ``place13``), ``place15.rst`` (restructuring step 10 and setup repair at placement), ``place17.rst`` (``place16`` and ``place17``, restructuring step 11 and logic mapped to LVT and SLVT), ``place18.rst`` (restructuring step 12), ``place19.rst`` (a trial step, not taken), ``route8.rst`` (scan, clock tree and global routing of ``place17`` and ``place18``, and the trial ``place20``), ``route10.rst`` (``route9`` and ``route10``, weight-stream and clock-tree fixes, global routing without incremental routing), ``place21.rst`` (restructuring step 13), ``route11.rst`` (detailed routing, GDS and whole sign-off of ``place21``, and the clock-tree trial ``route12``), ``route13.rst`` (routing markers of ``route12`` and the grid probe), ``eco_b1.rst`` (stepping B's ECO on ``route12``), ``route14.rst`` (``place22`` to global routing), ``route15.rst`` (clock-tree and hold trials on ``place21``), ``route16.rst`` (``place22`` through the new clock-tree and global-routing stages), ``route17.rst`` (detailed routing, ECO trial and whole sign-off of ``route16``), ``eco_b2.rst`` (stepping B's ECO on ``route17``), ``eco_b3.rst`` (stepping B's ECO with one gate at each changed register), ``route18.rst`` (the rebuild with the trackers' M5 pairs), ``place23.rst`` (the lookup's set select copied per bank), ``route19.rst`` (``route19`` and ``route20``, the port-defect RTL to global routing), ``route20.rst`` (``route20`` routed, finished and signed off, and stepping B's ECO on it), ``eco_b4.rst`` (stepping B's ECO with held picks from flops and values under the select from kept nets), ``route21.rst`` (``trial21`` and ``route21``, the second port-defect RTL to global routing, stopped), ``route22.rst`` (the RTL of 82157bc placed, routed, finished and signed off in part, with the swap-only ECO stage), ``eco_b5.rst`` (stepping B's ECO on ``route22``), ``route23.rst`` (the RTL of b046b34 placed, routed and finished), ``eco_b6.rst`` (stepping B's ECO on ``route23``), ``route24.rst`` (the notice-budget RTL placed, routed and finished), ``eco_b7.rst`` (stepping B's ECO on ``route24``),
+the full RTL), ``place2.rst`` (after the first timing step), ``place3.rst`` (after the second), ``place4.rst`` (after the retry and sequence-table steps), ``place6.rst`` (reset copies), ``place7.rst`` (spine SRAMs moved), ``place8.rst`` (routing layers set for the placer's routability passes), ``place9.rst`` (retry-unit step), ``place10.rst`` (grant-loop step), ``route2.rst`` (scan, clock tree and routing of ``place7``), ``route3.rst`` (scan and clock tree of ``place10``), ``place11.rst`` (retry admission step), ``route4.rst`` (routing and GDS of ``place10``), ``route5.rst`` (whole run and sign-off of the RTL of f6246aa), ``place13.rst`` (``place12`` to ``place14``, restructuring steps 8 and 9), ``route6.rst`` (routing and GDS of ``place13``), ``place15.rst`` (restructuring step 10 and setup repair at placement), ``place17.rst`` (``place16`` and ``place17``, restructuring step 11 and logic mapped to LVT and SLVT), ``place18.rst`` (restructuring step 12), ``place19.rst`` (a trial step, not taken), ``route8.rst`` (scan, clock tree and global routing of ``place17`` and ``place18``, and the trial ``place20``), ``route10.rst`` (``route9`` and ``route10``, weight-stream and clock-tree fixes, global routing without incremental routing), ``place21.rst`` (restructuring step 13), ``route11.rst`` (detailed routing, GDS and whole sign-off of ``place21``, and the clock-tree trial ``route12``), ``route13.rst`` (routing markers of ``route12`` and the grid probe), ``eco_b1.rst`` (stepping B's ECO on ``route12``), ``route14.rst`` (``place22`` to global routing), ``route15.rst`` (clock-tree and hold trials on ``place21``), ``route16.rst`` (``place22`` through the new clock-tree and global-routing stages), ``route17.rst`` (detailed routing, ECO trial and whole sign-off of ``route16``), ``eco_b2.rst`` (stepping B's ECO on ``route17``), ``eco_b3.rst`` (stepping B's ECO with one gate at each changed register), ``route18.rst`` (the rebuild with the trackers' M5 pairs), ``place23.rst`` (the lookup's set select copied per bank), ``route19.rst`` (``route19`` and ``route20``, the port-defect RTL to global routing), ``route20.rst`` (``route20`` routed, finished and signed off, and stepping B's ECO on it), ``eco_b4.rst`` (stepping B's ECO with held picks from flops and values under the select from kept nets), ``route21.rst`` (``trial21`` and ``route21``, the second port-defect RTL to global routing, stopped), ``route22.rst`` (the RTL of 82157bc placed, routed, finished and signed off in part, with the swap-only ECO stage), ``eco_b5.rst`` (stepping B's ECO on ``route22``), ``route23.rst`` (the RTL of b046b34 placed, routed and finished), ``eco_b6.rst`` (stepping B's ECO on ``route23``), ``route24.rst`` (the notice-budget RTL placed, routed and finished), ``eco_b7.rst`` (stepping B's ECO on ``route24``), ``route25.rst`` (the current RTL rebuilt from an empty folder), ``eco_b8.rst`` (stepping B's ECO on ``route25``),
 ``route1.rst`` (scan, clock tree and global routing of ``place3``),
 ``four_state.rst`` (reset check), ``mutant_proofs.rst`` (proofs for the three surviving mutants), ``floorplan_check.rst`` (the project's
 floorplan check on a bad input), ``ir_probe.rst`` (the retry trackers' M5 pairs judged by the flow's

@@ -1,0 +1,67 @@
+route25: the current RTL rebuilt from an empty folder
+=====================================================
+
+route25 is the layout of the RTL of 7ea5cde with the flow of route24 (d60776e; the ECO stage's
+script now takes its input and output names from the environment, with route24's names as the
+default), from an empty build folder with ``make final FLOW_THREADS=12``. route24's databases were
+no longer on the machine, and stepping B's ECO needs the base's routed database.
+
+Every stage through the clock tree gave route24's figures to the tenth of a picosecond. Global
+routing did not: its first setup repair found 2,355 failing endpoints where route24's found 2,218,
+and from there the run is a layout of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, SS WNS / TNS
+     - route24
+     - route25
+   * - cells at synthesis
+     - 149,180
+     - 149,180 (3:59)
+   * - global placement
+     - -254.4 ps / -104.6 ns
+     - -254.4 ps / -104.6 ns (40:16)
+   * - detailed placement and repair
+     - -1.3 ps / -0.002 ns
+     - -1.3 ps / -0.002 ns (6:57)
+   * - scan
+     - -27.4 ps / -6.00 ns
+     - -27.4 ps / -6.00 ns (2:43)
+   * - clock tree, FF hold
+     - -105.2 ps / -51.1 ns, +13.2 ps
+     - -105.2 ps / -51.1 ns, +13.2 ps (11:04)
+   * - global routing, hold at SS and FF
+     - -67.5 ps / -2.95 ns, +1.7 ps and +6.4 ps
+     - -40.5 ps / -1.34 ns, +6.5 ps and +7.8 ps (2:05:27, 6.3 GB), 4 slew violations after the last pass
+   * - detailed routing, extracted
+     - -95.8 ps / -10.4 ns, 5 slew violations
+     - -82.0 ps / -16.1 ns, 9 slew violations (1:30:20 on 12 threads, 48.9 GB with swap in use; 0 violations after 18 iterations)
+   * - ECO stage (Vt swaps only)
+     - -44.6 ps / -0.53 ns (47 endpoints), 1,031 cells swapped, 3 slew violations
+     - -46.1 ps / -0.83 ns (84 endpoints), 1,176 cells swapped, 9 slew violations (16:03)
+   * - finish, hold at SS and FF
+     - -44.6 ps, +8.5 ps and +4.5 ps
+     - -46.1 ps, +6.8 ps and +3.5 ps (6:25), GDS of 324 MB
+
+On the flow's extraction route25 is 1.5 ps worse than route24 at SS and has 9 slew violations
+against 3, so it misses the figures stated for route24 on both. Global routing ended 27 ps better,
+but detailed routing took back more of it, and the Vt swaps left more endpoints failing. The ECO
+stage repairs neither slew nor setup beyond Vt swaps.
+
+.. code-block:: text
+
+   eco_before ss  setup  WNS     -82.0 ps  TNS     -16080.3 ps
+   eco_before: 9 slew, 0 capacitance, 991 setup and 0 hold violations
+   eco: 1176 cells swapped to another Vt, no cell moved and no net changed, routing left out
+   eco_after ss  setup  WNS     -46.1 ps  TNS       -834.1 ps
+   eco_after ss  hold   WNS       6.8 ps  TNS          0.0 ps
+   eco_after ff  hold   WNS       3.5 ps  TNS          0.0 ps
+   eco: 0 cells added, 1176 resized; 9 slew, 0 capacitance and 0 hold violations remain (84 setup endpoints), 0 routing violations
+
+Sign-off, views, scan shift, clock report and grant loop
+--------------------------------------------------------
+
+Started on the final database beside stepping B's ECO (run record eco_b8): the whole
+``signoff run --record`` on 5 cores, and the views, scan shift simulation, clock report, grant loop
+and layout picture on 3 threads. None had reported when this record was written.

@@ -16,30 +16,32 @@ weight-stream band runs between the two macro rows.
 
 ## Status
 
-The design is not signed off. The current RTL (commit 7ea5cde) is laid out as
-run `route24` (flow of d60776e) from an empty folder to GDS: detailed routing clean, the ECO
-stage's 1,031 Vt swaps, and on the flow's extraction -44.6 ps at SS (TNS -0.53 ns over 47
-endpoints), hold met at SS (+8.5 ps) and FF (+4.5 ps), 3 slew violations, and a grant loop of
--28.3 ps (`make grant_loop`). Its sign-off run (`signoff run --record --only` with every check but
-lock, design, bench, coverage and mutants, which `make test` passed on this RTL with the testbench of 7ea5cde and of f47e3a6)
-passes size, structure, equiv, placement, crossings, grid, gatesim, rtl, DRC, LVS, parasitics,
-corners and power (antenna and frozen are N/A), and is open on slack and electrical: setup at SS misses by
-44.6 ps over 78 of 49,251 endpoints (0.85 ns in all), while setup at TT and hold at every corner
-pass, and 3 pins break the slew limit at SS (1 at TT, worst 0.3647 ns). Clocks, macros, routing,
-IR, SDC, constrained and exceptions had not reported when this was written, so none of them
-is passed on route24.
+The design is not signed off. The current RTL (commit 7ea5cde) was last laid out twice with the
+same flow from an empty folder. Run `route24` (flow of d60776e) reached GDS and a sign-off run that
+passed size, structure, equiv, placement, crossings, grid, gatesim, rtl, DRC, LVS, parasitics,
+corners and power, and was open on slack (-44.6 ps at SS over 78 of 49,251 endpoints) and
+electrical (3 slew pins at SS); its clocks, macros, routing, IR, SDC, constrained and exceptions
+checks never reported, and its databases are gone from the machine. Run `route25` rebuilt the same
+RTL and flow because stepping B needs the base's routed database: it repeated route24 to the tenth
+of a picosecond through the clock tree and differed from global routing on. On the flow's
+extraction its final database reads -46.1 ps at SS (TNS -0.83 ns over 84 endpoints), hold +6.8 ps
+at SS and +3.5 ps at FF, and 9 slew violations, so it misses route24's stated figures by 1.5 ps and
+6 slew pins (run record route25). route25 is the base's database now; its whole `signoff run
+--record` was started when this was written and had reported nothing beyond the quick checks, so no
+sign-off figure of route25 is stated here.
 
-Stepping B's ECO on route24's final database (run record eco_b7) adds 151 cells, removes 6 and
-moves none, and reads -61.8 ps at SS after its global routing (the base -37.2 ps on the same
-estimate), and the patched netlist is proven equal to stepping B's synthesized one on 152 of 152
-register points (the command of `make stepping_b_equiv`). Its detailed routing was stopped in its
-first iteration, because beside the base's sign-off run it ran in swap and could not end within the
-session, so stepping B's routing, finish and sign-off have not run on route24.
+Stepping B's ECO on route25's final database (run record eco_b8) was started with its detailed
+routing, a Vt-swap stage on the routed ECO database (the base's own ECO stage, new for stepping B
+with this run) and the finish; it had not reported when this was written. On route24 (run record
+eco_b7) the same ECO added 151 cells, removed 6, moved none, read -61.8 ps at SS after its global
+routing, and was proven equal to stepping B's synthesized netlist on 152 of 152 register points;
+its detailed routing was stopped in the first iteration.
 
-The last finished layout of each stepping: the base is `route24` (RTL 7ea5cde, run record
-route24). Stepping B has no finished layout of any RTL: every ECO of it so far (run records eco_b1
-to eco_b6, and eco_b7 on route24) stopped at or before global routing, so no GDS of stepping B
-carries its guard.
+The last finished layout of each stepping: the base is `route25` (RTL 7ea5cde, flow of this
+commit, run record route25), which lacks a sign-off verdict, views, scan shift simulation, clock
+report and grant-loop figure until the runs started on it report. Stepping B has no finished layout
+of any RTL: every ECO of it so far (run records eco_b1 to eco_b7) stopped at or before its detailed
+routing, so no GDS of stepping B carries its guard or the two mends of its patches.
 
 `make test` on the current RTL (7ea5cde) and testbench (f47e3a6) passes lock, design, bench (15 of
 15 items, every run identical to the model cycle for cycle, the runs taking 78 s), coverage (99.5%
@@ -104,6 +106,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
 | core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -1.3 ps and -0.002 ns after placement repair, -27.4 ps with scan flops, -105.2 ps at the clock tree, -67.5 ps after global routing | `route24` | 7ea5cde, flow d60776e |
+| core clock at SS, extracted, current database | 1.0 ns, WNS >= 0 | not met on the flow's extraction: -46.1 ps, TNS -0.83 ns over 84 endpoints, 9 slew violations, hold +6.8 ps at SS and +3.5 ps at FF; sign-off not reported | `route25` | 7ea5cde |
 | core clock at SS, extracted | 1.0 ns, WNS >= 0 | not met: WNS -44.6 ps, 78 of 49,251 endpoints (0.85 ns in all), worst `u_recompute.writer_valid` to `u_recompute.table_write_enable[0]`; setup at TT met (route23: -95.0 ps at SS) | `route24` sign-off | 7ea5cde, flow d60776e |
 | hold at FF | >= 0 | met at FF, TT and SS, both modes (route23: -14.3 ps at FF) | `route24` sign-off | 7ea5cde, flow d60776e |
 | grant loop | closes in one cycle | not met, -28.3 ps at `u_grant.grant_class`, -1.5 ps at `grant_valid`, +2.8 ps at `grant_replay`, each from the `ce_tc` inputs, on the flow's final SPEF (route22: -58.4 ps, route18: -47.2 ps) | `route24`, `make grant_loop` | 7ea5cde, flow d60776e |
@@ -126,7 +129,12 @@ reports of each run.
 
 ## Open items
 
-- Timing: route24 signs off at -44.6 ps at SS over 78 of 49,251 endpoints (0.85 ns in all), with
+- Timing, current database: route25 reads -46.1 ps at SS on the flow's extraction (84 endpoints,
+  TNS -0.83 ns), 1.5 ps worse than route24's sign-off figure, and its sign-off has not reported.
+  The rebuild repeated route24 through the clock tree; global routing came out differently
+  (-40.5 ps against -67.5 ps), detailed routing read -82.0 ps, and 1,176 Vt swaps left -46.1 ps.
+  Global routing is the first stage that does not repeat at a fixed thread count here.
+- Timing, route24 (databases gone): signed off at -44.6 ps at SS over 78 of 49,251 endpoints (0.85 ns in all), with
   setup at TT and hold at every corner met, worst from the recompute unit's `writer_valid` to its table write
   enable, through a 43-load buffer whose wire takes 125 ps, launched about 59 ps later on the clock
   tree than it is captured. The grant loop reads -28.3 ps at `u_grant.grant_class` from the `ce_tc`
@@ -171,11 +179,15 @@ reports of each run.
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
   earlier sections leave the slot pointers, and failed under a first version of the guard for that
   reason alone.
-- Electrical: 3 pins over the 0.32 ns slew limit at SS in route24's sign-off, both modes (worst
+- Electrical, current database: route25 has 9 slew violations on the flow's extraction against
+  route24's 3, a miss against route24's stated figure; sign-off's count has not reported.
+- Electrical, route24: 3 pins over the 0.32 ns slew limit at SS in route24's sign-off, both modes (worst
   0.3647 ns on `u_retry.g_engine[2].held_flit[93]/D`, then `place37290/A` at 0.3304 ns), and 1 at
   TT (route23: 77 at SS). Global routing now repairs slew with a 30% margin after each
   setup repair and on its final routes, and the ECO stage, which makes Vt swaps only, does not
   repair slew.
+- Stepping B: the ECO on route25 (run record eco_b8) was running when this was written, so the
+  ECO's figures below are route24's.
 - Stepping B: the ECO on route24 (run record eco_b7: 151 cells added, 6 removed, none moved)
   leaves its patched register inputs 20 to 39 ps worse than the base after global routing (worst
   `u_grant.grant_class[1]`, -61.8 ps), as on route23 (20 to 48 ps); 152 of 152 register points
@@ -218,15 +230,15 @@ reports of each run.
   The bench's `credit_reset` run writes CREDIT at eleven offsets around cycle 0 and checks that every
   class loads one whole word; no run makes a TILE, TIMEOUT or RETRY toggle change fall in cycle 0.
   The crossings check passes on `route17`'s layout of this RTL.
-- `make signoff` as one command has not been run from a clean checkout. `route24` ran the base's
+- `make signoff` as one command has not been run from a clean checkout. `route25`, like `route24`, ran the base's
   stages with one `make final` from an empty build folder, then the clock report, grant loop, scan
   shift simulation and a `signoff run --record --only` by hand; the four-state check was not run
   on it (it does not compile the current RTL). `make signoff` also builds and signs stepping B,
-  whose routing has not run to its end on route24.
+  whose routing has not run to its end on any base database.
 - The per-stage time of a whole rebuild makes one `make signoff` of both steppings longer than a
-  working session. `route24` from an empty folder on 12 threads: synthesis 3 minutes, global
-  placement 38, detailed placement 8, scan 3, clock tree 10, global routing 110, detailed routing 79
-  (48.9 GB, with swap in use), ECO stage 15 (Vt swaps only), finish 6; a whole sign-off run took
+  working session. `route25` from an empty folder on 12 threads: synthesis 4 minutes, global
+  placement 40, detailed placement 7, scan 3, clock tree 11, global routing 125, detailed routing 90
+  (48.9 GB, with swap in use), ECO stage 16 (Vt swaps only), finish 6; a whole sign-off run took
   about 2.5 hours on route18.
 
 ## Use
@@ -242,6 +254,7 @@ reports of each run.
 | `make final` | scan, clock tree, routing, the ECO stage and finish after `make place`; the ECO stage makes Vt swaps only, which change no wire (`FLOW_ECO_EDITS=all` adds electrical, capture-clock and hold repair and a routing pass, which has not completed on any database); `FLOW_ECO=0` finishes from the detailed route |
 | `make signoff` | both steppings to GDS (stepping B by its ECO on the base's routed database), the whole `signoff run --record` on each, the scan shift simulation, clock report and four-state check of each, and stepping B's macro-place check |
 | `make views` | the hand-off views of the base (`make stepping_b_views` for stepping B) |
+| `make stepping_b_final` | stepping B's ECO on the base's final database with its routing, Vt swaps on the routed ECO database (`make stepping_b_vt`), and the finish |
 | `make test_b` | stepping B's design and bench checks on the patched copy |
 | `make mutant_proofs` | the formal harnesses for the surviving mutants (`make mutant_proofs_bad` on visible changes) |
 
