@@ -59,9 +59,57 @@ stage repairs neither slew nor setup beyond Vt swaps.
    eco_after ff  hold   WNS       3.5 ps  TNS          0.0 ps
    eco: 0 cells added, 1176 resized; 9 slew, 0 capacitance and 0 hold violations remain (84 setup endpoints), 0 routing violations
 
-Sign-off, views, scan shift, clock report and grant loop
---------------------------------------------------------
+Views, scan shift, clock report and grant loop
+----------------------------------------------
 
-Started on the final database beside stepping B's ECO (run record eco_b8): the whole
-``signoff run --record`` on 5 cores, and the views, scan shift simulation, clock report, grant loop
-and layout picture on 3 threads. None had reported when this record was written.
+On 3 threads beside the sign-off run: ``make views`` wrote the GDS, LEF, netlist, SPEF, the SS and
+FF Liberty views (each in a session of its own) and the SDC of both modes; ``make scan_shift``
+flushed all 16 chains with no bit wrong (15 of 1,521 or 1,522 flops on ``clk``, one of 58 on
+``apb_pclk``); ``make clock_report`` on the extracted tree:
+
+.. code-block:: text
+
+   clock     sinks     edge    count      min     mean      max   spread
+   clk       registers late    22820    411.1    438.2    491.6     80.4
+   clk       registers early   22820    225.6    238.9    262.4     36.8
+   clk       macros    late       25    394.5    413.6    445.3     50.8
+   clk       macros    early      25    219.5    230.6    255.9     36.4
+   apb_pclk  registers late       58     87.0     88.5     90.9      3.9
+
+``make grant_loop`` on the final SPEF reads -32.0 ps at ``u_grant.grant_class``, -13.6 ps at
+``grant_valid`` and -7.4 ps at ``grant_replay``, each from ``ce_tc[1]`` (route24: -28.3, -1.5 and
++2.8 ps), a miss against route24's stated figure by 3.7 ps.
+
+.. image:: route25_layout.png
+
+Macros are brown, cell density in three shades of blue, the weight-stream register columns green
+and the grant cells red (final database).
+
+Sign-off
+--------
+
+The whole ``signoff run --record`` on 5 cores (``-j 5``), beside stepping B's ECO run (eco_b8),
+whose detailed routing ran in swap. When this was written it had reported:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 97 s
+   PASS  design       14 of 14 items passed, 125 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 384 s
+   PASS  bench        15 of 15 items passed, 786 s
+   PASS  placement    4 of 4 items passed, 1083 s
+   PASS  coverage     3 of 3 items passed, 1331 s
+   PASS  rtl          6 of 6 items passed, 1420 s
+   PASS  gatesim      22 of 22 items passed, 2465 s
+   PASS  grid         7 of 7 items passed, 2935 s
+   PASS  crossings    9 of 9 items passed, 3054 s
+   PASS  lvs          7 of 7 items passed, 3304 s
+   PASS  drc          3 of 3 items passed, 4326 s
+
+Mutants, slack, electrical, clocks, parasitics, corners, power, IR, macros, routing, SDC,
+constrained, exceptions, goals and record had not reported, so none of them is passed on route25.

@@ -8,10 +8,10 @@ timeout, and recomputes the route to all 1,024 tiles by breadth-first search whe
 a link fault. A 512-bit weight-stream bus passes through it with two register stages. The block is
 one flat level, `castine_inj`, in ASAP7 at 1.0 GHz with 23 SRAM macros.
 
-![Layout of run route24](runs/route24_layout.png)
+![Layout of run route25](runs/route25_layout.png)
 
 Macros are brown, cell density is in three shades of blue, the weight-stream register columns are
-green and the grant cells red (final database of run `route24`, RTL of commit 7ea5cde). The
+green and the grant cells red (final database of run `route25`, RTL of commit 7ea5cde). The
 weight-stream band runs between the two macro rows.
 
 ## Status
@@ -26,9 +26,13 @@ RTL and flow because stepping B needs the base's routed database: it repeated ro
 of a picosecond through the clock tree and differed from global routing on. On the flow's
 extraction its final database reads -46.1 ps at SS (TNS -0.83 ns over 84 endpoints), hold +6.8 ps
 at SS and +3.5 ps at FF, and 9 slew violations, so it misses route24's stated figures by 1.5 ps and
-6 slew pins (run record route25). route25 is the base's database now; its whole `signoff run
---record` was started when this was written and had reported nothing beyond the quick checks, so no
-sign-off figure of route25 is stated here.
+6 slew pins (run record route25). Its grant loop reads -32.0 ps at `u_grant.grant_class` on the
+final SPEF (`make grant_loop`), 3.7 ps worse than route24's -28.3 ps. route25 is the base's
+database now: its views are written, its scan shift simulation flushed all 16 chains, and its whole
+`signoff run --record`, when this was written, had passed lock, size, structure, design, equiv,
+bench, placement, coverage, rtl, gatesim, grid, crossings, LVS and DRC (antenna and frozen N/A),
+while mutants, slack, electrical, clocks, parasitics, corners, power, IR, macros, routing, SDC,
+constrained, exceptions, goals and record had not reported.
 
 Stepping B's ECO on route25's final database (run record eco_b8) was started with its detailed
 routing, a Vt-swap stage on the routed ECO database (the base's own ECO stage, new for stepping B
@@ -38,8 +42,8 @@ routing, and was proven equal to stepping B's synthesized netlist on 152 of 152 
 its detailed routing was stopped in the first iteration.
 
 The last finished layout of each stepping: the base is `route25` (RTL 7ea5cde, flow of this
-commit, run record route25), which lacks a sign-off verdict, views, scan shift simulation, clock
-report and grant-loop figure until the runs started on it report. Stepping B has no finished layout
+commit, run record route25), which lacks a sign-off verdict until its sign-off run's timing,
+power and layout checks report. Stepping B has no finished layout
 of any RTL: every ECO of it so far (run records eco_b1 to eco_b7) stopped at or before its detailed
 routing, so no GDS of stepping B carries its guard or the two mends of its patches.
 
@@ -106,7 +110,9 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
 | core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -1.3 ps and -0.002 ns after placement repair, -27.4 ps with scan flops, -105.2 ps at the clock tree, -67.5 ps after global routing | `route24` | 7ea5cde, flow d60776e |
-| core clock at SS, extracted, current database | 1.0 ns, WNS >= 0 | not met on the flow's extraction: -46.1 ps, TNS -0.83 ns over 84 endpoints, 9 slew violations, hold +6.8 ps at SS and +3.5 ps at FF; sign-off not reported | `route25` | 7ea5cde |
+| core clock at SS, extracted, current database | 1.0 ns, WNS >= 0 | not met on the flow's extraction: -46.1 ps, TNS -0.83 ns over 84 endpoints, 9 slew violations, hold +6.8 ps at SS and +3.5 ps at FF; sign-off's slack check not reported | `route25` | 7ea5cde |
+| grant loop, current database | closes in one cycle | not met, -32.0 ps at `u_grant.grant_class`, -13.6 ps at `grant_valid`, -7.4 ps at `grant_replay`, each from `ce_tc[1]`, on the flow's final SPEF | `route25`, `make grant_loop` | 7ea5cde |
+| sign-off, current database | SIGNOFF PASS | not reached: 14 checks pass (lock, size, structure, design, equiv, bench, placement, coverage, rtl, gatesim, grid, crossings, LVS, DRC), the rest had not reported | `route25` sign-off | 7ea5cde |
 | core clock at SS, extracted | 1.0 ns, WNS >= 0 | not met: WNS -44.6 ps, 78 of 49,251 endpoints (0.85 ns in all), worst `u_recompute.writer_valid` to `u_recompute.table_write_enable[0]`; setup at TT met (route23: -95.0 ps at SS) | `route24` sign-off | 7ea5cde, flow d60776e |
 | hold at FF | >= 0 | met at FF, TT and SS, both modes (route23: -14.3 ps at FF) | `route24` sign-off | 7ea5cde, flow d60776e |
 | grant loop | closes in one cycle | not met, -28.3 ps at `u_grant.grant_class`, -1.5 ps at `grant_valid`, +2.8 ps at `grant_replay`, each from the `ce_tc` inputs, on the flow's final SPEF (route22: -58.4 ps, route18: -47.2 ps) | `route24`, `make grant_loop` | 7ea5cde, flow d60776e |
