@@ -11,5 +11,31 @@ finish alone, while the base gains about 50 ps at SS from its Vt swaps after det
 (run records route24 and route25). A swap keeps each cell's place, outline and pins, so it adds
 and moves no cell.
 
-It runs beside route25's sign-off run. Nothing had reported when this record was written; the
-equivalence proof (``make stepping_b_equiv``) had not been started.
+The ECO repeated eco_b7's construction on the new base: the same 4 new registers, 17 changed
+register inputs, 16 of them patched under ``u_grant.guard_select`` (set in 478 of 4,096 patterns),
+``u_grant.retransmit_waiting`` copied, 151 cells added, 6 removed and none moved, the new registers
+on clock leaf ``clknet_leaf_306_clk`` in chain 10, and no congested cell after the incremental
+global routing:
+
+.. code-block:: text
+
+   eco_b_base ss  setup  WNS     -40.2 ps  TNS       -378.7 ps
+   eco_b_base ff  hold   WNS     -11.8 ps  TNS        -11.8 ps
+   eco_b: 151 cells added, 0 moved, 6 removed, 291 nets to route
+   eco_b: worst slack of the ECO's register inputs -71.4 ps before sizing
+   eco_b: worst slack of the ECO's register inputs -63.5 ps after sizing
+   eco_b: 0 congested global-routing cells after the incremental routing
+   eco_b    ss  setup  WNS     -67.6 ps  TNS       -704.3 ps
+   eco_b    ss  hold   WNS      -3.4 ps  TNS         -3.4 ps
+   eco_b    ff  hold   WNS     -11.8 ps  TNS        -11.8 ps
+
+The patched register inputs after global routing (``reports/eco_b_registers.txt``, the base column
+the same pin on the base on the same estimate) lose 23 to 33 ps against the base, worst
+``u_grant.grant_class[1]/D`` at -67.6 ps (base -40.2 ps); the new guard count registers have over
+590 ps. Both hold figures are the base's own on global-routing estimates (the same pins on the
+flow's extraction of route25 meet hold).
+
+Detailed routing then ran on 8 threads beside route25's sign-off run, with up to 36 GB of swap in
+use; its first iteration had reached 40% (582 violations) after 26 minutes when this was written.
+Not run yet: the rest of detailed routing, the Vt stage, finish, views, scan shift, macro check,
+the equivalence proof (``make stepping_b_equiv``) and sign-off.
