@@ -36,6 +36,18 @@ the same pin on the base on the same estimate) lose 23 to 33 ps against the base
 flow's extraction of route25 meet hold).
 
 Detailed routing then ran on 8 threads beside route25's sign-off run, with up to 36 GB of swap in
-use; its first iteration had reached 40% (582 violations) after 26 minutes when this was written.
-Not run yet: the rest of detailed routing, the Vt stage, finish, views, scan shift, macro check,
-the equivalence proof (``make stepping_b_equiv``) and sign-off.
+use. After 26 minutes of routing its first iteration had reached 40% (582 violations), and the
+router then stopped the script:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_retry.g_slot\[35\].dest\[7\]/SE does not have access point
+   Error: eco_b.tcl, 1716 DRT-1231
+
+The whole stage took 56:43 (39.8 GB at most), and make deleted ``5_eco_global_route.odb`` as the
+target of a failed recipe. The pin is a scan-enable input of a register outside the ECO's cones; the
+script removes the wires of the ECO's own 291 nets only, and the router found no access to this pin
+on the routed database. This is the failure that route17's full ECO round met (README, open items).
+Not run on route25: stepping B's detailed routing to its end, the Vt stage, finish, views, scan
+shift, macro check, the equivalence proof (``make stepping_b_equiv``) and sign-off, so stepping B
+still has no finished layout.

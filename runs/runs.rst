@@ -534,13 +534,13 @@ is the Liberty cell area of the synthesized netlist with the macros (17,939 um2 
      - 0 routing violations after 18 iterations
      - 36,279 at synthesis
    * - ``eco_b8``
-     - stepping B's ECO on route25's final database, with routing, Vt swaps and finish; running when recorded
-     - not reported
-     - not reported
-     - not reported
-     - not reported
-     - not reported
-     - not reported
+     - stepping B's ECO on route25's final database (RTL 7ea5cde); detailed routing stopped by DRT-1231 in its first iteration
+     - 151 cells added, 6 removed, 0 moved
+     - -67.6 after global routing, at stepping B's ``u_grant.grant_class[1]`` (-40.2 on the base)
+     - -0.70
+     - -11.8 at FF (the base's own, on global-routing estimates)
+     - none
+     - stopped (DRT-1231)
      - not measured
 
 Records: ``synth_depth.rst`` (cell count at each staging depth), ``place1.rst`` (first placement of

@@ -17,35 +17,39 @@ weight-stream band runs between the two macro rows.
 ## Status
 
 The design is not signed off. The current RTL (commit 7ea5cde) was last laid out twice with the
-same flow from an empty folder. Run `route24` (flow of d60776e) reached GDS and a sign-off run that
-passed size, structure, equiv, placement, crossings, grid, gatesim, rtl, DRC, LVS, parasitics,
-corners and power, and was open on slack (-44.6 ps at SS over 78 of 49,251 endpoints) and
-electrical (3 slew pins at SS); its clocks, macros, routing, IR, SDC, constrained and exceptions
-checks never reported, and its databases are gone from the machine. Run `route25` rebuilt the same
-RTL and flow because stepping B needs the base's routed database: it repeated route24 to the tenth
-of a picosecond through the clock tree and differed from global routing on. On the flow's
-extraction its final database reads -46.1 ps at SS (TNS -0.83 ns over 84 endpoints), hold +6.8 ps
-at SS and +3.5 ps at FF, and 9 slew violations, so it misses route24's stated figures by 1.5 ps and
-6 slew pins (run record route25). Its grant loop reads -32.0 ps at `u_grant.grant_class` on the
-final SPEF (`make grant_loop`), 3.7 ps worse than route24's -28.3 ps. route25 is the base's
-database now: its views are written, its scan shift simulation flushed all 16 chains, and its whole
-`signoff run --record`, when this was written, had passed lock, size, structure, design, equiv,
-bench, placement, coverage, rtl, gatesim, grid, crossings, LVS and DRC (antenna and frozen N/A),
-while mutants, slack, electrical, clocks, parasitics, corners, power, IR, macros, routing, SDC,
-constrained, exceptions, goals and record had not reported.
+same flow from an empty folder. Run `route24` (flow of d60776e) reached GDS and a sign-off run open
+on slack (-44.6 ps at SS over 78 of 49,251 endpoints) and electrical (3 slew pins at SS); its
+clocks, macros, routing, IR, SDC, constrained and exceptions checks never reported, and its
+databases are gone from the machine. Run `route25` rebuilt the same RTL and flow because stepping
+B needs the base's routed database: it repeated route24 to the tenth of a picosecond through the
+clock tree and differed from global routing on (run record route25). route25 is the base's
+database now, with its views written and all 16 scan chains flushed in the shift simulation. Its
+whole `signoff run --record`, when this was written, passed lock, size, structure, design, equiv,
+bench, placement, coverage, rtl, gatesim, grid, crossings, LVS, DRC, mutants, parasitics and
+corners (antenna and frozen N/A), and was open on slack and electrical: setup at SS misses by
+46.1 ps over 137 of 49,251 endpoints (1.19 ns in all), while setup at TT and hold at every corner
+pass, and 9 pins break the slew limit at SS (worst 0.3654 ns). Power, IR, clocks, macros, routing,
+SDC, constrained, exceptions, goals and record had not reported, so none of them is passed on
+route25. Its grant loop reads -32.0 ps at `u_grant.grant_class` on the final SPEF
+(`make grant_loop`). On setup at SS (1.5 ps), slew (9 pins against 3) and the grant loop (3.7 ps)
+route25 misses the figures stated for route24.
 
-Stepping B's ECO on route25's final database (run record eco_b8) was started with its detailed
-routing, a Vt-swap stage on the routed ECO database (the base's own ECO stage, new for stepping B
-with this run) and the finish; it had not reported when this was written. On route24 (run record
-eco_b7) the same ECO added 151 cells, removed 6, moved none, read -61.8 ps at SS after its global
-routing, and was proven equal to stepping B's synthesized netlist on 152 of 152 register points;
-its detailed routing was stopped in the first iteration.
+Stepping B's ECO on route25's final database (run record eco_b8) added 151 cells, removed 6, moved
+none and read -67.6 ps at SS after its global routing; its detailed routing stopped 26 minutes into
+its first iteration with DRT-1231, no access point on a scan-enable pin of a register outside the
+ECO's cones (`u_retry.g_slot[35].dest[7]/SE`), and make deleted the ECO's global-routing database.
+The ECO removes and routes again only the wires of its own 291 nets. On route24 (run record eco_b7)
+the same ECO was proven equal to stepping B's synthesized netlist on 152 of 152 register points;
+the proof has not been run on route25's ECO. The flow now follows stepping B's detailed routing with
+Vt swaps on the routed ECO database (`make stepping_b_vt`, the base's own ECO stage), which has not
+yet run on any database.
 
-The last finished layout of each stepping: the base is `route25` (RTL 7ea5cde, flow of this
-commit, run record route25), which lacks a sign-off verdict until its sign-off run's timing,
-power and layout checks report. Stepping B has no finished layout
-of any RTL: every ECO of it so far (run records eco_b1 to eco_b7) stopped at or before its detailed
-routing, so no GDS of stepping B carries its guard or the two mends of its patches.
+The last finished layout of each stepping: the base is `route25` (RTL 7ea5cde, flow of commit
+251e144, run record route25), which lacks a sign-off verdict until its power, IR, clocks, macros,
+routing, SDC, constrained and exceptions checks report, and misses slack and electrical. Stepping B
+has no finished layout of any RTL: every ECO of it so far (run records eco_b1 to eco_b8) stopped at
+or before its detailed routing, so no GDS of stepping B carries its guard or the two mends of its
+patches.
 
 `make test` on the current RTL (7ea5cde) and testbench (f47e3a6) passes lock, design, bench (15 of
 15 items, every run identical to the model cycle for cycle, the runs taking 78 s), coverage (99.5%
@@ -110,9 +114,9 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | same, with setup repair at placement | within about 50 ps of 1.0 ns | WNS -16 ps, TNS -0.14 ns (-144 ps and -110 ns before repair); -33.5 ps and -4.0 ns with scan flops | `place18` | f3e6425, flow b2b0e74 |
 | same, step 13, after setup repair at placement and at global routing | within about 50 ps of 1.0 ns | -47.5 ps and -12.4 ns placed, -69.2 ps with scan flops, -133.2 ps at the clock tree, -67.7 ps and -48.3 ns at global routing | `place21` | 249b33a, flow 2d6176f |
 | core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -1.3 ps and -0.002 ns after placement repair, -27.4 ps with scan flops, -105.2 ps at the clock tree, -67.5 ps after global routing | `route24` | 7ea5cde, flow d60776e |
-| core clock at SS, extracted, current database | 1.0 ns, WNS >= 0 | not met on the flow's extraction: -46.1 ps, TNS -0.83 ns over 84 endpoints, 9 slew violations, hold +6.8 ps at SS and +3.5 ps at FF; sign-off's slack check not reported | `route25` | 7ea5cde |
+| core clock at SS, extracted, current database | 1.0 ns, WNS >= 0 | not met: -46.1 ps over 137 of 49,251 endpoints (1.19 ns in all), worst `u_recompute.writer_valid` to `u_recompute.table_write_enable[0]`; setup at TT and hold at every corner met; 9 slew pins at SS (worst 0.3654 ns) | `route25` sign-off | 7ea5cde |
 | grant loop, current database | closes in one cycle | not met, -32.0 ps at `u_grant.grant_class`, -13.6 ps at `grant_valid`, -7.4 ps at `grant_replay`, each from `ce_tc[1]`, on the flow's final SPEF | `route25`, `make grant_loop` | 7ea5cde |
-| sign-off, current database | SIGNOFF PASS | not reached: 14 checks pass (lock, size, structure, design, equiv, bench, placement, coverage, rtl, gatesim, grid, crossings, LVS, DRC), the rest had not reported | `route25` sign-off | 7ea5cde |
+| sign-off, current database | SIGNOFF PASS | not reached: 17 checks pass (lock, size, structure, design, equiv, bench, placement, coverage, rtl, gatesim, grid, crossings, LVS, DRC, mutants, parasitics, corners), slack and electrical open, power, IR, clocks, macros, routing, SDC, constrained, exceptions, goals and record not reported | `route25` sign-off | 7ea5cde |
 | core clock at SS, extracted | 1.0 ns, WNS >= 0 | not met: WNS -44.6 ps, 78 of 49,251 endpoints (0.85 ns in all), worst `u_recompute.writer_valid` to `u_recompute.table_write_enable[0]`; setup at TT met (route23: -95.0 ps at SS) | `route24` sign-off | 7ea5cde, flow d60776e |
 | hold at FF | >= 0 | met at FF, TT and SS, both modes (route23: -14.3 ps at FF) | `route24` sign-off | 7ea5cde, flow d60776e |
 | grant loop | closes in one cycle | not met, -28.3 ps at `u_grant.grant_class`, -1.5 ps at `grant_valid`, +2.8 ps at `grant_replay`, each from the `ce_tc` inputs, on the flow's final SPEF (route22: -58.4 ps, route18: -47.2 ps) | `route24`, `make grant_loop` | 7ea5cde, flow d60776e |
@@ -135,8 +139,8 @@ reports of each run.
 
 ## Open items
 
-- Timing, current database: route25 reads -46.1 ps at SS on the flow's extraction (84 endpoints,
-  TNS -0.83 ns), 1.5 ps worse than route24's sign-off figure, and its sign-off has not reported.
+- Timing, current database: route25 signs off at -46.1 ps at SS over 137 endpoints (1.19 ns in
+  all), 1.5 ps worse than route24, on the same worst path; its grant loop reads -32.0 ps.
   The rebuild repeated route24 through the clock tree; global routing came out differently
   (-40.5 ps against -67.5 ps), detailed routing read -82.0 ps, and 1,176 Vt swaps left -46.1 ps.
   Global routing is the first stage that does not repeat at a fixed thread count here.
@@ -185,15 +189,18 @@ reports of each run.
   `retry` run passes under stepping B, but its check on class 0 slots 8 and 40 depends on where
   earlier sections leave the slot pointers, and failed under a first version of the guard for that
   reason alone.
-- Electrical, current database: route25 has 9 slew violations on the flow's extraction against
-  route24's 3, a miss against route24's stated figure; sign-off's count has not reported.
+- Electrical, current database: route25's sign-off finds 9 pins over the slew limit at SS in both
+  modes (worst 0.3654 ns on `place35602/A`, then `u_retry.g_engine[0].held_flit[182]/D` at 0.3503
+  ns) against route24's 3, a miss against route24's stated figure; TT passes.
 - Electrical, route24: 3 pins over the 0.32 ns slew limit at SS in route24's sign-off, both modes (worst
   0.3647 ns on `u_retry.g_engine[2].held_flit[93]/D`, then `place37290/A` at 0.3304 ns), and 1 at
   TT (route23: 77 at SS). Global routing now repairs slew with a 30% margin after each
   setup repair and on its final routes, and the ECO stage, which makes Vt swaps only, does not
   repair slew.
-- Stepping B: the ECO on route25 (run record eco_b8) was running when this was written, so the
-  ECO's figures below are route24's.
+- Stepping B: the ECO's detailed routing on route25 stopped with DRT-1231 on a scan-enable pin
+  outside its nets (run record eco_b8). `signoff help closing` (ECOs) gives the remedy
+  for this error, removing the wires of the nets that the router names and routing again; the ECO
+  script does not do that yet.
 - Stepping B: the ECO on route24 (run record eco_b7: 151 cells added, 6 removed, none moved)
   leaves its patched register inputs 20 to 39 ps worse than the base after global routing (worst
   `u_grant.grant_class[1]`, -61.8 ps), as on route23 (20 to 48 ps); 152 of 152 register points
