@@ -115,6 +115,7 @@ whose detailed routing ran in swap. When this was written it had reported:
    PASS  parasitics   3 of 3 items passed, 4912 s
    OPEN  slack        35 of 36 items passed, 4919 s
    PASS  corners      11 of 11 items passed, 4919 s
+   PASS  macros       27 of 27 items passed, 7532 s
    fail slew/func/SS: 9 pins over; worst place35602/A 0.3654 ns (at most 0.32), u_retry.g_engine[0].held_flit[182]/D 0.3503 ns (at most 0.32)
    fail slew/shift/SS: 9 pins over; worst place35602/A 0.3654 ns (at most 0.32), u_retry.g_engine[0].held_flit[182]/D 0.3503 ns (at most 0.32)
    fail setup/func/SS: -0.046146 ns (at least 0), u_recompute.writer_valid/QN to u_recompute.table_write_enable[0]/D; 137 of 49251 endpoints miss, by 1.189 ns in all
@@ -123,6 +124,6 @@ Setup at TT, hold at every corner and slew at TT pass. Against route24's sign-of
 1.5 ps worse on the same worst path, with 137 failing endpoints against 78 (1.19 ns in all against
 0.85), and slew at SS has 9 pins against 3 (worst 0.3654 ns against 0.3647): misses against the
 figures stated for route24. The pending notes printed with the failures are route24's rows, which
-the pending list held when the run started. Power, IR, clocks, macros, routing, SDC, constrained,
+the pending list held when the run started. Power, IR, clocks, routing, SDC, constrained,
 exceptions, goals and record had not reported when this was written, so none of them is passed on
 route25, and the run's figures are not yet in ``runs/signoff.csv``.

@@ -25,10 +25,10 @@ B needs the base's routed database: it repeated route24 to the tenth of a picose
 clock tree and differed from global routing on (run record route25). route25 is the base's
 database now, with its views written and all 16 scan chains flushed in the shift simulation. Its
 whole `signoff run --record`, when this was written, passed lock, size, structure, design, equiv,
-bench, placement, coverage, rtl, gatesim, grid, crossings, LVS, DRC, mutants, parasitics and
-corners (antenna and frozen N/A), and was open on slack and electrical: setup at SS misses by
+bench, placement, coverage, rtl, gatesim, grid, crossings, LVS, DRC, mutants, parasitics, corners
+and macros (antenna and frozen N/A), and was open on slack and electrical: setup at SS misses by
 46.1 ps over 137 of 49,251 endpoints (1.19 ns in all), while setup at TT and hold at every corner
-pass, and 9 pins break the slew limit at SS (worst 0.3654 ns). Power, IR, clocks, macros, routing,
+pass, and 9 pins break the slew limit at SS (worst 0.3654 ns). Power, IR, clocks, routing,
 SDC, constrained, exceptions, goals and record had not reported, so none of them is passed on
 route25. Its grant loop reads -32.0 ps at `u_grant.grant_class` on the final SPEF
 (`make grant_loop`). On setup at SS (1.5 ps), slew (9 pins against 3) and the grant loop (3.7 ps)
@@ -45,7 +45,7 @@ Vt swaps on the routed ECO database (`make stepping_b_vt`, the base's own ECO st
 yet run on any database.
 
 The last finished layout of each stepping: the base is `route25` (RTL 7ea5cde, flow of commit
-251e144, run record route25), which lacks a sign-off verdict until its power, IR, clocks, macros,
+251e144, run record route25), which lacks a sign-off verdict until its power, IR, clocks,
 routing, SDC, constrained and exceptions checks report, and misses slack and electrical. Stepping B
 has no finished layout of any RTL: every ECO of it so far (run records eco_b1 to eco_b8) stopped at
 or before its detailed routing, so no GDS of stepping B carries its guard or the two mends of its
@@ -116,7 +116,7 @@ Rows whose commit is 53c4c07 or earlier measure the RTL before the port-defect c
 | core clock at SS, placed, current RTL | within about 50 ps of 1.0 ns | -1.3 ps and -0.002 ns after placement repair, -27.4 ps with scan flops, -105.2 ps at the clock tree, -67.5 ps after global routing | `route24` | 7ea5cde, flow d60776e |
 | core clock at SS, extracted, current database | 1.0 ns, WNS >= 0 | not met: -46.1 ps over 137 of 49,251 endpoints (1.19 ns in all), worst `u_recompute.writer_valid` to `u_recompute.table_write_enable[0]`; setup at TT and hold at every corner met; 9 slew pins at SS (worst 0.3654 ns) | `route25` sign-off | 7ea5cde |
 | grant loop, current database | closes in one cycle | not met, -32.0 ps at `u_grant.grant_class`, -13.6 ps at `grant_valid`, -7.4 ps at `grant_replay`, each from `ce_tc[1]`, on the flow's final SPEF | `route25`, `make grant_loop` | 7ea5cde |
-| sign-off, current database | SIGNOFF PASS | not reached: 17 checks pass (lock, size, structure, design, equiv, bench, placement, coverage, rtl, gatesim, grid, crossings, LVS, DRC, mutants, parasitics, corners), slack and electrical open, power, IR, clocks, macros, routing, SDC, constrained, exceptions, goals and record not reported | `route25` sign-off | 7ea5cde |
+| sign-off, current database | SIGNOFF PASS | not reached: 18 checks pass (lock, size, structure, design, equiv, bench, placement, coverage, rtl, gatesim, grid, crossings, LVS, DRC, mutants, parasitics, corners, macros), slack and electrical open, power, IR, clocks, routing, SDC, constrained, exceptions, goals and record not reported | `route25` sign-off | 7ea5cde |
 | core clock at SS, extracted | 1.0 ns, WNS >= 0 | not met: WNS -44.6 ps, 78 of 49,251 endpoints (0.85 ns in all), worst `u_recompute.writer_valid` to `u_recompute.table_write_enable[0]`; setup at TT met (route23: -95.0 ps at SS) | `route24` sign-off | 7ea5cde, flow d60776e |
 | hold at FF | >= 0 | met at FF, TT and SS, both modes (route23: -14.3 ps at FF) | `route24` sign-off | 7ea5cde, flow d60776e |
 | grant loop | closes in one cycle | not met, -28.3 ps at `u_grant.grant_class`, -1.5 ps at `grant_valid`, +2.8 ps at `grant_replay`, each from the `ce_tc` inputs, on the flow's final SPEF (route22: -58.4 ps, route18: -47.2 ps) | `route24`, `make grant_loop` | 7ea5cde, flow d60776e |
